@@ -1,0 +1,19 @@
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode selects the scan inputs of every flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+# shift mode bypasses the reset synchronizers so that the reset pins are controllable
+set_case_analysis 1 [get_ports scan_mode]
+
+set scan_input_ns 10.0
+set scan_output_ns 10.0
+source constraints/ports.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,544 @@
+Pregel-TAD interface
+====================
+
+This manual gives what is seen at the ports and registers of ``pregel_tad``.
+It is complete enough to write a testbench from, together with the
+arithmetic of the Pregel-TAD specification. Cycle numbers count edges of
+``clk``. An edge at which a port register samples a pin is called the
+capture edge of that input. Edge ``E+n`` is the n-th rising edge of ``clk``
+after edge ``E``.
+
+Ports
+-----
+
+Every input except ``evt_ready`` is registered at the pin, and every output
+comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 8 54
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     -
+     - south
+     - sample clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - south
+     - reset of the ``clk`` domain and of the register-port front end, active low
+   * - ``afe_ecs_data[11:0]``
+     - in
+     - ``clk``
+     - south
+     - ECS sample, s(12,11)
+   * - ``afe_ecs_valid``
+     - in
+     - ``clk``
+     - south
+     - ECS sample strobe, one cycle high per sample
+   * - ``afe_rdr_data[9:0]``
+     - in
+     - ``clk``
+     - south
+     - reader-envelope sample, s(10,9)
+   * - ``afe_rdr_valid``
+     - in
+     - ``clk``
+     - south
+     - reader sample strobe, one cycle high per sample
+   * - ``heater_code[9:0]``
+     - out
+     - ``clk``
+     - south
+     - heater DAC code, unsigned
+   * - ``servo_wedge[8:0]``
+     - in
+     - ``clk``
+     - west
+     - index of the wedge that begins, valid with the strobe
+   * - ``servo_wedge_strobe``
+     - in
+     - ``clk``
+     - west
+     - one cycle high at the start of each wedge
+   * - ``servo_track_change``
+     - in
+     - ``clk``
+     - west
+     - high for one or more cycles when the followed track changes
+   * - ``evt_data[63:0]``
+     - out
+     - ``clk``
+     - west
+     - event record
+   * - ``evt_valid``
+     - out
+     - ``clk``
+     - west
+     - ``evt_data`` holds a record
+   * - ``evt_ready``
+     - in
+     - ``clk``
+     - west
+     - the servo processor takes the record at this edge; not registered
+   * - ``reg_clk``
+     - in
+     -
+     - west
+     - register-port clock, 40 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - async
+     - west
+     - reset of the register-port front end only, active low
+   * - ``reg_req``
+     - in
+     - ``reg_clk``
+     - west
+     - request, held until ``reg_ack`` rises
+   * - ``reg_write``
+     - in
+     - ``reg_clk``
+     - west
+     - 1 for a write, 0 for a read, held with ``reg_req``
+   * - ``reg_addr[11:0]``
+     - in
+     - ``reg_clk``
+     - west
+     - register word address, held with ``reg_req``
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - west
+     - write data, held with ``reg_req``
+   * - ``reg_ack``
+     - out
+     - ``reg_clk``
+     - west
+     - acknowledge
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - west
+     - read data, valid while ``reg_ack`` is high after a read, zero otherwise
+   * - ``scan_en``
+     - in
+     -
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     -
+     - west
+     - test mode: bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - shift
+     - west
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - shift
+     - west
+     - scan chain outputs; driven low until the chains are stitched in layout
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` assert asynchronously and are released through
+two-flop synchronizers in the domain that they reset. The minimum asserted
+length of each reset is 100 ns (12 ``clk`` periods and 4 ``reg_clk``
+periods). This covers the release synchronizers of both domains and the
+handshake synchronizers of the register port, so every pipeline, FIFO and
+handshake is idle when the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset
+     - ``clk`` domain
+     - ``reg_clk`` domain
+   * - ``rst_n``
+     - every register to its reset value, both history groups cleared,
+       heater code 0, ``evt_valid`` low, FIFOs empty, counters 0
+     - handshake control to idle, ``reg_ack`` low
+   * - ``reg_rst_n``
+     - unchanged; a request already seen by the ``clk`` side completes or
+       is withdrawn as described below
+     - handshake control to idle, ``reg_ack`` low
+
+While the ``clk`` domain is in reset, or in the two cycles of its release
+synchronizer, samples, wedge strobes and track changes are ignored,
+``evt_valid`` is low, ``heater_code`` is 0, and the register port does not
+acknowledge. A request that the host holds across the reset is served after
+the release. A write that reached the ``clk`` side before a ``reg_rst_n``
+is either performed once with its complete address and data, or not at all;
+the request fields are never reset, so a mixture of old and new bits is not
+possible. The first access after either reset ends is served normally.
+
+Register port
+-------------
+
+The port is a four-phase handshake in the ``reg_clk`` domain:
+
+1. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, and holds them until ``reg_ack`` is high.
+2. The block performs the access in the ``clk`` domain and raises
+   ``reg_ack``. After a read, ``reg_rdata`` holds the data while ``reg_ack``
+   is high.
+3. The host drops ``reg_req``. The block then drops ``reg_ack`` and returns
+   ``reg_rdata`` to zero.
+4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
+
+A request that the host drops before ``reg_ack`` rises is a protocol error,
+and its outcome is undefined. From ``reg_req`` high to ``reg_ack`` high
+takes at most 8 ``reg_clk`` cycles. A register write takes effect in the
+``clk`` domain at one edge, between the request's capture and the raising
+of ``reg_ack``. The testbench must not rely on the exact ``clk`` edge,
+since the crossing adds one cycle of uncertainty.
+
+Register map
+------------
+
+Addresses are word addresses. Unmapped addresses read zero, and writes to
+them and to read-only registers are ignored. Fields not listed read zero.
+Reset values are zero unless given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 6 70
+
+   * - addr
+     - name
+     - type
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50544144
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - [0] ``proc_en``: sample and wedge processing; [1] ``hdemod_en``:
+       harmonic demodulation, statistics and touchdown search; [2]
+       ``asp_rec_en``; [3] ``exc_rec_en``; [4] ``contact_rec_en``; [5]
+       ``anomaly_rec_en``
+   * - 0x002
+     - ``TEMPLATE_EN``
+     - RW
+     - [3:0] enable of templates 0 to 3
+   * - 0x003
+     - ``WEDGES``
+     - RW
+     - [8:0] wedges per revolution minus one (0 to 511)
+   * - 0x004
+     - ``WEDGE_CFG``
+     - RW
+     - [2:0] ``wedge_log2``: L, the number of samples of each stream summed
+       per wedge is 2^L (1 to 128); [7:4] ``base_shift``; [11:8]
+       ``track_shift`` (0 is read as 1); [15:12] ``learn_revs``; [19:16]
+       ``stats_shift``; [23:20] ``peak_shift``
+   * - 0x005
+     - ``ASP_CFG``
+     - RW
+     - [7:0] ``peak_gain``, u(8,4); [15:8] ``peak_margin``, u(8,0)
+   * - 0x006
+     - ``MF_SHIFT``
+     - RW
+     - [4t+3:4t] output shift of template t (0 to 15)
+   * - 0x007
+     - ``EXC_CFG``
+     - RW
+     - [7:0] ``exc_gain``, u(8,4)
+   * - 0x008
+     - ``NCO_FTW``
+     - RW
+     - [23:0] frequency word of the air-bearing NCO, cycles per ECS sample,
+       u(24,24)
+   * - 0x009
+     - ``HARM_NUM0``
+     - RW
+     - [8j+5:8j] harmonic number of slot j, j = 0 to 3 (0 to 63)
+   * - 0x00A
+     - ``HARM_NUM1``
+     - RW
+     - [8j+5:8j] harmonic number of slot 4+j
+   * - 0x00B
+     - ``HARM_EN``
+     - RW
+     - [7:0] slots that count toward contact
+   * - 0x00C
+     - ``STATS_CFG``
+     - RW
+     - [7:0] ``k2``: k squared, u(8,4); [23:8] ``var_floor``, u(16,0) in
+       variance units; [27:24] ``energy_shift``
+   * - 0x00D
+     - ``TD_CODES``
+     - RW
+     - [9:0] ``td_start``; [19:10] ``td_limit``; [29:20] ``td_backoff``
+   * - 0x00E
+     - ``TD_RULE``
+     - RW
+     - [5:0] ``td_step``; [9:6] ``td_dwell`` revolutions; [13:10]
+       ``td_consec`` revolutions; [22:14] ``td_m`` wedges; [31:23] ``td_n``
+       wedges
+   * - 0x00F
+     - ``TD_CMD``
+     - WO
+     - write [0] = 1: start a search; write [1] = 1: abort
+   * - 0x010
+     - ``TD_STATUS``
+     - RO
+     - [2:0] state; [12:3] heater code; [22:13] contact code
+   * - 0x011
+     - ``STATUS``
+     - RO
+     - [0] reader group armed; [1] harmonic group armed; [5:2] revolutions
+       since the reader clear (saturating at 15); [9:6] the same for the
+       harmonic group; [18:10] current wedge index; [19] a wedge is open
+   * - 0x012
+     - ``LOST``
+     - RC
+     - [15:0] records of other sources lost; [31:16] asperity records lost;
+       both saturate; a write of any value clears both
+   * - 0x013
+     - ``ERRORS``
+     - RC
+     - [7:0] ECS strobes dropped by the spacing check; [15:8] reader strobes
+       dropped; [23:16] wedge anomalies; all saturate; a write clears them
+   * - 0x020 to 0x02F
+     - ``COEF``
+     - RW
+     - template t, taps 4m to 4m+3 at address 0x020 + 4t + m; tap 4m+b in
+       bits [8b+7:8b], s(8,7)
+   * - 0x030
+     - ``MEM_ADDR``
+     - RW
+     - [8:0] word; [14:12] memory: 0 ``u_mem_base``, 1 ``u_mem_hmean0``, 2
+       ``u_mem_hmean1``, 3 ``u_mem_hvar0``, 4 ``u_mem_hvar1``, 5
+       ``u_mem_peak``
+   * - 0x031
+     - ``MEM_WDATA_LO``
+     - RW
+     - bits [31:0] of the word to write
+   * - 0x032
+     - ``MEM_WDATA_HI``
+     - RW
+     - bits [63:32] of the word to write (ignored for ``u_mem_peak``)
+   * - 0x033
+     - ``MEM_CMD``
+     - RW
+     - write [0] = 1: read; write [1] = 1: write (both: write). Read: [0]
+       busy
+   * - 0x034
+     - ``MEM_RDATA_LO``
+     - RO
+     - bits [31:0] of the last word read
+   * - 0x035
+     - ``MEM_RDATA_HI``
+     - RO
+     - bits [63:32] of the last word read (zero for ``u_mem_peak``)
+
+Reset values other than zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - register
+     - reset
+     - meaning
+   * - ``TEMPLATE_EN``
+     - 0x0000_000F
+     - all four templates on
+   * - ``WEDGES``
+     - 0x0000_01FF
+     - 512 wedges per revolution
+   * - ``WEDGE_CFG``
+     - 0x0012_3433
+     - L 3, base shift 3, track shift 4, 3 learning revolutions, stats
+       shift 2, peak shift 1
+   * - ``ASP_CFG``
+     - 0x0000_1018
+     - peak gain 1.5, margin 16
+   * - ``MF_SHIFT``
+     - 0x0000_6666
+     - output shift 6 for every template
+   * - ``EXC_CFG``
+     - 0x0000_0040
+     - excursion gain 4.0
+   * - ``HARM_NUM0``
+     - 0x0403_0201
+     - harmonics 1 to 4
+   * - ``HARM_NUM1``
+     - 0x0807_0605
+     - harmonics 5 to 8
+   * - ``HARM_EN``
+     - 0x0000_00FF
+     - all slots count
+   * - ``STATS_CFG``
+     - 0x0000_4090
+     - k2 9.0 (k = 3), variance floor 64, energy shift 0
+   * - ``TD_CODES``
+     - 0x020F_A100
+     - start 256, limit 1000, back-off 32
+   * - ``TD_RULE``
+     - 0x0401_0884
+     - step 4, dwell 2, 2 consecutive revolutions, M 4, N 8
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at one ``clk`` edge and applies to every sample and
+wedge processed after it. A write in the middle of a wedge applies to the
+rest of that wedge. Writes that change what a history means clear the
+history group instead (see the specification, history validity), so a
+wedge in progress is then discarded. These writes clear a group even when
+they write the value that the register already holds:
+
+- reader group: ``TEMPLATE_EN``, ``COEF``, ``MF_SHIFT``, ``WEDGE_CFG``;
+- harmonic group: ``NCO_FTW``, ``HARM_NUM0``, ``HARM_NUM1``,
+  ``STATS_CFG`` (energy shift), ``WEDGE_CFG``, and ``CONTROL`` when it
+  raises ``hdemod_en``;
+- both groups: ``WEDGES``.
+
+Memory window
+~~~~~~~~~~~~~
+
+The host reaches each memory through ``MEM_ADDR``, ``MEM_WDATA_LO``,
+``MEM_WDATA_HI`` and ``MEM_CMD``. A write to ``MEM_CMD`` while ``busy`` is
+set is ignored. The access is performed in the first ``clk`` cycle in
+which the datapath does not use that memory, at most 4 cycles after the
+command, after which ``busy`` falls and, for a read, ``MEM_RDATA_LO`` and
+``MEM_RDATA_HI`` hold the word. Since the register port acknowledges a
+write of ``MEM_CMD`` before the access may end, the host polls ``busy``.
+
+When the host and the datapath meet on one word, their accesses are
+ordered by the cycle in which the memory performs them: a host read
+returns the word as last written, by either side, and a host write is
+overwritten by a later write-back of that wedge. The host window changes
+no history-valid bit, so a word written by the host is used only if the
+wedge's bit is already set.
+
+Event port
+----------
+
+A record is transferred at each rising edge of ``clk`` at which
+``evt_valid`` and ``evt_ready`` are both high. While ``evt_valid`` is high
+and ``evt_ready`` low, ``evt_data`` and ``evt_valid`` hold. ``evt_ready``
+may change in any cycle and is not required to wait for ``evt_valid``.
+
+Records
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [63:60]
+     - kind: 1 asperity, 2 ECS excursion, 3 contact, 4 touchdown, 5 wedge
+       anomaly
+   * - [59:56]
+     - revolution count, modulo 16
+   * - [55:47]
+     - wedge index
+   * - [46:0]
+     - payload of the kind
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - kind
+     - payload
+   * - asperity
+     - [46:43] template mask; [42:35] sample number in the wedge,
+       saturating at 255; [31:0] the four template magnitudes, template t
+       in [8t+7:8t]
+   * - ECS excursion
+     - [42:35] sample number in the wedge; [23:0] the squared residual,
+       u(24,22)
+   * - contact
+     - [46:39] slot mask of crossings; [15:0] energy of the lowest flagged
+       slot
+   * - touchdown
+     - [46:44] event: 1 contact declared, 2 limit reached, 3 aborted by the
+       host, 4 restarted after a history clear; [19:10] contact code (0
+       unless event 1); [9:0] heater code after the event
+   * - wedge anomaly
+     - [46:45] cause: 1 index not below the wedges per revolution, 2 index
+       other than the predicted one, 3 strobe less than 64 cycles after
+       the previous one (ignored); [8:0] the predicted index
+
+The wedge index and revolution count of a record are those of the wedge to
+which the sample belongs, or of the wedge that ended, for contact records.
+Touchdown and anomaly records carry the current wedge.
+
+Order and loss
+~~~~~~~~~~~~~~
+
+Asperity records go into an asperity queue of 4 entries, and all other
+records into a general FIFO of 16 entries. The output register takes an
+asperity record first whenever one is queued, so records of different kinds
+do not leave in the order in which they arose. Records of one kind leave in
+the order in which they arose. A record enters the output register only
+when it is empty or sends in that cycle. An asperity record that finds the
+output register free and its queue empty bypasses the queue.
+
+When several general records arise in one cycle, they enter the FIFO in
+the order excursion, contact, touchdown, anomaly, one a cycle; each source
+holds one record while it waits. A record that finds its queue full, or its
+source still holding an earlier record, is lost and counted in ``LOST``. A
+record is never overwritten while it waits.
+
+Latency
+~~~~~~~
+
+A reader sample captured at edge ``E`` that flags an asperity gives a
+record that is in the output register (``evt_valid`` high) from edge
+``E+17`` when the output register is free or sending and the asperity
+queue is empty, so it is transferred at edge ``E+18`` if ``evt_ready`` is
+high then. The bound of the statement of work is 20 cycles from the capture
+edge to the transfer edge, with the event port ready.
+
+Ordering cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - host window and datapath on one word in one cycle
+     - the datapath goes first; the host access waits for the next free
+       cycle
+   * - host writes a word that the datapath later writes back
+     - the write-back wins
+   * - register write during the wedge that uses it
+     - applies from its edge on; clearing writes discard the wedge
+   * - several general records in one cycle
+     - enter the FIFO in the order excursion, contact, touchdown, anomaly
+   * - asperity and general records waiting together
+     - asperity first
+   * - ``evt_ready`` low with records arriving
+     - queues fill, then records are lost and counted
+   * - ``TD_CMD`` start during a search
+     - ignored; abort and start in one write: abort
+   * - ``rst_n`` during a register access
+     - no acknowledge during the reset; a held request is served after it
+   * - ``reg_rst_n`` during a register access
+     - ``reg_ack`` falls; a write is performed whole or not at all; the
+       held request is served after the release
+   * - wedge strobe and track change in one cycle
+     - the clear applies first, so the new wedge is clean

@@ -1,0 +1,600 @@
+Pregel-TAD specification
+========================
+
+Pregel-TAD detects thermal asperities and head-disk contact for the active
+head of a hard-disk drive. It takes two 15 MS/s sample streams from the
+analog front end, an embedded contact sensor (ECS) stream and a
+reader-envelope stream, removes a per-wedge baseline from both, runs four
+matched filters on the reader stream, demodulates ECS energy at eight
+harmonics of the air-bearing frequency, keeps per-wedge histories of the
+followed track in six SRAM macros, and runs the touchdown search that sets
+the heater code. Detections leave as 64-bit event records on a valid/ready
+port. The block is hardened flat as the level ``pregel_tad`` on IHP SG13G2
+with a 120 MHz sample clock.
+
+Ports, registers, event records and the ordering rules at the ports are in
+the Pregel-TAD interface manual. This document gives the function, the
+arithmetic and the implementation plan.
+
+Conventions
+-----------
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+Every signal is two's-complement fixed point with a word length W and a
+fraction length F, written s(W,F), or unsigned, written u(W,F), as in
+"Fixed-Point Design" (section "Fixed-Point Data Types") and
+"fixed-point thoughts : part one". The raw value X of a signal is the
+integer in its bits, and its real value is X times 2^-F.
+
+Operands are quantized to their stated formats before each operation, and
+binary points are aligned by appending zero fraction bits before an add.
+Products and sums are exact in the widths given. Requantization is written
+R(x, W, F): x is rounded to F fraction bits, half away from zero, and then
+saturated to the range of the format. In raw terms, a right shift by k > 0
+with rounding is::
+
+    rshr(X, k) = sign(X) * floor((|X| + 2^(k-1)) / 2^k)
+
+and a shift by k <= 0 is a multiplication by 2^-k. ``sat(X, W)`` limits X
+to [-2^(W-1), 2^(W-1)-1] for a signed and to [0, 2^W-1] for an unsigned
+format. The NumPy model in ``model/`` implements these two functions once
+and uses them for every step below, and the RTL gives the same bits.
+
+Cycles and edges
+~~~~~~~~~~~~~~~~
+
+All times are edges of ``clk``. The capture edge of an input is the edge at
+which its pin register samples it. ``E+n`` is the n-th edge after ``E``.
+A sample or strobe "at C" means one captured at edge C.
+
+Samples and wedges
+------------------
+
+Sample capture
+~~~~~~~~~~~~~~
+
+``pt_afe_capture`` registers both streams at the pins. A strobe captured at
+C is accepted when ``proc_en`` is set, the block has seen a wedge strobe
+since ``proc_en`` rose or the reset ended, and no accepted strobe of the same
+stream was captured at C-7 to C-1. A strobe that fails the spacing rule is
+dropped and counted in ``ERRORS``. Only accepted samples are processed
+below. ECS samples are s(12,11) and reader samples s(10,9).
+
+Wedges and revolutions
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pt_wedge_ctrl`` accepts a wedge strobe at T when ``proc_en`` is set and
+the previous accepted strobe was captured at T-64 or earlier. A strobe less
+than 64 cycles after the previous one is ignored and reported as anomaly
+cause 3. The minimum wedge length is therefore 64 cycles, which is the
+length of the wedge-end schedule below. A wedge of 128 cycles or more is
+recommended so that each wedge holds at least eight samples of each stream.
+
+With ``WEDGES`` = N-1, the predicted index is the previous index plus one,
+modulo N. An index other than the predicted one is reported as anomaly
+cause 2 and is otherwise processed normally. An index of N or more is
+reported as cause 1 and makes the wedge foreign: it reads and writes no
+history and its words are invalid. The first wedge after the reset or
+after ``proc_en`` rises has no prediction and no anomaly of cause 2.
+Anomaly records arise at T+1.
+
+A revolution tick occurs at each accepted strobe whose index is less than
+or equal to the previous accepted index. With one wedge per revolution,
+every strobe after the first is a tick. A revolution counter, modulo 16,
+counts ticks and is carried in every record.
+
+An accepted sample at C belongs to the latest wedge whose strobe was
+accepted at T <= C. Samples before the first wedge strobe are ignored. The
+sample number of a sample is the count of earlier accepted samples of its
+stream in the same wedge, saturating at 255. A wedge is complete when it
+has at least 2^L accepted samples of each stream that its group uses, where
+L is ``wedge_log2``. Per-wedge sums run over the first 2^L accepted
+samples of the stream only.
+
+History memories
+----------------
+
+Words
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - memory
+     - field
+     - format
+   * - ``u_mem_base``
+     - [19:0] ECS baseline b_e; [39:20] reader baseline b_r; [63:40] ECS
+       mean square q
+     - s(20,19); s(20,19); u(24,22)
+   * - ``u_mem_peak``
+     - [8t+7:8t] peak P_t of template t
+     - u(8,0)
+   * - ``u_mem_hmean0``, ``u_mem_hmean1``
+     - [16j+15:16j] mean m of slot j (slots 0 to 3 and 4 to 7)
+     - u(16,16)
+   * - ``u_mem_hvar0``, ``u_mem_hvar1``
+     - [16j+15:16j] variance v of slot j
+     - u(16,8) in units of m squared (raw v is d^2 / 256)
+
+Each memory is addressed by wedge index. The base and peak memories form
+the reader group, and the four harmonic memories the harmonic group.
+
+Schedule
+~~~~~~~~
+
+For each accepted strobe at T that ends wedge o and begins wedge n, each
+memory performs one write-back of o and then one read of n, in that
+order, between T and T+40. Because the write precedes the read, the read
+of n returns o's result when both have the same index (one wedge a
+revolution, or a repeated index), and every update starts from the
+immediately preceding result. No prefetch and no forwarding path is
+needed. The exact cycles inside the window are the implementation's,
+within these rules:
+
+- every sample at T+8 or later uses the base and peak words of n;
+- every sample from T to T+7 uses the words of o, although it belongs to n
+  (at 15 MS/s that is at most one sample of each stream);
+- wedge o's contact decision uses o's mean and variance words, and its
+  contact record arises at T+40;
+- all writes of o are done by T+40.
+
+The macros power up with arbitrary contents, so each group has a
+history-valid vector of 512 bits. A word read from a wedge whose bit is
+clear is invalid. An invalid word is used as zero in the baseline, and it
+disables every threshold that rests on it.
+
+Clears and validity
+~~~~~~~~~~~~~~~~~~~
+
+A clear of a group sets its valid vector to zero, resets its revolutions
+since the clear to zero, and makes every word of that group in use or in
+flight invalid from the clear's edge on. It is caused by:
+
+- ``rst_n``, ``servo_track_change`` and a write of ``WEDGES``: both groups;
+- a write of ``TEMPLATE_EN``, ``COEF``, ``MF_SHIFT`` or ``WEDGE_CFG``:
+  the reader group;
+- a write of ``NCO_FTW``, ``HARM_NUM0``, ``HARM_NUM1``, ``STATS_CFG`` or
+  ``WEDGE_CFG``, and a write of ``CONTROL`` that raises ``hdemod_en``: the
+  harmonic group.
+
+A wedge with strobe T that ends at strobe T' is discarded for a group when
+a clear of that group is captured at X with T < X <= T'+40. A clear at the
+same edge as the strobe T applies first, so that wedge is clean. A
+discarded wedge sets no valid bit and gives no contact decision. Its
+memory words may or may not have been written, but they stay invalid.
+
+At the write-back of a complete wedge that is not foreign and not
+discarded, the group's bit for its index is set. The reader group needs
+2^L samples of both streams, the harmonic group 2^L ECS samples with
+``hdemod_en`` set for the whole wedge. An incomplete wedge writes nothing
+and changes no bit.
+
+A group is armed when its revolutions since the clear, counted in ticks
+and saturating at 15, reach ``learn_revs`` + 1. The first tick after a
+clear closes a partial revolution, so arming needs ``learn_revs`` whole
+revolutions. Detection on a word needs the word valid and its group armed.
+
+Baseline
+--------
+
+``pt_baseline`` handles each stream alike. For the ECS stream, with sample
+x of s(12,11), baseline b of s(20,19) (zero when invalid) and tracker t of
+s(20,19), all aligned to 19 fraction bits::
+
+    d  = x - b - t                         s(22,19), exact
+    r  = R(d, 13, 11)                      ECS residual
+    t' = sat(t + rshr(d, track_shift), 20) tracker after the sample
+
+The reader stream is the same with x of s(10,9) and its residual
+R(d, 11, 9). A ``track_shift`` of 0 is read as 1. The trackers are reset
+only by ``rst_n``.
+
+Over the first 2^L samples of each stream in a wedge, the unit sums the
+samples (ECS raw at 11 fraction bits in s(20,11), reader raw at 9 fraction
+bits in s(18,9)) and the squared ECS residuals (r^2 raw at 22 fraction
+bits in u(32,22)). At the wedge end, for a complete wedge::
+
+    mean_e = sat(rshr(SX_e * 2^8, L), 20)    s(20,19)
+    mean_r = sat(rshr(SX_r * 2^10, L), 20)   s(20,19)
+    q_w    = sat(rshr(SQ, L), 24)            u(24,22)
+
+With a valid word, each field moves toward its wedge value by
+``base_shift``: ``b' = sat(b + rshr(mean - b, base_shift), 20)`` and
+``q' = sat(q + rshr(q_w - q, base_shift), 24)``. With an invalid word, the
+fields take the wedge values.
+
+ECS excursion
+~~~~~~~~~~~~~
+
+For an ECS sample whose base word is valid with the reader group armed, the
+excursion flag is ``r^2 * 16 > exc_gain * q`` in raw integers (r^2 at 22
+fraction bits, ``exc_gain`` u(8,4), q u(24,22)). The first flagged sample
+of a wedge gives an excursion record, which arises at C+4 for a sample at
+C, with the squared residual saturated to u(24,22).
+
+Matched filters
+---------------
+
+``pt_mf_bank`` holds ``NUM_TEMPLATES`` (4) filters of 16 taps on the reader
+residual. Each accepted reader sample shifts its residual r (s(11,9)) into
+a 16-entry delay line, which holds zeros after the reset and is not cleared
+otherwise. For template t with coefficients c_t[k] of s(8,7)::
+
+    acc_t = sum over k = 0..15 of c_t[k] * r[n-k]   s(23,16), exact
+    v_t   = min(255, rshr(|acc_t|, 8 + s_t))        u(8,0) magnitude
+
+where s_t is the template's field of ``MF_SHIFT``. A disabled template
+gives v_t = 0 and no flag. Each template has two MAC lanes, for taps 0 to
+7 and 8 to 15, that take one tap each per cycle into a product register
+and add it into an accumulator. The lanes finish in the eight cycles of a
+sample, so every template count from 2 to 4 keeps one sample per 8 cycles.
+A disabled template's lanes are clock gated and their multiplier operands
+held.
+
+Asperity detection
+------------------
+
+``pt_asperity`` compares each template magnitude with a threshold from the
+peak word in use::
+
+    thr_t  = min(511, rshr(P_t * peak_gain, 4) + peak_margin)
+    flag_t = v_t > thr_t
+
+A flag needs the peak word valid, the reader group armed and the template
+enabled. When any template flags, and ``asp_rec_en`` is set, one asperity
+record carries the mask of all templates that flagged and the four
+magnitudes. It arises at C+16 for a reader sample captured at C.
+
+The wedge peak of template t is the largest v_t over all samples of the
+wedge. At the write-back, a template that flagged in the wedge keeps its
+stored peak, so a recurring asperity stays above the threshold on the next
+revolution. Otherwise, with a valid word
+``P' = sat(P + rshr(peak - P, peak_shift), 8)``, and with an invalid word
+``P' = peak``. A disabled template writes 0.
+
+Reader path timing
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - step, for a reader sample captured at C
+   * - C
+     - sample and strobe captured at the pin
+   * - C+1, C+2
+     - baseline and tracker subtracted, residual requantized
+   * - C+3
+     - residual shifted into the delay line
+   * - C+4 to C+11
+     - eight MAC steps in each lane (product register, then accumulate)
+   * - C+12, C+13
+     - lane sum, requantized template magnitudes
+   * - C+14
+     - threshold compare and flags
+   * - C+15
+     - record formatted
+   * - C+16
+     - record arises at the event unit
+   * - C+17
+     - record in the output register, ``evt_valid`` high
+   * - C+18
+     - transferred if ``evt_ready`` is high
+
+The accumulate loop cannot take more stages without breaking the 20-cycle
+bound, so its timing is met by placement and sizing.
+
+Harmonic demodulation
+---------------------
+
+``pt_hdemod`` runs only while ``hdemod_en`` is set. A phase accumulator phi
+of u(24,24) advances by ``NCO_FTW`` after each accepted ECS sample, and is
+reset by ``rst_n`` and by each harmonic clear. For slot j with harmonic
+number h_j, the sample at phase phi uses::
+
+    a_j = ((h_j * phi) mod 2^24) >> 14        10-bit phase
+    sin = S(a_j), cos = S((a_j + 256) mod 1024)
+
+The quarter-wave table holds ``T[i] = floor(1023 * sin(2*pi*(i+0.5)/1024)
++ 0.5)`` for i = 0 to 255, and S(a) is T[i], T[255-i], -T[i] and -T[255-i]
+in quadrants a >> 8 = 0, 1, 2 and 3, with i = a mod 256. Sine and cosine
+are s(11,10). The ECS residual is requantized to e = R(r, 12, 10), and each
+slot integrates ``e * cos`` and ``e * sin`` (s(22,20), exact) over the
+first 2^L samples of the wedge into I_j and Q_j of s(29,20). The slots take
+one cycle each, so eight slots fit the eight cycles of a sample.
+
+At the end of a complete wedge::
+
+    Iq = sat(rshr(I, L + 6), 16)                         s(16,14)
+    Qq = sat(rshr(Q, L + 6), 16)
+    E  = sat(rshr(Iq^2 + Qq^2, 12 + energy_shift), 16)   u(16,16)
+
+Harmonic statistics
+-------------------
+
+``pt_hstats`` compares each slot's energy with the mean and variance of
+that wedge's words, with m of u(16,16) and v raw equal to d^2 / 256::
+
+    d     = E - m                                  s(17,16)
+    vf    = max(v, var_floor)
+    cross = d > 0 and d^2 > k2 * vf * 16           raw integers
+
+``k2`` is k squared in u(8,4), so the test is d > k times the standard
+deviation without a root. A crossing needs the words valid, the harmonic
+group armed and ``hdemod_en`` set. The slots that cross and are set in
+``HARM_EN`` form the contact mask. A wedge with a non-zero mask is a
+contact wedge and, with ``contact_rec_en``, gives a contact record at T+40
+of the strobe that ends it.
+
+The update skips every slot that crossed. Otherwise, with valid words::
+
+    m' = sat(m + rshr(d, stats_shift), 16)
+    v' = sat(v + rshr(sat(rshr(d^2, 8), 27) - v, stats_shift), 16)
+
+and with invalid words m' = E and v' = 0, so the variance floor holds
+until the variance has grown.
+
+Touchdown search
+----------------
+
+``pt_touchdown`` steps the heater code and looks for contact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - state
+     - name
+     - behaviour
+   * - 0
+     - idle
+     - heater code held; a start command with ``hdemod_en`` set loads
+       ``td_start`` and enters wait
+   * - 1
+     - wait
+     - until the harmonic group is armed, then dwell
+   * - 2
+     - dwell
+     - evaluates each whole revolution at the current code
+   * - 3
+     - done
+     - contact declared, heater backed off; a start command restarts
+   * - 4
+     - stopped
+     - limit reached or aborted, heater code 0; a start command restarts
+
+A revolution is the set of wedges begun between two ticks. It is hot when
+at least ``td_m`` of its wedges with an index below ``td_n`` are contact
+wedges. In dwell, the first tick only starts counting. At T+41 of each
+later tick, the revolution that the tick closed is evaluated:
+
+1. A hot revolution adds one to the consecutive count, and a cool one sets
+   it to zero.
+2. When the count reaches ``td_consec``, contact is declared: the contact
+   code is the heater code, the heater code becomes the heater code minus
+   ``td_backoff`` (not below 0), a touchdown record of event 1 arises, and
+   the state is done.
+3. Otherwise the dwell count rises by one. When it reaches ``td_dwell``,
+   the code steps by ``td_step`` and both counts return to zero. A step
+   past ``td_limit`` instead sets the heater code to 0, gives event 2 and
+   stops.
+
+The search never steps without armed thresholds. A clear of the harmonic
+group, or ``hdemod_en`` falling, during wait or dwell sets the heater code
+back to ``td_start`` and returns to wait, with event 4, so the histories
+relearn at the safe starting code. An abort command in wait, dwell or done
+sets the code to 0, gives event 3 and stops. ``heater_code`` takes a new
+code one edge after the state change, and records of this unit arise at
+the edge of the change.
+
+Event unit
+----------
+
+``pt_event`` formats records and serves the event port, with the queue
+sizes, priorities and loss rules of the interface manual. Records arise at
+the edges given above: anomaly at T+1, excursion at C+4, asperity at C+16,
+contact at T+40 and touchdown at T+41 or at the edge of a command. At each
+edge, the output register, when empty or sending, takes the head of the
+asperity queue, else an asperity record arising for the bypass, else the
+head of the general FIFO. Each general source holds one record after the
+edge at which it arises, and at each edge the highest-priority held record
+is written into the FIFO, or lost when the FIFO held 16 entries before that
+edge. An arising asperity record that neither goes to the output register
+nor finds space in a queue that held fewer than 4 entries before the edge
+is lost. A FIFO entry can leave at the edge after it was written.
+
+Register port and registers
+---------------------------
+
+``pt_reg_cdc`` holds the register-port front end in ``reg_clk``. It
+captures the request fields into holding registers when it is idle and
+sees ``reg_req``, and raises a request level that crosses into ``clk``
+through ``pt_sync``. The holding registers have no reset and change only
+when the front end is idle with the acknowledge low, so the ``clk`` side
+always reads complete fields. The ``clk`` side performs the access once on
+the rising request level, holds the read data, and raises an acknowledge
+level that crosses back through ``pt_sync``. The front end then raises
+``reg_ack`` with the data, and the four phases unwind in the same way. The
+handshake control is reset by ``reg_rst_n`` and also by ``rst_n``, through
+the reset synchronizer of the ``reg_clk`` domain, so no acknowledge can
+leave while the ``clk`` domain is in reset.
+
+``pt_regs`` holds the register file in ``clk``, with a clock gate for each
+register group enabled by that group's write, and the memory window.
+
+Resets
+~~~~~~
+
+Both resets assert asynchronously and are released through
+``pt_reset_sync`` in their domain, which ``scan_mode`` bypasses. The
+minimum length of each is 100 ns. At 120 MHz and 40 MHz, that is 12 and 4
+cycles, which covers the two release stages of both domains and the two
+synchronizer stages of each handshake direction, so every handshake level
+is back at zero before either domain leaves reset. A reset of one domain
+alone has the effects that the interface manual lists.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - clock
+     - functional
+     - shift
+     - contents
+   * - ``clk``
+     - 8.333 ns
+     - 40 ns
+     - the datapath, memories, register file and event port
+   * - ``reg_clk``
+     - 25 ns
+     - 40 ns
+     - the register-port front end
+
+``pt_reset_sync`` releases each reset in its own domain, and ``pt_sync``
+carries the two handshake levels of the register port. No other signal
+crosses between the clocks.
+
+Every register that changes only on a strobe or an access is behind a
+``pt_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - group
+     - enable
+   * - sample pin registers and baseline path
+     - the stream's strobe
+   * - matched-filter delay line
+     - reader residual
+   * - each template's MAC lanes
+     - template enabled and a sample in progress
+   * - harmonic demodulator
+     - ``hdemod_en`` and an ECS sample or wedge close in progress
+   * - harmonic statistics and touchdown sequencer
+     - ``hdemod_en`` and a wedge end or command
+   * - history-valid vectors, 32-bit words
+     - a write-back or clear of that word
+   * - each memory's capture and write registers
+     - an access of that memory
+   * - event FIFO, asperity queue, output register
+     - a push or a pop
+   * - each register group
+     - a write of that group
+
+Operand isolation holds the multiplier inputs of idle lanes, so a gated
+lane draws no switching power at its inputs. A placed-design check lists
+every ``clk`` register that is not below a gate and fails on any outside a
+short named list (the handshake and reset synchronizers, the strobe and
+wedge-control state that must see every cycle, and the event port's valid
+flag).
+
+Floorplan
+---------
+
+The outline is fixed by the starting utilization of 53%, defined as the
+synthesized netlist's cell area plus the macro area over the core area,
+before scan, the clock tree and repair. The figures below use the planned
+cell count and are estimates until the first synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - value
+     - source
+   * - standard cells, 31,000 at about 18 um2
+     - 0.558 mm2
+     - estimate
+   * - five 512x64 macros, 784.48 x 191.34 um
+     - 0.751 mm2
+     - LEF
+   * - one 512x32 macro, 416.64 x 191.34 um
+     - 0.080 mm2
+     - LEF
+   * - core at 53%
+     - 2.62 mm2
+     - derived
+   * - core at 1.5 to 1
+     - 1,982 x 1,321 um
+     - derived
+
+The four harmonic memories sit in the north half, ``u_mem_hmean0`` and
+``u_mem_hmean1`` along the north edge in R0 with their pins facing down, and
+``u_mem_hvar0`` and ``u_mem_hvar1`` below them in MX with their pins facing
+up. The two rows leave a statistics channel of 170 um between macro edges,
+where ``pt_hstats`` and the capture and write registers of the four
+memories are placed. Its cells take about 90,000 um2, or 34% of the
+channel, and it opens to the core at its east end. The north row is 2 x
+784.48 um plus three 20 um halos and the 250 um keep-out, or 1,879 um of
+the 1,982 um edge.
+
+``u_mem_peak`` and ``u_mem_base`` sit on the south edge in MX with their
+pins facing north, next to their users. The front-end pins, the heater code,
+``clk`` and ``rst_n`` are placed in the gap of about 740 um between them,
+so the reader path runs west toward the event pins and the ECS path runs
+east and north toward the channel. Servo, event, register and scan pins
+are on the west edge, the scan pins at its north end. Macros are placed by
+query on their instance names with halos of at least 20 um, on the
+manufacturing grid.
+
+The keep-out is 250 x 250 um at the die's northeast corner. It has a
+placement blockage and routing blockages on Metal1 to Metal3, and no rows
+or Metal1 rails reach into it. Signal routing uses Metal1 to TopMetal1.
+TopMetal2 carries only die power, as horizontal straps that are the block's
+supply pins. TopMetal1 carries vertical straps, Metal1 the rails, and
+Metal5 stripes over each macro reach its Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``). TopMetal2 lines wider than 5 um keep 5 um
+from each other, and the static IR drop stays within 2.5% on each rail.
+
+SRAM timing
+~~~~~~~~~~~
+
+The read path binds. Clock to ``A_DOUT`` is 6.42 ns at the slow corner,
+6.74 ns with 5% OCV, so with 0.25 ns of uncertainty and 0.15 ns of flop
+setup only about 1.1 ns of the 8.333 ns period is left for the wire and
+skew. Every ``A_DOUT`` bit therefore goes straight into a capture flop
+beside its pin. The macro clock pins hang on a branch that leaves the trunk
+near the root and leads the register tree by about 1.0 ns at the slow
+corner, which gives the read path about 2 ns and covers most of the input
+hold requirement of the macros (up to 1.09 ns slow, 0.41 ns fast). Hold
+buffers are budgeted on the 424 macro input pins where the lead falls
+short.
+
+Power
+-----
+
+The power targets compare three workloads of the testbench on the final
+netlist, standard cells only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - workload
+     - activity
+     - target
+   * - touchdown search
+     - both streams, harmonic demodulation, statistics and search
+     - reference
+   * - track following
+     - both streams, ``hdemod_en`` low
+     - at most 55% of touchdown search
+   * - heads unloaded
+     - no samples, no wedge strobes
+     - at most 15% of touchdown search
+
+With the gating above, the ungated floor is estimated below 1 mW against
+about 16 mW of touchdown search, and track following at about 45%. These are
+estimates from the plan and are replaced by the placed-netlist figures.
+The levers are gating granularity, operand isolation and word lengths. The
+template count is set by size alone.
