@@ -76,8 +76,9 @@ With ``WEDGES`` = N-1, the predicted index is the previous index plus one,
 modulo N. An index other than the predicted one is reported as anomaly
 cause 2 and is otherwise processed normally. An index of N or more is
 reported as cause 1 and makes the wedge foreign: it reads and writes no
-history and its words are invalid. The first wedge after the reset or
-after ``proc_en`` rises has no prediction and no anomaly of cause 2.
+history and its words are invalid. The first wedge after the reset,
+after ``proc_en`` rises or after a write of ``WEDGES`` has no prediction and
+no anomaly of cause 2.
 Anomaly records arise at T+1.
 
 A revolution tick occurs at each accepted strobe whose index is less than
@@ -387,7 +388,8 @@ later tick, the revolution that the tick closed is evaluated:
 The search never steps without armed thresholds. A clear of the harmonic
 group, or ``hdemod_en`` falling, during wait or dwell sets the heater code
 back to ``td_start`` and returns to wait, with event 4, so the histories
-relearn at the safe starting code. An abort command in wait, dwell or done
+relearn at the safe starting code. A clear captured at edge X changes the
+state at X+1. An abort command in wait, dwell or done
 sets the code to 0, gives event 3 and stops. ``heater_code`` takes a new
 code one edge after the state change, and records of this unit arise at
 the edge of the change.
