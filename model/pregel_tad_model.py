@@ -1,0 +1,1065 @@
+import math
+from collections import deque
+
+import numpy as np
+
+
+# fixed point
+
+def rshr(x, k):
+    if k <= 0:
+        return x * (1 << -k)
+    half = 1 << (k - 1)
+    if isinstance(x, np.ndarray):
+        magnitude = (np.abs(x) + half) >> k
+        return np.where(x < 0, -magnitude, magnitude)
+    magnitude = (abs(x) + half) >> k
+    return -magnitude if x < 0 else magnitude
+
+
+def sat(x, width, signed=True):
+    if signed:
+        low, high = -(1 << (width - 1)), (1 << (width - 1)) - 1
+    else:
+        low, high = 0, (1 << width) - 1
+    if isinstance(x, np.ndarray):
+        return np.clip(x, low, high)
+    return min(max(x, low), high)
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+# quarter-wave table
+
+QUARTER = np.floor(1023 * np.sin(2 * np.pi * (np.arange(256) + 0.5) / 1024) + 0.5).astype(np.int64)
+
+
+def sine(a):
+    a = np.asarray(a, dtype=np.int64) & 1023
+    quadrant = a >> 8
+    i = a & 255
+    value = np.where((quadrant & 1) == 0, QUARTER[i], QUARTER[255 - i])
+    return np.where(quadrant >= 2, -value, value)
+
+
+# register map
+
+ID = 0x000
+CONTROL = 0x001
+TEMPLATE_EN = 0x002
+WEDGES = 0x003
+WEDGE_CFG = 0x004
+ASP_CFG = 0x005
+MF_SHIFT = 0x006
+EXC_CFG = 0x007
+NCO_FTW = 0x008
+HARM_NUM0 = 0x009
+HARM_NUM1 = 0x00A
+HARM_EN = 0x00B
+STATS_CFG = 0x00C
+TD_CODES = 0x00D
+TD_RULE = 0x00E
+TD_CMD = 0x00F
+TD_STATUS = 0x010
+STATUS = 0x011
+LOST = 0x012
+ERRORS = 0x013
+COEF = 0x020
+MEM_ADDR = 0x030
+MEM_WDATA_LO = 0x031
+MEM_WDATA_HI = 0x032
+MEM_CMD = 0x033
+MEM_RDATA_LO = 0x034
+MEM_RDATA_HI = 0x035
+
+ID_VALUE = 0x50544144
+
+WRITE_MASK = {
+    CONTROL: 0x3F,
+    TEMPLATE_EN: 0xF,
+    WEDGES: 0x1FF,
+    WEDGE_CFG: 0xFFFFF7,
+    ASP_CFG: 0xFFFF,
+    MF_SHIFT: 0xFFFF,
+    EXC_CFG: 0xFF,
+    NCO_FTW: 0xFFFFFF,
+    HARM_NUM0: 0x3F3F3F3F,
+    HARM_NUM1: 0x3F3F3F3F,
+    HARM_EN: 0xFF,
+    STATS_CFG: 0x0FFFFFFF,
+    TD_CODES: 0x3FFFFFFF,
+    TD_RULE: 0xFFFFFFFF,
+    MEM_ADDR: 0x71FF,
+    MEM_WDATA_LO: 0xFFFFFFFF,
+    MEM_WDATA_HI: 0xFFFFFFFF,
+}
+for _m in range(16):
+    WRITE_MASK[COEF + _m] = 0xFFFFFFFF
+
+RESET_VALUE = {
+    TEMPLATE_EN: 0x0000000F,
+    WEDGES: 0x000001FF,
+    WEDGE_CFG: 0x00123433,
+    ASP_CFG: 0x00001018,
+    MF_SHIFT: 0x00006666,
+    EXC_CFG: 0x00000040,
+    HARM_NUM0: 0x04030201,
+    HARM_NUM1: 0x08070605,
+    HARM_EN: 0x000000FF,
+    STATS_CFG: 0x00004090,
+    TD_CODES: 0x020FA100,
+    TD_RULE: 0x04010884,
+}
+
+READER, HARMONIC = 0, 1
+CLEARS = {
+    TEMPLATE_EN: (READER,),
+    COEF: (READER,),
+    MF_SHIFT: (READER,),
+    WEDGE_CFG: (READER, HARMONIC),
+    WEDGES: (READER, HARMONIC),
+    NCO_FTW: (HARMONIC,),
+    HARM_NUM0: (HARMONIC,),
+    HARM_NUM1: (HARMONIC,),
+    STATS_CFG: (HARMONIC,),
+}
+
+MEMORIES = ("base", "hmean0", "hmean1", "hvar0", "hvar1", "peak")
+
+# record kinds and touchdown states
+ASPERITY, EXCURSION, CONTACT, TOUCHDOWN, ANOMALY = 1, 2, 3, 4, 5
+IDLE, WAIT, DWELL, DONE, STOPPED = 0, 1, 2, 3, 4
+GENERAL_ORDER = (EXCURSION, CONTACT, TOUCHDOWN, ANOMALY)
+
+# stimulus and expected words
+OP_ECS, OP_RDR, OP_STROBE, OP_TRACK, OP_READY = 0x01, 0x02, 0x03, 0x04, 0x05
+OP_WRITE, OP_READ, OP_POLL, OP_RST, OP_REG_RST, OP_END = 0x06, 0x07, 0x08, 0x09, 0x0A, 0x0C
+KIND_RECORD, KIND_HEATER, KIND_END = 0x01, 0x02, 0x03
+UNKNOWN_CYCLE = 0xFFFFFFFF
+
+# host access slot, long enough for a full four-phase handshake
+ACCESS_CYCLES = 64
+
+
+class Stim:
+    serial_counter = 0
+
+    def __init__(self, cycle, op, **fields):
+        self.cycle = cycle
+        self.op = op
+        self.data = fields.get("data", 0)
+        self.addr = fields.get("addr", 0)
+        self.mask = fields.get("mask", 0xFFFFFFFF)
+        self.retries = fields.get("retries", 0)
+        self.offset = fields.get("offset", 0)
+        self.length = fields.get("length", 0)
+        self.expected = fields.get("expected")
+        Stim.serial_counter += 1
+        self.serial = Stim.serial_counter
+
+    def payload(self):
+        if self.op in (OP_ECS, OP_RDR, OP_STROBE, OP_TRACK, OP_READY):
+            return self.data
+        if self.op == OP_WRITE:
+            return (self.addr << 32) | (self.data & 0xFFFFFFFF)
+        if self.op in (OP_READ, OP_POLL):
+            word = (self.mask << 44) | (self.addr << 32) | ((self.expected or 0) & 0xFFFFFFFF)
+            if self.op == OP_POLL:
+                word |= self.retries << 80
+            return word
+        if self.op in (OP_RST, OP_REG_RST):
+            return (self.offset << 16) | self.length
+        return 0
+
+    def word(self):
+        return "%08x%02x%022x" % (self.cycle, self.op, self.payload())
+
+
+def record_word(cycle, value):
+    return "%08x%02x%06x%016x" % (cycle, KIND_RECORD, 0, value)
+
+
+def heater_word(cycle, value):
+    return "%08x%02x%06x%016x" % (cycle, KIND_HEATER, 0, value)
+
+
+def end_word(cycle):
+    return "%08x%02x%06x%016x" % (cycle, KIND_END, 0, 0)
+
+
+def record_kind(value):
+    return value >> 60
+
+
+class Word:
+    # a history word in use, with the group clear count at its read
+    def __init__(self, group, epoch, valid, fields=None):
+        self.group = group
+        self.epoch = epoch
+        self.valid_at_read = valid
+        self.fields = fields
+
+
+class Wedge:
+    def __init__(self, index, strobe, revolution, foreign, epochs, previous):
+        self.index = index
+        self.strobe = strobe
+        self.revolution = revolution
+        self.foreign = foreign
+        self.epochs = list(epochs)
+        self.previous = previous
+        self.base = None
+        self.peak = None
+        self.harmonic = None
+        self.ecs_count = 0
+        self.rdr_count = 0
+        self.ecs_sum = 0
+        self.rdr_sum = 0
+        self.square_sum = 0
+        self.harmonic_count = 0
+        self.demod_whole = True
+        self.i_sum = np.zeros(8, dtype=np.int64)
+        self.q_sum = np.zeros(8, dtype=np.int64)
+        self.peak_max = [0, 0, 0, 0]
+        self.flagged = [False] * 4
+        self.excursion_seen = False
+
+
+class PregelTad:
+    def __init__(self, period_ns=8.333, write_delay=12, release_skew=0, stage_edges=(1, 3, 14), faults=()):
+        # faults are deliberate departures from the specification, used to show that a case detects them
+        self.faults = set(faults)
+        self.period = period_ns
+        self.write_delay = write_delay
+        self.release_skew = release_skew
+        # edges after capture at which a sample sees word validity and arming: baseline, excursion, asperity compare
+        self.baseline_stage, self.excursion_stage, self.compare_stage = stage_edges
+
+        self.edge = 0
+        self.stimulus = {}
+        self.track_edges = set()
+        self.ready_changes = {}
+        self.ready = 1
+
+        self.host_free = 0
+        self.host_due = {}
+        self.accesses = []
+        self.read_values = {}
+
+        self.windows = []
+        self.window_start = {}
+        self.live_edge = None
+
+        self.memory = {name: [None] * 512 for name in MEMORIES}
+
+        self.transfers = []
+        self.heater_changes = []
+        self.heater_out = 0
+        self.lost_records = []
+        self.arise_log = []
+        self.energy_log = []
+
+        self.early = {}
+        self.late = {}
+        self.arising = {}
+        self._power_on()
+
+    # state
+
+    def _power_on(self):
+        self.regs = {addr: RESET_VALUE.get(addr, 0) for addr in WRITE_MASK}
+        self.lost_general = 0
+        self.lost_asperity = 0
+        self.errors_ecs = 0
+        self.errors_rdr = 0
+        self.errors_wedge = 0
+
+        self.wedge_seen = False
+        self.last_strobe = None
+        self.previous_index = None
+        self.predicted = None
+        self.revolution = 0
+        self.wedge = None
+        self.current_index = 0
+        self.ended = []
+
+        self.epoch = [0, 0]
+        self.valid = [np.zeros(512, dtype=bool), np.zeros(512, dtype=bool)]
+        self.revs = [0, 0]
+
+        self.tracker_ecs = 0
+        self.tracker_rdr = 0
+        self.delay_line = np.zeros(16, dtype=np.int64)
+        self.phase = 0
+        self.last_ecs = None
+        self.last_rdr = None
+
+        self.td_state = IDLE
+        self.heater = 0
+        self.contact_code = 0
+        self.consecutive = 0
+        self.dwell_count = 0
+        self.counting = False
+        self.hot = 0
+
+        self.out = None
+        self.asperity_queue = deque()
+        self.fifo = deque()
+        self.hold = {kind: None for kind in GENERAL_ORDER}
+        self.asperity_source = None
+
+        self.mem_busy_until = -1
+        self.mem_rdata = 0
+
+        self.early.clear()
+        self.late.clear()
+        self.arising.clear()
+
+    def field(self, addr, low, width):
+        return (self.regs[addr] >> low) & ((1 << width) - 1)
+
+    def control(self, bit):
+        return (self.regs[CONTROL] >> bit) & 1
+
+    def armed(self, group):
+        return self.revs[group] >= self.field(WEDGE_CFG, 12, 4) + 1
+
+    def word_valid(self, word):
+        return word is not None and word.valid_at_read and word.epoch == self.epoch[word.group]
+
+    def is_live(self, edge):
+        return self.live_edge is None or edge >= self.live_edge
+
+    # stimulus
+
+    def add(self, stim):
+        if stim.cycle < self.edge:
+            raise ValueError("stimulus at %d added after edge %d" % (stim.cycle, self.edge))
+        op = stim.op
+        if op in (OP_WRITE, OP_READ, OP_POLL):
+            start = max(stim.cycle, self.host_free)
+            self.host_free = start + ACCESS_CYCLES
+            access = {"stim": stim, "start": start, "edge": None}
+            self.accesses.append(access)
+            self.host_due.setdefault(start + self.write_delay, []).append(access)
+            return
+        if op == OP_TRACK:
+            for edge in range(stim.cycle, stim.cycle + stim.data):
+                self.track_edges.add(edge)
+            return
+        if op == OP_READY:
+            self.ready_changes[stim.cycle] = stim.data & 1
+            return
+        if op in (OP_RST, OP_REG_RST):
+            offset_ns = stim.offset / 10.0
+            first = stim.cycle + max(1, math.ceil(offset_ns / self.period - 1e-9))
+            release = stim.cycle + math.floor((offset_ns + stim.length) / self.period) + 1
+            # the register front end is back two reg_clk edges after the release
+            port_live = release + math.ceil(75.0 / self.period) + self.release_skew
+            live = release + 2 + self.release_skew if op == OP_RST else None
+            window = {"first": first, "live": live, "port_live": port_live}
+            self.windows.append(window)
+            self.window_start.setdefault(first, []).append(window)
+            return
+        if op == OP_END:
+            return
+        self.stimulus.setdefault(stim.cycle, []).append(stim)
+
+    def run(self, until):
+        while self.edge < until:
+            self._step(self.edge)
+            self.edge += 1
+
+    # edge
+
+    def _step(self, edge):
+        if edge in self.ready_changes:
+            self.ready = self.ready_changes[edge]
+
+        for window in self.window_start.get(edge, []):
+            self._window_start(window, edge)
+        live = self.is_live(edge)
+
+        for access in self.host_due.pop(edge, []):
+            self._access(access, edge)
+
+        if live:
+            if edge in self.track_edges:
+                self._clear(READER, edge)
+                self._clear(HARMONIC, edge)
+
+            for action in self.early.pop(edge, []):
+                action(edge)
+
+            events = self.stimulus.pop(edge, [])
+            for stim in events:
+                if stim.op == OP_STROBE:
+                    self._strobe(edge, stim.data & 0x1FF)
+            for stim in events:
+                if stim.op == OP_ECS:
+                    self._capture(edge, True, stim.data & 0xFFF)
+                elif stim.op == OP_RDR:
+                    self._capture(edge, False, stim.data & 0x3FF)
+
+            for action in self.late.pop(edge, []):
+                action(edge)
+
+            self._event_unit(edge)
+        else:
+            self.stimulus.pop(edge, None)
+            self.early.pop(edge, None)
+            self.late.pop(edge, None)
+            self.arising.pop(edge, None)
+
+        if self.heater != self.heater_out:
+            self.heater_out = self.heater
+            self.heater_changes.append({"edge": edge + 1, "value": self.heater, "async": False})
+
+    def _later(self, table, edge, action):
+        table.setdefault(edge, []).append(action)
+
+    def _window_start(self, window, edge):
+        if window["live"] is not None:
+            self._reset(edge, window["live"])
+        # the host holds a request that was not acknowledged, so it is served again
+        for access in self.accesses:
+            if access.get("edge") is not None and access["edge"] <= edge < access["start"] + 40:
+                access["edge"] = None
+                self._postpone(access, window["port_live"])
+
+    def _reset(self, edge, live):
+        for wedge in self.ended + ([self.wedge] if self.wedge else []):
+            self._forget(wedge, (READER, HARMONIC))
+        self._power_on()
+        self.live_edge = max(live, self.live_edge or 0)
+        if self.heater_out != 0:
+            self.heater_out = 0
+            self.heater_changes.append({"edge": edge, "value": 0, "async": True})
+
+    # register port
+
+    def _postpone(self, access, live):
+        effect = live + self.write_delay
+        self.host_due.setdefault(effect, []).append(access)
+        self.host_free = max(self.host_free, effect - self.write_delay + ACCESS_CYCLES)
+
+    def _access(self, access, edge):
+        blocked = None
+        for window in self.windows:
+            if window["first"] <= edge < window["port_live"]:
+                blocked = max(blocked or 0, window["port_live"])
+        if blocked is not None:
+            self._postpone(access, blocked)
+            return
+        stim = access["stim"]
+        access["edge"] = edge
+        if stim.op == OP_WRITE:
+            self._write(stim.addr, stim.data & 0xFFFFFFFF, edge)
+        else:
+            self.read_values[stim.serial] = self._read(stim.addr, edge)
+
+    def _read(self, addr, edge):
+        if addr == ID:
+            return ID_VALUE
+        if addr == TD_STATUS:
+            return self.td_state | (self.heater << 3) | (self.contact_code << 13)
+        if addr == STATUS:
+            value = int(self.armed(READER)) | (int(self.armed(HARMONIC)) << 1)
+            value |= (self.revs[READER] << 2) | (self.revs[HARMONIC] << 6)
+            value |= (self.current_index << 10) | (int(self.wedge is not None) << 19)
+            return value
+        if addr == LOST:
+            return self.lost_general | (self.lost_asperity << 16)
+        if addr == ERRORS:
+            return self.errors_ecs | (self.errors_rdr << 8) | (self.errors_wedge << 16)
+        if addr == MEM_CMD:
+            return int(edge <= self.mem_busy_until)
+        if addr == MEM_RDATA_LO:
+            return None if self.mem_rdata is None else self.mem_rdata & 0xFFFFFFFF
+        if addr == MEM_RDATA_HI:
+            return None if self.mem_rdata is None else self.mem_rdata >> 32
+        if addr in WRITE_MASK:
+            return self.regs[addr]
+        return 0
+
+    def _write(self, addr, data, edge):
+        if addr == LOST:
+            self.lost_general = self.lost_asperity = 0
+            return
+        if addr == ERRORS:
+            self.errors_ecs = self.errors_rdr = self.errors_wedge = 0
+            return
+        if addr == TD_CMD:
+            self._command(data, edge)
+            return
+        if addr == MEM_CMD:
+            if edge > self.mem_busy_until and data & 3:
+                self._window(bool(data & 2), edge)
+            return
+        if addr not in WRITE_MASK:
+            return
+        old = self.regs[addr]
+        self.regs[addr] = data & WRITE_MASK[addr]
+        if addr == CONTROL:
+            self._control_change(old, self.regs[addr], edge)
+            return
+        register = COEF if COEF <= addr < COEF + 16 else addr
+        groups = CLEARS.get(register, ())
+        if ("no_clear", register) in self.faults:
+            groups = ()
+        for group in groups:
+            self._clear(group, edge)
+
+    def _control_change(self, old, new, edge):
+        rose = new & ~old
+        fell = old & ~new
+        if rose & 1:
+            self.wedge_seen = False
+            self.last_strobe = None
+            self.previous_index = None
+            self.predicted = None
+        if fell & 1:
+            if self.wedge is not None:
+                self._forget(self.wedge, (READER, HARMONIC))
+            self.wedge = None
+        if rose & 2 and ("no_clear", CONTROL) not in self.faults:
+            self._clear(HARMONIC, edge)
+        if fell & 2:
+            if self.wedge is not None:
+                self.wedge.demod_whole = False
+            if self.td_state in (WAIT, DWELL):
+                self._restart_search(edge)
+
+    def _window(self, write, edge):
+        select = self.field(MEM_ADDR, 12, 3)
+        index = self.field(MEM_ADDR, 0, 9)
+        if select >= len(MEMORIES):
+            return
+        name = MEMORIES[select]
+        self.mem_busy_until = edge + 1
+        if write:
+            if name == "peak":
+                self.memory[name][index] = self.regs[MEM_WDATA_LO]
+            else:
+                self.memory[name][index] = self.regs[MEM_WDATA_LO] | (self.regs[MEM_WDATA_HI] << 32)
+        else:
+            self.mem_rdata = self.memory[name][index]
+
+    # history groups
+
+    def _clear(self, group, edge):
+        self.epoch[group] += 1
+        self.valid[group][:] = False
+        self.revs[group] = 0
+        for wedge in self.ended:
+            if wedge.strobe_end + 40 >= edge:
+                if "late_writeback" in self.faults and group == READER and edge > wedge.strobe_end \
+                        and getattr(wedge, "reader_done", False) and not wedge.foreign:
+                    self.valid[group][wedge.index] = True
+                    wedge.late_fault = True
+                else:
+                    self._forget(wedge, (group,))
+        if self.wedge is not None:
+            self._forget(self.wedge, (group,))
+        if group == HARMONIC:
+            self.phase = 0
+            if self.td_state in (WAIT, DWELL):
+                self._restart_search(edge)
+
+    def _forget(self, wedge, groups):
+        # a discarded wedge may or may not have reached its memory words
+        if wedge.foreign:
+            return
+        names = []
+        if READER in groups:
+            names += ["base", "peak"]
+        if HARMONIC in groups:
+            names += ["hmean0", "hmean1", "hvar0", "hvar1"]
+        for name in names:
+            self.memory[name][wedge.index] = None
+
+    # wedges
+
+    def _strobe(self, edge, index):
+        if not self.control(0):
+            return
+        if self.last_strobe is not None and edge - self.last_strobe < 64:
+            self._anomaly(edge, 3, self.predicted if self.predicted is not None else 0)
+            return
+
+        count = self.regs[WEDGES] + 1
+        cause = 0
+        if index >= count:
+            cause = 1
+        elif self.predicted is not None and index != self.predicted:
+            cause = 2
+        predicted = self.predicted if self.predicted is not None else 0
+        tick = self.previous_index is not None and index <= self.previous_index
+
+        old = self.wedge
+        if old is not None:
+            old.strobe_end = edge
+            self._write_base(old, edge)
+            self.ended = [w for w in self.ended if w.strobe_end + 41 >= edge] + [old]
+
+        if tick:
+            self.revolution = (self.revolution + 1) % 16
+            self.revs = [min(15, r + 1) for r in self.revs]
+            if self.td_state == WAIT and self.armed(HARMONIC):
+                self._enter_dwell()
+            if self.td_state in (WAIT, DWELL):
+                self._later(self.late, edge + 41, self._search_tick)
+
+        new = Wedge(index, edge, self.revolution, index >= count, self.epoch, old)
+        new.base = self._read_word(READER, "base", new)
+        self.wedge = new
+        self.current_index = index
+        self.wedge_seen = True
+        self.last_strobe = edge
+        self.previous_index = index
+        self.predicted = index + 1 if index + 1 < count else 0
+        if not self.control(1):
+            new.demod_whole = False
+
+        self._later(self.late, edge + 14, lambda e, o=old, n=new: self._finish_peak(o, n, e))
+        self._later(self.late, edge + 40, lambda e, o=old, n=new: self._finish_harmonic(o, n, e))
+
+        if cause:
+            self._anomaly(edge, cause, predicted)
+
+    def _anomaly(self, edge, cause, predicted):
+        self.errors_wedge = min(255, self.errors_wedge + 1)
+        if self.control(5):
+            payload = (cause << 45) | predicted
+            self._arise(edge + 1, self._record(ANOMALY, self.current_index, self.revolution, payload))
+
+    def _read_word(self, group, name, wedge):
+        if wedge.foreign:
+            return Word(group, self.epoch[group], False)
+        valid = bool(self.valid[group][wedge.index]) and wedge.epochs[group] == self.epoch[group]
+        value = self.memory[name][wedge.index]
+        if valid and value is None:
+            raise RuntimeError("valid history word %s[%d] with unknown contents" % (name, wedge.index))
+        return Word(group, self.epoch[group], valid, value)
+
+    def _complete(self, wedge, group):
+        size = 1 << self.field(WEDGE_CFG, 0, 3)
+        if wedge.foreign or wedge.epochs[group] != self.epoch[group]:
+            return False
+        if group == READER:
+            return wedge.ecs_count >= size and wedge.rdr_count >= size
+        return wedge.demod_whole and wedge.harmonic_count >= size
+
+    def _write_base(self, wedge, edge):
+        wedge.reader_done = self._complete(wedge, READER)
+        if not wedge.reader_done:
+            return
+        size_log = self.field(WEDGE_CFG, 0, 3)
+        base_shift = self.field(WEDGE_CFG, 4, 4)
+        mean_ecs = sat(rshr(wedge.ecs_sum * 256, size_log), 20)
+        mean_rdr = sat(rshr(wedge.rdr_sum * 1024, size_log), 20)
+        square = sat(rshr(wedge.square_sum, size_log), 24, False)
+        word = wedge.base
+        if self.word_valid(word):
+            b_ecs, b_rdr, q = unpack_base(word.fields)
+            b_ecs = sat(b_ecs + rshr(mean_ecs - b_ecs, base_shift), 20)
+            b_rdr = sat(b_rdr + rshr(mean_rdr - b_rdr, base_shift), 20)
+            q = sat(q + rshr(square - q, base_shift), 24, False)
+        else:
+            b_ecs, b_rdr, q = mean_ecs, mean_rdr, square
+        self.memory["base"][wedge.index] = pack_base(b_ecs, b_rdr, q)
+        wedge.base_written = self.memory["base"][wedge.index]
+        self.valid[READER][wedge.index] = True
+
+    def _finish_peak(self, old, new, edge):
+        if old is not None and getattr(old, "reader_done", False):
+            if old.epochs[READER] != self.epoch[READER] and not getattr(old, "late_fault", False):
+                self._forget(old, (READER,))
+            else:
+                enables = self.field(TEMPLATE_EN, 0, 4)
+                shift = self.field(WEDGE_CFG, 20, 4)
+                word = old.peak
+                valid = self.word_valid(word)
+                stored = unpack_peak(word.fields) if valid else [0, 0, 0, 0]
+                result = []
+                for t in range(4):
+                    if not (enables >> t) & 1:
+                        result.append(0)
+                    elif not valid:
+                        result.append(old.peak_max[t])
+                    elif old.flagged[t]:
+                        result.append(stored[t])
+                    else:
+                        result.append(sat(stored[t] + rshr(old.peak_max[t] - stored[t], shift), 8, False))
+                self.memory["peak"][old.index] = pack_peak(result)
+        if new.foreign:
+            new.peak = Word(READER, new.base.epoch, False)
+        else:
+            new.peak = Word(READER, new.base.epoch, new.base.valid_at_read, self.memory["peak"][new.index])
+
+    def _finish_harmonic(self, old, new, edge):
+        if old is not None and not old.foreign:
+            if old.epochs[HARMONIC] != self.epoch[HARMONIC]:
+                self._forget(old, (HARMONIC,))
+            elif self._complete(old, HARMONIC):
+                self._statistics(old, edge)
+        if self.wedge is new:
+            new.harmonic = self._read_word(HARMONIC, "hmean0", new)
+            if new.harmonic.valid_at_read:
+                new.harmonic.fields = [self.memory[name][new.index] for name in ("hmean0", "hmean1", "hvar0", "hvar1")]
+        else:
+            new.harmonic = Word(HARMONIC, -1, False)
+
+    def _statistics(self, wedge, edge):
+        size_log = self.field(WEDGE_CFG, 0, 3)
+        stats_shift = self.field(WEDGE_CFG, 16, 4)
+        k2 = self.field(STATS_CFG, 0, 8)
+        floor = self.field(STATS_CFG, 8, 16)
+        energy_shift = self.field(STATS_CFG, 24, 4)
+
+        i_q = sat(rshr(wedge.i_sum, size_log + 6), 16)
+        q_q = sat(rshr(wedge.q_sum, size_log + 6), 16)
+        energy = sat(rshr(i_q * i_q + q_q * q_q, 12 + energy_shift), 16, False)
+
+        word = wedge.harmonic
+        valid = self.word_valid(word)
+        if valid:
+            mean = unpack_slots(word.fields[0], word.fields[1])
+            var = unpack_slots(word.fields[2], word.fields[3])
+        else:
+            mean = np.zeros(8, dtype=np.int64)
+            var = np.zeros(8, dtype=np.int64)
+        d = energy - mean
+        var_floor = np.maximum(var, floor)
+        cross = (d > 0) & (d * d > k2 * var_floor * 16)
+        if not (valid and self.armed(HARMONIC) and self.control(1)):
+            cross[:] = False
+
+        if valid:
+            new_mean = sat(mean + rshr(d, stats_shift), 16, False)
+            new_var = sat(var + rshr(sat(rshr(d * d, 8), 27, False) - var, stats_shift), 16, False)
+            new_mean = np.where(cross, mean, new_mean)
+            new_var = np.where(cross, var, new_var)
+        else:
+            new_mean = energy.copy()
+            new_var = np.zeros(8, dtype=np.int64)
+        self.memory["hmean0"][wedge.index], self.memory["hmean1"][wedge.index] = pack_slots(new_mean)
+        self.memory["hvar0"][wedge.index], self.memory["hvar1"][wedge.index] = pack_slots(new_var)
+        self.valid[HARMONIC][wedge.index] = True
+
+        mask = 0
+        for j in range(8):
+            if cross[j]:
+                mask |= 1 << j
+        mask &= self.field(HARM_EN, 0, 8)
+        wedge.energy = energy
+        wedge.contact_mask = mask
+        self.energy_log.append((edge, wedge.index, energy))
+        if mask:
+            lowest = (mask & -mask).bit_length() - 1
+            if self.control(4):
+                payload = (mask << 39) | int(energy[lowest])
+                self._arise(edge, self._record(CONTACT, wedge.index, wedge.revolution, payload))
+            if self.td_state == DWELL and self.counting and wedge.index < self.field(TD_RULE, 23, 9):
+                self.hot += 1
+
+    # samples
+
+    def _capture(self, edge, ecs, data):
+        if not self.control(0) or not self.wedge_seen or self.wedge is None:
+            return
+        last = self.last_ecs if ecs else self.last_rdr
+        if last is not None and edge - last < 8:
+            if ecs:
+                self.errors_ecs = min(255, self.errors_ecs + 1)
+            else:
+                self.errors_rdr = min(255, self.errors_rdr + 1)
+            return
+        if ecs:
+            self.last_ecs = edge
+        else:
+            self.last_rdr = edge
+
+        wedge = self.wedge
+        if edge - wedge.strobe < 8:
+            source = wedge.previous
+            base = source.base if source is not None else None
+            peak_of = source
+        else:
+            base = wedge.base
+            peak_of = wedge
+        if ecs:
+            number = min(255, wedge.ecs_count)
+            wedge.ecs_count += 1
+            sample = signed(data, 12)
+            action = lambda e: self._ecs_sample(wedge, base, sample, number, edge, e)
+        else:
+            number = min(255, wedge.rdr_count)
+            wedge.rdr_count += 1
+            sample = signed(data, 10)
+            action = lambda e: self._rdr_sample(wedge, base, peak_of, sample, number, edge, e)
+        stage = self.baseline_stage
+        if stage == 0:
+            action(edge)
+        else:
+            self._later(self.early, edge + stage, action)
+
+    def _baseline(self, word, position):
+        if not self.word_valid(word):
+            return 0
+        return unpack_base(word.fields)[position]
+
+    def _ecs_sample(self, wedge, word, sample, number, capture, edge):
+        size = 1 << self.field(WEDGE_CFG, 0, 3)
+        track_shift = max(1, self.field(WEDGE_CFG, 8, 4))
+        d = sample * 256 - self._baseline(word, 0) - self.tracker_ecs
+        residual = sat(rshr(d, 8), 13)
+        self.tracker_ecs = sat(self.tracker_ecs + rshr(d, track_shift), 20)
+        if number < size:
+            wedge.ecs_sum += sample
+            wedge.square_sum += residual * residual
+
+        if self.control(1):
+            phi = self.phase
+            self.phase = (self.phase + self.field(NCO_FTW, 0, 24)) & 0xFFFFFF
+            if wedge.harmonic_count < size:
+                harmonics = np.array([self.field(HARM_NUM0 + j // 4, 8 * (j % 4), 6) for j in range(8)], dtype=np.int64)
+                angle = ((harmonics * phi) & 0xFFFFFF) >> 14
+                e = sat(rshr(residual, 1), 12)
+                wedge.i_sum += e * sine(angle + 256)
+                wedge.q_sum += e * sine(angle)
+                wedge.harmonic_count += 1
+        else:
+            wedge.demod_whole = False
+
+        check = lambda e: self._excursion(wedge, word, residual, number, capture, e)
+        self._at(capture + self.excursion_stage, edge, check)
+
+    def _at(self, target, edge, action):
+        if target <= edge:
+            action(edge)
+        else:
+            self._later(self.late, target, action)
+
+    def _excursion(self, wedge, word, residual, number, capture, edge):
+        if not (self.word_valid(word) and self.armed(READER)):
+            return
+        q = unpack_base(word.fields)[2]
+        square = residual * residual
+        if square * 16 <= self.field(EXC_CFG, 0, 8) * q:
+            return
+        if wedge.excursion_seen:
+            return
+        wedge.excursion_seen = True
+        if self.control(3):
+            payload = (number << 35) | sat(square, 24, False)
+            self._arise(capture + 4, self._record(EXCURSION, wedge.index, wedge.revolution, payload))
+
+    def _rdr_sample(self, wedge, word, peak_of, sample, number, capture, edge):
+        size = 1 << self.field(WEDGE_CFG, 0, 3)
+        track_shift = max(1, self.field(WEDGE_CFG, 8, 4))
+        d = sample * 1024 - self._baseline(word, 1) - self.tracker_rdr
+        residual = sat(rshr(d, 10), 11)
+        self.tracker_rdr = sat(self.tracker_rdr + rshr(d, track_shift), 20)
+        if number < size:
+            wedge.rdr_sum += sample
+
+        self.delay_line[1:] = self.delay_line[:-1].copy()
+        self.delay_line[0] = residual
+        enables = self.field(TEMPLATE_EN, 0, 4)
+        magnitudes = []
+        for t in range(4):
+            if not (enables >> t) & 1:
+                magnitudes.append(0)
+                continue
+            coef = self.coefficients(t)
+            acc = int(np.dot(coef, self.delay_line))
+            shift = self.field(MF_SHIFT, 4 * t, 4)
+            magnitudes.append(min(255, rshr(abs(acc), 8 + shift)))
+            wedge.peak_max[t] = max(wedge.peak_max[t], magnitudes[t])
+
+        check = lambda e: self._asperity(wedge, peak_of, magnitudes, number, capture, e)
+        self._at(capture + self.compare_stage, edge, check)
+
+    def coefficients(self, template):
+        taps = []
+        for m in range(4):
+            word = self.regs[COEF + 4 * template + m]
+            for b in range(4):
+                taps.append(signed(word >> (8 * b), 8))
+        return np.array(taps, dtype=np.int64)
+
+    def _asperity(self, wedge, peak_of, magnitudes, number, capture, edge):
+        word = peak_of.peak if peak_of is not None else None
+        if not (self.word_valid(word) and self.armed(READER)):
+            return
+        stored = unpack_peak(word.fields)
+        gain = self.field(ASP_CFG, 0, 8)
+        margin = self.field(ASP_CFG, 8, 8)
+        enables = self.field(TEMPLATE_EN, 0, 4)
+        mask = 0
+        for t in range(4):
+            threshold = min(511, rshr(stored[t] * gain, 4) + margin)
+            if (enables >> t) & 1 and magnitudes[t] > threshold:
+                mask |= 1 << t
+                wedge.flagged[t] = True
+        if mask and self.control(2):
+            payload = (mask << 43) | (number << 35)
+            for t in range(4):
+                payload |= magnitudes[t] << (8 * t)
+            self._arise(capture + 16, self._record(ASPERITY, wedge.index, wedge.revolution, payload))
+
+    # touchdown
+
+    def _command(self, data, edge):
+        if data & 2:
+            if self.td_state in (WAIT, DWELL, DONE):
+                self.heater = 0
+                self.td_state = STOPPED
+                self._touchdown_record(edge, 3, 0)
+            return
+        if data & 1 and self.control(1) and self.td_state in (IDLE, DONE, STOPPED):
+            self.heater = self.field(TD_CODES, 0, 10)
+            self.td_state = WAIT
+            self.consecutive = self.dwell_count = self.hot = 0
+            self.counting = False
+            if self.armed(HARMONIC):
+                self._enter_dwell()
+
+    def _enter_dwell(self):
+        self.td_state = DWELL
+        self.counting = False
+        self.consecutive = self.dwell_count = self.hot = 0
+
+    def _restart_search(self, edge):
+        self.heater = self.field(TD_CODES, 0, 10)
+        self.td_state = WAIT
+        self.consecutive = self.dwell_count = self.hot = 0
+        self.counting = False
+        self._touchdown_record(edge, 4, 0)
+
+    def _search_tick(self, edge):
+        if self.td_state != DWELL:
+            return
+        if not self.counting:
+            self.counting = True
+            self.hot = 0
+            return
+        hot = self.hot >= self.field(TD_RULE, 14, 9)
+        self.hot = 0
+        self.consecutive = self.consecutive + 1 if hot else 0
+        if self.consecutive >= self.field(TD_RULE, 10, 4):
+            self.contact_code = self.heater
+            self.heater = max(0, self.heater - self.field(TD_CODES, 20, 10))
+            self.td_state = DONE
+            self._touchdown_record(edge, 1, self.contact_code)
+            return
+        self.dwell_count += 1
+        if self.dwell_count >= self.field(TD_RULE, 6, 4):
+            code = self.heater + self.field(TD_RULE, 0, 6)
+            self.dwell_count = self.consecutive = 0
+            if code > self.field(TD_CODES, 10, 10):
+                self.heater = 0
+                self.td_state = STOPPED
+                self._touchdown_record(edge, 2, 0)
+            else:
+                self.heater = code
+
+    def _touchdown_record(self, edge, event, code):
+        payload = (event << 44) | (code << 10) | self.heater
+        self._arise(edge, self._record(TOUCHDOWN, self.current_index, self.revolution, payload))
+
+    # event unit
+
+    def _record(self, kind, index, revolution, payload):
+        return (kind << 60) | ((revolution & 15) << 56) | ((index & 0x1FF) << 47) | payload
+
+    def _arise(self, edge, value):
+        self.arising.setdefault(edge, []).append(value)
+        self.arise_log.append(edge)
+
+    def _event_unit(self, edge):
+        arising = self.arising.pop(edge, [])
+        if self.out is None and not self.asperity_queue and not self.fifo and self.asperity_source is None \
+                and not arising and all(v is None for v in self.hold.values()):
+            return
+        if self.out is not None and self.ready:
+            self.transfers.append({"edge": edge, "value": self.out[0], "arise": self.out[1]})
+            self.out = None
+        queue_before = len(self.asperity_queue)
+        fifo_before = len(self.fifo)
+        pending = self.asperity_source
+        self.asperity_source = None
+        if self.out is None:
+            if self.asperity_queue:
+                self.out = self.asperity_queue.popleft()
+            elif pending is not None:
+                self.out = pending
+                pending = None
+            elif self.fifo and self.fifo[0][2] < edge:
+                value, arise, _ = self.fifo.popleft()
+                self.out = (value, arise)
+        if pending is not None:
+            if queue_before < 4:
+                self.asperity_queue.append(pending)
+            else:
+                self.lost_asperity = min(0xFFFF, self.lost_asperity + 1)
+                self.lost_records.append({"value": pending[0], "arise": pending[1]})
+
+        for kind in GENERAL_ORDER:
+            held = self.hold[kind]
+            if held is not None:
+                self.hold[kind] = None
+                if fifo_before < 16:
+                    self.fifo.append((held[0], held[1], edge))
+                else:
+                    self.lost_general = min(0xFFFF, self.lost_general + 1)
+                    self.lost_records.append({"value": held[0], "arise": held[1]})
+                break
+
+        for value in arising:
+            kind = record_kind(value)
+            if kind == ASPERITY:
+                self.asperity_source = (value, edge)
+            elif self.hold[kind] is not None:
+                self.lost_general = min(0xFFFF, self.lost_general + 1)
+                self.lost_records.append({"value": value, "arise": edge})
+            else:
+                self.hold[kind] = (value, edge)
+
+
+# word packing
+
+def pack_base(b_ecs, b_rdr, q):
+    return (b_ecs & 0xFFFFF) | ((b_rdr & 0xFFFFF) << 20) | ((q & 0xFFFFFF) << 40)
+
+
+def unpack_base(word):
+    return signed(word, 20), signed(word >> 20, 20), (word >> 40) & 0xFFFFFF
+
+
+def pack_peak(values):
+    word = 0
+    for t, value in enumerate(values):
+        word |= (int(value) & 0xFF) << (8 * t)
+    return word
+
+
+def unpack_peak(word):
+    return [(word >> (8 * t)) & 0xFF for t in range(4)]
+
+
+def pack_slots(values):
+    low = high = 0
+    for j in range(4):
+        low |= (int(values[j]) & 0xFFFF) << (16 * j)
+        high |= (int(values[4 + j]) & 0xFFFF) << (16 * j)
+    return low, high
+
+
+def unpack_slots(low, high):
+    return np.array([(low >> (16 * j)) & 0xFFFF for j in range(4)] + [(high >> (16 * j)) & 0xFFFF for j in range(4)],
+                    dtype=np.int64)

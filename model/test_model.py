@@ -1,0 +1,85 @@
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pregel_tad_model as pm  # noqa: E402
+from pregel_tad_model import rshr, sat, sine, QUARTER  # noqa: E402
+
+
+class Arithmetic(unittest.TestCase):
+    def test_rshr(self):
+        self.assertEqual(rshr(5, 1), 3)
+        self.assertEqual(rshr(-5, 1), -3)
+        self.assertEqual(rshr(-1, 1), -1)
+        self.assertEqual(rshr(-6, 2), -2)
+        self.assertEqual(rshr(-3, 2), -1)
+        self.assertEqual(rshr(-5, 2), -1)
+        self.assertEqual(rshr(7, 0), 7)
+        self.assertEqual(rshr(3, -2), 12)
+        self.assertEqual(list(rshr(np.array([-6, -5, 5, 6]), 2)), [-2, -1, 1, 2])
+
+    def test_sat(self):
+        self.assertEqual(sat(40000, 16), 32767)
+        self.assertEqual(sat(-40000, 16), -32768)
+        self.assertEqual(sat(-5, 8, False), 0)
+        self.assertEqual(sat(300, 8, False), 255)
+        self.assertEqual(sat(524288, 20), 524287)
+
+    def test_sine_table(self):
+        self.assertEqual(QUARTER[0], 3)
+        self.assertEqual(QUARTER[10], 66)
+        self.assertEqual(QUARTER[255], 1023)
+        self.assertEqual(list(sine([0, 10, 256, 512, 768 + 10])), [3, 66, 1023, -3, -QUARTER[245]])
+
+
+def configured(writes):
+    model = pm.PregelTad()
+    model.add(pm.Stim(2, pm.OP_RST, offset=40, length=104))
+    cycle = 40
+    for addr, data in writes:
+        model.add(pm.Stim(cycle, pm.OP_WRITE, addr=addr, data=data))
+        cycle += pm.ACCESS_CYCLES
+    return model, cycle
+
+
+class Datapath(unittest.TestCase):
+    def test_matched_filter(self):
+        # with taps 100 and -50 at shift 3, samples 100 and 200 leave residuals 100 and 194
+        model, cycle = configured([(pm.COEF, 0x0000CE64), (pm.MF_SHIFT, 0x3), (pm.TEMPLATE_EN, 1), (pm.CONTROL, 1)])
+        model.add(pm.Stim(cycle, pm.OP_STROBE, data=0))
+        model.add(pm.Stim(cycle + 5, pm.OP_RDR, data=100))
+        model.add(pm.Stim(cycle + 13, pm.OP_RDR, data=200))
+        model.run(cycle + 20)
+        self.assertEqual(list(model.delay_line[:3]), [194, 100, 0])
+        self.assertEqual(model.tracker_rdr, rshr(100 * 1024, 4) + rshr(198400, 4))
+        self.assertEqual(model.wedge.peak_max[0], 7)
+
+    def test_statistics(self):
+        model = pm.PregelTad()
+        model.regs[pm.CONTROL] = 0x13
+        model.regs[pm.STATS_CFG] = pm.RESET_VALUE[pm.STATS_CFG]
+        model.revs[pm.HARMONIC] = 4
+        wedge = pm.Wedge(0, 0, 0, False, model.epoch, None)
+        wedge.i_sum[:3] = [2000 * 512, 4000 * 512, 0]
+        wedge.q_sum[:3] = [1000 * 512, 0, 0]
+        means = np.array([1000, 1000, 1002, 0, 0, 0, 0, 0])
+        variances = np.array([100, 100, 100, 0, 0, 0, 0, 0])
+        wedge.harmonic = pm.Word(pm.HARMONIC, model.epoch[pm.HARMONIC], True,
+                                 list(pm.pack_slots(means)) + list(pm.pack_slots(variances)))
+        model._statistics(wedge, 100)
+
+        self.assertEqual(list(wedge.energy[:3]), [1221, 3906, 0])
+        self.assertEqual(wedge.contact_mask, 0x02)
+        mean = pm.unpack_slots(model.memory["hmean0"][0], model.memory["hmean1"][0])
+        var = pm.unpack_slots(model.memory["hvar0"][0], model.memory["hvar1"][0])
+        self.assertEqual(list(mean[:3]), [1055, 1000, 751])
+        self.assertEqual(list(var[:3]), [123, 100, 1056])
+        self.assertEqual(model.arising[100], [(3 << 60) | (0x02 << 39) | 3906])
+
+
+if __name__ == "__main__":
+    unittest.main()
