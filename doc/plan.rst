@@ -79,7 +79,11 @@ reported as cause 1 and makes the wedge foreign: it reads and writes no
 history and its words are invalid. The first wedge after the reset,
 after ``proc_en`` rises or after a write of ``WEDGES`` has no prediction and
 no anomaly of cause 2.
-Anomaly records arise at T+1.
+A foreign wedge leaves the previous accepted index in place for the next
+prediction and tick. Anomaly records arise at T+1 and carry the new wedge
+for causes 1 and 2 and the current wedge for cause 3. ``ERRORS`` counts
+every anomaly, whether or not its record is enabled. When ``proc_en`` falls,
+the open wedge is dropped without a write-back.
 
 A revolution tick occurs at each accepted strobe whose index is less than
 or equal to the previous accepted index. With one wedge per revolution,
@@ -178,6 +182,9 @@ A group is armed when its revolutions since the clear, counted in ticks
 and saturating at 15, reach ``learn_revs`` + 1. The first tick after a
 clear closes a partial revolution, so arming needs ``learn_revs`` whole
 revolutions. Detection on a word needs the word valid and its group armed.
+For a sample captured at C, the validity and arming are those at C+1 for
+the baseline, at C+3 for the excursion test and at C+14 for the asperity
+compare.
 
 Baseline
 --------
@@ -214,7 +221,8 @@ ECS excursion
 For an ECS sample whose base word is valid with the reader group armed, the
 excursion flag is ``r^2 * 16 > exc_gain * q`` in raw integers (r^2 at 22
 fraction bits, ``exc_gain`` u(8,4), q u(24,22)). The first flagged sample
-of a wedge gives an excursion record, which arises at C+4 for a sample at
+of a wedge, counted whether or not records are enabled, gives an
+excursion record, which arises at C+4 for a sample at
 C, with the squared residual saturated to u(24,22).
 
 Matched filters
@@ -255,7 +263,8 @@ wedge. At the write-back, a template that flagged in the wedge keeps its
 stored peak, so a recurring asperity stays above the threshold on the next
 revolution. Otherwise, with a valid word
 ``P' = sat(P + rshr(peak - P, peak_shift), 8)``, and with an invalid word
-``P' = peak``. A disabled template writes 0.
+``P' = peak``, even for a template that flagged. A disabled template
+writes 0.
 
 Reader path timing
 ~~~~~~~~~~~~~~~~~~
@@ -384,6 +393,11 @@ later tick, the revolution that the tick closed is evaluated:
    the code steps by ``td_step`` and both counts return to zero. A step
    past ``td_limit`` instead sets the heater code to 0, gives event 2 and
    stops.
+
+Contact must be seen at one code, so ``td_consec`` must not exceed
+``td_dwell``. Wait moves to dwell at the first edge at which the harmonic
+group is armed with ``hdemod_en`` set, and the evaluation of the tick that
+armed the group is the first one in dwell.
 
 The search never steps without armed thresholds. A clear of the harmonic
 group, or ``hdemod_en`` falling, during wait or dwell sets the heater code
