@@ -136,7 +136,7 @@ Changes to the plan
        wedge still running, so odd and even revolutions form two histories
      - serious
      - no prefetch: each memory writes back the ended wedge and then reads
-       the new one inside T to T+40, and samples before T+8 use the
+       the new one inside T to T+40, and samples before T+16 use the
        previous words; a clear makes every word in use or in flight invalid
      - ``test=wedges`` and ``test=clears``
    * - AR-2

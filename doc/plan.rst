@@ -78,9 +78,10 @@ cause 2 and is otherwise processed normally. An index of N or more is
 reported as cause 1 and makes the wedge foreign: it reads and writes no
 history and its words are invalid. The first wedge after the reset,
 after ``proc_en`` rises or after a write of ``WEDGES`` has no prediction and
-no anomaly of cause 2.
-A foreign wedge leaves the previous accepted index in place for the next
-prediction and tick. Anomaly records arise at T+1 and carry the new wedge
+no anomaly of cause 2. The first wedge after the reset or after ``proc_en``
+rises is not a tick.
+A foreign index counts as the previous index for the next prediction and
+tick, so the prediction after it is 0. Anomaly records arise at T+1 and carry the new wedge
 for causes 1 and 2 and the current wedge for cause 3. ``ERRORS`` counts
 every anomaly, whether or not its record is enabled. When ``proc_en`` falls,
 the open wedge is dropped without a write-back.
@@ -140,12 +141,20 @@ immediately preceding result. No prefetch and no forwarding path is
 needed. The exact cycles inside the window are the implementation's,
 within these rules:
 
-- every sample at T+8 or later uses the base and peak words of n;
-- every sample from T to T+7 uses the words of o, although it belongs to n
-  (at 15 MS/s that is at most one sample of each stream);
+- every sample at T+16 or later uses the base and peak words of n;
+- every sample from T to T+15 uses the words of o, although it belongs to n
+  (at 15 MS/s that is at most two samples of each stream);
 - wedge o's contact decision uses o's mean and variance words, and its
   contact record arises at T+40;
 - all writes of o are done by T+40.
+
+The switch at T+16 follows from the base memory. Its word for o holds the
+mean square of a sample captured as late as T-1, whose square enters the
+wedge sum at T+4 and gives the new word at T+9. The write of o and then the
+read of n put n's word in use at T+16, with one cycle to spare for the host
+window. In the implementation the base memory writes at T+12 and reads at
+T+14, the peak memory writes at T+18 and reads at T+25, and the harmonic
+memories write at T+39 and read at T+40.
 
 The macros power up with arbitrary contents, so each group has a
 history-valid vector of 512 bits. A word read from a wedge whose bit is
@@ -182,9 +191,10 @@ A group is armed when its revolutions since the clear, counted in ticks
 and saturating at 15, reach ``learn_revs`` + 1. The first tick after a
 clear closes a partial revolution, so arming needs ``learn_revs`` whole
 revolutions. Detection on a word needs the word valid and its group armed.
-For a sample captured at C, the validity and arming are those at C+1 for
-the baseline, at C+3 for the excursion test and at C+14 for the asperity
-compare.
+A sample captured at C keeps, through its pipeline, the validity and
+arming that stand after edge C, so a clear captured at C already applies
+to it and a later clear does not. A wedge's contact decision uses the
+arming that stood before the tick of the strobe that ends it.
 
 Baseline
 --------
