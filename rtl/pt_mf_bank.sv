@@ -1,0 +1,191 @@
+module pt_mf_bank #(
+  parameter int NUM_TEMPLATES = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         res_valid,
+  input  logic [10:0]                  res_data,
+  input  logic [NUM_TEMPLATES-1:0]     template_en,
+  input  logic [NUM_TEMPLATES*128-1:0] coef,
+  input  logic [NUM_TEMPLATES*4-1:0]   mf_shift,
+  output logic                         mag_valid,
+  output logic [NUM_TEMPLATES*8-1:0]   mag
+);
+
+  // tap sequence
+  logic [2:0] tap;
+  logic       mac;
+  logic       last_tap;
+  logic       first_tap;
+  logic       sum_step;
+  logic       mag_step;
+  logic       control_clk;
+
+  assign last_tap = (tap == 3'd7);
+  assign first_tap = (tap == 3'd1);
+
+  pt_clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  (res_valid | mac | sum_step | mag_step | mag_valid),
+    .scan_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  // the tap index rests at 7 between samples to hold the multiplier operands still
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap <= 3'd7;
+      mac <= 1'b0;
+      sum_step <= 1'b0;
+      mag_step <= 1'b0;
+      mag_valid <= 1'b0;
+    end else begin
+      if (res_valid) begin
+        tap <= 3'd0;
+      end else if (!last_tap) begin
+        tap <= tap + 3'd1;
+      end
+      mac <= res_valid | (mac & !last_tap);
+      sum_step <= mac & last_tap;
+      mag_step <= sum_step;
+      mag_valid <= mag_step;
+    end
+  end
+
+  // delay line
+  logic        delay_clk;
+  logic [10:0] delay [16];
+  logic [10:0] delay_low;
+  logic [10:0] delay_high;
+
+  pt_clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  (res_valid),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        delay[k] <= '0;
+      end
+    end else begin
+      delay[0] <= res_data;
+      for (int k = 1; k < 16; k++) begin
+        delay[k] <= delay[k-1];
+      end
+    end
+  end
+
+  assign delay_low = delay[{1'b0, tap}];
+  assign delay_high = delay[{1'b1, tap}];
+
+  // lane sum and magnitude clocks, shared by all templates
+  logic sum_clk;
+  logic mag_clk;
+
+  pt_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (sum_step),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  pt_clock_gate u_mag_gate (
+    .clk     (clk),
+    .enable  (mag_step),
+    .scan_en (scan_en),
+    .gclk    (mag_clk)
+  );
+
+  for (genvar t = 0; t < NUM_TEMPLATES; t++) begin : g_template
+
+    logic lane_clk;
+
+    pt_clock_gate u_lane_gate (
+      .clk     (clk),
+      .enable  (template_en[t] & mac),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    // operand isolation
+    logic signed [10:0] data_low;
+    logic signed [10:0] data_high;
+    logic signed [7:0]  coef_low;
+    logic signed [7:0]  coef_high;
+
+    assign data_low = template_en[t] ? delay_low : 11'd0;
+    assign data_high = template_en[t] ? delay_high : 11'd0;
+    assign coef_low = template_en[t] ? coef[t*128 + {1'b0, tap}*8 +: 8] : 8'd0;
+    assign coef_high = template_en[t] ? coef[t*128 + {1'b1, tap}*8 +: 8] : 8'd0;
+
+    // mac lanes
+    logic signed [18:0] product_low;
+    logic signed [18:0] product_high;
+    logic signed [21:0] accumulator_low;
+    logic signed [21:0] accumulator_high;
+    logic signed [21:0] base_low;
+    logic signed [21:0] base_high;
+
+    assign base_low = first_tap ? 22'sd0 : accumulator_low;
+    assign base_high = first_tap ? 22'sd0 : accumulator_high;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_low <= '0;
+        product_high <= '0;
+        accumulator_low <= '0;
+        accumulator_high <= '0;
+      end else begin
+        product_low <= 19'(data_low) * 19'(coef_low);
+        product_high <= 19'(data_high) * 19'(coef_high);
+        accumulator_low <= base_low + 22'(product_low);
+        accumulator_high <= base_high + 22'(product_high);
+      end
+    end
+
+    // lane sum with the last products
+    logic signed [22:0] lane_sum;
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_sum <= '0;
+      end else begin
+        lane_sum <= 23'(accumulator_low) + 23'(product_low) + 23'(accumulator_high) + 23'(product_high);
+      end
+    end
+
+    // magnitude, rounded half away from zero
+    logic [3:0]  shift;
+    logic        negative;
+    logic [22:0] half;
+    logic [14:0] rounded;
+    logic [14:0] magnitude;
+    logic [14:0] scaled;
+    logic [7:0]  level;
+    logic [7:0]  result;
+
+    assign shift = mf_shift[t*4 +: 4];
+    assign negative = lane_sum[22];
+    assign half = 23'd128 << shift;
+    assign rounded = 15'((lane_sum + (negative ? ~half : half)) >> 8);
+    assign magnitude = rounded ^ {15{negative}};
+    assign scaled = magnitude >> shift;
+    assign level = (scaled[14:8] != 7'd0) ? 8'd255 : scaled[7:0];
+
+    always_ff @(posedge mag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result <= '0;
+      end else begin
+        result <= template_en[t] ? level : 8'd0;
+      end
+    end
+
+    assign mag[t*8 +: 8] = result;
+
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+module pt_sram_512x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [8:0]  address,
+  input  logic        host_select,
+  input  logic [63:0] datapath_data,
+  input  logic [63:0] host_data,
+  input  logic        capture,
+  output logic [63:0] data
+);
+
+  logic [63:0] write_data;
+  logic [63:0] read_data;
+
+  assign write_data = host_select ? host_data : datapath_data;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  ({64{1'b0}}),
+    .A_BIST_BM   ({64{1'b0}})
+  );
+
+  // capture register, straight from the macro outputs
+  logic capture_clk;
+
+  pt_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    data <= read_data;
+  end
+
+endmodule
