@@ -1,0 +1,5 @@
+run,commit,stage,templates,cells,util_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
+synth-4t,387718a,synth,4,36036,,,,,,,1473006,first synthesis with constraints
+trial-4t,387718a,synth,4,36297,,,,,,,1473356,area only
+trial-3t,387718a,synth,3,34035,,,,,,,1443308,area only
+trial-2t,387718a,synth,2,31886,,,,,,,1415241,area only
