@@ -478,7 +478,8 @@ Records
    * - wedge anomaly
      - [46:45] cause: 1 index not below the wedges per revolution, 2 index
        other than the predicted one, 3 strobe less than 64 cycles after
-       the previous one (ignored); [8:0] the predicted index
+       the previous one (ignored); [8:0] the predicted index, or 0 when the
+       wedge has no prediction
 
 The wedge index and revolution count of a record are those of the wedge to
 which the sample belongs, or of the wedge that ended, for contact records.

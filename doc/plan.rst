@@ -148,6 +148,10 @@ within these rules:
   contact record arises at T+40;
 - all writes of o are done by T+40.
 
+When no wedge ends at T because ``proc_en`` fell after the last accepted
+strobe, the samples from T to T+15 use the words of the dropped wedge. For
+the first wedge after the reset, these samples see invalid words.
+
 The switch at T+16 follows from the base memory. Its word for o holds the
 mean square of a sample captured as late as T-1, whose square enters the
 wedge sum at T+4 and gives the new word at T+9. The write of o and then the
@@ -314,8 +318,9 @@ Harmonic demodulation
 
 ``pt_hdemod`` runs only while ``hdemod_en`` is set. A phase accumulator phi
 of u(24,24) advances by ``NCO_FTW`` after each accepted ECS sample, and is
-reset by ``rst_n`` and by each harmonic clear. For slot j with harmonic
-number h_j, the sample at phase phi uses::
+reset by ``rst_n`` and by each harmonic clear. The first ECS sample
+captured at or after the edge of the clear uses phi = 0. For slot j with
+harmonic number h_j, the sample at phase phi uses::
 
     a_j = ((h_j * phi) mod 2^24) >> 14        10-bit phase
     sin = S(a_j), cos = S((a_j + 256) mod 1024)

@@ -226,17 +226,16 @@ class Wedge:
         self.peak_max = [0, 0, 0, 0]
         self.flagged = [False] * 4
         self.excursion_seen = False
+        self.harmonic_armed = False
 
 
 class PregelTad:
-    def __init__(self, period_ns=8.333, write_delay=12, release_skew=0, stage_edges=(1, 3, 14), faults=()):
+    def __init__(self, period_ns=8.333, write_delay=12, release_skew=0, faults=()):
         # faults are deliberate departures from the specification, used to show that a case detects them
         self.faults = set(faults)
         self.period = period_ns
         self.write_delay = write_delay
         self.release_skew = release_skew
-        # edges after capture at which a sample sees word validity and arming: baseline, excursion, asperity compare
-        self.baseline_stage, self.excursion_stage, self.compare_stage = stage_edges
 
         self.edge = 0
         self.stimulus = {}
@@ -283,6 +282,7 @@ class PregelTad:
         self.predicted = None
         self.revolution = 0
         self.wedge = None
+        self.dropped = None
         self.current_index = 0
         self.ended = []
 
@@ -506,6 +506,8 @@ class PregelTad:
         if addr == CONTROL:
             self._control_change(old, self.regs[addr], edge)
             return
+        if addr == WEDGES:
+            self.predicted = None
         register = COEF if COEF <= addr < COEF + 16 else addr
         groups = CLEARS.get(register, ())
         if ("no_clear", register) in self.faults:
@@ -518,12 +520,12 @@ class PregelTad:
         fell = old & ~new
         if rose & 1:
             self.wedge_seen = False
-            self.last_strobe = None
             self.previous_index = None
             self.predicted = None
         if fell & 1:
             if self.wedge is not None:
                 self._forget(self.wedge, (READER, HARMONIC))
+            self.dropped = self.wedge
             self.wedge = None
         if rose & 2 and ("no_clear", CONTROL) not in self.faults:
             self._clear(HARMONIC, edge)
@@ -566,8 +568,7 @@ class PregelTad:
             self._forget(self.wedge, (group,))
         if group == HARMONIC:
             self.phase = 0
-            if self.td_state in (WAIT, DWELL):
-                self._restart_search(edge)
+            self._later(self.early, edge + 1, self._clear_restart)
 
     def _forget(self, wedge, groups):
         # a discarded wedge may or may not have reached its memory words
@@ -602,6 +603,7 @@ class PregelTad:
         old = self.wedge
         if old is not None:
             old.strobe_end = edge
+            old.harmonic_armed = self.armed(HARMONIC)
             self._write_base(old, edge)
             self.ended = [w for w in self.ended if w.strobe_end + 41 >= edge] + [old]
 
@@ -613,7 +615,9 @@ class PregelTad:
             if self.td_state in (WAIT, DWELL):
                 self._later(self.late, edge + 41, self._search_tick)
 
-        new = Wedge(index, edge, self.revolution, index >= count, self.epoch, old)
+        # a dropped wedge leaves its words in use for the start of the next one
+        new = Wedge(index, edge, self.revolution, index >= count, self.epoch, old if old is not None else self.dropped)
+        self.dropped = None
         new.base = self._read_word(READER, "base", new)
         self.wedge = new
         self.current_index = index
@@ -735,7 +739,7 @@ class PregelTad:
         d = energy - mean
         var_floor = np.maximum(var, floor)
         cross = (d > 0) & (d * d > k2 * var_floor * 16)
-        if not (valid and self.armed(HARMONIC) and self.control(1)):
+        if not (valid and wedge.harmonic_armed and self.control(1)):
             cross[:] = False
 
         if valid:
@@ -783,36 +787,35 @@ class PregelTad:
         else:
             self.last_rdr = edge
 
+        # samples up to T+15 still use the words of the wedge that ended at T
         wedge = self.wedge
-        if edge - wedge.strobe < 8:
+        if edge - wedge.strobe < 16:
             source = wedge.previous
             base = source.base if source is not None else None
-            peak_of = source
+            peak = source.peak if source is not None else None
         else:
             base = wedge.base
-            peak_of = wedge
+            peak = wedge.peak
+
+        # validity and arming as they stand after the capture edge follow the sample through its pipeline
+        armed = self.armed(READER)
+        base = base if self.word_valid(base) else None
+        peak = peak if self.word_valid(peak) else None
         if ecs:
             number = min(255, wedge.ecs_count)
             wedge.ecs_count += 1
-            sample = signed(data, 12)
-            action = lambda e: self._ecs_sample(wedge, base, sample, number, edge, e)
+            self._ecs_sample(wedge, base, armed, signed(data, 12), number, edge)
         else:
             number = min(255, wedge.rdr_count)
             wedge.rdr_count += 1
-            sample = signed(data, 10)
-            action = lambda e: self._rdr_sample(wedge, base, peak_of, sample, number, edge, e)
-        stage = self.baseline_stage
-        if stage == 0:
-            action(edge)
-        else:
-            self._later(self.early, edge + stage, action)
+            self._rdr_sample(wedge, base, peak, armed, signed(data, 10), number, edge)
 
     def _baseline(self, word, position):
-        if not self.word_valid(word):
+        if word is None:
             return 0
         return unpack_base(word.fields)[position]
 
-    def _ecs_sample(self, wedge, word, sample, number, capture, edge):
+    def _ecs_sample(self, wedge, word, armed, sample, number, capture):
         size = 1 << self.field(WEDGE_CFG, 0, 3)
         track_shift = max(1, self.field(WEDGE_CFG, 8, 4))
         d = sample * 256 - self._baseline(word, 0) - self.tracker_ecs
@@ -835,17 +838,10 @@ class PregelTad:
         else:
             wedge.demod_whole = False
 
-        check = lambda e: self._excursion(wedge, word, residual, number, capture, e)
-        self._at(capture + self.excursion_stage, edge, check)
+        self._excursion(wedge, word, armed, residual, number, capture)
 
-    def _at(self, target, edge, action):
-        if target <= edge:
-            action(edge)
-        else:
-            self._later(self.late, target, action)
-
-    def _excursion(self, wedge, word, residual, number, capture, edge):
-        if not (self.word_valid(word) and self.armed(READER)):
+    def _excursion(self, wedge, word, armed, residual, number, capture):
+        if word is None or not armed:
             return
         q = unpack_base(word.fields)[2]
         square = residual * residual
@@ -858,7 +854,7 @@ class PregelTad:
             payload = (number << 35) | sat(square, 24, False)
             self._arise(capture + 4, self._record(EXCURSION, wedge.index, wedge.revolution, payload))
 
-    def _rdr_sample(self, wedge, word, peak_of, sample, number, capture, edge):
+    def _rdr_sample(self, wedge, word, peak, armed, sample, number, capture):
         size = 1 << self.field(WEDGE_CFG, 0, 3)
         track_shift = max(1, self.field(WEDGE_CFG, 8, 4))
         d = sample * 1024 - self._baseline(word, 1) - self.tracker_rdr
@@ -881,8 +877,7 @@ class PregelTad:
             magnitudes.append(min(255, rshr(abs(acc), 8 + shift)))
             wedge.peak_max[t] = max(wedge.peak_max[t], magnitudes[t])
 
-        check = lambda e: self._asperity(wedge, peak_of, magnitudes, number, capture, e)
-        self._at(capture + self.compare_stage, edge, check)
+        self._asperity(wedge, peak, armed, magnitudes, number, capture)
 
     def coefficients(self, template):
         taps = []
@@ -892,9 +887,8 @@ class PregelTad:
                 taps.append(signed(word >> (8 * b), 8))
         return np.array(taps, dtype=np.int64)
 
-    def _asperity(self, wedge, peak_of, magnitudes, number, capture, edge):
-        word = peak_of.peak if peak_of is not None else None
-        if not (self.word_valid(word) and self.armed(READER)):
+    def _asperity(self, wedge, word, armed, magnitudes, number, capture):
+        if word is None or not armed:
             return
         stored = unpack_peak(word.fields)
         gain = self.field(ASP_CFG, 0, 8)
@@ -933,6 +927,10 @@ class PregelTad:
         self.td_state = DWELL
         self.counting = False
         self.consecutive = self.dwell_count = self.hot = 0
+
+    def _clear_restart(self, edge):
+        if self.td_state in (WAIT, DWELL):
+            self._restart_search(edge)
 
     def _restart_search(self, edge):
         self.heater = self.field(TD_CODES, 0, 10)

@@ -62,8 +62,8 @@ class Datapath(unittest.TestCase):
         model = pm.PregelTad()
         model.regs[pm.CONTROL] = 0x13
         model.regs[pm.STATS_CFG] = pm.RESET_VALUE[pm.STATS_CFG]
-        model.revs[pm.HARMONIC] = 4
         wedge = pm.Wedge(0, 0, 0, False, model.epoch, None)
+        wedge.harmonic_armed = True
         wedge.i_sum[:3] = [2000 * 512, 4000 * 512, 0]
         wedge.q_sum[:3] = [1000 * 512, 0, 0]
         means = np.array([1000, 1000, 1002, 0, 0, 0, 0, 0])

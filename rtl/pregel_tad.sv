@@ -109,6 +109,7 @@ module pregel_tad (
   logic [511:0] coef;
   logic         write_clear_reader;
   logic         write_clear_harm;
+  logic         wedges_write;
   logic         asp_cfg_write;
   logic         cmd_start;
   logic         cmd_abort;
@@ -186,6 +187,7 @@ module pregel_tad (
     .coef               (coef),
     .write_clear_reader (write_clear_reader),
     .write_clear_harm   (write_clear_harm),
+    .wedges_write       (wedges_write),
     .asp_cfg_write      (asp_cfg_write),
     .cmd_start          (cmd_start),
     .cmd_abort          (cmd_abort),
@@ -266,6 +268,7 @@ module pregel_tad (
     .anomaly_rec_en     (anomaly_rec_en),
     .write_clear_reader (write_clear_reader),
     .write_clear_harm   (write_clear_harm),
+    .wedges_write       (wedges_write),
     .wedge_start        (wedge_start),
     .wedge_seen         (wedge_seen),
     .wedge_open         (wedge_open),

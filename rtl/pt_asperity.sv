@@ -231,8 +231,9 @@ module pt_asperity (
     .gclk    (result_clk)
   );
 
+  // a template keeps its stored peak only when that word is valid
   always_ff @(posedge difference_clk) begin
-    keep <= flagged;
+    keep <= flagged & {4{word_valid}};
     update_valid <= word_valid;
   end
 

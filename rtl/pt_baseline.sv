@@ -196,6 +196,7 @@ module pt_baseline (
   end
 
   // sample strobes through the stages, and wedge boundaries as registered pulses
+  logic sum_boundary;
   logic square_boundary;
   logic exc_boundary;
   logic ecs_stage2;
@@ -235,7 +236,6 @@ module pt_baseline (
   end
 
   // wedge sums, one edge after the samples and the strobe
-  logic               sum_boundary;
   logic signed [19:0] ecs_sum;
   logic signed [17:0] rdr_sum;
   logic signed [17:0] rdr_sum_closed;

@@ -54,6 +54,7 @@ module pt_hdemod (
 
   // wedge tracking
   logic       accept;
+  logic       clear_last;
   logic       wedge_open;
   logic       wedge_intact;
   logic       wedge_parity;
@@ -65,7 +66,9 @@ module pt_hdemod (
   logic       integrate;
   logic       closing_complete;
 
-  assign accept = res_valid & enable;
+  // samples captured in the two edges before a clear arrive after it and are dropped, so the phase
+  // restarts with the first sample captured at or after the clear
+  assign accept = res_valid & enable & !clear & !clear_last;
   assign open_next = wedge_close | (wedge_open & !clear);
   assign parity_next = wedge_parity ^ wedge_close;
   assign count_base = wedge_close ? 8'd0 : sample_count;
@@ -77,7 +80,7 @@ module pt_hdemod (
 
   pt_clock_gate u_wedge_gate (
     .clk     (clk),
-    .enable  (wedge_close | clear | integrate | (wedge_intact & !enable)),
+    .enable  (wedge_close | clear | clear_last | integrate | (wedge_intact & !enable)),
     .scan_en (scan_en),
     .gclk    (wedge_clk)
   );
@@ -88,7 +91,9 @@ module pt_hdemod (
       wedge_intact <= 1'b0;
       wedge_parity <= 1'b0;
       sample_count <= '0;
+      clear_last <= 1'b0;
     end else begin
+      clear_last <= clear;
       wedge_open <= open_next;
       wedge_intact <= wedge_close ? enable : (wedge_intact & enable);
       wedge_parity <= parity_next;

@@ -42,6 +42,7 @@ module pt_regs (
   output logic [511:0] coef,
   output logic         write_clear_reader,
   output logic         write_clear_harm,
+  output logic         wedges_write,
   output logic         asp_cfg_write,
   output logic         cmd_start,
   output logic         cmd_abort,
@@ -213,6 +214,9 @@ module pt_regs (
 
     assign coef[w*32 +: 32] = taps;
   end
+
+  // a WEDGES write ends the index prediction at the edge that stores the new value
+  assign wedges_write = store & (address == AddressWedges);
 
   // write side effects, one cycle at the write edge
   logic clears_reader;

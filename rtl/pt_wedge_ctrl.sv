@@ -12,6 +12,7 @@ module pt_wedge_ctrl (
   input  logic         anomaly_rec_en,
   input  logic         write_clear_reader,
   input  logic         write_clear_harm,
+  input  logic         wedges_write,
   output logic         wedge_start,
   output logic         wedge_seen,
   output logic         wedge_open,
@@ -125,6 +126,7 @@ module pt_wedge_ctrl (
   end
 
   // prediction and anomalies
+  logic       predicting;
   logic [8:0] predicted;
   logic       foreign;
   logic       mismatch;
@@ -133,7 +135,7 @@ module pt_wedge_ctrl (
 
   assign predicted = (wedge_index >= wedges) ? 9'd0 : wedge_index + 9'd1;
   assign foreign = (servo_index > wedges);
-  assign mismatch = wedge_open & !foreign & (servo_index != predicted);
+  assign mismatch = predicting & !foreign & (servo_index != predicted);
   assign tick = wedge_start & wedge_open & (servo_index <= wedge_index);
   assign anomaly = ignored | (wedge_start & (foreign | mismatch));
 
@@ -154,7 +156,7 @@ module pt_wedge_ctrl (
     end else begin
       anomaly_cause <= 2'd2;
     end
-    anomaly_predicted <= wedge_open ? predicted : 9'd0;
+    anomaly_predicted <= predicting ? predicted : 9'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,7 +186,7 @@ module pt_wedge_ctrl (
 
   pt_clock_gate u_wedge_gate (
     .clk     (clk),
-    .enable  (wedge_start | clear_reader | clear_harm | (wedge_open & !proc_en)),
+    .enable  (wedge_start | clear_reader | clear_harm | wedges_write | (wedge_open & !proc_en)),
     .scan_en (scan_en),
     .gclk    (wedge_clk)
   );
@@ -192,6 +194,7 @@ module pt_wedge_ctrl (
   always_ff @(posedge wedge_clk or negedge rst_n) begin
     if (!rst_n) begin
       wedge_open <= 1'b0;
+      predicting <= 1'b0;
       wedge_index <= '0;
       wedge_foreign <= 1'b0;
       revolution <= '0;
@@ -209,6 +212,7 @@ module pt_wedge_ctrl (
       close_harm_discard <= 1'b0;
     end else begin
       wedge_open <= wedge_start | (wedge_open & proc_en);
+      predicting <= (wedge_start | (predicting & proc_en)) & !wedges_write;
       revolution <= revolution + {3'd0, tick};
       if (revs_reader != 4'd15 || clear_reader) begin
         revs_reader <= revs_reader_next;
