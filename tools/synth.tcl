@@ -5,14 +5,8 @@ set rtl_files $::env(RTL_FILES)
 
 set_thread_count $common(threads)
 
-read_liberty $common(stdcell_lib_slow)
-foreach macro $common(macros) {
-  read_liberty $common(sram_dir)/lib/${macro}_slow_1p08V_125C.lib
-}
-read_lef $common(tech_lef) $common(stdcell_lef)
-foreach macro $common(macros) {
-  read_lef $common(sram_dir)/lef/${macro}.lef
-}
+read_liberty {*}$common(libs_slow)
+read_lef $common(tech_lef) $common(stdcell_lef) {*}$common(macro_lefs)
 set_dont_use $common(dont_use)
 
 # the signoff rtl check pairs registers by name, so constant and equal registers stay
@@ -21,7 +15,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $common(top) $rtl_files
-read_sdc -read_dir /opt/signoff $synth(sdc)
+read_sdc -read_dir /opt/signoff $common(sdc)
 
 synthesize -stages $out_dir/stages
 report_results
