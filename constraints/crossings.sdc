@@ -2,9 +2,9 @@
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks reg_clk] -to [get_clocks clk]
 # the register-port handshake crosses through two-flop synchronizers, so hold between the clocks is meaningless
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# read data and the acknowledge toggle are held in clk registers until the reg_clk side has sampled them
+# read data and the acknowledge level are held in clk registers until the reg_clk side has sampled them
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks reg_clk]
-# read data and the acknowledge toggle cross through a synchronizer, so hold between the clocks is meaningless
+# read data and the acknowledge level cross through a synchronizer, so hold between the clocks is meaningless
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # both resets assert asynchronously and release through reset synchronizers
