@@ -3,8 +3,8 @@ source flow/libraries.tcl
 
 read_lef $common(tech_lef)
 read_lef $common(stdcell_lef)
-foreach macro $common(macros) {
-  read_lef $common(sram_dir)/lef/${macro}.lef
+foreach lef $common(macro_lefs) {
+  read_lef $lef
 }
 read_verilog $::env(STAGE_INPUT)
 link_design $common(top)
@@ -112,7 +112,7 @@ foreach inst [list $hmean0 $hmean1 $hvar0 $hvar1 $peak $base] {
   set box [$inst getBBox]
   set right [expr {double([$box xMax]) / $dbu}]
   set top [expr {double([$box yMax]) / $dbu}]
-  if {$right + $halo > $core_right + 1e-6} {
+  if {$right > $core_right + 1e-6} {
     error "floorplan: [$inst getName] ends past the core"
   }
   if {$top + $halo > $keepout_bottom && $right + $halo > $keepout_left} {
@@ -168,9 +168,11 @@ proc place_edge_pins {ports edge layer start end} {
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_full_name [get_ports $pattern]]] {
-      lappend names $port
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_full_name $port]
     }
+    lappend names {*}[lsort -dictionary $matched]
   }
   return $names
 }
@@ -195,7 +197,8 @@ place_edge_pins [port_names {scan_*}] west $floorplan(pin_hor_layer) $channel_bo
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
-  if {![[$bterm getBPins] ne "" && [$bterm getFirstPinPlacementStatus] ne "NONE"]} {
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
     lappend unplaced [$bterm getName]
   }
 }

@@ -1,0 +1,566 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+
+# targets of the specification and the plan
+START_UTILIZATION_PCT = 53.0
+START_UTILIZATION_TOLERANCE = 1.0
+PLACED_UTILIZATION_MAX_PCT = 62.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.05
+KEEPOUT_UM = 250.0
+KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3")
+HALO_UM = 20.0
+CHANNEL_UM = (160.0, 180.0)
+LAYER_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+SIGNAL_TOP_LAYER = "TopMetal1"
+SUPPLY_PIN_LAYER = "TopMetal2"
+CLK_CHAINS = 7
+REG_CLK_CHAIN = 7
+
+# DEF orientations: R0 is N, MX is FS
+MACROS = {
+    "u_mem_hmean0": ("N", "north"),
+    "u_mem_hmean1": ("N", "north"),
+    "u_mem_hvar0": ("FS", "channel"),
+    "u_mem_hvar1": ("FS", "channel"),
+    "u_mem_peak": ("FS", "south"),
+    "u_mem_base": ("FS", "south"),
+}
+PIN_SIDES = [
+    ("afe_*", "south"),
+    ("heater_*", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+    ("servo_*", "west"),
+    ("evt_*", "west"),
+    ("reg_*", "west"),
+    ("scan_*", "west"),
+]
+
+CLOCK_GATE = "sg13g2_slgcp_1"
+SCAN_FLOP = "sg13g2_sdf*"
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def read_settings(path):
+    script = (
+        f"source {{{path}}}\n"
+        "foreach group [lsort [info globals]] {\n"
+        "  if {![array exists ::$group]} continue\n"
+        "  foreach key [lsort [array names ::$group]] {\n"
+        "    puts \"$group\\t$key\\t[string trim [regsub -all {\\s+} [set ::${group}($key)] { }]]\"\n"
+        "  }\n"
+        "}\n"
+    )
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    settings = {}
+    for line in result.stdout.splitlines():
+        group, key, value = line.split("\t", 2)
+        settings[(group, key)] = value
+    return settings
+
+
+def tcl_list(value):
+    return value.split()
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    macro = None
+    if not sizes:
+        raise SystemExit("check_floorplan: no cell sizes in the LEF files")
+    return sizes
+
+
+def read_def(path):
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "shapes": [], "vias": {}}
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise SystemExit(f"check_floorplan: {path} has no units or die area")
+    scale = float(units.group(1))
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count, _, step, _ = match.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale))
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    for statement in section("VIAS").split(";"):
+        head = re.match(r"\s*- (\S+)", statement)
+        if head:
+            layers = set(re.findall(r"\b(Metal\d|TopMetal\d)\b", statement))
+            design["vias"][head.group(1)] = layers
+
+    for statement in section("COMPONENTS").split(";"):
+        match = re.match(r"\s*- (\S+) (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if match:
+            name = match.group(1).replace("\\", "")
+            design["components"][name] = {
+                "master": match.group(2),
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) / scale if place else None,
+                "y": int(place.group(3)) / scale if place else None,
+                "orient": place.group(4) if place else None,
+                "raw": (int(place.group(2)), int(place.group(3))) if place else None,
+            }
+
+    for statement in section("PINS").split(";\n"):
+        match = re.match(r"\s*- (\S+) \+ NET (\S+)", statement)
+        if not match:
+            continue
+        special = "+ SPECIAL" in statement
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        places = re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        name = match.group(1).replace("\\", "")
+        design["pins"][name] = {"special": special, "shapes": []}
+        for (layer, x1, y1, x2, y2), (px, py, _) in zip(layers, places or [("0", "0", "N")] * len(layers)):
+            box = (
+                (int(px) + min(int(x1), int(x2))) / scale,
+                (int(py) + min(int(y1), int(y2))) / scale,
+                (int(px) + max(int(x1), int(x2))) / scale,
+                (int(py) + max(int(y1), int(y2))) / scale,
+            )
+            design["pins"][name]["shapes"].append((layer, box))
+        if places:
+            design["pins"][name]["at"] = (int(places[0][0]) / scale, int(places[0][1]) / scale)
+
+    for statement in section("BLOCKAGES").split(";"):
+        match = re.search(r"- (LAYER (\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if match:
+            kind = match.group(2) or "PLACEMENT"
+            design["blockages"].append((kind, tuple(int(value) / scale for value in match.groups()[2:])))
+
+    for kind in ("SPECIALNETS", "NETS"):
+        for statement in section(kind).split(";\n"):
+            head = re.match(r"\s*- (\S+)", statement)
+            if not head:
+                continue
+            net = head.group(1)
+            for wire in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+                tokens = wire.replace("(", " ( ").replace(")", " ) ").split()
+                if not tokens:
+                    continue
+                layer = tokens[0]
+                width = 0.0
+                if kind == "SPECIALNETS" and len(tokens) > 1 and tokens[1].isdigit():
+                    width = int(tokens[1]) / scale
+                points = []
+                index = 0
+                while index < len(tokens):
+                    if tokens[index] == "(":
+                        end = tokens.index(")", index)
+                        values = tokens[index + 1:end]
+                        if len(values) >= 2:
+                            last = points[-1] if points else (0.0, 0.0)
+                            x = last[0] if values[0] == "*" else int(values[0]) / scale
+                            y = last[1] if values[1] == "*" else int(values[1]) / scale
+                            points.append((x, y))
+                        index = end + 1
+                    elif tokens[index] in design["vias"] and points:
+                        x, y = points[-1]
+                        for via_layer in design["vias"][tokens[index]]:
+                            design["shapes"].append((kind, net, via_layer, (x, y, x, y)))
+                        index += 1
+                    else:
+                        index += 1
+                for start, end in zip(points, points[1:]):
+                    half = width / 2
+                    box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                           max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+                    design["shapes"].append((kind, net, layer, box))
+                if len(points) == 1:
+                    x, y = points[0]
+                    design["shapes"].append((kind, net, layer, (x, y, x, y)))
+    return design
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(");") + 2:]
+    instances = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\((.*?)\);", body, re.M | re.S):
+        master, name, connections = match.groups()
+        if master in ("input", "output", "inout", "wire", "assign", "module"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
+            pins[pin] = net.replace("\\", "").strip()
+        instances[name.replace("\\", "")] = (master, pins)
+    if not instances:
+        raise SystemExit(f"check_floorplan: no instances in {path}")
+    assigns = {}
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
+        assigns[left.replace("\\", "")] = right.replace("\\", "")
+    return instances, assigns
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--synth-netlist", required=True)
+    parser.add_argument("--settings", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    report = Report()
+
+    def setting(group, key):
+        if (group, key) not in settings:
+            raise SystemExit(f"check_floorplan: {arguments.settings} sets no {group}({key})")
+        return settings[(group, key)]
+
+    lef_files = [setting("common", "stdcell_lef")] + tcl_list(setting("common", "macro_lefs"))
+    sizes = read_lef_sizes(lef_files)
+    design = read_def(arguments.def_file)
+    instances, assigns = read_netlist(arguments.netlist)
+    synthesized, _ = read_netlist(arguments.synth_netlist)
+
+    # settings against the targets
+    utilization = float(setting("floorplan", "utilization")) * 100.0
+    aspect = float(setting("floorplan", "aspect"))
+    halo = float(setting("floorplan", "halo"))
+    keepout = float(setting("floorplan", "keepout"))
+    keepout_layers = tcl_list(setting("floorplan", "keepout_layers"))
+    signal_top = setting("common", "signal_layers").split("-")[-1]
+    chains = int(setting("scan", "clk_chains"))
+    reg_chain = int(setting("scan", "reg_clk_chain"))
+    faults = []
+    if abs(utilization - START_UTILIZATION_PCT) > 1e-6:
+        faults.append(f"utilization {utilization:g}%")
+    if abs(aspect - ASPECT) > 1e-6:
+        faults.append(f"aspect {aspect:g}")
+    if halo < HALO_UM:
+        faults.append(f"halo {halo:g} um")
+    if keepout != KEEPOUT_UM:
+        faults.append(f"keep-out {keepout:g} um")
+    if set(KEEPOUT_LAYERS) - set(keepout_layers):
+        faults.append(f"keep-out layers {' '.join(keepout_layers)}")
+    if signal_top not in LAYER_ORDER or LAYER_ORDER.index(signal_top) > LAYER_ORDER.index(SIGNAL_TOP_LAYER):
+        faults.append(f"signal layers up to {signal_top}")
+    if setting("pdn", "pin_layer") != SUPPLY_PIN_LAYER:
+        faults.append(f"supply pins on {setting('pdn', 'pin_layer')}")
+    if chains != CLK_CHAINS or reg_chain != REG_CLK_CHAIN:
+        faults.append(f"{chains} clk chains, reg_clk chain {reg_chain}")
+    report.check("settings", not faults, "; ".join(faults) or "utilization, aspect, halo, keep-out, layers and chains as planned")
+
+    # outline and utilization
+    die = design["die"]
+    margin_x = float(setting("floorplan", "core_margin_x"))
+    margin_y = float(setting("floorplan", "core_margin_y"))
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    rows_inside = all(core[0] - 1e-6 <= x and right <= core[2] + 1e-6 and core[1] - 1e-6 <= y < core[3]
+                      for x, y, right in design["rows"])
+    report.check("core", rows_inside and bool(design["rows"]),
+                 f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {len(design['rows'])} rows")
+    unknown = sorted({master for master, _ in synthesized.values() if master not in sizes})
+    if unknown:
+        raise SystemExit(f"check_floorplan: no LEF size for {', '.join(unknown[:5])}")
+    start_area = sum(sizes[master][0] * sizes[master][1] for master, _ in synthesized.values())
+    start = 100.0 * start_area / core_area
+    shape = (core[2] - core[0]) / (core[3] - core[1])
+    report.check("start utilization", abs(start - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE
+                 and abs(shape - ASPECT) <= ASPECT_TOLERANCE,
+                 f"{start:.1f}% (target {START_UTILIZATION_PCT:g} +- {START_UTILIZATION_TOLERANCE:g}), "
+                 f"aspect {shape:.3f}")
+
+    components = design["components"]
+    unplaced = [name for name, component in components.items() if component["status"] == "UNPLACED"]
+    placed_area = 0.0
+    for component in components.values():
+        master = component["master"]
+        if master not in sizes:
+            raise SystemExit(f"check_floorplan: no LEF size for {master}")
+        if not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            placed_area += sizes[master][0] * sizes[master][1]
+    placed = 100.0 * placed_area / core_area
+    report.check("placed utilization", placed <= PLACED_UTILIZATION_MAX_PCT and not unplaced,
+                 f"{placed:.1f}% (at most {PLACED_UTILIZATION_MAX_PCT:g}), {len(unplaced)} unplaced")
+
+    # keep-out
+    box = (die[2] - KEEPOUT_UM, die[3] - KEEPOUT_UM, die[2], die[3])
+    inside = []
+    for name, component in components.items():
+        if component["x"] is None:
+            continue
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if overlaps((component["x"], component["y"], component["x"] + width, component["y"] + height), box):
+            inside.append(name)
+    rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + 1.0), box)]
+    low_shapes = [f"{net} on {layer}" for kind, net, layer, shape in design["shapes"]
+                  if layer in KEEPOUT_LAYERS and overlaps(shape, box)]
+    for name, pin in design["pins"].items():
+        for layer, shape in pin["shapes"]:
+            if layer in KEEPOUT_LAYERS and overlaps(shape, box):
+                low_shapes.append(f"pin {name} on {layer}")
+    covered = {kind for kind, rect in design["blockages"]
+               if rect[0] <= box[0] + 1e-6 and rect[1] <= box[1] + 1e-6 and rect[2] >= box[2] - 1e-6 and rect[3] >= box[3] - 1e-6}
+    missing = [kind for kind in ("PLACEMENT",) + KEEPOUT_LAYERS if kind not in covered]
+    report.check("keep-out", not inside and not rows and not low_shapes and not missing,
+                 f"{len(inside)} cells, {len(rows)} rows, {len(low_shapes)} shapes on Metal1 to Metal3, "
+                 f"blockages missing: {' '.join(missing) or 'none'}"
+                 + (f" ({', '.join((inside + low_shapes)[:3])})" if inside or low_shapes else ""))
+
+    # macros
+    found = {}
+    faults = []
+    for name, component in components.items():
+        if component["master"] not in tcl_list(setting("common", "macros")):
+            continue
+        unit = re.split(r"[./]", name)[0]
+        if unit not in MACROS:
+            faults.append(f"unexpected macro {name}")
+            continue
+        found[unit] = component
+    for unit, (orient, row) in MACROS.items():
+        if unit not in found:
+            faults.append(f"{unit} missing")
+            continue
+        component = found[unit]
+        width, height = sizes[component["master"]]
+        component["box"] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        if component["orient"] != orient:
+            faults.append(f"{unit} is {component['orient']}, not {orient}")
+        if component["status"] != "FIXED":
+            faults.append(f"{unit} is {component['status']}")
+        if any(value % 5 for value in component["raw"]):
+            faults.append(f"{unit} is off the manufacturing grid")
+        if not (core[0] - 1e-6 <= component["box"][0] and component["box"][2] <= core[2] + 1e-6
+                and core[1] - 1e-6 <= component["box"][1] and component["box"][3] <= core[3] + 1e-6):
+            faults.append(f"{unit} lies outside the core")
+    if not faults:
+        for unit in ("u_mem_hmean0", "u_mem_hmean1"):
+            if core[3] - found[unit]["box"][3] > 3.78 + 1e-6:
+                faults.append(f"{unit} is not on the north edge")
+        for unit in ("u_mem_peak", "u_mem_base"):
+            if found[unit]["box"][1] - core[1] > 1e-6:
+                faults.append(f"{unit} is not on the south edge")
+        for upper, lower in (("u_mem_hmean0", "u_mem_hvar0"), ("u_mem_hmean1", "u_mem_hvar1")):
+            channel = found[upper]["box"][1] - found[lower]["box"][3]
+            if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
+                faults.append(f"channel of {channel:.1f} um under {upper}")
+        if found["u_mem_peak"]["box"][2] >= found["u_mem_base"]["box"][0]:
+            faults.append("u_mem_peak is not west of u_mem_base")
+        units = list(found)
+        for index, unit in enumerate(units):
+            for other in units[index + 1:]:
+                grown = tuple(value + delta for value, delta in zip(found[unit]["box"], (-HALO_UM, -HALO_UM, HALO_UM, HALO_UM)))
+                if overlaps(grown, found[other]["box"]):
+                    faults.append(f"{unit} and {other} closer than {HALO_UM:g} um")
+                if overlaps(found[unit]["box"], box):
+                    faults.append(f"{unit} in the keep-out")
+    report.check("macros", not faults, "; ".join(faults) or "six macros fixed on the grid, oriented and spaced as planned")
+
+    # pins
+    faults = []
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            layers = {layer for layer, _ in pin["shapes"]}
+            if layers != {SUPPLY_PIN_LAYER}:
+                faults.append(f"supply pin {name} on {' '.join(sorted(layers))}")
+            continue
+        if "at" not in pin:
+            faults.append(f"{name} unplaced")
+            continue
+        x, y = pin["at"]
+        if abs(x - die[0]) < 1.0:
+            side = "west"
+        elif abs(x - die[2]) < 1.0:
+            side = "east"
+        elif abs(y - die[1]) < 1.0:
+            side = "south"
+        else:
+            side = "north"
+        base = name.split("[")[0]
+        wanted = next((target for pattern, target in PIN_SIDES if fnmatch.fnmatch(base, pattern)), None)
+        if wanted is None:
+            faults.append(f"{name} has no planned side")
+        elif side != wanted:
+            faults.append(f"{name} on the {side} edge")
+        sides[name] = (side, x, y)
+    if "u_mem_peak" in found and "u_mem_base" in found:
+        for name, (side, x, y) in sides.items():
+            if side == "south" and not found["u_mem_peak"]["box"][2] < x < found["u_mem_base"]["box"][0]:
+                faults.append(f"{name} not between the south macros")
+    scan = [y for name, (side, x, y) in sides.items() if name.startswith("scan_")]
+    others = [y for name, (side, x, y) in sides.items() if side == "west" and not name.startswith("scan_")]
+    if scan and others and min(scan) <= max(others):
+        faults.append("scan pins not at the north end of the west edge")
+    report.check("pin sides", not faults, "; ".join(faults[:5]) or f"{len(sides)} signal pins on their planned edges")
+
+    # routing layers
+    top = LAYER_ORDER.index(SIGNAL_TOP_LAYER)
+    high = [f"{net} on {layer}" for kind, net, layer, _ in design["shapes"]
+            if kind == "NETS" and layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top]
+    for name, pin in design["pins"].items():
+        if not pin["special"]:
+            high += [f"pin {name} on {layer}" for layer, _ in pin["shapes"]
+                     if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top]
+    report.check("routing layers", not high, ", ".join(high[:3]) or f"no signal wire or pin above {SIGNAL_TOP_LAYER}")
+
+    # nets of the placed netlist
+    drivers = {}
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if not net:
+                continue
+            if pin in ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO") or pin.startswith("A_DOUT"):
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+
+    def resolve(net):
+        seen = set()
+        while net in assigns and net not in seen:
+            seen.add(net)
+            net = assigns[net]
+        return net
+
+    def clock_of(net):
+        gated = False
+        for _ in range(64):
+            net = resolve(net)
+            if net not in drivers:
+                return net, gated
+            name, _ = drivers[net]
+            master, pins = instances[name]
+            if master == CLOCK_GATE:
+                gated = True
+                net = pins.get("CLK", "")
+            elif "A" in pins and len(pins) <= 3:
+                net = pins["A"]
+            else:
+                return None, gated
+        return None, gated
+
+    # scan chains, followed through the buffers that repair adds
+    def through_buffers(net):
+        reached = [resolve(net)]
+        for current in reached:
+            for name, pin in loads.get(current, []):
+                master, pins = instances[name]
+                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pins.get("X"):
+                    output = resolve(pins["X"])
+                    if output not in reached:
+                        reached.append(output)
+        return reached
+
+    flops = {name: pins for name, (master, pins) in instances.items() if fnmatch.fnmatch(master, SCAN_FLOP)}
+    plain = [name for name, (master, pins) in instances.items()
+             if re.match(r"sg13g2_df", master) or re.match(r"sg13g2_dl[^y]", master)]
+    chained = set()
+    faults = []
+    lengths = {}
+    for chain in range(CLK_CHAINS + 1):
+        net = f"scan_in[{chain}]"
+        members = []
+        while True:
+            followers = [name for reached in through_buffers(net) for name, pin in loads.get(reached, [])
+                         if pin == "SCD" and name in flops]
+            if len(followers) != 1:
+                if len(followers) > 1:
+                    faults.append(f"chain {chain} forks after {members[-1] if members else net}")
+                break
+            flop = followers[0]
+            if flop in chained:
+                faults.append(f"chain {chain} loops at {flop}")
+                break
+            members.append(flop)
+            chained.add(flop)
+            net = flops[flop].get("Q", "")
+        port = f"scan_out[{chain}]"
+        if not members or resolve(port) not in through_buffers(net):
+            faults.append(f"chain {chain} does not reach {port}")
+        domains = {clock_of(flops[flop].get("CLK", ""))[0] for flop in members}
+        wanted = "reg_clk" if chain == REG_CLK_CHAIN else "clk"
+        if members and domains != {wanted}:
+            faults.append(f"chain {chain} clocked by {' '.join(sorted(str(domain) for domain in domains))}")
+        if members:
+            reached = through_buffers(flops[members[-1]].get("Q", ""))
+            stage_loads = [(name, pin) for current in reached for name, pin in loads.get(current, [])
+                           if pin != "SCD" and not (instances[name][0].startswith(("sg13g2_buf", "sg13g2_dlygate"))
+                                                    and pin == "A")]
+            if len(stage_loads) == 1 and stage_loads[0][1] == "D" and stage_loads[0][0] in flops:
+                faults.append(f"chain {chain} ends on {members[-1]}, which feeds only {stage_loads[0][0]}")
+        lengths[chain] = len(members)
+    loose = sorted(set(flops) - chained)
+    if loose:
+        faults.append(f"{len(loose)} scan flops in no chain, such as {loose[0]}")
+    if plain:
+        faults.append(f"{len(plain)} flops or latches without scan, such as {plain[0]}")
+    clk_lengths = [lengths.get(chain, 0) for chain in range(CLK_CHAINS)]
+    if max(clk_lengths) - min(clk_lengths) > 1:
+        faults.append(f"clk chains unbalanced: {clk_lengths}")
+    enable_loads = loads.get(resolve("scan_en"), [])
+    if len(enable_loads) > 8:
+        faults.append(f"scan_en drives {len(enable_loads)} pins unbuffered")
+    report.check("scan chains", not faults, "; ".join(faults[:4]) or
+                 "lengths " + " ".join(str(lengths[chain]) for chain in sorted(lengths)))
+
+    # clock gating
+    allowed = tcl_list(setting("checks", "ungated_clk"))
+    ungated = []
+    used = set()
+    for name, pins in flops.items():
+        clock, gated = clock_of(pins.get("CLK", ""))
+        if clock != "clk" or gated:
+            continue
+        pattern = next((pattern for pattern in allowed if fnmatch.fnmatchcase(name, pattern)), None)
+        if pattern is None:
+            ungated.append(name)
+        else:
+            used.add(pattern)
+    unused = [pattern for pattern in allowed if pattern not in used]
+    report.check("ungated registers", not ungated and not unused,
+                 f"{len(ungated)} ungated clk registers outside the list"
+                 + (f", such as {', '.join(sorted(ungated)[:4])}" if ungated else "")
+                 + (f"; list entries that match nothing: {' '.join(unused)}" if unused else ""))
+
+    print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,74 @@
+include = "signoff/pregel_tad.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pregel_tad/synth/pregel_tad.v"
+def = "build/pregel_tad/final/pregel_tad.def"
+gds = "build/pregel_tad/final/pregel_tad.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan data, the project's own budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# shift keeps the functional budgets at its slower clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.75]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request_level"]
+reason = "register-port request level, held by the reg_clk front end until the acknowledge level returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.acknowledge_level"]
+reason = "register-port acknowledge level, held by the clk side until the synchronized request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.write", "u_reg_cdc.address", "u_reg_cdc.wdata", "u_reg_cdc.read_hold"]
+reason = "request fields and read data change only while the handshake is idle, and are read only behind the synchronized levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through pt_reset_sync in the domain they reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift, so the reset pins reach the flops directly"
