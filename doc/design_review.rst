@@ -56,7 +56,7 @@ Findings on the plan
      - serious
      - one asperity record per sample with a template mask, sent ahead of
        other sources
-     - ``test=asperity`` (four templates, an excursion and a wedge end on
+     - ``test=asperity`` (every template, an excursion and a wedge end on
        one sample, latency at most 20)
    * - DR-6
      - a prefetch of the next wedge's word before the pending write-back of

@@ -212,6 +212,15 @@ Addresses are word addresses. Unmapped addresses read zero, and writes to
 them and to read-only registers are ignored. Fields not listed read zero.
 Reset values are zero unless given.
 
+The block is built with two matched-filter templates, 0 and 1. The count
+is the parameter ``NUM_TEMPLATES`` of ``pregel_tad``, chosen at trial
+synthesis (run record "Template count at trial synthesis"). The map and the
+records keep room for four templates. The ``TEMPLATE_EN`` and ``MF_SHIFT``
+fields of templates 2 and 3 and their ``COEF`` words, 0x028 to 0x02F, are
+unmapped. They read zero and writes to them are ignored. A write to one of
+these ``COEF`` words clears no history, while a write of ``TEMPLATE_EN`` or
+``MF_SHIFT`` clears the reader group whatever its data.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 6 70
@@ -234,7 +243,7 @@ Reset values are zero unless given.
    * - 0x002
      - ``TEMPLATE_EN``
      - RW
-     - [3:0] enable of templates 0 to 3
+     - [1:0] enable of templates 0 and 1
    * - 0x003
      - ``WEDGES``
      - RW
@@ -253,7 +262,7 @@ Reset values are zero unless given.
    * - 0x006
      - ``MF_SHIFT``
      - RW
-     - [4t+3:4t] output shift of template t (0 to 15)
+     - [4t+3:4t] output shift of template t, t = 0 or 1 (0 to 15)
    * - 0x007
      - ``EXC_CFG``
      - RW
@@ -314,11 +323,11 @@ Reset values are zero unless given.
      - RC
      - [7:0] ECS strobes dropped by the spacing check; [15:8] reader strobes
        dropped; [23:16] wedge anomalies; all saturate; a write clears them
-   * - 0x020 to 0x02F
+   * - 0x020 to 0x027
      - ``COEF``
      - RW
-     - template t, taps 4m to 4m+3 at address 0x020 + 4t + m; tap 4m+b in
-       bits [8b+7:8b], s(8,7)
+     - template t (0 or 1), taps 4m to 4m+3 at address 0x020 + 4t + m; tap
+       4m+b in bits [8b+7:8b], s(8,7)
    * - 0x030
      - ``MEM_ADDR``
      - RW
@@ -357,8 +366,8 @@ Reset values other than zero:
      - reset
      - meaning
    * - ``TEMPLATE_EN``
-     - 0x0000_000F
-     - all four templates on
+     - 0x0000_0003
+     - both templates on
    * - ``WEDGES``
      - 0x0000_01FF
      - 512 wedges per revolution
@@ -370,8 +379,8 @@ Reset values other than zero:
      - 0x0000_1018
      - peak gain 1.5, margin 16
    * - ``MF_SHIFT``
-     - 0x0000_6666
-     - output shift 6 for every template
+     - 0x0000_0066
+     - output shift 6 for both templates
    * - ``EXC_CFG``
      - 0x0000_0040
      - excursion gain 4.0
@@ -462,9 +471,10 @@ Records
    * - kind
      - payload
    * - asperity
-     - [46:43] template mask; [42:35] sample number in the wedge,
-       saturating at 255; [31:0] the four template magnitudes, template t
-       in [8t+7:8t]
+     - [46:43] template mask, template t in bit 43+t, bits 46 and 45
+       always 0; [42:35] sample number in the wedge, saturating at 255;
+       [15:0] the template magnitudes, template t in [8t+7:8t]; [31:16]
+       always 0
    * - ECS excursion
      - [42:35] sample number in the wedge; [23:0] the squared residual,
        u(24,22)

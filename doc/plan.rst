@@ -4,7 +4,7 @@ Pregel-TAD specification
 Pregel-TAD detects thermal asperities and head-disk contact for the active
 head of a hard-disk drive. It takes two 15 MS/s sample streams from the
 analog front end, an embedded contact sensor (ECS) stream and a
-reader-envelope stream, removes a per-wedge baseline from both, runs four
+reader-envelope stream, removes a per-wedge baseline from both, runs two
 matched filters on the reader stream, demodulates ECS energy at eight
 harmonics of the air-bearing frequency, keeps per-wedge histories of the
 followed track in six SRAM macros, and runs the touchdown search that sets
@@ -117,7 +117,8 @@ Words
        mean square q
      - s(20,19); s(20,19); u(24,22)
    * - ``u_mem_peak``
-     - [8t+7:8t] peak P_t of template t
+     - [8t+7:8t] peak P_t of template t, for templates 0 and 1; [31:16]
+       written as 0
      - u(8,0)
    * - ``u_mem_hmean0``, ``u_mem_hmean1``
      - [16j+15:16j] mean m of slot j (slots 0 to 3 and 4 to 7)
@@ -242,9 +243,17 @@ C, with the squared residual saturated to u(24,22).
 Matched filters
 ---------------
 
-``pt_mf_bank`` holds ``NUM_TEMPLATES`` (4) filters of 16 taps on the reader
-residual. Each accepted reader sample shifts its residual r (s(11,9)) into
-a 16-entry delay line, which holds zeros after the reset and is not cleared
+``pt_mf_bank`` holds ``NUM_TEMPLATES`` filters of 16 taps on the reader
+residual. ``NUM_TEMPLATES`` is a parameter of ``pregel_tad`` and is 2, the
+count from two to four that came nearest the planned 31,000 cells at trial
+synthesis (run record "Template count at trial synthesis"). It sizes the
+filter bank, the template registers and the threshold compares. The
+register map and the record formats keep room for four templates.
+Templates 2 and 3 are absent, so their registers are unmapped and their
+fields of the peak word and of the asperity record are 0.
+
+Each accepted reader sample shifts its residual r (s(11,9)) into a
+16-entry delay line, which holds zeros after the reset and is not cleared
 otherwise. For template t with coefficients c_t[k] of s(8,7)::
 
     acc_t = sum over k = 0..15 of c_t[k] * r[n-k]   s(23,16), exact
@@ -269,8 +278,8 @@ peak word in use::
 
 A flag needs the peak word valid, the reader group armed and the template
 enabled. When any template flags, and ``asp_rec_en`` is set, one asperity
-record carries the mask of all templates that flagged and the four
-magnitudes. It arises at C+16 for a reader sample captured at C.
+record carries the mask of all templates that flagged and the magnitudes of
+both templates. It arises at C+16 for a reader sample captured at C.
 
 The wedge peak of template t is the largest v_t over all samples of the
 wedge. At the write-back, a template that flagged in the wedge keeps its
@@ -278,7 +287,7 @@ stored peak, so a recurring asperity stays above the threshold on the next
 revolution. Otherwise, with a valid word
 ``P' = sat(P + rshr(peak - P, peak_shift), 8)``, and with an invalid word
 ``P' = peak``, even for a template that flagged. A disabled template
-writes 0.
+writes 0, and the fields of absent templates are always written as 0.
 
 Reader path timing
 ~~~~~~~~~~~~~~~~~~

@@ -268,7 +268,7 @@ def templates():
     box = np.ones(8)
     shapes = [short, wide, edge, box]
     taps = []
-    for shape in shapes:
+    for shape in shapes[:NUM_TEMPLATES]:
         row = np.zeros(16)
         row[:len(shape)] = shape[:16]
         row = np.round(row / np.max(np.abs(row)) * 100).astype(int)
@@ -741,12 +741,12 @@ def clears():
     cycle += 64
     case.write(cycle, WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=1))
     cycle += 64
-    case.write(cycle, TEMPLATE_EN, 0xB)
+    case.write(cycle, TEMPLATE_EN, TEMPLATE_MASK & ~(1 << (NUM_TEMPLATES - 2)))
     cycle += 64
     box = np.full(16, 0)
     box[:8] = 100
-    setup_taps = [box, box, box, np.zeros(16, dtype=int)]
-    for addr, data in coef_writes(setup_taps)[8:16]:
+    setup_taps = [box] * (NUM_TEMPLATES - 1) + [np.zeros(16, dtype=int)]
+    for addr, data in coef_writes(setup_taps)[4 * (NUM_TEMPLATES - 2):]:
         case.write(cycle, addr, data)
         cycle += 64
     case.write(cycle, STATS_CFG, stats_cfg(0x90, 64, 1))
@@ -783,14 +783,18 @@ def clears():
     settle(3)
     clear_spans = []
     writes = [
-        ([(TEMPLATE_EN, 0xF)], None),
-        (coef_writes([box] * 4)[12:16], None),
+        ([(TEMPLATE_EN, TEMPLATE_MASK)], None),
+        (coef_writes([box] * NUM_TEMPLATES)[-4:], None),
         ([(MF_SHIFT, 0x2222)], None),
         ([(NCO_FTW, 1 << 21)], lambda st: st.harmonics.update({1: 900.0})),
         ([(STATS_CFG, stats_cfg(0x90, 64, 0))], None),
         ([(HARM_NUM0, 0x04030201)], None),
         ([(CONTROL, 0x3D)], lambda st: st.harmonics.update({3: 600.0})),
     ]
+    # a write to the coefficients of an absent template clears nothing
+    absent = NUM_TEMPLATES < 4
+    if absent:
+        writes.insert(2, ([(COEF + 4 * NUM_TEMPLATES, 0x64646464)], None))
     for pairs, change in writes:
         begin = cycle
         clearing_write(pairs, change)
@@ -864,6 +868,8 @@ def clears():
     for addr, text in ((TEMPLATE_EN, "TEMPLATE_EN"), (COEF, "COEF"), (MF_SHIFT, "MF_SHIFT"), (NCO_FTW, "NCO_FTW"),
                        (HARM_NUM0, "HARM_NUM0"), (STATS_CFG, "STATS_CFG"), (CONTROL, "CONTROL")):
         case.mutant([("no_clear", addr)], "stale history after a write of %s would be seen" % text)
+    if absent:
+        case.mutant(["absent_clear"], "a clear by a write to an absent template's COEF word would be seen")
     case.claim("no contact or asperity after the track change and search", none_of((CONTACT, ASPERITY), part_three))
     case.claim("search on noise reached its limit", searched(part_three))
     case.claim("no contact during the warm-up after demodulation off", none_of((CONTACT,), part_four))
@@ -986,7 +992,7 @@ def asperity():
         s.harmonics = {1: 200.0 + rng.normal(0, 10.0)}
 
     def lineup(s, start, index):
-        # wedge end, excursion, ignored strobe and four-template flag all arise at one edge
+        # wedge end, excursion, ignored strobe and a flag on every present template all arise at one edge
         s.harmonics = {1: 900.0}
         end = start + length
         sample = end + 24
@@ -1008,7 +1014,7 @@ def asperity():
     # extreme coefficients and full-scale samples
     cycle += 64
     extreme = [np.full(16, 127), np.full(16, -128), np.array([127, -128] * 8), np.array([-128] * 8 + [127] * 8)]
-    cycle = case.writes(cycle, coef_writes(extreme) + [(MF_SHIFT, 0x0000)])
+    cycle = case.writes(cycle, coef_writes(extreme[:NUM_TEMPLATES]) + [(MF_SHIFT, 0x0000)])
     run(12, normal)
 
     def full_scale(revolution):
@@ -1045,9 +1051,9 @@ def asperity():
             arising.setdefault(record["arise"], set()).add(record_kind(record["value"]))
         return all(arising.get(edge, set()) >= {ASPERITY, EXCURSION, CONTACT, ANOMALY} for edge in lineups)
 
-    def four_templates(ref, model):
-        return all(any(r["arise"] == edge and record_kind(r["value"]) == ASPERITY and (r["value"] >> 43) & 15 == 15
-                       for r in ref["records"]) for edge in lineups)
+    def every_template(ref, model):
+        return all(any(r["arise"] == edge and record_kind(r["value"]) == ASPERITY
+                       and (r["value"] >> 43) & 15 == TEMPLATE_MASK for r in ref["records"]) for edge in lineups)
 
     def latency(ref, model):
         worst = max(r["edge"] - (r["arise"] - 16) for r in ref["records"] if record_kind(r["value"]) == ASPERITY)
@@ -1055,12 +1061,12 @@ def asperity():
 
     def saturated(ref, model):
         magnitudes = [(r["value"] >> (8 * t)) & 255 for r in ref["records"] if record_kind(r["value"]) == ASPERITY
-                      for t in range(4)]
+                      for t in range(NUM_TEMPLATES)]
         squares = [r["value"] & 0xFFFFFF for r in ref["records"] if record_kind(r["value"]) == EXCURSION]
         return 255 in magnitudes and 0xFFFFFF in squares
 
     case.claim("asperity, excursion, contact and anomaly records arise together", lined_up)
-    case.claim("four templates flag on one sample", four_templates)
+    case.claim("every present template flags on one sample", every_template)
     case.claim("asperity latency at most 20 cycles", latency)
     case.claim("saturated magnitude and squared residual", saturated)
     return case.finish(cycle + 200)
@@ -1188,8 +1194,9 @@ def resets():
     return case.finish(cycle)
 
 
-MAPPED = list(range(0x000, 0x014)) + list(range(COEF, COEF + 16)) + list(range(MEM_ADDR, MEM_RDATA_HI + 1))
-UNMAPPED = [0x014, 0x01F, 0x036, 0x0FF, 0x7FF, 0xFFF]
+COEF_END = COEF + 4 * NUM_TEMPLATES
+MAPPED = list(range(0x000, 0x014)) + list(range(COEF, COEF_END)) + list(range(MEM_ADDR, MEM_RDATA_HI + 1))
+UNMAPPED = [0x014, 0x01F] + list(range(COEF_END, COEF + 16)) + [0x036, 0x0FF, 0x7FF, 0xFFF]
 
 
 def regs():
@@ -1233,7 +1240,7 @@ def regs():
         cycle += 192
 
     # host and datapath on one word
-    extra = [(ASP_CFG, 0x0814), (EXC_CFG, 0xF0), (MF_SHIFT, 0x3333), (TEMPLATE_EN, 0xF), (NCO_FTW, 1 << 21),
+    extra = [(ASP_CFG, 0x0814), (EXC_CFG, 0xF0), (MF_SHIFT, 0x3333), (TEMPLATE_EN, TEMPLATE_MASK), (NCO_FTW, 1 << 21),
              (HARM_NUM0, 0x04030201), (HARM_NUM1, 0x08070605), (HARM_EN, 0xFF), (STATS_CFG, stats_cfg(0x90, 64, 0)),
              (TD_CODES, td_codes(256, 1000, 32)), (TD_RULE, td_rule(4, 2, 2, 1, 2))]
     cycle = case.writes(cycle, [(WEDGES, 1), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0))]

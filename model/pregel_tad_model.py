@@ -77,13 +77,17 @@ MEM_RDATA_HI = 0x035
 
 ID_VALUE = 0x50544144
 
+# templates built, from two to four
+NUM_TEMPLATES = 2
+TEMPLATE_MASK = (1 << NUM_TEMPLATES) - 1
+
 WRITE_MASK = {
     CONTROL: 0x3F,
-    TEMPLATE_EN: 0xF,
+    TEMPLATE_EN: TEMPLATE_MASK,
     WEDGES: 0x1FF,
     WEDGE_CFG: 0xFFFFF7,
     ASP_CFG: 0xFFFF,
-    MF_SHIFT: 0xFFFF,
+    MF_SHIFT: (1 << 4 * NUM_TEMPLATES) - 1,
     EXC_CFG: 0xFF,
     NCO_FTW: 0xFFFFFF,
     HARM_NUM0: 0x3F3F3F3F,
@@ -96,15 +100,15 @@ WRITE_MASK = {
     MEM_WDATA_LO: 0xFFFFFFFF,
     MEM_WDATA_HI: 0xFFFFFFFF,
 }
-for _m in range(16):
+for _m in range(4 * NUM_TEMPLATES):
     WRITE_MASK[COEF + _m] = 0xFFFFFFFF
 
 RESET_VALUE = {
-    TEMPLATE_EN: 0x0000000F,
+    TEMPLATE_EN: TEMPLATE_MASK,
     WEDGES: 0x000001FF,
     WEDGE_CFG: 0x00123433,
     ASP_CFG: 0x00001018,
-    MF_SHIFT: 0x00006666,
+    MF_SHIFT: 0x00006666 & WRITE_MASK[MF_SHIFT],
     EXC_CFG: 0x00000040,
     HARM_NUM0: 0x04030201,
     HARM_NUM1: 0x08070605,
@@ -223,8 +227,8 @@ class Wedge:
         self.demod_whole = True
         self.i_sum = np.zeros(8, dtype=np.int64)
         self.q_sum = np.zeros(8, dtype=np.int64)
-        self.peak_max = [0, 0, 0, 0]
-        self.flagged = [False] * 4
+        self.peak_max = [0] * NUM_TEMPLATES
+        self.flagged = [False] * NUM_TEMPLATES
         self.excursion_seen = False
         self.harmonic_armed = False
 
@@ -500,6 +504,8 @@ class PregelTad:
                 self._window(bool(data & 2), edge)
             return
         if addr not in WRITE_MASK:
+            if "absent_clear" in self.faults and COEF <= addr < COEF + 16:
+                self._clear(READER, edge)
             return
         old = self.regs[addr]
         self.regs[addr] = data & WRITE_MASK[addr]
@@ -508,7 +514,7 @@ class PregelTad:
             return
         if addr == WEDGES:
             self.predicted = None
-        register = COEF if COEF <= addr < COEF + 16 else addr
+        register = COEF if COEF <= addr < COEF + 4 * NUM_TEMPLATES else addr
         groups = CLEARS.get(register, ())
         if ("no_clear", register) in self.faults:
             groups = ()
@@ -683,13 +689,13 @@ class PregelTad:
             if old.epochs[READER] != self.epoch[READER] and not getattr(old, "late_fault", False):
                 self._forget(old, (READER,))
             else:
-                enables = self.field(TEMPLATE_EN, 0, 4)
+                enables = self.field(TEMPLATE_EN, 0, NUM_TEMPLATES)
                 shift = self.field(WEDGE_CFG, 20, 4)
                 word = old.peak
                 valid = self.word_valid(word)
-                stored = unpack_peak(word.fields) if valid else [0, 0, 0, 0]
+                stored = unpack_peak(word.fields) if valid else [0] * NUM_TEMPLATES
                 result = []
-                for t in range(4):
+                for t in range(NUM_TEMPLATES):
                     if not (enables >> t) & 1:
                         result.append(0)
                     elif not valid:
@@ -865,9 +871,9 @@ class PregelTad:
 
         self.delay_line[1:] = self.delay_line[:-1].copy()
         self.delay_line[0] = residual
-        enables = self.field(TEMPLATE_EN, 0, 4)
+        enables = self.field(TEMPLATE_EN, 0, NUM_TEMPLATES)
         magnitudes = []
-        for t in range(4):
+        for t in range(NUM_TEMPLATES):
             if not (enables >> t) & 1:
                 magnitudes.append(0)
                 continue
@@ -893,16 +899,16 @@ class PregelTad:
         stored = unpack_peak(word.fields)
         gain = self.field(ASP_CFG, 0, 8)
         margin = self.field(ASP_CFG, 8, 8)
-        enables = self.field(TEMPLATE_EN, 0, 4)
+        enables = self.field(TEMPLATE_EN, 0, NUM_TEMPLATES)
         mask = 0
-        for t in range(4):
+        for t in range(NUM_TEMPLATES):
             threshold = min(511, rshr(stored[t] * gain, 4) + margin)
             if (enables >> t) & 1 and magnitudes[t] > threshold:
                 mask |= 1 << t
                 wedge.flagged[t] = True
         if mask and self.control(2):
             payload = (mask << 43) | (number << 35)
-            for t in range(4):
+            for t in range(NUM_TEMPLATES):
                 payload |= magnitudes[t] << (8 * t)
             self._arise(capture + 16, self._record(ASPERITY, wedge.index, wedge.revolution, payload))
 
@@ -1047,7 +1053,7 @@ def pack_peak(values):
 
 
 def unpack_peak(word):
-    return [(word >> (8 * t)) & 0xFF for t in range(4)]
+    return [(word >> (8 * t)) & 0xFF for t in range(NUM_TEMPLATES)]
 
 
 def pack_slots(values):

@@ -1,4 +1,6 @@
-module pregel_tad (
+module pregel_tad #(
+  parameter int NUM_TEMPLATES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [11:0] afe_ecs_data,
@@ -74,76 +76,78 @@ module pregel_tad (
     .rdata     (access_rdata)
   );
 
-  logic         proc_en;
-  logic         hdemod_en;
-  logic         asp_rec_en;
-  logic         exc_rec_en;
-  logic         contact_rec_en;
-  logic         anomaly_rec_en;
-  logic [3:0]   template_en;
-  logic [8:0]   wedges;
-  logic [2:0]   wedge_log2;
-  logic [3:0]   base_shift;
-  logic [3:0]   track_shift;
-  logic [3:0]   learn_revs;
-  logic [3:0]   stats_shift;
-  logic [3:0]   peak_shift;
-  logic [7:0]   peak_gain;
-  logic [7:0]   peak_margin;
-  logic [15:0]  mf_shift;
-  logic [7:0]   exc_gain;
-  logic [23:0]  nco_ftw;
-  logic [47:0]  harm_num;
-  logic [7:0]   harm_en;
-  logic [7:0]   k2;
-  logic [15:0]  var_floor;
-  logic [3:0]   energy_shift;
-  logic [9:0]   td_start;
-  logic [9:0]   td_limit;
-  logic [9:0]   td_backoff;
-  logic [5:0]   td_step;
-  logic [3:0]   td_dwell;
-  logic [3:0]   td_consec;
-  logic [8:0]   td_m;
-  logic [8:0]   td_n;
-  logic [511:0] coef;
-  logic         write_clear_reader;
-  logic         write_clear_harm;
-  logic         wedges_write;
-  logic         asp_cfg_write;
-  logic         cmd_start;
-  logic         cmd_abort;
-  logic         lost_clear;
-  logic [5:0]   host_request;
-  logic         host_write;
-  logic [8:0]   host_address;
-  logic [63:0]  host_data;
-  logic [5:0]   host_grant;
+  logic                         proc_en;
+  logic                         hdemod_en;
+  logic                         asp_rec_en;
+  logic                         exc_rec_en;
+  logic                         contact_rec_en;
+  logic                         anomaly_rec_en;
+  logic [NUM_TEMPLATES-1:0]     template_en;
+  logic [8:0]                   wedges;
+  logic [2:0]                   wedge_log2;
+  logic [3:0]                   base_shift;
+  logic [3:0]                   track_shift;
+  logic [3:0]                   learn_revs;
+  logic [3:0]                   stats_shift;
+  logic [3:0]                   peak_shift;
+  logic [7:0]                   peak_gain;
+  logic [7:0]                   peak_margin;
+  logic [NUM_TEMPLATES*4-1:0]   mf_shift;
+  logic [7:0]                   exc_gain;
+  logic [23:0]                  nco_ftw;
+  logic [47:0]                  harm_num;
+  logic [7:0]                   harm_en;
+  logic [7:0]                   k2;
+  logic [15:0]                  var_floor;
+  logic [3:0]                   energy_shift;
+  logic [9:0]                   td_start;
+  logic [9:0]                   td_limit;
+  logic [9:0]                   td_backoff;
+  logic [5:0]                   td_step;
+  logic [3:0]                   td_dwell;
+  logic [3:0]                   td_consec;
+  logic [8:0]                   td_m;
+  logic [8:0]                   td_n;
+  logic [NUM_TEMPLATES*128-1:0] coef;
+  logic                         write_clear_reader;
+  logic                         write_clear_harm;
+  logic                         wedges_write;
+  logic                         asp_cfg_write;
+  logic                         cmd_start;
+  logic                         cmd_abort;
+  logic                         lost_clear;
+  logic [5:0]                   host_request;
+  logic                         host_write;
+  logic [8:0]                   host_address;
+  logic [63:0]                  host_data;
+  logic [5:0]                   host_grant;
 
-  logic [2:0]   td_state;
-  logic [9:0]   td_code;
-  logic [9:0]   td_contact_code;
-  logic         td_valid;
-  logic [2:0]   td_event;
-  logic         armed_reader;
-  logic         armed_harm;
-  logic [3:0]   revs_reader;
-  logic [3:0]   revs_harm;
-  logic [8:0]   wedge_index;
-  logic         wedge_open;
-  logic [15:0]  lost_other;
-  logic [15:0]  lost_asp;
-  logic         ecs_drop;
-  logic         rdr_drop;
-  logic         anomaly_count;
-  logic [63:0]  base_data;
-  logic [63:0]  hmean0_data;
-  logic [63:0]  hmean1_data;
-  logic [63:0]  hvar0_data;
-  logic [63:0]  hvar1_data;
-  logic [31:0]  peak_data;
+  logic [2:0]                   td_state;
+  logic [9:0]                   td_code;
+  logic [9:0]                   td_contact_code;
+  logic                         td_valid;
+  logic [2:0]                   td_event;
+  logic                         armed_reader;
+  logic                         armed_harm;
+  logic [3:0]                   revs_reader;
+  logic [3:0]                   revs_harm;
+  logic [8:0]                   wedge_index;
+  logic                         wedge_open;
+  logic [15:0]                  lost_other;
+  logic [15:0]                  lost_asp;
+  logic                         ecs_drop;
+  logic                         rdr_drop;
+  logic                         anomaly_count;
+  logic [63:0]                  base_data;
+  logic [63:0]                  hmean0_data;
+  logic [63:0]                  hmean1_data;
+  logic [63:0]                  hvar0_data;
+  logic [63:0]                  hvar1_data;
+  logic [31:0]                  peak_data;
 
-  pt_regs u_regs (
+  pt_regs #(
+    .NUM_TEMPLATES (NUM_TEMPLATES)
+  ) u_regs (
     .clk                (clk),
     .rst_n              (rst_sync_n),
     .scan_en            (scan_en),
@@ -404,10 +408,12 @@ module pregel_tad (
   );
 
   // matched filters and asperity flags
-  logic        mag_valid;
-  logic [31:0] mag;
+  logic                       mag_valid;
+  logic [NUM_TEMPLATES*8-1:0] mag;
 
-  pt_mf_bank u_mf_bank (
+  pt_mf_bank #(
+    .NUM_TEMPLATES (NUM_TEMPLATES)
+  ) u_mf_bank (
     .clk         (clk),
     .rst_n       (rst_sync_n),
     .scan_en     (scan_en),
@@ -420,17 +426,19 @@ module pregel_tad (
     .mag         (mag)
   );
 
-  logic        asp_valid;
-  logic [3:0]  asp_mask;
-  logic [7:0]  asp_number;
-  logic [8:0]  asp_index;
-  logic [3:0]  asp_revolution;
-  logic        peak_write;
-  logic        peak_read;
-  logic [8:0]  peak_address;
-  logic [31:0] peak_wdata;
+  logic                     asp_valid;
+  logic [NUM_TEMPLATES-1:0] asp_mask;
+  logic [7:0]               asp_number;
+  logic [8:0]               asp_index;
+  logic [3:0]               asp_revolution;
+  logic                     peak_write;
+  logic                     peak_read;
+  logic [8:0]               peak_address;
+  logic [31:0]              peak_wdata;
 
-  pt_asperity u_asperity (
+  pt_asperity #(
+    .NUM_TEMPLATES (NUM_TEMPLATES)
+  ) u_asperity (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
@@ -455,7 +463,7 @@ module pregel_tad (
     .close_index     (close_index),
     .wedge_index     (wedge_index),
     .wedge_foreign   (wedge_foreign),
-    .peak_data       (peak_data),
+    .peak_data       (peak_data[NUM_TEMPLATES*8-1:0]),
     .asp_valid       (asp_valid),
     .asp_mask        (asp_mask),
     .asp_number      (asp_number),
@@ -559,7 +567,9 @@ module pregel_tad (
   end
 
   // event port
-  pt_event u_event (
+  pt_event #(
+    .NUM_TEMPLATES (NUM_TEMPLATES)
+  ) u_event (
     .clk                (clk),
     .rst_n              (rst_sync_n),
     .scan_en            (scan_en),

@@ -1,38 +1,40 @@
-module pt_asperity (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        mag_valid,
-  input  logic [31:0] mag,
-  input  logic [3:0]  template_en,
-  input  logic [7:0]  peak_gain,
-  input  logic [7:0]  peak_margin,
-  input  logic [3:0]  peak_shift,
-  input  logic        asp_rec_en,
-  input  logic        asp_cfg_write,
-  input  logic        rdr_res_valid,
-  input  logic [7:0]  rdr_number,
-  input  logic [8:0]  rdr_index,
-  input  logic [3:0]  rdr_revolution,
-  input  logic        rdr_enabled,
-  input  logic [6:0]  phase,
-  input  logic        word_valid,
-  input  logic        reader_complete,
-  input  logic        close_valid,
-  input  logic        close_foreign,
-  input  logic [8:0]  close_index,
-  input  logic [8:0]  wedge_index,
-  input  logic        wedge_foreign,
-  input  logic [31:0] peak_data,
-  output logic        asp_valid,
-  output logic [3:0]  asp_mask,
-  output logic [7:0]  asp_number,
-  output logic [8:0]  asp_index,
-  output logic [3:0]  asp_revolution,
-  output logic        peak_write,
-  output logic        peak_read,
-  output logic [8:0]  peak_address,
-  output logic [31:0] peak_wdata
+module pt_asperity #(
+  parameter int NUM_TEMPLATES = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       mag_valid,
+  input  logic [NUM_TEMPLATES*8-1:0] mag,
+  input  logic [NUM_TEMPLATES-1:0]   template_en,
+  input  logic [7:0]                 peak_gain,
+  input  logic [7:0]                 peak_margin,
+  input  logic [3:0]                 peak_shift,
+  input  logic                       asp_rec_en,
+  input  logic                       asp_cfg_write,
+  input  logic                       rdr_res_valid,
+  input  logic [7:0]                 rdr_number,
+  input  logic [8:0]                 rdr_index,
+  input  logic [3:0]                 rdr_revolution,
+  input  logic                       rdr_enabled,
+  input  logic [6:0]                 phase,
+  input  logic                       word_valid,
+  input  logic                       reader_complete,
+  input  logic                       close_valid,
+  input  logic                       close_foreign,
+  input  logic [8:0]                 close_index,
+  input  logic [8:0]                 wedge_index,
+  input  logic                       wedge_foreign,
+  input  logic [NUM_TEMPLATES*8-1:0] peak_data,
+  output logic                       asp_valid,
+  output logic [NUM_TEMPLATES-1:0]   asp_mask,
+  output logic [7:0]                 asp_number,
+  output logic [8:0]                 asp_index,
+  output logic [3:0]                 asp_revolution,
+  output logic                       peak_write,
+  output logic                       peak_read,
+  output logic [8:0]                 peak_address,
+  output logic [31:0]                peak_wdata
 );
 
   // schedule, as the phase in the cycle before edge T+n
@@ -72,14 +74,14 @@ module pt_asperity (
   end
 
   // peak word in use and thresholds
-  logic [31:0] peak_word;
-  logic [15:0] product [4];
-  logic [8:0]  threshold [4];
-  logic        product_load;
-  logic        threshold_load;
-  logic        word_clk;
-  logic        product_clk;
-  logic        threshold_clk;
+  logic [NUM_TEMPLATES*8-1:0] peak_word;
+  logic [15:0]                product [NUM_TEMPLATES];
+  logic [8:0]                 threshold [NUM_TEMPLATES];
+  logic                       product_load;
+  logic                       threshold_load;
+  logic                       word_clk;
+  logic                       product_clk;
+  logic                       threshold_clk;
 
   assign product_load = (phase == PhaseProduct) | asp_cfg_write;
 
@@ -116,7 +118,7 @@ module pt_asperity (
     end
   end
 
-  for (genvar t = 0; t < 4; t++) begin : g_threshold
+  for (genvar t = 0; t < NUM_TEMPLATES; t++) begin : g_threshold
     logic [12:0] scaled;
 
     assign scaled = 13'((17'(product[t]) + 17'd8 + {5'd0, peak_margin, 4'd0}) >> 4);
@@ -139,9 +141,9 @@ module pt_asperity (
   end
 
   // flags and wedge peaks
-  logic [3:0] flag_now;
-  logic [3:0] flagged;
-  logic [7:0] peak [4];
+  logic [NUM_TEMPLATES-1:0] flag_now;
+  logic [NUM_TEMPLATES-1:0] flagged;
+  logic [7:0]               peak [NUM_TEMPLATES];
   logic       flag_stage;
   logic       boundary;
   logic       flag_clk;
@@ -149,7 +151,7 @@ module pt_asperity (
 
   assign boundary = (phase == PhaseBoundary);
 
-  for (genvar t = 0; t < 4; t++) begin : g_flag
+  for (genvar t = 0; t < NUM_TEMPLATES; t++) begin : g_flag
     assign flag_now[t] = template_en[t] & context_enabled & ({1'b0, mag[t*8 +: 8]} > threshold[t]);
   end
 
@@ -174,7 +176,7 @@ module pt_asperity (
       asp_valid <= 1'b0;
     end else begin
       flag_stage <= mag_valid;
-      asp_valid <= flag_stage & (asp_mask != 4'd0) & asp_rec_en;
+      asp_valid <= flag_stage & (asp_mask != '0) & asp_rec_en;
     end
   end
 
@@ -185,7 +187,7 @@ module pt_asperity (
     .gclk    (peak_clk)
   );
 
-  for (genvar t = 0; t < 4; t++) begin : g_peak
+  for (genvar t = 0; t < NUM_TEMPLATES; t++) begin : g_peak
     logic [7:0] level;
     logic [7:0] held;
 
@@ -204,8 +206,8 @@ module pt_asperity (
   end
 
   // peak update of the closing wedge
-  logic [3:0] keep;
-  logic       update_valid;
+  logic [NUM_TEMPLATES-1:0] keep;
+  logic                     update_valid;
   logic       step_clk;
   logic       difference_clk;
   logic       result_clk;
@@ -233,11 +235,11 @@ module pt_asperity (
 
   // a template keeps its stored peak only when that word is valid
   always_ff @(posedge difference_clk) begin
-    keep <= flagged & {4{word_valid}};
+    keep <= flagged & {NUM_TEMPLATES{word_valid}};
     update_valid <= word_valid;
   end
 
-  for (genvar t = 0; t < 4; t++) begin : g_update
+  for (genvar t = 0; t < NUM_TEMPLATES; t++) begin : g_update
     logic signed [8:0]  difference;
     logic signed [8:0]  step;
     logic               step_up;
@@ -245,6 +247,7 @@ module pt_asperity (
     logic [3:0]         shift;
     logic [8:0]         half;
     logic signed [10:0] sum;
+    logic [7:0]         result;
 
     // an invalid word takes the wedge peak whole. Shifts past 9 give the same zero step.
     assign base = update_valid ? peak_word[t*8 +: 8] : 8'd0;
@@ -263,17 +266,24 @@ module pt_asperity (
 
     always_ff @(posedge result_clk) begin
       if (!template_en[t]) begin
-        peak_wdata[t*8 +: 8] <= 8'd0;
+        result <= 8'd0;
       end else if (keep[t]) begin
-        peak_wdata[t*8 +: 8] <= peak_word[t*8 +: 8];
+        result <= peak_word[t*8 +: 8];
       end else if (sum < 11'sd0) begin
-        peak_wdata[t*8 +: 8] <= 8'd0;
+        result <= 8'd0;
       end else if (sum > 11'sd255) begin
-        peak_wdata[t*8 +: 8] <= 8'd255;
+        result <= 8'd255;
       end else begin
-        peak_wdata[t*8 +: 8] <= sum[7:0];
+        result <= sum[7:0];
       end
     end
+
+    assign peak_wdata[t*8 +: 8] = result;
+  end
+
+  // fields of absent templates
+  for (genvar t = NUM_TEMPLATES; t < 4; t++) begin : g_absent
+    assign peak_wdata[t*8 +: 8] = 8'd0;
   end
 
   // memory schedule

@@ -1,47 +1,55 @@
-module pt_event (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        asp_valid,
-  input  logic [3:0]  asp_mask,
-  input  logic [7:0]  asp_number,
-  input  logic [8:0]  asp_index,
-  input  logic [3:0]  asp_revolution,
-  input  logic [31:0] mag,
-  input  logic        exc_valid,
-  input  logic [7:0]  exc_number,
-  input  logic [8:0]  exc_index,
-  input  logic [3:0]  exc_revolution,
-  input  logic [23:0] exc_square,
-  input  logic        contact_valid,
-  input  logic [8:0]  contact_index,
-  input  logic [3:0]  contact_revolution,
-  input  logic [7:0]  contact_mask,
-  input  logic [15:0] contact_energy,
-  input  logic        td_valid,
-  input  logic [2:0]  td_event,
-  input  logic [9:0]  td_contact_code,
-  input  logic [9:0]  td_code,
-  input  logic        anomaly_valid,
-  input  logic [1:0]  anomaly_cause,
-  input  logic [8:0]  anomaly_predicted,
-  input  logic [8:0]  wedge_index,
-  input  logic [3:0]  revolution,
-  input  logic        evt_ready,
-  input  logic        lost_clear,
-  output logic        evt_valid,
-  output logic [63:0] evt_data,
-  output logic [15:0] lost_other,
-  output logic [15:0] lost_asp
+module pt_event #(
+  parameter int NUM_TEMPLATES = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       asp_valid,
+  input  logic [NUM_TEMPLATES-1:0]   asp_mask,
+  input  logic [7:0]                 asp_number,
+  input  logic [8:0]                 asp_index,
+  input  logic [3:0]                 asp_revolution,
+  input  logic [NUM_TEMPLATES*8-1:0] mag,
+  input  logic                       exc_valid,
+  input  logic [7:0]                 exc_number,
+  input  logic [8:0]                 exc_index,
+  input  logic [3:0]                 exc_revolution,
+  input  logic [23:0]                exc_square,
+  input  logic                       contact_valid,
+  input  logic [8:0]                 contact_index,
+  input  logic [3:0]                 contact_revolution,
+  input  logic [7:0]                 contact_mask,
+  input  logic [15:0]                contact_energy,
+  input  logic                       td_valid,
+  input  logic [2:0]                 td_event,
+  input  logic [9:0]                 td_contact_code,
+  input  logic [9:0]                 td_code,
+  input  logic                       anomaly_valid,
+  input  logic [1:0]                 anomaly_cause,
+  input  logic [8:0]                 anomaly_predicted,
+  input  logic [8:0]                 wedge_index,
+  input  logic [3:0]                 revolution,
+  input  logic                       evt_ready,
+  input  logic                       lost_clear,
+  output logic                       evt_valid,
+  output logic [63:0]                evt_data,
+  output logic [15:0]                lost_other,
+  output logic [15:0]                lost_asp
 );
 
   // asperity entry: revolution, index, mask, sample number, magnitudes
-  localparam int AspWidth = 57;
+  localparam int MagWidth = NUM_TEMPLATES * 8;
+  localparam int AspWidth = MagWidth + NUM_TEMPLATES + 21;
   // general entry: kind less 2, revolution, index, packed payload
   localparam int GeneralWidth = 47;
 
+  // absent templates fill the mask and magnitude fields with zeros
   function automatic logic [62:0] asp_record(input logic [AspWidth-1:0] entry);
-    return {3'd1, entry[56:53], entry[52:44], entry[43:40], entry[39:32], 3'd0, entry[31:0]};
+    logic [3:0]  mask;
+    logic [31:0] magnitudes;
+    mask = 4'(entry[MagWidth+8 +: NUM_TEMPLATES]);
+    magnitudes = 32'(entry[MagWidth-1:0]);
+    return {3'd1, entry[AspWidth-1 -: 13], mask, entry[MagWidth +: 8], 3'd0, magnitudes};
   endfunction
 
   function automatic logic [62:0] general_record(input logic [GeneralWidth-1:0] entry);

@@ -1,5 +1,5 @@
 module pt_mf_bank #(
-  parameter int NUM_TEMPLATES = 4
+  parameter int NUM_TEMPLATES = 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,77 +1,79 @@
-module pt_regs (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         access,
-  input  logic         write,
-  input  logic [11:0]  address,
-  input  logic [31:0]  wdata,
-  output logic [31:0]  rdata,
-  output logic         proc_en,
-  output logic         hdemod_en,
-  output logic         asp_rec_en,
-  output logic         exc_rec_en,
-  output logic         contact_rec_en,
-  output logic         anomaly_rec_en,
-  output logic [3:0]   template_en,
-  output logic [8:0]   wedges,
-  output logic [2:0]   wedge_log2,
-  output logic [3:0]   base_shift,
-  output logic [3:0]   track_shift,
-  output logic [3:0]   learn_revs,
-  output logic [3:0]   stats_shift,
-  output logic [3:0]   peak_shift,
-  output logic [7:0]   peak_gain,
-  output logic [7:0]   peak_margin,
-  output logic [15:0]  mf_shift,
-  output logic [7:0]   exc_gain,
-  output logic [23:0]  nco_ftw,
-  output logic [47:0]  harm_num,
-  output logic [7:0]   harm_en,
-  output logic [7:0]   k2,
-  output logic [15:0]  var_floor,
-  output logic [3:0]   energy_shift,
-  output logic [9:0]   td_start,
-  output logic [9:0]   td_limit,
-  output logic [9:0]   td_backoff,
-  output logic [5:0]   td_step,
-  output logic [3:0]   td_dwell,
-  output logic [3:0]   td_consec,
-  output logic [8:0]   td_m,
-  output logic [8:0]   td_n,
-  output logic [511:0] coef,
-  output logic         write_clear_reader,
-  output logic         write_clear_harm,
-  output logic         wedges_write,
-  output logic         asp_cfg_write,
-  output logic         cmd_start,
-  output logic         cmd_abort,
-  output logic         lost_clear,
-  input  logic [2:0]   td_state,
-  input  logic [9:0]   td_code,
-  input  logic [9:0]   td_contact_code,
-  input  logic         armed_reader,
-  input  logic         armed_harm,
-  input  logic [3:0]   revs_reader,
-  input  logic [3:0]   revs_harm,
-  input  logic [8:0]   wedge_index,
-  input  logic         wedge_open,
-  input  logic [15:0]  lost_other,
-  input  logic [15:0]  lost_asp,
-  input  logic         ecs_drop,
-  input  logic         rdr_drop,
-  input  logic         anomaly_count,
-  output logic [5:0]   host_request,
-  output logic         host_write,
-  output logic [8:0]   host_address,
-  output logic [63:0]  host_data,
-  input  logic [5:0]   host_grant,
-  input  logic [63:0]  base_data,
-  input  logic [63:0]  hmean0_data,
-  input  logic [63:0]  hmean1_data,
-  input  logic [63:0]  hvar0_data,
-  input  logic [63:0]  hvar1_data,
-  input  logic [31:0]  peak_data
+module pt_regs #(
+  parameter int NUM_TEMPLATES = 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         access,
+  input  logic                         write,
+  input  logic [11:0]                  address,
+  input  logic [31:0]                  wdata,
+  output logic [31:0]                  rdata,
+  output logic                         proc_en,
+  output logic                         hdemod_en,
+  output logic                         asp_rec_en,
+  output logic                         exc_rec_en,
+  output logic                         contact_rec_en,
+  output logic                         anomaly_rec_en,
+  output logic [NUM_TEMPLATES-1:0]     template_en,
+  output logic [8:0]                   wedges,
+  output logic [2:0]                   wedge_log2,
+  output logic [3:0]                   base_shift,
+  output logic [3:0]                   track_shift,
+  output logic [3:0]                   learn_revs,
+  output logic [3:0]                   stats_shift,
+  output logic [3:0]                   peak_shift,
+  output logic [7:0]                   peak_gain,
+  output logic [7:0]                   peak_margin,
+  output logic [NUM_TEMPLATES*4-1:0]   mf_shift,
+  output logic [7:0]                   exc_gain,
+  output logic [23:0]                  nco_ftw,
+  output logic [47:0]                  harm_num,
+  output logic [7:0]                   harm_en,
+  output logic [7:0]                   k2,
+  output logic [15:0]                  var_floor,
+  output logic [3:0]                   energy_shift,
+  output logic [9:0]                   td_start,
+  output logic [9:0]                   td_limit,
+  output logic [9:0]                   td_backoff,
+  output logic [5:0]                   td_step,
+  output logic [3:0]                   td_dwell,
+  output logic [3:0]                   td_consec,
+  output logic [8:0]                   td_m,
+  output logic [8:0]                   td_n,
+  output logic [NUM_TEMPLATES*128-1:0] coef,
+  output logic                         write_clear_reader,
+  output logic                         write_clear_harm,
+  output logic                         wedges_write,
+  output logic                         asp_cfg_write,
+  output logic                         cmd_start,
+  output logic                         cmd_abort,
+  output logic                         lost_clear,
+  input  logic [2:0]                   td_state,
+  input  logic [9:0]                   td_code,
+  input  logic [9:0]                   td_contact_code,
+  input  logic                         armed_reader,
+  input  logic                         armed_harm,
+  input  logic [3:0]                   revs_reader,
+  input  logic [3:0]                   revs_harm,
+  input  logic [8:0]                   wedge_index,
+  input  logic                         wedge_open,
+  input  logic [15:0]                  lost_other,
+  input  logic [15:0]                  lost_asp,
+  input  logic                         ecs_drop,
+  input  logic                         rdr_drop,
+  input  logic                         anomaly_count,
+  output logic [5:0]                   host_request,
+  output logic                         host_write,
+  output logic [8:0]                   host_address,
+  output logic [63:0]                  host_data,
+  input  logic [5:0]                   host_grant,
+  input  logic [63:0]                  base_data,
+  input  logic [63:0]                  hmean0_data,
+  input  logic [63:0]                  hmean1_data,
+  input  logic [63:0]                  hvar0_data,
+  input  logic [63:0]                  hvar1_data,
+  input  logic [31:0]                  peak_data
 );
 
   localparam logic [11:0] AddressId = 12'h000;
@@ -97,9 +99,13 @@ module pt_regs (
   localparam logic [11:0] AddressMemRdataLo = 12'h034;
   localparam logic [11:0] AddressMemRdataHi = 12'h035;
 
+  // bits of the templates built
+  localparam logic [31:0] TemplateMask = 32'((64'd1 << NUM_TEMPLATES) - 64'd1);
+  localparam logic [31:0] ShiftMask = 32'((64'd1 << (4 * NUM_TEMPLATES)) - 64'd1);
+
   // configuration words 0x000 to 0x00f: stored bits and reset values
   localparam logic [31:0] ConfigMask [16] = '{
-    32'h00000000, 32'h0000003f, 32'h0000000f, 32'h000001ff, 32'h00fffff7, 32'h0000ffff, 32'h0000ffff, 32'h000000ff,
+    32'h00000000, 32'h0000003f, TemplateMask, 32'h000001ff, 32'h00fffff7, 32'h0000ffff, ShiftMask, 32'h000000ff,
     32'h00ffffff, 32'h3f3f3f3f, 32'h3f3f3f3f, 32'h000000ff, 32'h0fffffff, 32'h3fffffff, 32'hffffffff, 32'h00000000
   };
   localparam logic [31:0] ConfigReset [16] = '{
@@ -156,7 +162,7 @@ module pt_regs (
   assign exc_rec_en = config_word[1][3];
   assign contact_rec_en = config_word[1][4];
   assign anomaly_rec_en = config_word[1][5];
-  assign template_en = config_word[2][3:0];
+  assign template_en = config_word[2][NUM_TEMPLATES-1:0];
   assign wedges = config_word[3][8:0];
   assign wedge_log2 = config_word[4][2:0];
   assign base_shift = config_word[4][7:4];
@@ -166,7 +172,7 @@ module pt_regs (
   assign peak_shift = config_word[4][23:20];
   assign peak_gain = config_word[5][7:0];
   assign peak_margin = config_word[5][15:8];
-  assign mf_shift = config_word[6][15:0];
+  assign mf_shift = config_word[6][NUM_TEMPLATES*4-1:0];
   assign exc_gain = config_word[7][7:0];
   assign nco_ftw = config_word[8][23:0];
   assign harm_en = config_word[11][7:0];
@@ -187,12 +193,13 @@ module pt_regs (
     assign harm_num[24 + 6*j +: 6] = config_word[10][8*j +: 6];
   end
 
-  // matched filter coefficients
-  logic coef_select;
+  // matched filter coefficients, four words a template
+  logic [31:0] coef_word [16];
+  logic        coef_select;
 
-  assign coef_select = (address[11:4] == 8'h02);
+  assign coef_select = (address[11:4] == 8'h02) & ({1'b0, address[3:2]} < 3'(NUM_TEMPLATES));
 
-  for (genvar w = 0; w < 16; w++) begin : g_coef
+  for (genvar w = 0; w < 4 * NUM_TEMPLATES; w++) begin : g_coef
     logic coef_clk;
 
     pt_clock_gate u_coef_gate (
@@ -213,6 +220,11 @@ module pt_regs (
     end
 
     assign coef[w*32 +: 32] = taps;
+    assign coef_word[w] = taps;
+  end
+
+  for (genvar w = 4 * NUM_TEMPLATES; w < 16; w++) begin : g_coef_absent
+    assign coef_word[w] = 32'd0;
   end
 
   // a WEDGES write ends the index prediction at the edge that stores the new value
@@ -421,7 +433,7 @@ module pt_regs (
       rdata = config_word[address[3:0]];
     end
     if (coef_select) begin
-      rdata = coef[address[3:0]*32 +: 32];
+      rdata = coef_word[address[3:0]];
     end
     case (address)
       AddressId: rdata = 32'h50544144;

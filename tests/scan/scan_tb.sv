@@ -1,0 +1,137 @@
+`timescale 1ns / 1ps
+
+module scan_tb;
+
+  localparam int CHAINS = 8;
+  localparam int REG_CLK_CHAIN = 7;
+  localparam real PERIOD = 40.0;
+  localparam int SEEN_BITS = 128;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [11:0] afe_ecs_data = '0;
+  logic afe_ecs_valid = 1'b0;
+  logic [9:0] afe_rdr_data = '0;
+  logic afe_rdr_valid = 1'b0;
+  logic [9:0] heater_code;
+  logic [8:0] servo_wedge = '0;
+  logic servo_wedge_strobe = 1'b0;
+  logic servo_track_change = 1'b0;
+  logic [63:0] evt_data;
+  logic evt_valid;
+  logic evt_ready = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b1;
+  logic scan_mode = 1'b1;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  pregel_tad dut (.*);
+
+  int length [CHAINS];
+  int longest = 0;
+  int failures = 0;
+  int cycles;
+  logic sent [CHAINS][];
+  logic seen [CHAINS][];
+
+  function automatic logic pattern_bit(input int pass, input int chain, input int index);
+    logic [31:0] value;
+    value = 32'(index) * 32'h9E37_79B1 + 32'(chain + 1) * 32'h85EB_CA77 + 32'(pass) * 32'hC2B2_AE3D;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B_3C6D;
+    value = value ^ (value >> 13);
+    return value[11];
+  endfunction
+
+  // smallest shift count at which the sent pattern reappears, or 0
+  function automatic int emerges_after(input int chain);
+    for (int delay = 1; delay <= cycles - 32; delay++) begin
+      bit matched = 1'b1;
+      for (int t = delay; t < cycles && matched; t++)
+        matched = (seen[chain][t] === sent[chain][t - delay]);
+      if (matched)
+        return delay;
+    end
+    return 0;
+  endfunction
+
+  task automatic shift(input int pass, input bit pulse_clk, input bit pulse_reg_clk, input string name);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      sent[chain] = new[cycles];
+      seen[chain] = new[cycles];
+    end
+
+    // inputs change after the falling edge, outputs are read just ahead of the rising edge
+    for (int t = 0; t < cycles; t++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        sent[chain][t] = pattern_bit(pass, chain, t);
+        scan_in[chain] = sent[chain][t];
+      end
+      #(PERIOD / 2.0 - 1.0);
+      for (int chain = 0; chain < CHAINS; chain++)
+        seen[chain][t] = scan_out[chain];
+      #1.0;
+      clk = pulse_clk;
+      reg_clk = pulse_reg_clk;
+      #(PERIOD / 2.0);
+      clk = 1'b0;
+      reg_clk = 1'b0;
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit own_clock;
+      int unknown;
+      int delay;
+      own_clock = (chain == REG_CLK_CHAIN) ? pulse_reg_clk : pulse_clk;
+      if (!own_clock)
+        continue;
+      unknown = 0;
+      for (int t = length[chain]; t < cycles; t++)
+        unknown += $isunknown(seen[chain][t]);
+      delay = emerges_after(chain);
+      if (delay == length[chain]) begin
+        $display("%s: chain %0d passed %0d bits intact through %0d flops", name, chain, cycles - delay, delay);
+      end else begin
+        failures++;
+        if (delay == 0)
+          $error("%s: chain %0d is broken, its pattern never emerges (%0d unknown bits at scan_out[%0d])", name,
+                 chain, unknown, chain);
+        else
+          $error("%s: chain %0d passes its pattern through %0d flops, the flow records %0d", name, chain, delay,
+                 length[chain]);
+      end
+    end
+  endtask
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+        $error("no length for chain %0d: give +length%0d=N from the flow's record", chain, chain);
+        $finish;
+      end
+      if (length[chain] > longest)
+        longest = length[chain];
+    end
+    cycles = longest + SEEN_BITS;
+
+    // both clocks together, then each alone: a chain that needs the other clock stops shifting
+    shift(0, 1'b1, 1'b1, "both clocks");
+    shift(1, 1'b1, 1'b0, "clk alone");
+    shift(2, 1'b0, 1'b1, "reg_clk alone");
+
+    if (failures == 0)
+      $display("SCAN PASS: %0d chains flushed at %0.0f ns", CHAINS, PERIOD);
+    else
+      $display("SCAN FAIL: %0d chain checks failed", failures);
+    $finish;
+  end
+
+endmodule
