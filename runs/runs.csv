@@ -3,3 +3,4 @@ synth-4t,387718a,synth,4,36036,,,,,,,1473006,first synthesis with constraints
 trial-4t,387718a,synth,4,36297,,,,,,,1473356,area only
 trial-3t,387718a,synth,3,34035,,,,,,,1443308,area only
 trial-2t,387718a,synth,2,31886,,,,,,,1415241,area only
+synth-2t,cdd5a16,synth,2,30932,,,,,,,1392497,area only; NUM_TEMPLATES parameter with absent templates' registers removed

@@ -38,4 +38,9 @@ compares of the two absent templates takes the count lower still, so
 ``NUM_TEMPLATES`` is set to 2. Throughput does not depend on the count,
 since each template has its own two lanes.
 
+With the parameter carried through the register file, the asperity unit
+and the event unit, so that the absent templates' coefficient registers
+and compares are gone, the same area-only synthesis gives 30,932 cells and
+6,647 registers at two templates, 33,661 at three and 36,297 at four.
+
 Not run: timing of the trial netlists, which were built for area.
