@@ -5,4 +5,5 @@ foreach lef $common(macro_lefs) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# supply nets hidden so that the cells show
+save_image -resolution 2.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
