@@ -542,31 +542,38 @@ Floorplan
 
 The outline is fixed by the starting utilization of 53%, defined as the
 synthesized netlist's cell area plus the macro area over the core area,
-before scan, the clock tree and repair. The figures below use the planned
-cell count and are estimates until the first synthesis replaces them.
+before scan, the clock tree and repair. The planned figure of 31,000 cells
+at about 18 um2 gave a first estimate, which the synthesis of the
+two-template RTL replaced.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - item
-     - value
+     - planned
+     - synthesized
      - source
-   * - standard cells, 31,000 at about 18 um2
+   * - standard cells
      - 0.558 mm2
-     - estimate
+     - 0.564 mm2 (30,772 cells)
+     - synthesis
    * - five 512x64 macros, 784.48 x 191.34 um
+     - 0.751 mm2
      - 0.751 mm2
      - LEF
    * - one 512x32 macro, 416.64 x 191.34 um
      - 0.080 mm2
+     - 0.080 mm2
      - LEF
    * - core at 53%
      - 2.62 mm2
+     - 2.63 mm2
      - derived
    * - core at 1.5 to 1
      - 1,982 x 1,321 um
-     - derived
+     - 1,986.72 x 1,323.00 um
+     - derived, on the row and site grid
 
 The four harmonic memories sit in the north half, ``u_mem_hmean0`` and
 ``u_mem_hmean1`` along the north edge in R0 with their pins facing down, and
@@ -576,7 +583,7 @@ where ``pt_hstats`` and the capture and write registers of the four
 memories are placed. Its cells take about 90,000 um2, or 34% of the
 channel, and it opens to the core at its east end. The north row is 2 x
 784.48 um plus three 20 um halos and the 250 um keep-out, or 1,879 um of
-the 1,982 um edge.
+the 1,987 um edge.
 
 ``u_mem_peak`` and ``u_mem_base`` sit on the south edge in MX with their
 pins facing north, next to their users. The front-end pins, the heater code,
