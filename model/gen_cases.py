@@ -20,8 +20,115 @@ VARIANTS = (
 )
 
 
+OP_SCAN_MODE = 0x0B
+
+
 class CaseError(Exception):
     pass
+
+
+class LevelStim(Stim):
+    def payload(self):
+        return self.data
+
+
+class FaultyTad(PregelTad):
+    # departures from the specification that a case must tell apart, beyond those of the model
+    def __init__(self, faults=(), **params):
+        super().__init__(faults=faults, **params)
+        self.before = {}
+
+    def word_valid(self, word):
+        if word is None or word.fields is None:
+            return False
+        if "stale_use" in self.faults:
+            return word.valid_at_read
+        return super().word_valid(word)
+
+    def _complete(self, wedge, group):
+        if "discarded_writeback" in self.faults and not wedge.foreign:
+            epochs = wedge.epochs
+            wedge.epochs = list(self.epoch)
+            result = super()._complete(wedge, group)
+            wedge.epochs = epochs
+            return result
+        return super()._complete(wedge, group)
+
+    def _forget(self, wedge, groups):
+        if "discarded_writeback" not in self.faults:
+            super()._forget(wedge, groups)
+
+    def _read_word(self, group, name, wedge):
+        # a fault can leave a valid bit over a word that the model no longer knows, which counts as invalid here
+        try:
+            word = super()._read_word(group, name, wedge)
+        except RuntimeError:
+            word = Word(group, self.epoch[group], False)
+        before = self.before.pop(name, None)
+        if "stale_read" in self.faults and before is not None and before[0] == wedge.index:
+            word.fields = before[1]
+        if word.valid_at_read and word.fields is None:
+            word.valid_at_read = False
+        return word
+
+    def _write_base(self, wedge, edge):
+        self.before["base"] = (wedge.index, self.memory["base"][wedge.index])
+        if "truncated_square" in self.faults:
+            size_log = self.field(WEDGE_CFG, 0, 3)
+            wedge.square_sum = (wedge.square_sum >> size_log) << size_log
+        super()._write_base(wedge, edge)
+        self._lose_bits(READER, wedge)
+
+    def _finish_peak(self, old, new, edge):
+        previous = self.memory["peak"][new.index]
+        super()._finish_peak(old, new, edge)
+        if "stale_read" in self.faults and old is not None and old.index == new.index and new.peak.fields is not None:
+            new.peak.fields = previous
+            new.peak.valid_at_read = new.peak.valid_at_read and previous is not None
+
+    def _finish_harmonic(self, old, new, edge):
+        names = ("hmean0", "hmean1", "hvar0", "hvar1")
+        previous = [self.memory[name][new.index] for name in names]
+        super()._finish_harmonic(old, new, edge)
+        if "stale_read" in self.faults and old is not None and old.index == new.index and new.harmonic.fields:
+            new.harmonic.fields = previous
+            new.harmonic.valid_at_read = new.harmonic.valid_at_read and None not in previous
+
+    def _statistics(self, wedge, edge):
+        super()._statistics(wedge, edge)
+        self._lose_bits(HARMONIC, wedge)
+
+    def _lose_bits(self, group, wedge):
+        # each write-back keeps only its own bit of the 32-wedge word
+        if "lost_valid_bit" in self.faults and self.valid[group][wedge.index]:
+            first = wedge.index & ~31
+            self.valid[group][first:first + 32] = False
+            self.valid[group][wedge.index] = True
+        if "neighbour_bit" in self.faults and self.valid[group][wedge.index]:
+            self.valid[group][wedge.index & ~2] = True
+
+    def _clear(self, group, edge):
+        super()._clear(group, edge)
+        if "harmonic_clears_reader" in self.faults and group == HARMONIC:
+            super()._clear(READER, edge)
+
+    def _search_tick(self, edge):
+        if "search_while_disarmed" in self.faults and self.td_state == WAIT:
+            code = self.heater + self.field(TD_RULE, 0, 6)
+            if code <= self.field(TD_CODES, 10, 10):
+                self.heater = code
+            return
+        super()._search_tick(edge)
+
+    def _window_start(self, window, edge):
+        if "mixed_write" in self.faults:
+            previous = None
+            for access in self.accesses:
+                stim = access["stim"]
+                if stim.op == OP_WRITE and access["start"] <= edge < access["start"] + 40 and previous is not None:
+                    self._write(previous.addr, stim.data, edge)
+                previous = stim
+        super()._window_start(window, edge)
 
 
 class Case:
@@ -89,11 +196,14 @@ class Case:
     def ready(self, cycle, level):
         return self.add(Stim(cycle, OP_READY, data=level))
 
+    def scan_mode(self, cycle, level):
+        return self.add(LevelStim(cycle, OP_SCAN_MODE, data=level))
+
     def run(self, cycle):
         self.model.run(cycle)
 
-    def mutant(self, faults, text):
-        self.mutants.append((tuple(faults), text))
+    def mutant(self, faults, text, span=None):
+        self.mutants.append((tuple(faults), text, span))
 
     def claim(self, text, check):
         self.claims.append((text, check))
@@ -134,9 +244,15 @@ class Case:
                     raise CaseError("%s: poll of 0x%03x at %d would not end" % (self.name, stim.addr, stim.cycle))
 
         failed = [text for text, check in self.claims if not check(reference, self.model)]
-        for faults, text in self.mutants:
+        for faults, text, span in self.mutants:
             other = replay(self.stims, {"faults": faults})
-            if [r["value"] for r in other["records"]] == [r["value"] for r in reference["records"]]:
+            if span is not None:
+                inside = lambda result: [r["value"] for r in result["records"] if span[0] <= r["arise"] < span[1]]
+                if inside(other) == inside(reference):
+                    failed.append(text)
+            elif [r["value"] for r in other["records"]] == [r["value"] for r in reference["records"]] \
+                    and [h["value"] for h in other["heater"]] == [h["value"] for h in reference["heater"]] \
+                    and other["reads"] == reference["reads"]:
                 failed.append(text)
         if failed:
             raise CaseError("%s: claims not met: %s" % (self.name, "; ".join(failed)))
@@ -206,7 +322,7 @@ def outputs(model):
 
 
 def replay(stims, params):
-    model = PregelTad(**params)
+    model = FaultyTad(**params) if "faults" in params else PregelTad(**params)
     end = 0
     for stim in sorted(stims, key=lambda s: (s.cycle, s.serial)):
         model.add(stim)
@@ -232,6 +348,19 @@ def compare(name, params, reference, other):
         raise CaseError("%s: register reads depend on %s (%d reads)" % (name, params, len(diff)))
     if reference["lost"] != other["lost"]:
         raise CaseError("%s: lost counts depend on %s" % (name, params))
+
+
+def window_reads(case, cycle, word, memories=range(len(MEMORIES))):
+    reads = []
+    for memory in memories:
+        cycle = case.writes(cycle, [(MEM_ADDR, (memory << 12) | word), (MEM_CMD, 1)])
+        case.poll(cycle, MEM_CMD, 0, 1)
+        reads.append((case.read(cycle + 64, MEM_RDATA_LO), case.read(cycle + 128, MEM_RDATA_HI)))
+        cycle += 192
+
+    def check(ref, model):
+        return all(ref["reads"].get(s.serial) is not None for pair in reads for s in pair)
+    return {"end": cycle, "check": check}
 
 
 def cycles_of(case, op):
@@ -633,7 +762,7 @@ def wedges_case():
     # foreign index 511 at 1 and 2 wedges a revolution, so that the next prediction is 0 whether or not it wraps
     segments = []
     plans = [
-        (1, 192, [0] * 6 + [511] + [0] * 5 + ["short"] + [0] * 3),
+        (1, 192, [511] + [0] * 6 + [511] + [0] * 5 + ["short"] + [0] * 3),
         (2, 128, [0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 511, 0, 1, 0, 1, 0, 1, 0, 1]),
         (3, 128, [0, 1, 2, 0, 2, 0, 1, 1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2, "short", 1, 2, 0]),
     ]
@@ -653,18 +782,49 @@ def wedges_case():
                 cycle = streams.wedge(cycle, length, item, hook=hook)
                 previous = item
         segments.append((segment_start, cycle + 60))
+        if per_rev == 1:
+            window = window_reads(case, cycle + 64, 0)
+            cycle = window["end"]
 
+    # two revolutions of 512 wedges, learning every word and then detecting in every wedge
     cycle += 64
     case.write(cycle, WEDGES, 511)
     cycle += 128
     streams.wedges = 512
-    for w in range(560):
-        if w == 512:
+    revolutions = []
+
+    def learning(s, start, index):
+        s.harmonics = {1: 60.0, 2: 60.0, 4: 30.0}
+        s.pulse(60.0, delay=2)
+
+    def detecting(s, start, index):
+        s.harmonics = {1: 500.0, 2: 500.0, 4: 30.0}
+        s.pulse(450.0, delay=2)
+
+    for w in range(1040):
+        if w % 512 == 0:
+            revolutions.append(cycle)
+        if w == 1024:
             segment_start = cycle
-        cycle = streams.wedge(cycle, 64, w % 512, hook=short_strobe if w == 530 else hook)
+        if w < 512:
+            action = learning
+        elif w < 1024:
+            action = detecting
+        else:
+            action = short_strobe if w == 1032 else hook
+        cycle = streams.wedge(cycle, 64, w % 512, hook=action)
     segments.append((segment_start, cycle + 60))
+
+    # wedges 31 down to 0 after a clear, so that each read follows the write-backs of higher indices in its word
+    falling = cycle
+    case.track_change(cycle, 1)
+    for index in range(31, -1, -1):
+        cycle = streams.wedge(cycle, 64, index, hook=detecting)
+    falling = (falling + 15, cycle + 41)
     cycle += 200
     case.read(cycle, ERRORS)
+    cycle = window_reads(case, cycle + 64, 30, memories=(0,))["end"]
+    cycle = window_reads(case, cycle, 24, memories=(0,))["end"]
 
     def anomalies(ref, model):
         causes = set((r["value"] >> 45) & 3 for r in ref["records"] if record_kind(r["value"]) == ANOMALY)
@@ -689,7 +849,32 @@ def wedges_case():
         indices = [s.data for s in sorted(case.stims, key=lambda s: s.cycle) if s.op == OP_STROBE]
         return any(a == b for a, b in zip(indices, indices[1:]))
 
+    def every_wedge(kinds, span):
+        def check(ref, model):
+            for kind in kinds:
+                seen = set((r["value"] >> 47) & 0x1FF for r in ref["records"]
+                           if record_kind(r["value"]) == kind and span[0] < r["arise"] <= span[1])
+                if seen != set(range(512)):
+                    return False
+            return True
+        return check
+
+    def no_detection(span):
+        return lambda ref, m: not any(span[0] < r["arise"] <= span[1] and record_kind(r["value"]) in (ASPERITY, CONTACT)
+                                      for r in ref["records"])
+
+    learned = (revolutions[0], revolutions[1] + 16)
+    detected = (revolutions[1] + 16, revolutions[2] + 41)
     case.claim("1, 2, 3 and 512 wedges a revolution, 512 for more than a revolution", per_revolution)
+    case.claim("no detection while the 512 words are learned", no_detection(learned))
+    case.claim("asperity and contact records from every wedge of the next revolution",
+               every_wedge((ASPERITY, CONTACT), detected))
+    case.claim("history words read back at one wedge a revolution", window["check"])
+    case.mutant(["lost_valid_bit"], "a valid bit lost to a later write-back in its word would be seen")
+    case.mutant(["stale_read"], "a read that misses the write-back just before it would be seen")
+    case.claim("no detection on the words of the first word read in falling order", no_detection(falling))
+    case.mutant(["neighbour_bit"], "a write-back that also sets the bit two indices below would be seen")
+    case.mutant(["truncated_square"], "a wedge mean square rounded down would be seen")
     case.claim("a repeated index", repeated)
     case.claim("anomaly causes 1, 2 and 3", anomalies)
     case.claim("detections at 1, 2, 3 and 512 wedges a revolution", detections_at(segments))
@@ -847,6 +1032,91 @@ def clears():
     cycle += 100
     case.read(cycle, TD_STATUS)
 
+    # one wedge a revolution, every strobe a tick that arms the reader group
+    cycle += 100
+    cycle = case.writes(cycle, [(TD_CMD, 2)] + coef_writes(templates()) + [
+        (WEDGES, 0), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0)), (MF_SHIFT, 0x2222), (ASP_CFG, 0x0808),
+        (CONTROL, 0x3F)])
+    cycle += 64
+    streams.wedges = 1
+    streams.harmonics = {1: 300.0}
+    streams.fresh = True
+    length = 128
+    for k in range(6):
+        cycle = streams.wedge(cycle, length, 0)
+
+    # track changes after the wedge's words are read and before they are used. The first samples of the
+    # next wedge still use those words, and its tick arms the group again.
+    between = []
+    for offset in (15, 26, 41):
+        def late_pulse(s, start, index, offset=offset):
+            case.track_change(start + offset, 1)
+            s.at(start + offset, lambda st: setattr(st, "track", 1 - st.track))
+            s.pulse(350.0, delay=8)
+        begin = cycle
+        cycle = streams.wedge(cycle, length, 0, hook=late_pulse)
+        following = cycle
+        cycle = streams.wedge(cycle, length, 0, hook=lambda s, start, index: s.pulse(350.0, delay=6))
+        recovered = cycle
+        cycle = streams.wedge(cycle, length, 0, hook=lambda s, start, index: s.pulse(350.0, delay=4))
+        cycle = streams.wedge(cycle, length, 0)
+        between.append((begin + offset, following, recovered, cycle))
+    one_per_revolution = (between[0][0], cycle)
+
+    # a harmonic clear within the first reader write-back after a reader clear leaves that write-back alone
+    cycle += 64
+    case.write(cycle, CONTROL, 0x0D)
+    cycle += 128
+    cycle = streams.wedge(cycle, length, 0, hook=lambda s, start, index: s.pulse(300.0, delay=3))
+    harmonic_only = cycle
+    near = []
+    for k, target in enumerate((6, 9, 12, 15)):
+        def reader_clear(s, start, index, target=target, k=k):
+            case.write(start + 20, MF_SHIFT, 0x2222, quiet=False)
+            case.write(start + 2 * length + target - 12, NCO_FTW, (1 + k) << 20, quiet=False)
+        # no reader samples while the clear lands, since the tracker would carry its exact edge
+        begin = cycle
+        cycle = streams.wedge(cycle, length, 0, hook=reader_clear, skip=lambda c, begin=begin: c >= begin + 16)
+        cycle = streams.wedge(cycle, length, 0)
+        near.append(cycle)
+        cycle = streams.wedge(cycle, length, 0, hook=lambda s, start, index: s.pulse(300.0, delay=3))
+    harmonic_only = (harmonic_only, cycle)
+
+    # clearing writes on steady signals, each raising what the old history would flag
+    cycle += 64
+    streams.track_offsets = {}
+    streams.ecs_base = 0.0
+    half = [np.round(row / 2).astype(int) for row in templates()]
+    cycle = case.writes(cycle, coef_writes(half) + [
+        (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=1)), (MF_SHIFT, 0x2222), (ASP_CFG, 0x0414), (EXC_CFG, 0xF0),
+        (NCO_FTW, 0x0B3000), (HARM_NUM0, 0x04030201), (HARM_NUM1, 0x08070605), (STATS_CFG, stats_cfg(0x90, 256, 1)),
+        (CONTROL, 0x3F)])
+    cycle += 64
+    streams.harmonics = {1: 900.0, 6: 900.0}
+    streams.ftw = 1 << 21
+    steady = lambda s, start, index: s.pulse(400.0, delay=5)
+    for k in range(6):
+        cycle = streams.wedge(cycle, length, 0, hook=steady)
+    quiet_start = cycle
+    steady_writes = [
+        ([(NCO_FTW, 1 << 21)], NCO_FTW),
+        ([(HARM_NUM0, 0x04010201)], HARM_NUM0),
+        ([(HARM_NUM1, 0x08070606)], HARM_NUM1),
+        ([(STATS_CFG, stats_cfg(0x90, 256, 0))], STATS_CFG),
+        (coef_writes(templates()), COEF),
+        ([(MF_SHIFT, 0x1111)], MF_SHIFT),
+    ]
+    steady_spans = []
+    for pairs, register in steady_writes:
+        begin = cycle
+        for k, (addr, data) in enumerate(pairs):
+            case.write(cycle + ACCESS_CYCLES * k, addr, data, quiet=False)
+        for k in range(5):
+            cycle = streams.wedge(cycle, length, 0, hook=steady)
+        steady_spans.append((register, begin, cycle))
+    quiet_span = (quiet_start, cycle + 41)
+    cycle += 64
+
     def none_of(kinds, span):
         return lambda ref, m: not any(span[0] <= r["edge"] < span[1] and record_kind(r["value"]) in kinds
                                       for r in ref["records"])
@@ -873,6 +1143,35 @@ def clears():
     case.claim("no contact or asperity after the track change and search", none_of((CONTACT, ASPERITY), part_three))
     case.claim("search on noise reached its limit", searched(part_three))
     case.claim("no contact during the warm-up after demodulation off", none_of((CONTACT,), part_four))
+
+    def relearned(ref, model):
+        # nothing from the samples after the clear until the recovered wedge, which detects again
+        for clear, following, recovered, stop in between:
+            early = [r for r in ref["records"] if record_kind(r["value"]) in (ASPERITY, EXCURSION)
+                     and clear < r["arise"] < recovered + 16]
+            again = [r for r in ref["records"]
+                     if record_kind(r["value"]) == ASPERITY and recovered + 16 <= r["arise"] < stop]
+            if early or not again:
+                return False
+        return True
+
+    def kept_reader(ref, model):
+        return all(any(record_kind(r["value"]) == ASPERITY and start + 32 <= r["arise"] < start + length
+                       for r in ref["records"]) for start in near)
+
+    case.claim("a word read before a track change is not used, and the wedge after relearns", relearned)
+    case.mutant(["stale_use"], "a word read before the track change and used as valid would be seen",
+                span=one_per_revolution)
+    case.mutant(["discarded_writeback"], "a write-back of the wedge read before the track change would be seen",
+                span=one_per_revolution)
+    case.claim("harmonic clears near the strobe keep the reader words", kept_reader)
+    case.mutant(["harmonic_clears_reader"], "a harmonic clear that discards the reader wedge would be seen",
+                span=harmonic_only)
+    case.claim("no asperity, excursion or contact after the clearing writes on steady signals",
+               none_of((ASPERITY, EXCURSION, CONTACT), quiet_span))
+    for register, begin, stop in steady_spans:
+        case.mutant([("no_clear", register)], "stale history after the steady write of 0x%03x would be seen" % register,
+                    span=(begin, stop + 41))
     return case.finish(cycle + 200)
 
 
@@ -949,6 +1248,16 @@ def contact():
     change = cycle + 300
     case.track_change(change, 1)
     revolutions(12)
+
+    # demodulation off during the search, then on again
+    cycle += 64
+    disable = case.write(cycle, CONTROL, 0x3D)
+    cycle += 128
+    revolutions(1)
+    cycle += 64
+    enable = case.write(cycle, CONTROL, 0x3F)
+    cycle += 128
+    revolutions(9)
     case.read(cycle + 100, TD_STATUS)
     cycle += 200
 
@@ -960,7 +1269,7 @@ def contact():
         return lambda ref, m: any(touchdown_event(r) == number and span[0] <= r["arise"] < span[1] for r in ref["records"])
 
     def restarted(ref, model):
-        events = [r for r in ref["records"] if touchdown_event(r) == 4]
+        events = [r for r in ref["records"] if touchdown_event(r) == 4 and r["arise"] < disable.cycle]
         return len(events) == 1 and events[0]["arise"] == change + 1 \
             and any(h["edge"] == change + 2 and h["value"] == 400 for h in ref["heater"])
 
@@ -970,6 +1279,30 @@ def contact():
     case.claim("track change restarts the search", restarted)
     case.claim("search relearns and steps again", lambda ref, m: any(h["edge"] > change + 2 and h["value"] > 400
                                                                       for h in ref["heater"]))
+
+    def write_edge(model, stim):
+        return next(a["edge"] for a in model.accesses if a["stim"].serial == stim.serial)
+
+    def held_until_armed(clear_of):
+        # the code stays at td_start until the evaluation of the tick that arms the group, and steps later
+        def check(ref, model):
+            clear = clear_of(model)
+            ticks = [c for c, index in sorted((s.cycle, s.data) for s in case.stims if s.op == OP_STROBE)
+                     if c > clear and index == 0]
+            armed = ticks[6] + 41
+            restarts = [r for r in ref["records"] if touchdown_event(r) == 4 and clear <= r["arise"] <= clear + 2]
+            held = all(h["value"] == 400 for h in ref["heater"] if clear < h["edge"] <= armed)
+            stepped = any(h["value"] > 400 for h in ref["heater"] if armed < h["edge"] < ticks[-1] + 64)
+            return len(restarts) == 1 and held and stepped
+        return check
+
+    case.claim("no step before relearning after the track change", held_until_armed(lambda model: change))
+    case.claim("restart when demodulation falls", lambda ref, m: any(
+        touchdown_event(r) == 4 and write_edge(m, disable) <= r["arise"] <= write_edge(m, disable) + 1
+        and r["value"] & 0x3FF == 400 for r in ref["records"]))
+    case.claim("no step before relearning after demodulation returns", held_until_armed(
+        lambda model: write_edge(model, enable)))
+    case.mutant(["search_while_disarmed"], "a search that steps while the thresholds relearn would be seen")
     return case.finish(cycle)
 
 
@@ -1043,7 +1376,72 @@ def asperity():
     cycle += 128
     for revolution in range(6):
         run(wedges, full_scale(revolution))
+    cycle += 64
+    case.write(cycle, ASP_CFG, 0x10FF)
+    cycle += 64
     run(8, normal)
+
+    # an asperity on three samples in a row meets a 20-cycle evt_ready stall with the general FIFO empty
+    cycle += 64
+    cycle = case.writes(cycle, coef_writes(templates()) + [(MF_SHIFT, 0x0000), (ASP_CFG, 0x4610), (TEMPLATE_EN, 1),
+                                      (WEDGE_CFG, wedge_cfg(learn_revs=0, peak_shift=12))])
+    cycle += 64
+    run(8, normal)
+
+    def impulse(s, start, index):
+        normal(s, start, index)
+        s.rdr_force[s.rdr_count + 6] = 450
+
+    begin = cycle
+    run(1, impulse)
+    dry = replay(case.stims, {})
+    first = min(r["arise"] for r in dry["records"] if record_kind(r["value"]) == ASPERITY and r["arise"] > begin)
+    stall = (first + 2, first + 22)
+    case.ready(stall[0], 0)
+    case.ready(stall[1], 1)
+    run(2, normal)
+
+    # a wedge long enough for the sample number to saturate
+    def late_pulse(s, start, index):
+        normal(s, start, index)
+        s.pulse(300.0, delay=262)
+
+    long_wedge = cycle
+    cycle = streams.wedge(cycle, 2200, 2, hook=late_pulse)
+    run(1, normal, first=3)
+
+    # full-scale steps of both signs at one wedge a revolution, with the fastest tracker
+    cycle += 64
+    cycle = case.writes(cycle, [(WEDGES, 0), (WEDGE_CFG, wedge_cfg(base_shift=0, track_shift=1, learn_revs=0))])
+    cycle += 64
+
+    def forced(ecs_value, rdr_value):
+        def hook(s, start, index):
+            normal(s, start, index)
+            for k in range(16):
+                s.ecs_force[s.ecs_count + k] = ecs_value
+                s.rdr_force[s.rdr_count + k] = rdr_value
+        return hook
+
+    # the last two track changes land inside the baseline update of a wedge that stepped across the range
+    for k, level in enumerate((-1, 1, -1, 1, -1, 1, -1, 0)):
+        if k in (4, 7):
+            case.track_change(cycle + 4, 1)
+        hook = forced(2047 * level - (level < 0), 511 * level - (level < 0)) if level else normal
+        cycle = streams.wedge(cycle, length, 0, hook=hook)
+
+    def saturated_number(ref, model):
+        return any(record_kind(r["value"]) == ASPERITY and (r["value"] >> 35) & 255 == 255
+                   and (r["value"] >> 47) & 0x1FF == 2 and r["arise"] > long_wedge for r in ref["records"])
+
+    def three_in_stall(ref, model):
+        inside = [r for r in ref["records"] if record_kind(r["value"]) == ASPERITY and first <= r["arise"] < stall[1]]
+        numbers = [(r["value"] >> 35) & 255 for r in inside]
+        general = [r for r in ref["records"] if record_kind(r["value"]) != ASPERITY
+                   and r["arise"] < stall[1] and r["edge"] >= begin]
+        lost_here = [r for r in model.lost_records if r["arise"] >= begin]
+        return len(inside) == 3 and numbers == list(range(numbers[0], numbers[0] + 3)) and not general \
+            and not lost_here and all(r["edge"] >= stall[1] for r in inside)
 
     def lined_up(ref, model):
         arising = {}
@@ -1056,7 +1454,8 @@ def asperity():
                        and (r["value"] >> 43) & 15 == TEMPLATE_MASK for r in ref["records"]) for edge in lineups)
 
     def latency(ref, model):
-        worst = max(r["edge"] - (r["arise"] - 16) for r in ref["records"] if record_kind(r["value"]) == ASPERITY)
+        worst = max(r["edge"] - (r["arise"] - 16) for r in ref["records"]
+                    if record_kind(r["value"]) == ASPERITY and r["arise"] < begin)
         return worst <= 20
 
     def saturated(ref, model):
@@ -1069,6 +1468,8 @@ def asperity():
     case.claim("every present template flags on one sample", every_template)
     case.claim("asperity latency at most 20 cycles", latency)
     case.claim("saturated magnitude and squared residual", saturated)
+    case.claim("three asperity records kept through a 20-cycle stall", three_in_stall)
+    case.claim("sample number saturated at 255", saturated_number)
     return case.finish(cycle + 200)
 
 
@@ -1094,13 +1495,17 @@ def resets():
         if rng.random() < 0.5:
             s.pulse(rng.uniform(200, 350), delay=int(rng.integers(1, 12)))
 
+    def last_hook(s, start, wedge_index):
+        s.pulse(rng.uniform(250, 350), delay=int(rng.integers(1, 8)))
+
     learned = {"wedges": 0}
 
     def traffic(count, pulses=True):
         nonlocal cycle, index
         for k in range(count):
             active = pulses and learned["wedges"] >= wedges
-            cycle = streams.wedge(cycle, length, index, hook=hook if active else None)
+            action = (last_hook if k == count - 1 else hook) if active else None
+            cycle = streams.wedge(cycle, length, index, hook=action)
             index = (index + 1) % wedges
             learned["wedges"] += 1
 
@@ -1118,6 +1523,15 @@ def resets():
 
     spans = []
     traffic(8)
+
+    # test mode with both resets released leaves the function unchanged
+    start = cycle
+    case.scan_mode(cycle + 30, 1)
+    for k in range(4):
+        cycle = streams.wedge(cycle, length, index, hook=lambda s, begin, wedge_index: s.pulse(300.0, delay=3))
+        index = (index + 1) % wedges
+    case.scan_mode(cycle, 0)
+    scan_span = (start + 30, cycle)
 
     # register-port reset alone, in mid-traffic, with idempotent accesses around it
     start = cycle
@@ -1138,6 +1552,19 @@ def resets():
         case.reset(cycle + 4 + 9 * phase, offset=offset, length=100 + 50 * phase, port=True, core=False)
         case.read(cycle + 128, addr)
         cycle += 256
+
+    # the same across the whole crossing, with the neighbour written just before, so that an old
+    # address or old data bits would show in one of the two registers
+    crossings = []
+    for step in range(10):
+        low = 0x3C5A0000 | (step * 0x1111)
+        high = 0xC3A50000 | (step * 0x0F0F)
+        case.write(cycle, MEM_WDATA_HI, high)
+        target = case.write(cycle + 64, MEM_WDATA_LO, low)
+        case.reset(cycle + 64 + 3 * step, offset=(37 * step) % 83, length=100, port=True, core=False)
+        crossings.append((target, case.read(cycle + 192, MEM_WDATA_LO), case.read(cycle + 256, MEM_WDATA_HI),
+                          low, high, 3 * step))
+        cycle += 320
     traffic(4)
 
     # core reset alone during reads and writes at several phases
@@ -1188,7 +1615,21 @@ def resets():
             return {length for _, length in group}
         return all(min(lengths(g)) == 100 and max(lengths(g)) > 100 for g in (alone_core, alone_port, both))
 
+    def whole_writes(ref, model):
+        starts = {access["stim"].serial: access["start"] for access in model.accesses}
+        # from the request to past the acknowledge, which takes up to 8 reg_clk cycles or 24 clk cycles
+        delays = [delay for _, _, _, _, _, delay in crossings]
+        if min(delays) > 0 or max(delays) < 24:
+            return False
+        return all(ref["reads"][low.serial] == low_value and ref["reads"][high.serial] == high_value
+                   and starts[target.serial] == target.cycle
+                   for target, low, high, low_value, high_value, _ in crossings)
+
     case.claim("each reset alone and both together, at 100 ns and longer", kinds_of_reset)
+    case.claim("register-port resets across a write crossing, target and neighbour read back", whole_writes)
+    case.mutant(["mixed_write"], "a write with the address of the access before it would be seen")
+    case.claim("records while scan_mode is high", lambda ref, m: any(scan_span[0] < r["arise"] < scan_span[1]
+                                                                     for r in ref["records"]))
     case.claim("records after each reset", records_after_each_reset)
     case.claim("heater cleared by the core reset", lambda ref, m: sum(1 for h in ref["heater"] if h["async"]) >= 6)
     return case.finish(cycle)
@@ -1207,6 +1648,10 @@ def regs():
         case.read(cycle, addr)
         cycle += 64
 
+    # a wedge strobe while processing is off is ignored
+    case.strobe(cycle + 40, 0)
+    cycle += 128
+
     # write patterns and read them back
     for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A):
         for addr in MAPPED + UNMAPPED:
@@ -1220,24 +1665,29 @@ def regs():
         cycle += 64
 
     # memory window
+    # the second pass writes the memories in the opposite order, so that a write which also lands in
+    # another memory is seen whichever of the two comes first
     words = {}
-    for memory in range(6):
-        for word in (0, 0x155, 0x1FF):
-            value = int(case.rng.integers(0, 1 << 63)) | (memory << 60)
-            words[(memory, word)] = value
-            cycle = case.writes(cycle, [
-                (MEM_ADDR, (memory << 12) | word), (MEM_WDATA_LO, value & 0xFFFFFFFF), (MEM_WDATA_HI, value >> 32),
-                (MEM_CMD, 2 if word != 0x155 else 3)])
-            case.poll(cycle, MEM_CMD, 0, 1)
-            cycle += 64
     window_reads = []
-    for (memory, word), value in words.items():
-        cycle = case.writes(cycle, [(MEM_ADDR, (memory << 12) | word), (MEM_CMD, 1)])
-        case.poll(cycle, MEM_CMD, 0, 1)
-        low = case.read(cycle + 64, MEM_RDATA_LO)
-        high = case.read(cycle + 128, MEM_RDATA_HI)
-        window_reads.append((low, high))
-        cycle += 192
+    for memories, indices in ((range(6), (0, 0x155, 0x1FF)), (range(5, -1, -1), (0x0AA,))):
+        written = {}
+        for memory in memories:
+            for word in indices:
+                value = int(case.rng.integers(0, 1 << 63)) | (memory << 60)
+                written[(memory, word)] = value
+                cycle = case.writes(cycle, [
+                    (MEM_ADDR, (memory << 12) | word), (MEM_WDATA_LO, value & 0xFFFFFFFF), (MEM_WDATA_HI, value >> 32),
+                    (MEM_CMD, 2 if word != 0x155 else 3)])
+                case.poll(cycle, MEM_CMD, 0, 1)
+                cycle += 64
+        for (memory, word), value in written.items():
+            cycle = case.writes(cycle, [(MEM_ADDR, (memory << 12) | word), (MEM_CMD, 1)])
+            case.poll(cycle, MEM_CMD, 0, 1)
+            low = case.read(cycle + 64, MEM_RDATA_LO)
+            high = case.read(cycle + 128, MEM_RDATA_HI)
+            window_reads.append((low, high))
+            cycle += 192
+        words.update(written)
 
     # host and datapath on one word
     extra = [(ASP_CFG, 0x0814), (EXC_CFG, 0xF0), (MF_SHIFT, 0x3333), (TEMPLATE_EN, TEMPLATE_MASK), (NCO_FTW, 1 << 21),

@@ -23,6 +23,7 @@ module pregel_tad_tb;
   localparam logic [7:0] OP_POLL = 8'h08;
   localparam logic [7:0] OP_RESET = 8'h09;
   localparam logic [7:0] OP_REG_RESET = 8'h0A;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h0B;
   localparam logic [7:0] OP_END = 8'h0C;
 
   // expected kinds
@@ -246,7 +247,7 @@ module pregel_tad_tb;
     for (int i = 0; i < STIM_DEPTH && stim_end < 0 && !bad; i++) begin
       word = stim[i];
       op = word[95:88];
-      if ($isunknown(word) || !((op >= OP_ECS && op <= OP_REG_RESET) || op == OP_END)) begin
+      if ($isunknown(word) || !((op >= OP_ECS && op <= OP_SCAN_MODE) || op == OP_END)) begin
         fail($sformatf("stimulus word %0d is not a valid word: %h", i, word));
         bad = 1'b1;
       end else if (word_cycle(word) < previous) begin
@@ -406,6 +407,8 @@ module pregel_tad_tb;
         end
         OP_READY:
           evt_ready = word[0];
+        OP_SCAN_MODE:
+          scan_mode = word[0];
         default: ;
       endcase
       drive_index++;
