@@ -6,7 +6,9 @@ requirements and the plan, and again after the changes below. Each row
 gives a failing case that was worked through the plan, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it. Runs are named by their plusarg (``test=NAME``) and live in
-``tests/cases/``.
+``tests/cases/``. Every run named here passes at commit a6d684d. Each
+directed case in a run also has a fault of the reference model that the
+case must tell apart, which the case generator checks.
 
 Findings on the plan
 --------------------
@@ -138,7 +140,10 @@ Changes to the plan
      - no prefetch: each memory writes back the ended wedge and then reads
        the new one inside T to T+40, and samples before T+16 use the
        previous words; a clear makes every word in use or in flight invalid
-     - ``test=wedges`` and ``test=clears``
+     - ``test=wedges`` (sixteen one-wedge revolutions, every memory read
+       back through the window against the model) and ``test=clears``
+       (one wedge a revolution, track changes at T+15, T+26 and T+41, no
+       record until the wedges relearn)
    * - AR-2
      - asperity records that wait only for the output register are lost
        when a three-sample asperity meets a 20-cycle stall, while the
@@ -146,7 +151,8 @@ Changes to the plan
      - serious
      - an asperity queue of 4 entries, drained ahead of the general FIFO
        and bypassed when empty, with its own lost count
-     - ``test=ready``
+     - ``test=asperity`` (three asperity records meet a 20-cycle stall
+       of ``evt_ready`` and all three are sent) and ``test=ready``
    * - AR-3
      - the search steps the heater while thresholds are disarmed after a
        clear, learns contact energy as the mean, and drives on to the
@@ -154,14 +160,18 @@ Changes to the plan
      - serious
      - the search steps only while the harmonic group is armed; a clear or
        ``hdemod_en`` falling returns it to ``td_start`` and to wait
-     - ``test=contact`` (track change during the search, event 4)
+     - ``test=contact`` (a track change and a fall of ``hdemod_en``
+       during the search each give event 4 and ``td_start``, and the next
+       step comes only after the arming tick)
    * - AR-4
      - a coefficient, shift, harmonic number or NCO change keeps old
        history, so every wedge crosses its old threshold and, since a
        crossing blocks updates, the false flags never end
      - serious
      - writes of those registers clear their group
-     - ``test=clears``
+     - ``test=clears`` (steady signals across writes of ``NCO_FTW``,
+       ``HARM_NUM0``, ``HARM_NUM1``, ``STATS_CFG``, every ``COEF`` word and
+       ``MF_SHIFT``, with no asperity, excursion or contact record after)
    * - AR-5
      - an asynchronous ``reg_rst_n`` during the ``clk`` side's capture of
        a write lets it capture a mixture of old and cleared address and
@@ -170,4 +180,5 @@ Changes to the plan
      - the request fields have no reset and change only when the front end
        is idle with the acknowledge low; only the handshake control is
        reset, and the minimum reset length covers the handshake
-     - ``test=resets`` (``reg_rst_n`` during writes at several phases)
+     - ``test=resets`` (``reg_rst_n`` from 0 to 27 cycles after each of
+       ten write requests, and both written registers read back exactly)
