@@ -497,11 +497,12 @@ module pregel_tad #(
     .energy_complete (energy_complete)
   );
 
+  // statistics of an incomplete wedge are never written or used, so they are not computed
   pt_hstats u_hstats (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
-    .start          (energy_valid),
+    .start          (energy_valid & energy_complete),
     .energy         (energy),
     .mean_word      (mean_word),
     .var_word       (var_word),

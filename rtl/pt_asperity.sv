@@ -46,6 +46,17 @@ module pt_asperity #(
   localparam logic [6:0] PhaseLoad = 7'd26;
   localparam logic [6:0] PhaseProduct = 7'd27;
 
+  // unit clock
+  logic unit_busy;
+  logic unit_clk;
+
+  pt_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // sample context, moved on before the next sample arrives
   logic [5:0] context_delay;
   logic       context_enabled;
@@ -60,7 +71,7 @@ module pt_asperity #(
   end
 
   pt_clock_gate u_context_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (context_delay[5]),
     .scan_en (scan_en),
     .gclk    (context_clk)
@@ -86,7 +97,7 @@ module pt_asperity #(
   assign product_load = (phase == PhaseProduct) | asp_cfg_write;
 
   pt_clock_gate u_word_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (phase == PhaseLoad),
     .scan_en (scan_en),
     .gclk    (word_clk)
@@ -97,20 +108,20 @@ module pt_asperity #(
   end
 
   pt_clock_gate u_product_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (product_load),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
 
   pt_clock_gate u_threshold_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (threshold_load),
     .scan_en (scan_en),
     .gclk    (threshold_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_load <= 1'b0;
     end else begin
@@ -156,7 +167,7 @@ module pt_asperity #(
   end
 
   pt_clock_gate u_flag_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (mag_valid),
     .scan_en (scan_en),
     .gclk    (flag_clk)
@@ -170,7 +181,7 @@ module pt_asperity #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_stage <= 1'b0;
       asp_valid <= 1'b0;
@@ -181,7 +192,7 @@ module pt_asperity #(
   end
 
   pt_clock_gate u_peak_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (mag_valid | boundary),
     .scan_en (scan_en),
     .gclk    (peak_clk)
@@ -213,21 +224,21 @@ module pt_asperity #(
   logic       result_clk;
 
   pt_clock_gate u_difference_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (boundary),
     .scan_en (scan_en),
     .gclk    (difference_clk)
   );
 
   pt_clock_gate u_step_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (phase == PhaseStep),
     .scan_en (scan_en),
     .gclk    (step_clk)
   );
 
   pt_clock_gate u_result_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (phase == PhaseResult),
     .scan_en (scan_en),
     .gclk    (result_clk)
@@ -285,6 +296,10 @@ module pt_asperity #(
   for (genvar t = NUM_TEMPLATES; t < 4; t++) begin : g_absent
     assign peak_wdata[t*8 +: 8] = 8'd0;
   end
+
+  // unit clock enable, a superset of every gate enable below it and of every change of a flag register
+  assign unit_busy = context_delay[5] | mag_valid | flag_stage | asp_valid | product_load | threshold_load
+                     | boundary | (phase == PhaseStep) | (phase == PhaseResult) | (phase == PhaseLoad);
 
   // memory schedule
   assign peak_write = (phase == PhaseWrite) & close_valid & !close_foreign & reader_complete;

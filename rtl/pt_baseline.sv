@@ -59,6 +59,17 @@ module pt_baseline (
     return ((value & half) != 33'd0) & (!value[32] | ((value & (half - 33'd1)) != 33'd0));
   endfunction
 
+  // unit clock
+  logic unit_busy;
+  logic unit_clk;
+
+  pt_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // base word in use
   logic signed [19:0] base_ecs;
   logic signed [19:0] base_rdr;
@@ -72,7 +83,7 @@ module pt_baseline (
   assign word_enabled = word_valid & !clear_reader;
 
   pt_clock_gate u_word_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (word_load),
     .scan_en (scan_en),
     .gclk    (word_clk)
@@ -85,7 +96,7 @@ module pt_baseline (
   end
 
   pt_clock_gate u_valid_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (word_load | clear_reader),
     .scan_en (scan_en),
     .gclk    (valid_clk)
@@ -116,7 +127,7 @@ module pt_baseline (
   assign rdr_counted_now = rdr_accept & (wedge_start | ({1'b0, rdr_count} < sample_limit));
 
   pt_clock_gate u_count_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_accept | rdr_accept | wedge_start),
     .scan_en (scan_en),
     .gclk    (count_clk)
@@ -165,14 +176,14 @@ module pt_baseline (
   assign rdr_difference_now = 22'(signed'({rdr_sample, 10'd0})) - 22'(word_enabled ? base_rdr : 20'sd0) - 22'(rdr_track);
 
   pt_clock_gate u_ecs_stage1_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_accept),
     .scan_en (scan_en),
     .gclk    (ecs_stage1_clk)
   );
 
   pt_clock_gate u_rdr_stage1_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (rdr_accept),
     .scan_en (scan_en),
     .gclk    (rdr_stage1_clk)
@@ -203,7 +214,7 @@ module pt_baseline (
   logic ecs_stage3;
   logic ecs_stage4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_boundary <= 1'b0;
       square_boundary <= 1'b0;
@@ -227,7 +238,7 @@ module pt_baseline (
 
   assign ecs_res_valid = ecs_stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdr_res_valid <= 1'b0;
     end else begin
@@ -243,14 +254,14 @@ module pt_baseline (
   logic               rdr_sum_clk;
 
   pt_clock_gate u_ecs_sum_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_stage1 | sum_boundary),
     .scan_en (scan_en),
     .gclk    (ecs_sum_clk)
   );
 
   pt_clock_gate u_rdr_sum_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (rdr_stage1 | sum_boundary),
     .scan_en (scan_en),
     .gclk    (rdr_sum_clk)
@@ -300,14 +311,14 @@ module pt_baseline (
   assign rdr_res_round = 13'(rdr_res_floor) + 13'(round_up(33'(rdr_difference), 4'd10));
 
   pt_clock_gate u_ecs_stage2_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_stage1),
     .scan_en (scan_en),
     .gclk    (ecs_stage2_clk)
   );
 
   pt_clock_gate u_rdr_stage2_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (rdr_stage1),
     .scan_en (scan_en),
     .gclk    (rdr_stage2_clk)
@@ -362,14 +373,14 @@ module pt_baseline (
   assign rdr_track_next = 23'(rdr_track) + 23'(rdr_step) + 23'(rdr_step_up);
 
   pt_clock_gate u_ecs_track_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_stage2),
     .scan_en (scan_en),
     .gclk    (ecs_track_clk)
   );
 
   pt_clock_gate u_rdr_track_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (rdr_res_valid),
     .scan_en (scan_en),
     .gclk    (rdr_track_clk)
@@ -405,7 +416,7 @@ module pt_baseline (
   assign square_low_now = signed'(ecs_res) * signed'({1'b0, ecs_res[6:0]});
 
   pt_clock_gate u_ecs_stage3_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_stage2),
     .scan_en (scan_en),
     .gclk    (ecs_stage3_clk)
@@ -430,7 +441,7 @@ module pt_baseline (
   assign exc_flag = ecs_stage3 & ecs_enabled & ({3'd0, square_now} > exc_limit);
 
   pt_clock_gate u_ecs_stage4_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_stage3),
     .scan_en (scan_en),
     .gclk    (ecs_stage4_clk)
@@ -445,7 +456,7 @@ module pt_baseline (
   assign exc_square = square[24] ? 24'hffffff : square[23:0];
 
   pt_clock_gate u_exc_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (ecs_stage3 | exc_boundary | exc_valid),
     .scan_en (scan_en),
     .gclk    (exc_clk)
@@ -466,7 +477,7 @@ module pt_baseline (
   logic        square_clk;
 
   pt_clock_gate u_square_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  ((ecs_stage4 & ecs_counted_2) | square_boundary),
     .scan_en (scan_en),
     .gclk    (square_clk)
@@ -526,7 +537,7 @@ module pt_baseline (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_stage <= '0;
     end else begin
@@ -540,28 +551,28 @@ module pt_baseline (
   logic update4_clk;
 
   pt_clock_gate u_update1_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (update_start),
     .scan_en (scan_en),
     .gclk    (update1_clk)
   );
 
   pt_clock_gate u_update2_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (update_stage[0]),
     .scan_en (scan_en),
     .gclk    (update2_clk)
   );
 
   pt_clock_gate u_update3_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (update_stage[1]),
     .scan_en (scan_en),
     .gclk    (update3_clk)
   );
 
   pt_clock_gate u_update4_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (update_stage[2]),
     .scan_en (scan_en),
     .gclk    (update4_clk)
@@ -640,7 +651,7 @@ module pt_baseline (
     logic field_clk;
 
     pt_clock_gate u_field_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (update_stage[3] & (field_5 == f)),
       .scan_en (scan_en),
       .gclk    (field_clk)
@@ -664,6 +675,12 @@ module pt_baseline (
       assign base_wdata[f*20 +: 20] = value;
     end
   end
+
+  // unit clock enable, a superset of every gate enable below it and of every change of a stage register
+  assign unit_busy = ecs_accept | rdr_accept | wedge_start | word_load | clear_reader | exc_valid
+                     | ecs_stage1 | ecs_stage2 | ecs_stage3 | ecs_stage4 | rdr_stage1 | rdr_res_valid
+                     | sum_boundary | square_boundary | exc_boundary | update_start | (update_stage != 4'd0)
+                     | (phase == PhaseSquares - 7'd1);
 
   // memory schedule
   assign base_write = (phase == PhaseWrite) & close_valid & !close_foreign & reader_complete;

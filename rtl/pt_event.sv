@@ -65,12 +65,23 @@ module pt_event #(
     return {3'(entry[46:45]) + 3'd2, entry[44:32], field};
   endfunction
 
+  // unit clock
+  logic unit_busy;
+  logic unit_clk;
+
+  pt_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // asperity record arising
   logic                arise_valid;
   logic [AspWidth-1:0] arise;
   logic                arise_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       arise_valid <= 1'b0;
     end else begin
@@ -79,7 +90,7 @@ module pt_event #(
   end
 
   pt_clock_gate u_arise_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (asp_valid),
     .scan_en (scan_en),
     .gclk    (arise_clk)
@@ -113,7 +124,7 @@ module pt_event #(
   logic                asp_pointer_clk;
 
   pt_clock_gate u_asp_pointer_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (asp_push | take_queue),
     .scan_en (scan_en),
     .gclk    (asp_pointer_clk)
@@ -135,7 +146,7 @@ module pt_event #(
     logic entry_clk;
 
     pt_clock_gate u_entry_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (asp_push & (asp_write == i)),
       .scan_en (scan_en),
       .gclk    (entry_clk)
@@ -193,7 +204,7 @@ module pt_event #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       holding <= '0;
     end else begin
@@ -206,7 +217,7 @@ module pt_event #(
     logic [GeneralWidth-1:0] value;
 
     pt_clock_gate u_holder_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (arising[k] & !holding[k] & !chosen[k]),
       .scan_en (scan_en),
       .gclk    (holder_clk)
@@ -226,7 +237,7 @@ module pt_event #(
   logic                    fifo_pointer_clk;
 
   pt_clock_gate u_fifo_pointer_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (fifo_push | take_fifo),
     .scan_en (scan_en),
     .gclk    (fifo_pointer_clk)
@@ -248,7 +259,7 @@ module pt_event #(
     logic entry_clk;
 
     pt_clock_gate u_entry_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (fifo_push & (fifo_write == i)),
       .scan_en (scan_en),
       .gclk    (entry_clk)
@@ -266,7 +277,7 @@ module pt_event #(
   // output register
   logic output_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_valid <= 1'b0;
     end else if (output_free) begin
@@ -275,7 +286,7 @@ module pt_event #(
   end
 
   pt_clock_gate u_output_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (take_queue | take_bypass | take_fifo),
     .scan_en (scan_en),
     .gclk    (output_clk)
@@ -297,11 +308,15 @@ module pt_event #(
 
   assign evt_data = {1'b0, record};
 
+  // unit clock enable, while a record arises, waits, or sits in the output register
+  assign unit_busy = asp_valid | arise_valid | (asp_count != 3'd0) | (arising != 4'd0) | (holding != 3'd0)
+                     | (fifo_count != 5'd0) | evt_valid | lost_clear;
+
   // lost records
   logic lost_clk;
 
   pt_clock_gate u_lost_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (asp_lost | fifo_full_lost | (source_lost != 2'd0) | lost_clear),
     .scan_en (scan_en),
     .gclk    (lost_clk)

@@ -76,10 +76,21 @@ module pt_hdemod (
   assign integrate = accept & open_next & !count_full;
   assign closing_complete = wedge_close & wedge_open & !clear & wedge_intact & ((sample_count >> wedge_log2) != 8'd0);
 
+  // unit clock
+  logic unit_busy;
+  logic unit_clk;
+
+  pt_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   logic wedge_clk;
 
   pt_clock_gate u_wedge_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (wedge_close | clear | clear_last | integrate | (wedge_intact & !enable)),
     .scan_en (scan_en),
     .gclk    (wedge_clk)
@@ -109,7 +120,7 @@ module pt_hdemod (
   logic        sample_parity;
 
   pt_clock_gate u_sample_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (accept),
     .scan_en (scan_en),
     .gclk    (sample_clk)
@@ -148,9 +159,10 @@ module pt_hdemod (
   assign sequence_last = sequence_run & (sequence_count == 3'd7);
   assign slot_active = sequence_run & sample_integrate;
   assign control_busy = accept | sequence_run | angle_valid | wave_valid | product_valid | wedge_close | (close_step != 4'd0) | energy_valid;
+  assign unit_busy = control_busy | clear | clear_last | (wedge_intact & !enable);
 
   pt_clock_gate u_control_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (control_busy),
     .scan_en (scan_en),
     .gclk    (control_clk)
@@ -203,7 +215,7 @@ module pt_hdemod (
   logic [23:0] phase;
 
   pt_clock_gate u_phase_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (sequence_last | clear),
     .scan_en (scan_en),
     .gclk    (phase_clk)
@@ -229,7 +241,7 @@ module pt_hdemod (
   assign sample_half = 13'(sample_sum >> 1);
 
   pt_clock_gate u_mix_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (slot_active & (sequence_count == 3'd1)),
     .scan_en (scan_en),
     .gclk    (mix_clk)
@@ -253,7 +265,7 @@ module pt_hdemod (
   assign harmonic = slot_active ? harm_num[slot*6 +: 6] : 6'd0;
 
   pt_clock_gate u_angle_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (slot_active),
     .scan_en (scan_en),
     .gclk    (angle_clk)
@@ -292,7 +304,7 @@ module pt_hdemod (
   assign cosine_negative = angle[9] ^ angle[8];
 
   pt_clock_gate u_wave_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (angle_valid),
     .scan_en (scan_en),
     .gclk    (wave_clk)
@@ -320,7 +332,7 @@ module pt_hdemod (
   logic        product_parity;
 
   pt_clock_gate u_product_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (wave_valid),
     .scan_en (scan_en),
     .gclk    (product_clk)
@@ -361,7 +373,7 @@ module pt_hdemod (
     logic signed [28:0] quadrature;
 
     pt_clock_gate u_sum_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (product_valid & (integrate_slot == j)),
       .scan_en (scan_en),
       .gclk    (sum_clk)
@@ -392,7 +404,7 @@ module pt_hdemod (
   assign drain_late = product_valid & (product_parity != wedge_parity);
 
   pt_clock_gate u_drain_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (energy_complete & (close_step >= 4'd4) & (close_step <= 4'd13)),
     .scan_en (scan_en),
     .gclk    (drain_clk)
@@ -459,7 +471,7 @@ module pt_hdemod (
     logic [15:0] value;
 
     pt_clock_gate u_energy_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (energy_complete & (close_step >= 4'd7) & (energy_slot == j)),
       .scan_en (scan_en),
       .gclk    (energy_clk)

@@ -26,19 +26,20 @@ module pt_hstats (
   logic [3:0] step;
   logic       running;
   logic [2:0] last_slot;
-  logic       control_clk;
+  logic       unit_clk;
 
   assign running = start | ((step != 4'd0) & (step <= 4'd9));
   assign last_slot = 3'(step - 4'd3);
 
-  pt_clock_gate u_control_gate (
+  // unit clock
+  pt_clock_gate u_unit_gate (
     .clk     (clk),
     .enable  (start | (step != 4'd0) | done),
     .scan_en (scan_en),
-    .gclk    (control_clk)
+    .gclk    (unit_clk)
   );
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       done <= 1'b0;
@@ -57,7 +58,7 @@ module pt_hstats (
   logic pipeline_clk;
 
   pt_clock_gate u_pipeline_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (running),
     .scan_en (scan_en),
     .gclk    (pipeline_clk)
@@ -190,7 +191,7 @@ module pt_hstats (
     logic        mask_value;
 
     pt_clock_gate u_slot_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  ((step >= 4'd3) & (last_slot == j)),
       .scan_en (scan_en),
       .gclk    (slot_clk)
@@ -231,7 +232,7 @@ module pt_hstats (
   assign flag_first = crossed_3 & harm_en[last_slot] & ((contact_mask & lower_slots) == 8'd0);
 
   pt_clock_gate u_energy_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (start | ((step >= 4'd3) & flag_first)),
     .scan_en (scan_en),
     .gclk    (energy_clk)

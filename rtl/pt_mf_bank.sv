@@ -20,20 +20,21 @@ module pt_mf_bank #(
   logic       first_tap;
   logic       sum_step;
   logic       mag_step;
-  logic       control_clk;
+  logic       unit_clk;
 
   assign last_tap = (tap == 3'd7);
   assign first_tap = (tap == 3'd1);
 
-  pt_clock_gate u_control_gate (
+  // unit clock
+  pt_clock_gate u_unit_gate (
     .clk     (clk),
     .enable  (res_valid | mac | sum_step | mag_step | mag_valid),
     .scan_en (scan_en),
-    .gclk    (control_clk)
+    .gclk    (unit_clk)
   );
 
   // the tap index rests at 7 between samples to hold the multiplier operands still
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap <= 3'd7;
       mac <= 1'b0;
@@ -60,7 +61,7 @@ module pt_mf_bank #(
   logic [10:0] delay_high;
 
   pt_clock_gate u_delay_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (res_valid),
     .scan_en (scan_en),
     .gclk    (delay_clk)
@@ -87,14 +88,14 @@ module pt_mf_bank #(
   logic mag_clk;
 
   pt_clock_gate u_sum_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (sum_step),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );
 
   pt_clock_gate u_mag_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (mag_step),
     .scan_en (scan_en),
     .gclk    (mag_clk)
@@ -105,7 +106,7 @@ module pt_mf_bank #(
     logic lane_clk;
 
     pt_clock_gate u_lane_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (template_en[t] & mac),
       .scan_en (scan_en),
       .gclk    (lane_clk)
@@ -123,27 +124,23 @@ module pt_mf_bank #(
     assign coef_high = template_en[t] ? coef[t*128 + {1'b1, tap}*8 +: 8] : 8'd0;
 
     // mac lanes
-    logic signed [18:0] product_low;
-    logic signed [18:0] product_high;
-    logic signed [21:0] accumulator_low;
-    logic signed [21:0] accumulator_high;
-    logic signed [21:0] base_low;
-    logic signed [21:0] base_high;
+    // the two lanes step together and only their sum is used, so one product register and one
+    // accumulator hold it, and the lane sum is the accumulator's next value at the sum step
+    logic signed [19:0] product;
+    logic signed [22:0] accumulator;
+    logic signed [22:0] base;
+    logic signed [22:0] accumulator_next;
 
-    assign base_low = first_tap ? 22'sd0 : accumulator_low;
-    assign base_high = first_tap ? 22'sd0 : accumulator_high;
+    assign base = first_tap ? 23'sd0 : accumulator;
+    assign accumulator_next = base + 23'(product);
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
-        product_low <= '0;
-        product_high <= '0;
-        accumulator_low <= '0;
-        accumulator_high <= '0;
+        product <= '0;
+        accumulator <= '0;
       end else begin
-        product_low <= 19'(data_low) * 19'(coef_low);
-        product_high <= 19'(data_high) * 19'(coef_high);
-        accumulator_low <= base_low + 22'(product_low);
-        accumulator_high <= base_high + 22'(product_high);
+        product <= 20'(data_low) * 20'(coef_low) + 20'(data_high) * 20'(coef_high);
+        accumulator <= accumulator_next;
       end
     end
 
@@ -154,7 +151,7 @@ module pt_mf_bank #(
       if (!rst_n) begin
         lane_sum <= '0;
       end else begin
-        lane_sum <= 23'(accumulator_low) + 23'(product_low) + 23'(accumulator_high) + 23'(product_high);
+        lane_sum <= accumulator_next;
       end
     end
 

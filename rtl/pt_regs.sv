@@ -117,6 +117,17 @@ module pt_regs #(
 
   assign store = access & write;
 
+  // unit clock
+  logic unit_busy;
+  logic unit_clk;
+
+  pt_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // configuration registers
   logic [31:0] config_word [16];
   logic        config_select;
@@ -128,7 +139,7 @@ module pt_regs #(
       logic word_clk;
 
       pt_clock_gate u_word_gate (
-        .clk     (clk),
+        .clk     (unit_clk),
         .enable  (store & config_select & (address[3:0] == r)),
         .scan_en (scan_en),
         .gclk    (word_clk)
@@ -203,7 +214,7 @@ module pt_regs #(
     logic coef_clk;
 
     pt_clock_gate u_coef_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (store & coef_select & (address[3:0] == w)),
       .scan_en (scan_en),
       .gclk    (coef_clk)
@@ -240,7 +251,7 @@ module pt_regs #(
                        | (address == AddressStatsCfg) | (address == AddressWedgeCfg) | (address == AddressWedges)
                        | ((address == AddressControl) & wdata[1] & !hdemod_en);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_clear_reader <= 1'b0;
       write_clear_harm <= 1'b0;
@@ -268,7 +279,7 @@ module pt_regs #(
   assign errors_clear = store & (address == AddressErrors);
 
   pt_clock_gate u_errors_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (errors_clear | ecs_drop | rdr_drop | anomaly_count),
     .scan_en (scan_en),
     .gclk    (errors_clk)
@@ -307,21 +318,21 @@ module pt_regs #(
   logic        mem_high_clk;
 
   pt_clock_gate u_mem_address_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (store & (address == AddressMemAddr)),
     .scan_en (scan_en),
     .gclk    (mem_address_clk)
   );
 
   pt_clock_gate u_mem_low_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (store & (address == AddressMemWdataLo)),
     .scan_en (scan_en),
     .gclk    (mem_low_clk)
   );
 
   pt_clock_gate u_mem_high_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (store & (address == AddressMemWdataHi)),
     .scan_en (scan_en),
     .gclk    (mem_high_clk)
@@ -376,7 +387,7 @@ module pt_regs #(
   end
 
   pt_clock_gate u_host_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (command | pending | granted | performed | captured),
     .scan_en (scan_en),
     .gclk    (host_clk)
@@ -405,7 +416,7 @@ module pt_regs #(
   end
 
   pt_clock_gate u_rdata_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (captured),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
@@ -425,6 +436,10 @@ module pt_regs #(
       endcase
     end
   end
+
+  // unit clock enable, for a write, a count, a host access or a write pulse
+  assign unit_busy = store | ecs_drop | rdr_drop | anomaly_count | pending | granted | performed | captured
+                     | write_clear_reader | write_clear_harm | asp_cfg_write | cmd_start | cmd_abort | lost_clear;
 
   // read data
   always_comb begin

@@ -96,6 +96,17 @@ module pt_wedge_ctrl (
   assign clear_reader = track_change | write_clear_reader;
   assign clear_harm = track_change | write_clear_harm;
 
+  // unit clock
+  logic unit_busy;
+  logic unit_clk;
+
+  pt_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // strobe acceptance, with the phase counter as the 64-cycle spacing check
   logic gap_done;
   logic ignored;
@@ -106,7 +117,7 @@ module pt_wedge_ctrl (
   assign wedge_seen = wedge_open | wedge_start;
 
   pt_clock_gate u_phase_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (strobe | !gap_done),
     .scan_en (scan_en),
     .gclk    (phase_clk)
@@ -142,7 +153,7 @@ module pt_wedge_ctrl (
   logic anomaly_clk;
 
   pt_clock_gate u_anomaly_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (anomaly),
     .scan_en (scan_en),
     .gclk    (anomaly_clk)
@@ -159,7 +170,7 @@ module pt_wedge_ctrl (
     anomaly_predicted <= predicting ? predicted : 9'd0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       anomaly_valid <= 1'b0;
       anomaly_count <= 1'b0;
@@ -185,7 +196,7 @@ module pt_wedge_ctrl (
   assign armed_harm = (revs_harm > learn_revs);
 
   pt_clock_gate u_wedge_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (wedge_start | clear_reader | clear_harm | wedges_write | (wedge_open & !proc_en)),
     .scan_en (scan_en),
     .gclk    (wedge_clk)
@@ -256,6 +267,7 @@ module pt_wedge_ctrl (
   logic [15:0]  reader_word_set;
   logic [15:0]  harm_word_set;
   logic         stale_clk;
+  logic         history_clk;
 
   assign reader_set = (phase == PhaseReaderSet) & close_valid & !close_foreign & reader_complete
                       & !close_reader_discard & !clear_reader;
@@ -263,10 +275,18 @@ module pt_wedge_ctrl (
                     & !close_harm_discard & !clear_harm;
 
   pt_clock_gate u_stale_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (clear_reader | clear_harm | reader_set | harm_set),
     .scan_en (scan_en),
     .gclk    (stale_clk)
+  );
+
+  // history word clock
+  pt_clock_gate u_history_gate (
+    .clk     (clk),
+    .enable  (reader_set | harm_set),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
   );
 
   always_ff @(posedge stale_clk or negedge rst_n) begin
@@ -290,14 +310,14 @@ module pt_wedge_ctrl (
     assign harm_word_set[w] = harm_set & (close_index[8:5] == w);
 
     pt_clock_gate u_reader_gate (
-      .clk     (clk),
+      .clk     (history_clk),
       .enable  (reader_word_set[w]),
       .scan_en (scan_en),
       .gclk    (reader_word_clk)
     );
 
     pt_clock_gate u_harm_gate (
-      .clk     (clk),
+      .clk     (history_clk),
       .enable  (harm_word_set[w]),
       .scan_en (scan_en),
       .gclk    (harm_word_clk)
@@ -332,7 +352,7 @@ module pt_wedge_ctrl (
   assign harm_read = (phase == PhaseHarmRead) & !wedge_foreign;
   assign harm_address = harm_write ? close_index : wedge_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       wedge_close <= 1'b0;
       decision <= 1'b0;
@@ -347,7 +367,7 @@ module pt_wedge_ctrl (
   end
 
   pt_clock_gate u_harm_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (energy_valid | harm_load | clear_harm),
     .scan_en (scan_en),
     .gclk    (harm_clk)
@@ -369,13 +389,17 @@ module pt_wedge_ctrl (
     end
   end
 
+  // unit clock enable, for a strobe, the 64-cycle schedule, a clear or a pulse in flight
+  assign unit_busy = strobe | !gap_done | clear_reader | clear_harm | wedges_write | (wedge_open & !proc_en)
+                     | energy_valid | anomaly_valid | anomaly_count | wedge_close | decision | contact | rev_eval;
+
   // the search takes the decision one edge before the record arises. A clear at either edge discards the wedge.
   assign decision_valid = decision & !clear_harm;
   assign decision_contact = harm_complete & (contact_mask != 8'd0);
   assign contact_valid = contact & !clear_harm;
 
   pt_clock_gate u_harm_words_gate (
-    .clk     (clk),
+    .clk     (unit_clk),
     .enable  (harm_load),
     .scan_en (scan_en),
     .gclk    (harm_words_clk)
