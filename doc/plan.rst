@@ -530,12 +530,22 @@ Every register that changes only on a strobe or an access is behind a
    * - each register group
      - a write of that group
 
+The gates form two levels. Each unit (``pt_baseline``, ``pt_mf_bank``,
+``pt_asperity``, ``pt_hdemod``, ``pt_hstats``, ``pt_event``, ``pt_regs``
+and the wedge schedule in ``pt_wedge_ctrl``, with one more for the 32
+history-word gates) has a unit gate in front of its own gates, enabled by
+the OR of every enable below it. The root of the ``clk`` tree then reaches
+27 gates, 21 registers and the six macros instead of about 190 gates spread
+over the core, so the tree that runs in every mode is short. The two MAC
+lanes of a template share one product register and one accumulator, which
+halves the registers clocked in every MAC cycle.
+
 Operand isolation holds the multiplier inputs of idle lanes, so a gated
 lane draws no switching power at its inputs. A placed-design check lists
 every ``clk`` register that is not below a gate and fails on any outside a
-short named list (the handshake and reset synchronizers, the strobe and
-wedge-control state that must see every cycle, and the event port's valid
-flag).
+short named list (the reset and handshake synchronizers, the sample and
+wedge strobe registers and their spacing guards, and the asperity unit's
+context delay, which must see every cycle).
 
 Floorplan
 ---------
