@@ -20,10 +20,30 @@ PNR = $(LAYPNR) -exit
 # messages after which the router's timer goes on although a constraint named nothing
 PNR_FAULTS = STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-0561
 
+# procedures that the layout scripts call where the router has a command of its own
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 # run one stage: script, stage folder, input checkpoint
 define pnr_stage
-STAGE_INPUT=$(3) STAGE_DIR=$(2) timeout $(STAGE_TIMEOUT) $(PNR) $(1) > $(2)/stage.log 2>&1 || { tail -20 $(2)/stage.log; exit 1; }
+STAGE_INPUT=$(3) STAGE_DIR=$(2) STAGE_HOOKS=$(PNR_HOOKS) timeout $(STAGE_TIMEOUT) $(PNR) $(1) > $(2)/stage.log 2>&1 || { tail -20 $(2)/stage.log; exit 1; }
 ! grep -E '$(PNR_FAULTS)' $(2)/stage.log
+endef
+
+# one of several sessions of a stage: script, stage folder, input checkpoint, log name, variables
+define pnr_session
+$(5) STAGE_INPUT=$(3) STAGE_DIR=$(2) STAGE_HOOKS=$(PNR_HOOKS) timeout $(STAGE_TIMEOUT) $(PNR) $(1) > $(2)/$(4).log 2>&1 || { tail -20 $(2)/$(4).log; exit 1; }
+! grep -E '$(PNR_FAULTS)' $(2)/$(4).log
+endef
+
+# GDS from a DEF and the cells' layouts, merged by KLayout: DEF, GDS, log
+define gds_merge
+klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd top=$(TOP) -rd lyt=$(KLAYOUT_TECH) \
+  -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(LAYOUT_GDS)" > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# layout picture, drawn by OpenROAD from a DEF: DEF, picture, log
+define layout_picture
+PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
 # equivalence of a netlist with the RTL, scan held off and its outputs left out

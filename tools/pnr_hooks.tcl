@@ -1,0 +1,14 @@
+# wire estimates that follow the extraction rules, in place of fixed values per layer
+proc wire_values_from_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# the tree builder spends skew on timing unless -max_skew bounds it
+proc build_clock_trees {cluster_size max_slew max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_slew $max_slew -max_skew $max_skew
+}
+
+# a tree on one net beside the standing ones, which must not wait for them to spare hold cells
+proc build_branch_tree {net cluster_size max_slew} {
+  clock_tree_synthesis -clk_nets $net -sink_clustering_size $cluster_size -max_slew $max_slew -no_tree_balance
+}
