@@ -7,6 +7,10 @@ EQUIV_TIMEOUT ?= 1200
 empty :=
 space := $(empty) $(empty)
 comma := ,
+define newline
+
+
+endef
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -14,12 +18,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 setting = $(shell printf 'source flow/settings.tcl\nputs [join [list %s]]\n' '$(1)' | tclsh)
 THREADS := $(call setting,$$common(threads))
 LIBERTY_SLOW := $(call setting,{*}$$common(libs_slow))
+KLAYOUT_TECH := $(call setting,$$final(layout_tech))
+LAYOUT_LEFS := $(call setting,$$common(tech_lef) $$common(stdcell_lef) {*}$$common(macro_lefs))
+LAYOUT_GDS := $(call setting,{*}$$final(cell_gds))
+HANDOFF_MODES := $(call setting,{*}$$handoff(modes))
+HANDOFF_CORNERS := $(call setting,{*}$$handoff(corners))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place dplace ci-flow equivalence early check-floorplan ci picture clean FORCE
+.PHONY: all synth floorplan scan pdn place dplace cts groute droute final eco handoff gds ci-flow equivalence early \
+  check-floorplan ci picture signoff own-checks clean FORCE
 
 all: dplace
 
@@ -34,6 +44,7 @@ endef
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAGE_COMMON := flow/libraries.tcl $(SDC_FILES)
+ROUTE_COMMON := flow/corners.tcl flow/rc.tcl flow/clocks.tcl flow/report.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 # stage, its groups of settings, its input files
 $(eval $(call stamp,synth,common|synth,$(RTL_FILES) $(SYNTH_TOOL_FILES) $(SDC_FILES)))
@@ -42,6 +53,12 @@ $(eval $(call stamp,scan,common|scan,flow/scan.tcl $(STAGE_COMMON) $(BUILD)/floo
 $(eval $(call stamp,pdn,common|pdn,flow/pdn.tcl $(STAGE_COMMON) $(BUILD)/scan/$(TOP).odb))
 $(eval $(call stamp,place,common|scan|place,flow/place.tcl $(STAGE_COMMON) $(BUILD)/pdn/$(TOP).odb))
 $(eval $(call stamp,dplace,common|dplace,flow/dplace.tcl $(STAGE_COMMON) $(BUILD)/place/$(TOP).odb))
+$(eval $(call stamp,cts,common|cts|extract,flow/cts.tcl $(ROUTE_COMMON) $(BUILD)/dplace/$(TOP).odb))
+$(eval $(call stamp,groute,common|cts|groute|extract,flow/groute.tcl $(ROUTE_COMMON) $(BUILD)/cts/$(TOP).odb))
+$(eval $(call stamp,droute,common|droute|extract,flow/droute.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/groute/$(TOP).odb))
+$(eval $(call stamp,final,common|final|extract,flow/final.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/droute/$(TOP).odb))
+$(eval $(call stamp,eco,common|cts|droute|final|eco|extract,flow/eco.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
+$(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
@@ -64,6 +81,37 @@ $(BUILD)/dplace/$(TOP).odb: $(BUILD)/dplace/inputs.sha256
 
 $(BUILD)/dplace/$(TOP).v $(BUILD)/dplace/$(TOP).def: $(BUILD)/dplace/$(TOP).odb
 
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	$(call pnr_stage,flow/cts.tcl,$(@D),$(BUILD)/dplace/$(TOP).odb)
+
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha256
+	$(call pnr_stage,flow/groute.tcl,$(@D),$(BUILD)/cts/$(TOP).odb)
+
+$(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha256
+	$(call pnr_stage,flow/droute.tcl,$(@D),$(BUILD)/groute/$(TOP).odb)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+	$(call pnr_stage,flow/final.tcl,$(@D),$(BUILD)/droute/$(TOP).odb)
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	$(call pnr_stage,flow/eco.tcl,$(@D),$(BUILD)/final/$(TOP).odb)
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
+$(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb
+
+$(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).def flow/gds.py
+	$(call gds_merge,$<,$@,$(@D)/gds.log)
+
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
+	$(call layout_picture,$<,$@,$(@D)/picture.log)
+
+# views for integration, each mode's constraints and each corner's timing in a session of its own
+$(BUILD)/handoff/done: $(BUILD)/handoff/inputs.sha256
+	$(call pnr_session,flow/handoff.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,views)
+	$(foreach mode,$(HANDOFF_MODES),$(call pnr_session,flow/handoff_sdc.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,sdc_$(mode),HANDOFF_MODE=$(mode))$(newline))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/handoff_lib.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,lib_$(corner),HANDOFF_CORNER=$(corner))$(newline))
+	touch $@
+
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
 	$(call equivalence,$(BUILD)/dplace/$(TOP).v,$(BUILD)/equivalence/run)
 	touch $@
@@ -74,6 +122,13 @@ scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 dplace: $(BUILD)/dplace/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+groute: $(BUILD)/groute/$(TOP).odb
+droute: $(BUILD)/droute/$(TOP).odb
+final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+eco: $(BUILD)/eco/$(TOP).odb
+gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
+handoff: $(BUILD)/handoff/done
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
@@ -88,8 +143,15 @@ picture: $(BUILD)/dplace/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dplace/$(TOP).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/dplace/picture.log 2>&1
 
+-include scripts/checks.mk
+
+# the whole level, ECO included, then the sign-off and the project's own checks
+signoff: $(BUILD)/eco/$(TOP).gds
+	signoff run signoff/$(TOP).toml -D build=$(BUILD)
+	$(MAKE) own-checks
+
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

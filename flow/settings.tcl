@@ -1,5 +1,5 @@
 set common(top) pregel_tad
-set common(threads) 4
+set common(threads) 8
 set common(site) CoreSite
 set common(platform_dir) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set common(sram_dir) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -7,8 +7,10 @@ set common(macros) {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 set common(tech_lef) $common(platform_dir)/lef/sg13g2_tech.lef
 set common(stdcell_lef) $common(platform_dir)/lef/sg13g2_stdcell.lef
 set common(macro_lefs) [list $common(platform_dir)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $common(sram_dir)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
-set common(libs_slow) [list $common(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $common(platform_dir)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-set common(libs_fast) [list $common(platform_dir)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $common(platform_dir)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+# the platform's copy of the 512x64 Liberty gives the read-data load limit in farads, so both memories take the kit's own files
+set common(libs_slow) [list $common(platform_dir)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set common(libs_typ) [list $common(platform_dir)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
+set common(libs_fast) [list $common(platform_dir)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $common(sram_dir)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set common(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set common(signal_layers) Metal2-TopMetal1
 set common(sdc) constraints/flow.sdc
@@ -52,11 +54,53 @@ set place(timing_driven) 1
 set checks(ungated_clk) {
   u_reset_sync.first* u_reset_sync.second* u_reg_cdc.u_request_sync.* u_reg_cdc.acknowledge_level*
   u_afe_capture.ecs_strobe* u_afe_capture.rdr_strobe* u_afe_capture.ecs_guard* u_afe_capture.rdr_guard*
-  u_wedge_ctrl.strobe* u_wedge_ctrl.track_change* u_wedge_ctrl.wedge_close* u_wedge_ctrl.rev_eval*
-  u_wedge_ctrl.decision* u_wedge_ctrl.contact* u_wedge_ctrl.anomaly_count* u_wedge_ctrl.anomaly_valid*
-  u_baseline.ecs_stage* u_baseline.rdr_stage* u_baseline.rdr_res_valid* u_baseline.update_stage*
-  u_baseline.exc_boundary* u_baseline.square_boundary* u_baseline.sum_boundary*
-  u_asperity.flag_stage* u_asperity.threshold_load* u_asperity.asp_valid* u_asperity.context_delay*
-  u_regs.asp_cfg_write* u_regs.cmd_start* u_regs.cmd_abort* u_regs.lost_clear* u_regs.write_clear_harm* u_regs.write_clear_reader*
-  u_event.evt_valid* u_event.arise_valid* u_event.holding*
+  u_wedge_ctrl.strobe* u_wedge_ctrl.track_change* u_asperity.context_delay*
 }
+
+set cts(clock_ports) {clk reg_clk}
+set cts(port_buffer) sg13g2_buf_4
+set cts(cluster_size) 8
+set cts(max_slew) 0.2
+set cts(max_skew) 0.2
+
+# memory clock branch, leading the register tree at the slow corner
+set cts(memory_root) sg13g2_buf_16
+set cts(memory_slew) 0.1
+set cts(memory_lead) 1.0
+set cts(memory_lead_tolerance) 0.2
+set cts(memory_delay_cell) sg13g2_dlygate4sd1_1
+set cts(memory_delay_limit) 4
+
+# the delay cells, barred in synthesis with the latches, serve hold repair
+set cts(hold_cells) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# percent of the slew and load limits kept in hand for the spread of extracted capacitance
+set cts(limit_margin) 15
+set cts(setup_margin) 0.1
+set cts(hold_margin) 0.1
+
+# global-route capacity kept back per layer, lightest above Metal3
+set groute(adjustments) {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set groute(rounds) 3
+set groute(limit_margin) 15
+set groute(setup_margin) 0.1
+set groute(hold_margin) 0.08
+set groute(antenna_cell) sg13g2_antennanp
+set groute(antenna_margin) 10
+
+set droute(end_iteration) 64
+
+# the kit's rules are nominal, and its other rule sets spread the capacitance by about 12% either way
+set extract(rules) $common(platform_dir)/rcx_patterns.rules
+set extract(spread) {slow 1.12 typ 1.0 fast 0.88}
+
+# plain fill cells only, since the decap cells break Metal1 spacing (M1.b) beside routed wires
+set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final(layout_tech) $common(platform_dir)/sg13g2.lyt
+set final(cell_gds) [list $common(platform_dir)/gds/sg13g2_stdcell.gds $common(platform_dir)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $common(sram_dir)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds]
+
+set eco(limit_margin) 10
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.05
+
+set handoff(modes) {func shift}
+set handoff(corners) {slow typ fast}

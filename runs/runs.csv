@@ -6,3 +6,11 @@ trial-2t,387718a,synth,2,31886,,,,,,,1415241,area only
 synth-2t,cdd5a16,synth,2,30932,,,,,,,1392497,area only; NUM_TEMPLATES parameter with absent templates' registers removed
 placed-4t,387718a,dplace,4,42034,58.4,0.555,0.000,-0.539,,,1473006,CI flow; ideal clocks and placement parasitics; hold before any tree
 placed-2t,4feaf9e,dplace,2,36080,58.1,0.430,0.000,-0.519,,,1394169,CI flow from a clean clone with an empty HOME (1 min 33 s); ideal clocks and placement parasitics
+route-4t-platform-rc,35de30b,droute,4,44735,59.4,0.279,0.000,0.003,0,0,1649864,frozen RTL copy; platform wire values at global route; extracted slew up to 3.11 ns on 12 pins over the 2.51 ns limit
+route-4t-rules,35de30b,droute,4,44057,59.1,0.103,0.000,0.075,0,0,1643511,frozen RTL copy; estimates from the extraction rules with 15% limit margins; 2 pins over the slew limit left to the ECO
+timing-4t,35de30b,eco,4,42997,58.9,0.964,0.000,0.098,0,0,1636620,sign-off slack and clocks pass; electrical fails on 76 ports without a port buffer
+route-2t,234c906,eco,2,37638,58.9,1.113,0.000,-0.012,0,0,1546840,first whole sign-off: DRC and LVS clean; bracketed port-buffer names broke parasitics and power
+route-2t-signoff,234c906,eco,2,37638,58.9,1.113,0.000,0.091,0,0,1546840,whole sign-off PASS after renaming the port buffers and listing evt_data[63]; recorded in runs/signoff.csv
+route-2t-gates,234c906,eco,2,38031,59.0,0.961,0.000,0.085,0,0,1550623,unit clock gates moved to the middle of their registers; whole sign-off PASS and recorded; own power check fails both ratios (60.3% and 21.8%)
+trial-2t-ndr,234c906,eco,2,37727,58.9,0.994,0.000,0.095,0,0,1547370,flow figures only; non-default rules on every trunk level of the clock tree; clock-tree power unloaded 1.646 mW against 1.641; not kept
+route-2t-unit-gates,19b03b3,eco,2,37105,58.8,0.779,0.000,0.089,0,0,1536369,RTL with each unit's gate ahead of its own gates; whole sign-off PASS and recorded; own checks pass (track following 50.1%, heads unloaded 10.5%)

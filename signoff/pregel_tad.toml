@@ -1,10 +1,18 @@
 include = "signoff/pregel_tad.limits.toml"
 design = "design.json"
 
+# the flow's build folder, which make passes as -D build=
+[vars]
+build = "build/pregel_tad"
+
 [files]
-synth = "build/pregel_tad/synth/pregel_tad.v"
-def = "build/pregel_tad/final/pregel_tad.def"
-gds = "build/pregel_tad/final/pregel_tad.gds"
+synth = "$build/synth/pregel_tad.v"
+def = "$build/eco/pregel_tad.def"
+gds = "$build/eco/pregel_tad.gds"
+
+# the block has over 10,000 cells, so the kit's extra rules are left out as at a release
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -40,6 +48,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+[[allow]]
+what = "constant_output"
+names = ["evt_data[63]"]
+reason = "the record kinds run from 1 to 5, so the top bit of the kind field is always 0 (interface manual, section Records)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -72,3 +85,13 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift, so the reset pins reach the flops directly"
+
+[[coverage.exclude]]
+module = "pt_asperity"
+text = ["(sum < 11'sd0)", "(sum > 11'sd255)"]
+reason = "the updated peak lies between the stored peak and the wedge peak, both u(8,0), so neither limit is ever applied"
+
+[[coverage.exclude]]
+module = "pt_baseline"
+text = ["(field_now > 27'sd16777215)"]
+reason = "the new mean square never exceeds the larger of the stored word and the wedge value, and both already fit u(24,22)"

@@ -1,0 +1,81 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source $::env(STAGE_HOOKS)
+source flow/clocks.tcl
+
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $common(sdc)
+source flow/rc.tcl
+set_routing_layers -signal $common(signal_layers)
+set_dont_use $common(dont_use)
+unset_dont_use $cts(hold_cells)
+
+# timing on extracted wires, as the sign-off reads them
+source flow/parasitics.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/limits_before.rpt
+report_worst_slack -max > $::env(STAGE_DIR)/slack_before.rpt
+report_worst_slack -min >> $::env(STAGE_DIR)/slack_before.rpt
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repairs, with the cells that they leave alone held in place
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco(limit_margin) -cap_margin $eco(limit_margin)
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin)
+
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+set top_layer [lindex [split $common(signal_layers) -] 1]
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -top_routing_layer $top_layer \
+  -droute_end_iter $droute(end_iteration) -verbose 1
+
+filler_placement $final(fill_cells)
+global_connect
+check_placement -verbose
+
+set faults {}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(STAGE_DIR)/$net.rpt
+}
+set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+if {$antennas} {
+  lappend faults "$antennas antenna violations"
+}
+drt::check_drc -output_file $::env(STAGE_DIR)/drc.rpt
+if {[file size $::env(STAGE_DIR)/drc.rpt]} {
+  lappend faults "rule violations in drc.rpt"
+}
+
+write_db $::env(STAGE_DIR)/$common(top).odb
+write_def $::env(STAGE_DIR)/$common(top).def
+write_verilog $::env(STAGE_DIR)/$common(top).v
+
+source flow/parasitics.tcl
+source flow/report.tcl
+
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "eco: $fault"
+  }
+  error "eco: [llength $faults] faults"
+}
