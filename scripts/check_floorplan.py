@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+import klayout.db as kdb
+
 # targets of the specification and the plan
 START_UTILIZATION_PCT = 53.0
 START_UTILIZATION_TOLERANCE = 1.0
@@ -20,6 +22,11 @@ CHANNEL_UM = (160.0, 180.0)
 LAYER_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 SIGNAL_TOP_LAYER = "TopMetal1"
 SUPPLY_PIN_LAYER = "TopMetal2"
+SUPPLY_GDS_LAYER = (134, 0)
+WIDE_LINE_UM = 5.0
+WIDE_SPACE_UM = 5.0
+PARALLEL_RUN_UM = 50.0
+WIRE_OPENER = r"(\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b|\+ SHIELD \S+|\+ RECT\b|\+ POLYGON\b|\+ VIA\b)"
 CLK_CHAINS = 7
 REG_CLK_CHAIN = 7
 
@@ -45,6 +52,7 @@ PIN_SIDES = [
 
 CLOCK_GATE = "sg13g2_slgcp_1"
 SCAN_FLOP = "sg13g2_sdf*"
+SCAN_PATH_CELLS = ("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")
 
 
 class Report:
@@ -98,7 +106,8 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "shapes": [], "vias": {}}
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "shapes": [], "polygons": [], "vias": {},
+              "uses": {}}
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -106,6 +115,8 @@ def read_def(path):
     if not units or not die:
         raise SystemExit(f"check_floorplan: {path} has no units or die area")
     scale = float(units.group(1))
+    name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    design["name"] = name.group(1) if name else None
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
@@ -168,42 +179,97 @@ def read_def(path):
             if not head:
                 continue
             net = head.group(1)
-            for wire in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+            use = re.search(r"\+ USE (\w+)", statement)
+            design["uses"][net] = use.group(1) if use else "SIGNAL"
+            parts = re.split(WIRE_OPENER, statement)
+            for opener, wire in zip(parts[1::2], parts[2::2]):
                 tokens = wire.replace("(", " ( ").replace(")", " ) ").split()
                 if not tokens:
                     continue
                 layer = tokens[0]
+                if opener in ("+ RECT", "+ POLYGON"):
+                    corners = wire_points(tokens, scale)
+                    if len(corners) < 2:
+                        raise SystemExit(f"check_floorplan: {path}: unreadable shape of {net}: {wire.strip()[:60]}")
+                    box = (min(x for x, _ in corners), min(y for _, y in corners),
+                           max(x for x, _ in corners), max(y for _, y in corners))
+                    design["shapes"].append((kind, net, layer, box))
+                    design["polygons"].append((kind, net, layer, corners if opener == "+ POLYGON" else outline(box)))
+                    continue
+                if opener == "+ VIA":
+                    for x, y in wire_points(tokens, scale):
+                        for via_layer in design["vias"].get(layer, ()):
+                            design["shapes"].append((kind, net, via_layer, (x, y, x, y)))
+                    continue
                 width = 0.0
                 if kind == "SPECIALNETS" and len(tokens) > 1 and tokens[1].isdigit():
                     width = int(tokens[1]) / scale
-                points = []
-                index = 0
-                while index < len(tokens):
-                    if tokens[index] == "(":
-                        end = tokens.index(")", index)
-                        values = tokens[index + 1:end]
-                        if len(values) >= 2:
-                            last = points[-1] if points else (0.0, 0.0)
-                            x = last[0] if values[0] == "*" else int(values[0]) / scale
-                            y = last[1] if values[1] == "*" else int(values[1]) / scale
-                            points.append((x, y))
-                        index = end + 1
-                    elif tokens[index] in design["vias"] and points:
-                        x, y = points[-1]
-                        for via_layer in design["vias"][tokens[index]]:
-                            design["shapes"].append((kind, net, via_layer, (x, y, x, y)))
-                        index += 1
-                    else:
-                        index += 1
-                for start, end in zip(points, points[1:]):
-                    half = width / 2
-                    box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                           max(start[0], end[0]) + half, max(start[1], end[1]) + half)
-                    design["shapes"].append((kind, net, layer, box))
-                if len(points) == 1:
-                    x, y = points[0]
-                    design["shapes"].append((kind, net, layer, (x, y, x, y)))
+                walk_wire(design, kind, net, layer, width, tokens, scale)
     return design
+
+
+def wire_points(tokens, scale):
+    points = []
+    index = 0
+    while index < len(tokens):
+        if tokens[index] == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            last = points[-1] if points else (0.0, 0.0)
+            if len(values) >= 2:
+                points.append((last[0] if values[0] == "*" else int(values[0]) / scale,
+                               last[1] if values[1] == "*" else int(values[1]) / scale))
+            index = end + 1
+        else:
+            index += 1
+    return points
+
+
+# RECT adds a patch around the last point, and VIRTUAL moves to a point without a wire
+def walk_wire(design, kind, net, layer, width, tokens, scale):
+    half = width / 2
+    last = None
+    word = None
+    index = 1
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            index = end + 1
+            if word == "RECT":
+                if last is None or len(values) != 4:
+                    raise SystemExit(f"check_floorplan: unreadable patch on {net}")
+                x1, y1, x2, y2 = (int(value) / scale for value in values)
+                design["shapes"].append((kind, net, layer, (last[0] + min(x1, x2), last[1] + min(y1, y2),
+                                                            last[0] + max(x1, x2), last[1] + max(y1, y2))))
+            elif len(values) >= 2:
+                x = last[0] if values[0] == "*" and last else int(values[0]) / scale
+                y = last[1] if values[1] == "*" and last else int(values[1]) / scale
+                if last is not None and word != "VIRTUAL":
+                    box = (min(last[0], x) - half, min(last[1], y) - half,
+                           max(last[0], x) + half, max(last[1], y) + half)
+                    design["shapes"].append((kind, net, layer, box))
+                    if kind == "SPECIALNETS" and layer == SUPPLY_PIN_LAYER:
+                        design["polygons"].append((kind, net, layer, outline(box)))
+                elif last is None or word == "VIRTUAL":
+                    design["shapes"].append((kind, net, layer, (x, y, x, y)))
+                last = (x, y)
+            word = None
+        elif token == "+":
+            index += 3
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif token == "DO":
+            index += 7
+        elif token in ("RECT", "VIRTUAL"):
+            word = token
+            index += 1
+        else:
+            if token in design["vias"] and last is not None:
+                for via_layer in design["vias"][token]:
+                    design["shapes"].append((kind, net, via_layer, (last[0], last[1], last[0], last[1])))
+            index += 1
 
 
 def read_netlist(path):
@@ -227,6 +293,48 @@ def read_netlist(path):
     return instances, assigns
 
 
+def def_region(outlines, dbu):
+    region = kdb.Region()
+    for corners in outlines:
+        region.insert(kdb.Polygon([kdb.Point(round(x / dbu), round(y / dbu)) for x, y in corners]))
+    return region
+
+
+def gds_region(path, top):
+    layout = kdb.Layout()
+    layout.read(path)
+    cell = layout.cell(top) if top else None
+    if cell is None:
+        raise SystemExit(f"check_floorplan: {path} has no cell {top}")
+    layer = layout.find_layer(*SUPPLY_GDS_LAYER)
+    if layer is None:
+        raise SystemExit(f"check_floorplan: {path} has no layer {SUPPLY_GDS_LAYER[0]}/{SUPPLY_GDS_LAYER[1]}")
+
+    # the region reads the layout lazily, so it is flattened while the layout is still open
+    region = kdb.Region(cell.begin_shapes_rec(layer))
+    region.flatten()
+    region.merge()
+    return region, layout.dbu
+
+
+# the kit's TM2.bR rule, for lines wider than 5 um that run side by side for over 50 um
+def wide_line_spacing(region, dbu):
+    region.merge()
+    half = round(WIDE_LINE_UM / 2 / dbu)
+    wide = region.sized(-half).sized(half)
+    pairs = region.separation_check(wide, round(WIDE_SPACE_UM / dbu), False, kdb.Region.Euclidian, None,
+                                    round(PARALLEL_RUN_UM / dbu) + 1, None, False)
+    faults = []
+    for marker in pairs.polygons().merged().each():
+        box = marker.bbox()
+        faults.append(f"({box.left * dbu:.2f} {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f} {box.top * dbu:.2f})")
+    return region.count(), faults
+
+
+def outline(box):
+    return [(box[0], box[1]), (box[2], box[1]), (box[2], box[3]), (box[0], box[3])]
+
+
 def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
@@ -237,6 +345,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--synth-netlist", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--gds", help="also measure TopMetal2 spacing in this GDS")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -437,7 +546,25 @@ def main():
         if not pin["special"]:
             high += [f"pin {name} on {layer}" for layer, _ in pin["shapes"]
                      if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top]
-    report.check("routing layers", not high, ", ".join(high[:3]) or f"no signal wire or pin above {SIGNAL_TOP_LAYER}")
+    high += [f"{net} on {layer}" for kind, net, layer, _ in design["shapes"]
+             if kind == "SPECIALNETS" and layer == SUPPLY_PIN_LAYER and design["uses"].get(net) not in ("POWER", "GROUND")]
+    report.check("routing layers", not high, ", ".join(high[:3]) or
+                 f"no signal wire or pin above {SIGNAL_TOP_LAYER}, {SUPPLY_PIN_LAYER} for supply only")
+
+    # TopMetal2 spacing, drawn from the DEF and read from the GDS
+    outlines = [corners for _, _, layer, corners in design["polygons"] if layer == SUPPLY_PIN_LAYER]
+    for pin in design["pins"].values():
+        outlines += [outline(box) for layer, box in pin["shapes"] if layer == SUPPLY_PIN_LAYER]
+    lines, faults = wide_line_spacing(def_region(outlines, 0.001), 0.001)
+    report.check("TopMetal2 spacing", lines > 0 and not faults,
+                 f"{lines} {SUPPLY_PIN_LAYER} shapes in the DEF, " + (f"{len(faults)} too close, such as {faults[0]}"
+                 if faults else f"lines wider than {WIDE_LINE_UM:g} um at least {WIDE_SPACE_UM:g} um apart"))
+    if arguments.gds:
+        region, dbu = gds_region(arguments.gds, design["name"])
+        lines, faults = wide_line_spacing(region, dbu)
+        report.check("TopMetal2 in GDS", lines > 0 and not faults,
+                     f"{lines} {SUPPLY_PIN_LAYER} shapes, " + (f"{len(faults)} too close, such as {faults[0]}"
+                     if faults else f"lines wider than {WIDE_LINE_UM:g} um at least {WIDE_SPACE_UM:g} um apart"))
 
     # nets of the placed netlist
     drivers = {}
@@ -475,17 +602,23 @@ def main():
                 return None, gated
         return None, gated
 
-    # scan chains, followed through the buffers that repair adds
+    # scan chains, followed through the buffers and inverter pairs that repair adds
     def through_buffers(net):
-        reached = [resolve(net)]
-        for current in reached:
+        reached = [(resolve(net), False)]
+        for current, inverted in reached:
             for name, pin in loads.get(current, []):
                 master, pins = instances[name]
-                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pins.get("X"):
-                    output = resolve(pins["X"])
-                    if output not in reached:
-                        reached.append(output)
-        return reached
+                if pin != "A":
+                    continue
+                if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pins.get("X"):
+                    step = (resolve(pins["X"]), inverted)
+                elif master.startswith("sg13g2_inv") and pins.get("Y"):
+                    step = (resolve(pins["Y"]), not inverted)
+                else:
+                    continue
+                if step not in reached:
+                    reached.append(step)
+        return [current for current, inverted in reached if not inverted]
 
     flops = {name: pins for name, (master, pins) in instances.items() if fnmatch.fnmatch(master, SCAN_FLOP)}
     plain = [name for name, (master, pins) in instances.items()
@@ -520,8 +653,7 @@ def main():
         if members:
             reached = through_buffers(flops[members[-1]].get("Q", ""))
             stage_loads = [(name, pin) for current in reached for name, pin in loads.get(current, [])
-                           if pin != "SCD" and not (instances[name][0].startswith(("sg13g2_buf", "sg13g2_dlygate"))
-                                                    and pin == "A")]
+                           if pin != "SCD" and not (instances[name][0].startswith(SCAN_PATH_CELLS) and pin == "A")]
             if len(stage_loads) == 1 and stage_loads[0][1] == "D" and stage_loads[0][0] in flops:
                 faults.append(f"chain {chain} ends on {members[-1]}, which feeds only {stage_loads[0][0]}")
         lengths[chain] = len(members)

@@ -39,6 +39,7 @@ module scan_tb;
   int longest = 0;
   int failures = 0;
   int cycles;
+  bit shifts_with_both [CHAINS];
   logic sent [CHAINS][];
   logic seen [CHAINS][];
 
@@ -97,13 +98,17 @@ module scan_tb;
       for (int t = length[chain]; t < cycles; t++)
         unknown += $isunknown(seen[chain][t]);
       delay = emerges_after(chain);
+      if (pulse_clk && pulse_reg_clk)
+        shifts_with_both[chain] = (delay == length[chain]);
       if (delay == length[chain]) begin
         $display("%s: chain %0d passed %0d bits intact through %0d flops", name, chain, cycles - delay, delay);
       end else begin
         failures++;
-        if (delay == 0)
-          $error("%s: chain %0d is broken, its pattern never emerges (%0d unknown bits at scan_out[%0d])", name,
-                 chain, unknown, chain);
+        if (delay == 0 && shifts_with_both[chain] && !(pulse_clk && pulse_reg_clk))
+          $error("%s: chain %0d shifts only while both clocks run, so it holds flops of both clocks", name, chain);
+        else if (delay == 0)
+          $error("%s: chain %0d is broken, its pattern does not emerge within %0d shifts (%0d unknown bits)", name,
+                 chain, cycles - 32, unknown);
         else
           $error("%s: chain %0d passes its pattern through %0d flops, the flow records %0d", name, chain, delay,
                  length[chain]);
@@ -120,9 +125,9 @@ module scan_tb;
       if (length[chain] > longest)
         longest = length[chain];
     end
-    cycles = longest + SEEN_BITS;
+    cycles = 2 * longest + SEEN_BITS;
 
-    // both clocks together, then each alone: a chain that needs the other clock stops shifting
+    // both clocks together, then each alone, where a chain that needs the other clock stops
     shift(0, 1'b1, 1'b1, "both clocks");
     shift(1, 1'b1, 1'b0, "clk alone");
     shift(2, 1'b0, 1'b1, "reg_clk alone");
