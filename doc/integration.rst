@@ -9,32 +9,33 @@ the rules for placing the block.
 Views
 -----
 
-``make handoff`` builds every view from the repository into
-``build/pregel_tad/handoff/``:
+``make handoff`` builds the views into ``build/pregel_tad/handoff/`` from
+the final database of the ECO stage, and ``make own-checks`` writes the
+power reports into ``build/pregel_tad/checks/power/``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 38 62
 
    * - view
      - content
-   * - ``pregel_tad.gds``
+   * - ``eco/pregel_tad.gds``
      - layout, cells and macros merged
-   * - ``pregel_tad.lef``
+   * - ``handoff/pregel_tad.lef``
      - abstract with pins, obstructions and the keep-out
-   * - ``pregel_tad_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``handoff/pregel_tad_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
        written in a session of its own
-   * - ``pregel_tad.v``
+   * - ``handoff/pregel_tad.v``
      - final netlist
-   * - ``pregel_tad_CORNER.spef``
-     - extracted parasitics
-   * - ``pregel_tad_func.sdc``, ``pregel_tad_shift.sdc``
+   * - ``handoff/slow.spef``, ``typ.spef``, ``fast.spef``
+     - extracted parasitics by corner
+   * - ``handoff/pregel_tad_func.sdc``, ``pregel_tad_shift.sdc``
      - constraints by mode
-   * - ``power_WORKLOAD.rpt``
-     - power of each workload, standard cells only
-   * - ``pin_order.csv``
+   * - ``handoff/pregel_tad_pins.csv``
      - the pin order that the flow wrote, by edge
+   * - ``checks/power/workload.rpt``, ``track.rpt``, ``unloaded.rpt``
+     - power of each workload, standard cells only, at the typical corner
 
 Clocks and budgets
 ------------------

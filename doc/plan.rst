@@ -566,7 +566,7 @@ two-template RTL replaced.
      - source
    * - standard cells
      - 0.558 mm2
-     - 0.564 mm2 (30,772 cells)
+     - 0.554 mm2 (30,123 cells)
      - synthesis
    * - five 512x64 macros, 784.48 x 191.34 um
      - 0.751 mm2
@@ -578,12 +578,20 @@ two-template RTL replaced.
      - LEF
    * - core at 53%
      - 2.62 mm2
-     - 2.63 mm2
+     - 2.61 mm2
      - derived
    * - core at 1.5 to 1
      - 1,982 x 1,321 um
-     - 1,986.72 x 1,323.00 um
+     - 1,979.52 x 1,319.22 um
      - derived, on the row and site grid
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 19b03b3, and with it the outline: a core of
+1,979.52 x 1,319.22 um inside a die of 1,999.68 x 1,341.90 um, which is
+53.0% starting utilization at 1.50 to 1. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 The four harmonic memories sit in the north half, ``u_mem_hmean0`` and
 ``u_mem_hmean1`` along the north edge in R0 with their pins facing down, and
@@ -593,7 +601,7 @@ where ``pt_hstats`` and the capture and write registers of the four
 memories are placed. Its cells take about 90,000 um2, or 34% of the
 channel, and it opens to the core at its east end. The north row is 2 x
 784.48 um plus three 20 um halos and the 250 um keep-out, or 1,879 um of
-the 1,987 um edge.
+the 1,980 um edge.
 
 ``u_mem_peak`` and ``u_mem_base`` sit on the south edge in MX with their
 pins facing north, next to their users. The front-end pins, the heater code,
