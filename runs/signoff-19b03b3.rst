@@ -1,0 +1,84 @@
+Whole sign-off of commit 19b03b3
+================================
+
+The RTL with unit clock gates (commit 19b03b3) was taken through every
+layout stage with ``make signoff`` on 8 threads and then through the whole
+sign-off, which was recorded in ``runs/signoff.csv``. Every check passed or
+had nothing to judge (frozen, rebuilt, levels, faults and record, which
+the recording run does not compare). The project's own checks passed on the
+same layout. The excerpt below is taken from the run's report::
+
+    signoff 1.6d: pregel_tad (block, ihp-sg13g2)
+    PASS  lock         2 items
+    PASS  design       14 items
+    PASS  bench        15 items
+    PASS  coverage     6 items
+    PASS  mutants      2 items
+    PASS  gatesim      22 items
+    PASS  size         2 items
+    PASS  equiv        6 items
+    PASS  rtl          7 items
+    PASS  structure    7 items
+    PASS  crossings    7 items
+    PASS  placement    3 items
+    PASS  macros       11 items
+    PASS  grid         7 items
+    PASS  routing      6 items
+    PASS  antenna      1 items
+    PASS  power        4 items
+    PASS  ir           2 items
+    PASS  drc          3 items
+    PASS  lvs          11 items
+    PASS  corners      12 items
+    PASS  parasitics   3 items
+    PASS  slack        39 items
+    PASS  clocks       16 items
+    PASS  electrical   19 items
+    PASS  sdc          21 items
+    PASS  constrained  19 items
+    PASS  exceptions   3 items
+    PASS  goals        2 items
+      setup/func/slow_1p08V_125C: 0.7785 ns (at least 0), u_hstats.step[0]$_DFFE_PP0P_/Q to u_hstats.difference[16]$_DFF_PP0
+      hold/func/slow_1p08V_125C: 0.30317 ns (at least 0), reg_req to u_reg_cdc.request$_DFF_PP0_/D
+      setup/func/typ_1p20V_25C: 2.1319 ns (at least 0), evt_ready to u_event.fifo_count[4]$_DFF_PP0_/D
+      hold/func/typ_1p20V_25C: 0.18097 ns (at least 0), reg_req to u_reg_cdc.request$_DFF_PP0_/D
+      setup/func/fast_1p32V_m40C: 2.6514 ns (at least 0), evt_ready to u_event.fifo_count[4]$_DFF_PP0_/D
+      hold/func/fast_1p32V_m40C: 0.088895 ns (at least 0), g_harm_port[3].u_port.address[2]$_DFF_PP0_/Q to u_mem_hvar1.u_ma
+    SIGNOFF PASS pregel_tad
+
+The worst setup path at the slow corner runs inside the statistics unit,
+from its step counter to the difference register, with 0.779 ns to spare.
+The worst hold, +0.089 ns at the fast corner, is an address input of a
+harmonic memory, whose clock leads the registers by 1.24 to 1.29 ns after
+extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - own check
+     - result
+     - target
+   * - scan shift through every chain
+     - 933, 934 x 6 and 84 flops, intact
+     - every chain
+   * - four-state reset, RTL and netlist
+     - no control output unknown
+     - none
+   * - start utilization
+     - 53.0%
+     - 53% +- 1
+   * - TopMetal2 spacing, DEF and GDS
+     - 33 shapes, none too close
+     - 5 um
+   * - track following, standard cells
+     - 4.622 of 9.225 mW, 50.1%
+     - at most 55%
+   * - heads unloaded, standard cells
+     - 0.970 of 9.225 mW, 10.5%
+     - at most 15%
+
+Not run: the kit's extra DRC rules and density rules (a release of a block
+over 10,000 cells leaves the extra rules out, and no metal fill is drawn),
+and the stricter antenna deck of the closing notes. The power ratios are
+taken over the whole of each bench run, reset and configuration included.
