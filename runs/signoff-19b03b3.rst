@@ -46,6 +46,63 @@ same layout. The excerpt below is taken from the run's report::
       hold/func/fast_1p32V_m40C: 0.088895 ns (at least 0), g_harm_port[3].u_port.address[2]$_DFF_PP0_/Q to u_mem_hvar1.u_ma
     SIGNOFF PASS pregel_tad
 
+Figures of the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - setup slack, func (ns)
+     - +0.779
+     - +2.132
+     - +2.651
+   * - hold slack, func (ns)
+     - +0.303
+     - +0.181
+     - +0.089
+   * - setup slack, shift (ns)
+     - +2.569
+     - +4.917
+     - +6.232
+   * - hold slack, shift (ns)
+     - +0.303
+     - +0.181
+     - +0.089
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - total negative slack, every mode and corner
+     - 0
+   * - global-route overflow, router violations, DRC, antennas
+     - 0, 0, 0, 0
+   * - cells after synthesis, placed
+     - 30,117, 37,105
+   * - cell area, macro area, core area (um2)
+     - 706,137, 830,232, 2,611,422
+   * - utilization, starting and placed
+     - 53.0%, 58.8%
+   * - static IR drop
+     - 0.045% (0.54 mV)
+   * - power of the workload run, sign-off (cells and macros)
+     - 10.00 mW, of which 0.95 mW macros
+   * - power, standard cells: search, track, unloaded
+     - 9.225, 4.622, 0.970 mW
+   * - ratios: track following, heads unloaded
+     - 50.1%, 10.5%
+   * - coverage: lines, branches
+     - 99.6%, 98.5%
+   * - mutants: all, control
+     - 29 of 30, 20 of 20
+
+
 The worst setup path at the slow corner runs inside the statistics unit,
 from its step counter to the difference register, with 0.779 ns to spare.
 The worst hold, +0.089 ns at the fast corner, is an address input of a
