@@ -18,7 +18,8 @@ The four harmonic memories face the statistics channel in the north half,
 the base and peak memories sit on the south edge beside the front-end pins,
 and the northeast keep-out is empty.
 
-The design is signed off: the whole sign-off run on the layout of commit
+The block is placed flat, so it is one level and its flat timing is the
+level's own timing. The design is signed off: the whole sign-off run on the layout of commit
 19b03b3 gave SIGNOFF PASS, recorded in `runs/signoff.csv`, and the
 project's own checks pass on the same layout. The RTL is frozen at that
 commit, with a core of 1,979.52 x 1,319.22 um in a die of 1,999.68 x
