@@ -31,7 +31,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place dplace cts groute droute final eco handoff gds ci-flow equivalence early \
   check-floorplan ci picture signoff own-checks clean FORCE
 
-all: dplace
+# the hand-off views and the power report of each workload
+all: handoff power-check
 
 # A stage runs again only when the hash of its inputs changes. Its stamp is rewritten only then, so
 # a file that was touched but not changed starts nothing.
