@@ -135,6 +135,13 @@ extraction.
      - 0.970 of 9.225 mW, 10.5%
      - at most 15%
 
+``make signoff`` from a clean clone of commit dfd37a1, which holds the same
+RTL and the committed flow, rebuilt the level in about 2 minutes and gave
+SIGNOFF PASS again in 10 minutes, with the ``record`` check passing (every
+main figure within 2% of ``runs/signoff.csv``), and the own checks passed
+with the same power figures. ``make handoff`` then wrote every view in
+3 minutes.
+
 Not run: the kit's extra DRC rules and density rules (a release of a block
 over 10,000 cells leaves the extra rules out, and no metal fill is drawn),
 and the stricter antenna deck of the closing notes. The power ratios are
