@@ -658,8 +658,12 @@ netlist, standard cells only:
      - no samples, no wedge strobes
      - at most 15% of touchdown search
 
-With the gating above, the ungated floor is estimated below 1 mW against
-about 16 mW of touchdown search, and track following at about 45%. These are
-estimates from the plan and are replaced by the placed-netlist figures.
-The levers are gating granularity, operand isolation and word lengths. The
-template count is set by size alone.
+The plan estimated an ungated floor below 1 mW against about 16 mW of
+touchdown search, and track following at about 45%. On the routed layout of
+commit 19b03b3, with extracted parasitics at the typical corner, the
+standard cells draw 9.225 mW in touchdown search, 4.622 mW (50.1%) in track
+following and 0.970 mW (10.5%) with the heads unloaded. The two levels of
+clock gating set the floor: with one level, the root of the clock tree
+drew about 1.6 mW in every mode, and both ratios were missed. The levers
+are gating granularity, operand isolation and word lengths. The template
+count is set by size alone.
