@@ -19,18 +19,19 @@ the base and peak memories sit on the south edge beside the front-end pins,
 and the northeast keep-out is empty.
 
 The block is placed flat, so it is one level and its flat timing is the
-level's own timing. The design is signed off: the whole sign-off run on the layout of commit
-19b03b3 gave SIGNOFF PASS, recorded in `runs/signoff.csv`, and the
+level's own timing. The design is signed off: the whole sign-off run on
+the layout of commit 19b03b3 gave SIGNOFF PASS, recorded in `runs/signoff.csv`, and the
 project's own checks pass on the same layout. `make signoff` from a clean
 clone of commit dfd37a1 rebuilt the layout and gave SIGNOFF PASS again,
-with every figure within 2% of the record. The RTL is frozen at that
-commit, with a core of 1,979.52 x 1,319.22 um in a die of 1,999.68 x
+with every figure within 2% of the record. The RTL is frozen at commit
+19b03b3, with a core of 1,979.52 x 1,319.22 um in a die of 1,999.68 x
 1,341.90 um.
 
 ## Targets and results
 
 All figures come from the layout and sign-off run of commit 19b03b3
-(`runs/route-two-templates.rst` and the last row of `runs/runs.csv`)
+(`runs/signoff-19b03b3.rst`, `runs/power-ratios.rst` and the last row of
+`runs/runs.csv`)
 unless the run column says otherwise.
 
 | target | specification | measured | run |
