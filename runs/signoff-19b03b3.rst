@@ -142,7 +142,14 @@ main figure within 2% of ``runs/signoff.csv``), and the own checks passed
 with the same power figures. ``make handoff`` then wrote every view in
 3 minutes.
 
-Not run: the kit's extra DRC rules and density rules (a release of a block
-over 10,000 cells leaves the extra rules out, and no metal fill is drawn),
-and the stricter antenna deck of the closing notes. The power ratios are
+The kit's extra DRC rules were then run alone on the same GDS, from a copy
+of the configuration with ``extra_rules = true`` and ``--only drc``. They
+passed in 25 minutes::
+
+    PASS  drc          3 of 3 items passed, 1508 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Not run: the density rules (no metal fill is drawn) and the stricter
+antenna deck of the closing notes. The power ratios are
 taken over the whole of each bench run, reset and configuration included.

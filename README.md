@@ -54,8 +54,9 @@ unless the run column says otherwise.
 | keep-out, pin sides, macros, TopMetal2 spacing, chains | as planned | all met | `make own-checks` |
 | scan shift through every chain | intact | 934 x 6, 933, 84 flops | `make own-checks` |
 
-DRC ran without the kit's extra rules and density rules, as the sign-off
-does for a block of over 10,000 cells, and no metal fill is drawn. The
+The sign-off's DRC leaves the kit's extra rules out for a block of over
+10,000 cells; a separate run of the extra rules on the same GDS passed as
+well. The density rules were not run, since no metal fill is drawn. The
 IR drop is fed over all TopMetal2 straps, since the block's supply pins are
 those straps. `signoff/pending` is empty.
 
