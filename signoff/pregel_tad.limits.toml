@@ -77,3 +77,8 @@ max = 8.0
 [[goal]]
 figure = "bench_asperity_latency_cycles"
 max = 20.0
+
+# outline frozen with the RTL: a 1,999.68 x 1,341.90 um die around a 1,979.52 x 1,319.22 um core
+[[goal]]
+figure = "die_area_um2"
+max = 2683400
