@@ -205,6 +205,8 @@ takes at most 8 ``reg_clk`` cycles. A register write takes effect in the
 of ``reg_ack``. The testbench must not rely on the exact ``clk`` edge,
 since the crossing adds one cycle of uncertainty.
 
+On a read, ``reg_wdata`` is not used, and a read changes no register.
+
 Register map
 ------------
 

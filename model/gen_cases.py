@@ -1720,8 +1720,30 @@ def regs():
                 at += 64
         cycle = streams.wedge(cycle, max(length, resume - begin + 64), index, skip=skip, hook=hook)
 
+    # each RW register is read twice, with a dropped ECS strobe between the reads to clock the register unit
+    # while the first read's address and write data are still held
+    held = sorted(WRITE_MASK)
+    read_pairs = []
+
+    def reread_wedge(index):
+        nonlocal cycle
+
+        def hook(s, start, wedge_index):
+            for slot in range(2):
+                if not held:
+                    return
+                addr = held.pop(0)
+                at = start + 16 + 128 * slot
+                first = case.read(at, addr, quiet=False)
+                accepted = at + 24 + (s.ecs_phase - at - 24) % 8
+                drop = accepted + 4
+                case.ecs(drop, 100)
+                second = case.read(at + 64, addr, quiet=False)
+                read_pairs.append((first, drop, second))
+        cycle = streams.wedge(cycle, length, index, hook=hook)
+
     for k in range(6):
-        cycle = streams.wedge(cycle, length, k % 2)
+        reread_wedge(k % 2)
     quiet_wedge(0, [(MEM_ADDR, 0x0001), (MEM_CMD, 1), ("poll", 0)], reads=(MEM_RDATA_LO, MEM_RDATA_HI, STATUS))
     quiet_wedge(1, [(MEM_ADDR, 0x5001), (MEM_CMD, 1), ("poll", 0)], reads=(MEM_RDATA_LO, MEM_RDATA_HI))
     # a peak word of zero is used on the next read of that wedge, since its history bit is set
@@ -1731,7 +1753,7 @@ def regs():
     quiet_wedge(0, [(MEM_ADDR, 0x0000), (MEM_CMD, 1), ("poll", 0)], reads=(MEM_RDATA_LO, MEM_RDATA_HI))
     quiet_wedge(1, [(MEM_ADDR, 0x0000), (MEM_CMD, 1), ("poll", 0)], reads=(MEM_RDATA_LO, MEM_RDATA_HI))
     for k in range(4):
-        cycle = streams.wedge(cycle, length, k % 2)
+        reread_wedge(k % 2)
 
     # strobe spacing errors
     begin = cycle
@@ -1742,7 +1764,9 @@ def regs():
     case.strobe(begin + 40, 1)
     cycle = streams.wedge(cycle, length, 0)
     for k in range(3):
-        cycle = streams.wedge(cycle, length, (k + 1) % 2)
+        reread_wedge((k + 1) % 2)
+    if held:
+        raise CaseError("regs: registers left without a second read: %s" % held)
     cycle += 100
     case.read(cycle, ERRORS)
     case.read(cycle + 64, STATUS)
@@ -1763,7 +1787,15 @@ def regs():
 
     def errors_counted(ref, model):
         reads = [ref["reads"][s.serial] for s in case.stims if s.op == OP_READ and s.addr == ERRORS]
-        return reads[-2] == 0x020102 and reads[-1] == 0
+        return reads[-2] == 0x020102 + len(read_pairs) and reads[-1] == 0
+
+    def dropped_between(ref, model):
+        ecs = cycles_of(case, OP_ECS)
+        for first, drop, second in read_pairs:
+            before = [c for c in ecs if c < drop]
+            if not (first.cycle + 16 <= drop <= second.cycle - 8 and drop - before[-1] < 8):
+                return False
+        return True
 
     def host_word_overwritten(ref, model):
         reads = [ref["reads"][s.serial] for s in case.stims if s.op == OP_READ and s.addr in (MEM_RDATA_LO, MEM_RDATA_HI)]
@@ -1773,6 +1805,7 @@ def regs():
 
     case.claim("memory window reads back every word", window_read_back)
     case.claim("spacing errors counted and cleared", errors_counted)
+    case.claim("a dropped ECS strobe between the two reads of each RW register", dropped_between)
     case.claim("host write read back, then overwritten by the write-back", host_word_overwritten)
     return case.finish(cycle)
 

@@ -625,7 +625,7 @@ module pregel_tad_tb;
     bit late;
     reg_write = write;
     reg_addr = address;
-    reg_wdata = write ? data : '0;
+    reg_wdata = data;
     reg_req = 1'b1;
     host_phase = 1;
     host_request_edge = reg_edge;
@@ -692,11 +692,12 @@ module pregel_tad_tb;
         end
         mask = word[75:44];
         expected = word[31:0];
+        // reads carry the complement of the expected value as write data, so a read that stores shows on the next read
         case (op)
           OP_WRITE:
             access(1'b1, word[43:32], word[31:0], read_data);
           OP_READ: begin
-            access(1'b0, word[43:32], '0, read_data);
+            access(1'b0, word[43:32], ~expected, read_data);
             if ((read_data & mask) !== (expected & mask))
               fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h", word[43:32], read_data,
                              expected, mask));
@@ -705,7 +706,7 @@ module pregel_tad_tb;
             limit = (word[87:80] == 0) ? 1 : int'(word[87:80]);
             matched = 1'b0;
             for (tries = 0; tries < limit && !matched; tries++) begin
-              access(1'b0, word[43:32], '0, read_data);
+              access(1'b0, word[43:32], ~expected, read_data);
               matched = ((read_data & mask) === (expected & mask));
             end
             if (!matched)
@@ -720,7 +721,7 @@ module pregel_tad_tb;
     // cycles_per_sample holds only if every driven strobe was accepted
     wait (end_reached);
     if (workload) begin
-      access(1'b0, ADDR_ERRORS, '0, read_data);
+      access(1'b0, ADDR_ERRORS, '1, read_data);
       if (read_data[15:0] !== 16'h0000)
         fail($sformatf("ERRORS reads %08h, so strobes were dropped", read_data));
       if (best_samples < 2) begin
