@@ -61,3 +61,8 @@ endef
 
 # simulation of a file list with the simulator, in four states
 SIMULATE = $(POPPY) sim
+
+# parasitics of a routed DEF, extracted by OpenROAD as the sign-off extracts them: DEF, folder
+define extraction
+EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) timeout $(STAGE_TIMEOUT) openroad -exit -no_init flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+endef
