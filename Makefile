@@ -56,9 +56,10 @@ $(eval $(call stamp,place,common|scan|place,flow/place.tcl $(STAGE_COMMON) $(BUI
 $(eval $(call stamp,dplace,common|dplace,flow/dplace.tcl $(STAGE_COMMON) $(BUILD)/place/$(TOP).odb))
 $(eval $(call stamp,cts,common|cts|extract,flow/cts.tcl $(ROUTE_COMMON) $(BUILD)/dplace/$(TOP).odb))
 $(eval $(call stamp,groute,common|cts|groute|extract,flow/groute.tcl $(ROUTE_COMMON) $(BUILD)/cts/$(TOP).odb))
-$(eval $(call stamp,droute,common|droute|extract,flow/droute.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/groute/$(TOP).odb))
-$(eval $(call stamp,final,common|final|extract,flow/final.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/droute/$(TOP).odb))
-$(eval $(call stamp,eco,common|cts|droute|final|eco|extract,flow/eco.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
+ROUTED_REPORT := flow/extract.tcl flow/corner_report.tcl
+$(eval $(call stamp,droute,common|droute|extract|reports|lead_window,flow/droute.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/groute/$(TOP).odb))
+$(eval $(call stamp,final,common|final|extract|reports|lead_window,flow/final.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/droute/$(TOP).odb))
+$(eval $(call stamp,eco,common|cts|droute|final|eco|extract|reports|lead_window,flow/eco.tcl flow/parasitics.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
 $(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
@@ -88,14 +89,25 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha256
 	$(call pnr_stage,flow/groute.tcl,$(@D),$(BUILD)/cts/$(TOP).odb)
 
+# a routed stage is extracted as the sign-off extracts it, and each corner is reported in a session of its
+# own; the final and ECO reports fail on a memory clock lead outside its window
+REPORT_CORNERS := slow typ fast
+define routed_reports
+$(call extraction,$(1)/$(TOP).def,$(1))
+$(foreach corner,$(REPORT_CORNERS),$(call pnr_session,flow/corner_report.tcl,$(1),$(1)/$(TOP).odb,report_$(corner),REPORT_CORNER=$(corner) REPORT_WINDOW=$(2) REPORT_SETTINGS=$(CHECK_SETTINGS))$(newline))
+endef
+
 $(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha256
 	$(call pnr_stage,flow/droute.tcl,$(@D),$(BUILD)/groute/$(TOP).odb)
+	$(call routed_reports,$(@D),0)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	$(call pnr_stage,flow/final.tcl,$(@D),$(BUILD)/droute/$(TOP).odb)
+	$(call routed_reports,$(@D),1)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	$(call pnr_stage,flow/eco.tcl,$(@D),$(BUILD)/final/$(TOP).odb)
+	$(call routed_reports,$(@D),1)
 
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
 $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb

@@ -1,5 +1,6 @@
-proc clock_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+proc clock_arrival {pin {scene ""}} {
+  set scenes [expr {$scene eq "" ? {} : [list -scene $scene]}]
+  with_output_to_variable text {report_arrival {*}$scenes -digits 4 $pin}
   if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
     error "no clk arrival at $pin"
   }
@@ -7,7 +8,7 @@ proc clock_arrival {pin scene} {
 }
 
 # the mean clk arrival at the registers, less that at a memory's clock pin
-proc memory_lead {memory scene} {
+proc memory_lead {memory {scene ""}} {
   return [expr {[mean_clock_arrival clk $scene] - [clock_arrival [$memory getName]/A_CLK $scene]}]
 }
 

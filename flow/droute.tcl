@@ -14,9 +14,6 @@ detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -top_routing_layer $top_lay
   -droute_end_iter $droute(end_iteration) -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 
-# the router's patches are lost in extraction, so the layout is written first
 write_db $::env(STAGE_DIR)/$common(top).odb
 write_def $::env(STAGE_DIR)/$common(top).def
 
-source flow/parasitics.tcl
-source flow/report.tcl

@@ -11,7 +11,8 @@ set_routing_layers -signal $common(signal_layers)
 set_dont_use $common(dont_use)
 unset_dont_use $cts(hold_cells)
 
-# timing on extracted wires, as the sign-off reads them
+# timing on the parasitics of the final stage, as the sign-off extracts them
+set ::env(SPEF_DIR) [file dirname $::env(STAGE_INPUT)]
 source flow/parasitics.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/limits_before.rpt
 report_worst_slack -max > $::env(STAGE_DIR)/slack_before.rpt
@@ -69,9 +70,6 @@ if {[file size $::env(STAGE_DIR)/drc.rpt]} {
 write_db $::env(STAGE_DIR)/$common(top).odb
 write_def $::env(STAGE_DIR)/$common(top).def
 write_verilog $::env(STAGE_DIR)/$common(top).v
-
-source flow/parasitics.tcl
-source flow/report.tcl
 
 if {[llength $faults]} {
   foreach fault $faults {

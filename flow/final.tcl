@@ -26,13 +26,9 @@ if {[file size $::env(STAGE_DIR)/drc.rpt]} {
   lappend faults "rule violations in drc.rpt"
 }
 
-# the router's patches are lost in extraction, so the layout is written first
 write_db $::env(STAGE_DIR)/$common(top).odb
 write_def $::env(STAGE_DIR)/$common(top).def
 write_verilog $::env(STAGE_DIR)/$common(top).v
-
-source flow/parasitics.tcl
-source flow/report.tcl
 
 if {[llength $faults]} {
   foreach fault $faults {

@@ -11,8 +11,10 @@ set views $::env(STAGE_DIR)
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
 write_verilog -remove_cells $final(fill_cells) $views/$top.v
 
-source flow/rc.tcl
-source flow/parasitics.tcl
+# parasitics of the final layout by corner
+foreach corner $handoff(corners) {
+  file copy -force [file dirname $::env(STAGE_INPUT)]/$corner.spef $views/$corner.spef
+}
 
 # signal pin order, edge by edge
 set die [$block getDieArea]

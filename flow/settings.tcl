@@ -66,7 +66,8 @@ set cts(max_skew) 0.2
 # memory clock branch, leading the register tree at the slow corner
 set cts(memory_root) sg13g2_buf_16
 set cts(memory_slew) 0.1
-set cts(memory_lead) 1.0
+# aimed at placement parasitics, which read about 0.15 ns short of the extracted lead
+set cts(memory_lead) 1.3
 set cts(memory_lead_tolerance) 0.2
 set cts(memory_delay_cell) sg13g2_dlygate4sd1_1
 set cts(memory_delay_limit) 4
@@ -104,3 +105,10 @@ set eco(hold_margin) 0.05
 
 set handoff(modes) {func shift}
 set handoff(corners) {slow typ fast}
+
+# timing reports of the routed stages, one corner a session
+set reports(sdc) constraints/func.sdc
+
+# memory clock lead on extracted wires, bounded by the memories' input hold and setup and the read path
+set lead_window(slow) {0.95 4.15}
+set lead_window(fast) {0.41 2.10}
