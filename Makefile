@@ -161,6 +161,7 @@ picture: $(BUILD)/dplace/$(TOP).def
 # the whole level, ECO included, then the sign-off and the project's own checks
 signoff: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD)
+	$(MAKE) handoff
 	$(MAKE) own-checks
 
 ci:

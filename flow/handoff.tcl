@@ -9,6 +9,54 @@ set top $common(top)
 set views $::env(STAGE_DIR)
 
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
+
+# the die places its clamps in the keep-out and reaches them on the lower layers, so the obstructions
+# that cover the whole outline on those layers are cut back around it
+set die [$block getDieArea]
+set keepout [list [expr {double([$die xMax]) / $dbu - $floorplan(keepout)}] \
+  [expr {double([$die yMax]) / $dbu - $floorplan(keepout)}] [expr {double([$die xMax]) / $dbu}] \
+  [expr {double([$die yMax]) / $dbu}]]
+
+proc cut_rect {rect box} {
+  lassign $rect x0 y0 x1 y1
+  lassign $box left bottom right top
+  if {$x1 <= $left || $x0 >= $right || $y1 <= $bottom || $y0 >= $top} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$y0 < $bottom} { lappend pieces [list $x0 $y0 $x1 $bottom] }
+  if {$y1 > $top} { lappend pieces [list $x0 $top $x1 $y1] }
+  set low [expr {max($y0, $bottom)}]
+  set high [expr {min($y1, $top)}]
+  if {$x0 < $left} { lappend pieces [list $x0 $low $left $high] }
+  if {$x1 > $right} { lappend pieces [list $right $low $x1 $high] }
+  return $pieces
+}
+
+set file [open $views/$top.lef]
+set lines [split [read $file] \n]
+close $file
+set edited {}
+set in_obstruction 0
+set layer ""
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$in_obstruction && $layer in $floorplan(keepout_layers) &&
+            [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    foreach piece [cut_rect [list $x0 $y0 $x1 $y1] $keepout] {
+      lappend edited [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+    }
+    continue
+  }
+  lappend edited $line
+}
+set file [open $views/$top.lef w]
+puts -nonewline $file [join $edited \n]
+close $file
 write_verilog -remove_cells $final(fill_cells) $views/$top.v
 
 # parasitics of the final layout by corner

@@ -331,6 +331,39 @@ def wide_line_spacing(region, dbu):
     return region.count(), faults
 
 
+def read_abstract(path, top):
+    """Obstruction and pin shapes of a block's abstract, by layer, in um."""
+    size = None
+    shapes = {}
+    macro = False
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1] == top
+            elif not macro:
+                continue
+            elif words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                if layer is None or len(words) < 5:
+                    raise SystemExit(f"check_floorplan: unparsed line in {path}: {line.strip()}")
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                shapes.setdefault(layer, []).append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            elif words[0] in ("POLYGON", "PATH"):
+                raise SystemExit(f"check_floorplan: {words[0]} shapes in {path} are not read")
+            elif words[0] == "END" and len(words) > 1 and words[1] == top:
+                macro = False
+    if size is None:
+        raise SystemExit(f"check_floorplan: no MACRO {top} with a SIZE in {path}")
+    return size, shapes
+
+
 def outline(box):
     return [(box[0], box[1]), (box[2], box[1]), (box[2], box[3]), (box[0], box[3])]
 
@@ -346,6 +379,7 @@ def main():
     parser.add_argument("--synth-netlist", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--gds", help="also measure TopMetal2 spacing in this GDS")
+    parser.add_argument("--lef", help="also hold the hand-off abstract to the keep-out")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -689,6 +723,35 @@ def main():
                  f"{len(ungated)} ungated clk registers outside the list"
                  + (f", such as {', '.join(sorted(ungated)[:4])}" if ungated else "")
                  + (f"; list entries that match nothing: {' '.join(unused)}" if unused else ""))
+
+    # hand-off abstract: the lower layers open over the keep-out, the rest obstructed
+    if arguments.lef:
+        top = setting("common", "top")
+        size, shapes = read_abstract(arguments.lef, top)
+        nanometre = 1000
+        whole = kdb.Region(kdb.Box(0, 0, round(size[0] * nanometre), round(size[1] * nanometre)))
+        corner = kdb.Region(kdb.Box(round((size[0] - keepout) * nanometre), round((size[1] - keepout) * nanometre),
+                                    round(size[0] * nanometre), round(size[1] * nanometre)))
+        faults = []
+        die_size = (die[2] - die[0], die[3] - die[1])
+        if abs(size[0] - die_size[0]) > 1e-3 or abs(size[1] - die_size[1]) > 1e-3:
+            faults.append(f"size {size[0]:g} x {size[1]:g} um, die {die_size[0]:g} x {die_size[1]:g} um")
+        for layer in LAYER_ORDER:
+            region = kdb.Region()
+            for x0, y0, x1, y1 in shapes.get(layer, []):
+                region.insert(kdb.Box(round(x0 * nanometre), round(y0 * nanometre), round(x1 * nanometre),
+                                      round(y1 * nanometre)))
+            region.merge()
+            wanted = whole - corner if layer in keepout_layers else whole
+            open_area = (wanted - region).area() / nanometre ** 2
+            if open_area > 1e-6:
+                faults.append(f"{layer} leaves {open_area:.1f} um2 of the outline open")
+            if layer in keepout_layers:
+                covered = (region & corner).area() / nanometre ** 2
+                if covered > 1e-6:
+                    faults.append(f"{layer} has {covered:.1f} um2 of shapes in the keep-out")
+        report.check("hand-off LEF", not faults, "; ".join(faults[:4]) or
+                     f"{' '.join(keepout_layers)} open over the {keepout:g} um keep-out, every layer obstructed elsewhere")
 
     print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0

@@ -8,6 +8,7 @@ FINAL_DEF ?= $(BUILD)/eco/$(TOP).def
 FINAL_NETLIST ?= $(BUILD)/eco/$(TOP).v
 FINAL_GDS ?= $(BUILD)/eco/$(TOP).gds
 FINAL_SPEF ?= $(BUILD)/eco/typ.spef
+FINAL_LEF ?= $(BUILD)/handoff/$(TOP).lef
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 SCAN_RECORD ?= $(BUILD)/place/stage.log
 CHECKS_DIR ?= $(BUILD)/checks
@@ -72,12 +73,12 @@ reset-check: $(CELL_MODELS)
 	  grep -q '^BENCH PASS' $$log && grep -q '^RESET PASS' $$log && ! grep -q 'FAIL' $$log || exit 1; \
 	done
 
-# layout targets, TopMetal2 spacing included
+# layout targets, TopMetal2 spacing and the hand-off abstract's keep-out included
 layout-check:
-	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(if $(FINAL_GDS),$(FINAL_GDS)))
+	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(if $(FINAL_GDS),$(FINAL_GDS)) $(if $(FINAL_LEF),$(FINAL_LEF)))
 	@mkdir -p $(CHECKS_DIR)/layout
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-	  --synth-netlist $(SYNTH_NETLIST) --settings flow/settings.tcl $(if $(FINAL_GDS),--gds $(FINAL_GDS)) \
+	  --synth-netlist $(SYNTH_NETLIST) --settings flow/settings.tcl $(if $(FINAL_GDS),--gds $(FINAL_GDS)) $(if $(FINAL_LEF),--lef $(FINAL_LEF)) \
 	  > $(CHECKS_DIR)/layout/layout.rpt 2>&1; status=$$?; cat $(CHECKS_DIR)/layout/layout.rpt; exit $$status
 
 # Standard-cell power of three bench runs at the typical corner. Without a SPEF (FINAL_SPEF empty) the
