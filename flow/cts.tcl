@@ -47,12 +47,30 @@ foreach bterm [$block getBTerms] {
   }
   lappend port_buffers [$buffer getName]
 }
-if {[llength $port_buffers]} {
-  set_dont_touch $port_buffers
+
+# a diode on every input port net, since the die's router judges a long wire into the pin by its gate area alone
+set diodes {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5 * $dbu)}]
+  set base [string map {[ _ ] {}} [$bterm getName]]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_diode)] port_diode_$base]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend diodes [$diode getName]
+}
+global_connect
+
+if {[llength $port_buffers] || [llength $diodes]} {
+  set_dont_touch [concat $port_buffers $diodes]
   detailed_placement
   estimate_parasitics -placement
 }
-puts "cts: [llength $port_buffers] port buffers"
+puts "cts: [llength $port_buffers] port buffers, [llength $diodes] port diodes"
 
 # register tree, with the memories' clock pins taken off until it stands
 set memory_pins {}

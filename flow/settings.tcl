@@ -59,6 +59,7 @@ set checks(ungated_clk) {
 
 set cts(clock_ports) {clk reg_clk}
 set cts(port_buffer) sg13g2_buf_4
+set cts(port_diode) sg13g2_antennanp
 set cts(cluster_size) 8
 set cts(max_slew) 0.2
 set cts(max_skew) 0.2
