@@ -614,12 +614,24 @@ manufacturing grid.
 
 The keep-out is 250 x 250 um at the die's northeast corner. It has a
 placement blockage and routing blockages on Metal1 to Metal3, and no rows
-or Metal1 rails reach into it. Signal routing uses Metal1 to TopMetal1.
+or Metal1 rails reach into it. The hand-off abstract leaves Metal1 to
+Metal3 open over the keep-out, with no obstruction or pin shape there, and
+obstructs the rest of the outline on every layer. Signal routing uses Metal1
+to TopMetal1.
 TopMetal2 carries only die power, as horizontal straps that are the block's
 supply pins. TopMetal1 carries vertical straps, Metal1 the rails, and
 Metal5 stripes over each macro reach its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``). TopMetal2 lines wider than 5 um keep 5 um
 from each other, and the static IR drop stays within 2.5% on each rail.
+
+Every input port net carries an ``sg13g2_antennanp`` diode, placed beside
+the port's buffer. The block's own wires are held to the antenna rules by
+the flow, but the wire that the die routes to a pin is judged by the die's
+router from the abstract alone. The abstract states each input pin's gate
+area, so values alone would leave the repair to the die's router, which may
+not place a diode at a hard block's pin. With the diode inside, the pin
+carries 2.0 um2 of diffusion area in the abstract and its gate is protected
+whatever length the die routes to it, for 96 cells of 1.44 x 3.78 um.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -628,12 +640,82 @@ The read path binds. Clock to ``A_DOUT`` is 6.42 ns at the slow corner,
 6.74 ns with 5% OCV, so with 0.25 ns of uncertainty and 0.15 ns of flop
 setup only about 1.1 ns of the 8.333 ns period is left for the wire and
 skew. Every ``A_DOUT`` bit therefore goes straight into a capture flop
-beside its pin. The macro clock pins hang on a branch that leaves the trunk
-near the root and leads the register tree by about 1.0 ns at the slow
-corner, which gives the read path about 2 ns and covers most of the input
-hold requirement of the macros (up to 1.09 ns slow, 0.41 ns fast). Hold
-buffers are budgeted on the 424 macro input pins where the lead falls
-short.
+beside its pin. The macro clock pins hang on a branch that leaves the
+``clk`` pin ahead of the register tree, so that the memories are clocked
+before the registers. The lead L is the mean ``clk`` arrival at the
+registers less the arrival at a memory's ``A_CLK``.
+
+The lead trades three constraints. A longer lead gives the read path more
+time and covers more of the memories' input hold, and takes time from the
+setup of the address, control and write data at the memory inputs. With
+T = 8.333 ns, the uncertainty u (0.25 ns setup, 0.05 ns hold), 5% OCV on
+every cell and net, and d the offset of the launching or capturing register
+from the mean arrival, the bounds are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - constraint
+     - corner
+     - bound
+     - value
+   * - read path, ``A_CLK`` to ``A_DOUT`` to the capture flop
+     - slow
+     - L >= t_acc + t_setup + u + d - T
+     - -0.82 ns
+   * - setup at the memory inputs (t_in,max from the mean arrival)
+     - slow
+     - L <= T - u - t_setup,mem - t_in,max
+     - 4.25 ns
+   * - hold at the memory inputs, direct path
+     - fast
+     - L >= t_hold,mem + u - t_cq,min + d
+     - 0.41 ns
+   * - hold at the memory inputs, direct path
+     - slow
+     - L >= t_hold,mem + u - t_cq,min + d
+     - 0.95 ns
+   * - hold of the read path
+     - fast
+     - L <= t_acc,min + t_wire - t_hold - u + d
+     - 2.16 ns
+
+The values take the Liberty figures at the slews of the routed layout of
+commit 19b03b3, with sign-off extraction: t_acc 6.82 ns and a flop setup of
+0.31 ns at the slow corner, a memory input hold of up to 1.09 ns slow and
+0.41 ns fast, a flop clock-to-output of 0.34 ns slow and 0.14 ns fast (all
+with OCV), and capture and launch registers up to 0.13 ns (slow) and 0.09 ns
+(fast) ahead of the mean. The longest input path, the register port's write
+data into every memory, leaves 3.11 ns of setup at a lead of 1.15 ns, so
+the setup bound is 4.25 ns. The read path would meet setup even with the
+memories clocked 0.82 ns after the registers, so it does not bound the
+lead from below. The input hold does: below 0.41 ns at the fast corner, or
+0.95 ns at the slow one, a register that drives a memory input directly
+needs hold buffers.
+
+The window keeps 0.1 ns of setup margin and 0.05 ns of hold margin inside
+these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lowest lead
+     - highest lead
+   * - slow
+     - 0.95 ns
+     - 4.15 ns
+   * - fast
+     - 0.41 ns
+     - 2.10 ns
+
+The tree stage aims the branch at 1.3 ns at the slow corner on placement
+parasitics, with delay cells ahead of its root where it falls short.
+Extraction lengthens the lead by 0.05 to 0.15 ns. The final and ECO stages
+time each corner on the extracted layout in a session of its own and fail
+when any memory's lead leaves the window. Hold buffers remain budgeted on
+the 424 macro input pins for paths that the window does not cover.
 
 Power
 -----
