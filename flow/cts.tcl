@@ -22,13 +22,20 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getName] in $cts(clock_ports) || [$net getSigType] in {POWER GROUND}} continue
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1} {
-    set master [[[lindex $iterms 0] getInst] getMaster]
-    if {[get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} continue
-  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5 * $dbu)}]
+
+  # a buffer that synthesis left alone on the net moves beside the pin
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend port_buffers [$inst getName]
+      continue
+    }
+  }
   set base [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_buffer)] port_buffer_$base]
   $buffer setLocation $x $y
@@ -48,20 +55,29 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers [$buffer getName]
 }
 
-# a diode on every input port net, since the die's router judges a long wire into the pin by its gate area alone
-set diodes {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+# a diode on every input port net, since the die's router judges a long wire into the pin by its gate area
+# alone; the clock ports get theirs once the trees stand, so that the tree builder takes none as a sink
+proc port_diode {bterm} {
+  global cts
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 5 * $dbu)}]
-  set base [string map {[ _ ] {}} [$bterm getName]]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_diode)] port_diode_$base]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $cts(port_diode)] \
+    port_diode_[string map {[ _ ] {}} [$bterm getName]]]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  lappend diodes [$diode getName]
+  [$diode findITerm A] connect [$bterm getNet]
+  return [$diode getName]
+}
+
+set diodes {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in $cts(clock_ports)} continue
+  lappend diodes [port_diode $bterm]
 }
 global_connect
 
@@ -154,6 +170,15 @@ foreach pin $memory_pins {
 }
 build_branch_tree clk_memories $cts(cluster_size) $cts(memory_slew)
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+
+set clock_diodes {}
+foreach port $cts(clock_ports) {
+  lappend clock_diodes [port_diode [$block findBTerm $port]]
+}
+global_connect
+set_dont_touch $clock_diodes
+detailed_placement
+puts "cts: [llength $clock_diodes] clock port diodes"
 
 # fanout limit of the kit, on clock nets too
 set wide {}
