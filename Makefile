@@ -60,7 +60,7 @@ ROUTED_REPORT := flow/extract.tcl flow/corner_report.tcl
 $(eval $(call stamp,droute,common|droute|extract|reports|lead_window,flow/droute.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/groute/$(TOP).odb))
 $(eval $(call stamp,final,common|final|extract|reports|lead_window,flow/final.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/droute/$(TOP).odb))
 $(eval $(call stamp,eco,common|cts|droute|final|eco|extract|reports|lead_window,flow/eco.tcl flow/parasitics.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
-$(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
+$(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/view_timing.tcl flow/view_flat.tcl flow/view_readback.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
@@ -118,11 +118,21 @@ $(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).def flow/gds.py
 $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 	$(call layout_picture,$<,$@,$(@D)/picture.log)
 
-# views for integration, each mode's constraints and each corner's timing in a session of its own
-$(BUILD)/handoff/done: $(BUILD)/handoff/inputs.sha256
+# views for integration, each mode's constraints and each corner's timing in a session of its own, then each
+# timing view read back as a black box and each corner timed flat, also a session each
+$(BUILD)/handoff/views: $(BUILD)/handoff/inputs.sha256
 	$(call pnr_session,flow/handoff.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,views)
 	$(foreach mode,$(HANDOFF_MODES),$(call pnr_session,flow/handoff_sdc.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,sdc_$(mode),HANDOFF_MODE=$(mode))$(newline))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/handoff_lib.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,lib_$(corner),HANDOFF_CORNER=$(corner))$(newline))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/view_readback.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,readback_$(corner),HANDOFF_CORNER=$(corner))$(newline))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/view_flat.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,flat_$(corner),HANDOFF_CORNER=$(corner))$(newline))
+	touch $@
+
+# a port figure of a view that differs from flat timing by more than this fails, unless it is explained
+HANDOFF_VIEW_LIMIT_PS ?= 20
+
+$(BUILD)/handoff/done: $(BUILD)/handoff/views scripts/compare_views.py FORCE
+	python3 scripts/compare_views.py --handoff $(@D) --top $(TOP) --corners $(HANDOFF_CORNERS) --limit-ps $(HANDOFF_VIEW_LIMIT_PS)
 	touch $@
 
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256

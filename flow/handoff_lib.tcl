@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/view_timing.tcl
 
 set_thread_count $common(threads)
 set corner $::env(HANDOFF_CORNER)
@@ -7,6 +8,22 @@ foreach lib $common(libs_$corner) {
 }
 read_db $::env(STAGE_INPUT)
 set views $::env(STAGE_DIR)
-read_spef $views/$corner.spef
-read_sdc $views/model.sdc
+require_parasitics $views/$corner.spef
+
+# constraints without drivers, since the top brings its own, and a driver on the clock port would go into
+# every arc of the view
+set mode [lindex $handoff(modes) 0]
+set file [open $views/$common(top)_$mode.sdc]
+set commands [split [string map [list "\\\n" ""] [read $file]] \n]
+close $file
+file mkdir $views/timing
+set file [open $views/timing/model_$corner.sdc w]
+foreach command $commands {
+  if {![string match "set_driving_cell *" $command]} {
+    puts $file $command
+  }
+}
+close $file
+read_sdc $views/timing/model_$corner.sdc
+
 write_timing_model -library_name $common(top)_$corner $views/$common(top)_$corner.lib

@@ -9,16 +9,3 @@ read_spef -corner fast $views/fast.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 write_sdc $views/$common(top)_$mode.sdc
-
-# timing views take the driver of each corner's own library, so the model constraints name none
-if {$mode eq [lindex $handoff(modes) 0]} {
-  set source [open $views/$common(top)_$mode.sdc]
-  set model [open $views/model.sdc w]
-  foreach line [split [read $source] \n] {
-    if {![string match "set_driving_cell *" $line]} {
-      puts $model $line
-    }
-  }
-  close $model
-  close $source
-}

@@ -1,0 +1,41 @@
+source flow/settings.tcl
+source flow/view_timing.tcl
+
+set corner $::env(HANDOFF_CORNER)
+set views $::env(STAGE_DIR)
+set top $common(top)
+file mkdir $views/timing
+
+# a wrapper with the ports of the delivered netlist around one instance of the view
+set file [open $views/$top.v]
+set netlist [read $file]
+close $file
+set names {}
+set declarations {}
+set pattern {^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\S+)\s*;}
+foreach {- direction range name} [regexp -all -inline -line $pattern $netlist] {
+  lappend names $name
+  lappend declarations "  [join [concat $direction [string trim $range] $name]];"
+}
+if {![llength $names]} {
+  error "no ports in $views/$top.v"
+}
+set wrapper [open $views/timing/view_$corner.v w]
+puts $wrapper "module ${top}_view ([join $names {, }]);"
+puts $wrapper [join $declarations \n]
+puts $wrapper "  $top u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
+puts $wrapper endmodule
+close $wrapper
+
+# the corner's own libraries give the drivers of the constraints
+foreach lib $common(libs_$corner) {
+  read_liberty $lib
+}
+read_liberty $views/${top}_$corner.lib
+read_verilog $views/timing/view_$corner.v
+link_design ${top}_view
+
+set mode [lindex $handoff(modes) 0]
+set held [port_constraints $views/${top}_$mode.sdc $views/timing/view_$corner.sdc]
+read_sdc $views/timing/view_$corner.sdc
+port_timing $views/timing/view_$corner.csv $held
