@@ -167,6 +167,7 @@ picture: $(BUILD)/dplace/$(TOP).def
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/dplace/picture.log 2>&1
 
 -include scripts/checks.mk
+-include scripts/antenna.mk
 
 # the whole level, ECO included, then the sign-off and the project's own checks
 signoff: $(BUILD)/eco/$(TOP).gds

@@ -1,0 +1,22 @@
+# The kit's antenna deck counts a gate as protected once a diode joins its net on any layer, so a wire that
+# reaches the gate before the diode's layer is built passes. The run-time copy judges every gate without that
+# credit, and leaves out the metal of each layer at which a diode is already joined.
+ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(BUILD)/eco/$(TOP).gds
+
+.PHONY: antenna-analysis
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna.mk
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|  script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test $$(grep -c 'area(d) > 0.16 ? 0 : area' $@.new) -eq 1 && test $$(grep -c '"d" => diode, var =>' $@.new) -eq 1 \
+	  || { echo "$@: the kit's antenna deck no longer has the lines that the copy changes"; exit 1; }
+	mv $@.new $@
+
+antenna-analysis: $(ANTENNA_DIR)/strict.drc
+	$(call need,$(ANTENNA_GDS))
+	timeout 7200 klayout -b -r $< -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) -rd report=$(ANTENNA_DIR)/antenna.lyrdb \
+	  > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/antenna.rpt
