@@ -112,11 +112,12 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
 $(BUILD)/eco/$(TOP).def $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).odb
 
-$(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).def flow/gds.py
-	$(call gds_merge,$<,$@,$(@D)/gds.log)
+# the layout's DEF is written by its stage, so these follow the stage's database
+$(BUILD)/%/$(TOP).gds: $(BUILD)/%/$(TOP).odb flow/gds.py
+	$(call gds_merge,$(@D)/$(TOP).def,$@,$(@D)/gds.log)
 
-$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
-	$(call layout_picture,$<,$@,$(@D)/picture.log)
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
+	$(call layout_picture,$(@D)/$(TOP).def,$@,$(@D)/picture.log)
 
 # views for integration, each mode's constraints and each corner's timing in a session of its own, then each
 # timing view read back as a black box and each corner timed flat, also a session each
