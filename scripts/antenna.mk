@@ -17,6 +17,9 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc scripts/antenna.mk
 
 antenna-analysis: $(ANTENNA_DIR)/strict.drc
 	$(call need,$(ANTENNA_GDS))
-	timeout 7200 klayout -b -r $< -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) -rd report=$(ANTENNA_DIR)/antenna.lyrdb \
-	  > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
-	python3 scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb | tee $(ANTENNA_DIR)/antenna.rpt
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	timeout 7200 klayout -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.rpt 2>&1; \
+	  status=$$?; cat $(ANTENNA_DIR)/antenna.rpt; exit $$status
