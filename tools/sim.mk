@@ -11,5 +11,5 @@ define simulate
 timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
-# net activity of one instance as SAIF: file, instance path with dots
-sim_activity = --activity $(1) --activity-scope $(2)
+# net activity of one instance as SAIF: file, instance path with dots, and a start in ticks (ps) if given
+sim_activity = --activity $(1) --activity-scope $(2)$(if $(3), --activity-from $(3))
