@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the standard-cell power of the bench runs to the specification's ratios."""
+"""Report the power of the bench runs by module and memory, and hold the standard cells to the ratios."""
 
 import argparse
 import json
@@ -11,14 +11,29 @@ from check_floorplan import read_netlist
 
 REFERENCE = "workload"
 TARGETS = {"track": 0.55, "unloaded": 0.15}
-NAMES = {"workload": "touchdown search", "track": "track following", "unloaded": "heads unloaded"}
+NAMES = {
+    "workload": "touchdown search",
+    "track": "track following",
+    "unloaded": "heads unloaded",
+    "strobing": "strobing, proc_en low",
+    "shift": "scan shift",
+}
 AGREEMENT = 0.01
 OUTPUT_PINS = ("Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
 CLOCK_PINS = ("CLK", "A_CLK")
+TREE_CELLS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
+# antenna diodes load a net without owning it, the clock nets included
+DIODES = ("sg13g2_antenna",)
+MICROSECONDS = {"s": 1e6, "ms": 1e3, "us": 1.0, "ns": 1e-3, "ps": 1e-6, "fs": 1e-9}
 
 
+# a cell belongs to the first u_ instance on its path, such as g_harm_port[0].u_port
 def module_of(name):
-    return name.split(".")[0] if "." in name else None
+    parts = name.split(".")
+    for index, part in enumerate(parts[:-1]):
+        if part.startswith("u_"):
+            return ".".join(parts[:index + 1])
+    return parts[0] if len(parts) > 1 else None
 
 
 # synthesis names its gates without their module, so each goes to the module of the nearest named cells it drives
@@ -26,17 +41,19 @@ def owners(path):
     instances, assigns = read_netlist(path)
     loads = {}
     for name, (master, pins) in instances.items():
+        if master.startswith(DIODES):
+            continue
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads.setdefault(assigns.get(net, net), []).append((name, pin))
 
-    # unnamed buffers and inverters that drive only clock pins and each other form the clock tree
+    # unnamed buffers, inverters and delay cells that drive only clock pins and each other form the clock tree
     owner = {}
     tree = True
     while tree:
         tree = False
         for name, (master, pins) in instances.items():
-            if name in owner or module_of(name) or not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            if name in owner or module_of(name) or not master.startswith(TREE_CELLS):
                 continue
             reached = [load for pin, net in pins.items() if pin in OUTPUT_PINS
                        for load in loads.get(assigns.get(net, net), [])]
@@ -59,10 +76,10 @@ def owners(path):
             if found or not reached:
                 break
             seen.update(load for load, _ in reached)
-            nets = {assigns.get(net, net) for load, _ in reached
-                    for pin, net in instances[load][1].items() if pin in OUTPUT_PINS}
+            nets = sorted({assigns.get(net, net) for load, _ in reached
+                           for pin, net in instances[load][1].items() if pin in OUTPUT_PINS})
             reached = [item for net in nets for item in loads.get(net, []) if item[0] not in seen]
-        owner[name] = found.most_common(1)[0][0] if found else "(ports)"
+        owner[name] = min(found.items(), key=lambda item: (-item[1], item[0]))[0] if found else "(ports)"
     return owner
 
 
@@ -76,12 +93,18 @@ def read_json(path):
 def read_run(path, owner):
     with open(path) as handle:
         text = handle.read()
-    parasitics = re.search(r"^parasitics (extracted|estimated)$", text, re.M)
-    activity = re.search(r"^activity (\d+) of (\d+) pins$", text, re.M)
-    macros = re.search(r"^macros (.*)$", text, re.M)
-    if not parasitics or not activity or not macros:
-        raise SystemExit(f"check_power: {path} lacks its parasitics, activity or macro lines")
-    macros = set(macros.group(1).split())
+    lines = {}
+    for key in ("parasitics", "corner", "constraints", "bench", "window", "activity", "macros"):
+        match = re.search(rf"^{key} (.*)$", text, re.M)
+        if not match:
+            raise SystemExit(f"check_power: {path} lacks its {key} line")
+        lines[key] = match.group(1).strip()
+    parasitics = re.match(r"(extracted|estimated) (\S+)$", lines["parasitics"])
+    activity = re.match(r"(\d+) of (\d+) pins$", lines["activity"])
+    window = re.match(r"(\d+) (\d+) (s|ms|us|ns|ps|fs)$", lines["window"])
+    if not parasitics or not activity or not window:
+        raise SystemExit(f"check_power: {path}: unparsed parasitics, window or activity line")
+    macros = set(lines["macros"].split())
     if not macros:
         raise SystemExit(f"check_power: {path} names no macros")
 
@@ -90,29 +113,55 @@ def read_run(path, owner):
     from_groups = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
 
     modules = {}
-    found = set()
+    memories = {}
     for instance in instances:
         name = instance["name"]
         if name in macros:
-            found.add(name)
+            memories[name] = instance["total"]
             continue
         if name not in owner:
             raise SystemExit(f"check_power: {path}: {name} is not in the netlist")
         module = owner[name]
         modules[module] = modules.get(module, 0.0) + instance["total"]
-    if found != macros:
-        raise SystemExit(f"check_power: {path} has no instance figures for {' '.join(sorted(macros - found))}")
+    if set(memories) != macros:
+        raise SystemExit(f"check_power: {path} has no instance figures for {' '.join(sorted(macros - set(memories)))}")
     cells = sum(modules.values())
     if from_groups <= 0.0 or abs(cells - from_groups) > AGREEMENT * from_groups:
         raise SystemExit(f"check_power: {path}: instances sum to {cells * 1e3:.4f} mW, groups give "
                          f"{from_groups * 1e3:.4f} mW")
+    if abs(sum(memories.values()) - groups["Macro"]["total"]) > AGREEMENT * groups["Macro"]["total"] + 1e-9:
+        raise SystemExit(f"check_power: {path}: the memories sum to {sum(memories.values()) * 1e3:.4f} mW, "
+                         f"groups give {groups['Macro']['total'] * 1e3:.4f} mW")
     return {
         "cells": cells,
         "macros": groups["Macro"]["total"],
+        "memories": memories,
         "modules": modules,
         "estimated": parasitics.group(1) == "estimated",
+        "parasitics": parasitics.group(2),
+        "corner": lines["corner"],
+        "constraints": lines["constraints"],
+        "bench": lines["bench"],
+        "window_us": int(window.group(1)) * int(window.group(2)) * MICROSECONDS[window.group(3)],
         "activity": (int(activity.group(1)), int(activity.group(2))),
     }
+
+
+def same(runs, key):
+    values = {run[key] for run in runs.values()}
+    if len(values) != 1:
+        raise SystemExit(f"check_power: the runs differ in their {key}: {' | '.join(sorted(values))}")
+    return values.pop()
+
+
+def table(runs, title, key):
+    first = next(iter(runs.values()))[key]
+    names = sorted(first, key=lambda name: -first[name])
+    names += sorted({name for run in runs.values() for name in run[key]} - set(names))
+    print(f"{title:<24} " + " ".join(f"{run:>9}" for run in runs) + "   mW")
+    for name in names:
+        print(f"{name:<24} " + " ".join(f"{run[key].get(name, 0.0) * 1e3:9.3f}" for run in runs.values()))
+    print(f"{'total':<24} " + " ".join(f"{sum(run[key].values()) * 1e3:9.3f}" for run in runs.values()))
 
 
 def main():
@@ -125,41 +174,51 @@ def main():
     runs = {}
     for entry in arguments.report:
         run, _, path = entry.partition("=")
-        if run not in NAMES or not path:
-            raise SystemExit(f"check_power: unknown run in '{entry}'")
+        if run not in NAMES or not path or run in runs:
+            raise SystemExit(f"check_power: unknown or repeated run in '{entry}'")
         runs[run] = read_run(path, owner)
-    if set(runs) != set(NAMES):
-        raise SystemExit(f"check_power: runs {' '.join(sorted(set(NAMES) - set(runs)))} are missing")
+    ratios = [run for run in TARGETS if run in runs]
+    if ratios and REFERENCE not in runs:
+        raise SystemExit(f"check_power: {' '.join(ratios)} need the {REFERENCE} run")
 
     estimated = any(run["estimated"] for run in runs.values())
     note = " (estimates: placement parasitics)" if estimated else ""
-    reference = runs[REFERENCE]["cells"]
-    print(f"standard-cell power at the typical corner{note}")
-    print(f"{'run':<18} {'cells mW':>9} {'macros mW':>10} {'ratio':>7} {'target':>7}  activity")
+    print(f"power on the final netlist{note}")
+    print(f"corner       {same(runs, 'corner')}")
+    print(f"parasitics   {same(runs, 'parasitics')}")
+    print(f"constraints  {same(runs, 'constraints')}")
+    print()
+    print(f"{'run':<22} {'cells mW':>9} {'macros mW':>10} {'ratio':>7} {'target':>7}  activity")
     failures = 0
-    for run, name in NAMES.items():
-        figures = runs[run]
-        ratio = figures["cells"] / reference
+    for run, figures in runs.items():
         target = TARGETS.get(run)
+        shares = ("", "")
         verdict = ""
-        if target is not None and ratio > target:
-            verdict = "  FAIL"
-            failures += 1
-        shares = ("", "") if target is None else (f"{100 * ratio:6.1f}%", f"{100 * target:5.0f}%")
-        print(f"{name:<18} {figures['cells'] * 1e3:9.3f} {figures['macros'] * 1e3:10.3f} {shares[0]:>7} {shares[1]:>7}"
-              f"  {figures['activity'][0]} of {figures['activity'][1]} pins{verdict}")
+        if REFERENCE in runs and run != REFERENCE:
+            ratio = figures["cells"] / runs[REFERENCE]["cells"]
+            shares = (f"{100 * ratio:6.1f}%", "" if target is None else f"{100 * target:5.0f}%")
+            if target is not None and ratio > target:
+                verdict = "  FAIL"
+                failures += 1
+        print(f"{NAMES[run]:<22} {figures['cells'] * 1e3:9.3f} {figures['macros'] * 1e3:10.3f} {shares[0]:>7} "
+              f"{shares[1]:>7}  {figures['activity'][0]} of {figures['activity'][1]} pins{verdict}")
 
     print()
-    print(f"{'module':<24} " + " ".join(f"{run:>9}" for run in NAMES) + "   mW")
-    modules = sorted(runs[REFERENCE]["modules"], key=lambda module: -runs[REFERENCE]["modules"][module])
-    for module in modules:
-        print(f"{module:<24} " + " ".join(f"{runs[run]['modules'].get(module, 0.0) * 1e3:9.3f}" for run in NAMES))
+    print(f"{'run':<9} {'window us':>10}  bench")
+    for run, figures in runs.items():
+        print(f"{run:<9} {figures['window_us']:10.3f}  {figures['bench']}")
 
     print()
-    for run, target in TARGETS.items():
-        ratio = runs[run]["cells"] / reference
-        print(f"{'FAIL' if ratio > target else 'PASS'}  {NAMES[run]} is {100 * ratio:.1f}% of {NAMES[REFERENCE]} "
-              f"(at most {100 * target:.0f}%){note}")
+    table(runs, "module", "modules")
+    print()
+    table(runs, "memory", "memories")
+
+    if ratios:
+        print()
+    for run in ratios:
+        ratio = runs[run]["cells"] / runs[REFERENCE]["cells"]
+        print(f"{'FAIL' if ratio > TARGETS[run] else 'PASS'}  {NAMES[run]} is {100 * ratio:.1f}% of "
+              f"{NAMES[REFERENCE]} (at most {100 * TARGETS[run]:.0f}%){note}")
     return 1 if failures else 0
 
 

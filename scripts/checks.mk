@@ -24,7 +24,7 @@ KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: own-checks scan-check reset-check layout-check power-check
+.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift
 
 own-checks: scan-check reset-check layout-check power-check
 
@@ -48,13 +48,24 @@ define need
 @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 endef
 
+# chain lengths that the flow recorded, as the scan bench's plusargs
+define chain_lengths
+@mkdir -p $(dir $(1))
+sed -n 's/^place: chain \([0-9]*\) has \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_RECORD) | sort -u > $(1)
+test $$(wc -l < $(1)) -eq 8 || { echo "$@: $(SCAN_RECORD) does not record eight chains"; exit 1; }
+endef
+
+# shift clock of the shift mode's constraints
+SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/shift.sdc)
+
 # scan shift through every chain
 scan-check: $(CELL_MODELS)
 	$(call need,$(FINAL_NETLIST) $(SCAN_RECORD))
+	test -n "$(SHIFT_PERIOD_NS)" || { echo "$@: no clk period in constraints/shift.sdc"; exit 1; }
 	$(call file_list,$(CHECKS_DIR)/scan/files.f,$(FINAL_NETLIST) tests/scan/scan_tb.sv)
-	sed -n 's/^place: chain \([0-9]*\) has \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_RECORD) | sort -u > $(CHECKS_DIR)/scan/lengths
-	test $$(wc -l < $(CHECKS_DIR)/scan/lengths) -eq 8 || { echo "scan-check: $(SCAN_RECORD) does not record eight chains"; exit 1; }
-	$(call simulate,$(CHECKS_DIR)/scan/files.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,$(SIM_NETLIST_OPTIONS) $$(cat $(CHECKS_DIR)/scan/lengths))
+	$(call chain_lengths,$(CHECKS_DIR)/scan/lengths)
+	$(call simulate,$(CHECKS_DIR)/scan/files.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,$(SIM_NETLIST_OPTIONS) \
+	  +period_ns=$(SHIFT_PERIOD_NS) $$(cat $(CHECKS_DIR)/scan/lengths))
 	grep -E ': chain|SCAN' $(CHECKS_DIR)/scan/scan.log
 	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan.log && ! grep -q 'FAIL\|ERROR' $(CHECKS_DIR)/scan/scan.log
 
@@ -81,20 +92,38 @@ layout-check:
 	  --synth-netlist $(SYNTH_NETLIST) --settings flow/settings.tcl $(if $(FINAL_GDS),--gds $(FINAL_GDS)) $(if $(FINAL_LEF),--lef $(FINAL_LEF)) \
 	  > $(CHECKS_DIR)/layout/layout.rpt 2>&1; status=$$?; cat $(CHECKS_DIR)/layout/layout.rpt; exit $$status
 
-# Standard-cell power of three bench runs at the typical corner. Without a SPEF (FINAL_SPEF empty) the
-# wires are estimated from placement, and the figures are marked as estimates.
-POWER_RUNS := workload track unloaded
+# Power at the typical corner in both modes. The functional runs take the bench's activity over the whole
+# run, and the scan shift takes it over one chain load with both clocks behind full chains. Without a SPEF
+# (FINAL_SPEF empty) the wires are estimated from placement, and the figures are marked as estimates.
+POWER_RUNS := workload track unloaded strobing
 POWER_DIR := $(CHECKS_DIR)/power
+SHIFT_DIR := $(CHECKS_DIR)/shift
+LIMITS := signoff/$(TOP).limits.toml
+IR_LIMIT_PCT ?=
 
-power-check: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
+# the bench reads tests/cases/NAME.stim, so the power-only cases of tests/power go by ../power/NAME
+POWER_CASES := strobing
+case_stim = tests/$(if $(filter $(1),$(POWER_CASES)),power,cases)/$(1).stim
+case_test = $(if $(filter $(1),$(POWER_CASES)),../power/$(1),$(1))
+
+power-check: power-func power-shift
+
+power-func: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) \
 	  $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).rpt) \
-	  > $(POWER_DIR)/ratios.rpt 2>&1; status=$$?; cat $(POWER_DIR)/ratios.rpt; exit $$status
+	  > $(POWER_DIR)/func.rpt 2>&1; status=$$?; cat $(POWER_DIR)/func.rpt; exit $$status
+
+power-shift: $(SHIFT_DIR)/shift.rpt $(SHIFT_DIR)/ir.log
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --report shift=$< \
+	  > $(SHIFT_DIR)/power.rpt 2>&1; status=$$?; cat $(SHIFT_DIR)/power.rpt; exit $$status
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_ir.py --log $(SHIFT_DIR)/ir.log --voltages $(SHIFT_DIR) \
+	  --limits $(LIMITS) $(if $(IR_LIMIT_PCT),--limit-pct $(IR_LIMIT_PCT)) --power-report $< \
+	  > $(SHIFT_DIR)/ir.rpt 2>&1; status=$$?; echo; cat $(SHIFT_DIR)/ir.rpt; exit $$status
 
 $(POWER_DIR)/%.saif: $(CELL_MODELS) FORCE
-	$(call need,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF) tests/cases/$*.stim)
+	$(call need,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF) $(call case_stim,$*))
 	$(call file_list,$(POWER_DIR)/$*.f,$(FINAL_NETLIST) $(BENCH_FILES))
-	$(call simulate,$(POWER_DIR)/$*.f,$(TOP)_tb,$(POWER_DIR)/$*.log,$(SIM_NETLIST_OPTIONS) +test=$* \
+	$(call simulate,$(POWER_DIR)/$*.f,$(TOP)_tb,$(POWER_DIR)/$*.log,$(SIM_NETLIST_OPTIONS) +test=$(call case_test,$*) \
 	  $(call sim_activity,$(POWER_DIR)/$*.nets.saif,$(TOP)_tb.dut))
 	tail -1 $(POWER_DIR)/$*.log | grep -q '^BENCH PASS' || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
 	timeout $(CHECK_TIMEOUT) python3 scripts/pin_activity.py --activity $(POWER_DIR)/$*.nets.saif \
@@ -103,10 +132,46 @@ $(POWER_DIR)/%.saif: $(CELL_MODELS) FORCE
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif
 	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF))
 	POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(FINAL_SPEF) POWER_ACTIVITY=$< \
-	  POWER_SCOPE=$(TOP)_tb/dut POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
+	  POWER_SCOPE=$(TOP)_tb/dut POWER_SDC=constraints/func.sdc POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*)" \
+	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
 	  scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
 
+# The window opens when the longest chain holds the pattern, at its length times the shift period, and the
+# bench ends the run when the window closes. The SAIF's duration must equal the window that the bench prints.
+$(SHIFT_DIR)/shift.saif: $(CELL_MODELS) FORCE
+	$(call need,$(FINAL_NETLIST) $(SCAN_RECORD))
+	test -n "$(SHIFT_PERIOD_NS)" || { echo "$@: no clk period in constraints/shift.sdc"; exit 1; }
+	$(call file_list,$(SHIFT_DIR)/files.f,$(FINAL_NETLIST) tests/scan/scan_tb.sv)
+	$(call chain_lengths,$(SHIFT_DIR)/lengths)
+	longest=$$(sed 's/.*=//' $(SHIFT_DIR)/lengths | sort -n | tail -1); \
+	printf '%s\n' +period_ns=$(SHIFT_PERIOD_NS) +window_shifts=$$longest $$(cat $(SHIFT_DIR)/lengths) > $(SHIFT_DIR)/plusargs; \
+	start=$$(python3 -c "print(round($$longest * $(SHIFT_PERIOD_NS) * 1000))"); \
+	$(call simulate,$(SHIFT_DIR)/files.f,scan_tb,$(SHIFT_DIR)/shift.log,$(SIM_NETLIST_OPTIONS) $$(cat $(SHIFT_DIR)/plusargs) \
+	  $(call sim_activity,$(SHIFT_DIR)/shift.nets.saif,scan_tb.dut,$$start))
+	grep -E ': chain|SHIFT' $(SHIFT_DIR)/shift.log
+	grep -q '^SHIFT PASS' $(SHIFT_DIR)/shift.log && ! grep -q 'FAIL\|ERROR' $(SHIFT_DIR)/shift.log
+	timeout $(CHECK_TIMEOUT) python3 scripts/pin_activity.py --activity $(SHIFT_DIR)/shift.nets.saif \
+	  --netlist $(FINAL_NETLIST) --scope scan_tb/dut --output $@ \
+	  --window-ns $$(sed -n 's/^SHIFT WINDOW \([0-9.]*\) ns to \([0-9.]*\) ns.*/\1 \2/p' $(SHIFT_DIR)/shift.log)
+
+$(SHIFT_DIR)/shift.rpt: $(SHIFT_DIR)/shift.saif
+	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF))
+	POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(FINAL_SPEF) POWER_ACTIVITY=$< \
+	  POWER_SCOPE=scan_tb/dut POWER_SDC=constraints/shift.sdc \
+	  POWER_BENCH="tests/scan/scan_tb.sv $$(cat $(SHIFT_DIR)/plusargs | tr '\n' ' ')($$(grep '^SHIFT WINDOW' $(SHIFT_DIR)/shift.log))" \
+	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
+	  scripts/power.tcl > $(SHIFT_DIR)/shift.power.log 2>&1 || { tail -20 $(SHIFT_DIR)/shift.power.log; exit 1; }
+
+# static IR drop at the shift power, over the TopMetal2 straps that are the block's supply pins
+$(SHIFT_DIR)/ir.log: $(SHIFT_DIR)/shift.saif
+	$(call need,$(FINAL_DEF) $(FINAL_SPEF))
+	rm -f $(SHIFT_DIR)/*.voltage.csv
+	IR_DEF=$(FINAL_DEF) IR_SPEF=$(FINAL_SPEF) IR_SDC=constraints/shift.sdc IR_ACTIVITY=$< IR_SCOPE=scan_tb/dut \
+	  IR_DIR=$(SHIFT_DIR) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init scripts/ir_drop.tcl > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
 .DELETE_ON_ERROR:
-.PRECIOUS: $(POWER_DIR)/%.saif
+.PRECIOUS: $(POWER_DIR)/%.saif $(SHIFT_DIR)/shift.saif
 .PHONY: FORCE
 FORCE:

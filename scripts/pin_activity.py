@@ -9,6 +9,7 @@ from check_floorplan import read_netlist
 
 ENTRY = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)(?: \(IG (\d+)\))?\)$")
 SCOPE = re.compile(r"^\(INSTANCE (\S+)$")
+UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
 
 def unescape(name):
@@ -64,16 +65,32 @@ def read_activity(path, scope):
     return header, nets
 
 
+def check_window(path, header, start, end):
+    fields = dict(line.strip("()").partition(" ")[::2] for line in header)
+    timescale = re.fullmatch(r"(\d+)\s*(s|ms|us|ns|ps|fs)", fields.get("TIMESCALE", ""))
+    duration = fields.get("DURATION", "")
+    if not timescale or not duration.isdigit():
+        raise SystemExit(f"pin_activity: {path} lacks a TIMESCALE or DURATION")
+    tick = int(timescale.group(1)) * UNITS[timescale.group(2)]
+    if end <= start or abs(int(duration) * tick - (end - start)) > tick:
+        raise SystemExit(f"pin_activity: {path} covers {int(duration) * tick:g} ns, the window "
+                         f"{start:g} to {end:g} ns")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--activity", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--scope", required=True, help="instance path of the design, such as pregel_tad_tb/dut")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--window-ns", nargs=2, type=float, metavar=("FROM", "TO"),
+                        help="window that the activity must cover exactly")
     arguments = parser.parse_args()
 
     scope = arguments.scope.split("/")
     header, nets = read_activity(arguments.activity, scope)
+    if arguments.window_ns:
+        check_window(arguments.activity, header, *arguments.window_ns)
     instances, assigns = read_netlist(arguments.netlist)
 
     def resolve(net):

@@ -11,18 +11,25 @@ foreach lib $common(libs_typ) {
 if {$::env(POWER_SPEF) ne ""} {
   read_verilog $::env(POWER_NETLIST)
   link_design $common(top)
-  read_sdc constraints/func.sdc
+  read_sdc $::env(POWER_SDC)
   read_spef $::env(POWER_SPEF)
-  set parasitics extracted
+  set parasitics "extracted $::env(POWER_SPEF)"
 } else {
   read_def $::env(POWER_DEF)
-  read_sdc constraints/func.sdc
+  read_sdc $::env(POWER_SDC)
   source $common(platform_dir)/setRC.tcl
   estimate_parasitics -placement
-  set parasitics estimated
+  set parasitics "estimated $::env(POWER_DEF)"
 }
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+
+set saif [open $::env(POWER_ACTIVITY)]
+set header [read $saif 2000]
+close $saif
+if {![regexp {\(DURATION (\d+)\)} $header -> duration] || ![regexp {\(TIMESCALE (\d+) ?([a-z]+)\)} $header -> scale unit]} {
+  error "power: no DURATION or TIMESCALE in $::env(POWER_ACTIVITY)"
+}
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -50,6 +57,10 @@ report_power -digits 6 > $report
 
 set summary [open $report a]
 puts $summary "parasitics $parasitics"
+puts $summary "corner [lmap lib [get_libs *] {get_name $lib}]"
+puts $summary "constraints $::env(POWER_SDC)"
+puts $summary "bench $::env(POWER_BENCH)"
+puts $summary "window $duration $scale $unit"
 puts $summary "activity [expr {$pins - [llength $missing]}] of $pins pins"
 puts $summary "macros [join $macros { }]"
 foreach pin [lrange $missing 0 19] {

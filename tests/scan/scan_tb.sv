@@ -4,7 +4,6 @@ module scan_tb;
 
   localparam int CHAINS = 8;
   localparam int REG_CLK_CHAIN = 7;
-  localparam real PERIOD = 40.0;
   localparam int SEEN_BITS = 128;
 
   logic clk = 1'b0;
@@ -37,6 +36,8 @@ module scan_tb;
 
   int length [CHAINS];
   int longest = 0;
+  real period_ns = 40.0;
+  int window_shifts = 0;
   int failures = 0;
   int cycles;
   bit shifts_with_both [CHAINS];
@@ -76,13 +77,13 @@ module scan_tb;
         sent[chain][t] = pattern_bit(pass, chain, t);
         scan_in[chain] = sent[chain][t];
       end
-      #(PERIOD / 2.0 - 1.0);
+      #(period_ns / 2.0 - 1.0);
       for (int chain = 0; chain < CHAINS; chain++)
         seen[chain][t] = scan_out[chain];
       #1.0;
       clk = pulse_clk;
       reg_clk = pulse_reg_clk;
-      #(PERIOD / 2.0);
+      #(period_ns / 2.0);
       clk = 1'b0;
       reg_clk = 1'b0;
     end
@@ -126,6 +127,20 @@ module scan_tb;
         longest = length[chain];
     end
     cycles = 2 * longest + SEEN_BITS;
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    // activity window: both clocks, ending the given number of shifts after the longest chain is full
+    if ($value$plusargs("window_shifts=%d", window_shifts)) begin
+      cycles = longest + window_shifts;
+      $display("SHIFT WINDOW %0.0f ns to %0.0f ns, %0d shifts at %0.1f ns", longest * period_ns, cycles * period_ns,
+               window_shifts, period_ns);
+      shift(0, 1'b1, 1'b1, "both clocks");
+      if (failures == 0)
+        $display("SHIFT PASS: %0d chains shifted over the window", CHAINS);
+      else
+        $display("SHIFT FAIL: %0d chain checks failed", failures);
+      $finish;
+    end
 
     // both clocks together, then each alone, where a chain that needs the other clock stops
     shift(0, 1'b1, 1'b1, "both clocks");
@@ -133,7 +148,7 @@ module scan_tb;
     shift(2, 1'b0, 1'b1, "reg_clk alone");
 
     if (failures == 0)
-      $display("SCAN PASS: %0d chains flushed at %0.0f ns", CHAINS, PERIOD);
+      $display("SCAN PASS: %0d chains flushed at %0.0f ns", CHAINS, period_ns);
     else
       $display("SCAN FAIL: %0d chain checks failed", failures);
     $finish;
