@@ -67,7 +67,8 @@
       "+test=asperity",
       "+test=resets",
       "+test=regs",
-      "+test=smoke"
+      "+test=smoke",
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",

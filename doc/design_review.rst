@@ -182,3 +182,201 @@ Changes to the plan
        reset, and the minimum reset length covers the handshake
      - ``test=resets`` (``reg_rst_n`` from 0 to 27 cycles after each of
        ten write requests, and both written registers read back exactly)
+
+Findings on the architecture as signed off
+------------------------------------------
+
+The architecture as signed off, with the unit clock gates, one product
+register and accumulator per template in ``pt_mf_bank``, and statistics
+started only for complete wedges, was reviewed again against the RTL, and
+directed cases of the reference model were run on it. The RTL is unchanged
+by these findings. The runs named below pass in the sign-off bench,
+coverage and mutant run of the change that adds ``test=settings``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - scan shift through a unit gate and the register-group gate behind
+       it, both clocks at 40 ns
+     - none
+     - none to the RTL: with ``scan_en`` high both latches of a chain hold
+       1, and each is open only while its own clock is low, so the chain
+       cannot glitch. ``scan_en`` is set by case analysis in both modes, so
+       its own paths are not timed, and the interface manual now asks the
+       tester to hold it steady for a test clock around every capture pulse
+     - scan flush of the routed netlist (8 chains, 6,621 flops) and the
+       shift-mode hold check of sign-off
+   * - R3-2
+     - a unit gate that opens one cycle after the first load of its unit,
+       or closes before a pulse register has returned to 0
+     - none
+     - none: every lower gate enable and every change of a register
+       clocked straight from a unit gate is in that unit's enable in the
+       same cycle (now stated in the plan, see R3-12)
+     - no direct check. A missing term shows only when it changes a record
+       in a run, which stays a weakness of the testbench
+   * - R3-3
+     - a reader residual that reaches the filter bank in the last MAC
+       cycle of the sample before it
+     - none
+     - none: the product register samples the delay line before the shift,
+       the lane sum takes the accumulator's next value, and the spacing
+       guard keeps samples 8 cycles apart
+     - ``test=workload`` (full rate, every magnitude exact) and
+       ``test=asperity`` (extreme coefficients and full-scale samples)
+   * - R3-4
+     - a clear or a change of ``hdemod_en`` at each edge from T to T+41 of
+       the strobe that completes a wedge
+     - medium
+     - none for clears: a clear at T leaves the new wedge clean, a later
+       one suppresses the decision and the valid bit, and an incomplete
+       wedge starts no statistics. The two ``hdemod_en`` cases are R3-9 and
+       R3-10
+     - ``test=clears`` (track change at each offset from T to T+41) and
+       ``test=settings``
+   * - R3-5
+     - asperity latency against the 20-cycle bound with the three changes
+     - none
+     - none: 18 cycles, with the stage count unchanged
+     - ``test=asperity`` and ``test=workload`` (``asperity_latency_cycles``
+       18)
+   * - R3-6
+     - one sample of each stream every 8 cycles, two templates sharing
+       their product registers
+     - none
+     - none: ``cycles_per_sample`` is 8.000 with no dropped strobe
+     - ``test=workload``
+   * - R3-7
+     - the power ratios meet 55% and 15% (50.1% and 10.5%), but their basis
+       was not stated
+     - low
+     - the plan's power section states that the ratios are taken over
+       whole bench runs, configuration stretch included, at the typical
+       corner, and gives the figures over the sustained part
+     - the power check of the own checks, over ``test=workload``,
+       ``test=track`` and ``test=unloaded``
+   * - R3-8
+     - a reader-path setting written while a flagged sample is in the
+       pipeline: ``TEMPLATE_EN`` set at C+4 gives template 1 a magnitude of
+       25 where the model gave 0, and a margin raised at C+5 removes a
+       record that the model sent
+     - medium
+     - the plan's "Settings in flight" gives the edge at which each setting
+       is read: tap k of the MAC at C+3+k, the magnitude at C+12, the flag
+       at C+13, the record enable at C+14, the threshold loads with their
+       one exception, ``exc_gain`` at C+1 and ``exc_rec_en`` at C+3. The
+       model reads each one there, with the product register and
+       accumulator that a template keeps over skipped steps
+     - ``test=settings`` (``TEMPLATE_EN`` up and down, a ``COEF`` word
+       that gives one sample old and new taps, ``MF_SHIFT``, ``ASP_CFG`` up
+       and down, ``asp_rec_en`` off and on, ``exc_gain``, ``exc_rec_en``
+       off and on, each 1 to 9 edges after the capture of the sample it
+       changes)
+   * - R3-9
+     - ``hdemod_en`` falling from T+18 to T+40: the ended wedge still gives
+       its contact record and keeps its crossed slots, which the model
+       did not
+     - medium
+     - the specification states that crossings take ``hdemod_en`` after
+       T+17, the contact record takes ``contact_rec_en`` after T+39, and
+       slot j takes its ``HARM_EN`` bit after T+20+j, and the model reads
+       them there
+     - ``test=settings`` (falls at T+17, T+18 and at every edge from T+25
+       to T+40, the mean word read back after T+17 and T+18,
+       ``contact_rec_en`` cleared at T+39 and T+40, ``HARM_EN`` written
+       between the reads of slots 1 and 5)
+   * - R3-10
+     - ``hdemod_en`` falling at T+1 leaves the ended wedge unwritten,
+       which the model wrote
+     - low
+     - the harmonic group counts a wedge only with ``hdemod_en`` set from
+       T_o+2 to T+1, the span in which the demodulator takes its samples,
+       and the model checks that span at the write-back
+     - ``test=settings`` (fall at T+1, the mean word read back unchanged)
+   * - R3-11
+     - every register access of the case generator stayed out of traffic
+       and out of the ``write_delay`` variants, so R3-8 to R3-10 passed
+       every run
+     - low
+     - the generator places writes in traffic at the edge that the
+       testbench's clocks give, and checks each against a variant one edge
+       later unless the case needs that exact edge (T+1, T+17, T+39 and
+       T+40). Each step has a model fault that moves the read back to the
+       old edge, which the case must tell apart. To stay within 400,000
+       cycles, ``test=regs`` drops its all-ones pass, since the 0xA5 and
+       0x5A passes set every bit both ways, and ``test=resets`` runs two
+       wedges instead of four before each core reset, which still lands in
+       traffic
+     - ``test=settings`` (9,884 cycles), 399,403 cycles in all
+   * - R3-12
+     - the plan's gating table and unit-gate sentence differ from the RTL,
+       and its matched-filter section still gave a product register and
+       accumulator for each lane
+     - low
+     - the demodulator, statistics and touchdown rows give the RTL's
+       enables, the unit-gate sentence includes the registers clocked by
+       the unit gate itself, and the matched-filter section gives one
+       product register and accumulator per template
+     - not applicable (documentation)
+
+Findings on the signed-off layout
+---------------------------------
+
+These findings were read off the layout of commit 19b03b3 and its sign-off.
+The layout matters have their record in ``runs/closure-bae22f2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - the memory clock lead is held only at placement parasitics, ends
+       at 1.24 to 1.29 ns after extraction, and the flow read the worst
+       memory input hold 20 to 40 ps better than the sign-off did
+     - medium
+     - fixed: the lead's window is derived in the specification (0.95 to
+       4.15 ns slow, 0.41 to 2.10 ns fast), the routed stages are timed
+       one corner a session on the sign-off's extraction, and the final
+       and ECO reports fail outside the window
+     - ``make`` (final and ECO stage reports), run ``signoff-r6``
+   * - R-2
+     - the clock-gate enable of the ``WEDGE_CFG`` word with ``store``
+       inverted stores one edge late on a write and on a dropped strobe
+       during a read, and no run told it apart
+     - low
+     - fixed in the testbench: reads drive the complement of the expected
+       value on ``reg_wdata``, and every read-write register is read twice
+       around a dropped ECS strobe
+     - ``test=regs``; mutants 30 of 30 and 20 of 20
+   * - R-3
+     - the architecture changes after the first review had no review row
+     - medium
+     - fixed: the findings R3-1 to R3-12 above
+     - ``test=settings`` and the runs named there
+   * - R-4
+     - the die's router could not protect a long wire into an input pin,
+       and the stricter antenna deck had not been run
+     - medium
+     - fixed: a diode on every input port net, stated in the abstract
+       (2.0 um2 of diffusion area a pin); the stricter deck finds no
+       marker on the final GDS
+     - ``make antenna-analysis``, sign-off antenna check
+   * - R-5
+     - the abstract's obstructions could close Metal1 to Metal3 over the
+       keep-out
+     - medium
+     - fixed: the obstructions on those layers are cut back around the
+       corner, and the layout check reads the hand-off LEF
+     - ``make own-checks`` (layout check, hand-off LEF)

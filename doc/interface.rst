@@ -184,6 +184,16 @@ is either performed once with its complete address and data, or not at all;
 the request fields are never reset, so a mixture of old and new bits is not
 possible. The first access after either reset ends is served normally.
 
+Scan
+----
+
+In test mode (``scan_mode`` high, which bypasses the reset synchronizers)
+the eight chains shift from ``scan_in`` to ``scan_out`` while ``scan_en``
+is high, with both clocks at 40 ns. The tester must hold ``scan_en`` steady
+for at least one test clock before and after every capture pulse, because
+its paths to the clock gates and the scan multiplexers are timed in neither
+the functional nor the shift mode.
+
 Register port
 -------------
 
@@ -408,8 +418,10 @@ Reset values other than zero:
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
-A write takes effect at one ``clk`` edge and applies to every sample and
-wedge processed after it. A write in the middle of a wedge applies to the
+A write takes effect at one ``clk`` edge. A sample or wedge already in the
+pipeline at that edge reads each setting at a fixed stage, so it may still
+use the old value or mix old and new ones, as the specification gives
+under settings in flight. A write in the middle of a wedge applies to the
 rest of that wedge. Writes that change what a history means clear the
 history group instead (see the specification, history validity), so a
 wedge in progress is then discarded. These writes clear a group even when

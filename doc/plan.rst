@@ -189,8 +189,8 @@ memory words may or may not have been written, but they stay invalid.
 At the write-back of a complete wedge that is not foreign and not
 discarded, the group's bit for its index is set. The reader group needs
 2^L samples of both streams, the harmonic group 2^L ECS samples with
-``hdemod_en`` set for the whole wedge. An incomplete wedge writes nothing
-and changes no bit.
+``hdemod_en`` set over the span given in "Settings in flight". An
+incomplete wedge writes nothing and changes no bit.
 
 A group is armed when its revolutions since the clear, counted in ticks
 and saturating at 15, reach ``learn_revs`` + 1. The first tick after a
@@ -199,7 +199,9 @@ revolutions. Detection on a word needs the word valid and its group armed.
 A sample captured at C keeps, through its pipeline, the validity and
 arming that stand after edge C, so a clear captured at C already applies
 to it and a later clear does not. A wedge's contact decision uses the
-arming that stood before the tick of the strobe that ends it.
+arming that stood before the tick of the strobe that ends it. Register
+settings are not fixed at the capture. Each is read by the stage that
+uses it, at the edges given in "Settings in flight".
 
 Baseline
 --------
@@ -261,10 +263,11 @@ otherwise. For template t with coefficients c_t[k] of s(8,7)::
 
 where s_t is the template's field of ``MF_SHIFT``. A disabled template
 gives v_t = 0 and no flag. Each template has two MAC lanes, for taps 0 to
-7 and 8 to 15, that take one tap each per cycle into a product register
-and add it into an accumulator. The lanes finish in the eight cycles of a
-sample, so every template count from 2 to 4 keeps one sample per 8 cycles.
-A disabled template's lanes are clock gated and their multiplier operands
+7 and 8 to 15, that take taps k and k+8 in the same cycle. The two products
+are summed into one product register per template and added into one
+accumulator per template. The lanes finish in the eight cycles of a sample,
+so every template count from 2 to 4 keeps one sample per 8 cycles. A
+disabled template's lanes are clock gated and their multiplier operands
 held.
 
 Asperity detection
@@ -305,7 +308,8 @@ Reader path timing
    * - C+3
      - residual shifted into the delay line
    * - C+4 to C+11
-     - eight MAC steps in each lane (product register, then accumulate)
+     - eight MAC steps, the products of taps k and k+8 loading at C+4+k
+       and accumulating one edge later
    * - C+12, C+13
      - lane sum, requantized template magnitudes
    * - C+14
@@ -360,10 +364,11 @@ that wedge's words, with m of u(16,16) and v raw equal to d^2 / 256::
 
 ``k2`` is k squared in u(8,4), so the test is d > k times the standard
 deviation without a root. A crossing needs the words valid, the harmonic
-group armed and ``hdemod_en`` set. The slots that cross and are set in
-``HARM_EN`` form the contact mask. A wedge with a non-zero mask is a
-contact wedge and, with ``contact_rec_en``, gives a contact record at T+40
-of the strobe that ends it.
+group armed and ``hdemod_en`` set when the statistics start. The slots
+that cross and are set in ``HARM_EN`` form the contact mask. The edges at
+which these settings are read are in "Settings in flight". A wedge with a
+non-zero mask is a contact wedge and, with ``contact_rec_en``, gives a
+contact record at T+40 of the strobe that ends it.
 
 The update skips every slot that crossed. Otherwise, with valid words::
 
@@ -467,6 +472,106 @@ leave while the ``clk`` domain is in reset.
 ``pt_regs`` holds the register file in ``clk``, with a clock gate for each
 register group enabled by that group's write, and the memory window.
 
+Settings in flight
+~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the edge X at which its register loads, and a
+clearing write clears its groups at the same edge. A stage that reads a
+setting after edge E uses the value held from E to E+1, so a write at X
+reaches it when X <= E. The reads for a sample captured at C are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - setting
+     - read by
+     - after edge
+   * - ``track_shift``, ``learn_revs``
+     - tracker step and arming compare
+     - C+1
+   * - ``exc_gain``
+     - excursion limit
+     - C+1
+   * - ``hdemod_en``
+     - demodulator input, which drops the sample while it is clear
+     - C+2
+   * - ``exc_rec_en``
+     - excursion record
+     - C+3
+   * - ``TEMPLATE_EN`` bit t, ``COEF`` taps k and k+8
+     - MAC step of tap k, for k = 0 to 7
+     - C+3+k
+   * - ``TEMPLATE_EN``, ``MF_SHIFT``
+     - magnitude
+     - C+12
+   * - ``TEMPLATE_EN``
+     - flag
+     - C+13
+   * - ``peak_gain``, ``peak_margin``
+     - threshold register, loaded at L
+     - L-2, L-1
+   * - ``asp_rec_en``
+     - asperity record
+     - C+14
+
+For the wedge o that began at strobe T_o and ends at strobe T:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - setting
+     - read by
+     - after edge
+   * - ``anomaly_rec_en``
+     - anomaly record
+     - T
+   * - ``hdemod_en``
+     - demodulation of the samples of o
+     - every edge from T_o+2 to T+1
+   * - ``TEMPLATE_EN``
+     - peak write-back
+     - T+15
+   * - ``hdemod_en``
+     - crossings, at the start of the statistics
+     - T+17
+   * - ``HARM_EN`` bit j
+     - contact mask, slot j
+     - T+20+j
+   * - ``contact_rec_en``
+     - contact record
+     - T+39
+
+The MAC step of tap k runs only while the template's bit is set. A template
+whose bit changes between C+4 and C+11 skips the steps at which the bit is
+clear, and its product register and accumulator keep their contents over
+them, so its magnitude for that sample also holds what these registers kept
+from the last step that ran. A ``COEF`` write at X from C+4 to C+11 gives
+the sample the new coefficients for taps k >= X-C-3 and the old ones for the
+taps below.
+
+The threshold register loads at T+29 with the peak word of the new wedge,
+and two edges after each ``ASP_CFG`` write. A load at L takes
+``peak_gain`` as it stands after L-2 and ``peak_margin`` as it stands after
+L-1, and the compare uses the register as it stands after C+13. A write at
+X therefore applies to samples captured at X-11 or later. The one
+exception is a write at T+28, after which the sample at T+16 meets the new
+margin with the old gain.
+
+Writes of ``TEMPLATE_EN``, ``COEF`` and ``MF_SHIFT`` clear the reader group,
+but a sample captured before the clear keeps its validity and arming, so it
+can still flag with the new values.
+
+The demodulator takes the samples of o, captured from T_o to T-1, at
+T_o+2 to T+1. A fall of ``hdemod_en`` at T+1 leaves o incomplete, with no
+write-back, decision or record, and a fall at T+2 or later leaves it
+complete. A complete wedge crosses only with ``hdemod_en`` set after T+17.
+A fall from T+2 to T+17 writes the update of every slot with no crossing.
+A fall from T+18 on still gives o's crossings, its contact decision and,
+with ``contact_rec_en``, its contact record, and the crossed slots keep
+their words.
+
 Resets
 ~~~~~~
 
@@ -518,9 +623,17 @@ Every register that changes only on a strobe or an access is behind a
    * - each template's MAC lanes
      - template enabled and a sample in progress
    * - harmonic demodulator
-     - ``hdemod_en`` and an ECS sample or wedge close in progress
-   * - harmonic statistics and touchdown sequencer
-     - ``hdemod_en`` and a wedge end or command
+     - an accepted ECS sample in progress, the close sequence that runs
+       from T+2 to T+17 at every strobe (also with ``hdemod_en`` low), a
+       harmonic clear and the cycle after it, and ``hdemod_en`` low while
+       the open wedge is still intact
+   * - harmonic statistics
+     - the start of a complete wedge's statistics (``energy_valid`` with
+       ``energy_complete``) until its last slot is written
+   * - touchdown sequencer, straight from ``clk`` without a unit gate
+     - a command, a harmonic clear, a change of ``hdemod_en``, a
+       revolution evaluation, a wedge decision, the arming in wait, or an
+       event in flight
    * - history-valid vectors, 32-bit words
      - a write-back or clear of that word
    * - each memory's capture and write registers
@@ -534,9 +647,12 @@ The gates form two levels. Each unit (``pt_baseline``, ``pt_mf_bank``,
 ``pt_asperity``, ``pt_hdemod``, ``pt_hstats``, ``pt_event``, ``pt_regs``
 and the wedge schedule in ``pt_wedge_ctrl``, with one more for the 32
 history-word gates) has a unit gate in front of its own gates, enabled by
-the OR of every enable below it. The root of the ``clk`` tree then reaches
-27 gates, 21 registers and the six macros instead of about 190 gates spread
-over the core, so the tree that runs in every mode is short. The two MAC
+the OR of every enable below it and of every condition that changes a
+register clocked by the unit gate itself. These are the stage and pulse
+registers, so each pulse register is also clocked back to 0. The root of
+the ``clk`` tree then reaches 27 gates, 21 registers and the six macros
+instead of about 190 gates spread over the core, so the tree that runs in
+every mode is short. The two MAC
 lanes of a template share one product register and one accumulator, which
 halves the registers clocked in every MAC cycle.
 
@@ -739,6 +855,13 @@ netlist, standard cells only:
    * - heads unloaded
      - no samples, no wedge strobes
      - at most 15% of touchdown search
+
+Each ratio is taken over whole bench runs at the typical corner, as the
+power check computes it: ``test=workload``, ``test=track`` and
+``test=unloaded`` of 60,000, 20,000 and 10,000 cycles, each with the same
+configuration stretch of about 1,600 cycles without traffic. Over the
+sustained part from the first wedge strobe alone, the ratios are 50.9% and
+10.2% (run record "Power ratios from placement to the routed layout").
 
 The plan estimated an ungated floor below 1 mW against about 16 mW of
 touchdown search, and track following at about 45%. On the routed layout of

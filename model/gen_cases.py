@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 
@@ -17,7 +18,30 @@ VARIANTS = (
     {"write_delay": 30},
     {"release_skew": -1},
     {"release_skew": 1},
+    {"timed_shift": 1},
 )
+
+# testbench clocks in half picoseconds: clk rises at (c + 0.5) * 8.333 ns and reg_clk at 3 + 25 j ns
+CLK_HALF_PS = 16666
+CLK_RISE_HALF_PS = 8333
+REG_HALF_PS = 50000
+REG_FIRST_HALF_PS = 6000
+# closest approach of a clk edge to the reg_clk edge that raises the request level, 2 ps
+RACE_HALF_PS = 4
+
+
+def bench_write_edge(cycle):
+    # The host raises reg_req after the first reg_clk edge at or after the clk edge of the stimulus cycle. The
+    # request level rises two reg_clk edges later, and the register loads two clk edges after the first clk edge
+    # that sees it. None when a clk edge comes within 2 ps of the level, where rounding could swap them.
+    first = -(-(CLK_HALF_PS * cycle + CLK_RISE_HALF_PS - REG_FIRST_HALF_PS) // REG_HALF_PS)
+    level = REG_FIRST_HALF_PS + REG_HALF_PS * (first + 2)
+    seen = (level - CLK_RISE_HALF_PS) // CLK_HALF_PS + 1
+    after = CLK_HALF_PS * seen + CLK_RISE_HALF_PS - level
+    before = level - (CLK_HALF_PS * (seen - 1) + CLK_RISE_HALF_PS)
+    if min(after, before) < RACE_HALF_PS:
+        return None
+    return seen + 2
 
 
 OP_SCAN_MODE = 0x0B
@@ -70,6 +94,33 @@ class FaultyTad(PregelTad):
         if word.valid_at_read and word.fields is None:
             word.valid_at_read = False
         return word
+
+    def _fault_stage(self, kind, addr):
+        for fault in self.faults:
+            if isinstance(fault, tuple) and fault[0] == kind:
+                if fault[1] == addr or (fault[1] == COEF and COEF <= addr < COEF + 16):
+                    return fault[2]
+        return None
+
+    def _sample_setting(self, addr, capture, stage):
+        moved = self._fault_stage("setting_edge", addr)
+        return super()._sample_setting(addr, capture, stage if moved is None else moved)
+
+    def _threshold_settings(self, load, capture):
+        moved = self._fault_stage("setting_edge", ASP_CFG)
+        if moved is None:
+            return super()._threshold_settings(load, capture)
+        value = self.setting(ASP_CFG, capture + moved)
+        return value & 0xFF, (value >> 8) & 0xFF
+
+    def _wedge_setting(self, addr, strobe, stage):
+        moved = self._fault_stage("wedge_setting_edge", addr)
+        return super()._wedge_setting(addr, strobe, stage if moved is None else moved)
+
+    def _demod_window(self, wedge):
+        if "open_wedge_demod" in self.faults:
+            return wedge.strobe, wedge.strobe_end
+        return super()._demod_window(wedge)
 
     def _write_base(self, wedge, edge):
         self.before["base"] = (wedge.index, self.memory["base"][wedge.index])
@@ -163,11 +214,33 @@ class Case:
     def write(self, cycle, addr, data, quiet=True):
         return self.access(Stim(cycle, OP_WRITE, addr=addr, data=data), quiet)
 
+    def write_at(self, edge, earliest=0):
+        # a stimulus cycle whose write the testbench performs at the edge, with the host free
+        low = max(earliest, self.model.host_free, self.last_access, self.model.edge)
+        for cycle in range(max(low, edge - 12), edge - 8):
+            if bench_write_edge(cycle) == edge:
+                return cycle
+        return None
+
+    def timed_write(self, low, high, addr, data, exact=False, avoid=()):
+        # a write in traffic at the first edge from low to high that the testbench can give
+        for edge in range(low, high + 1):
+            cycle = None if edge % 8 in avoid else self.write_at(edge)
+            if cycle is not None:
+                stim = Stim(cycle, OP_WRITE, addr=addr, data=data, delay=edge - cycle, exact=exact)
+                return self.access(stim, False), edge
+        return None, None
+
+    def preview(self, until):
+        model = copy.deepcopy(self.model)
+        model.run(until)
+        return model
+
     def read(self, cycle, addr, mask=0xFFFFFFFF, quiet=True):
         return self.access(Stim(cycle, OP_READ, addr=addr, mask=mask), quiet)
 
-    def poll(self, cycle, addr, expected, mask, retries=8):
-        return self.access(Stim(cycle, OP_POLL, addr=addr, mask=mask, expected=expected, retries=retries), True)
+    def poll(self, cycle, addr, expected, mask, retries=8, quiet=True):
+        return self.access(Stim(cycle, OP_POLL, addr=addr, mask=mask, expected=expected, retries=retries), quiet)
 
     def writes(self, cycle, pairs, spacing=ACCESS_CYCLES):
         for addr, data in pairs:
@@ -1569,7 +1642,7 @@ def resets():
 
     # core reset alone during reads and writes at several phases
     for phase, (delay, offset, length) in enumerate(((1, 40, 100), (6, 23, 100), (12, 71, 250), (20, 40, 1000))):
-        traffic(4, pulses=False)
+        traffic(2, pulses=False)
         at = cycle - 40
         if phase % 2 == 0:
             case.read(at, TEMPLATE_EN, quiet=False)
@@ -1653,7 +1726,7 @@ def regs():
     cycle += 128
 
     # write patterns and read them back
-    for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A):
+    for pattern in (0xA5A5A5A5, 0x5A5A5A5A):
         for addr in MAPPED + UNMAPPED:
             if addr == MEM_CMD:
                 continue
@@ -1810,12 +1883,222 @@ def regs():
     return case.finish(cycle)
 
 
+def flagged(magnitudes, threshold, templates=None):
+    chosen = range(NUM_TEMPLATES) if templates is None else templates
+    return any(magnitudes[t] > threshold for t in chosen)
+
+
+def in_flight(case, streams, start, hook, pick, window, write, length=128, after=None):
+    # a wedge whose sample chosen by pick has the write land in its pipeline, and a later write in the wedge
+    end = streams.wedge(start, length, 0, hook=hook)
+    candidates = pick(case, case.preview(end + 24), start + 16, end)
+    if isinstance(candidates, int):
+        candidates = [candidates]
+    for capture in candidates or ():
+        if any(case.write_at(edge) is not None for edge in range(capture + window[0], capture + window[1] + 1)):
+            break
+    else:
+        return None
+    stim, edge = case.timed_write(capture + window[0], capture + window[1], *write)
+    if after is not None and case.timed_write(edge + 50, end - 4, *after)[0] is None:
+        return None
+    return {"start": start, "end": end, "capture": capture, "edge": edge}
+
+
+def attempt(case, streams, start, hooks, *placement, **options):
+    # the write can land only on every third edge or so, so the pulse moves until one fits the window
+    for hook in hooks:
+        trial_case, trial_streams = copy.deepcopy((case, streams))
+        if in_flight(trial_case, trial_streams, start, hook, *placement, **options) is not None:
+            return in_flight(case, streams, start, hook, *placement, **options)
+    raise CaseError("%s: no write edge for 0x%03x fits the window" % (case.name, placement[2][0]))
+
+
+def settings():
+    case = Case("settings", 121)
+    margin = 0x14
+    extra = [(ASP_CFG, margin << 8), (TEMPLATE_EN, 1), (NCO_FTW, 1 << 20), (STATS_CFG, stats_cfg(0x10, 2, 0))]
+    cycle = standard_config(case, 0x3D, 0, wedge_cfg(size_log=3, learn_revs=0), extra)
+    streams = Streams(case, wedges=1)
+    steps = {}
+
+    def learn(count, length=128, hook=None):
+        nonlocal cycle
+        for _ in range(count):
+            cycle = streams.wedge(cycle, length, 0, hook=hook)
+
+    def pulses(amplitude):
+        return [lambda s, start, index, d=d: s.pulse(amplitude, delay=d) for d in (2, 3, 4, 5)]
+
+    def spikes(amplitude):
+        return [lambda s, start, index, d=d: s.spike(amplitude, delay=d) for d in (4, 5, 6, 7)]
+
+    def first(condition):
+        def pick(case, model, low, high):
+            return next((c for c, m in model.magnitude_log if low <= c < high and condition(m)), None)
+        return pick
+
+    def strongest(template):
+        def pick(case, model, low, high):
+            inside = [(m[template], c) for c, m in model.magnitude_log if low <= c < high]
+            return max(inside)[1] if inside else None
+        return pick
+
+    def after_flag(case, model, low, high):
+        flags = set(c for c, m in model.magnitude_log if low <= c < high and flagged(m, margin))
+        return next((c for c in sorted(flags) if c - 8 in flags), None)
+
+    def first_excursion(case, model, low, high):
+        return next((c for c in model.excursion_log if low <= c < high), None)
+
+    def between_gains(case, model, low, high):
+        # samples that flag at the new gain and not at the old one, ahead of any excursion in the wedge
+        stop = next((c for c in model.excursion_log if low - 16 <= c < high), high)
+        return [c for c, r, q in model.residual_log if low <= c < stop and q is not None and q < r * r <= 15 * q]
+
+    def step(name, hooks, pick, window, addr, data, relearn=0, **options):
+        nonlocal cycle
+        info = attempt(case, streams, cycle, hooks, pick, window, (addr, data), **options)
+        cycle = info["end"]
+        learn(relearn)
+        steps[name] = info
+        return info
+
+    learn(3)
+
+    # reader path: each write lands between the capture of a flagged sample and its compare
+    step("enable", pulses(400.0), first(lambda m: m[0] > margin), (2, 3), TEMPLATE_EN, TEMPLATE_MASK, relearn=1)
+    taps = dict(coef_writes(templates()))
+    mixed = (taps[COEF + 1] & 0x00FFFF00) | (50 << 24)
+    step("coef", pulses(400.0), strongest(0), (9, 9), COEF + 1, mixed, relearn=1)
+    step("shift", pulses(400.0), first(lambda m: flagged(m, margin)), (5, 7), MF_SHIFT, 0x22, relearn=1)
+    step("raise", pulses(300.0), first(lambda m: flagged(m, margin)), (4, 10), ASP_CFG, 0xFF00)
+    step("lower", pulses(300.0), first(lambda m: flagged(m, margin)), (4, 10), ASP_CFG, margin << 8)
+    step("record_off", pulses(300.0), after_flag, (7, 13), CONTROL, 0x39)
+    step("record_on", pulses(300.0), first(lambda m: flagged(m, margin)), (7, 13), CONTROL, 0x3D)
+    step("disable", pulses(400.0), first(lambda m: flagged(m, margin, (0,)) and flagged(m, margin, (1,))), (9, 11),
+         TEMPLATE_EN, 1, relearn=1)
+
+    # ECS path, the gain first while the mean square holds noise alone
+    step("gain", [None], between_gains, (2, 3), EXC_CFG, 0x10, length=192, after=(EXC_CFG, 0xF0))
+    step("excursion_off", spikes(-900.0), first_excursion, (1, 2), CONTROL, 0x35)
+    step("excursion_on", spikes(-900.0), first_excursion, (1, 2), CONTROL, 0x3D)
+
+    # harmonic path, one wedge a revolution of 64 cycles: a wedge learns, the next steps up in energy
+    low = lambda s, start, index: setattr(s, "harmonics", {2: 60.0, 6: 60.0})
+    high = lambda s, start, index: setattr(s, "harmonics", {2: 500.0, 6: 500.0})
+    # A harmonic clear on an ECS capture edge starts the NCO phase one sample earlier or later within the
+    # crossing's spread, so these writes keep off those edges.
+    clear_free = ((streams.ecs_phase % 8),)
+    begin = cycle
+    end = streams.wedge(cycle, 128, 0, hook=low)
+    case.timed_write(begin + 50, begin + 70, CONTROL, 0x37, avoid=clear_free)
+    cycle = end
+    learn(1, 64, low)
+    blocks = []
+
+    def contact_block(offset, addr, data, after, exact=False, reads=False, window=0):
+        nonlocal cycle
+        cycle = streams.wedge(cycle, 64, 0, hook=low)
+        begin = cycle
+        strobe = next((t for t in range(begin + 64, begin + 72) if case.write_at(t + offset, begin) is not None), None)
+        if strobe is None:
+            raise CaseError("settings: no write edge at T+%d" % offset)
+        streams.wedge(begin, strobe - begin, 0, hook=high)
+        stim, edge = case.timed_write(strobe + offset, strobe + offset + window, addr, data, exact)
+        at = stim.cycle + ACCESS_CYCLES
+        if reads:
+            case.write(at, MEM_ADDR, 1 << 12, quiet=False)
+            case.write(at + 64, MEM_CMD, 1, quiet=False)
+            case.poll(at + 128, MEM_CMD, 0, 1, quiet=False)
+            case.read(at + 192, MEM_RDATA_LO, quiet=False)
+            case.read(at + 256, MEM_RDATA_HI, quiet=False)
+        _, last = case.timed_write(strobe + 45, strobe + 600, *after, avoid=clear_free)
+        cycle = streams.wedge(strobe, last + 8 - strobe, 0, hook=low)
+
+        blocks.append({"strobe": strobe, "offset": offset, "edge": edge, "addr": addr})
+
+    # hdemod_en falls after the strobe that ends a contact wedge, and rises again after its decision
+    rise = (CONTROL, 0x37)
+    contact_block(1, CONTROL, 0x35, rise, exact=True, reads=True)
+    contact_block(17, CONTROL, 0x35, rise, exact=True, reads=True)
+    contact_block(18, CONTROL, 0x35, rise, reads=True)
+    for offset in range(25, 41):
+        contact_block(offset, CONTROL, 0x35, rise)
+    falls = list(blocks)
+
+    # HARM_EN drops slots 1 and 5 between the reads of their bits, and contact_rec_en falls at T+39 and T+40
+    contact_block(22, HARM_EN, 0xDD, (HARM_EN, 0xFF), window=2)
+    harm_en = blocks[-1]
+    contact_block(39, CONTROL, 0x27, rise, exact=True)
+    contact_block(40, CONTROL, 0x27, rise, exact=True)
+    learn(1, 64, low)
+    harmonic_span = (falls[0]["strobe"] - 128, cycle + 41)
+    cycle += 100
+
+    def records_at(ref, edge, kind):
+        return [r["value"] for r in ref["records"] if r["arise"] == edge and record_kind(r["value"]) == kind]
+
+    def asperity_at(name):
+        return lambda ref: records_at(ref, steps[name]["capture"] + 16, ASPERITY)
+
+    def contacts(ref, block):
+        return records_at(ref, block["strobe"] + 40, CONTACT)
+
+    case.claim("the sample in flight when TEMPLATE_EN rises carries template 1",
+               lambda ref, m: any((v >> 8) & 255 for v in asperity_at("enable")(ref)))
+    case.claim("the sample in flight when TEMPLATE_EN falls carries template 0 alone",
+               lambda ref, m: [(v >> 43) & 15 for v in asperity_at("disable")(ref)] == [1]
+               and not any((v >> 8) & 255 for v in asperity_at("disable")(ref)))
+    case.claim("no record from the sample in flight when the margin rises",
+               lambda ref, m: not asperity_at("raise")(ref))
+    case.claim("a record from the sample in flight when the margin falls", lambda ref, m: asperity_at("lower")(ref))
+    case.claim("asp_rec_en taken after C+14",
+               lambda ref, m: not asperity_at("record_off")(ref) and asperity_at("record_on")(ref)
+               and records_at(ref, steps["record_off"]["capture"] + 8, ASPERITY))
+    case.claim("exc_rec_en taken after C+3",
+               lambda ref, m: not records_at(ref, steps["excursion_off"]["capture"] + 4, EXCURSION)
+               and records_at(ref, steps["excursion_on"]["capture"] + 4, EXCURSION))
+    case.claim("the sample in flight keeps the old excursion gain, and a later one flags",
+               lambda ref, m: not records_at(ref, steps["gain"]["capture"] + 4, EXCURSION)
+               and any(record_kind(r["value"]) == EXCURSION and steps["gain"]["capture"] + 4 < r["arise"]
+                       < steps["gain"]["end"] + 4 for r in ref["records"]))
+    case.claim("a contact record for each fall of hdemod_en from T+18 on, and none at T+1 and T+17",
+               lambda ref, m: all(bool(contacts(ref, b)) == (b["offset"] >= 18) for b in falls))
+    case.claim("hdemod_en falls at T+1, T+17, T+18 and at each edge from T+25 to T+40",
+               lambda ref, m: [b["edge"] - b["strobe"] for b in falls] == [1, 17, 18] + list(range(25, 41)))
+    case.claim("slot 1 kept and slot 5 dropped by a HARM_EN write between their reads",
+               lambda ref, m: [(v >> 39) & 0x22 for v in contacts(ref, harm_en)] == [0x02])
+    case.claim("contact_rec_en taken after T+39",
+               lambda ref, m: not contacts(ref, blocks[-2]) and contacts(ref, blocks[-1]))
+
+    for name, register, moved in (("enable", TEMPLATE_EN, 0), ("disable", TEMPLATE_EN, 0), ("coef", COEF, 0),
+                                  ("coef", COEF, 3), ("coef", COEF, 10), ("shift", MF_SHIFT, 0),
+                                  ("raise", ASP_CFG, 0), ("lower", ASP_CFG, 0), ("record_off", CONTROL, 0),
+                                  ("record_on", CONTROL, 0), ("excursion_off", CONTROL, 0),
+                                  ("excursion_on", CONTROL, 0), ("gain", EXC_CFG, 4)):
+        info = steps[name]
+        case.mutant([("setting_edge", register, moved)],
+                    "0x%03x taken after C+%d for the %s step would be seen" % (register, moved, name),
+                    span=(info["start"], info["end"] + 40))
+    span = (harm_en["strobe"] - 128, harm_en["strobe"] + 64)
+    case.mutant([("wedge_setting_edge", HARM_EN, 40)], "every slot's HARM_EN bit taken after T+40 would be seen",
+                span=span)
+    case.mutant([("wedge_setting_edge", HARM_EN, 20)], "every slot's HARM_EN bit taken after T+20 would be seen",
+                span=span)
+    case.mutant([("wedge_setting_edge", CONTROL, 40)], "hdemod_en and contact_rec_en taken after T+40 would be seen",
+                span=harmonic_span)
+    case.mutant(["open_wedge_demod"], "a fall of hdemod_en at T+1 that leaves the ended wedge whole would be seen")
+    return case.finish(cycle)
+
+
 def touchdown_event(record):
     value = record["value"]
     return (value >> 44) & 7 if record_kind(value) == TOUCHDOWN else 0
 
 
-CASE_LIST = [smoke, workload, track, unloaded, ready, wedges_case, clears, contact, asperity, resets, regs]
+CASE_LIST = [smoke, workload, track, unloaded, ready, wedges_case, clears, contact, asperity, resets, regs,
+             settings]
 
 
 

@@ -1,5 +1,6 @@
 import math
 from collections import deque
+from functools import partial
 
 import numpy as np
 
@@ -161,6 +162,9 @@ class Stim:
         self.offset = fields.get("offset", 0)
         self.length = fields.get("length", 0)
         self.expected = fields.get("expected")
+        # an access placed by the testbench's own clocks, with its delay from start to effect in edges
+        self.delay = fields.get("delay")
+        self.exact = fields.get("exact", False)
         Stim.serial_counter += 1
         self.serial = Stim.serial_counter
 
@@ -224,7 +228,6 @@ class Wedge:
         self.rdr_sum = 0
         self.square_sum = 0
         self.harmonic_count = 0
-        self.demod_whole = True
         self.i_sum = np.zeros(8, dtype=np.int64)
         self.q_sum = np.zeros(8, dtype=np.int64)
         self.peak_max = [0] * NUM_TEMPLATES
@@ -234,12 +237,14 @@ class Wedge:
 
 
 class PregelTad:
-    def __init__(self, period_ns=8.333, write_delay=12, release_skew=0, faults=()):
+    def __init__(self, period_ns=8.333, write_delay=12, release_skew=0, timed_shift=0, faults=()):
         # faults are deliberate departures from the specification, used to show that a case detects them
         self.faults = set(faults)
         self.period = period_ns
         self.write_delay = write_delay
         self.release_skew = release_skew
+        # the crossing can take one edge more than the testbench's timing gives
+        self.timed_shift = timed_shift
 
         self.edge = 0
         self.stimulus = {}
@@ -264,6 +269,9 @@ class PregelTad:
         self.lost_records = []
         self.arise_log = []
         self.energy_log = []
+        self.magnitude_log = []
+        self.residual_log = []
+        self.excursion_log = []
 
         self.early = {}
         self.late = {}
@@ -274,6 +282,8 @@ class PregelTad:
 
     def _power_on(self):
         self.regs = {addr: RESET_VALUE.get(addr, 0) for addr in WRITE_MASK}
+        # per register, the edge of each write and the value that stood before it
+        self.history = {}
         self.lost_general = 0
         self.lost_asperity = 0
         self.errors_ecs = 0
@@ -297,7 +307,10 @@ class PregelTad:
         self.tracker_ecs = 0
         self.tracker_rdr = 0
         self.delay_line = np.zeros(16, dtype=np.int64)
+        self.lanes = [[0, 0] for _ in range(NUM_TEMPLATES)]
         self.phase = 0
+        self.harmonic_clear = None
+        self.restarts = set()
         self.last_ecs = None
         self.last_rdr = None
 
@@ -328,6 +341,24 @@ class PregelTad:
     def control(self, bit):
         return (self.regs[CONTROL] >> bit) & 1
 
+    def setting(self, addr, edge):
+        # the value that stands after the edge
+        value = self.regs[addr]
+        for written, before in reversed(self.history.get(addr, ())):
+            if written <= edge:
+                break
+            value = before
+        return value
+
+    def written_since(self, addrs, edge):
+        return any(self.history.get(addr) and self.history[addr][-1][0] > edge for addr in addrs)
+
+    def _sample_setting(self, addr, capture, stage):
+        return self.setting(addr, capture + stage)
+
+    def _wedge_setting(self, addr, strobe, stage):
+        return self.setting(addr, strobe + stage)
+
     def armed(self, group):
         return self.revs[group] >= self.field(WEDGE_CFG, 12, 4) + 1
 
@@ -348,7 +379,10 @@ class PregelTad:
             self.host_free = start + ACCESS_CYCLES
             access = {"stim": stim, "start": start, "edge": None}
             self.accesses.append(access)
-            self.host_due.setdefault(start + self.write_delay, []).append(access)
+            delay = self.write_delay
+            if stim.delay is not None:
+                delay = stim.delay + (0 if stim.exact else self.timed_shift)
+            self.host_due.setdefault(start + delay, []).append(access)
             return
         if op == OP_TRACK:
             for edge in range(stim.cycle, stim.cycle + stim.data):
@@ -509,6 +543,7 @@ class PregelTad:
             return
         old = self.regs[addr]
         self.regs[addr] = data & WRITE_MASK[addr]
+        self.history.setdefault(addr, []).append((edge, old))
         if addr == CONTROL:
             self._control_change(old, self.regs[addr], edge)
             return
@@ -536,10 +571,7 @@ class PregelTad:
         if rose & 2 and ("no_clear", CONTROL) not in self.faults:
             self._clear(HARMONIC, edge)
         if fell & 2:
-            if self.wedge is not None:
-                self.wedge.demod_whole = False
-            if self.td_state in (WAIT, DWELL):
-                self._restart_search(edge)
+            self._restart_later(edge + 1)
 
     def _window(self, write, edge):
         select = self.field(MEM_ADDR, 12, 3)
@@ -574,7 +606,8 @@ class PregelTad:
             self._forget(self.wedge, (group,))
         if group == HARMONIC:
             self.phase = 0
-            self._later(self.early, edge + 1, self._clear_restart)
+            self.harmonic_clear = edge
+            self._restart_later(edge + 1)
 
     def _forget(self, wedge, groups):
         # a discarded wedge may or may not have reached its memory words
@@ -631,11 +664,10 @@ class PregelTad:
         self.last_strobe = edge
         self.previous_index = index
         self.predicted = index + 1 if index + 1 < count else 0
-        if not self.control(1):
-            new.demod_whole = False
 
-        self._later(self.late, edge + 14, lambda e, o=old, n=new: self._finish_peak(o, n, e))
-        self._later(self.late, edge + 40, lambda e, o=old, n=new: self._finish_harmonic(o, n, e))
+        # the peak write-back takes TEMPLATE_EN after T+15, and a sample captured at T+16 already uses n's word
+        self._later(self.early, edge + 16, partial(self._finish_peak, old, new))
+        self._later(self.late, edge + 40, partial(self._finish_harmonic, old, new))
 
         if cause:
             self._anomaly(edge, cause, predicted)
@@ -661,7 +693,20 @@ class PregelTad:
             return False
         if group == READER:
             return wedge.ecs_count >= size and wedge.rdr_count >= size
-        return wedge.demod_whole and wedge.harmonic_count >= size
+        return self._demod_held(wedge) and wedge.harmonic_count >= size
+
+    def _demod_window(self, wedge):
+        return wedge.strobe + 2, wedge.strobe_end + 1
+
+    def _demod_held(self, wedge):
+        # hdemod_en must stand set after every edge from T_o+2 to T+1
+        first, last = self._demod_window(wedge)
+        if not (self.setting(CONTROL, first) >> 1) & 1:
+            return False
+        for written, _ in self.history.get(CONTROL, ()):
+            if first < written <= last and not (self.setting(CONTROL, written) >> 1) & 1:
+                return False
+        return True
 
     def _write_base(self, wedge, edge):
         wedge.reader_done = self._complete(wedge, READER)
@@ -689,8 +734,8 @@ class PregelTad:
             if old.epochs[READER] != self.epoch[READER] and not getattr(old, "late_fault", False):
                 self._forget(old, (READER,))
             else:
-                enables = self.field(TEMPLATE_EN, 0, NUM_TEMPLATES)
-                shift = self.field(WEDGE_CFG, 20, 4)
+                enables = self._wedge_setting(TEMPLATE_EN, old.strobe_end, 15) & TEMPLATE_MASK
+                shift = (self._wedge_setting(WEDGE_CFG, old.strobe_end, 14) >> 20) & 15
                 word = old.peak
                 valid = self.word_valid(word)
                 stored = unpack_peak(word.fields) if valid else [0] * NUM_TEMPLATES
@@ -745,7 +790,9 @@ class PregelTad:
         d = energy - mean
         var_floor = np.maximum(var, floor)
         cross = (d > 0) & (d * d > k2 * var_floor * 16)
-        if not (valid and wedge.harmonic_armed and self.control(1)):
+        strobe = wedge.strobe_end
+        enabled = (self._wedge_setting(CONTROL, strobe, 17) >> 1) & 1
+        if not (valid and wedge.harmonic_armed and enabled):
             cross[:] = False
 
         if valid:
@@ -760,17 +807,17 @@ class PregelTad:
         self.memory["hvar0"][wedge.index], self.memory["hvar1"][wedge.index] = pack_slots(new_var)
         self.valid[HARMONIC][wedge.index] = True
 
+        # slot j takes its HARM_EN bit at T+21+j
         mask = 0
         for j in range(8):
-            if cross[j]:
+            if cross[j] and (self._wedge_setting(HARM_EN, strobe, 20 + j) >> j) & 1:
                 mask |= 1 << j
-        mask &= self.field(HARM_EN, 0, 8)
         wedge.energy = energy
         wedge.contact_mask = mask
         self.energy_log.append((edge, wedge.index, energy))
         if mask:
             lowest = (mask & -mask).bit_length() - 1
-            if self.control(4):
+            if (self._wedge_setting(CONTROL, strobe, 39) >> 4) & 1:
                 payload = (mask << 39) | int(energy[lowest])
                 self._arise(edge, self._record(CONTACT, wedge.index, wedge.revolution, payload))
             if self.td_state == DWELL and self.counting and wedge.index < self.field(TD_RULE, 23, 9):
@@ -795,43 +842,53 @@ class PregelTad:
 
         # samples up to T+15 still use the words of the wedge that ended at T
         wedge = self.wedge
-        if edge - wedge.strobe < 16:
-            source = wedge.previous
-            base = source.base if source is not None else None
-            peak = source.peak if source is not None else None
-        else:
-            base = wedge.base
-            peak = wedge.peak
+        source = wedge.previous if edge - wedge.strobe < 16 else wedge
+        base = source.base if source is not None else None
+        peak = source.peak if source is not None else None
 
-        # validity and arming as they stand after the capture edge follow the sample through its pipeline
-        armed = self.armed(READER)
+        # validity as it stands after the capture edge follows the sample through its pipeline, and so do the
+        # revolutions since the clear, which the arming compare meets one edge later
+        revs = self.revs[READER]
         base = base if self.word_valid(base) else None
         peak = peak if self.word_valid(peak) else None
         if ecs:
             number = min(255, wedge.ecs_count)
             wedge.ecs_count += 1
-            self._ecs_sample(wedge, base, armed, signed(data, 12), number, edge)
+            self._ecs_sample(wedge, base, revs, signed(data, 12), number, edge)
         else:
             number = min(255, wedge.rdr_count)
             wedge.rdr_count += 1
-            self._rdr_sample(wedge, base, peak, armed, signed(data, 10), number, edge)
+            self._rdr_sample(wedge, base, peak, source, revs, signed(data, 10), number, edge)
 
     def _baseline(self, word, position):
         if word is None:
             return 0
         return unpack_base(word.fields)[position]
 
-    def _ecs_sample(self, wedge, word, armed, sample, number, capture):
+    def _armed_for(self, revs, capture):
+        learn = (self._sample_setting(WEDGE_CFG, capture, 1) >> 12) & 15
+        return revs >= learn + 1
+
+    def _track_shift(self, capture):
+        return max(1, (self._sample_setting(WEDGE_CFG, capture, 1) >> 8) & 15)
+
+    def _ecs_sample(self, wedge, word, revs, sample, number, capture):
         size = 1 << self.field(WEDGE_CFG, 0, 3)
-        track_shift = max(1, self.field(WEDGE_CFG, 8, 4))
         d = sample * 256 - self._baseline(word, 0) - self.tracker_ecs
         residual = sat(rshr(d, 8), 13)
-        self.tracker_ecs = sat(self.tracker_ecs + rshr(d, track_shift), 20)
+        self.residual_log.append((capture, residual, None if word is None else unpack_base(word.fields)[2]))
         if number < size:
             wedge.ecs_sum += sample
             wedge.square_sum += residual * residual
+        self._later(self.late, capture + 2, partial(self._ecs_stage, wedge, word, revs, d, residual, number, capture))
 
-        if self.control(1):
+    def _ecs_stage(self, wedge, word, revs, d, residual, number, capture, edge):
+        self.tracker_ecs = sat(self.tracker_ecs + rshr(d, self._track_shift(capture)), 20)
+
+        # the demodulator takes the residual at C+3 and drops it next to a clear
+        size = 1 << self.field(WEDGE_CFG, 0, 3)
+        cleared = self.harmonic_clear is not None and self.harmonic_clear >= capture + 1
+        if (self._sample_setting(CONTROL, capture, 2) >> 1) & 1 and not cleared:
             phi = self.phase
             self.phase = (self.phase + self.field(NCO_FTW, 0, 24)) & 0xFFFFFF
             if wedge.harmonic_count < size:
@@ -841,72 +898,110 @@ class PregelTad:
                 wedge.i_sum += e * sine(angle + 256)
                 wedge.q_sum += e * sine(angle)
                 wedge.harmonic_count += 1
-        else:
-            wedge.demod_whole = False
 
-        self._excursion(wedge, word, armed, residual, number, capture)
+        self._later(self.late, capture + 4, partial(self._excursion, wedge, word, revs, residual, number, capture))
 
-    def _excursion(self, wedge, word, armed, residual, number, capture):
-        if word is None or not armed:
+    def _excursion(self, wedge, word, revs, residual, number, capture, edge):
+        if word is None or not self._armed_for(revs, capture):
             return
         q = unpack_base(word.fields)[2]
         square = residual * residual
-        if square * 16 <= self.field(EXC_CFG, 0, 8) * q:
+        if square * 16 <= (self._sample_setting(EXC_CFG, capture, 1) & 0xFF) * q:
             return
         if wedge.excursion_seen:
             return
         wedge.excursion_seen = True
-        if self.control(3):
+        self.excursion_log.append(capture)
+        if (self._sample_setting(CONTROL, capture, 3) >> 3) & 1:
             payload = (number << 35) | sat(square, 24, False)
             self._arise(capture + 4, self._record(EXCURSION, wedge.index, wedge.revolution, payload))
 
-    def _rdr_sample(self, wedge, word, peak, armed, sample, number, capture):
+    def _rdr_sample(self, wedge, word, peak, source, revs, sample, number, capture):
         size = 1 << self.field(WEDGE_CFG, 0, 3)
-        track_shift = max(1, self.field(WEDGE_CFG, 8, 4))
         d = sample * 1024 - self._baseline(word, 1) - self.tracker_rdr
         residual = sat(rshr(d, 10), 11)
-        self.tracker_rdr = sat(self.tracker_rdr + rshr(d, track_shift), 20)
         if number < size:
             wedge.rdr_sum += sample
 
         self.delay_line[1:] = self.delay_line[:-1].copy()
         self.delay_line[0] = residual
-        enables = self.field(TEMPLATE_EN, 0, NUM_TEMPLATES)
+        taps = self.delay_line.copy()
+        self._later(self.late, capture + 2, partial(self._rdr_stage, d, capture))
+        self._later(self.late, capture + 14,
+                    partial(self._rdr_compare, wedge, peak, source, revs, taps, number, capture))
+
+    def _rdr_stage(self, d, capture, edge):
+        self.tracker_rdr = sat(self.tracker_rdr + rshr(d, self._track_shift(capture)), 20)
+
+    def _rdr_compare(self, wedge, peak, source, revs, taps, number, capture, edge):
+        magnitudes = self._filter(taps, capture)
+        self.magnitude_log.append((capture, magnitudes))
+        for t in range(NUM_TEMPLATES):
+            wedge.peak_max[t] = max(wedge.peak_max[t], magnitudes[t])
+        self._asperity(wedge, peak, source, revs, magnitudes, number, capture)
+
+    def _filter(self, taps, capture):
+        # The MAC step of tap k loads at C+4+k and the magnitude at C+13. A template gated off at a step
+        # skips it and keeps its product and accumulator, which the next step it runs then adds in.
+        settings = [TEMPLATE_EN, MF_SHIFT] + [COEF + m for m in range(4 * NUM_TEMPLATES)]
+        steady = not self.written_since(settings, capture)
         magnitudes = []
         for t in range(NUM_TEMPLATES):
-            if not (enables >> t) & 1:
+            product, accumulator = self.lanes[t]
+            if steady:
+                if (self.regs[TEMPLATE_EN] >> t) & 1:
+                    coef = self.coefficients(t)
+                    products = coef[:8] * taps[:8] + coef[8:] * taps[8:]
+                    product, accumulator = int(products[7]), int(products[:7].sum())
+            else:
+                for k in range(8):
+                    if not (self._sample_setting(TEMPLATE_EN, capture, 3 + k) >> t) & 1:
+                        continue
+                    accumulator = signed((0 if k == 1 else accumulator) + product, 23)
+                    coef = self.coefficients(t, lambda addr: self._sample_setting(addr, capture, 3 + k))
+                    product = int(coef[k] * taps[k] + coef[k + 8] * taps[k + 8])
+            self.lanes[t] = [product, accumulator]
+            lane_sum = signed(accumulator + product, 23)
+            if (self._sample_setting(TEMPLATE_EN, capture, 12) >> t) & 1:
+                shift = (self._sample_setting(MF_SHIFT, capture, 12) >> (4 * t)) & 15
+                magnitudes.append(min(255, rshr(abs(lane_sum), 8 + shift)))
+            else:
                 magnitudes.append(0)
-                continue
-            coef = self.coefficients(t)
-            acc = int(np.dot(coef, self.delay_line))
-            shift = self.field(MF_SHIFT, 4 * t, 4)
-            magnitudes.append(min(255, rshr(abs(acc), 8 + shift)))
-            wedge.peak_max[t] = max(wedge.peak_max[t], magnitudes[t])
+        return magnitudes
 
-        self._asperity(wedge, peak, armed, magnitudes, number, capture)
-
-    def coefficients(self, template):
+    def coefficients(self, template, read=None):
         taps = []
         for m in range(4):
-            word = self.regs[COEF + 4 * template + m]
+            address = COEF + 4 * template + m
+            word = self.regs[address] if read is None else read(address)
             for b in range(4):
                 taps.append(signed(word >> (8 * b), 8))
         return np.array(taps, dtype=np.int64)
 
-    def _asperity(self, wedge, word, armed, magnitudes, number, capture):
-        if word is None or not armed:
+    def _thresholds(self, stored, source, capture):
+        # the threshold register loads at T+29 for the word in use and two edges after each ASP_CFG write,
+        # each load taking the gain that stood two edges before it and the margin one edge before
+        gain, margin = self._threshold_settings(source.strobe + 29, capture)
+        return [min(511, rshr(stored[t] * gain, 4) + margin) for t in range(NUM_TEMPLATES)]
+
+    def _threshold_settings(self, load, capture):
+        for written, _ in reversed(self.history.get(ASP_CFG, ())):
+            if written + 2 <= capture + 13:
+                load = max(load, written + 2)
+                break
+        return self.setting(ASP_CFG, load - 2) & 0xFF, (self.setting(ASP_CFG, load - 1) >> 8) & 0xFF
+
+    def _asperity(self, wedge, word, source, revs, magnitudes, number, capture):
+        if word is None or not self._armed_for(revs, capture):
             return
-        stored = unpack_peak(word.fields)
-        gain = self.field(ASP_CFG, 0, 8)
-        margin = self.field(ASP_CFG, 8, 8)
-        enables = self.field(TEMPLATE_EN, 0, NUM_TEMPLATES)
+        thresholds = self._thresholds(unpack_peak(word.fields), source, capture)
+        enables = self._sample_setting(TEMPLATE_EN, capture, 13)
         mask = 0
         for t in range(NUM_TEMPLATES):
-            threshold = min(511, rshr(stored[t] * gain, 4) + margin)
-            if (enables >> t) & 1 and magnitudes[t] > threshold:
+            if (enables >> t) & 1 and magnitudes[t] > thresholds[t]:
                 mask |= 1 << t
                 wedge.flagged[t] = True
-        if mask and self.control(2):
+        if mask and (self._sample_setting(CONTROL, capture, 14) >> 2) & 1:
             payload = (mask << 43) | (number << 35)
             for t in range(NUM_TEMPLATES):
                 payload |= magnitudes[t] << (8 * t)
@@ -934,7 +1029,14 @@ class PregelTad:
         self.counting = False
         self.consecutive = self.dwell_count = self.hot = 0
 
+    def _restart_later(self, edge):
+        # a clear and a fall of hdemod_en at one edge restart the search once
+        if edge not in self.restarts:
+            self.restarts.add(edge)
+            self._later(self.early, edge, self._clear_restart)
+
     def _clear_restart(self, edge):
+        self.restarts.discard(edge)
         if self.td_state in (WAIT, DWELL):
             self._restart_search(edge)
 

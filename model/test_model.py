@@ -53,16 +53,41 @@ class Datapath(unittest.TestCase):
         model.add(pm.Stim(cycle, pm.OP_STROBE, data=0))
         model.add(pm.Stim(cycle + 5, pm.OP_RDR, data=100))
         model.add(pm.Stim(cycle + 13, pm.OP_RDR, data=200))
-        model.run(cycle + 20)
+        model.run(cycle + 28)
         self.assertEqual(list(model.delay_line[:3]), [194, 100, 0])
         self.assertEqual(model.tracker_rdr, rshr(100 * 1024, 4) + rshr(198400, 4))
         self.assertEqual(model.wedge.peak_max[0], 7)
+
+    def test_taps_read_at_their_step(self):
+        # a COEF write at C+5 reaches taps 2 and 3 of the sample at C and leaves taps 0 and 1
+        model, cycle = configured([(pm.COEF, 0x01010101), (pm.MF_SHIFT, 0), (pm.TEMPLATE_EN, 1), (pm.CONTROL, 1)])
+        model.add(pm.Stim(cycle, pm.OP_STROBE, data=0))
+        captures = [cycle + 5 + 8 * k for k in range(4)]
+        for capture in captures:
+            model.add(pm.Stim(capture, pm.OP_RDR, data=100))
+        last = captures[-1]
+        model.add(pm.Stim(last + 5 - model.write_delay, pm.OP_WRITE, addr=pm.COEF, data=0x7F7F7F7F))
+        model.run(last + 20)
+        taps = model.delay_line[:4]
+        mixed = int(taps[0] + taps[1] + 127 * (taps[2] + taps[3]))
+        self.assertEqual(model.magnitude_log[-1], (last, [rshr(abs(mixed), 8), 0]))
+
+    def test_demodulation_window(self):
+        # hdemod_en must stand from T_o+2 to T+1 for the ended wedge to count
+        wedge = pm.Wedge(0, 0, 0, False, [0, 0], None)
+        wedge.strobe_end = 100
+        for fall, held in ((101, False), (102, True), (2, False)):
+            model = pm.PregelTad()
+            model.regs[pm.CONTROL] = 0x1
+            model.history[pm.CONTROL] = [(fall, 0x3)]
+            self.assertEqual(model._demod_held(wedge), held)
 
     def test_statistics(self):
         model = pm.PregelTad()
         model.regs[pm.CONTROL] = 0x13
         model.regs[pm.STATS_CFG] = pm.RESET_VALUE[pm.STATS_CFG]
         wedge = pm.Wedge(0, 0, 0, False, model.epoch, None)
+        wedge.strobe_end = 60
         wedge.harmonic_armed = True
         wedge.i_sum[:3] = [2000 * 512, 4000 * 512, 0]
         wedge.q_sum[:3] = [1000 * 512, 0, 0]
@@ -79,6 +104,23 @@ class Datapath(unittest.TestCase):
         self.assertEqual(list(mean[:3]), [1055, 1000, 751])
         self.assertEqual(list(var[:3]), [123, 100, 1056])
         self.assertEqual(model.arising[100], [(3 << 60) | (0x02 << 39) | 3906])
+
+    def test_statistics_enable(self):
+        # hdemod_en counts for the crossing as it stands after T+17
+        for fall, mask in ((77, 0), (78, 0x02)):
+            model = pm.PregelTad()
+            model.regs[pm.CONTROL] = 0x11
+            model.history[pm.CONTROL] = [(fall, 0x13)]
+            wedge = pm.Wedge(0, 0, 0, False, model.epoch, None)
+            wedge.strobe_end = 60
+            wedge.harmonic_armed = True
+            wedge.i_sum[1] = 4000 * 512
+            means = np.array([0, 1000, 0, 0, 0, 0, 0, 0])
+            variances = np.array([0, 100, 0, 0, 0, 0, 0, 0])
+            wedge.harmonic = pm.Word(pm.HARMONIC, model.epoch[pm.HARMONIC], True,
+                                     list(pm.pack_slots(means)) + list(pm.pack_slots(variances)))
+            model._statistics(wedge, 100)
+            self.assertEqual(wedge.contact_mask, mask)
 
 
 if __name__ == "__main__":
