@@ -29,7 +29,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place dplace cts groute droute final eco handoff gds ci-flow equivalence early \
-  check-floorplan ci picture signoff own-checks clean FORCE
+  check-floorplan ci picture signoff release own-checks clean FORCE
 
 # the hand-off views and the power report of each workload
 all: handoff power-check
@@ -174,6 +174,13 @@ picture: $(BUILD)/dplace/$(TOP).def
 signoff: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD)
 	$(MAKE) handoff
+	$(MAKE) own-checks
+
+# the release: the whole level, the sign-off with the release bars, the views and every report
+release: $(BUILD)/eco/$(TOP).gds
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
+	$(MAKE) handoff
+	$(MAKE) all
 	$(MAKE) own-checks
 
 ci:
