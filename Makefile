@@ -180,7 +180,6 @@ signoff: $(BUILD)/eco/$(TOP).gds
 release: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
-	$(MAKE) all
 	$(MAKE) own-checks
 
 ci:
