@@ -865,10 +865,28 @@ sustained part from the first wedge strobe alone, the ratios are 50.9% and
 
 The plan estimated an ungated floor below 1 mW against about 16 mW of
 touchdown search, and track following at about 45%. On the routed layout of
-commit 19b03b3, with extracted parasitics at the typical corner, the
-standard cells draw 9.225 mW in touchdown search, 4.622 mW (50.1%) in track
-following and 0.970 mW (10.5%) with the heads unloaded. The two levels of
+commit bae22f2, with sign-off extraction at the typical corner, the
+standard cells draw 9.072 mW in touchdown search, 4.456 mW (49.1%) in track
+following and 0.861 mW (9.5%) with the heads unloaded (run record "Power by
+mode and the scan-shift IR drop"). On the layout of commit 19b03b3 the
+figures were 9.225, 4.622 (50.1%) and 0.970 mW (10.5%). The two levels of
 clock gating set the floor: with one level, the root of the clock tree
 drew about 1.6 mW in every mode, and both ratios were missed. The levers
 are gating granularity, operand isolation and word lengths. The template
 count is set by size alone.
+
+The heads-unloaded figure holds for this host and front-end state: both
+resets applied, the block configured as for track following, ``CONTROL`` at
+0x3D (``proc_en`` and the record enables set, ``hdemod_en`` clear), no
+samples, no wedge strobes and no track changes, ``evt_ready`` high, and a
+register read every 1,500 cycles. If the front end keeps strobing both
+streams at full rate and a wedge every 128 cycles with ``proc_en`` low, the
+standard cells draw 0.937 mW (10.3% of touchdown search), 0.076 mW more,
+mostly in the capture unit's pin registers. This is a bench run
+(``tests/power/strobing``), not an estimate.
+
+Scan shift at 25 MHz, with ``scan_en`` and ``scan_mode`` high and activity
+taken over one chain load after the chains are full, draws 20.927 mW in the
+standard cells and 4.938 mW in the SRAMs, whose enables come from scan
+flops. Its static IR drop, fed over the TopMetal2 straps, is 0.021% against
+the 2.5% limit.
