@@ -31,8 +31,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place dplace cts groute droute final eco handoff gds ci-flow equivalence early \
   check-floorplan ci picture signoff release own-checks clean FORCE
 
-# the hand-off views and the power report of each workload
-all: handoff power-check
+# the hand-off views with the GDS and the power report of each mode
+all: handoff
 
 # A stage runs again only when the hash of its inputs changes. Its stamp is rewritten only then, so
 # a file that was touched but not changed starts nothing.
@@ -152,7 +152,7 @@ droute: $(BUILD)/droute/$(TOP).odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
-handoff: $(BUILD)/handoff/done
+handoff: $(BUILD)/handoff/done $(BUILD)/eco/$(TOP).gds power-check
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
@@ -170,17 +170,17 @@ picture: $(BUILD)/dplace/$(TOP).def
 -include scripts/checks.mk
 -include scripts/antenna.mk
 
-# the whole level, ECO included, then the sign-off and the project's own checks
+# the whole level, ECO included, then the sign-off, the views with the power reports, and the other own checks
 signoff: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD)
 	$(MAKE) handoff
-	$(MAKE) own-checks
+	$(MAKE) scan-check reset-check layout-check
 
 # the release: the whole level, the sign-off with the release bars, the views and every report
 release: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
-	$(MAKE) own-checks
+	$(MAKE) scan-check reset-check layout-check
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
