@@ -5,14 +5,14 @@ Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
 the interface manual. Unless a row says otherwise, every figure comes from
 the layout of commit bae22f2, built by ``make signoff`` from a
-clean checkout of commit 8260640 (run record "Release 1.0").
+clean checkout of commit 487d783 (run record "Release 1.0").
 
 Views
 -----
 
 ``make handoff`` builds the views into ``build/pregel_tad/handoff/`` from
-the database of the ECO stage, each in a router session of its own, and
-``make`` adds the power reports into ``build/pregel_tad/checks/``:
+the database of the ECO stage, each in a router session of its own, with
+the GDS and the power reports into ``build/pregel_tad/checks/``:
 
 .. list-table::
    :header-rows: 1

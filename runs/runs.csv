@@ -15,4 +15,4 @@ route-2t-gates,234c906,eco,2,38031,59.0,0.961,0.000,0.085,0,0,1550623,unit clock
 trial-2t-ndr,234c906,eco,2,37727,58.9,0.994,0.000,0.095,0,0,1547370,flow figures only; non-default rules on every trunk level of the clock tree; clock-tree power unloaded 1.646 mW against 1.641; not kept
 route-2t-unit-gates,19b03b3,eco,2,37105,58.8,0.779,0.000,0.089,0,0,1536369,RTL with each unit's gate ahead of its own gates; whole sign-off PASS and recorded; own checks pass (track following 50.1%, heads unloaded 10.5%)
 route-2t-diodes,bae22f2,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,routed stages timed one corner a session on sign-off extraction; memory lead 1.47 to 1.57 ns slow; diodes on every input port; whole sign-off PASS and recorded (signoff-r6); own checks pass (49.1%; 9.5%)
-release-1.0,8260640,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,make signoff from a clean clone (15 min 32 s) and the sign-off with the release bars: PASS with nothing open; views within 9.7 ps of flat timing; own checks pass
+release-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,make signoff from a clean clone (14 min 56 s) and the sign-off with the release bars (7 min 50 s): PASS with nothing open; views within 9.7 ps of flat timing; own checks pass

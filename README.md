@@ -20,9 +20,9 @@ and the northeast keep-out is empty.
 
 This is release 1.0. The block is placed flat, so it is one level and its
 flat timing is the level's own timing. It is signed off: on commit
-8260640, whose RTL, constraints, flow and checks are those of the release,
+487d783, whose RTL, constraints, flow and checks are those of the release,
 `make signoff` from a clean checkout with an empty `build/` gave SIGNOFF
-PASS and every own check passed, and the sign-off with the release bars
+PASS, built the hand-off and passed every own check, and the sign-off with the release bars
 passed with nothing open (`runs/release-1.0.rst`). The commits after it
 change only documents and run records.
 The figures are recorded in `runs/signoff.csv`. The RTL is frozen at commit
@@ -31,7 +31,7 @@ The figures are recorded in `runs/signoff.csv`. The RTL is frozen at commit
 
 ## Targets and results
 
-All figures come from the release run of commit 8260640, whose layout is
+All figures come from the release run of commit 487d783, whose layout is
 that of commit bae22f2 (`runs/release-1.0.rst`, `runs/closure-bae22f2.rst`,
 `runs/power-modes-bae22f2.rst` and the last row of `runs/runs.csv`).
 
@@ -63,8 +63,7 @@ that of commit bae22f2 (`runs/release-1.0.rst`, `runs/closure-bae22f2.rst`,
 
 `signoff/pending` is empty. The sign-off's DRC leaves the kit's extra
 rules out for a block of over 10,000 cells; a separate run of the extra
-rules on the layout of 19b03b3 passed, and was not repeated on the release
-layout.
+rules on the release layout passed (21 minutes, `runs/release-1.0.rst`).
 
 ## Release 1.0
 
@@ -114,7 +113,7 @@ Known limitations:
 | `make signoff` | the whole level from a clean checkout to GDS, ECO included, then the sign-off, the hand-off views and the project's own checks |
 | `make release` | as `make signoff`, with the sign-off's release bars |
 | `make antenna-analysis` | the kit's antenna deck in its stricter form on the final GDS (about 11 minutes) |
-| `make handoff` | the hand-off views: LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC by mode and the pin order, and the check of the timing views against flat timing |
+| `make handoff` (or `make`) | the hand-off: GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order and the power report of each mode, and the check of the timing views against flat timing |
 | `make own-checks` | scan flush, four-state reset check, layout targets with the hand-off abstract, power of each mode and the scan-shift IR drop on the final layout |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
