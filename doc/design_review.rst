@@ -6,7 +6,7 @@ requirements and the plan, and again after the changes below. Each row
 gives a failing case that was worked through the plan, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it. Runs are named by their plusarg (``test=NAME``) and live in
-``tests/cases/``. Every run named here passes at commit a6d684d. Each
+``tests/cases/``. Every run named here passes at commit 487d783. Each
 directed case in a run also has a fault of the reference model that the
 case must tell apart, which the case generator checks.
 
