@@ -105,6 +105,13 @@ Known limitations:
   specification does not state those edges.
 - The cases use 399,403 of their 400,000-cycle budget.
 
+Not run: the kit's density rules, an IR drop fed from the die's bumps,
+power at the slow and fast corners, and timing views of the shift mode.
+Nothing is open in `signoff/pending`. The design review lists the
+testbench's remaining weakness: no run checks directly that each unit clock
+gate's enable covers the first load of its unit, which shows only where a
+missing term changes a record.
+
 ## Using the repository
 
 | command | what it does |
