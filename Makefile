@@ -120,13 +120,16 @@ $(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 	$(call layout_picture,$(@D)/$(TOP).def,$@,$(@D)/picture.log)
 
 # views for integration, each mode's constraints and each corner's timing in a session of its own, then each
-# timing view read back as a black box and each corner timed flat, also a session each
+# timing view read back as a black box and each corner timed flat, also a session each: folder, database,
+# modes with timing views
+define handoff_views
+$(call pnr_session,flow/handoff.tcl,$(1),$(2),views)
+$(foreach mode,$(HANDOFF_MODES),$(call pnr_session,flow/handoff_sdc.tcl,$(1),$(2),sdc_$(mode),HANDOFF_MODE=$(mode))$(newline))
+$(foreach mode,$(3),$(foreach script,handoff_lib view_readback view_flat,$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/$(script).tcl,$(1),$(2),$(script)_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner))$(newline))))
+endef
+
 $(BUILD)/handoff/views: $(BUILD)/handoff/inputs.sha256
-	$(call pnr_session,flow/handoff.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,views)
-	$(foreach mode,$(HANDOFF_MODES),$(call pnr_session,flow/handoff_sdc.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,sdc_$(mode),HANDOFF_MODE=$(mode))$(newline))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/handoff_lib.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,lib_$(corner),HANDOFF_CORNER=$(corner))$(newline))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/view_readback.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,readback_$(corner),HANDOFF_CORNER=$(corner))$(newline))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call pnr_session,flow/view_flat.tcl,$(@D),$(BUILD)/eco/$(TOP).odb,flat_$(corner),HANDOFF_CORNER=$(corner))$(newline))
+	$(call handoff_views,$(@D),$(BUILD)/eco/$(TOP).odb,func)
 	touch $@
 
 # a port figure of a view that differs from flat timing by more than this fails, unless it is explained

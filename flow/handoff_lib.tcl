@@ -12,18 +12,20 @@ require_parasitics $views/$corner.spef
 
 # constraints without drivers, since the top brings its own, and a driver on the clock port would go into
 # every arc of the view
-set mode [lindex $handoff(modes) 0]
+set mode [handoff_mode]
+set suffix [mode_suffix $mode]
 set file [open $views/$common(top)_$mode.sdc]
 set commands [split [string map [list "\\\n" ""] [read $file]] \n]
 close $file
 file mkdir $views/timing
-set file [open $views/timing/model_$corner.sdc w]
+set file [open $views/timing/model${suffix}_$corner.sdc w]
 foreach command $commands {
   if {![string match "set_driving_cell *" $command]} {
     puts $file $command
   }
 }
 close $file
-read_sdc $views/timing/model_$corner.sdc
+read_sdc $views/timing/model${suffix}_$corner.sdc
 
-write_timing_model -library_name $common(top)_$corner $views/$common(top)_$corner.lib
+set name $common(top)${suffix}_$corner
+write_timing_model -library_name $name $views/$name.lib

@@ -10,11 +10,12 @@ read_db $::env(STAGE_INPUT)
 require_parasitics [file dirname $::env(STAGE_INPUT)]/$corner.spef
 
 set views $::env(STAGE_DIR)
-set mode [lindex $handoff(modes) 0]
+set mode [handoff_mode]
+set suffix [mode_suffix $mode]
 file mkdir $views/timing
-set held [port_constraints $views/$common(top)_$mode.sdc $views/timing/flat_$corner.sdc]
-read_sdc $views/timing/flat_$corner.sdc
-set timed [port_timing $views/timing/flat_$corner.csv $held]
+set held [port_constraints $views/$common(top)_$mode.sdc $views/timing/flat${suffix}_$corner.sdc]
+read_sdc $views/timing/flat${suffix}_$corner.sdc
+set timed [port_timing $views/timing/flat${suffix}_$corner.csv $held]
 
 # clock arrival at the registers on the timed ports' paths
 set registers {}
@@ -28,7 +29,7 @@ foreach port $timed {
     dict set registers [get_full_name $cell] 1
   }
 }
-set file [open $views/timing/clocks_$corner.csv w]
+set file [open $views/timing/clocks${suffix}_$corner.csv w]
 puts $file "clock,registers,min_ns,mean_ns,max_ns"
 foreach clock [all_clocks] {
   set early {}

@@ -2,8 +2,10 @@ source flow/settings.tcl
 source flow/view_timing.tcl
 
 set corner $::env(HANDOFF_CORNER)
+set mode [handoff_mode]
 set views $::env(STAGE_DIR)
 set top $common(top)
+set view view[mode_suffix $mode]_$corner
 file mkdir $views/timing
 
 # a wrapper with the ports of the delivered netlist around one instance of the view
@@ -20,7 +22,7 @@ foreach {- direction range name} [regexp -all -inline -line $pattern $netlist] {
 if {![llength $names]} {
   error "no ports in $views/$top.v"
 }
-set wrapper [open $views/timing/view_$corner.v w]
+set wrapper [open $views/timing/$view.v w]
 puts $wrapper "module ${top}_view ([join $names {, }]);"
 puts $wrapper [join $declarations \n]
 puts $wrapper "  $top u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
@@ -31,11 +33,10 @@ close $wrapper
 foreach lib $common(libs_$corner) {
   read_liberty $lib
 }
-read_liberty $views/${top}_$corner.lib
-read_verilog $views/timing/view_$corner.v
+read_liberty $views/$top[mode_suffix $mode]_$corner.lib
+read_verilog $views/timing/$view.v
 link_design ${top}_view
 
-set mode [lindex $handoff(modes) 0]
-set held [port_constraints $views/${top}_$mode.sdc $views/timing/view_$corner.sdc]
-read_sdc $views/timing/view_$corner.sdc
-port_timing $views/timing/view_$corner.csv $held
+set held [port_constraints $views/${top}_$mode.sdc $views/timing/$view.sdc]
+read_sdc $views/timing/$view.sdc
+port_timing $views/timing/$view.csv $held

@@ -1,3 +1,22 @@
+# the mode from HANDOFF_MODE, func when it is unset. Files of the functional mode keep their plain names, so
+# that its delivered views stay as they are, and those of another mode carry it after the top's name
+# (pregel_tad_shift_slow.lib).
+proc handoff_mode {} {
+  global handoff
+  set mode func
+  if {[info exists ::env(HANDOFF_MODE)]} {
+    set mode $::env(HANDOFF_MODE)
+  }
+  if {$mode ni $handoff(modes)} {
+    error "HANDOFF_MODE $mode is none of $handoff(modes)"
+  }
+  return $mode
+}
+
+proc mode_suffix {mode} {
+  expr {$mode eq "func" ? "" : "_$mode"}
+}
+
 # parasitics written for another layout leave drivers unannotated, and the timer would go on with
 # estimates on those nets, so stop instead
 proc require_parasitics {path} {

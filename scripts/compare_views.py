@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the timing views, read back as a black box, with flat timing of the layout, by port group."""
+"""Compare the timing views of each mode, read back as a black box, with flat timing of the layout, by port group."""
 
 import argparse
 import csv
@@ -30,7 +30,8 @@ FIGURES = (
 )
 INPUT_FIGURES = ("setup", "hold")
 
-# differences over the limit whose cause is known, as (corner, port pattern with *, figure, reason)
+# differences over the limit whose cause is known, as (mode, corner, port pattern with *, figure, reason),
+# where a mode or corner of * stands for all
 EXPLAINED = ()
 
 
@@ -44,12 +45,18 @@ def group_of(port):
     return None
 
 
-def explanation(corner, port, figure):
-    for entry_corner, pattern, entry_figure, reason in EXPLAINED:
+def explanation(mode, corner, port, figure):
+    for entry_mode, entry_corner, pattern, entry_figure, reason in EXPLAINED:
         regex = ".*".join(re.escape(part) for part in pattern.split("*"))
-        if entry_corner in (corner, "*") and entry_figure == figure and re.fullmatch(regex, port):
+        if entry_mode in (mode, "*") and entry_corner in (corner, "*") and entry_figure == figure \
+                and re.fullmatch(regex, port):
             return reason
     return None
+
+
+# the functional mode's files keep their plain names, and those of another mode carry it
+def mode_suffix(mode):
+    return "" if mode == "func" else f"_{mode}"
 
 
 def read_ports(path, failures):
@@ -87,9 +94,10 @@ def read_ports(path, failures):
     return ports
 
 
-def compare_corner(corner, timing, limit_ps, failures, notes):
-    flat = read_ports(timing / f"flat_{corner}.csv", failures)
-    view = read_ports(timing / f"view_{corner}.csv", failures)
+def compare_corner(mode, corner, timing, limit_ps, failures, notes):
+    suffix = mode_suffix(mode)
+    flat = read_ports(timing / f"flat{suffix}_{corner}.csv", failures)
+    view = read_ports(timing / f"view{suffix}_{corner}.csv", failures)
     if not flat or not view:
         return [], []
     for port in sorted(set(flat) ^ set(view)):
@@ -129,7 +137,7 @@ def compare_corner(corner, timing, limit_ps, failures, notes):
             difference = 1000.0 * (view_values[figure] - flat_values[figure])
             status = "ok"
             if abs(difference) > limit_ps:
-                reason = explanation(corner, port, figure)
+                reason = explanation(mode, corner, port, figure)
                 if reason:
                     status = "explained"
                     notes.add(f"{corner} {port} {figure}: {reason}")
@@ -171,8 +179,8 @@ def compare_corner(corner, timing, limit_ps, failures, notes):
     return group_rows, port_rows
 
 
-def read_clocks(corner, timing, failures):
-    path = timing / f"clocks_{corner}.csv"
+def read_clocks(mode, corner, timing, failures):
+    path = timing / f"clocks{mode_suffix(mode)}_{corner}.csv"
     if not path.is_file():
         failures.append(f"{path} is missing")
         return []
@@ -191,43 +199,51 @@ def table(rows, header):
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--handoff", type=Path, required=True, help="hand-off folder, with the views and timing/")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--limit-ps", type=float, required=True, help="largest difference that needs no explanation")
-    args = parser.parse_args()
+def read_library_name(path, failures):
+    with path.open() as file:
+        for line in file:
+            match = re.match(r"\s*library\s*\(\s*\"?([^\s\")]+)", line)
+            if match:
+                return match.group(1)
+    failures.append(f"{path} names no library")
+    return None
 
+
+def compare_mode(mode, args, run):
+    suffix = mode_suffix(mode)
     timing = args.handoff / "timing"
     failures = []
     notes = set()
     group_rows, port_rows, clock_rows = [], [], []
     for corner in args.corners:
-        view = args.handoff / f"{args.top}_{corner}.lib"
+        name = f"{args.top}{suffix}_{corner}"
+        view = args.handoff / f"{name}.lib"
         if not view.is_file():
             failures.append(f"{view} is missing")
-        groups, ports = compare_corner(corner, timing, args.limit_ps, failures, notes)
+        else:
+            library = read_library_name(view, failures)
+            if library and library != name:
+                failures.append(f"{view} holds library {library}, not {name}")
+        groups, ports = compare_corner(mode, corner, timing, args.limit_ps, failures, notes)
         group_rows += groups
         port_rows += ports
-        clock_rows += read_clocks(corner, timing, failures)
+        clock_rows += read_clocks(mode, corner, timing, failures)
 
-    run = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
-    run = run or "of a source outside git"
     group_header = ["corner", "group", "clock", "figure", "view_ns", "flat_ns", "difference_ps",
                     "worst_port", "port_difference_ps", "status"]
     port_header = ["corner", "port", "group", "clock", "figure", "view_ns", "flat_ns", "difference_ps", "status"]
     clock_header = ["corner", "clock", "registers", "min_ns", "mean_ns", "max_ns"]
     timing.mkdir(parents=True, exist_ok=True)
-    with (timing / "views.csv").open("w", newline="") as file:
+    with (timing / f"views{suffix}.csv").open("w", newline="") as file:
         csv.writer(file).writerows([group_header] + group_rows)
-    with (timing / "ports.csv").open("w", newline="") as file:
+    with (timing / f"ports{suffix}.csv").open("w", newline="") as file:
         csv.writer(file).writerows([port_header] + port_rows)
-    with (timing / "clocks.csv").open("w", newline="") as file:
+    with (timing / f"clocks{suffix}.csv").open("w", newline="") as file:
         csv.writer(file).writerows([clock_header] + clock_rows)
 
+    title = "timing views" if mode == "func" else f"timing views of the {mode} mode"
     report = [
-        f"timing views against flat timing, run {run}, {args.handoff}",
+        f"{title} against flat timing, run {run}, {args.handoff}",
         f"limit {args.limit_ps:g} ps on every port",
         "times in ns from the clock edge at the clock port, without uncertainty",
         "",
@@ -241,9 +257,31 @@ def main():
     if failures:
         report += ["", f"{len(failures)} failures"] + failures
     text = "\n".join(report) + "\n"
-    (timing / "views.rpt").write_text(text)
+    (timing / f"views{suffix}.rpt").write_text(text)
     print(text, end="")
-    return 1 if failures else 0
+    return len(failures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--handoff", type=Path, required=True, help="hand-off folder, with the views and timing/")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", default=["func"], help="modes whose views are compared")
+    parser.add_argument("--limit-ps", type=float, required=True, help="largest difference that needs no explanation")
+    args = parser.parse_args()
+
+    run = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
+    run = run or "of a source outside git"
+    failed = []
+    for index, mode in enumerate(dict.fromkeys(args.modes)):
+        if index:
+            print()
+        if compare_mode(mode, args, run):
+            failed.append(mode)
+    if failed:
+        print(f"\nviews of {' and '.join(failed)} fail")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
