@@ -15,6 +15,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := tb/$(TOP)_tb.sv
+CHECK_RTL_FILES ?= $(RTL_FILES)
 
 include tools/sim.mk
 
@@ -58,6 +59,9 @@ endef
 # shift clock of the shift mode's constraints
 SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/shift.sdc)
 
+# more plusargs for the scan bench's shift runs, such as +memories_off
+SCAN_OPTIONS ?=
+
 # scan shift through every chain
 scan-check: $(CELL_MODELS)
 	$(call need,$(FINAL_NETLIST) $(SCAN_RECORD))
@@ -65,7 +69,7 @@ scan-check: $(CELL_MODELS)
 	$(call file_list,$(CHECKS_DIR)/scan/files.f,$(FINAL_NETLIST) tests/scan/scan_tb.sv)
 	$(call chain_lengths,$(CHECKS_DIR)/scan/lengths)
 	$(call simulate,$(CHECKS_DIR)/scan/files.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,$(SIM_NETLIST_OPTIONS) \
-	  +period_ns=$(SHIFT_PERIOD_NS) $$(cat $(CHECKS_DIR)/scan/lengths))
+	  +period_ns=$(SHIFT_PERIOD_NS) $$(cat $(CHECKS_DIR)/scan/lengths) $(SCAN_OPTIONS))
 	grep -E ': chain|SCAN' $(CHECKS_DIR)/scan/scan.log
 	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan.log && ! grep -q 'FAIL\|ERROR' $(CHECKS_DIR)/scan/scan.log
 
@@ -74,7 +78,7 @@ RESET_RUN := +test=smoke
 
 reset-check: $(CELL_MODELS)
 	$(call need,$(FINAL_NETLIST) tests/cases/smoke.stim)
-	$(call file_list,$(CHECKS_DIR)/reset/rtl.f,$(RTL_FILES) $(BENCH_FILES) tests/reset/reset_tb.sv)
+	$(call file_list,$(CHECKS_DIR)/reset/rtl.f,$(CHECK_RTL_FILES) $(BENCH_FILES) tests/reset/reset_tb.sv)
 	$(call file_list,$(CHECKS_DIR)/reset/netlist.f,$(FINAL_NETLIST) $(BENCH_FILES) tests/reset/reset_tb.sv)
 	$(call simulate,$(CHECKS_DIR)/reset/rtl.f,reset_tb,$(CHECKS_DIR)/reset/rtl.log,$(SIM_RTL_OPTIONS) $(RESET_RUN))
 	$(call simulate,$(CHECKS_DIR)/reset/netlist.f,reset_tb,$(CHECKS_DIR)/reset/netlist.log,$(SIM_NETLIST_OPTIONS) $(RESET_RUN))
@@ -144,7 +148,8 @@ $(SHIFT_DIR)/shift.saif: $(CELL_MODELS) FORCE
 	$(call file_list,$(SHIFT_DIR)/files.f,$(FINAL_NETLIST) tests/scan/scan_tb.sv)
 	$(call chain_lengths,$(SHIFT_DIR)/lengths)
 	longest=$$(sed 's/.*=//' $(SHIFT_DIR)/lengths | sort -n | tail -1); \
-	printf '%s\n' +period_ns=$(SHIFT_PERIOD_NS) +window_shifts=$$longest $$(cat $(SHIFT_DIR)/lengths) > $(SHIFT_DIR)/plusargs; \
+	printf '%s\n' +period_ns=$(SHIFT_PERIOD_NS) +window_shifts=$$longest $$(cat $(SHIFT_DIR)/lengths) $(SCAN_OPTIONS) \
+	  > $(SHIFT_DIR)/plusargs; \
 	start=$$(python3 -c "print(round($$longest * $(SHIFT_PERIOD_NS) * 1000))"); \
 	$(call simulate,$(SHIFT_DIR)/files.f,scan_tb,$(SHIFT_DIR)/shift.log,$(SIM_NETLIST_OPTIONS) $$(cat $(SHIFT_DIR)/plusargs) \
 	  $(call sim_activity,$(SHIFT_DIR)/shift.nets.saif,scan_tb.dut,$$start))

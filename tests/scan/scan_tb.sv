@@ -44,6 +44,44 @@ module scan_tb;
   logic sent [CHAINS][];
   logic seen [CHAINS][];
 
+  // memory enables in shift, checked with +memories_off
+  localparam int MEMORIES = 6;
+  localparam string MEMORY_NAMES [MEMORIES] = '{"u_mem_base.u_macro", "u_mem_hmean0.u_macro",
+      "u_mem_hmean1.u_macro", "u_mem_hvar0.u_macro", "u_mem_hvar1.u_macro", "u_mem_peak.u_macro"};
+
+  bit memories_off;
+  int memory_shifts [MEMORIES];
+  int memory_enabled [MEMORIES];
+  int memory_unknown [MEMORIES];
+  wire memory_clock [MEMORIES];
+  wire memory_enable [MEMORIES];
+
+  // the final netlist is flat, where each macro's instance name is one escaped identifier
+  assign memory_clock[0] = dut.\u_mem_base.u_macro .A_CLK;
+  assign memory_enable[0] = dut.\u_mem_base.u_macro .A_MEN;
+  assign memory_clock[1] = dut.\u_mem_hmean0.u_macro .A_CLK;
+  assign memory_enable[1] = dut.\u_mem_hmean0.u_macro .A_MEN;
+  assign memory_clock[2] = dut.\u_mem_hmean1.u_macro .A_CLK;
+  assign memory_enable[2] = dut.\u_mem_hmean1.u_macro .A_MEN;
+  assign memory_clock[3] = dut.\u_mem_hvar0.u_macro .A_CLK;
+  assign memory_enable[3] = dut.\u_mem_hvar0.u_macro .A_MEN;
+  assign memory_clock[4] = dut.\u_mem_hvar1.u_macro .A_CLK;
+  assign memory_enable[4] = dut.\u_mem_hvar1.u_macro .A_MEN;
+  assign memory_clock[5] = dut.\u_mem_peak.u_macro .A_CLK;
+  assign memory_enable[5] = dut.\u_mem_peak.u_macro .A_MEN;
+
+  // an unknown enable may access the memory, so it fails as well
+  for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
+    always @(posedge memory_clock[memory])
+      if (scan_en === 1'b1) begin
+        memory_shifts[memory]++;
+        if (memory_enable[memory] === 1'b1)
+          memory_enabled[memory]++;
+        else if (memory_enable[memory] !== 1'b0)
+          memory_unknown[memory]++;
+      end
+  end
+
   function automatic logic pattern_bit(input int pass, input int chain, input int index);
     logic [31:0] value;
     value = 32'(index) * 32'h9E37_79B1 + 32'(chain + 1) * 32'h85EB_CA77 + 32'(pass) * 32'hC2B2_AE3D;
@@ -117,6 +155,35 @@ module scan_tb;
     end
   endtask
 
+  function automatic int check_memories(input string mode);
+    int failed = 0;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      $display("%s MEMORY %s: %0d shift cycles, enabled in %0d, unknown in %0d", mode, MEMORY_NAMES[memory],
+               memory_shifts[memory], memory_enabled[memory], memory_unknown[memory]);
+      if (memory_shifts[memory] == 0) begin
+        failed++;
+        $error("%s: no rising edge of A_CLK seen while shifting", MEMORY_NAMES[memory]);
+      end else if (memory_enabled[memory] != 0 || memory_unknown[memory] != 0) begin
+        failed++;
+        $error("%s: A_MEN is not low at %0d of %0d shift cycles", MEMORY_NAMES[memory],
+               memory_enabled[memory] + memory_unknown[memory], memory_shifts[memory]);
+      end
+    end
+    return failed;
+  endfunction
+
+  task automatic conclude(input string mode, input string passed);
+    int memory_failures;
+    memory_failures = memories_off ? check_memories(mode) : 0;
+    if (failures == 0 && memory_failures == 0)
+      $display("%s PASS: %s", mode, passed);
+    else if (memory_failures == 0)
+      $display("%s FAIL: %0d chain checks failed", mode, failures);
+    else
+      $display("%s FAIL: %0d chain checks and %0d memory checks failed", mode, failures, memory_failures);
+    $finish;
+  endtask
+
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
@@ -128,6 +195,7 @@ module scan_tb;
     end
     cycles = 2 * longest + SEEN_BITS;
     void'($value$plusargs("period_ns=%f", period_ns));
+    memories_off = $test$plusargs("memories_off");
 
     // activity window: both clocks, ending the given number of shifts after the longest chain is full
     if ($value$plusargs("window_shifts=%d", window_shifts)) begin
@@ -135,11 +203,7 @@ module scan_tb;
       $display("SHIFT WINDOW %0.0f ns to %0.0f ns, %0d shifts at %0.1f ns", longest * period_ns, cycles * period_ns,
                window_shifts, period_ns);
       shift(0, 1'b1, 1'b1, "both clocks");
-      if (failures == 0)
-        $display("SHIFT PASS: %0d chains shifted over the window", CHAINS);
-      else
-        $display("SHIFT FAIL: %0d chain checks failed", failures);
-      $finish;
+      conclude("SHIFT", $sformatf("%0d chains shifted over the window", CHAINS));
     end
 
     // both clocks together, then each alone, where a chain that needs the other clock stops
@@ -147,11 +211,7 @@ module scan_tb;
     shift(1, 1'b1, 1'b0, "clk alone");
     shift(2, 1'b0, 1'b1, "reg_clk alone");
 
-    if (failures == 0)
-      $display("SCAN PASS: %0d chains flushed at %0.0f ns", CHAINS, period_ns);
-    else
-      $display("SCAN FAIL: %0d chain checks failed", failures);
-    $finish;
+    conclude("SCAN", $sformatf("%0d chains flushed at %0.0f ns", CHAINS, period_ns));
   end
 
 endmodule
