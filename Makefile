@@ -172,6 +172,7 @@ picture: $(BUILD)/dplace/$(TOP).def
 
 -include scripts/checks.mk
 -include scripts/antenna.mk
+include eco/eco1.mk
 
 # the whole level, ECO included, then the sign-off, the views with the power reports, and the other own checks
 signoff: $(BUILD)/eco/$(TOP).gds
@@ -187,6 +188,8 @@ release: $(BUILD)/eco/$(TOP).gds
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) eco1-rtl
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
