@@ -325,6 +325,30 @@ coverage and mutant run of the change that adds ``test=settings``.
        the unit gate itself, and the matched-filter section gives one
        product register and accumulator per template
      - not applicable (documentation)
+   * - R3-13
+     - the touchdown sequencer reads ``td_n`` after T+39 and the rest of
+       ``TD_RULE`` and ``TD_CODES`` after T+40, one edge before the model,
+       acts on a ``TD_CMD`` write at X one edge after the model, takes
+       ``td_start`` for a restart at C+1 as it stood after C, and evaluates
+       the tick at T for a search started up to T+38, which the model left
+       to the next tick. With a start at T+36 and a step of 8 written at
+       T+39 of the next revolution, the model's first heater step is to 102
+       where the RTL steps to 108
+     - medium
+     - the specification's "Touchdown search" and "Settings in flight" and
+       the interface manual's "Touchdown search" give each edge, and the
+       model reads each one there. Each has a model fault that moves it back
+       to the old edge, which the case must tell apart. To stay within
+       400,000 cycles, ``test=clears`` unloads the heads for 300 cycles
+       instead of 1,500, with its track change still between wedges, and
+       runs its search on noise for 30 wedges instead of 40, since the
+       search stops at its limit in the 25th
+     - ``test=settings`` (``TD_RULE`` at T+39 to T+42 around a step and at
+       T+38 to T+41 around the count of a contact wedge, the limit at T+39
+       to T+42, the back-off at T+40 and T+41, aborts at T+39 to T+42,
+       starts at T+37 to T+40, ``td_start`` from one edge before to two
+       edges after a track change; 12,505 cycles), 399,544 cycles in all
+       (run record "Touchdown setting edges")
 
 Findings on the signed-off layout
 ---------------------------------
@@ -363,7 +387,7 @@ The layout matters have their record in ``runs/closure-bae22f2.rst``.
    * - R-3
      - the architecture changes after the first review had no review row
      - medium
-     - fixed: the findings R3-1 to R3-12 above
+     - fixed: the findings R3-1 to R3-13 above
      - ``test=settings`` and the runs named there
    * - R-4
      - the die's router could not protect a long wire into an input pin,

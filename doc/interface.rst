@@ -433,6 +433,61 @@ they write the value that the register already holds:
   raises ``hdemod_en``;
 - both groups: ``WEDGES``.
 
+Touchdown search
+~~~~~~~~~~~~~~~~
+
+The edges below count from the edge X at which a write's register loads,
+from the capture edge T of the wedge strobe that ends a wedge, and from the
+edge C of a harmonic clear (the capture edge of a track change, or the edge
+of a clearing write) or of a ``CONTROL`` write that clears ``hdemod_en``,
+after which a search in wait or dwell restarts at C+1. A setting read after
+edge E takes a write at X when X <= E. Every tick at T is evaluated at T+41
+when the search stands in dwell after T+40, and the first evaluation in
+dwell only starts counting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - setting
+     - read by
+     - after edge
+   * - ``td_n``
+     - count of the wedge that ends at T, at T+40
+     - T+39
+   * - ``td_m``, ``td_consec``, ``td_dwell``, ``td_step``, ``td_limit``,
+       ``td_backoff``
+     - evaluation at T+41
+     - T+40
+   * - ``td_start``, ``hdemod_en``
+     - start command written at X
+     - X
+   * - ``td_start``
+     - restart at C+1
+     - C
+
+A ``TD_CMD`` write at X is acted on at X+1, before ``reg_ack`` rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - effect
+     - edge
+   * - state, ``TD_STATUS``
+     - X+1
+   * - touchdown record of an abort
+     - arises at X+1
+   * - ``heater_code``
+     - X+2
+   * - dwell after a start, with the harmonic group armed
+     - X+2
+
+A start written up to T+38 is therefore evaluated at T+41 of the tick at T,
+and one written from T+39 on waits for the next tick. An abort written up to
+T+40 comes ahead of the evaluation at T+41, and one written at T+41 or later
+follows it.
+
 Memory window
 ~~~~~~~~~~~~~
 

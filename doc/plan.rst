@@ -409,8 +409,9 @@ Touchdown search
 
 A revolution is the set of wedges begun between two ticks. It is hot when
 at least ``td_m`` of its wedges with an index below ``td_n`` are contact
-wedges. In dwell, the first tick only starts counting. At T+41 of each
-later tick, the revolution that the tick closed is evaluated:
+wedges. Each tick at T is evaluated at T+41 when the search stands in dwell
+after T+40. The first evaluation in dwell only starts counting, and each
+later one evaluates the revolution that the tick closed:
 
 1. A hot revolution adds one to the consecutive count, and a cool one sets
    it to zero.
@@ -424,18 +425,26 @@ later tick, the revolution that the tick closed is evaluated:
    stops.
 
 Contact must be seen at one code, so ``td_consec`` must not exceed
-``td_dwell``. Wait moves to dwell at the first edge at which the harmonic
-group is armed with ``hdemod_en`` set, and the evaluation of the tick that
-armed the group is the first one in dwell.
+``td_dwell``. Wait moves to dwell one edge after the harmonic group stands
+armed with ``hdemod_en`` set. The tick at T that arms the group raises its
+revolution count at T+1, so the search enters dwell at T+2 and that tick's
+evaluation is the first one in dwell.
+
+A ``TD_CMD`` write at X is acted on at X+1. A start loads ``td_start`` and
+enters wait at X+1, and with the group already armed it enters dwell at
+X+2. A start written up to T+38 is therefore evaluated at T+41 of the tick
+at T, and one written from T+39 on waits for the next tick. An abort in
+wait, dwell or done sets the code to 0, gives event 3 and stops at X+1,
+ahead of an evaluation at the same edge, so an abort written up to T+40
+comes before the evaluation at T+41 and one written later follows it. The
+edges at which the search reads its settings are in "Settings in flight".
 
 The search never steps without armed thresholds. A clear of the harmonic
 group, or ``hdemod_en`` falling, during wait or dwell sets the heater code
 back to ``td_start`` and returns to wait, with event 4, so the histories
 relearn at the safe starting code. A clear captured at edge X changes the
-state at X+1. An abort command in wait, dwell or done
-sets the code to 0, gives event 3 and stops. ``heater_code`` takes a new
-code one edge after the state change, and records of this unit arise at
-the edge of the change.
+state at X+1. ``heater_code`` takes a new code one edge after the state
+change, and records of this unit arise at the edge of the change.
 
 Event unit
 ----------
@@ -443,8 +452,8 @@ Event unit
 ``pt_event`` formats records and serves the event port, with the queue
 sizes, priorities and loss rules of the interface manual. Records arise at
 the edges given above: anomaly at T+1, excursion at C+4, asperity at C+16,
-contact at T+40 and touchdown at T+41 or at the edge of a command. At each
-edge, the output register, when empty or sending, takes the head of the
+contact at T+40 and touchdown at T+41 or one edge after a command loads. At
+each edge, the output register, when empty or sending, takes the head of the
 asperity queue, else an asperity record arising for the bypass, else the
 head of the general FIFO. Each general source holds one record after the
 edge at which it arises, and at each edge the highest-priority held record
@@ -542,6 +551,31 @@ For the wedge o that began at strobe T_o and ends at strobe T:
    * - ``contact_rec_en``
      - contact record
      - T+39
+   * - ``td_n``
+     - count of o toward a hot revolution, at T+40
+     - T+39
+   * - ``td_m``, ``td_consec``, ``td_dwell``, ``td_step``, ``td_limit``,
+       ``td_backoff``
+     - evaluation of the tick at T, at T+41
+     - T+40
+
+The touchdown sequencer acts at the edge after a command or a clear. For a
+``TD_CMD`` write at X, and for a harmonic clear captured at C or a fall of
+``hdemod_en`` at C:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - setting
+     - read by
+     - after edge
+   * - ``td_start``, ``hdemod_en``
+     - start, at X+1
+     - X
+   * - ``td_start``
+     - restart, at C+1
+     - C
 
 The MAC step of tap k runs only while the template's bit is set. A template
 whose bit changes between C+4 and C+11 skips the steps at which the bit is

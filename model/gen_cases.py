@@ -61,6 +61,7 @@ class FaultyTad(PregelTad):
     def __init__(self, faults=(), **params):
         super().__init__(faults=faults, **params)
         self.before = {}
+        self.searching_ticks = set()
 
     def word_valid(self, word):
         if word is None or word.fields is None:
@@ -163,13 +164,28 @@ class FaultyTad(PregelTad):
         if "harmonic_clears_reader" in self.faults and group == HARMONIC:
             super()._clear(READER, edge)
 
-    def _search_tick(self, edge):
+    def _search_tick(self, strobe, edge):
         if "search_while_disarmed" in self.faults and self.td_state == WAIT:
             code = self.heater + self.field(TD_RULE, 0, 6)
             if code <= self.field(TD_CODES, 10, 10):
                 self.heater = code
             return
-        super()._search_tick(edge)
+        if "searching_at_tick" in self.faults and strobe not in self.searching_ticks:
+            return
+        super()._search_tick(strobe, edge)
+
+    def _strobe(self, edge, index):
+        if self.td_state in (WAIT, DWELL):
+            self.searching_ticks.add(edge)
+        super()._strobe(edge, index)
+
+    def _command_edge(self, edge):
+        moved = self._fault_stage("command_edge", TD_CMD)
+        return super()._command_edge(edge) if moved is None else edge + moved
+
+    def _sequencer_setting(self, addr, edge, stage=-1):
+        moved = self._fault_stage("sequencer_setting_edge", addr)
+        return super()._sequencer_setting(addr, edge, stage if moved is None else moved)
 
     def _window_start(self, window, edge):
         if "mixed_write" in self.faults:
@@ -320,7 +336,8 @@ class Case:
         for faults, text, span in self.mutants:
             other = replay(self.stims, {"faults": faults})
             if span is not None:
-                inside = lambda result: [r["value"] for r in result["records"] if span[0] <= r["arise"] < span[1]]
+                inside = lambda result: ([r["value"] for r in result["records"] if span[0] <= r["arise"] < span[1]],
+                                         [h["value"] for h in result["heater"] if span[0] <= h["edge"] < span[1]])
                 if inside(other) == inside(reference):
                     failed.append(text)
             elif [r["value"] for r in other["records"]] == [r["value"] for r in reference["records"]] \
@@ -987,9 +1004,9 @@ def clears():
 
     # unload, track change, reload
     unload = cycle
-    case.track_change(unload + 700, 2)
-    streams.at(unload + 700, lambda st: setattr(st, "track", 1 - st.track))
-    cycle = unload + 1500
+    case.track_change(unload + 150, 2)
+    streams.at(unload + 150, lambda st: setattr(st, "track", 1 - st.track))
+    cycle = unload + 300
     for k in range(8):
         cycle = streams.wedge(cycle, length, k % 2)
     part_one = (changes[0], cycle)
@@ -1080,7 +1097,7 @@ def clears():
     case.track_change(change, 1)
     case.write(change + 10, TD_CMD, 1)
     cycle = change + 80
-    for k in range(40):
+    for k in range(30):
         cycle = streams.wedge(cycle, length, k % 4, hook=noisy)
     part_three = (change, cycle)
 
@@ -2034,6 +2051,71 @@ def settings():
     contact_block(40, CONTROL, 0x27, rise, exact=True)
     learn(1, 64, low)
     harmonic_span = (falls[0]["strobe"] - 128, cycle + 41)
+
+    # touchdown search, one wedge a revolution, with writes at the edges around the evaluation at T+41
+    def revolution(offset=None, write=None, hook=low, exact=True, clear=None):
+        nonlocal cycle
+        begin = cycle
+        strobe = begin + 64
+        if write is not None:
+            strobe = next((t for t in range(begin + 64, begin + 80) if case.write_at(t + offset) is not None), None)
+            if strobe is None:
+                raise CaseError("settings: no write edge at T+%d" % offset)
+        streams.wedge(begin, strobe - begin, 0, hook=hook)
+        edge = None
+        if write is not None:
+            addr, data = write
+            data = data(strobe) if callable(data) else data
+            _, edge = case.timed_write(strobe + offset, strobe + offset, addr, data, exact)
+        if clear is not None:
+            clear = edge - clear
+            case.track_change(clear, 1)
+        cycle = strobe
+        return {"strobe": strobe, "offset": offset, "edge": edge, "clear": clear}
+
+    def group_span(group):
+        return (group[0]["strobe"], group[-1]["strobe"] + 64)
+
+    def tight(strobe):
+        # a limit just below the step of the evaluation at T+41
+        return td_codes(100, case.preview(strobe + 41).heater + 3, 20)
+
+    stepping = td_rule(4, 1, 1, 1, 0)
+    revolution(36, (TD_CODES, td_codes(100, 1000, 20)), exact=False)
+    revolution(36, (TD_RULE, stepping), exact=False)
+    revolution(36, (TD_CMD, 1), exact=False)
+
+    # step size and limit, read after T+40
+    sizes = [revolution(offset, (TD_RULE, td_rule(size, 1, 1, 1, 0)))
+             for offset, size in ((39, 8), (40, 2), (41, 8), (42, 4))]
+    wide = td_codes(100, 1000, 20)
+    limits = [revolution(offset, (TD_CODES, data))
+              for offset, data in ((41, tight), (40, wide), (42, tight), (39, wide))]
+
+    # abort and start, acted on one edge after the write
+    commands = [revolution(40, (TD_CMD, 2)), revolution(37, (TD_CMD, 1)), revolution(42, (TD_CMD, 2)),
+                revolution(38, (TD_CMD, 1)), revolution(41, (TD_CMD, 2)), revolution(39, (TD_CMD, 1)), revolution(),
+                revolution(39, (TD_CMD, 2)), revolution(40, (TD_CMD, 1)), revolution()]
+
+    # back-off, with every revolution hot
+    revolution(36, (TD_RULE, td_rule(4, 1, 1, 0, 0)), exact=False)
+    revolution(36, (TD_CMD, 1), exact=False)
+    backoffs = [revolution(40, (TD_CODES, td_codes(100, 1000, 30)))]
+    revolution(36, (TD_CMD, 1), exact=False)
+    backoffs.append(revolution(41, (TD_CODES, td_codes(100, 1000, 10))))
+
+    # td_n for the count of a contact wedge, read after T+39
+    revolution(36, (TD_RULE, stepping), exact=False)
+    revolution(36, (TD_CMD, 1), exact=False)
+    counts = [revolution(offset, (TD_RULE, td_rule(4, 1, 1, 1, n)), hook=high)
+              for offset, n in ((41, 1), (39, 0), (40, 1), (38, 0), (39, 1))]
+
+    # td_start for a restart by a track change at X, read after X
+    revolution(36, (TD_CMD, 1), exact=False)
+    restarts = [revolution(24, (TD_CODES, td_codes(start, 1000, 30)), clear=clear)
+                for clear, start in ((-1, 200), (0, 300), (1, 200), (2, 300))]
+    revolution()
+    revolution()
     cycle += 100
 
     def records_at(ref, edge, kind):
@@ -2072,6 +2154,64 @@ def settings():
     case.claim("contact_rec_en taken after T+39",
                lambda ref, m: not contacts(ref, blocks[-2]) and contacts(ref, blocks[-1]))
 
+    def heater_in(ref, low, high):
+        return [h["value"] for h in ref["heater"] if low <= h["edge"] < high]
+
+    def steps_of(ref, group):
+        # the change of the heater code at T+42, or None where it holds
+        result = []
+        for info in group:
+            before = heater_in(ref, 0, info["strobe"] + 42)
+            after = heater_in(ref, info["strobe"] + 42, info["strobe"] + 43)
+            result.append(after[0] - before[-1] if after else None)
+        return result
+
+    def touchdowns(ref, span, event):
+        return [r for r in ref["records"] if touchdown_event(r) == event and span[0] <= r["arise"] < span[1]]
+
+    def offsets_of(group):
+        return [info["edge"] - info["strobe"] for info in group]
+
+    aborts = [commands[k] for k in (0, 2, 4, 7)]
+    starts = [commands[k] for k in (1, 3, 5, 8)]
+
+    def aborted(ref, m):
+        for info in aborts:
+            values = heater_in(ref, info["strobe"] + 41, info["strobe"] + 46)
+            records = touchdowns(ref, (info["strobe"], info["strobe"] + 64), 3)
+            if values[-1:] != [0] or len(values) != (2 if info["offset"] >= 41 else 1) \
+                    or [r["arise"] for r in records] != [info["edge"] + 1]:
+                return False
+        return True
+
+    def started(ref, m):
+        # a start at T+37 or T+38 joins that tick's evaluation, so the next one steps
+        after = [commands[commands.index(info) + 1] for info in starts]
+        return [bool(heater_in(ref, info["strobe"] + 42, info["strobe"] + 43)) for info in after] \
+            == [True, True, False, False]
+
+    case.claim("TD_RULE written at T+39 to T+42 around a step",
+               lambda ref, m: offsets_of(sizes) == [39, 40, 41, 42] and steps_of(ref, sizes) == [8, 2, 2, 8])
+    case.claim("TD_CODES limit written at T+39 to T+42, taken up to T+40",
+               lambda ref, m: sorted(offsets_of(limits)) == [39, 40, 41, 42] and steps_of(ref, limits) == [4] * 4
+               and not touchdowns(ref, group_span(limits), 2))
+    case.claim("abort written at T+39 to T+42, acted on one edge later, before the evaluation up to T+40",
+               lambda ref, m: sorted(offsets_of(aborts)) == [39, 40, 41, 42] and aborted(ref, m))
+    case.claim("start written at T+37 to T+40, in that tick's evaluation up to T+38",
+               lambda ref, m: offsets_of(starts) == [37, 38, 39, 40] and started(ref, m))
+    case.claim("back-off written at T+40 taken and at T+41 not",
+               lambda ref, m: offsets_of(backoffs) == [40, 41]
+               and [(r["value"] >> 10 & 0x3FF) - (r["value"] & 0x3FF) for r in touchdowns(ref, group_span(backoffs), 1)]
+               == [30, 30])
+    case.claim("td_n written at T+38 to T+41 around the count of a contact wedge, counted up to T+39",
+               lambda ref, m: sorted(offsets_of(counts)) == [38, 39, 39, 40, 41]
+               and all(records_at(ref, info["strobe"] + 40, CONTACT) for info in counts)
+               and [r["arise"] for r in touchdowns(ref, group_span(counts), 1)] == [counts[-1]["strobe"] + 41])
+    case.claim("td_start written one edge before a track change, at it and one and two edges after",
+               lambda ref, m: [info["edge"] - info["clear"] for info in restarts] == [-1, 0, 1, 2]
+               and [(r["arise"], r["value"] & 0x3FF) for r in touchdowns(ref, group_span(restarts), 4)]
+               == [(info["clear"] + 1, start) for info, start in zip(restarts, (200, 300, 300, 200))])
+
     for name, register, moved in (("enable", TEMPLATE_EN, 0), ("disable", TEMPLATE_EN, 0), ("coef", COEF, 0),
                                   ("coef", COEF, 3), ("coef", COEF, 10), ("shift", MF_SHIFT, 0),
                                   ("raise", ASP_CFG, 0), ("lower", ASP_CFG, 0), ("record_off", CONTROL, 0),
@@ -2089,6 +2229,20 @@ def settings():
     case.mutant([("wedge_setting_edge", CONTROL, 40)], "hdemod_en and contact_rec_en taken after T+40 would be seen",
                 span=harmonic_span)
     case.mutant(["open_wedge_demod"], "a fall of hdemod_en at T+1 that leaves the ended wedge whole would be seen")
+
+    case.mutant([("wedge_setting_edge", TD_RULE, 41)], "a step size taken after T+41 would be seen",
+                span=group_span(sizes))
+    case.mutant([("wedge_setting_edge", TD_CODES, 41)], "a limit taken after T+41 would be seen",
+                span=group_span(limits))
+    case.mutant([("wedge_setting_edge", TD_CODES, 41)], "a back-off taken after T+41 would be seen",
+                span=group_span(backoffs))
+    case.mutant([("wedge_setting_edge", TD_RULE, 40)], "td_n taken after T+40 would be seen", span=group_span(counts))
+    case.mutant([("command_edge", TD_CMD, 0)], "a TD_CMD write acted on at its own edge would be seen",
+                span=group_span(commands))
+    case.mutant(["searching_at_tick"], "a start from T+1 to T+38 left out of that tick's evaluation would be seen",
+                span=group_span(commands))
+    case.mutant([("sequencer_setting_edge", TD_CODES, 0)], "td_start taken after the restart's edge would be seen",
+                span=group_span(restarts))
     return case.finish(cycle)
 
 

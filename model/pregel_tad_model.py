@@ -315,6 +315,7 @@ class PregelTad:
         self.last_rdr = None
 
         self.td_state = IDLE
+        self.wait_edge = -1
         self.heater = 0
         self.contact_code = 0
         self.consecutive = 0
@@ -531,7 +532,8 @@ class PregelTad:
             self.errors_ecs = self.errors_rdr = self.errors_wedge = 0
             return
         if addr == TD_CMD:
-            self._command(data, edge)
+            # ahead of a restart at the same edge, which then finds the state that the command left
+            self.early.setdefault(self._command_edge(edge), []).insert(0, partial(self._command, data))
             return
         if addr == MEM_CMD:
             if edge > self.mem_busy_until and data & 3:
@@ -649,10 +651,8 @@ class PregelTad:
         if tick:
             self.revolution = (self.revolution + 1) % 16
             self.revs = [min(15, r + 1) for r in self.revs]
-            if self.td_state == WAIT and self.armed(HARMONIC):
-                self._enter_dwell()
-            if self.td_state in (WAIT, DWELL):
-                self._later(self.late, edge + 41, self._search_tick)
+            self._later(self.late, edge + 2, self._arm)
+            self._later(self.late, edge + 41, partial(self._search_tick, edge))
 
         # a dropped wedge leaves its words in use for the start of the next one
         new = Wedge(index, edge, self.revolution, index >= count, self.epoch, old if old is not None else self.dropped)
@@ -820,7 +820,8 @@ class PregelTad:
             if (self._wedge_setting(CONTROL, strobe, 39) >> 4) & 1:
                 payload = (mask << 39) | int(energy[lowest])
                 self._arise(edge, self._record(CONTACT, wedge.index, wedge.revolution, payload))
-            if self.td_state == DWELL and self.counting and wedge.index < self.field(TD_RULE, 23, 9):
+            counted = wedge.index < self._wedge_setting(TD_RULE, strobe, 39) >> 23
+            if self.td_state == DWELL and self.counting and counted:
                 self.hot += 1
 
     # samples
@@ -1016,15 +1017,27 @@ class PregelTad:
                 self.td_state = STOPPED
                 self._touchdown_record(edge, 3, 0)
             return
-        if data & 1 and self.control(1) and self.td_state in (IDLE, DONE, STOPPED):
-            self.heater = self.field(TD_CODES, 0, 10)
-            self.td_state = WAIT
-            self.consecutive = self.dwell_count = self.hot = 0
-            self.counting = False
-            if self.armed(HARMONIC):
-                self._enter_dwell()
+        if data & 1 and (self._sequencer_setting(CONTROL, edge) >> 1) & 1 and self.td_state in (IDLE, DONE, STOPPED):
+            self.heater = self._sequencer_setting(TD_CODES, edge) & 0x3FF
+            self._wait(edge)
 
-    def _enter_dwell(self):
+    def _command_edge(self, edge):
+        # TD_CMD is registered at the write edge, and the sequencer acts on it one edge later
+        return edge + 1
+
+    def _sequencer_setting(self, addr, edge, stage=-1):
+        return self.setting(addr, edge + stage)
+
+    def _wait(self, edge):
+        self.td_state = WAIT
+        self.wait_edge = edge
+        self._later(self.late, edge + 1, self._arm)
+
+    def _arm(self, edge):
+        if self.td_state != WAIT or self.wait_edge >= edge or not self.armed(HARMONIC):
+            return
+        if not (self._sequencer_setting(CONTROL, edge) >> 1) & 1:
+            return
         self.td_state = DWELL
         self.counting = False
         self.consecutive = self.dwell_count = self.hot = 0
@@ -1037,37 +1050,38 @@ class PregelTad:
 
     def _clear_restart(self, edge):
         self.restarts.discard(edge)
-        if self.td_state in (WAIT, DWELL):
+        if self.td_state in (WAIT, DWELL) and self.wait_edge != edge:
             self._restart_search(edge)
 
     def _restart_search(self, edge):
-        self.heater = self.field(TD_CODES, 0, 10)
-        self.td_state = WAIT
-        self.consecutive = self.dwell_count = self.hot = 0
-        self.counting = False
+        self.heater = self._sequencer_setting(TD_CODES, edge) & 0x3FF
+        self._wait(edge)
         self._touchdown_record(edge, 4, 0)
 
-    def _search_tick(self, edge):
+    def _search_tick(self, strobe, edge):
+        # every tick evaluates at T+41 a search that stands in dwell after T+40, with the settings of that edge
         if self.td_state != DWELL:
             return
         if not self.counting:
             self.counting = True
             self.hot = 0
             return
-        hot = self.hot >= self.field(TD_RULE, 14, 9)
+        rule = self._wedge_setting(TD_RULE, strobe, 40)
+        codes = self._wedge_setting(TD_CODES, strobe, 40)
+        hot = self.hot >= (rule >> 14) & 0x1FF
         self.hot = 0
         self.consecutive = self.consecutive + 1 if hot else 0
-        if self.consecutive >= self.field(TD_RULE, 10, 4):
+        if self.consecutive >= (rule >> 10) & 15:
             self.contact_code = self.heater
-            self.heater = max(0, self.heater - self.field(TD_CODES, 20, 10))
+            self.heater = max(0, self.heater - ((codes >> 20) & 0x3FF))
             self.td_state = DONE
             self._touchdown_record(edge, 1, self.contact_code)
             return
         self.dwell_count += 1
-        if self.dwell_count >= self.field(TD_RULE, 6, 4):
-            code = self.heater + self.field(TD_RULE, 0, 6)
+        if self.dwell_count >= (rule >> 6) & 15:
+            code = self.heater + (rule & 0x3F)
             self.dwell_count = self.consecutive = 0
-            if code > self.field(TD_CODES, 10, 10):
+            if code > (codes >> 10) & 0x3FF:
                 self.heater = 0
                 self.td_state = STOPPED
                 self._touchdown_record(edge, 2, 0)

@@ -123,5 +123,28 @@ class Datapath(unittest.TestCase):
             self.assertEqual(wedge.contact_mask, mask)
 
 
+class Touchdown(unittest.TestCase):
+    def test_command_one_edge_after_the_write(self):
+        model = pm.PregelTad()
+        model.regs[pm.CONTROL] = 0x3
+        model._write(pm.TD_CMD, 1, 100)
+        model._write(pm.TD_CMD, 2, 110)
+        model.run(120)
+        self.assertEqual([(h["edge"], h["value"]) for h in model.heater_changes], [(102, 256), (112, 0)])
+        self.assertEqual(model.arise_log, [111])
+
+    def test_evaluation_settings(self):
+        # the evaluation at T+41 takes TD_RULE as it stood after T+40
+        def rule(step):
+            return step | (1 << 6) | (1 << 10) | (1 << 14)
+        for written, code in ((40, 108), (41, 104)):
+            model = pm.PregelTad()
+            model.td_state, model.counting, model.heater = pm.DWELL, True, 100
+            model.regs[pm.TD_RULE] = rule(8)
+            model.history[pm.TD_RULE] = [(written, rule(4))]
+            model._search_tick(0, 41)
+            self.assertEqual(model.heater, code)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -99,11 +99,12 @@ Known limitations:
 - The first samples of a wedge (at most two a stream) use the previous
   wedge's words, and a setting written while a sample is in flight is read
   at the stage that the specification gives, not at the capture edge.
-- Two touchdown settings (`TD_RULE`, `TD_CODES`) are read one edge earlier
-  around the end of a wedge, and a `TD_CMD` write takes effect one edge
-  later, than the model assumes; no case depends on it, but the
-  specification does not state those edges.
-- The cases use 399,403 of their 400,000-cycle budget.
+- The touchdown search reads `td_n` after T+39 and the rest of `TD_RULE`
+  and `TD_CODES` after T+40, so a `TD_RULE` write at T+40 counts a wedge
+  with the old `td_n` and evaluates it with the new rule, and a `TD_CMD`
+  write is acted on one edge after the register loads, with the heater
+  code one edge later still (the specification's "Settings in flight").
+- The cases use 399,544 of their 400,000-cycle budget.
 
 Not run: the kit's density rules, an IR drop fed from the die's bumps,
 power at the slow and fast corners, and timing views of the shift mode.
