@@ -6,7 +6,7 @@ requirements and the plan, and again after the changes below. Each row
 gives a failing case that was worked through the plan, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it. Runs are named by their plusarg (``test=NAME``) and live in
-``tests/cases/``. Every run named here passes at commit 487d783. Each
+``tests/cases/``. Every run named here passes at commit cb2c602. Each
 directed case in a run also has a fault of the reference model that the
 case must tell apart, which the case generator checks.
 
@@ -404,3 +404,43 @@ The layout matters have their record in ``runs/closure-bae22f2.rst``.
      - fixed: the obstructions on those layers are cut back around the
        corner, and the layout check reads the hand-off LEF
      - ``make own-checks`` (layout check, hand-off LEF)
+
+Findings after release 1.0
+--------------------------
+
+These findings come from release 1.0's shift power report, its views and
+its list of limitations, and are fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - in scan shift every memory's enable comes from scan flops, so each
+       memory is enabled on about half of the shift cycles (``u_mem_base``
+       on 1,514 of 3,992, and unknown on 916 more), takes random writes
+       and draws 4.9 mW
+     - medium
+     - fixed by the ECO eco1: each wrapper holds ``A_MEN`` low while
+       ``scan_en`` is high, one gate a memory on release 1.0's routed
+       database; functional mode unchanged
+     - scan check with ``+memories_off`` (0 enabled cycles; fails on the
+       release 1.0 netlist), sign-off of ``pregel_tad-eco1``
+   * - E-2
+     - the hand-off had no timing view of the shift mode, in which the die
+       is also timed
+     - low
+     - fixed: Liberty of the shift mode at three corners, each read back
+       and compared with flat timing of the shift mode
+     - ``make handoff-eco1`` (9.6 ps at most, limit 20 ps)
+   * - E-3
+     - the touchdown settings' read edges and the ``TD_CMD`` edge were not
+       stated, and the model differed from the RTL by one edge
+     - medium
+     - see R3-13
+     - ``test=settings``

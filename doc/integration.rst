@@ -3,16 +3,26 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. Unless a row says otherwise, every figure comes from
-the layout of commit bae22f2, built by ``make signoff`` from a
-clean checkout of commit 487d783 (run record "Release 1.0").
+the interface manual. The current delivery is release 1.1: the layout of
+release 1.0 with the ECO eco1, which holds each memory's enable low while
+``scan_en`` is high, and timing views of the shift mode beside the
+functional ones. Its pins, pin order, outline, clock tree, placement and
+the wires on TopMetal1 and TopMetal2 are those of release 1.0. Unless a row
+says otherwise, every figure comes from the layout of commit bae22f2 (the
+release 1.0 layout, run record "Release 1.0") or from its eco1 layout (run
+records "ECO eco1: memories held off in scan shift" and "Release 1.1"); the
+functional figures are the same on both.
 
 Views
 -----
 
-``make handoff`` builds the views into ``build/pregel_tad/handoff/`` from
-the database of the ECO stage, each in a router session of its own, with
-the GDS and the power reports into ``build/pregel_tad/checks/``:
+``make handoff-eco1`` builds the views of release 1.1 into
+``build/pregel_tad/eco1/handoff/`` from the eco1 database, each in a router
+session of its own, with the GDS in ``eco1/route/`` and the power reports
+in ``eco1/checks/``. ``make handoff`` builds release 1.0's in the same way
+into ``build/pregel_tad/handoff/`` from the database of the ECO stage, with
+the GDS in ``eco/`` and the power reports in ``checks/``, and without the
+shift-mode Liberty. Paths below are those of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +40,10 @@ the GDS and the power reports into ``build/pregel_tad/checks/``:
      - ``write_timing_model`` at 1.08 V 125 C, 1.20 V 25 C and 1.32 V
        -40 C, one session a corner with that corner's libraries and SPEF
        only, from the functional constraints without ``set_driving_cell``
+   * - ``handoff/pregel_tad_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+       (release 1.1 only)
+     - the same, from the shift mode's constraints, each library named
+       after its file (``pregel_tad_shift_slow``)
    * - ``handoff/pregel_tad.v``
      - the final netlist, fill cells left out
    * - ``handoff/slow.spef``, ``typ.spef``, ``fast.spef``
@@ -47,8 +61,11 @@ the GDS and the power reports into ``build/pregel_tad/checks/``:
      - power of each mode and the static IR drop of scan shift
 
 Each timing view is read back into the timer as a black box and compared
-with flat timing of the same corner (``handoff/timing/views.rpt``). A port
-figure that differs by more than 20 ps fails ``make handoff``.
+with flat timing of its mode and corner, by port group
+(``handoff/timing/views.rpt``, and ``views_shift.rpt`` for the shift mode).
+A port figure that differs by more than 20 ps fails the build of the views.
+The table gives the functional views of release 1.0. Those of release 1.1
+differ from them by at most 0.1 ps, and its flat timing by at most 0.2 ps.
 
 .. list-table:: Timing views against flat timing, ns from the clock edge at the port (view / flat)
    :header-rows: 1
@@ -190,10 +207,57 @@ figure that differs by more than 20 ps fails ``make handoff``.
 The largest difference is 9.7 ps (``scan_out[6]``, clock to output at the slow corner), against the limit of 20 ps. The views hold the block's 5% derates
 in their setup and hold checks but not in their clock-to-output arcs, so the
 top must derate the block's instance by 5% early and late, as its own
-sign-off does, and add no check derate on it. The views are written for the
-functional mode only. ``scan_en`` and ``scan_mode`` have no arcs, since case
-analysis holds them, and the resets carry only the setup arcs of their
-``set_max_delay`` bound. ``evt_data[63]`` is tied low and has no arc.
+sign-off does, and add no check derate on it. ``scan_en`` and ``scan_mode``
+have no arcs, since case analysis holds them, and the resets carry only the
+setup arcs of their ``set_max_delay`` bound. ``evt_data[63]`` is tied low
+and has no arc.
+
+The shift-mode views of release 1.1 come from the shift constraints: both
+clocks at 40 ns, the scan ports with a budget of 10 ns on the clock of their
+chain, ``scan_en`` and ``scan_mode`` held at 1, and the other budgets,
+loads, derates and exceptions of the functional mode. The functional inputs
+keep their setup and hold arcs in shift, because the scan flops' library
+states the checks on their data pins with no condition on the scan enable.
+Their arcs equal those of the functional views to within 1 ps. The top reads
+one mode's view of a corner in a session, never both. The largest
+differences from flat timing of the shift mode on the eco1 layout, in ps:
+
+.. list-table:: Shift-mode timing views against flat timing, largest difference by group (view minus flat)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group
+     - slow
+     - typ
+     - fast
+   * - front-end samples
+     - 4.7
+     - 3.8
+     - 2.8
+   * - heater code
+     - 5.9
+     - 4.4
+     - 3.9
+   * - servo
+     - 4.7
+     - 3.9
+     - 2.8
+   * - event port
+     - 5.9
+     - 4.8
+     - 3.7
+   * - register port
+     - 4.6
+     - 3.4
+     - 2.2
+   * - scan, ``clk``
+     - 9.6 (``scan_out[6]``)
+     - 4.0
+     - 3.0
+   * - scan, ``reg_clk``
+     - 3.7
+     - 2.9
+     - 2.0
 
 Clocks
 ------
@@ -333,10 +397,10 @@ each SRAM and the Metal1 rails carry the current.
 
 The block's own static IR drop, fed over every strap, is 0.042% of the
 supply (0.51 mV) in touchdown search at the sign-off's workload power, and
-0.021% (0.25 mV) in scan shift at 25.9 mW, so nearly all of the 2.5% budget
-(about 2.46%, or 29.5 mV) is left to the die's grid and bumps. The straps
-carry the block's whole current, 10.0 mW in touchdown search and 25.9 mW in
-scan shift at 1.2 V.
+0.020% (0.24 mV) in scan shift at 21.7 mW (release 1.1; 0.021% at 25.9 mW
+in release 1.0), so nearly all of the 2.5% budget (about 2.46%, or 29.5 mV)
+is left to the die's grid and bumps. The straps carry the block's whole
+current, 10.0 mW in touchdown search and 21.7 mW in scan shift at 1.2 V.
 
 Keep-out and abstract
 ---------------------
@@ -372,7 +436,10 @@ The six SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 port's memory window (``MEM_ADDR``, ``MEM_WDATA_LO``, ``MEM_WDATA_HI``).
 Their BIST ports are tied off inside the block, with ``A_BIST_EN`` low, and
 ``A_DLY`` is tied high as the memories' datasheet asks. No memory test
-access is brought to the pins.
+access is brought to the pins. In release 1.1 each memory's enable is held
+low while ``scan_en`` is high, so scan shift neither reads nor writes the
+memories. In release 1.0 they take random accesses during shift, and their
+contents are lost.
 
 Fill
 ----
@@ -412,10 +479,15 @@ parasitics, from bench runs through the netlist (``make``, reports in
      - 0.937 mW
      - 0.002 mW
      - 10.3% of search
-   * - scan shift at 25 MHz, ``scan_en`` and ``scan_mode`` high
+   * - scan shift at 25 MHz, ``scan_en`` and ``scan_mode`` high,
+       release 1.1
+     - 20.926 mW
+     - 0.807 mW
+     - over one chain load with full chains, the memories' enables held low
+   * - the same, release 1.0
      - 20.927 mW
      - 4.938 mW
-     - over one chain load with full chains
+     - the memories accessed on about half of the shift cycles
 
 The heads-unloaded figure holds for a front end that sends no samples, no
 wedge strobes and no track changes, with the block configured and
@@ -425,9 +497,9 @@ front end keeps strobing both streams at full rate and a wedge every 128
 cycles with ``proc_en`` low, the block draws 0.076 mW more, mostly in the
 pin registers of the capture unit, as measured by a bench run. The clock
 tree is 0.67 mW of the heads-unloaded figure. During scan shift the SRAMs
-draw 4.9 mW, because their enables come from scan flops and nothing holds
-them off while ``scan_en`` is high, so a tester supply must allow for about
-26 mW.
+of release 1.1 draw only what their clock pins and leakage take, so a
+tester supply must allow for about 22 mW (26 mW for release 1.0, whose
+enables come from scan flops in shift).
 
 Not run
 -------
@@ -435,5 +507,5 @@ Not run
 - The kit's density rules, since the block draws no metal fill.
 - An IR drop analysis fed from the die's bumps or pads: the drop above is
   fed over every TopMetal2 strap.
-- Timing views of the shift mode, and any check of the views at the top.
+- Any check of the views at the top.
 - Power at the slow or fast corner.

@@ -194,6 +194,11 @@ for at least one test clock before and after every capture pulse, because
 its paths to the clock gates and the scan multiplexers are timed in neither
 the functional nor the shift mode.
 
+From release 1.1 on, each memory's enable is held low while ``scan_en`` is
+high, so scan shift neither reads nor writes the memories and their
+contents survive it. In release 1.0 the enables come from scan flops during
+shift, and the memories' contents are lost.
+
 Register port
 -------------
 

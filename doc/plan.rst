@@ -920,7 +920,9 @@ mostly in the capture unit's pin registers. This is a bench run
 (``tests/power/strobing``), not an estimate.
 
 Scan shift at 25 MHz, with ``scan_en`` and ``scan_mode`` high and activity
-taken over one chain load after the chains are full, draws 20.927 mW in the
-standard cells and 4.938 mW in the SRAMs, whose enables come from scan
-flops. Its static IR drop, fed over the TopMetal2 straps, is 0.021% against
-the 2.5% limit.
+taken over one chain load after the chains are full, draws 20.926 mW in the
+standard cells and 0.807 mW in the SRAMs, whose enables the memory wrappers
+hold low while ``scan_en`` is high (release 1.1, ECO eco1). In release 1.0
+the enables came from scan flops in shift, and the SRAMs drew 4.938 mW. The
+static IR drop of scan shift, fed over the TopMetal2 straps, is 0.020%
+against the 2.5% limit.
