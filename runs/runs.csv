@@ -16,3 +16,5 @@ trial-2t-ndr,234c906,eco,2,37727,58.9,0.994,0.000,0.095,0,0,1547370,flow figures
 route-2t-unit-gates,19b03b3,eco,2,37105,58.8,0.779,0.000,0.089,0,0,1536369,RTL with each unit's gate ahead of its own gates; whole sign-off PASS and recorded; own checks pass (track following 50.1%, heads unloaded 10.5%)
 route-2t-diodes,bae22f2,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,routed stages timed one corner a session on sign-off extraction; memory lead 1.47 to 1.57 ns slow; diodes on every input port; whole sign-off PASS and recorded (signoff-r6); own checks pass (49.1%; 9.5%)
 release-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,make signoff from a clean clone (14 min 56 s) and the sign-off with the release bars (7 min 50 s): PASS with nothing open; views within 9.7 ps of flat timing; own checks pass
+eco1-memories-off,82c0b91,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,ECO on the release 1.0 database: six enable gates; 0 cells moved; 19 nets rerouted below Metal5; TopMetal1 and TopMetal2 unchanged; whole sign-off of pregel_tad-eco1 PASS and recorded; scan shift SRAMs 4.938 to 0.807 mW
+release-1.1,cb2c602,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,clean clone: make signoff (16 min 48 s) gives release 1.0 PASS with its record; make signoff-eco1 (16 min 14 s) and make release-eco1 (17 min 2 s) PASS with nothing open; views within 9.6 ps of flat timing in both modes; own checks pass; CI 2 min 45 s
