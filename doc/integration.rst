@@ -423,7 +423,7 @@ area in the abstract, and its gate is protected whatever the die routes to
 it. Outputs are driven by buffers beside their pins and need nothing from the
 die. The block's own wires pass the sign-off's antenna check. The kit's
 antenna deck in its stricter form, which gives no credit for a diode joined
-only on a higher layer, was run on the final GDS (``make
+only on a higher layer, was run on the final GDS of both releases (``make
 antenna-analysis``): no marker in any of its 31 rules (11 minutes). That
 run is an analysis beside the sign-off's check, not a part of ``make
 signoff``.

@@ -257,9 +257,23 @@ slow corner). The abstract's pins and the pin order equal release 1.0's::
 That comparison failed on an abstract whose input pins' diffusion area was
 raised from 2.0 to 2.1 um2 (96 pins differ).
 
+Decks beside the sign-off
+-------------------------
+
+On the eco1 GDS of the same layout, the kit's extra DRC rules, run alone
+from a copy of the configuration with ``extra_rules = true`` and
+``--only drc``, passed in 24 minutes::
+
+    PASS  drc          3 of 3 items passed, 1442 s
+            note: density was not checked
+
+The kit's antenna deck in its stricter form (``make antenna-analysis`` with
+``ANTENNA_GDS`` set to the eco1 GDS) found 0 markers in 31 rules, in
+11 minutes.
+
 Not checked
 -----------
 
 The six gates are too small to show in the layout picture, so none was
-drawn for the ECO. The kit's extra DRC rules and the stricter antenna deck
-were not run again on the eco1 GDS.
+drawn for the ECO. The density rules were not run, since the block draws no
+metal fill.

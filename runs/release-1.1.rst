@@ -69,6 +69,9 @@ CI (``.ci/run``) passed from a clean clone of cb2c602 with no other
 environment than ``PATH`` in 2 min 45 s. It now also runs the lock, design
 and bench checks on the ECO's configuration.
 
-Not run: the kit's density rules, an IR drop fed from the die's bumps,
-power at the slow and fast corners, and, on the eco1 layout, the kit's extra
-DRC rules and the stricter antenna deck.
+The kit's extra DRC rules and its antenna deck in the stricter form were
+run alone on the eco1 GDS of the same layout and passed (run record "ECO
+eco1: memories held off in scan shift").
+
+Not run: the kit's density rules, an IR drop fed from the die's bumps and
+power at the slow and fast corners.

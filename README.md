@@ -58,7 +58,7 @@ both.
 | static IR drop, touchdown search | at most 2.5% per rail | 0.042% | 0.042% | sign-off ir |
 | static IR drop, scan shift | at most 2.5% per rail | 0.021% | 0.020% | own power check |
 | DRC, router violations, antennas, LVS | clean | 0, 0, 0, clean | 0, 0, 0, clean | sign-off drc, routing, antenna, lvs |
-| antennas, the kit's deck in its stricter form | clean | 0 markers | not run again | `make antenna-analysis` |
+| antennas, the kit's deck in its stricter form | clean | 0 markers | 0 markers | `make antenna-analysis` |
 | power, touchdown search | reference | 9.072 mW (cells) | 9.072 mW | own power check |
 | power, track following | at most 55% of search | 4.456 mW, 49.1% | 4.456 mW, 49.1% | own power check |
 | power, heads unloaded | at most 15% of search | 0.861 mW, 9.5% | 0.861 mW, 9.5% | own power check |
@@ -74,9 +74,9 @@ both.
 | scan shift through every chain | intact | 934 x 6, 933, 84 flops | as 1.0 | own scan check |
 
 `signoff/pending` is empty. The sign-off's DRC leaves the kit's extra
-rules out for a block of over 10,000 cells; a separate run of the extra
-rules on the release 1.0 layout passed (21 minutes, `runs/release-1.0.rst`),
-and it was not run again on the eco1 layout.
+rules out for a block of over 10,000 cells; separate runs of the extra
+rules passed on the release 1.0 layout (21 minutes, `runs/release-1.0.rst`)
+and on the eco1 layout (24 minutes, `runs/eco1.rst`).
 
 ## Release 1.1
 
@@ -136,9 +136,8 @@ Known limitations and open items:
   testbench spaces register accesses 64 cycles apart.
 - The cases use 399,544 of their 400,000-cycle budget.
 
-Not run: the kit's density rules, an IR drop fed from the die's bumps,
-power at the slow and fast corners, and, on the eco1 layout, the kit's
-extra DRC rules and the stricter antenna deck. Nothing is open in
+Not run: the kit's density rules, an IR drop fed from the die's bumps and
+power at the slow and fast corners. Nothing is open in
 `signoff/pending`. The design review lists the testbench's remaining
 weakness: no run checks directly that each unit clock gate's enable covers
 the first load of its unit, which shows only where a missing term changes a
