@@ -607,7 +607,18 @@ module pregel_tad #(
     .lost_asp           (lost_asp)
   );
 
-  // memories
+  // memories, clocked behind one gate at the tap of their clock branch; it opens on the edges at which any
+  // macro is enabled, and its test input is tied low, so that no macro sees a clock edge while the chains shift
+  logic [5:0] macro_enable;
+  logic       memory_clk;
+
+  pt_clock_gate u_memory_gate (
+    .clk     (clk),
+    .enable  (|macro_enable),
+    .scan_en (1'b0),
+    .gclk    (memory_clk)
+  );
+
   logic [8:0] harm_port_address [4];
   logic       harm_enable [4];
   logic       harm_write_q [4];
@@ -649,6 +660,7 @@ module pregel_tad #(
 
   pt_sram_512x64 u_mem_base (
     .clk           (clk),
+    .macro_clk     (memory_clk),
     .scan_en       (scan_en),
     .enable        (base_enable),
     .write         (base_write_q),
@@ -658,7 +670,8 @@ module pregel_tad #(
     .datapath_data (base_wdata),
     .host_data     (host_data),
     .capture       (base_capture),
-    .data          (base_data)
+    .data          (base_data),
+    .macro_enable  (macro_enable[0])
   );
 
   for (genvar h = 0; h < 4; h++) begin : g_harm_port
@@ -684,6 +697,7 @@ module pregel_tad #(
 
   pt_sram_512x64 u_mem_hmean0 (
     .clk           (clk),
+    .macro_clk     (memory_clk),
     .scan_en       (scan_en),
     .enable        (harm_enable[0]),
     .write         (harm_write_q[0]),
@@ -693,11 +707,13 @@ module pregel_tad #(
     .datapath_data (new_mean[63:0]),
     .host_data     (host_data),
     .capture       (harm_capture[0]),
-    .data          (hmean0_data)
+    .data          (hmean0_data),
+    .macro_enable  (macro_enable[1])
   );
 
   pt_sram_512x64 u_mem_hmean1 (
     .clk           (clk),
+    .macro_clk     (memory_clk),
     .scan_en       (scan_en),
     .enable        (harm_enable[1]),
     .write         (harm_write_q[1]),
@@ -707,11 +723,13 @@ module pregel_tad #(
     .datapath_data (new_mean[127:64]),
     .host_data     (host_data),
     .capture       (harm_capture[1]),
-    .data          (hmean1_data)
+    .data          (hmean1_data),
+    .macro_enable  (macro_enable[2])
   );
 
   pt_sram_512x64 u_mem_hvar0 (
     .clk           (clk),
+    .macro_clk     (memory_clk),
     .scan_en       (scan_en),
     .enable        (harm_enable[2]),
     .write         (harm_write_q[2]),
@@ -721,11 +739,13 @@ module pregel_tad #(
     .datapath_data (new_var[63:0]),
     .host_data     (host_data),
     .capture       (harm_capture[2]),
-    .data          (hvar0_data)
+    .data          (hvar0_data),
+    .macro_enable  (macro_enable[3])
   );
 
   pt_sram_512x64 u_mem_hvar1 (
     .clk           (clk),
+    .macro_clk     (memory_clk),
     .scan_en       (scan_en),
     .enable        (harm_enable[3]),
     .write         (harm_write_q[3]),
@@ -735,7 +755,8 @@ module pregel_tad #(
     .datapath_data (new_var[127:64]),
     .host_data     (host_data),
     .capture       (harm_capture[3]),
-    .data          (hvar1_data)
+    .data          (hvar1_data),
+    .macro_enable  (macro_enable[4])
   );
 
   pt_mem_port u_port_peak (
@@ -759,6 +780,7 @@ module pregel_tad #(
 
   pt_sram_512x32 u_mem_peak (
     .clk           (clk),
+    .macro_clk     (memory_clk),
     .scan_en       (scan_en),
     .enable        (peak_enable),
     .write         (peak_write_q),
@@ -768,7 +790,8 @@ module pregel_tad #(
     .datapath_data (peak_wdata),
     .host_data     (host_data[31:0]),
     .capture       (peak_capture),
-    .data          (peak_data)
+    .data          (peak_data),
+    .macro_enable  (macro_enable[5])
   );
 
 endmodule

@@ -1,5 +1,6 @@
 module pt_sram_512x32 (
   input  logic        clk,
+  input  logic        macro_clk,
   input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
@@ -9,7 +10,8 @@ module pt_sram_512x32 (
   input  logic [31:0] datapath_data,
   input  logic [31:0] host_data,
   input  logic        capture,
-  output logic [31:0] data
+  output logic [31:0] data,
+  output logic        macro_enable
 );
 
   logic [31:0] write_data;
@@ -17,9 +19,13 @@ module pt_sram_512x32 (
 
   assign write_data = host_select ? host_data : datapath_data;
 
+  // held off while the chains shift, so that scan data neither reads nor writes the memory; the memory
+  // clock gate of the top opens on the OR of the six enables
+  assign macro_enable = enable & ~scan_en;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_CLK       (macro_clk),
+    .A_MEN       (macro_enable),
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (address),
