@@ -145,12 +145,14 @@ module pt_mf_bank #(
     end
 
     // lane sum with the last products
+    // sum_clk already runs on sum_step alone. The hold keeps the per-tap changes of accumulator_next
+    // off the flops' data pins, which draw power even while their clock is stopped.
     logic signed [22:0] lane_sum;
 
     always_ff @(posedge sum_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_sum <= '0;
-      end else begin
+      end else if (sum_step) begin
         lane_sum <= accumulator_next;
       end
     end
