@@ -28,7 +28,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place dplace cts groute droute final eco handoff gds ci-flow equivalence early \
+.PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
   check-floorplan ci picture signoff release own-checks clean FORCE
 
 # the hand-off views with the GDS and the power report of each mode
@@ -53,7 +53,8 @@ $(eval $(call stamp,floorplan,common|floorplan,flow/floorplan.tcl $(STAGE_COMMON
 $(eval $(call stamp,scan,common|scan,flow/scan.tcl $(STAGE_COMMON) $(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call stamp,pdn,common|pdn,flow/pdn.tcl $(STAGE_COMMON) $(BUILD)/scan/$(TOP).odb))
 $(eval $(call stamp,place,common|scan|place,flow/place.tcl $(STAGE_COMMON) $(BUILD)/pdn/$(TOP).odb))
-$(eval $(call stamp,dplace,common|dplace,flow/dplace.tcl $(STAGE_COMMON) $(BUILD)/place/$(TOP).odb))
+$(eval $(call stamp,spares,common|floorplan|spares,flow/spares.tcl $(STAGE_COMMON) $(BUILD)/place/$(TOP).odb))
+$(eval $(call stamp,dplace,common|dplace,flow/dplace.tcl $(STAGE_COMMON) $(BUILD)/spares/$(TOP).odb))
 $(eval $(call stamp,cts,common|cts|extract,flow/cts.tcl $(ROUTE_COMMON) $(BUILD)/dplace/$(TOP).odb))
 $(eval $(call stamp,groute,common|cts|groute|extract,flow/groute.tcl $(ROUTE_COMMON) $(BUILD)/cts/$(TOP).odb))
 ROUTED_REPORT := flow/extract.tcl flow/corner_report.tcl
@@ -78,8 +79,11 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha256
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	$(call pnr_stage,flow/place.tcl,$(@D),$(BUILD)/pdn/$(TOP).odb)
 
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha256
+	$(call pnr_stage,flow/spares.tcl,$(@D),$(BUILD)/place/$(TOP).odb)
+
 $(BUILD)/dplace/$(TOP).odb: $(BUILD)/dplace/inputs.sha256
-	$(call pnr_stage,flow/dplace.tcl,$(@D),$(BUILD)/place/$(TOP).odb)
+	$(call pnr_stage,flow/dplace.tcl,$(@D),$(BUILD)/spares/$(TOP).odb)
 
 $(BUILD)/dplace/$(TOP).v $(BUILD)/dplace/$(TOP).def: $(BUILD)/dplace/$(TOP).odb
 
@@ -148,6 +152,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+spares: $(BUILD)/spares/$(TOP).odb
 dplace: $(BUILD)/dplace/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb

@@ -57,6 +57,16 @@ set checks(ungated_clk) {
   u_wedge_ctrl.strobe* u_wedge_ctrl.track_change* u_asperity.context_delay*
 }
 
+# spare cells for metal-only ECOs: clusters on a grid over the core, inputs on tie cells
+set spares(columns) 6
+set spares(rows) 6
+# a site nearer than this to a halo moves to the middle of its free span
+set spares(clearance) 30.0
+set spares(reach) 30.0
+set spares(cells) {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbp_1}
+set spares(tie_cell) sg13g2_tielo
+set spares(tie_fanout) 8
+
 set cts(clock_ports) {clk reg_clk}
 set cts(port_buffer) sg13g2_buf_4
 set cts(port_diode) sg13g2_antennanp

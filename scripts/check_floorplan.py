@@ -54,6 +54,22 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 SCAN_FLOP = "sg13g2_sdf*"
 SCAN_PATH_CELLS = ("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")
 
+# spare clusters for metal-only changes, with the input pins of each kind
+SPARE_NAME = re.compile(r"spare_(\d+)_")
+SPARE_CLUSTERS = 22
+SPARE_INPUTS = {
+    "sg13g2_nand2_1": ("A", "B"),
+    "sg13g2_nor2_1": ("A", "B"),
+    "sg13g2_inv_1": ("A",),
+    "sg13g2_mux2_1": ("A0", "A1", "S"),
+    "sg13g2_buf_1": ("A",),
+    "sg13g2_dfrbp_1": ("D", "CLK", "RESET_B"),
+}
+SPARE_CELLS = {"sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2, "sg13g2_mux2_1": 1, "sg13g2_buf_1": 1,
+               "sg13g2_dfrbp_1": 1, "sg13g2_tielo": 3}
+TIE_CELL = "sg13g2_tie"
+TIE_FANOUT = 8
+
 
 class Report:
     def __init__(self):
@@ -656,7 +672,7 @@ def main():
 
     flops = {name: pins for name, (master, pins) in instances.items() if fnmatch.fnmatch(master, SCAN_FLOP)}
     plain = [name for name, (master, pins) in instances.items()
-             if re.match(r"sg13g2_df", master) or re.match(r"sg13g2_dl[^y]", master)]
+             if (re.match(r"sg13g2_df", master) or re.match(r"sg13g2_dl[^y]", master)) and not SPARE_NAME.match(name)]
     chained = set()
     faults = []
     lengths = {}
@@ -723,6 +739,84 @@ def main():
                  f"{len(ungated)} ungated clk registers outside the list"
                  + (f", such as {', '.join(sorted(ungated)[:4])}" if ungated else "")
                  + (f"; list entries that match nothing: {' '.join(unused)}" if unused else ""))
+
+    # spare clusters
+    macro_names = tcl_list(setting("common", "macros"))
+    closed = [(component["x"] - HALO_UM, component["y"] - HALO_UM, component["x"] + sizes[component["master"]][0] + HALO_UM,
+               component["y"] + sizes[component["master"]][1] + HALO_UM)
+              for component in components.values() if component["master"] in macro_names and component["x"] is not None]
+    closed.append((die[2] - KEEPOUT_UM, die[3] - KEEPOUT_UM, die[2], die[3]))
+    clusters = {}
+    faults = []
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        clusters.setdefault(int(match.group(1)), []).append(name)
+        master = component["master"]
+        if component["x"] is None:
+            faults.append(f"{name} unplaced")
+            continue
+        width, height = sizes[master]
+        cell = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        if any(overlaps(cell, area) for area in closed):
+            faults.append(f"{name} in a macro halo or the keep-out")
+        if master.startswith(TIE_CELL):
+            continue
+        if master not in SPARE_INPUTS:
+            faults.append(f"{name} is an unplanned {master}")
+            continue
+        if name not in instances:
+            faults.append(f"{name} missing from the netlist")
+            continue
+        pins = instances[name][1]
+        for pin in SPARE_INPUTS[master]:
+            driver = drivers.get(resolve(pins.get(pin, "")))
+            if driver is None or not instances[driver[0]][0].startswith(TIE_CELL):
+                faults.append(f"{name}/{pin} is not on a tie net")
+        for pin, net in pins.items():
+            if pin in SPARE_INPUTS[master] or not net:
+                continue
+            if loads.get(resolve(net)) or net in assigns or net in assigns.values():
+                faults.append(f"{name}/{pin} drives {net}")
+    for name, (master, pins) in instances.items():
+        if SPARE_NAME.match(name) and name not in components:
+            faults.append(f"{name} missing from the DEF")
+        if SPARE_NAME.match(name) and master.startswith(TIE_CELL):
+            for net in filter(None, pins.values()):
+                tied = loads.get(resolve(net), [])
+                if len(tied) > TIE_FANOUT:
+                    faults.append(f"{name} drives {len(tied)} pins")
+                faults += [f"{name} drives {load}/{pin}" for load, pin in tied if not SPARE_NAME.match(load)]
+    if len(clusters) != SPARE_CLUSTERS:
+        faults.append(f"{len(clusters)} clusters, not {SPARE_CLUSTERS}")
+    kinds = sorted(SPARE_CELLS)
+    short = {master: master.removeprefix("sg13g2_") for master in kinds}
+    totals = {master: 0 for master in kinds}
+    table = []
+    for cluster in sorted(clusters):
+        counts = {}
+        for name in clusters[cluster]:
+            counts[components[name]["master"]] = counts.get(components[name]["master"], 0) + 1
+        for master in sorted(set(counts) | set(SPARE_CELLS)):
+            found_count, wanted = counts.get(master, 0), SPARE_CELLS.get(master, 0)
+            if found_count < wanted:
+                faults.append(f"cluster {cluster} lacks {wanted - found_count} {master}")
+            elif found_count > wanted:
+                faults.append(f"cluster {cluster} has {found_count - wanted} extra {master}")
+        for master in kinds:
+            totals[master] += counts.get(master, 0)
+        placed_at = [(components[name]["x"], components[name]["y"]) for name in clusters[cluster]
+                     if components[name]["x"] is not None]
+        middle = (sum(x for x, _ in placed_at) / len(placed_at), sum(y for _, y in placed_at) / len(placed_at)) \
+            if placed_at else (float("nan"), float("nan"))
+        table.append(f"      {cluster:>3} {middle[0]:9.1f} {middle[1]:9.1f}  "
+                     + " ".join(f"{counts.get(master, 0):>{len(short[master])}}" for master in kinds))
+    report.check("spare cells", not faults, "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+                 or f"{len(clusters)} clusters, " + ", ".join(f"{totals[master]} {master}" for master in kinds)
+                 + f"; inputs on ties of at most {TIE_FANOUT} pins, outputs free")
+    print("  cluster      x_um      y_um  " + " ".join(short[master] for master in kinds))
+    print("\n".join(table))
 
     # hand-off abstract: the lower layers open over the keep-out, the rest obstructed
     if arguments.lef:
