@@ -88,17 +88,23 @@ if {[llength $port_buffers] || [llength $diodes]} {
 }
 puts "cts: [llength $port_buffers] port buffers, [llength $diodes] port diodes"
 
-# register tree, with the memories' clock pins taken off until it stands
+# register tree, with the memory gate and the memories' clock pins taken off until it stands
+set memory_gate [$block findInst $cts(memory_gate)]
+if {$memory_gate eq "NULL" || [[[$memory_gate findITerm CLK] getNet] getName] ne [[$clk_port getNet] getName]} {
+  error "cts: $cts(memory_gate) is missing or not clocked from the clk port net"
+}
+set memory_clock_net [[$memory_gate findITerm GCLK] getNet]
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
-  if {[[$pin getNet] getName] ne [[$clk_port getNet] getName]} {
-    error "cts: [$inst getName]/A_CLK is not on the clk port net"
+  if {[$pin getNet] ne $memory_clock_net} {
+    error "cts: [$inst getName]/A_CLK is not behind $cts(memory_gate)"
   }
   lappend memory_pins $pin
   $pin disconnect
 }
+[$memory_gate findITerm CLK] disconnect
 
 # each clock gate moves to the middle of the registers that it clocks, so that its branch stays in its unit
 proc gate_loads {gate} {
@@ -135,8 +141,32 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set placed [dict create]
+
+# unit gates with internal enables move to a cluster beside the root, so that with their units idle only
+# the short trunk toggles; the pin gates stay beside their pin registers, since their enables come straight
+# from the pins
+set pin_box [[lindex [$clk_port getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set cluster_gates {}
 foreach gate $gates {
+  if {[[$gate findITerm CLK] getNet] ne [$clk_port getNet]} continue
+  if {[$gate getName] in $cts(pin_gates) || [$gate getName] in $cts(local_gates)} continue
+  lappend cluster_gates $gate
+}
+set cluster_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cluster_gates]
+lassign $cts(gate_cluster) cluster_dx cluster_dy cluster_columns cluster_pitch
+set placed [dict create]
+set index 0
+foreach gate $cluster_gates {
+  dict set placed [$gate getName] [gate_distance $gate]
+  set x [expr {$root_x + int(($cluster_dx + ($index % $cluster_columns - $cluster_columns / 2) * $cluster_pitch) * $dbu)}]
+  set y [expr {$root_y + int(($cluster_dy + ($index / $cluster_columns) * $cluster_pitch) * $dbu)}]
+  $gate setLocation $x $y
+  incr index
+}
+foreach gate $gates {
+  if {$gate in $cluster_gates} continue
   dict set placed [$gate getName] [gate_distance $gate]
   lassign [middle [gate_loads $gate]] x y
   set master [$gate getMaster]
@@ -144,26 +174,33 @@ foreach gate $gates {
 }
 detailed_placement
 
+# the tree builder moves clock gates to their loads unless they are locked
+foreach gate $cluster_gates {
+  $gate setPlacementStatus LOCKED
+}
+puts "cts: [llength $cluster_gates] unit gates in the cluster beside the root"
+
 set report [open $::env(STAGE_DIR)/gates.rpt w]
-puts $report [format "%-50s %6s %12s %12s" gate loads placed_um moved_um]
+puts $report [format "%-50s %6s %12s %12s %8s" gate loads placed_um moved_um cluster]
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-  puts $report [format "%-50s %6d %12.1f %12.1f" [$gate getName] [llength [gate_loads $gate]] \
-    [dict get $placed [$gate getName]] [gate_distance $gate]]
+  puts $report [format "%-50s %6d %12.1f %12.1f %8s" [$gate getName] [llength [gate_loads $gate]] \
+    [dict get $placed [$gate getName]] [gate_distance $gate] [expr {$gate in $cluster_gates ? "yes" : "no"}]]
 }
 close $report
 
 build_clock_trees $cts(cluster_size) $cts(max_slew) $cts(max_skew)
 
-# memory branch, tapped at the clk pin so that the memories lead the registers
-set pin_box [[lindex [$clk_port getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set root_y [expr {[$core yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# memory branch behind its gate, tapped at the clk pin so that the memories lead the registers
+[$memory_gate findITerm CLK] connect [$clk_port getNet]
+$memory_gate setLocation $root_x $root_y
+$memory_gate setPlacementStatus PLACED
+$memory_clock_net setSigType CLOCK
 set memory_net [odb::dbNet_create $block clk_memories]
 $memory_net setSigType CLOCK
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(memory_root)] clk_memories_root]
 $root setLocation $root_x $root_y
 $root setPlacementStatus PLACED
-[$root findITerm A] connect [$clk_port getNet]
+[$root findITerm A] connect $memory_clock_net
 [$root findITerm X] connect $memory_net
 foreach pin $memory_pins {
   $pin connect $memory_net
@@ -180,23 +217,37 @@ set_dont_touch $clock_diodes
 detailed_placement
 puts "cts: [llength $clock_diodes] clock port diodes"
 
-# fanout limit of the kit, on clock nets too
-set wide {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr loads }
-  }
-  if {$loads > $cts(cluster_size)} {
-    lappend wide "[$net getName] ($loads)"
-  }
-}
-
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $common(sdc)
 estimate_parasitics -placement
+
+# delay cells at the root of the register tree until the port registers see the clock when release 1.0's
+# did, so that the parent's budgets and the views' arcs hold; the memory branch taps the pin ahead of them
+set delays 0
+set step 0.0
+set arrival [mean_clock_arrival clk slow]
+while {$cts(register_arrival) - $arrival > max($step, $cts(register_arrival_tolerance)) / 2 && $delays < $cts(register_delay_limit)} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cts(register_delay_cell)] clk_registers_delay$delays]
+  set delayed [odb::dbNet_create $block clk_registers_delayed$delays]
+  $delayed setSigType CLOCK
+  $delay setLocation $root_x $root_y
+  $delay setPlacementStatus PLACED
+  foreach iterm [[$clk_port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $memory_gate || [[$inst getMaster] getName] eq $cts(port_diode)} continue
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$delay findITerm A] connect [$clk_port getNet]
+  [$delay findITerm X] connect $delayed
+  incr delays
+  estimate_parasitics -placement
+  set later [mean_clock_arrival clk slow]
+  set step [expr {$later - $arrival}]
+  set arrival $later
+}
+puts [format "cts: %d delay cells at the register root, port registers at %.3f ns (slow)" $delays $arrival]
 
 # delay cells ahead of the branch root until the lead comes near its aim
 set memories [lmap pin $memory_pins {$pin getInst}]
@@ -227,6 +278,19 @@ foreach memory $memories {
   set lead [memory_lead $memory slow]
   if {abs($lead - $cts(memory_lead)) > $cts(memory_lead_tolerance)} {
     lappend faults [format "%s leads the registers by %.3f ns" [$memory getName] $lead]
+  }
+}
+
+# fanout limit of the kit, on clock nets too
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr loads }
+  }
+  if {$loads > $cts(cluster_size)} {
+    lappend wide "[$net getName] ($loads)"
   }
 }
 

@@ -68,13 +68,26 @@ set spares(tie_cell) sg13g2_tielo
 set spares(tie_fanout) 8
 
 set cts(clock_ports) {clk reg_clk}
+
+# unit gates: the pin gates take their enables straight from the pins and stay beside them, the rest
+# gather in a cluster beside the root (offset x and y in um, columns, pitch in um)
+set cts(pin_gates) {u_afe_capture.u_ecs_gate.u_cell u_afe_capture.u_rdr_gate.u_cell u_wedge_ctrl.u_index_gate.u_cell}
+set cts(local_gates) {}
+set cts(gate_cluster) {0.0 40.0 6 8.0}
 set cts(port_buffer) sg13g2_buf_4
 set cts(port_diode) sg13g2_antennanp
 set cts(cluster_size) 8
 set cts(max_slew) 0.2
 set cts(max_skew) 0.2
 
-# memory clock branch, leading the register tree at the slow corner
+# mean clk arrival at the port registers of release 1.0 at this stage (slow, placement parasitics)
+set cts(register_arrival) 2.18
+set cts(register_arrival_tolerance) 0.05
+set cts(register_delay_cell) sg13g2_buf_2
+set cts(register_delay_limit) 10
+
+# memory clock branch behind its gate, leading the register tree at the slow corner
+set cts(memory_gate) u_memory_gate.u_cell
 set cts(memory_root) sg13g2_buf_16
 set cts(memory_slew) 0.1
 # aimed at placement parasitics, which read about 0.15 ns short of the extracted lead
