@@ -50,9 +50,10 @@ module scan_tb;
       "u_mem_hmean1.u_macro", "u_mem_hvar0.u_macro", "u_mem_hvar1.u_macro", "u_mem_peak.u_macro"};
 
   bit memories_off;
-  int memory_shifts [MEMORIES];
+  int memory_shifts = 0;
   int memory_enabled [MEMORIES];
   int memory_unknown [MEMORIES];
+  int memory_edges [MEMORIES];
   wire memory_clock [MEMORIES];
   wire memory_enable [MEMORIES];
 
@@ -70,17 +71,22 @@ module scan_tb;
   assign memory_clock[5] = dut.\u_mem_peak.u_macro .A_CLK;
   assign memory_enable[5] = dut.\u_mem_peak.u_macro .A_MEN;
 
-  // an unknown enable may access the memory, so it fails as well
+  // a rise to or from an unknown level counts as an edge, since it may clock the memory
   for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
     always @(posedge memory_clock[memory])
-      if (scan_en === 1'b1) begin
-        memory_shifts[memory]++;
-        if (memory_enable[memory] === 1'b1)
-          memory_enabled[memory]++;
-        else if (memory_enable[memory] !== 1'b0)
-          memory_unknown[memory]++;
-      end
+      if (scan_en === 1'b1)
+        memory_edges[memory]++;
   end
+
+  // enables as a memory would take them at the clk edge of each shift; an unknown one may access it
+  function automatic void sample_memories();
+    memory_shifts++;
+    for (int memory = 0; memory < MEMORIES; memory++)
+      if (memory_enable[memory] === 1'b1)
+        memory_enabled[memory]++;
+      else if (memory_enable[memory] !== 1'b0)
+        memory_unknown[memory]++;
+  endfunction
 
   function automatic logic pattern_bit(input int pass, input int chain, input int index);
     logic [31:0] value;
@@ -119,6 +125,8 @@ module scan_tb;
       for (int chain = 0; chain < CHAINS; chain++)
         seen[chain][t] = scan_out[chain];
       #1.0;
+      if (pulse_clk && scan_en === 1'b1)
+        sample_memories();
       clk = pulse_clk;
       reg_clk = pulse_reg_clk;
       #(period_ns / 2.0);
@@ -157,17 +165,21 @@ module scan_tb;
 
   function automatic int check_memories(input string mode);
     int failed = 0;
+    if (memory_shifts == 0) begin
+      $error("no clk shift cycle was run, so no memory was checked");
+      return MEMORIES;
+    end
     for (int memory = 0; memory < MEMORIES; memory++) begin
-      $display("%s MEMORY %s: %0d shift cycles, enabled in %0d, unknown in %0d", mode, MEMORY_NAMES[memory],
-               memory_shifts[memory], memory_enabled[memory], memory_unknown[memory]);
-      if (memory_shifts[memory] == 0) begin
-        failed++;
-        $error("%s: no rising edge of A_CLK seen while shifting", MEMORY_NAMES[memory]);
-      end else if (memory_enabled[memory] != 0 || memory_unknown[memory] != 0) begin
-        failed++;
+      $display("%s MEMORY %s: %0d shift cycles, enabled in %0d, unknown in %0d, %0d rising edges of A_CLK", mode,
+               MEMORY_NAMES[memory], memory_shifts, memory_enabled[memory], memory_unknown[memory],
+               memory_edges[memory]);
+      if (memory_enabled[memory] != 0 || memory_unknown[memory] != 0)
         $error("%s: A_MEN is not low at %0d of %0d shift cycles", MEMORY_NAMES[memory],
-               memory_enabled[memory] + memory_unknown[memory], memory_shifts[memory]);
-      end
+               memory_enabled[memory] + memory_unknown[memory], memory_shifts);
+      if (memory_edges[memory] != 0)
+        $error("%s: A_CLK rose %0d times while shifting", MEMORY_NAMES[memory], memory_edges[memory]);
+      if (memory_enabled[memory] != 0 || memory_unknown[memory] != 0 || memory_edges[memory] != 0)
+        failed++;
     end
     return failed;
   endfunction
