@@ -27,7 +27,7 @@ KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_beha
 
 .PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift
 
-own-checks: scan-check reset-check layout-check power-check
+own-checks: scan-check reset-check layout-check power-check memory-clock-check
 
 # The kit's flops switch in zero time, so behind a clock tree a later leaf can take the value that an
 # earlier one has just loaded. The run-time copy gives every flop and latch output 10 ps, which
@@ -59,8 +59,8 @@ endef
 # shift clock of the shift mode's constraints
 SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/shift.sdc)
 
-# more plusargs for the scan bench's shift runs, such as +memories_off
-SCAN_OPTIONS ?=
+# more plusargs for the scan bench's shift runs; +memories_off also fails on a memory enabled or clocked
+SCAN_OPTIONS ?= +memories_off
 
 # scan shift through every chain
 scan-check: $(CELL_MODELS)
@@ -105,6 +105,13 @@ SHIFT_DIR := $(CHECKS_DIR)/shift
 LIMITS := signoff/$(TOP).limits.toml
 IR_LIMIT_PCT ?=
 
+# run whose nets of most switching power are listed
+NETS_RUN := track
+
+# ceilings of release 1.2, in mW: the cells, and the memories no higher than in release 1.0
+POWER_LIMITS ?= workload=9.072 track=4.20 unloaded=0.50
+POWER_MACRO_LIMITS ?= workload=0.946 track=0.665 unloaded=0.0022
+
 # the bench reads tests/cases/NAME.stim, so the power-only cases of tests/power go by ../power/NAME
 POWER_CASES := strobing
 case_stim = tests/$(if $(filter $(1),$(POWER_CASES)),power,cases)/$(1).stim
@@ -113,7 +120,8 @@ case_test = $(if $(filter $(1),$(POWER_CASES)),../power/$(1),$(1))
 power-check: power-func power-shift
 
 power-func: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
-	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) \
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --nets $(NETS_RUN) \
+	  $(foreach limit,$(POWER_LIMITS),--limit $(limit)) $(foreach limit,$(POWER_MACRO_LIMITS),--macro-limit $(limit)) \
 	  $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).rpt) \
 	  > $(POWER_DIR)/func.rpt 2>&1; status=$$?; cat $(POWER_DIR)/func.rpt; exit $$status
 
