@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import csv
+import hashlib
 import re
 import sys
+from pathlib import Path
+
+ORDER_HEADER = "edge,order,pin,direction,layer,x_um,y_um"
+PIN_HEADER = ["pin", "direction", "use", "shapes", "antenna", "other"]
 
 
 def lef_pins(path):
@@ -15,39 +21,143 @@ def lef_pins(path):
     return pins
 
 
+# A pin's statements as the comparison sees them: shapes as layer and rectangle in um, sorted, and
+# numbers read as numbers, so that 0 and 0.000 are equal. Any statement not named here is kept whole.
+def pin_record(name, lines):
+    record = {"pin": name, "direction": "", "use": "", "shapes": [], "antenna": [], "other": []}
+    layer = ""
+    for line in lines:
+        words = line.rstrip(";").split()
+        if not words:
+            continue
+        if words[0] == "DIRECTION":
+            record["direction"] = " ".join(words[1:])
+        elif words[0] == "USE":
+            record["use"] = " ".join(words[1:])
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            corners = [f"{float(value):.3f}" for value in words[1:5]]
+            record["shapes"].append(" ".join([layer] + corners))
+        elif words[0].startswith("ANTENNA"):
+            values = [f"{float(word):.6f}" if re.fullmatch(r"-?[0-9.]+", word) else word for word in words[1:]]
+            record["antenna"].append(" ".join([words[0]] + values))
+        elif words[0] in ("PORT", "END"):
+            continue
+        else:
+            record["other"].append(" ".join(words))
+    for key in ("shapes", "antenna", "other"):
+        record[key] = "; ".join(sorted(record[key]))
+    return record
+
+
+def lef_records(path):
+    return {name: pin_record(name, lines) for name, lines in lef_pins(path).items()}
+
+
+def reference_records(path):
+    rows = reference_rows(path, ",".join(PIN_HEADER))
+    records = {}
+    for row in csv.DictReader(rows):
+        if None in row or any(value is None for value in row.values()):
+            raise SystemExit(f"compare_pins: {path}: row of {row.get('pin')} does not fit the header")
+        records[row["pin"]] = row
+    if not records:
+        raise SystemExit(f"compare_pins: {path} holds no pin")
+    return records
+
+
+def reference_rows(path, header):
+    if not Path(path).is_file():
+        raise SystemExit(f"compare_pins: {path} is missing")
+    rows = [line.rstrip("\n") for line in open(path) if not line.startswith("#")]
+    if not rows or rows[0] != header or len(rows) < 2:
+        raise SystemExit(f"compare_pins: {path} is not a reference table with the header {header}")
+    return rows
+
+
 def pin_rows(path):
     with open(path) as file:
-        rows = [line.rstrip("\n") for line in file]
-    if not rows or rows[0] != "edge,order,pin,direction,layer,x_um,y_um" or len(rows) < 2:
+        rows = [line.rstrip("\n") for line in file if not line.startswith("#")]
+    if not rows or rows[0] != ORDER_HEADER or len(rows) < 2:
         raise SystemExit(f"compare_pins: {path} is not a pin-order table")
     return rows[1:]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="pins of two abstracts and their pin order, which must be equal")
-    parser.add_argument("--lef", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
-    parser.add_argument("--order", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
-    args = parser.parse_args()
-
-    faults = []
-    before, after = (lef_pins(path) for path in args.lef)
+def compare_records(before, after, names, faults):
+    differ = 0
     for name in sorted(set(before) | set(after)):
         if name not in after:
-            faults.append(f"pin {name} only in {args.lef[0]}")
+            faults.append(f"pin {name} only in {names[0]}")
         elif name not in before:
-            faults.append(f"pin {name} only in {args.lef[1]}")
-        elif before[name] != after[name]:
-            faults.append(f"pin {name} differs")
-    print(f"LEF pins: {len(before)} in {args.lef[0]}, {len(after)} in {args.lef[1]}, "
-          f"{len(set(before) & set(after)) - sum('differs' in fault for fault in faults)} equal")
+            faults.append(f"pin {name} only in {names[1]}")
+        else:
+            fields = [key for key in PIN_HEADER[1:] if before[name][key] != after[name][key]]
+            if fields:
+                differ += 1
+            for key in fields:
+                old, new = (set(filter(None, record[name][key].split("; "))) for record in (before, after))
+                faults.append(f"pin {name} {key}: {'; '.join(sorted(old - new)) or 'none'} / "
+                              f"{'; '.join(sorted(new - old)) or 'none'}")
+    print(f"LEF pins: {len(before)} in {names[0]}, {len(after)} in {names[1]}, "
+          f"{len(set(before) & set(after)) - differ} equal")
 
-    before, after = (pin_rows(path) for path in args.order)
+
+def compare_order(before, after, names, faults):
     changed = [f"{old} / {new}" for old, new in zip(before, after) if old != new]
     if len(before) != len(after):
         faults.append(f"pin order: {len(before)} rows against {len(after)}")
     faults.extend(f"pin order: {row}" for row in changed)
-    print(f"pin order: {len(before)} rows in {args.order[0]}, {len(after)} in {args.order[1]}, "
-          f"{len(changed)} differ")
+    print(f"pin order: {len(before)} rows in {names[0]}, {len(after)} in {names[1]}, {len(changed)} differ")
+
+
+def write_reference(args):
+    folder = Path(args.write_reference)
+    folder.mkdir(parents=True, exist_ok=True)
+    lef, order = args.lef[0], args.order[0]
+    records = lef_records(lef)
+    rows = pin_rows(order)
+    digest = {path: hashlib.sha256(Path(path).read_bytes()).hexdigest()[:12] for path in (lef, order)}
+    with open(folder / "lef_pins.csv", "w", newline="") as file:
+        file.write(f"# {args.note}; from {lef} sha256 {digest[lef]}\n")
+        writer = csv.DictWriter(file, PIN_HEADER, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(records[name] for name in sorted(records))
+    with open(folder / "pin_order.csv", "w") as file:
+        file.write(f"# {args.note}; from {order} sha256 {digest[order]}\n")
+        file.write("\n".join([ORDER_HEADER] + rows) + "\n")
+    print(f"wrote {folder}/lef_pins.csv ({len(records)} pins) and {folder}/pin_order.csv ({len(rows)} rows)")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="pins of two abstracts and their pin order, which must be equal; the earlier abstract can be "
+                    "a committed reference")
+    parser.add_argument("--lef", nargs="+", required=True, metavar="LEF", help="BEFORE AFTER, or AFTER with --reference")
+    parser.add_argument("--order", nargs="+", required=True, metavar="CSV", help="BEFORE AFTER, or AFTER with --reference")
+    parser.add_argument("--reference", help="folder with the reference's lef_pins.csv and pin_order.csv")
+    parser.add_argument("--write-reference", metavar="FOLDER", help="write the reference of one LEF and pin order")
+    parser.add_argument("--note", help="first line of each written file, which says how it was made")
+    args = parser.parse_args()
+    single = bool(args.reference or args.write_reference)
+    if len(args.lef) != (1 if single else 2) or len(args.order) != len(args.lef):
+        parser.error("give --lef and --order two files each, or one each with --reference or --write-reference")
+    if args.write_reference:
+        if not args.note:
+            parser.error("--write-reference needs --note")
+        return write_reference(args)
+
+    faults = []
+    if args.reference:
+        folder = Path(args.reference)
+        names = (str(folder), args.lef[0])
+        compare_records(reference_records(folder / "lef_pins.csv"), lef_records(args.lef[0]), names, faults)
+        before = reference_rows(folder / "pin_order.csv", ORDER_HEADER)[1:]
+        compare_order(before, pin_rows(args.order[0]), (str(folder), args.order[0]), faults)
+    else:
+        compare_records(lef_records(args.lef[0]), lef_records(args.lef[1]), args.lef, faults)
+        compare_order(pin_rows(args.order[0]), pin_rows(args.order[1]), args.order, faults)
 
     for fault in faults:
         print(f"FAIL {fault}")
