@@ -222,8 +222,87 @@ set ::clock_tree_built 1
 read_sdc $common(sdc)
 estimate_parasitics -placement
 
+# buffers of the ungated trunk toggle in every mode, so each takes the smallest size that keeps the
+# slew target at its input and its loads
+proc trunk_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+    if {![get_property $cell is_buffer]} continue
+    set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    lappend buffers $inst {*}[trunk_buffers [$output getNet]]
+  }
+  return $buffers
+}
+
+proc worst_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pins [list [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      set pins {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+      }
+    }
+    foreach pin $pins {
+      set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+set resized 0
+foreach buffer [trunk_buffers [$clk_port getNet]] {
+  set master [[$buffer getMaster] getName]
+  set index [lsearch -exact $cts(trunk_sizes) $master]
+  if {$index <= 0} continue
+  foreach smaller [lrange $cts(trunk_sizes) 0 [expr {$index - 1}]] {
+    $buffer swapMaster [[ord::get_db] findMaster $smaller]
+    estimate_parasitics -placement
+    if {[worst_slew $buffer] <= $cts(max_slew)} {
+      incr resized
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $resized trunk buffers sized down"
+
 # delay cells at the root of the register tree until the port registers see the clock when release 1.0's
 # did, so that the parent's budgets and the views' arcs hold; the memory branch taps the pin ahead of them
+set root_loads {}
+foreach iterm [[$clk_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || $inst eq $memory_gate || [[$inst getMaster] getName] eq $cts(port_diode)} continue
+  lappend root_loads $iterm
+}
+if {[llength $root_loads] > $cts(cluster_size)} {
+  for {set first 0} {$first < [llength $root_loads]} {incr first $cts(cluster_size)} {
+    set index [expr {$first / $cts(cluster_size)}]
+    set split [odb::dbInst_create $block [[ord::get_db] findMaster $cts(register_split_cell)] clk_registers_split$index]
+    set net [odb::dbNet_create $block clk_registers_split$index]
+    $net setSigType CLOCK
+    $split setLocation $root_x $root_y
+    $split setPlacementStatus PLACED
+    foreach iterm [lrange $root_loads $first [expr {$first + $cts(cluster_size) - 1}]] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$split findITerm A] connect [$clk_port getNet]
+    [$split findITerm X] connect $net
+  }
+  estimate_parasitics -placement
+}
+
 set delays 0
 set step 0.0
 set arrival [mean_clock_arrival clk slow]

@@ -79,11 +79,13 @@ set cts(port_diode) sg13g2_antennanp
 set cts(cluster_size) 8
 set cts(max_slew) 0.2
 set cts(max_skew) 0.2
+set cts(trunk_sizes) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # mean clk arrival at the port registers of release 1.0 at this stage (slow, placement parasitics)
 set cts(register_arrival) 2.18
 set cts(register_arrival_tolerance) 0.05
 set cts(register_delay_cell) sg13g2_buf_2
+set cts(register_split_cell) sg13g2_buf_4
 set cts(register_delay_limit) 10
 
 # memory clock branch behind its gate, leading the register tree at the slow corner
@@ -126,6 +128,12 @@ set final(cell_gds) [list $common(platform_dir)/gds/sg13g2_stdcell.gds $common(p
 set eco(limit_margin) 10
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
+# release 1.0's mean clock arrival at the port registers of each clk interface, slow corner, sign-off extraction
+set eco(port_arrival) {afe 2.333 heater 2.299 servo 2.246 evt 2.353}
+set eco(port_arrival_tolerance) 0.04
+set eco(root_removal_limit) 4
+set eco(port_delay_cell) sg13g2_buf_1
+set eco(port_delay_limit) 3
 
 set handoff(modes) {func shift}
 set handoff(corners) {slow typ fast}

@@ -18,13 +18,29 @@ proc mode_suffix {mode} {
 }
 
 # parasitics written for another layout leave drivers unannotated, and the timer would go on with
-# estimates on those nets, so stop instead
+# estimates on those nets, so stop instead. Outputs that drive nothing, such as those of the spare
+# cells, have no net to annotate.
 proc require_parasitics {path} {
   read_spef $path
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found 0 unannotated drivers} $text]
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]
       || ![regexp {Found 0 partially unannotated drivers} $text]} {
     error "$path does not cover the layout: [string trim $text]"
+  }
+  set loaded {}
+  set open 0
+  foreach line [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)(\nFound|$)} $text] 1] \n] 0 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend loaded $name
+    } else {
+      incr open
+    }
+  }
+  if {$open + [llength $loaded] != $count || [llength $loaded]} {
+    error "$path does not cover the layout: $count unannotated drivers, [llength $loaded] of them loaded ([lrange $loaded 0 4])"
   }
 }
 
