@@ -60,7 +60,7 @@ $(eval $(call stamp,groute,common|cts|groute|extract,flow/groute.tcl $(ROUTE_COM
 ROUTED_REPORT := flow/extract.tcl flow/corner_report.tcl
 $(eval $(call stamp,droute,common|droute|extract|reports|lead_window,flow/droute.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/groute/$(TOP).odb))
 $(eval $(call stamp,final,common|final|extract|reports|lead_window,flow/final.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/droute/$(TOP).odb))
-$(eval $(call stamp,eco,common|cts|droute|final|eco|extract|reports|lead_window,flow/eco.tcl flow/parasitics.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
+$(eval $(call stamp,eco,common|cts|droute|final|eco|extract|reports|lead_window,flow/eco.tcl flow/parasitics.tcl flow/port_registers.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
 $(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/view_timing.tcl flow/view_flat.tcl flow/view_readback.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
@@ -133,14 +133,15 @@ $(foreach mode,$(3),$(foreach script,handoff_lib view_readback view_flat,$(forea
 endef
 
 $(BUILD)/handoff/views: $(BUILD)/handoff/inputs.sha256
-	$(call handoff_views,$(@D),$(BUILD)/eco/$(TOP).odb,func)
+	$(call handoff_views,$(@D),$(BUILD)/eco/$(TOP).odb,$(HANDOFF_MODES))
 	touch $@
 
 # a port figure of a view that differs from flat timing by more than this fails, unless it is explained
 HANDOFF_VIEW_LIMIT_PS ?= 20
 
 $(BUILD)/handoff/done: $(BUILD)/handoff/views scripts/compare_views.py FORCE
-	python3 scripts/compare_views.py --handoff $(@D) --top $(TOP) --corners $(HANDOFF_CORNERS) --limit-ps $(HANDOFF_VIEW_LIMIT_PS)
+	python3 scripts/compare_views.py --handoff $(@D) --top $(TOP) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --limit-ps $(HANDOFF_VIEW_LIMIT_PS)
 	touch $@
 
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha256
@@ -160,7 +161,7 @@ droute: $(BUILD)/droute/$(TOP).odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
-handoff: $(BUILD)/handoff/done $(BUILD)/eco/$(TOP).gds power-check
+handoff: $(BUILD)/handoff/done $(BUILD)/eco/$(TOP).gds power-check compare-release-1.0
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
@@ -176,25 +177,25 @@ picture: $(BUILD)/dplace/$(TOP).def
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/dplace/picture.log 2>&1
 
 -include scripts/checks.mk
+include scripts/memory_clock.mk
+include scripts/reference.mk
 -include scripts/antenna.mk
-include eco/eco1.mk
 
 # the whole level, ECO included, then the sign-off, the views with the power reports, and the other own checks
 signoff: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD)
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check
+	$(MAKE) scan-check reset-check layout-check memory-clock-check
 
 # the release: the whole level, the sign-off with the release bars, the views and every report
 release: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check
+	$(MAKE) scan-check reset-check layout-check memory-clock-check
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) eco1-rtl
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
+	$(MAKE) memory-clock-rtl
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
