@@ -91,20 +91,30 @@ while {$latest > max($step, $eco(port_arrival_tolerance)) / 2 && $removed < $eco
   set latest $later
 }
 
+# only the early leaves of an interface get a buffer, so that its latest registers stay where they are
 set added 0
 dict for {interface error} $errors {
+  set target [dict get $eco(port_arrival) $interface]
   set levels 0
   while {$error < -$eco(port_arrival_tolerance) && $levels < $eco(port_delay_limit)} {
     set leaves [dict create]
     foreach pin [dict get $port_pins $interface] {
       dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
     }
+    set early 0
     dict for {net pins} $leaves {
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin slow]}]
+      }
+      if {$total / [llength $pins] >= $target} continue
       lappend touched [$block findNet $net]
-      set buffer [insert_buffer -buffer_cell $eco(port_delay_cell) -load_pins [get_pins $pins] \
-        -buffer_name clk_port_delay -net_name clk_port_delayed]
+      insert_buffer -buffer_cell $eco(port_delay_cell) -load_pins [get_pins $pins] \
+        -buffer_name clk_port_delay -net_name clk_port_delayed
       incr added
+      incr early
     }
+    if {!$early} break
     incr levels
     set error [dict get [port_errors] $interface]
   }

@@ -31,9 +31,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set sites [expr {int(round(sqrt($core_target * $floorplan(aspect)) / $site_width))}]
-set rows [expr {int(round($core_target / ($sites * $site_width) / $row_height))}]
+# the outline was set from the starting utilization and the aspect ratio at the RTL freeze, and is kept
+lassign $floorplan(core_size) frozen_width frozen_height
+set sites [expr {int(round($frozen_width / $site_width))}]
+set rows [expr {int(round($frozen_height / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin_x $floorplan(core_margin_x)

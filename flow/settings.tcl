@@ -17,6 +17,8 @@ set common(sdc) constraints/flow.sdc
 
 set floorplan(utilization) 0.53
 set floorplan(aspect) 1.5
+# core of the RTL freeze, from the two above, in um
+set floorplan(core_size) {1979.52 1319.22}
 set floorplan(core_margin_x) 10.08
 set floorplan(core_margin_y) 11.34
 set floorplan(halo) 20.0
@@ -132,7 +134,7 @@ set eco(hold_margin) 0.05
 set eco(port_arrival) {afe 2.333 heater 2.299 servo 2.246 evt 2.353}
 set eco(port_arrival_tolerance) 0.04
 set eco(root_removal_limit) 4
-set eco(port_delay_cell) sg13g2_buf_1
+set eco(port_delay_cell) sg13g2_buf_4
 set eco(port_delay_limit) 3
 
 set handoff(modes) {func shift}

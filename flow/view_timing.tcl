@@ -33,7 +33,7 @@ proc require_parasitics {path} {
     set name [string trim $line]
     if {$name eq ""} continue
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend loaded $name
     } else {
       incr open
