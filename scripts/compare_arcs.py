@@ -436,7 +436,7 @@ def compare(args):
             if abs(difference) > abs(entry[0]):
                 entry[0] = difference
                 entry[1] = f"{port} {arc} {edge}"
-            if round(abs(difference), 4) > args.limit_ns:
+            if args.limit_ns is not None and round(abs(difference), 4) > args.limit_ns:
                 failures.append(f"{corner} {port} {arc} {edge}: {after[key][f'{edge}_ns']} ns against "
                                 f"{before[key][f'{edge}_ns']} ns, {difference:+.4f} ns, over {args.limit_ns:g} ns")
 
@@ -449,11 +449,15 @@ def compare(args):
                 failures.append(f"{interface} has no arc at the {corner} corner")
                 lines.append([corner, interface, 0, "", "", "missing"])
                 continue
-            status = "fail" if round(abs(entry[0]), 4) > args.limit_ns else "ok"
+            if args.limit_ns is None:
+                status = "reported"
+            else:
+                status = "fail" if round(abs(entry[0]), 4) > args.limit_ns else "ok"
             if (corner, interface) in unmatched:
                 status = "arcs differ"
             lines.append([corner, interface, entry[2], f"{entry[0]:+.4f}", entry[1], status])
-    print(f"port arcs of {args.views} against release {args.release} ({args.reference}), limit {args.limit_ns:g} ns")
+    limit = "no limit, differences reported" if args.limit_ns is None else f"limit {args.limit_ns:g} ns"
+    print(f"port arcs of {args.views} against release {args.release} ({args.reference}), {limit}")
     print("each table read at the clock and data transitions of the constraints' driver and at their load")
     print()
     print(table(lines, header))
@@ -461,7 +465,10 @@ def compare(args):
         print(f"FAIL {failure}")
     if len(failures) > args.show:
         print(f"FAIL and {len(failures) - args.show} more")
-    print("ARCS WITHIN LIMIT" if not failures else f"ARCS DIFFER: {len(failures)} failures")
+    if failures:
+        print(f"ARCS DIFFER: {len(failures)} failures")
+    else:
+        print("ARCS MATCH IN PINS AND KINDS" if args.limit_ns is None else "ARCS WITHIN LIMIT")
     return 1 if failures else 0
 
 
@@ -483,14 +490,15 @@ def main():
     parser.add_argument("--reference", help="arcs of the reference release")
     parser.add_argument("--release", default="1.0")
     parser.add_argument("--limit-ns", type=float)
+    parser.add_argument("--no-limit", action="store_true", help="report the differences without a bound on them")
     parser.add_argument("--show", type=int, default=40, help="failures printed at most")
     parser.add_argument("--write", help="write the views' arcs as a reference instead")
     parser.add_argument("--note", help="first line of the written reference, which says how it was made")
     args = parser.parse_args()
     args.driver_library = dict(args.driver_library)
     if bool(args.write) == bool(args.reference) or (args.write and not args.note) \
-            or (args.reference and args.limit_ns is None):
-        parser.error("give --write with --note, or --reference with --limit-ns")
+            or (args.reference and (args.limit_ns is None) == (not args.no_limit)):
+        parser.error("give --write with --note, or --reference with either --limit-ns or --no-limit")
     try:
         return write(args) if args.write else compare(args)
     except Unreadable as error:

@@ -84,8 +84,16 @@ def pin_rows(path):
     return rows[1:]
 
 
-def compare_records(before, after, names, faults):
+def diffusion_area(text):
+    areas = [float(entry.split()[1]) for entry in filter(None, text.split("; ")) if entry.startswith("ANTENNADIFFAREA ")]
+    return max(areas, default=0.0)
+
+
+# With antenna figures reported, a pin's antenna statements may differ, since they follow the wires inside
+# the block, but a pin must keep at least its diffusion area.
+def compare_records(before, after, names, faults, antenna_report=False):
     differ = 0
+    moved = 0
     for name in sorted(set(before) | set(after)):
         if name not in after:
             faults.append(f"pin {name} only in {names[0]}")
@@ -93,6 +101,12 @@ def compare_records(before, after, names, faults):
             faults.append(f"pin {name} only in {names[1]}")
         else:
             fields = [key for key in PIN_HEADER[1:] if before[name][key] != after[name][key]]
+            if antenna_report and "antenna" in fields:
+                fields.remove("antenna")
+                moved += 1
+                if diffusion_area(after[name]["antenna"]) < diffusion_area(before[name]["antenna"]):
+                    faults.append(f"pin {name} diffusion area {diffusion_area(after[name]['antenna']):g} um2 "
+                                  f"against {diffusion_area(before[name]['antenna']):g} um2")
             if fields:
                 differ += 1
             for key in fields:
@@ -101,6 +115,8 @@ def compare_records(before, after, names, faults):
                               f"{'; '.join(sorted(new - old)) or 'none'}")
     print(f"LEF pins: {len(before)} in {names[0]}, {len(after)} in {names[1]}, "
           f"{len(set(before) & set(after)) - differ} equal")
+    if antenna_report:
+        print(f"antenna figures: {moved} pins differ, each keeping at least its diffusion area")
 
 
 def compare_order(before, after, names, faults):
@@ -139,6 +155,8 @@ def main():
     parser.add_argument("--reference", help="folder with the reference's lef_pins.csv and pin_order.csv")
     parser.add_argument("--write-reference", metavar="FOLDER", help="write the reference of one LEF and pin order")
     parser.add_argument("--note", help="first line of each written file, which says how it was made")
+    parser.add_argument("--antenna-report", action="store_true",
+                        help="report the pins' antenna figures instead of requiring them equal")
     args = parser.parse_args()
     single = bool(args.reference or args.write_reference)
     if len(args.lef) != (1 if single else 2) or len(args.order) != len(args.lef):
@@ -152,11 +170,12 @@ def main():
     if args.reference:
         folder = Path(args.reference)
         names = (str(folder), args.lef[0])
-        compare_records(reference_records(folder / "lef_pins.csv"), lef_records(args.lef[0]), names, faults)
+        compare_records(reference_records(folder / "lef_pins.csv"), lef_records(args.lef[0]), names, faults,
+                        args.antenna_report)
         before = reference_rows(folder / "pin_order.csv", ORDER_HEADER)[1:]
         compare_order(before, pin_rows(args.order[0]), (str(folder), args.order[0]), faults)
     else:
-        compare_records(lef_records(args.lef[0]), lef_records(args.lef[1]), args.lef, faults)
+        compare_records(lef_records(args.lef[0]), lef_records(args.lef[1]), args.lef, faults, args.antenna_report)
         compare_order(pin_rows(args.order[0]), pin_rows(args.order[1]), args.order, faults)
 
     for fault in faults:
