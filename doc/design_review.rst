@@ -6,7 +6,7 @@ requirements and the plan, and again after the changes below. Each row
 gives a failing case that was worked through the plan, its severity, the fix
 now in the specification or the reason for none, and the test or run that
 covers it. Runs are named by their plusarg (``test=NAME``) and live in
-``tests/cases/``. Every run named here passes at commit cb2c602. Each
+``tests/cases/``. Every run named here passes at commit b39e32c. Each
 directed case in a run also has a fault of the reference model that the
 case must tell apart, which the case generator checks.
 
@@ -444,3 +444,76 @@ its list of limitations, and are fixed in release 1.1.
      - medium
      - see R3-13
      - ``test=settings``
+
+Review of the power-recovery plan (release 1.2)
+-----------------------------------------------
+
+The plan for release 1.2 was reviewed against the whole plan for faults in
+ordinary operation, at limits and mode changes, and against the budgets.
+The memory clock gate held in ordinary operation, because each ``A_MEN``
+comes from a register of its memory port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - a clock gate on the register-port handshake closes on the edge at
+       which the host drops ``reg_req``, so ``reg_ack`` never falls, for a
+       gain of three flops at 40 MHz
+     - serious
+     - lever dropped; the register-port front end is as released
+     - the locked bench's register runs (``test=regs``, ``test=resets``);
+       the ``reg_clk`` tree in the power report by clock branch, before
+       and after
+   * - PR-2
+     - the budget counted the memory branch twice and left the track
+       target without a lever
+     - serious
+     - each mode's saving estimated from release 1.0's figures; track
+       target 4.20 mW; the datapath lever below it
+     - power by module and by clock branch on release 1.0's layout and on
+       release 1.2's, each mode (run record "Release 1.2")
+   * - PR-3
+     - the pin gates and always-on registers moved to the trunk break the
+       port budgets and hold
+     - serious
+     - the three pin gates stay beside their pin registers and the
+       always-on registers where placement puts them; only the 24 gates
+       with internal enables move, and their gating checks are read at the
+       slow corner
+     - sign-off slack (gating, hold at every corner); port skew of the
+       sign-off's clock check
+   * - PR-4
+     - "in place" had no bound on the insertion delay at the port registers
+     - serious
+     - mean clock arrival at each interface's port registers within 0.1 ns
+       of release 1.0's at every corner, trimmed in the ECO stage
+     - ``make compare-release-1.0`` (arrival, the views' arcs, pins)
+   * - PR-5
+     - the gate's delay lowers the lead, and the branch runs on about 9%
+       of cycles in search, not under 1%
+     - minor
+     - the gate sits at the tap ahead of the branch's delay cells; the lead
+       is read at the slow and the fast corner; activity measured
+     - lead by memory in the final and ECO stage reports and at sign-off;
+       memory clock check (4.5% of cycles in ``test=workload``)
+   * - PR-6
+     - a scan check that counts ``A_MEN`` alone would miss a clock edge at
+       a macro in shift
+     - minor
+     - ``A_MEN`` keeps the ``scan_en`` term and the gate's test input is
+       tied low
+     - scan check with ``+memories_off``, which counts ``A_CLK`` edges too
+       and fails on release 1.0's and 1.1's netlists
+   * - PR-7
+     - a spare flop with a free clock joins the chains and the tree
+     - minor
+     - the spare flop's inputs, clock and reset are tied
+     - scan check's chain lengths unchanged (933, 934 x 6, 84); layout check
+       (ungated registers, spare cells)

@@ -3,26 +3,23 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. The current delivery is release 1.1: the layout of
-release 1.0 with the ECO eco1, which holds each memory's enable low while
-``scan_en`` is high, and timing views of the shift mode beside the
-functional ones. Its pins, pin order, outline, clock tree, placement and
-the wires on TopMetal1 and TopMetal2 are those of release 1.0. Unless a row
-says otherwise, every figure comes from the layout of commit bae22f2 (the
-release 1.0 layout, run record "Release 1.0") or from its eco1 layout (run
-records "ECO eco1: memories held off in scan shift" and "Release 1.1"); the
-functional figures are the same on both.
+the interface manual. The current delivery is release 1.2, the same block
+made anew from RTL with less clock power. It has the function, pins, pin
+order, abstract pins, outline, clocks, constraints and sign-off of
+releases 1.0 and 1.1 and replaces both in place. Its memories take their
+clock from a gate that opens only on the edges at which a memory is
+enabled, its unit clock gates sit beside the clock root, and it carries
+spare cells for metal-only ECOs. Unless a row says otherwise, every figure
+comes from the release run of release 1.2 (run record "Release 1.2").
 
 Views
 -----
 
-``make handoff-eco1`` builds the views of release 1.1 into
-``build/pregel_tad/eco1/handoff/`` from the eco1 database, each in a router
-session of its own, with the GDS in ``eco1/route/`` and the power reports
-in ``eco1/checks/``. ``make handoff`` builds release 1.0's in the same way
-into ``build/pregel_tad/handoff/`` from the database of the ECO stage, with
-the GDS in ``eco/`` and the power reports in ``checks/``, and without the
-shift-mode Liberty. Paths below are those of release 1.0:
+``make handoff`` builds the views into ``build/pregel_tad/handoff/`` from
+the database of the ECO stage, each in a router session of its own, with
+the GDS in ``eco/`` and the power reports in ``checks/``. It then compares
+the build with release 1.0 (``make compare-release-1.0``). Releases 1.0 and
+1.1 are built from their release commits, as the README gives. The views are:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +38,6 @@ shift-mode Liberty. Paths below are those of release 1.0:
        -40 C, one session a corner with that corner's libraries and SPEF
        only, from the functional constraints without ``set_driving_cell``
    * - ``handoff/pregel_tad_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
-       (release 1.1 only)
      - the same, from the shift mode's constraints, each library named
        after its file (``pregel_tad_shift_slow``)
    * - ``handoff/pregel_tad.v``
@@ -64,8 +60,7 @@ Each timing view is read back into the timer as a black box and compared
 with flat timing of its mode and corner, by port group
 (``handoff/timing/views.rpt``, and ``views_shift.rpt`` for the shift mode).
 A port figure that differs by more than 20 ps fails the build of the views.
-The table gives the functional views of release 1.0. Those of release 1.1
-differ from them by at most 0.1 ps, and its flat timing by at most 0.2 ps.
+The table gives the functional views of release 1.2.
 
 .. list-table:: Timing views against flat timing, ns from the clock edge at the port (view / flat)
    :header-rows: 1
@@ -79,132 +74,134 @@ differ from them by at most 0.1 ps, and its flat timing by at most 0.2 ps.
      - clock to output, min
    * - slow
      - front-end samples
-     - -1.306 / -1.301
-     - 1.812 / 1.808
+     - -0.707 / -0.706
+     - 1.530 / 1.529
      -
      -
    * - slow
      - heater code
      -
      -
-     - 3.764 / 3.758
-     - 3.166 / 3.162
+     - 3.762 / 3.760
+     - 3.134 / 3.132
    * - slow
      - servo
-     - -1.207 / -1.203
-     - 1.726 / 1.722
+     - -0.843 / -0.842
+     - 1.477 / 1.476
      -
      -
    * - slow
      - event port
-     - 0.041 / 0.046
-     - 1.640 / 1.635
-     - 3.673 / 3.667
-     - 2.741 / 2.737
+     - 0.359 / 0.360
+     - 1.256 / 1.255
+     - 3.686 / 3.683
+     - 2.679 / 2.678
    * - slow
      - register port
-     - 0.064 / 0.067
-     - 0.161 / 0.158
-     - 1.370 / 1.365
-     - 1.018 / 1.015
+     - 0.144 / 0.148
+     - 0.205 / 0.201
+     - 1.376 / 1.371
+     - 1.045 / 1.042
    * - slow
      - scan, ``clk``
-     - 0.122 / 0.126
-     - 1.760 / 1.755
-     - 4.873 / 4.864
-     - 3.464 / 3.461
+     - -0.258 / -0.257
+     - 1.383 / 1.382
+     - 4.694 / 4.692
+     - 3.253 / 3.252
    * - slow
      - scan, ``reg_clk``
-     - 0.090 / 0.093
-     - 0.119 / 0.116
-     - 1.796 / 1.793
-     - 1.536 / 1.533
+     - 0.172 / 0.175
+     - 0.061 / 0.058
+     - 1.741 / 1.737
+     - 1.505 / 1.502
    * - typ
      - front-end samples
-     - -0.788 / -0.785
-     - 1.085 / 1.082
+     - -0.441 / -0.440
+     - 0.940 / 0.939
      -
      -
    * - typ
      - heater code
      -
      -
-     - 2.292 / 2.287
-     - 1.923 / 1.920
+     - 2.299 / 2.298
+     - 1.909 / 1.909
    * - typ
      - servo
-     - -0.730 / -0.726
-     - 1.054 / 1.051
+     - -0.526 / -0.525
+     - 0.917 / 0.916
      -
      -
    * - typ
      - event port
-     - 0.042 / 0.046
-     - 1.011 / 1.008
-     - 2.219 / 2.215
-     - 1.683 / 1.680
+     - 0.212 / 0.213
+     - 0.805 / 0.804
+     - 2.267 / 2.266
+     - 1.686 / 1.685
    * - typ
      - register port
-     - 0.032 / 0.034
-     - 0.094 / 0.091
-     - 0.847 / 0.844
-     - 0.633 / 0.631
+     - 0.076 / 0.079
+     - 0.130 / 0.126
+     - 0.849 / 0.844
+     - 0.654 / 0.651
    * - typ
      - scan, ``clk``
-     - 0.032 / 0.036
-     - 1.070 / 1.067
-     - 2.922 / 2.918
-     - 2.085 / 2.082
+     - -0.149 / -0.148
+     - 0.861 / 0.860
+     - 2.853 / 2.852
+     - 1.973 / 1.972
    * - typ
      - scan, ``reg_clk``
-     - 0.034 / 0.037
-     - 0.082 / 0.079
-     - 1.081 / 1.078
-     - 0.913 / 0.910
+     - 0.077 / 0.080
+     - 0.056 / 0.053
+     - 1.065 / 1.062
+     - 0.914 / 0.911
    * - fast
      - front-end samples
-     - -0.493 / -0.491
-     - 0.673 / 0.670
+     - -0.281 / -0.281
+     - 0.601 / 0.600
      -
      -
    * - fast
      - heater code
      -
      -
-     - 1.447 / 1.444
-     - 1.223 / 1.221
+     - 1.465 / 1.464
+     - 1.226 / 1.226
    * - fast
      - servo
-     - -0.453 / -0.450
-     - 0.671 / 0.669
+     - -0.311 / -0.310
+     - 0.598 / 0.597
      -
      -
    * - fast
      - event port
-     - 0.035 / 0.038
-     - 0.638 / 0.635
-     - 1.385 / 1.381
-     - 1.079 / 1.076
+     - 0.113 / 0.113
+     - 0.556 / 0.555
+     - 1.465 / 1.464
+     - 1.124 / 1.123
    * - fast
      - register port
-     - 0.021 / 0.023
-     - 0.063 / 0.061
-     - 0.546 / 0.544
-     - 0.414 / 0.412
+     - 0.036 / 0.038
+     - 0.093 / 0.091
+     - 0.550 / 0.547
+     - 0.431 / 0.429
    * - fast
      - scan, ``clk``
-     - -0.020 / -0.017
+     - -0.072 / -0.071
+     - 0.566 / 0.565
+     - 1.799 / 1.798
+     - 1.266 / 1.266
+   * - fast
+     - scan, ``reg_clk``
+     - 0.041 / 0.043
+     - 0.052 / 0.050
      - 0.678 / 0.675
-     - 1.808 / 1.805
-     - 1.327 / 1.325
-   * - fast
-     - scan, ``reg_clk``
-     - 0.020 / 0.022
-     - 0.062 / 0.060
-     - 0.677 / 0.675
-     - 0.581 / 0.579
+     - 0.591 / 0.589
 
-The largest difference is 9.7 ps (``scan_out[6]``, clock to output at the slow corner), against the limit of 20 ps. The views hold the block's 5% derates
+The largest difference is 5.4 ps (``reg_rdata[9]``, clock to output at the
+slow corner), against the limit of 20 ps (9.7 ps in release 1.0). The
+views hold the block's 5% derates
 in their setup and hold checks but not in their clock-to-output arcs, so the
 top must derate the block's instance by 5% early and late, as its own
 sign-off does, and add no check derate on it. ``scan_en`` and ``scan_mode``
@@ -212,7 +209,7 @@ have no arcs, since case analysis holds them, and the resets carry only the
 setup arcs of their ``set_max_delay`` bound. ``evt_data[63]`` is tied low
 and has no arc.
 
-The shift-mode views of release 1.1 come from the shift constraints: both
+The shift-mode views come from the shift constraints: both
 clocks at 40 ns, the scan ports with a budget of 10 ns on the clock of their
 chain, ``scan_en`` and ``scan_mode`` held at 1, and the other budgets,
 loads, derates and exceptions of the functional mode. The functional inputs
@@ -220,7 +217,7 @@ keep their setup and hold arcs in shift, because the scan flops' library
 states the checks on their data pins with no condition on the scan enable.
 Their arcs equal those of the functional views to within 1 ps. The top reads
 one mode's view of a corner in a session, never both. The largest
-differences from flat timing of the shift mode on the eco1 layout, in ps:
+differences from flat timing of the shift mode, in ps:
 
 .. list-table:: Shift-mode timing views against flat timing, largest difference by group (view minus flat)
    :header-rows: 1
@@ -231,41 +228,41 @@ differences from flat timing of the shift mode on the eco1 layout, in ps:
      - typ
      - fast
    * - front-end samples
-     - 4.7
-     - 3.8
-     - 2.8
+     - 1.3
+     - 1.1
+     - 0.8
    * - heater code
-     - 5.9
-     - 4.4
-     - 3.9
+     - 2.4
+     - 1.7
+     - 1.6
    * - servo
-     - 4.7
-     - 3.9
-     - 2.8
+     - 1.3
+     - 1.8
+     - 0.8
    * - event port
-     - 5.9
-     - 4.8
-     - 3.7
+     - 2.3
+     - 1.9
+     - 1.5
    * - register port
-     - 4.6
-     - 3.4
-     - 2.2
-   * - scan, ``clk``
-     - 9.6 (``scan_out[6]``)
-     - 4.0
+     - 5.4
+     - 4.4
      - 3.0
+   * - scan, ``clk``
+     - 1.7
+     - 1.1
+     - 0.8
    * - scan, ``reg_clk``
-     - 3.7
-     - 2.9
-     - 2.0
+     - 4.1
+     - 3.4
+     - 2.7
 
 Clocks
 ------
 
 Both clock ports are inputs of the block's own trees. The memories' clock
-branch leaves the ``clk`` pin ahead of the register tree, so that the six
-SRAMs are clocked before the registers (the lead, in the specification's
-SRAM timing section).
+branch leaves the ``clk`` pin through the memory clock gate ahead of the
+register tree, so that the six SRAMs are clocked before the registers (the
+lead, in the specification's SRAM timing section).
 
 .. list-table:: Clock insertion at the port registers, ns from the clock pin
    :header-rows: 1
@@ -279,39 +276,111 @@ SRAM timing section).
    * - slow
      - ``clk``
      - 139
-     - 2.110
-     - 2.333
-     - 2.553
+     - 1.838
+     - 2.251
+     - 2.528
    * - slow
      - ``reg_clk``
      - 79
-     - 0.509
-     - 0.537
-     - 0.574
+     - 0.543
+     - 0.596
+     - 0.637
    * - typ
      - ``clk``
      - 139
-     - 1.296
-     - 1.431
-     - 1.563
+     - 1.162
+     - 1.408
+     - 1.551
    * - typ
      - ``reg_clk``
      - 79
-     - 0.319
-     - 0.337
-     - 0.357
+     - 0.338
+     - 0.378
+     - 0.402
    * - fast
      - ``clk``
      - 139
-     - 0.827
-     - 0.913
-     - 0.994
+     - 0.773
+     - 0.930
+     - 1.038
    * - fast
      - ``reg_clk``
      - 79
-     - 0.208
-     - 0.222
-     - 0.234
+     - 0.216
+     - 0.251
+     - 0.270
+
+Checking against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parent that was timed with release 1.0's views reads these again with
+release 1.2's (``make compare-release-1.0``, reports in
+``build/pregel_tad/release-1.0/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 against release 1.0
+     - bound
+   * - mean clock arrival at each interface's port registers (afe,
+       heater, servo, evt on ``clk``, reg on ``reg_clk``), each corner
+     - -0.022 to +0.060 ns
+     - within 0.1 ns
+   * - every arc of the functional timing views, at the point of the
+       delivered constraints
+     - reported: up to 0.59 ns (``afe_ecs_valid`` setup), 0.47 ns
+       (``servo_wedge[0]`` setup), 0.39 ns (``evt_data[58]`` clock to
+       output), 0.15 ns (``reg_rdata[28]``), 0.14 ns (``heater_code[6]``)
+       and 0.87 ns (``scan_in[3]`` setup), slow corner
+     - none; the parent times its paths to the block again
+   * - pins, their shapes, antenna areas and the pin order of the abstract
+     - 214 pins and 212 rows of pin order equal; the antenna figures of
+       78 pins follow the new wires, each pin keeping its diffusion area
+     - equal, antenna figures reported
+
+The arrival at the port registers by interface, in ns (release 1.0 /
+release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - afe
+     - heater
+     - servo
+     - evt
+     - reg
+   * - slow
+     - 2.333 / 2.335
+     - 2.299 / 2.292
+     - 2.246 / 2.232
+     - 2.353 / 2.331
+     - 0.537 / 0.596
+   * - typ
+     - 1.423 / 1.437
+     - 1.414 / 1.419
+     - 1.379 / 1.377
+     - 1.443 / 1.470
+     - 0.337 / 0.378
+   * - fast
+     - 0.899 / 0.926
+     - 0.907 / 0.918
+     - 0.879 / 0.889
+     - 0.923 / 0.983
+     - 0.222 / 0.251
+
+The mean arrival holds, but the arcs of single ports moved by more than
+0.1 ns, because they also carry the data paths between the pins and the
+port registers, which the new placement moves. The parent must therefore
+time its paths to the block again with release 1.2's views, and run its
+antenna check again with release 1.2's abstract. The block still meets
+every port budget of the sign-off. The parent must also take the
+shift-mode views if it did not with release 1.1, and allow for the clock
+skew inside the block, which grew to 0.535 ns (0.335 ns in release 1.0)
+with the gated branches that now run from the root cluster to their units.
+The spare cells add no port and no arc.
 
 The port budgets count from the mean arrival at the port registers:
 
@@ -395,12 +464,12 @@ y = 28.34 um, each net at an 80 um pitch, so that the straps alternate every
 die power above the block. Below them, TopMetal1 straps, Metal5 stripes over
 each SRAM and the Metal1 rails carry the current.
 
-The block's own static IR drop, fed over every strap, is 0.042% of the
-supply (0.51 mV) in touchdown search at the sign-off's workload power, and
-0.020% (0.24 mV) in scan shift at 21.7 mW (release 1.1; 0.021% at 25.9 mW
-in release 1.0), so nearly all of the 2.5% budget (about 2.46%, or 29.5 mV)
-is left to the die's grid and bumps. The straps carry the block's whole
-current, 10.0 mW in touchdown search and 21.7 mW in scan shift at 1.2 V.
+The block's own static IR drop, fed over every strap, is 0.033% of the
+supply (0.40 mV) in touchdown search at the sign-off's workload power, and
+0.022% (0.27 mV) in scan shift at 21.4 mW (0.042% and 0.021% in release
+1.0), so nearly all of the 2.5% budget (about 2.47%) is left to the die's
+grid and bumps. The straps carry the block's whole current, 8.6 mW in
+touchdown search and 21.4 mW in scan shift at 1.2 V.
 
 Keep-out and abstract
 ---------------------
@@ -436,10 +505,125 @@ The six SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 port's memory window (``MEM_ADDR``, ``MEM_WDATA_LO``, ``MEM_WDATA_HI``).
 Their BIST ports are tied off inside the block, with ``A_BIST_EN`` low, and
 ``A_DLY`` is tied high as the memories' datasheet asks. No memory test
-access is brought to the pins. In release 1.1 each memory's enable is held
-low while ``scan_en`` is high, so scan shift neither reads nor writes the
-memories. In release 1.0 they take random accesses during shift, and their
-contents are lost.
+access is brought to the pins. Each memory's enable is held low while
+``scan_en`` is high, and the memories take their clock from one gate that
+opens only on the edges at which a memory is enabled, with its test input
+tied low, so scan shift neither clocks, reads nor writes them and their
+contents survive it. In release 1.0 they took random accesses during
+shift, and release 1.1 clocked them on every shift edge with the enables
+low.
+
+Spare cells
+-----------
+
+22 clusters of spare cells stand over the core for metal-only ECOs. Each
+holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``,
+one ``sg13g2_mux2_1``, one ``sg13g2_buf_1`` and one ``sg13g2_dfrbp_1``,
+named ``spare_NN_KIND_I``, with their inputs on three ``sg13g2_tielo``
+(``spare_NN_tie_I``, nets ``spare_NN_low_I``). The flop's clock, data and
+reset are tied low too, so it is held in reset, and an ECO that uses it
+moves all three. Outputs are left open. The site of each cluster, in um
+from the die's lower left corner, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - cluster
+     - x
+     - y
+     - where
+   * - 0
+     - 504.96
+     - 121.28
+     - gap between the south memories
+   * - 1
+     - 834.88
+     - 121.28
+     - gap between the south memories
+   * - 2
+     - 1164.80
+     - 121.28
+     - gap between the south memories
+   * - 3
+     - 175.04
+     - 341.14
+     - middle of the core
+   * - 4
+     - 504.96
+     - 341.14
+     - middle of the core
+   * - 5
+     - 834.88
+     - 341.14
+     - middle of the core
+   * - 6
+     - 1164.80
+     - 341.14
+     - middle of the core
+   * - 7
+     - 1494.72
+     - 341.14
+     - middle of the core
+   * - 8
+     - 1824.64
+     - 341.14
+     - middle of the core
+   * - 9
+     - 175.04
+     - 561.01
+     - middle of the core
+   * - 10
+     - 504.96
+     - 561.01
+     - middle of the core
+   * - 11
+     - 834.88
+     - 561.01
+     - middle of the core
+   * - 12
+     - 1164.80
+     - 561.01
+     - middle of the core
+   * - 13
+     - 1494.72
+     - 561.01
+     - middle of the core
+   * - 14
+     - 1824.64
+     - 561.01
+     - middle of the core
+   * - 15
+     - 1824.64
+     - 780.88
+     - east of the harmonic memories
+   * - 16
+     - 175.04
+     - 1052.01
+     - statistics channel
+   * - 17
+     - 504.96
+     - 1052.01
+     - statistics channel
+   * - 18
+     - 834.88
+     - 1052.01
+     - statistics channel
+   * - 19
+     - 1164.80
+     - 1052.01
+     - statistics channel
+   * - 20
+     - 1494.72
+     - 1052.01
+     - statistics channel
+   * - 21
+     - 1824.64
+     - 1000.75
+     - east of the harmonic memories, below the keep-out
+
+The cells of a cluster lie within about 30 um of its site
+(``spares/spares.rpt`` lists each cell with its place).
 
 Fill
 ----
@@ -453,7 +637,8 @@ Power
 
 Power is taken at the typical corner on the final netlist with extracted
 parasitics, from bench runs through the netlist (``make``, reports in
-``checks/power/func.rpt`` and ``checks/shift/power.rpt``):
+``checks/power/func.rpt`` and ``checks/shift/power.rpt``, which also give
+power by module, by clock branch and by memory pin group):
 
 .. list-table::
    :header-rows: 1
@@ -464,42 +649,37 @@ parasitics, from bench runs through the netlist (``make``, reports in
      - SRAMs
      - note
    * - touchdown search (``test=workload``)
-     - 9.072 mW
-     - 0.946 mW
-     - reference
+     - 8.538 mW
+     - 0.067 mW
+     - reference; 9.072 and 0.946 mW in release 1.0
    * - track following, ``hdemod_en`` low (``test=track``)
-     - 4.456 mW
-     - 0.665 mW
-     - 49.1% of search, target 55%
+     - 4.039 mW
+     - 0.042 mW
+     - 47.3% of search; 4.456 and 0.665 mW in release 1.0
    * - heads unloaded (``test=unloaded``)
-     - 0.861 mW
+     - 0.436 mW
      - 0.002 mW
-     - 9.5% of search, target 15%
+     - 5.1% of search; 0.861 mW in release 1.0
    * - front end strobing, ``proc_en`` low (``tests/power/strobing``)
-     - 0.937 mW
+     - 0.519 mW
      - 0.002 mW
-     - 10.3% of search
-   * - scan shift at 25 MHz, ``scan_en`` and ``scan_mode`` high,
-       release 1.1
-     - 20.926 mW
-     - 0.807 mW
-     - over one chain load with full chains, the memories' enables held low
-   * - the same, release 1.0
-     - 20.927 mW
-     - 4.938 mW
-     - the memories accessed on about half of the shift cycles
+     - 6.1% of search
+   * - scan shift at 25 MHz, ``scan_en`` and ``scan_mode`` high
+     - 21.106 mW
+     - 0.701 mW
+     - over one chain load with full chains; no clock edge at the SRAMs
 
 The heads-unloaded figure holds for a front end that sends no samples, no
 wedge strobes and no track changes, with the block configured and
 ``CONTROL`` at 0x3D (``proc_en`` and the record enables set, ``hdemod_en``
 clear), ``evt_ready`` high and a register read every 1,500 cycles. When the
 front end keeps strobing both streams at full rate and a wedge every 128
-cycles with ``proc_en`` low, the block draws 0.076 mW more, mostly in the
+cycles with ``proc_en`` low, the block draws 0.083 mW more, mostly in the
 pin registers of the capture unit, as measured by a bench run. The clock
-tree is 0.67 mW of the heads-unloaded figure. During scan shift the SRAMs
-of release 1.1 draw only what their clock pins and leakage take, so a
-tester supply must allow for about 22 mW (26 mW for release 1.0, whose
-enables come from scan flops in shift).
+network is 0.300 mW of the heads-unloaded figure. During scan shift the
+SRAMs draw 0.694 mW through their write-data pins, which follow scan flops
+and which the SRAMs' Liberty charges with the memory disabled, so a tester
+supply must allow for about 22 mW.
 
 Not run
 -------

@@ -196,8 +196,9 @@ the functional nor the shift mode.
 
 From release 1.1 on, each memory's enable is held low while ``scan_en`` is
 high, so scan shift neither reads nor writes the memories and their
-contents survive it. In release 1.0 the enables come from scan flops during
-shift, and the memories' contents are lost.
+contents survive it. From release 1.2 on, the memories also see no clock
+edge while ``scan_en`` is high. In release 1.0 the enables come from scan
+flops during shift, and the memories' contents are lost.
 
 Register port
 -------------

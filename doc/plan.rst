@@ -684,9 +684,8 @@ history-word gates) has a unit gate in front of its own gates, enabled by
 the OR of every enable below it and of every condition that changes a
 register clocked by the unit gate itself. These are the stage and pulse
 registers, so each pulse register is also clocked back to 0. The root of
-the ``clk`` tree then reaches 27 gates, 21 registers and the six macros
-instead of about 190 gates spread over the core, so the tree that runs in
-every mode is short. The two MAC
+the ``clk`` tree then reaches 27 unit gates, 21 registers and the memory
+clock gate instead of about 190 gates spread over the core. The two MAC
 lanes of a template share one product register and one accumulator, which
 halves the registers clocked in every MAC cycle.
 
@@ -696,6 +695,73 @@ every ``clk`` register that is not below a gate and fails on any outside a
 short named list (the reset and handshake synchronizers, the sample and
 wedge strobe registers and their spacing guards, and the asperity unit's
 context delay, which must see every cycle).
+
+Memory clock gate
+~~~~~~~~~~~~~~~~~
+
+The six macros take their clock from one ``pt_clock_gate``,
+``u_memory_gate``, whose enable is the OR of the six macros' ``A_MEN``.
+Each ``A_MEN`` is a register of its memory port ANDed with the inverse of
+``scan_en`` in the memory wrapper, so the gate opens on exactly the edges at
+which a macro is enabled. No prefetch, write-back, on-demand read or
+host-window access is missed or delayed. The gate's test input is tied
+low, so no macro sees a clock edge while ``scan_en`` is high, and its
+enable is then low because every ``A_MEN`` is.
+
+The memory clock runs on 4.5% of the cycles of ``test=workload``, 3.7% of
+``test=track`` and none of ``test=unloaded`` (memory clock check, 60,023,
+19,998 and 9,998 cycles). Every memory is accessed on the same edges in
+both wrappers, and a macro's clock pin draws power on every edge at which
+``A_WEN`` or ``A_REN`` is high, even with ``A_MEN`` low, so the gate also
+lowers the macros' own power.
+
+Clock tree
+~~~~~~~~~~
+
+The ungated part of the ``clk`` tree toggles on every edge in every mode,
+so it is kept short. The tree stage places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - sinks of the ungated tree
+     - place
+   * - the 24 unit gates whose enables are internal
+     - a cluster 40 um above the ``clk`` pin, locked, because the tree
+       builder otherwise moves every clock gate to its loads
+   * - the pin gates of ``afe_ecs_valid``, ``afe_rdr_valid`` and
+       ``servo_wedge_strobe``
+     - the middle of their pin registers, since their enables come
+       straight from the pins
+   * - the 21 always-on registers of the named list
+     - where placement leaves them
+   * - ``u_memory_gate``
+     - the root of the memory branch, at the ``clk`` pin
+
+Each gated branch then runs from the cluster to its unit and toggles only
+while its gate is open. The leaves drive at most eight sinks, the fanout
+limit that the kit's Liberty gives every net, clocks included. They aim at
+a slew of 0.2 ns at the slow corner, because the sign-off holds clock-pin
+slew at the typical corner to 150 ps and the slow corner's clock slews are
+about 1.5 times the typical ones (131.8 ps at typical on release 1.0's
+layout). A slower edge would also widen the spread of the unshared
+latency under the 5% derate, and so the hold repair. The trunk's buffers
+draw internal power on every edge whatever their load (about 17 uW for an
+``sg13g2_buf_16`` at 120 MHz), so after the tree is built each trunk
+buffer takes the smallest size that keeps the slew target at its input and
+its loads.
+
+The parent die was timed with release 1.0's views, so the mean clock
+arrival at each interface's port registers stays within 0.1 ns of release
+1.0's at every corner. Buffers at the root of the register tree bring the
+mean arrival at the port registers to release 1.0's at the tree stage
+(2.18 ns at the slow corner on placement parasitics). The ECO stage then
+reads each interface on the final stage's extraction, takes buffers off
+that root while the latest interface is more than 0.02 ns late against its
+release 1.0 figure, and puts buffers ahead of the clock pins of an
+interface that is then more than 0.04 ns early. The memory branch taps the
+pin ahead of these buffers, so its lead follows the registers' arrival.
 
 Floorplan
 ---------
@@ -743,6 +809,14 @@ The RTL is frozen at commit 19b03b3, and with it the outline: a core of
 53.0% starting utilization at 1.50 to 1. Later RTL changes need a reason
 from a report, a review or a failing test.
 
+Release 1.2 changes the RTL in three places, each for the reason that the
+power report by clock branch gave. The memory wrappers hold ``A_MEN`` low
+while ``scan_en`` is high (release 1.1's change), give it out and take the
+macro clock on a pin of their own. The top adds ``u_memory_gate``. In
+``pt_mf_bank`` the lane sum holds its input between sum steps, because its
+flops' data pins followed the accumulator at every tap while the register
+loaded only at the sum step.
+
 The four harmonic memories sit in the north half, ``u_mem_hmean0`` and
 ``u_mem_hmean1`` along the north edge in R0 with their pins facing down, and
 ``u_mem_hvar0`` and ``u_mem_hvar1`` below them in MX with their pins facing
@@ -774,6 +848,31 @@ Metal5 stripes over each macro reach its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``). TopMetal2 lines wider than 5 um keep 5 um
 from each other, and the static IR drop stays within 2.5% on each rail.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only ECOs stand in 22 clusters over the core. Each
+holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``,
+an ``sg13g2_mux2_1``, an ``sg13g2_buf_1`` and an ``sg13g2_dfrbp_1``, and
+three ``sg13g2_tielo`` that hold every input low, the flop's clock and
+reset included, with no tie driving more than eight pins. The flop is thus
+held in reset, out of the scan chains, the clock tree and the
+ungated-register check, and an ECO that uses it moves its clock, data and
+reset off the ties. The outputs drive nothing.
+
+The clusters sit on a 6 x 6 grid of the core, at the middle of each cell of
+329.92 x 219.87 um. Sites inside a macro halo or the keep-out are dropped,
+and a site within 30 um of a halo moves to the middle of its free vertical
+span, which puts five sites on the centre line of the statistics channel.
+That leaves 3 sites in the gap between the south macros, 12 in the two
+middle rows, 5 in the channel and 2 east of the harmonic memories. The
+cells are placed by a stage of their own after global placement, the
+combinational ones and the ties are ``dont_touch``, and the flop is left
+free because a ``dont_touch`` flop stops the tree builder. The layout check
+counts them by cluster and kind and fails on a missing or extra cell, a
+cell in a halo or the keep-out, an input off a tie, a tie with more than
+eight loads or a spare output that drives anything.
+
 Every input port net carries an ``sg13g2_antennanp`` diode, placed beside
 the port's buffer. The block's own wires are held to the antenna rules by
 the flow, but the wire that the die routes to a pin is judged by the die's
@@ -792,8 +891,9 @@ setup only about 1.1 ns of the 8.333 ns period is left for the wire and
 skew. Every ``A_DOUT`` bit therefore goes straight into a capture flop
 beside its pin. The macro clock pins hang on a branch that leaves the
 ``clk`` pin ahead of the register tree, so that the memories are clocked
-before the registers. The lead L is the mean ``clk`` arrival at the
-registers less the arrival at a memory's ``A_CLK``.
+before the registers. In release 1.2 the branch starts at the memory clock
+gate, which taps the pin. The lead L is the mean ``clk`` arrival at the
+port registers less the arrival at a memory's ``A_CLK``.
 
 The lead trades three constraints. A longer lead gives the read path more
 time and covers more of the memories' input hold, and takes time from the
@@ -861,7 +961,8 @@ these bounds:
      - 2.10 ns
 
 The tree stage aims the branch at 1.3 ns at the slow corner on placement
-parasitics, with delay cells ahead of its root where it falls short.
+parasitics, with delay cells between the gate and the branch root where it
+falls short. The gate's own delay replaces part of them.
 Extraction lengthens the lead by 0.05 to 0.15 ns. The final and ECO stages
 time each corner on the extracted layout in a session of its own and fail
 when any memory's lead leaves the window. Hold buffers remain budgeted on
@@ -897,6 +998,17 @@ configuration stretch of about 1,600 cycles without traffic. Over the
 sustained part from the first wedge strobe alone, the ratios are 50.9% and
 10.2% (run record "Power ratios from placement to the routed layout").
 
+Release 1.2 adds absolute ceilings, which the power check holds: at most
+0.50 mW with the heads unloaded, at most 4.20 mW in track following, no
+more than release 1.0's 9.072 mW in touchdown search, and the macros no
+higher than release 1.0's in each of the three runs. On the layout of
+commit b39e32c the standard cells draw 8.538 mW in touchdown search,
+4.039 mW (47.3%) in track following and 0.436 mW (5.1%) with the heads
+unloaded, and the macros 0.067, 0.042 and 0.002 mW (run record "Release
+1.2"). The clock network draws 1.595, 1.023 and 0.300 mW of it, of which
+the ungated trunk is 0.222 mW and the memory branch 0.010, 0.009 and
+0.002 mW.
+
 The plan estimated an ungated floor below 1 mW against about 16 mW of
 touchdown search, and track following at about 45%. On the routed layout of
 commit bae22f2, with sign-off extraction at the typical corner, the
@@ -917,12 +1029,15 @@ register read every 1,500 cycles. If the front end keeps strobing both
 streams at full rate and a wedge every 128 cycles with ``proc_en`` low, the
 standard cells draw 0.937 mW (10.3% of touchdown search), 0.076 mW more,
 mostly in the capture unit's pin registers. This is a bench run
-(``tests/power/strobing``), not an estimate.
+(``tests/power/strobing``), not an estimate. In release 1.2 the same run
+draws 0.519 mW.
 
 Scan shift at 25 MHz, with ``scan_en`` and ``scan_mode`` high and activity
-taken over one chain load after the chains are full, draws 20.926 mW in the
-standard cells and 0.807 mW in the SRAMs, whose enables the memory wrappers
-hold low while ``scan_en`` is high (release 1.1, ECO eco1). In release 1.0
-the enables came from scan flops in shift, and the SRAMs drew 4.938 mW. The
-static IR drop of scan shift, fed over the TopMetal2 straps, is 0.020%
-against the 2.5% limit.
+taken over one chain load after the chains are full, draws 21.106 mW in the
+standard cells and 0.701 mW in the SRAMs of release 1.2. The SRAMs see no
+clock edge in shift, and 0.694 mW of their power is the write-data pins,
+which follow scan flops and which the SRAMs' Liberty charges whether or
+not the memory is enabled. Release 1.1 drew 0.807 mW there (0.692 mW on the
+data pins, 0.109 mW on the clock pins) and release 1.0 4.938 mW, with the
+enables coming from scan flops in shift. The static IR drop of scan shift,
+fed over the TopMetal2 straps, is 0.022% against the 2.5% limit.

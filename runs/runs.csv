@@ -18,3 +18,6 @@ route-2t-diodes,bae22f2,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,routed st
 release-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,make signoff from a clean clone (14 min 56 s) and the sign-off with the release bars (7 min 50 s): PASS with nothing open; views within 9.7 ps of flat timing; own checks pass
 eco1-memories-off,82c0b91,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,ECO on the release 1.0 database: six enable gates; 0 cells moved; 19 nets rerouted below Metal5; TopMetal1 and TopMetal2 unchanged; whole sign-off of pregel_tad-eco1 PASS and recorded; scan shift SRAMs 4.938 to 0.807 mW
 release-1.1,cb2c602,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,clean clone: make signoff (16 min 48 s) gives release 1.0 PASS with its record; make signoff-eco1 (16 min 14 s) and make release-eco1 (17 min 2 s) PASS with nothing open; views within 9.6 ps of flat timing in both modes; own checks pass; CI 2 min 45 s
+power-branches-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,power by clock branch on release 1.0's layout: trunk 0.470 and memory branch 0.187 mW in every functional run; clock network 0.725 of 0.861 mW with the heads unloaded; in scan shift of release 1.1 the memories' 0.807 mW is 0.692 on A_DIN and 0.109 on A_CLK
+clock-cluster,cc07ce8,eco,2,,,0.735,0.000,0.101,,,,memory clock gate; 24 unit gates in a cluster beside the root; trunk buffers sized down; heater and servo port registers 0.135 and 0.101 ns late against release 1.0 before the ECO trim; power 8.745 / 4.133 / 0.422 mW; die area over its goal by one site of core width
+release-1.2,b1052e4,eco,2,37918,59.1,0.976,0.000,0.0995,0,0,1544057,RELEASE_NOTE
