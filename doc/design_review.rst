@@ -517,3 +517,48 @@ comes from a register of its memory port.
      - the spare flop's inputs, clock and reset are tied
      - scan check's chain lengths unchanged (933, 934 x 6, 84); layout check
        (ungated registers, spare cells)
+
+Findings during release 1.2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - release 1.1's documents put the 0.807 mW of the memories in scan
+       shift on their clock pins and leakage; 0.692 mW was the write-data
+       pins, which the Liberty charges with the memory disabled
+     - low
+     - documents corrected; the power report gives the memories' power by
+       pin group; holding the write data still in shift is left open
+     - power check, memories by pin group (shift 0.694 mW on ``A_DIN``,
+       0 on ``A_CLK``)
+   * - G-2
+     - the floorplan derived the core from the synthesized area, so 822 um2
+       more cells widened it by one site and broke the locked die area
+     - medium
+     - the core is the RTL freeze's 1,979.52 x 1,319.22 um
+     - sign-off goals (die area)
+   * - G-3
+     - a port-arrival trim that delays every port register of an early
+       interface also delays its latest ones (``rdr_strobe`` 0.536 ns after
+       the port registers' mean, limit 0.5 ns), and an ``sg13g2_buf_1``
+       there left 256 ps of clock slew at typical
+     - medium
+     - only leaves before the interface's target get a buffer, an
+       ``sg13g2_buf_4``
+     - sign-off clocks (port skew 0.385 ns, slew 145.8 ps)
+   * - G-4
+     - a clock gate enabled by a comparison with a memory word keeps its
+       registers unknown in a four-state netlist run, because the word is
+       unknown until written
+     - low
+     - the baseline's excursion-limit gates were not taken
+     - the locked bench on the netlist in four states (``test=track``
+       failed with ``evt_valid`` unknown)

@@ -710,10 +710,10 @@ enable is then low because every ``A_MEN`` is.
 
 The memory clock runs on 4.5% of the cycles of ``test=workload``, 3.7% of
 ``test=track`` and none of ``test=unloaded`` (memory clock check, 60,023,
-19,998 and 9,998 cycles). Every memory is accessed on the same edges in
-both wrappers, and a macro's clock pin draws power on every edge at which
-``A_WEN`` or ``A_REN`` is high, even with ``A_MEN`` low, so the gate also
-lowers the macros' own power.
+19,998 and 9,998 cycles), exactly the cycles on which release 1.0's
+memories were enabled. A macro's clock pin draws power on every edge at
+which ``A_WEN`` or ``A_REN`` is high, even with ``A_MEN`` low, so the gate
+also lowers the macros' own power.
 
 Clock tree
 ~~~~~~~~~~
@@ -757,11 +757,13 @@ arrival at each interface's port registers stays within 0.1 ns of release
 1.0's at every corner. Buffers at the root of the register tree bring the
 mean arrival at the port registers to release 1.0's at the tree stage
 (2.18 ns at the slow corner on placement parasitics). The ECO stage then
-reads each interface on the final stage's extraction, takes buffers off
-that root while the latest interface is more than 0.02 ns late against its
-release 1.0 figure, and puts buffers ahead of the clock pins of an
-interface that is then more than 0.04 ns early. The memory branch taps the
-pin ahead of these buffers, so its lead follows the registers' arrival.
+reads each interface on the final stage's extraction and takes buffers off
+that root while the latest interface is late against its release 1.0
+figure. An interface that is then more than 0.04 ns early gets an
+``sg13g2_buf_4`` ahead of each of its leaves whose registers come before
+that figure, so that its latest registers stay where they are and the
+port-register skew holds. The memory branch taps the pin ahead of these
+buffers, so its lead follows the registers' arrival.
 
 Floorplan
 ---------
