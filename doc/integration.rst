@@ -665,7 +665,7 @@ power by module, by clock branch and by memory pin group):
      - 0.002 mW
      - 6.1% of search
    * - scan shift at 25 MHz, ``scan_en`` and ``scan_mode`` high
-     - 21.106 mW
+     - 20.710 mW
      - 0.701 mW
      - over one chain load with full chains; no clock edge at the SRAMs
 

@@ -1035,7 +1035,7 @@ mostly in the capture unit's pin registers. This is a bench run
 draws 0.519 mW.
 
 Scan shift at 25 MHz, with ``scan_en`` and ``scan_mode`` high and activity
-taken over one chain load after the chains are full, draws 21.106 mW in the
+taken over one chain load after the chains are full, draws 20.710 mW in the
 standard cells and 0.701 mW in the SRAMs of release 1.2. The SRAMs see no
 clock edge in shift, and 0.694 mW of their power is the write-data pins,
 which follow scan flops and which the SRAMs' Liberty charges whether or

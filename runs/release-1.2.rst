@@ -110,7 +110,7 @@ windows as release 1.0's report (``checks/power/func.rpt``,
     heads unloaded               0.861      0.436       0.002       0.002  at most 0.50 mW, 15%
       against search              9.5%       5.1%
     strobing, proc_en low        0.937      0.519       0.002       0.002
-    scan shift, 25 MHz          20.927     21.106       4.938       0.701  (1.1: 20.926, 0.807)
+    scan shift, 25 MHz          20.927     20.710       4.938       0.701  (1.1: 20.926, 0.807)
 
 By clock branch, release 1.2::
 
@@ -189,8 +189,40 @@ release run)::
 Clock figures of the sign-off: skew 0.535 ns (0.335 ns in release 1.0),
 port-register skew 0.385 ns at the slow corner against its limit of 0.5 ns
 (0.118 ns), clock-pin slew 145.8 ps at typical against 150 ps (131.8 ps).
-The memory gate's own gating check is met at the slow corner; its enable
-gathers from both halves of the die.
+The gating checks of the moved gates, the pin gates and the memory gate at
+the slow corner on the final extraction (setup slack, ns; place in um); the
+plan expected about 3 ns for the memory gate, whose enable gathers from
+both halves of the die::
+
+    gate                                               x       y   slack
+    g_harm_port[1].u_port.u_port_gate.u_cell       746.9    60.5  +1.500
+    g_harm_port[0].u_port.u_port_gate.u_cell       739.2    56.7  +1.737
+    g_harm_port[3].u_port.u_port_gate.u_cell       763.2    60.5  +1.973
+    g_harm_port[2].u_port.u_port_gate.u_cell       755.0    60.5  +1.978
+    u_baseline.u_unit_gate.u_cell                  778.6    64.3  +2.280
+    u_hdemod.u_unit_gate.u_cell                    744.0    68.0  +2.531
+    u_wedge_ctrl.u_index_gate.u_cell               536.2   241.9  +2.630
+    u_hstats.u_unit_gate.u_cell                    767.0    68.0  +2.746
+    u_wedge_ctrl.u_history_gate.u_cell             772.8    79.4  +2.790
+    u_memory_gate.u_cell                           765.6    18.9  +2.962
+    u_event.u_unit_gate.u_cell                     735.8    68.0  +2.976
+    u_afe_capture.u_ecs_gate.u_cell               1117.9    22.7  +3.362
+    u_port_base.u_port_gate.u_cell                 786.2    75.6  +3.670
+    u_regs.u_unit_gate.u_cell                      755.0    83.2  +3.789
+    u_heater_gate.u_cell                           755.5    68.0  +3.816
+    u_touchdown.u_sequencer_gate.u_cell            763.2    83.2  +3.854
+    u_afe_capture.u_rdr_gate.u_cell                958.1   147.4  +3.872
+    u_asperity.u_unit_gate.u_cell                  769.0    56.7  +3.944
+    u_mf_bank.u_unit_gate.u_cell                   771.8    75.6  +3.958
+    u_wedge_ctrl.u_unit_gate.u_cell                778.1    86.9  +4.188
+    u_port_peak.u_port_gate.u_cell                 735.8    83.2  +4.236
+    u_mem_hvar0.u_capture_gate.u_cell              742.6    71.8  +4.325
+    u_mem_hmean1.u_capture_gate.u_cell             740.2    79.4  +4.831
+    u_mem_hvar1.u_capture_gate.u_cell              755.5    75.6  +5.028
+    u_mem_hmean0.u_capture_gate.u_cell             786.7    64.3  +5.193
+    u_reg_cdc.u_read_gate.u_cell                   746.9    83.2  +5.384
+    u_mem_base.u_capture_gate.u_cell               775.2    68.0  +5.964
+    u_mem_peak.u_capture_gate.u_cell               763.7    75.6  +6.577
 
 Memory clock lead and input hold, ns, on the ECO stage's extraction
 (``eco/memories_slow.rpt``, ``memories_fast.rpt``). The memory gate's own
@@ -282,7 +314,68 @@ The integration notes list the sites.
 Release run
 -----------
 
-RELEASE_TEXT
+Release 1.2 was built from a clean clone of commit b39e32c, placed beside
+the locked limits, with an empty ``build/`` and an empty ``HOME``, and no
+other environment than ``PATH``. ``make signoff`` ran the flow from
+synthesis to the ECO stage, the sign-off, the hand-off views of both modes,
+the comparison with release 1.0 and every own check, in 23 min 44 s, and
+exited 0. Its DEF equals, byte for byte, that of the in-place build on
+which the figures were recorded (``signoff run --record``, commit b1052e4,
+whose flow is the same)::
+
+    PASS  bench        16 of 16 items passed, 20 s
+    PASS  slack        39 of 39 items passed, 94 s
+    PASS  clocks       16 of 16 items passed, 164 s
+    PASS  gatesim      24 of 24 items passed, 169 s
+    PASS  lvs          11 of 11 items passed, 640 s
+    PASS  drc          3 of 3 items passed, 655 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pregel_tad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off with the release bars then ran on the same build in 11 min
+31 s and passed with nothing open, since ``signoff/pending`` is empty::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 338 s
+    PASS  drc          3 of 3 items passed, 684 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pregel_tad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Lines of the own checks and views from the same run:
+
+.. code-block:: text
+
+   SCAN MEMORY u_mem_base.u_macro: 3992 shift cycles, enabled in 0, unknown in 0, 0 rising edges of A_CLK
+   SCAN PASS: 8 chains flushed at 40 ns
+   netlist: RESET PASS: evt_valid, heater_code and reg_ack known at 2567 clk and 855 reg_clk edges after both resets
+   netlist workload: MEMORY CLOCK ACTIVITY workload: memory clock runs in 2727 of 60023 cycles (4.54%)
+   MEMORY CLOCK rtl: every run passed
+   MEMORY CLOCK netlist: every run passed
+   PASS  spare cells            22 clusters, ... inputs on ties of at most 8 pins, outputs free
+   PASS  hand-off LEF           Metal1 Metal2 Metal3 open over the 250 um keep-out, every layer obstructed elsewhere
+   touchdown search           8.538      0.067                  136806 of 137486 pins
+   track following            4.039      0.042   47.3%     55%  136806 of 137486 pins
+   heads unloaded             0.436      0.002    5.1%     15%  136806 of 137486 pins
+   scan shift                20.710      0.701                  136806 of 137486 pins
+   PASS  static IR drop of every rail at most 2.5%
+   ARRIVAL WITHIN LIMIT
+   ARCS MATCH IN PINS AND KINDS
+   PINS EQUAL
+
+The views' largest difference from flat timing is 5.4 ps in both modes
+(``reg_rdata[9]`` and ``reg_rdata[8]``, clock to output, slow). The arcs
+against release 1.0's, largest difference by interface at the slow corner
+(``release-1.0/arcs.rpt``), are afe +0.593 ns (``afe_ecs_valid`` setup),
+heater +0.136, servo +0.469, evt -0.386, reg +0.151, scan +0.871, clocks
+-0.410 (``reg_clk`` minimum period) and resets +0.541 ns. The abstract's
+214 pins and its 212-row pin order equal release 1.0's, and the antenna
+figures of 78 pins differ, each pin keeping its diffusion area.
+
+CI (``.ci/run`` from a clean clone, ``HOME`` empty) passed in 2 min 56 s.
+The sign-off's rtl check passed with a note that 249 of 21,548 compare
+points (``u_baseline.gain_high`` and others) rest on 20,000 random cycles
+rather than a proof.
 
 Not checked
 -----------

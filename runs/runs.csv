@@ -20,4 +20,4 @@ eco1-memories-off,82c0b91,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,ECO on
 release-1.1,cb2c602,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,clean clone: make signoff (16 min 48 s) gives release 1.0 PASS with its record; make signoff-eco1 (16 min 14 s) and make release-eco1 (17 min 2 s) PASS with nothing open; views within 9.6 ps of flat timing in both modes; own checks pass; CI 2 min 45 s
 power-branches-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,power by clock branch on release 1.0's layout: trunk 0.470 and memory branch 0.187 mW in every functional run; clock network 0.725 of 0.861 mW with the heads unloaded; in scan shift of release 1.1 the memories' 0.807 mW is 0.692 on A_DIN and 0.109 on A_CLK
 clock-cluster,cc07ce8,eco,2,,,0.735,0.000,0.101,,,,memory clock gate; 24 unit gates in a cluster beside the root; trunk buffers sized down; heater and servo port registers 0.135 and 0.101 ns late against release 1.0 before the ECO trim; power 8.745 / 4.133 / 0.422 mW; die area over its goal by one site of core width
-release-1.2,b1052e4,eco,2,37918,59.1,0.976,0.000,0.0995,0,0,1544057,RELEASE_NOTE
+release-1.2,b1052e4,eco,2,37918,59.1,0.976,0.000,0.0995,0,0,1544057,clean clone of b39e32c: make signoff (23 min 44 s) PASS with every own check and the sign-off with the release bars (11 min 31 s) PASS with nothing open; power 8.538 / 4.039 / 0.436 mW; port-register arrival within 0.06 ns of release 1.0; views within 5.4 ps of flat timing; CI 2 min 56 s

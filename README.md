@@ -96,7 +96,7 @@ apart.
 | power, track following (cells) | at most 4.20 mW, 55% of search | 4.456 mW, 49.1% | as 1.0 | 4.039 mW, 47.3% | own power check |
 | power, heads unloaded (cells) | at most 0.50 mW, 15% of search | 0.861 mW, 9.5% | as 1.0 | 0.436 mW, 5.1% | own power check |
 | macros, search / track / unloaded | no higher than release 1.0's | 0.946 / 0.665 / 0.002 mW | as 1.0 | 0.067 / 0.042 / 0.002 mW | own power check |
-| power, scan shift at 25 MHz, cells / macros | reported | 20.927 / 4.938 mW | 20.926 / 0.807 mW | 21.106 / 0.701 mW | own power check |
+| power, scan shift at 25 MHz, cells / macros | reported | 20.927 / 4.938 mW | 20.926 / 0.807 mW | 20.710 / 0.701 mW | own power check |
 | clock edges or enables at a macro while `scan_en` is high | none (1.2) | enabled in up to 2,430 and clocked in all 3,992 shift cycles | clocked in all 3,992 | none | own scan check, `+memories_off` |
 | an `A_CLK` edge in every cycle with `A_MEN` high, none with all low | every run | | | 12 of 12 runs, RTL and netlist | own memory clock check |
 | abstract pins and pin order against release 1.0 | equal | reference | equal | 214 pins and 212-row order equal; antenna figures of 78 pins reported | `make compare-release-1.0` |
