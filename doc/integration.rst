@@ -310,6 +310,12 @@ lead, in the specification's SRAM timing section).
      - 0.251
      - 0.270
 
+The ``clk`` rows count every register on a port path, the scan ports'
+included, as the views' timing does. Their means were 2.333, 1.431 and
+0.913 ns in release 1.0. The scan ports' registers are chain ends anywhere
+in the block, so the comparison below takes the functional interfaces
+apart.
+
 Checking against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
