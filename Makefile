@@ -1,5 +1,8 @@
 TOP := pregel_tad
-BUILD ?= build/$(TOP)
+# the level, a speed grade of the RTL top: pregel_tad (120 MHz) or pregel_tad_140
+LEVEL ?= pregel_tad
+LEVELS := pregel_tad pregel_tad_140
+BUILD ?= build/$(LEVEL)
 STAGE_TIMEOUT ?= 3600
 CHECK_SETTINGS ?= flow/settings.tcl
 EQUIV_TIMEOUT ?= 1200
@@ -14,6 +17,21 @@ endef
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_LEVEL := $(LEVEL)
+LEVEL_SETTINGS := $(wildcard flow/$(LEVEL).tcl)
+DESIGN_FILE := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(LEVEL).toml)
+
+# the grade's clk period, its own case sets and its functional constraints
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+ifeq ($(LEVEL),pregel_tad_140)
+CASE_SET := cases_140
+POWER_SET := power_140
+FUNC_SDC := constraints/func_140.sdc
+else
+CASE_SET := cases
+POWER_SET := power
+FUNC_SDC := constraints/func.sdc
+endif
 
 setting = $(shell printf 'source flow/settings.tcl\nputs [join [list %s]]\n' '$(1)' | tclsh)
 THREADS := $(call setting,$$common(threads))
@@ -23,13 +41,13 @@ LAYOUT_LEFS := $(call setting,$$common(tech_lef) $$common(stdcell_lef) {*}$$comm
 LAYOUT_GDS := $(call setting,{*}$$final(cell_gds))
 HANDOFF_MODES := $(call setting,{*}$$handoff(modes))
 HANDOFF_CORNERS := $(call setting,{*}$$handoff(corners))
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
-  check-floorplan ci picture signoff release own-checks clean FORCE
+  check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
 
 # the hand-off views with the GDS and the power report of each mode
 all: handoff
@@ -39,11 +57,13 @@ all: handoff
 define stamp
 $(BUILD)/$(1)/inputs.sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$$(TOOL_VERSIONS)'; grep -E '^set ($(2))\(' flow/settings.tcl; sha256sum $(3); } > $$@.new
+	@{ echo '$$(TOOL_VERSIONS)'; grep -hE '^set ($(2))\(' flow/settings.tcl $(LEVEL_SETTINGS); sha256sum $(3); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES_pregel_tad := $(addprefix constraints/,crossings.sdc flow.sdc func.sdc ports.sdc shift.sdc)
+SDC_FILES_pregel_tad_140 := $(addprefix constraints/,crossings_140.sdc flow_140.sdc func_140.sdc ports.sdc shift.sdc)
+SDC_FILES := $(SDC_FILES_$(LEVEL))
 STAGE_COMMON := flow/libraries.tcl $(SDC_FILES)
 ROUTE_COMMON := flow/corners.tcl flow/rc.tcl flow/clocks.tcl flow/report.tcl $(PNR_HOOKS) $(SDC_FILES)
 
@@ -166,11 +186,24 @@ ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
 early: $(BUILD)/dplace/$(TOP).def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/dplace/$(TOP).def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/dplace/$(TOP).def
 
 check-floorplan: $(BUILD)/dplace/$(TOP).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/$(TOP).def --netlist $(BUILD)/dplace/$(TOP).v \
 	  --synth-netlist $(BUILD)/synth/$(TOP).v --settings $(CHECK_SETTINGS)
+
+# failing setup endpoints of a stage by class at the slow corner, with the evt_ready path in full
+CLASS_STAGE ?= dplace
+CLASS_THREADS ?= 4
+CLASS_DIR = $(BUILD)/classes/$(CLASS_STAGE)
+
+endpoint-classes:
+	@mkdir -p $(CLASS_DIR)
+	$(call pnr_session,scripts/endpoint_classes.tcl,$(CLASS_DIR),$(BUILD)/$(CLASS_STAGE)/$(TOP).odb,classes,CLASS_THREADS=$(CLASS_THREADS) \
+	  CLASS_CLOCKS=$(if $(filter dplace,$(CLASS_STAGE)),ideal,propagated) CLASS_PARASITICS=$(if $(filter droute final eco,$(CLASS_STAGE)),spef,placement))
+	python3 scripts/endpoint_classes.py --endpoints $(CLASS_DIR)/endpoints.csv --stage $(CLASS_STAGE) \
+	  --period-ns $(CLK_PERIOD_NS) > $(CLASS_DIR)/classes.rpt
+	cat $(CLASS_DIR)/classes.rpt
 
 picture: $(BUILD)/dplace/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dplace/$(TOP).png QT_QPA_PLATFORM=offscreen \
@@ -181,15 +214,21 @@ include scripts/memory_clock.mk
 include scripts/reference.mk
 -include scripts/antenna.mk
 
-# the whole level, ECO included, then the sign-off, the views with the power reports, and the other own checks
-signoff: $(BUILD)/eco/$(TOP).gds
-	signoff run signoff/$(TOP).toml -D build=$(BUILD)
+# every level, ECO included, then its sign-off, views with power reports, and the other own checks
+signoff:
+	$(foreach level,$(LEVELS),$(MAKE) level-signoff LEVEL=$(level)$(newline))
+
+level-signoff: $(BUILD)/eco/$(TOP).gds
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD)
 	$(MAKE) handoff
 	$(MAKE) scan-check reset-check layout-check memory-clock-check
 
-# the release: the whole level, the sign-off with the release bars, the views and every report
-release: $(BUILD)/eco/$(TOP).gds
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
+# the release: every level with the release bars, the views and every report
+release:
+	$(foreach level,$(LEVELS),$(MAKE) level-release LEVEL=$(level)$(newline))
+
+level-release: $(BUILD)/eco/$(TOP).gds
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
 	$(MAKE) scan-check reset-check layout-check memory-clock-check
 

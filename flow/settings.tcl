@@ -142,7 +142,13 @@ set handoff(corners) {slow typ fast}
 
 # timing reports of the routed stages, one corner a session
 set reports(sdc) constraints/func.sdc
+set reports(setup_uncertainty) 0.25
 
 # memory clock lead on extracted wires, bounded by the memories' input hold and setup and the read path
 set lead_window(slow) {0.95 4.15}
 set lead_window(fast) {0.41 2.10}
+
+# a speed grade's level changes some of these in a file of its own
+if {[info exists ::env(FLOW_LEVEL)] && [file exists flow/$::env(FLOW_LEVEL).tcl]} {
+  source flow/$::env(FLOW_LEVEL).tcl
+}

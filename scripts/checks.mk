@@ -13,7 +13,7 @@ SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 SCAN_RECORD ?= $(BUILD)/place/stage.log
 CHECKS_DIR ?= $(BUILD)/checks
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 BENCH_FILES := tb/$(TOP)_tb.sv
 CHECK_RTL_FILES ?= $(RTL_FILES)
 
@@ -73,11 +73,11 @@ scan-check: $(CELL_MODELS)
 	grep -E ': chain|SCAN' $(CHECKS_DIR)/scan/scan.log
 	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan.log && ! grep -q 'FAIL\|ERROR' $(CHECKS_DIR)/scan/scan.log
 
-# smoke run from unknown state, RTL and final netlist
-RESET_RUN := +test=smoke
+# smoke run from unknown state, RTL and final netlist, in the grade's own case set
+RESET_RUN = +test=$(call case_test,smoke) +period_ns=$(CLK_PERIOD_NS)
 
 reset-check: $(CELL_MODELS)
-	$(call need,$(FINAL_NETLIST) tests/cases/smoke.stim)
+	$(call need,$(FINAL_NETLIST) $(call case_stim,smoke))
 	$(call file_list,$(CHECKS_DIR)/reset/rtl.f,$(CHECK_RTL_FILES) $(BENCH_FILES) tests/reset/reset_tb.sv)
 	$(call file_list,$(CHECKS_DIR)/reset/netlist.f,$(FINAL_NETLIST) $(BENCH_FILES) tests/reset/reset_tb.sv)
 	$(call simulate,$(CHECKS_DIR)/reset/rtl.f,reset_tb,$(CHECKS_DIR)/reset/rtl.log,$(SIM_RTL_OPTIONS) $(RESET_RUN))
@@ -102,20 +102,25 @@ layout-check:
 POWER_RUNS := workload track unloaded strobing
 POWER_DIR := $(CHECKS_DIR)/power
 SHIFT_DIR := $(CHECKS_DIR)/shift
-LIMITS := signoff/$(TOP).limits.toml
+LIMITS := signoff/$(LEVEL).limits.toml
 IR_LIMIT_PCT ?=
 
 # run whose nets of most switching power are listed
 NETS_RUN := track
 
-# ceilings of release 1.2, in mW: the cells, and the memories no higher than in release 1.0
+# ceilings of release 1.2 at 120 MHz, in mW: the cells, and the memories no higher than in release 1.0;
+# the 140 MHz grade is held to the ratios alone
+ifeq ($(LEVEL),pregel_tad)
 POWER_LIMITS ?= workload=9.072 track=4.20 unloaded=0.50
 POWER_MACRO_LIMITS ?= workload=0.946 track=0.665 unloaded=0.0022
+endif
 
-# the bench reads tests/cases/NAME.stim, so the power-only cases of tests/power go by ../power/NAME
+# The bench reads tests/cases/NAME.stim, so the power-only cases and the other grade's case sets go by
+# a path from there.
 POWER_CASES := strobing
-case_stim = tests/$(if $(filter $(1),$(POWER_CASES)),power,cases)/$(1).stim
-case_test = $(if $(filter $(1),$(POWER_CASES)),../power/$(1),$(1))
+case_folder = $(if $(filter $(1),$(POWER_CASES)),$(POWER_SET),$(CASE_SET))
+case_stim = tests/$(call case_folder,$(1))/$(1).stim
+case_test = $(if $(filter cases,$(call case_folder,$(1))),$(1),../$(call case_folder,$(1))/$(1))
 
 power-check: power-func power-shift
 
@@ -136,7 +141,7 @@ $(POWER_DIR)/%.saif: $(CELL_MODELS) FORCE
 	$(call need,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF) $(call case_stim,$*))
 	$(call file_list,$(POWER_DIR)/$*.f,$(FINAL_NETLIST) $(BENCH_FILES))
 	$(call simulate,$(POWER_DIR)/$*.f,$(TOP)_tb,$(POWER_DIR)/$*.log,$(SIM_NETLIST_OPTIONS) +test=$(call case_test,$*) \
-	  $(call sim_activity,$(POWER_DIR)/$*.nets.saif,$(TOP)_tb.dut))
+	  +period_ns=$(CLK_PERIOD_NS) $(call sim_activity,$(POWER_DIR)/$*.nets.saif,$(TOP)_tb.dut))
 	tail -1 $(POWER_DIR)/$*.log | grep -q '^BENCH PASS' || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
 	timeout $(CHECK_TIMEOUT) python3 scripts/pin_activity.py --activity $(POWER_DIR)/$*.nets.saif \
 	  --netlist $(FINAL_NETLIST) --scope $(TOP)_tb/dut --output $@
@@ -144,7 +149,7 @@ $(POWER_DIR)/%.saif: $(CELL_MODELS) FORCE
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif
 	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF))
 	POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(FINAL_SPEF) POWER_ACTIVITY=$< \
-	  POWER_SCOPE=$(TOP)_tb/dut POWER_SDC=constraints/func.sdc POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*)" \
+	  POWER_SCOPE=$(TOP)_tb/dut POWER_SDC=$(FUNC_SDC) POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*) +period_ns=$(CLK_PERIOD_NS)" \
 	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
 	  scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
 

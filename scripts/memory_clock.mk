@@ -2,12 +2,12 @@ MEMORY_CLOCK_DIR := $(CHECKS_DIR)/memory_clock
 MEMORY_CLOCK_BENCH := tests/memory_clock/memory_clock_tb.sv
 
 # the bench's runs from the design description, and the netlist's share of them
-MEMORY_CLOCK_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+MEMORY_CLOCK_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 MEMORY_CLOCK_NETLIST_RUNS ?= $(MEMORY_CLOCK_RUNS)
 
 # The heads-unloaded case drives no sample and no wedge strobe, so no memory is accessed. The monitor
 # requires its memories to stay idle and every other run to enable and clock them.
-MEMORY_CLOCK_IDLE_RUNS := +test=unloaded
+MEMORY_CLOCK_IDLE_RUNS := +test=$(call case_test,unloaded)
 
 # more plusargs for the monitor, such as +ungated for a release without the memory clock gate
 MEMORY_CLOCK_OPTIONS ?=
@@ -23,13 +23,13 @@ test -n "$(2)" || { echo "$@: no runs"; exit 1; }
 @rm -f $(MEMORY_CLOCK_DIR)/$(1)/*.log
 @for run in $(2); do \
   case $$run in +test=*) ;; *) echo "$@: $$run is not a +test= run"; exit 1;; esac; \
-  name=$${run#+test=}; start=$$(date +%s); \
+  name=$${run##*/}; name=$${name#+test=}; start=$$(date +%s); \
   case " $(MEMORY_CLOCK_IDLE_RUNS) " in *" $$run "*) idle=+idle_run;; *) idle=;; esac; \
-  $(call simulate,$(MEMORY_CLOCK_DIR)/$(1).f,memory_clock_tb,$(MEMORY_CLOCK_DIR)/$(1)/$$name.log,$(3) $$run $$idle $(MEMORY_CLOCK_OPTIONS)); \
+  $(call simulate,$(MEMORY_CLOCK_DIR)/$(1).f,memory_clock_tb,$(MEMORY_CLOCK_DIR)/$(1)/$$name.log,$(3) $$run +period_ns=$(CLK_PERIOD_NS) $$idle $(MEMORY_CLOCK_OPTIONS)); \
   echo "$(1) $$name: $$(( $$(date +%s) - start )) s"; \
 done
 @failed=0; for run in $(2); do \
-  name=$${run#+test=}; log=$(MEMORY_CLOCK_DIR)/$(1)/$$name.log; \
+  name=$${run##*/}; name=$${name#+test=}; log=$(MEMORY_CLOCK_DIR)/$(1)/$$name.log; \
   grep -E '^(MEMORY|BENCH) ' $$log | sed "s/^/$(1) $$name: /"; \
   if grep -q '^BENCH PASS' $$log && grep -q '^MEMORY CLOCK PASS' $$log && ! grep -q 'FAIL' $$log; then :; \
   else failed=$$((failed + 1)); fi; \
