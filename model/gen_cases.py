@@ -1,3 +1,4 @@
+import argparse
 import copy
 import os
 import sys
@@ -21,7 +22,8 @@ VARIANTS = (
     {"timed_shift": 1},
 )
 
-# testbench clocks in half picoseconds: clk rises at (c + 0.5) * 8.333 ns and reg_clk at 3 + 25 j ns
+# testbench clocks in half picoseconds: clk rises at (c + 0.5) * period and reg_clk at 3 + 25 j ns
+PERIOD_NS = 8.333
 CLK_HALF_PS = 16666
 CLK_RISE_HALF_PS = 8333
 REG_HALF_PS = 50000
@@ -42,6 +44,13 @@ def bench_write_edge(cycle):
     if min(after, before) < RACE_HALF_PS:
         return None
     return seen + 2
+
+
+def set_period(period_ns):
+    global PERIOD_NS, CLK_HALF_PS, CLK_RISE_HALF_PS
+    PERIOD_NS = period_ns
+    CLK_HALF_PS = int(round(2000 * period_ns))
+    CLK_RISE_HALF_PS = int(round(1000 * period_ns))
 
 
 OP_SCAN_MODE = 0x0B
@@ -202,7 +211,7 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.model = PregelTad()
+        self.model = PregelTad(period_ns=PERIOD_NS)
         self.stims = []
         self.last_access = 0
         self.quiet = []
@@ -412,7 +421,8 @@ def outputs(model):
 
 
 def replay(stims, params):
-    model = FaultyTad(**params) if "faults" in params else PregelTad(**params)
+    kind = FaultyTad if "faults" in params else PregelTad
+    model = kind(period_ns=PERIOD_NS, **params)
     end = 0
     for stim in sorted(stims, key=lambda s: (s.cycle, s.serial)):
         model.add(stim)
@@ -1563,8 +1573,8 @@ def asperity():
     return case.finish(cycle + 200)
 
 
-def live_edge(cycle, offset, length, period=8.333):
-    return cycle + int(np.floor((offset / 10.0 + length) / period)) + 3
+def live_edge(cycle, offset, length):
+    return cycle + int(np.floor((offset / 10.0 + length) / PERIOD_NS)) + 3
 
 
 def resets():
@@ -1646,14 +1656,17 @@ def resets():
     # the same across the whole crossing, with the neighbour written just before, so that an old
     # address or old data bits would show in one of the two registers
     crossings = []
+    # ten resets spread over the crossing, 8 reg_clk cycles in clk edges
+    crossing = int(round(8 * REG_HALF_PS / CLK_HALF_PS))
+    spacing = -(-crossing // 9)
     for step in range(10):
         low = 0x3C5A0000 | (step * 0x1111)
         high = 0xC3A50000 | (step * 0x0F0F)
         case.write(cycle, MEM_WDATA_HI, high)
         target = case.write(cycle + 64, MEM_WDATA_LO, low)
-        case.reset(cycle + 64 + 3 * step, offset=(37 * step) % 83, length=100, port=True, core=False)
+        case.reset(cycle + 64 + spacing * step, offset=(37 * step) % 83, length=100, port=True, core=False)
         crossings.append((target, case.read(cycle + 192, MEM_WDATA_LO), case.read(cycle + 256, MEM_WDATA_HI),
-                          low, high, 3 * step))
+                          low, high, spacing * step))
         cycle += 320
     traffic(4)
 
@@ -1707,9 +1720,9 @@ def resets():
 
     def whole_writes(ref, model):
         starts = {access["stim"].serial: access["start"] for access in model.accesses}
-        # from the request to past the acknowledge, which takes up to 8 reg_clk cycles or 24 clk cycles
+        # from the request to past the acknowledge, which takes up to 8 reg_clk cycles
         delays = [delay for _, _, _, _, _, delay in crossings]
-        if min(delays) > 0 or max(delays) < 24:
+        if min(delays) > 0 or max(delays) < crossing:
             return False
         return all(ref["reads"][low.serial] == low_value and ref["reads"][high.serial] == high_value
                    and starts[target.serial] == target.cycle
@@ -2256,6 +2269,14 @@ CASE_LIST = [smoke, workload, track, unloaded, ready, wedges_case, clears, conta
 
 
 
+def arguments(default_folder):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--period-ns", type=float, default=8.333, help="clk period of the testbench")
+    parser.add_argument("--out", default=default_folder, help="folder for the .stim and .exp files")
+    return parser.parse_args()
+
+
 def main(names):
     os.makedirs(CASES, exist_ok=True)
     total_cycles = 0
@@ -2276,4 +2297,7 @@ def main(names):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    options = arguments(CASES)
+    set_period(options.period_ns)
+    CASES = options.out
+    main(options.names)

@@ -47,9 +47,8 @@ CASE_LIST = [strobing]
 
 
 def main(names):
-    gen_cases.CASES = POWER_CASES
     gen_cases.TITLE = TITLE
-    os.makedirs(POWER_CASES, exist_ok=True)
+    os.makedirs(gen_cases.CASES, exist_ok=True)
     for make in CASE_LIST:
         if names and make.__name__ not in names:
             continue
@@ -60,7 +59,10 @@ def main(names):
 
 
 if __name__ == "__main__":
+    options = gen_cases.arguments(POWER_CASES)
+    gen_cases.set_period(options.period_ns)
+    gen_cases.CASES = options.out
     try:
-        main(sys.argv[1:])
+        main(options.names)
     except CaseError as error:
         sys.exit(str(error))
