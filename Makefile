@@ -213,6 +213,7 @@ picture: $(BUILD)/dplace/$(TOP).def
 include scripts/memory_clock.mk
 include scripts/reference.mk
 -include scripts/antenna.mk
+include scripts/cases.mk
 
 # every level, ECO included, then its sign-off, views with power reports, and the other own checks
 signoff:

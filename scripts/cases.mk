@@ -1,0 +1,27 @@
+CASES_WORK ?= build/cases
+
+# clk period and power-only folder of each committed set, the locked set first
+CASES_PERIOD_cases := 8.333
+CASES_PERIOD_cases_140 := 7.143
+CASES_POWER_cases := power
+CASES_POWER_cases_140 := power_140
+
+CASES_CHECKS := $(addprefix cases-check-,cases cases_140)
+
+.PHONY: cases-check $(CASES_CHECKS)
+
+cases-check: $(CASES_CHECKS)
+
+# The folders are emptied first, so that a file the generator no longer writes shows as a difference.
+$(CASES_CHECKS): cases-check-%:
+	@rm -rf $(CASES_WORK)/$* $(CASES_WORK)/$(CASES_POWER_$*)
+	@mkdir -p $(CASES_WORK)
+	@start=$$(date +%s); \
+	python3 model/gen_cases.py --period-ns $(CASES_PERIOD_$*) --out $(CASES_WORK)/$* \
+	  > $(CASES_WORK)/$*.log 2>&1 || { tail -5 $(CASES_WORK)/$*.log; exit 1; }; \
+	python3 model/gen_power_cases.py --period-ns $(CASES_PERIOD_$*) --out $(CASES_WORK)/$(CASES_POWER_$*) \
+	  > $(CASES_WORK)/$(CASES_POWER_$*).log 2>&1 || { tail -5 $(CASES_WORK)/$(CASES_POWER_$*).log; exit 1; }; \
+	echo "$*: generated at $(CASES_PERIOD_$*) ns in $$(( $$(date +%s) - start )) s"
+	diff -rq tests/$* $(CASES_WORK)/$*
+	diff -rq tests/$(CASES_POWER_$*) $(CASES_WORK)/$(CASES_POWER_$*)
+	@echo "$*: tests/$* and tests/$(CASES_POWER_$*) match the generator"
