@@ -235,7 +235,10 @@ level-release: $(BUILD)/eco/$(TOP).gds
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/pregel_tad_140.toml --only design,bench --out build/pregel_tad_140/signoff-ci
+	$(MAKE) cases-check
 	$(MAKE) memory-clock-rtl
+	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

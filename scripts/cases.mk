@@ -8,9 +8,16 @@ CASES_POWER_cases_140 := power_140
 
 CASES_CHECKS := $(addprefix cases-check-,cases cases_140)
 
-.PHONY: cases-check $(CASES_CHECKS)
+.PHONY: cases-check cases-check-workload $(CASES_CHECKS)
 
-cases-check: $(CASES_CHECKS)
+cases-check: $(CASES_CHECKS) cases-check-workload
+
+# The bench measures cycles_per_sample only in the run named workload, so the 140 MHz level runs the
+# locked workload case by that name. That holds only while both periods give the same case.
+cases-check-workload:
+	cmp tests/cases/workload.stim tests/cases_140/workload.stim
+	cmp tests/cases/workload.exp tests/cases_140/workload.exp
+	@echo "workload: the case is the same at both periods"
 
 # The folders are emptied first, so that a file the generator no longer writes shows as a difference.
 $(CASES_CHECKS): cases-check-%:
