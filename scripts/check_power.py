@@ -488,6 +488,7 @@ def main():
     parser.add_argument("--limit", action="append", default=[], metavar="RUN=MW", help="ceiling on a run's cells")
     parser.add_argument("--macro-limit", action="append", default=[], metavar="RUN=MW",
                         help="ceiling on a run's memories")
+    parser.add_argument("--no-targets", action="store_true", help="report the ratios without judging them")
     arguments = parser.parse_args()
 
     instances, assigns = read_netlist(arguments.netlist)
@@ -511,7 +512,7 @@ def main():
                 raise SystemExit(f"check_power: unparsed limit '{entry}'")
             if run not in runs:
                 raise SystemExit(f"check_power: limit '{entry}' names a run that was not given")
-    ratios = [run for run in TARGETS if run in runs]
+    ratios = [run for run in TARGETS if run in runs and not arguments.no_targets]
     if ratios and REFERENCE not in runs:
         raise SystemExit(f"check_power: {' '.join(ratios)} need the {REFERENCE} run")
 
@@ -525,7 +526,7 @@ def main():
     print(f"{'run':<22} {'cells mW':>9} {'macros mW':>10} {'ratio':>7} {'target':>7}  activity")
     failures = 0
     for run, figures in runs.items():
-        target = TARGETS.get(run)
+        target = None if arguments.no_targets else TARGETS.get(run)
         shares = ("", "")
         verdict = ""
         if REFERENCE in runs and run != REFERENCE:

@@ -25,7 +25,7 @@ KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift
+.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot
 
 own-checks: scan-check reset-check layout-check power-check memory-clock-check
 
@@ -122,7 +122,7 @@ case_folder = $(if $(filter $(1),$(POWER_CASES)),$(POWER_SET),$(CASE_SET))
 case_stim = tests/$(call case_folder,$(1))/$(1).stim
 case_test = $(if $(filter cases,$(call case_folder,$(1))),$(1),../$(call case_folder,$(1))/$(1))
 
-power-check: power-func power-shift
+power-check: power-func power-shift power-hot
 
 power-func: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --nets $(NETS_RUN) \
@@ -179,6 +179,34 @@ $(SHIFT_DIR)/shift.rpt: $(SHIFT_DIR)/shift.saif
 	  POWER_BENCH="tests/scan/scan_tb.sv $$(cat $(SHIFT_DIR)/plusargs | tr '\n' ' ')($$(grep '^SHIFT WINDOW' $(SHIFT_DIR)/shift.log))" \
 	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
 	  scripts/power.tcl > $(SHIFT_DIR)/shift.power.log 2>&1 || { tail -20 $(SHIFT_DIR)/shift.power.log; exit 1; }
+
+# The same activity at the slow corner (125 C), where leakage is highest. These figures carry no target.
+HOT_DIR := $(CHECKS_DIR)/power_slow
+HOT_SPEF ?= $(BUILD)/eco/slow.spef
+
+power-hot: $(foreach run,$(POWER_RUNS),$(HOT_DIR)/$(run).rpt) $(HOT_DIR)/shift.rpt
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --no-targets \
+	  $(foreach run,$(POWER_RUNS),--report $(run)=$(HOT_DIR)/$(run).rpt) > $(HOT_DIR)/func.rpt 2>&1; \
+	  status=$$?; cat $(HOT_DIR)/func.rpt; test $$status -eq 0
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --report shift=$(HOT_DIR)/shift.rpt \
+	  > $(HOT_DIR)/power.rpt 2>&1; status=$$?; cat $(HOT_DIR)/power.rpt; exit $$status
+
+$(HOT_DIR)/%.rpt: $(POWER_DIR)/%.saif
+	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(HOT_SPEF))
+	@mkdir -p $(@D)
+	POWER_CORNER=slow POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(HOT_SPEF) POWER_ACTIVITY=$< \
+	  POWER_SCOPE=$(TOP)_tb/dut POWER_SDC=$(FUNC_SDC) POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*) +period_ns=$(CLK_PERIOD_NS)" \
+	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
+	  scripts/power.tcl > $(HOT_DIR)/$*.power.log 2>&1 || { tail -20 $(HOT_DIR)/$*.power.log; exit 1; }
+
+$(HOT_DIR)/shift.rpt: $(SHIFT_DIR)/shift.saif
+	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(HOT_SPEF))
+	@mkdir -p $(@D)
+	POWER_CORNER=slow POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(HOT_SPEF) POWER_ACTIVITY=$< \
+	  POWER_SCOPE=scan_tb/dut POWER_SDC=constraints/shift.sdc \
+	  POWER_BENCH="tests/scan/scan_tb.sv $$(cat $(SHIFT_DIR)/plusargs | tr '\n' ' ')($$(grep '^SHIFT WINDOW' $(SHIFT_DIR)/shift.log))" \
+	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
+	  scripts/power.tcl > $(HOT_DIR)/shift.power.log 2>&1 || { tail -20 $(HOT_DIR)/shift.power.log; exit 1; }
 
 # static IR drop at the shift power, over the TopMetal2 straps that are the block's supply pins
 $(SHIFT_DIR)/ir.log: $(SHIFT_DIR)/shift.saif

@@ -4,7 +4,9 @@ foreach lef [concat [list $common(tech_lef) $common(stdcell_lef)] $common(macro_
   read_lef $lef
 }
 
-foreach lib $common(libs_typ) {
+# typical unless a corner is asked for
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+foreach lib $common(libs_$corner) {
   read_liberty $lib
 }
 
