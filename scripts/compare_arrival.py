@@ -108,7 +108,9 @@ def compare(args):
                                 f"release {args.release} on {before['clock']}")
             difference = after["mean_ns"] - before["mean_ns"]
             status = "ok"
-            if round(abs(difference), 4) > args.limit_ns:
+            if args.limit_ns is None:
+                status = "reported"
+            elif round(abs(difference), 4) > args.limit_ns:
                 status = "fail"
                 failures.append(f"{interface} at the {corner} corner: mean arrival {after['mean_ns']:.4f} ns against "
                                 f"{before['mean_ns']:.4f} ns, {difference:+.4f} ns, over {args.limit_ns:g} ns")
@@ -127,8 +129,8 @@ def compare(args):
 
     header = ["corner", "interface", "clock", "registers", "min_ns", "max_ns",
               f"mean_{args.release}_ns", "mean_ns", "difference_ns", "status"]
-    print(f"clock arrival at the port registers against release {args.release} ({args.reference}), "
-          f"limit {args.limit_ns:g} ns on the mean")
+    bound = "reported, with no limit" if args.limit_ns is None else f"limit {args.limit_ns:g} ns on the mean"
+    print(f"clock arrival at the port registers against release {args.release} ({args.reference}), {bound}")
     print(f"registers, min and max as release {args.release}/new, times in ns from the clock edge at the clock port")
     print()
     print(table(rows, header))
@@ -136,7 +138,10 @@ def compare(args):
         print(f"note: {note}")
     for failure in failures:
         print(f"FAIL {failure}")
-    print("ARRIVAL WITHIN LIMIT" if not failures else f"ARRIVAL DIFFERS: {len(failures)} failures")
+    if failures:
+        print(f"ARRIVAL DIFFERS: {len(failures)} failures")
+    else:
+        print("ARRIVAL REPORTED" if args.limit_ns is None else "ARRIVAL WITHIN LIMIT")
     return 1 if failures else 0
 
 
@@ -155,7 +160,9 @@ def main():
     check.add_argument("--release", default="1.0")
     check.add_argument("--corners", nargs="+", required=True)
     check.add_argument("--interfaces", nargs="+", required=True)
-    check.add_argument("--limit-ns", type=float, required=True)
+    limit = check.add_mutually_exclusive_group(required=True)
+    limit.add_argument("--limit-ns", type=float)
+    limit.add_argument("--no-limit", dest="limit_ns", action="store_const", const=None)
 
     args = parser.parse_args()
     return collect(args) if args.command == "collect" else compare(args)

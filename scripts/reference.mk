@@ -8,8 +8,11 @@ COMPARE_DIR ?= $(BUILD)/release-1.0
 COMPARE_CORNERS ?= slow typ fast
 COMPARE_INTERFACES ?= afe heater servo evt reg
 
-# the parent die was timed on release 1.0's views, and keeps this margin on the port registers' clock
+# The parent die was timed on release 1.0's views, and keeps this margin on the port registers' clock at
+# 120 MHz. The 140 MHz grade's arrival is reported against it, since the parent times that grade anew.
+ifeq ($(LEVEL),pregel_tad)
 ARRIVAL_LIMIT_NS ?= 0.1
+endif
 # The arcs also carry the data paths between the pins and the port registers, which a new placement
 # moves, so by default they are reported against release 1.0's for the parent to time again. A value
 # here holds every arc to that bound.
@@ -35,7 +38,8 @@ compare-arrival-1.0:
 	$(foreach corner,$(COMPARE_CORNERS),$(call port_arrival,$(COMPARE_DIR),$(COMPARE_DB),$(corner))$(newline))
 	python3 scripts/compare_arrival.py compare --reference $(REFERENCE_DIR)/port_arrival.csv \
 	  --figures $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/port_arrival_$(corner).csv) \
-	  --corners $(COMPARE_CORNERS) --interfaces $(COMPARE_INTERFACES) --limit-ns $(ARRIVAL_LIMIT_NS) \
+	  --corners $(COMPARE_CORNERS) --interfaces $(COMPARE_INTERFACES) \
+	  $(if $(ARRIVAL_LIMIT_NS),--limit-ns $(ARRIVAL_LIMIT_NS),--no-limit) \
 	  > $(COMPARE_DIR)/arrival.rpt; status=$$?; cat $(COMPARE_DIR)/arrival.rpt; exit $$status
 
 compare-arcs-1.0:
