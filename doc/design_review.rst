@@ -562,3 +562,64 @@ Findings during release 1.2
      - the baseline's excursion-limit gates were not taken
      - the locked bench on the netlist in four states (``test=track``
        failed with ``evt_valid`` unknown)
+
+Review of the speed-grade plan (release 1.3)
+--------------------------------------------
+
+The plan for the 140 MHz grade was reviewed against the whole plan and the
+released design for faults in ordinary operation, at limits and mode
+changes, and against the budgets. The section was first drafted for
+150 MHz with the port budgets scaled by the period, and both changed. Held
+under review: the latency in cycles, the resets' length in both clocks,
+scan shift, the register-port crossing, the memory window arithmetic and
+the fast-to-slow ratio of the lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - the locked cases hold the 120 MHz ratio of three ``clk`` periods to
+       a ``reg_clk`` period; at a faster ``clk`` the writes of
+       ``test=settings`` land one to three edges later and the expected
+       records no longer arise
+     - serious
+     - the model and the case generator take the ``clk`` period; the
+       locked testbench runs unchanged at each grade's period on the cases
+       generated for it (``tests/cases`` at 8.333 ns, ``tests/cases_140``
+       and ``tests/power_140`` at 7.143 ns); the grade's power comes from
+       its own set
+     - ``make cases-check`` in CI (both sets byte for byte from the
+       generator, and the workload case equal at both periods); the locked
+       cases at 7.143 ns fail ``test=settings`` on the RTL with 56 checks
+       (run record "Cases of the 140 MHz grade"); the 140 set passes on the
+       RTL and on both netlists in the sign-off of ``pregel_tad_140``
+   * - SG-2
+     - 150 MHz is shorter than the memories' access: clock to ``A_DOUT`` is
+       about 6.82 ns at the slow corner with OCV, and a host read granted
+       on the cycle after a datapath read would start before the last
+       access settled, which no Liberty arc shows
+     - serious
+     - the grade is 140 MHz, bounded by T - u >= t_acc; the memory window
+       is recomputed for 7.143 ns and the lead is kept 0.1 ns inside it
+     - the routed stages' memory reports give each macro's clock to
+       ``A_DOUT`` at the slow corner against T - u and fail over it
+       (6.767 to 6.812 ns against 6.893 ns; seen to fail at 6.667 ns);
+       leads in the window at both corners
+   * - SG-3
+     - port budgets scaled by the period were kinder than the requirements,
+       and hid that ``evt_ready``, which drives the event register's load
+       enable and the FIFO pop directly, misses at 150 MHz
+     - serious
+     - the input and output delays stay 3.3, 3.75, 4.5 and 12 ns; the
+       ``evt_ready`` path is read at the first placement
+     - sign-off port budgets and slack of ``pregel_tad_140``; the
+       ``evt_ready`` path in full at placement and on the routed layout
+       (run record "Closure of the 140 MHz grade"); the random-ready run
+       (``test=ready``) on the grade's netlists in the sign-off's gate
+       simulation

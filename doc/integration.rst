@@ -3,14 +3,17 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. The current delivery is release 1.2, the same block
-made anew from RTL with less clock power. It has the function, pins, pin
-order, abstract pins, outline, clocks, constraints and sign-off of
-releases 1.0 and 1.1 and replaces both in place. Its memories take their
-clock from a gate that opens only on the edges at which a memory is
-enabled, its unit clock gates sit beside the clock root, and it carries
-spare cells for metal-only ECOs. Unless a row says otherwise, every figure
-comes from the release run of release 1.2 (run record "Release 1.2").
+the interface manual. The current delivery is release 1.3, which adds a 140
+MHz grade of the block, ``pregel_tad_140``, beside the 120 MHz level. The
+120 MHz level is release 1.2's layout, the same block made anew from RTL
+with less clock power, and the sections before "The 140 MHz grade" give its
+views. It has the function, pins, pin order, abstract pins, outline,
+clocks, constraints and sign-off of releases 1.0 and 1.1 and replaces both
+in place. Its memories take their clock from a gate that opens only on the
+edges at which a memory is enabled, its unit clock gates sit beside the
+clock root, and it carries spare cells for metal-only ECOs. Unless a row
+says otherwise, every figure comes from the release run of release 1.2 (run
+record "Release 1.2").
 
 Views
 -----
@@ -687,6 +690,113 @@ SRAMs draw 0.694 mW through their write-data pins, which follow scan flops
 and which the SRAMs' Liberty charges with the memory disabled, so a tester
 supply must allow for about 22 mW.
 
+At the slow corner (1.08 V, 125 C) the same runs draw 7.260, 3.390, 0.386
+and 17.536 mW in the standard cells and 0.070, 0.050, 0.014 and 0.521 mW in
+the SRAMs (touchdown search, track following, heads unloaded, scan shift),
+taken at release 1.3 on release 1.2's layout. These figures carry no
+target. The heads-unloaded figure is lower than at the typical corner,
+because the lower supply takes more switching power off than the higher
+leakage adds.
+
+The 140 MHz grade
+-----------------
+
+``pregel_tad_140`` is the same block laid out for a 7.143 ns ``clk``. It
+has the pins, pin order, abstract pins, die, keep-out, macro places, modes,
+clock names and port budgets of ``pregel_tad``, and the same behaviour at
+its ports counted in ``clk`` cycles, so a parent swaps it in with its own
+views. ``make handoff LEVEL=pregel_tad_140`` builds them into
+``build/pregel_tad_140/`` under the same file names as the 120 MHz views
+(``handoff/pregel_tad.lef``, ``handoff/pregel_tad_slow.lib`` and so on),
+with the cell named ``pregel_tad`` in each. The constraints by mode are
+written from ``constraints/func_140.sdc`` and ``constraints/shift.sdc``.
+Unless a row says otherwise, the figures below come from the layout of
+commit aaa10a8 (run record "Closure of the 140 MHz grade").
+
+What a parent must do differently:
+
+- Clock ``clk`` at 7.143 ns. ``reg_clk`` and the scan shift clocks are
+  unchanged, and the register-port crossing holds its request fields for
+  the same number of ``reg_clk`` cycles.
+- Time every path to the block again with the grade's own views. The
+  shorter period takes 1.19 ns from the block's share at every ``clk``
+  port, and the input and output delays are the same in ns.
+- Balance the parent's clock to the grade's insertion. The grade has no
+  port-arrival trim, so its port registers are clocked later than
+  release 1.2's on the front-end, heater and servo interfaces.
+- Run the antenna check again with the grade's abstract, whose antenna
+  figures follow its own wires (86 pins differ from release 1.0's, each
+  keeping its diffusion area).
+
+.. list-table:: Mean clock arrival at the port registers, ns from the clock pin, slow / typical / fast
+   :header-rows: 1
+
+   * - interface
+     - release 1.0
+     - 140 MHz grade
+   * - front-end samples
+     - 2.333 / 1.423 / 0.899
+     - 2.587 / 1.601 / 1.038
+   * - heater code
+     - 2.299 / 1.414 / 0.907
+     - 2.661 / 1.646 / 1.068
+   * - servo
+     - 2.246 / 1.379 / 0.880
+     - 2.624 / 1.613 / 1.039
+   * - event port
+     - 2.353 / 1.443 / 0.923
+     - 2.334 / 1.459 / 0.965
+   * - register port (``reg_clk``)
+     - 0.537 / 0.337 / 0.222
+     - 0.709 / 0.446 / 0.296
+
+The views' arcs differ from release 1.0's by up to 0.54 ns on
+``evt_ready`` setup, 0.69 ns on ``reg_rdata`` clock to output and 1.32 ns on
+a scan input at the slow corner (``release-1.0/arcs.rpt``). The views agree
+with flat timing of the grade within 17.1 ps in both modes
+(``reg_ack`` clock to output, slow), against the 20 ps limit. The memory
+lead is 1.58 to 1.61 ns (slow) and 0.64 to 0.65 ns (fast), and each
+memory's clock to ``A_DOUT`` is at most 6.812 ns at the slow corner against
+the 6.893 ns that the period leaves.
+
+.. list-table:: Power at 140 MHz, final netlist with sign-off extraction, the grade's own case set
+   :header-rows: 1
+
+   * - run
+     - cells, typical
+     - macros, typical
+     - cells, slow (125 C)
+     - macros, slow
+   * - touchdown search
+     - 9.981 mW
+     - 0.077 mW
+     - 8.472 mW
+     - 0.080 mW
+   * - track following
+     - 4.712 mW (47.2%)
+     - 0.049 mW
+     - 3.946 mW (46.6%)
+     - 0.056 mW
+   * - heads unloaded
+     - 0.459 mW (4.6%)
+     - 0.002 mW
+     - 0.403 mW (4.8%)
+     - 0.014 mW
+   * - front end strobing, ``proc_en`` low
+     - 0.540 mW
+     - 0.002 mW
+     - 0.473 mW
+     - 0.014 mW
+   * - scan shift at 25 MHz
+     - 20.613 mW
+     - 0.701 mW
+     - 17.440 mW
+     - 0.522 mW
+
+The slow corner runs at 1.08 V, so its switching power is below the
+typical corner's at 1.20 V, while its leakage is about five times higher
+(0.051 mW against 0.011 mW with the heads unloaded, macros included).
+
 Not run
 -------
 
@@ -694,4 +804,4 @@ Not run
 - An IR drop analysis fed from the die's bumps or pads: the drop above is
   fed over every TopMetal2 strap.
 - Any check of the views at the top.
-- Power at the slow or fast corner.
+- Power at the fast corner.

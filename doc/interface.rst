@@ -1,9 +1,11 @@
 Pregel-TAD interface
 ====================
 
-This manual gives what is seen at the ports and registers of ``pregel_tad``.
-It is complete enough to write a testbench from, together with the
-arithmetic of the Pregel-TAD specification. Cycle numbers count edges of
+This manual gives what is seen at the ports and registers of
+``pregel_tad``. It is complete enough to write a testbench from, together
+with the arithmetic of the Pregel-TAD specification. It holds for both
+speed grades, ``pregel_tad`` at 120 MHz and ``pregel_tad_140`` at 140 MHz,
+which differ only in the ``clk`` period. Cycle numbers count edges of
 ``clk``. An edge at which a port register samples a pin is called the
 capture edge of that input. Edge ``E+n`` is the n-th rising edge of ``clk``
 after edge ``E``.
@@ -27,7 +29,7 @@ comes from a register.
      - in
      -
      - south
-     - sample clock, 120 MHz
+     - sample clock, 120 MHz (140 MHz in ``pregel_tad_140``)
    * - ``rst_n``
      - in
      - async
@@ -154,8 +156,8 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` assert asynchronously and are released through
 two-flop synchronizers in the domain that they reset. The minimum asserted
-length of each reset is 100 ns (12 ``clk`` periods and 4 ``reg_clk``
-periods). This covers the release synchronizers of both domains and the
+length of each reset is 100 ns (12 ``clk`` periods at 120 MHz, 14 at
+140 MHz, and 4 ``reg_clk`` periods). This covers the release synchronizers of both domains and the
 handshake synchronizers of the register port, so every pipeline, FIFO and
 handshake is idle when the reset ends.
 

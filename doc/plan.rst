@@ -1043,3 +1043,113 @@ not the memory is enabled. Release 1.1 drew 0.807 mW there (0.692 mW on the
 data pins, 0.109 mW on the clock pins) and release 1.0 4.938 mW, with the
 enables coming from scan flops in shift. The static IR drop of scan shift,
 fed over the TopMetal2 straps, is 0.022% against the 2.5% limit.
+
+The same activity is also timed at the slow corner (1.08 V, 125 C), where
+leakage is highest, as a figure without a target. The standard cells of
+release 1.2's layout then draw 7.260 mW in touchdown search, 3.390 mW in
+track following, 0.386 mW with the heads unloaded and 17.536 mW in scan
+shift, and the macros 0.070, 0.050, 0.014 and 0.521 mW. Switching power
+falls with the supply, while leakage rises about fivefold (0.051 mW
+against 0.011 mW with the heads unloaded, macros included).
+
+Speed grades
+------------
+
+The block is hardened at two grades from the same RTL top, with
+``NUM_TEMPLATES`` at 2. The 140 MHz grade serves a front end that delivers
+both streams at 17.5 MS/s, still eight ``clk`` cycles a sample. It is a
+drop-in part: the behaviour at the ports counted in ``clk`` cycles, the
+pins, pin order, abstract pins, die, keep-out, macro places, modes, clock
+names and port budgets in ns are those of the 120 MHz level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk``
+     - ``reg_clk``, shift
+     - asperity latency
+     - constraints
+     - cases
+   * - ``pregel_tad``
+     - 8.333 ns
+     - 25 ns, 40 ns
+     - 18 cycles (150 ns)
+     - ``func.sdc``, ``shift.sdc``
+     - ``tests/cases``, ``tests/power``
+   * - ``pregel_tad_140``
+     - 7.143 ns
+     - 25 ns, 40 ns
+     - 18 cycles (129 ns)
+     - ``func_140.sdc``, ``shift.sdc``
+     - ``tests/cases_140``, ``tests/power_140``
+
+The 140 MHz constraints differ from the 120 MHz ones in the ``clk`` period
+and in the crossing bounds, which follow the ``clk`` period. Scan shift is
+the same in both grades. The shorter period takes 1.19 ns from the block's
+share at every ``clk`` port, and ``evt_ready`` is left 2.39 ns from its pin
+to the event register's load enable and the FIFO pop.
+
+The grade is bounded by the memories. A host read granted on the cycle
+after a datapath read starts a new access one period after the last, and
+the macros' Liberty has no minimum-period arc, so T - u must cover the clock
+to ``A_DOUT`` at the slow corner with OCV. At 7.143 ns that is 6.893 ns
+against 6.77 to 6.81 ns at the routed load and slew. 150 MHz (6.417 ns)
+would not meet it. The routed stages' memory reports hold every macro to
+this bound at both grades.
+
+The memory window moves with the period where the period enters it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - corner
+     - 8.333 ns
+     - 7.143 ns
+   * - read path, L >= t_acc + t_setup + u + d - T
+     - slow
+     - -0.82 ns
+     - +0.37 ns
+   * - setup at the memory inputs, L <= T - u - 3.83 ns
+     - slow
+     - 4.25 ns
+     - 3.06 ns
+   * - hold at the memory inputs
+     - slow / fast
+     - 0.95 / 0.41 ns
+     - 0.95 / 0.41 ns
+   * - hold of the read path
+     - fast
+     - 2.16 ns
+     - 2.16 ns
+
+The 140 MHz grade keeps every lead 0.1 ns inside these bounds, 1.05 to
+2.86 ns at the slow corner and 0.51 to 2.00 ns at the fast one, and the
+routed stages fail outside it. The memory branch taps the clock pin with no
+delay cell, which gives the longest lead the tree allows: 1.58 to 1.61 ns
+(slow) and 0.64 to 0.65 ns (fast) on the routed layout.
+
+The grade takes release 1.2's floorplan, clock tree and spare cells, with
+synthesis and every repair against 7.143 ns. It takes no port-arrival
+trim. Taking buffers off the register root brings the port registers to
+release 1.0's mean arrival but takes the same time off the memory lead,
+and left 0.48 ns at the fast corner. Its port registers are clocked 0.25 to
+0.38 ns later than release 1.0's at the slow corner on the front-end,
+heater and servo interfaces and 0.02 ns earlier on the event port (run
+record "Closure of the 140 MHz grade").
+
+The testbench runs unchanged at each grade's period, on cases that the
+generator writes for that period from the same model. At 8.333 ns a
+``reg_clk`` period is three ``clk`` periods, and a timed write lands on one
+edge in three. At 7.143 ns the ratio is 3.5, so the writes of
+``test=settings`` land on other edges, and the locked cases fail there.
+The 140 MHz set differs from the locked one only in ``test=settings`` and
+``test=resets``. Its workload case is the locked one, and the grade runs it
+by its locked name, since the testbench measures ``cycles_per_sample`` only
+in the run named ``workload``.
+
+At 140 MHz the standard cells draw 9.981 mW in touchdown search, 4.712 mW
+(47.2%) in track following and 0.459 mW (4.6%) with the heads unloaded, and
+the macros 0.077, 0.049 and 0.002 mW (typical corner, the grade's own case
+set).

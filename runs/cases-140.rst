@@ -53,10 +53,11 @@ locked ``tests/cases/workload.*``. Every write of the workload is an
 untimed configuration write (and one ``TD_CMD`` start), whose effect the
 generator already requires to be the same for write delays from 4 to
 30 edges, so no write depends on the clock ratio. The testbench gives
-``cycles_per_sample`` only for ``+test=workload``, and ``design_140.json``
-runs ``+test=../cases_140/workload``, so the sign-off of the grade gives no
-such figure. The locked workload run at 7.143 ns (run ``locked-140``
-below) passes and gives::
+``cycles_per_sample`` only for ``+test=workload``, so ``design_140.json``
+runs the workload by that name, which reads the locked files, and the other
+eleven cases from ``tests/cases_140``. ``make cases-check`` fails if the
+two workload cases ever differ. The locked workload run at 7.143 ns (run
+``locked-140`` below) passes and gives::
 
     FIGURE asperity_latency_cycles 18
     FIGURE cycles_per_sample 8.000
@@ -130,8 +131,8 @@ scratch copy of the work tree with one byte changed in
 Not checked
 -----------
 
-``make ci`` does not yet run ``cases-check``. The 140 set was run only on
-the RTL, with the sign-off's design and bench checks, and neither its
-coverage nor its mutants were run. The 140 set's ``test=settings`` fails at
-8.333 ns (10 failures at the default limit), so each set holds only at its
-own grade's period.
+The 140 set was judged on the netlists only by the sign-off of
+``pregel_tad_140`` (gate simulation 24 of 24, from three random starts and
+from all ones, on the synthesized and the final netlist; run record
+"Release 1.3"), whose coverage and mutant runs also use it. The 140 set's ``test=settings`` fails at 8.333 ns (10 failures at the
+default limit), so each set holds only at its own grade's period.

@@ -21,3 +21,8 @@ release-1.1,cb2c602,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,clean clone:
 power-branches-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,power by clock branch on release 1.0's layout: trunk 0.470 and memory branch 0.187 mW in every functional run; clock network 0.725 of 0.861 mW with the heads unloaded; in scan shift of release 1.1 the memories' 0.807 mW is 0.692 on A_DIN and 0.109 on A_CLK
 clock-cluster,cc07ce8,eco,2,,,0.735,0.000,0.101,,,,memory clock gate; 24 unit gates in a cluster beside the root; trunk buffers sized down; heater and servo port registers 0.135 and 0.101 ns late against release 1.0 before the ECO trim; power 8.745 / 4.133 / 0.422 mW; die area over its goal by one site of core width
 release-1.2,b1052e4,eco,2,37918,59.1,0.976,0.000,0.0995,0,0,1544057,clean clone of b39e32c: make signoff (23 min 44 s) PASS with every own check and the sign-off with the release bars (11 min 31 s) PASS with nothing open; power 8.538 / 4.039 / 0.436 mW; port-register arrival within 0.06 ns of release 1.0; views within 5.4 ps of flat timing; CI 2 min 56 s
+grade140-place,e6a5588,dplace,2,35888,58.2,-1.584,-79.436,-0.538,,,,140 MHz grade at its first placement (ideal clocks): 352 memory read endpoints (-0.302 ns) and 9 harmonic NCO phase endpoints (-1.137 ns) failing by the class report; every other class met
+grade140-tree,e6a5588,cts,2,37519,58.9,0.312,0.000,0.100,,,,140 MHz grade after the tree and its repair: no failing endpoint in any class; evt_ready +0.326 ns; memory lead 1.55 ns at placement parasitics
+grade140-trimmed,e6a5588,eco,2,,,0.396,0.000,0.091,0,0,,140 MHz grade with release 1.2's port-arrival trim: 4 root buffers off; fast memory lead 0.476 to 0.490 ns under the 0.51 ns of the window with margin; the ECO stage's report failed
+grade140-aim18,e6a5588,cts,2,,,,,,,,,140 MHz grade with the memory branch aimed at 1.8 ns: the tree stage failed at 1.54 ns with no delay cell
+grade140-untrimmed,4948943,eco,2,,,0.397,0.000,0.091,0,0,,140 MHz grade without the trim: memory lead 1.58 to 1.61 ns slow and 0.64 to 0.65 ns fast; clock to A_DOUT 6.767 to 6.812 ns against 6.893 ns; sign-off PASS; power 9.981 / 4.712 / 0.459 mW
