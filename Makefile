@@ -49,8 +49,9 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
   check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
 
-# the hand-off views with the GDS and the power report of each mode
-all: handoff
+# the hand-off views of every level with the GDS and the power report of each mode
+all:
+	$(foreach level,$(LEVELS),$(MAKE) handoff LEVEL=$(level)$(newline))
 
 # A stage runs again only when the hash of its inputs changes. Its stamp is rewritten only then, so
 # a file that was touched but not changed starts nothing.

@@ -155,11 +155,40 @@ port buffer and the FIFO pop decode (ECO stage, slow, extracted)::
         -0.329    8.686   library setup time
                   0.471   slack (MET)
 
-At the tree stage the same path had +0.326 ns. The pin-to-register delay
+At the first placement, with ideal clocks and before any repair, the worst
+path from the pin ended at the FIFO count through the pop decode, with
++0.260 ns::
+
+    Startpoint: evt_ready (input port clocked by clk)
+    Endpoint: u_event.fifo_count[4]$_DFF_PP0_
+         0.000    0.000   clock network delay (ideal)
+         4.500    4.500 ^ input external delay
+         0.010    4.510 ^ evt_ready (in)
+         0.081    4.592 v _25327_/Y (sg13g2_nor2b_2)
+         0.060    4.652 ^ rebuffer8316/Y (sg13g2_inv_8)
+         0.076    4.728 v rebuffer8317/Y (sg13g2_inv_8)
+         0.167    4.895 ^ _25786_/Y (sg13g2_nor2_2)
+         0.195    5.090 v _25787_/Y (sg13g2_nand3b_1)
+         0.198    5.288 v rebuffer8395/X (sg13g2_buf_2)
+         0.166    5.454 v _44511_/X (sg13g2_xor2_1)
+         0.162    5.616 ^ _44512_/Y (sg13g2_nor2_1)
+         0.156    5.771 v _44515_/Y (sg13g2_nand2_1)
+         0.185    5.956 ^ _44517_/Y (sg13g2_nor2_1)
+         0.144    6.101 v _44520_/Y (sg13g2_nand2_1)
+         0.166    6.266 v _44521_/Y (sg13g2_xnor2_1)
+                  6.266   data arrival time
+         7.143    7.143   clock clk (rise edge)
+        -0.250    6.893   clock uncertainty
+        -0.367    6.526   library setup time
+                  0.260   slack (MET)
+
+At the tree stage the worst path ended at ``u_event.asp_count[2]`` with
++0.326 ns. The pin-to-register delay
 is 1.33 ns and the register's setup 0.33 ns. The event unit's clock arrives
 0.27 ns before the port registers' mean, which costs the path that much.
-The full reports are ``classes/cts/evt_ready.rpt`` and
-``classes/eco/evt_ready.rpt`` under ``build/pregel_tad_140``.
+The full reports are ``classes/dplace/evt_ready.rpt``,
+``classes/cts/evt_ready.rpt`` and ``classes/eco/evt_ready.rpt`` under
+``build/pregel_tad_140``.
 
 Memory lead and the port-arrival trim
 -------------------------------------
