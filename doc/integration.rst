@@ -710,8 +710,9 @@ views. ``make handoff LEVEL=pregel_tad_140`` builds them into
 (``handoff/pregel_tad.lef``, ``handoff/pregel_tad_slow.lib`` and so on),
 with the cell named ``pregel_tad`` in each. The constraints by mode are
 written from ``constraints/func_140.sdc`` and ``constraints/shift.sdc``.
-Unless a row says otherwise, the figures below come from the layout of
-commit aaa10a8 (run record "Closure of the 140 MHz grade").
+Unless a row says otherwise, the figures below come from the release run
+of commit 7713e14 (run records "Release 1.3" and "Closure of the 140 MHz
+grade").
 
 What a parent must do differently:
 

@@ -1094,8 +1094,8 @@ The grade is bounded by the memories. A host read granted on the cycle
 after a datapath read starts a new access one period after the last, and
 the macros' Liberty has no minimum-period arc, so T - u must cover the clock
 to ``A_DOUT`` at the slow corner with OCV. At 7.143 ns that is 6.893 ns
-against 6.77 to 6.81 ns at the routed load and slew. 150 MHz (6.417 ns)
-would not meet it. The routed stages' memory reports hold every macro to
+against 6.77 to 6.81 ns at the routed load and slew. At 150 MHz, T - u
+would be 6.417 ns, which the access exceeds. The routed stages' memory reports hold every macro to
 this bound at both grades.
 
 The memory window moves with the period where the period enters it:

@@ -26,3 +26,4 @@ grade140-tree,e6a5588,cts,2,37519,58.9,0.312,0.000,0.100,,,,140 MHz grade after 
 grade140-trimmed,e6a5588,eco,2,,,0.396,0.000,0.091,0,0,,140 MHz grade with release 1.2's port-arrival trim: 4 root buffers off; fast memory lead 0.476 to 0.490 ns under the 0.51 ns of the window with margin; the ECO stage's report failed
 grade140-aim18,e6a5588,cts,2,,,,,,,,,140 MHz grade with the memory branch aimed at 1.8 ns: the tree stage failed at 1.54 ns with no delay cell
 grade140-untrimmed,4948943,eco,2,,,0.397,0.000,0.091,0,0,,140 MHz grade without the trim: memory lead 1.58 to 1.61 ns slow and 0.64 to 0.65 ns fast; clock to A_DOUT 6.767 to 6.812 ns against 6.893 ns; sign-off PASS; power 9.981 / 4.712 / 0.459 mW
+release-1.3,7713e14,eco,2,,59.1,0.397,0.000,0.0915,0,0,,clean clone of 7713e14: make signoff (57 min 28 s) PASS for pregel_tad and pregel_tad_140 with every own check of both; make release (40 min 5 s) PASS with nothing open for both; pregel_tad's ECO DEF equal to release 1.2's; 140 MHz power 9.981 / 4.712 / 0.459 mW; views within 17.1 ps of flat timing

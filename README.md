@@ -20,17 +20,28 @@ the front-end pins, the northeast keep-out is empty, and the clock root
 with the cluster of unit clock gates lies in the gap between the south
 memories.
 
-This is release 1.2, the same block made anew from RTL with less clock
-power. It keeps the function, pins, pin order, abstract pins, outline,
-clocks, constraints and sign-off of releases 1.0 and 1.1 and replaces both
-in place. The block is placed flat, so it is one level and its flat timing
-is the level's own timing. On commit b39e32c, from a clean checkout with an
-empty `build/` and `HOME`, `make signoff` gave SIGNOFF PASS with every own
-check passing, and the sign-off with the release bars passed with nothing
-open (`runs/release-1.2.rst`). Its figures are recorded in
-`runs/signoff.csv`. The commits after b39e32c change only documents and
-records. The core is 1,979.52 x 1,319.22 um in a die of
+This is release 1.3, which adds a second speed grade of the block. The
+120 MHz level `pregel_tad` is release 1.2's layout, rebuilt unchanged from
+the same RTL, constraints and settings, with its name, limits and
+sign-off. The 140 MHz level `pregel_tad_140` is the same RTL top laid out
+against a 7.143 ns `clk` for a front end that delivers its streams at
+17.5 MS/s. It has the pins, pin order, abstract pins, outline, modes,
+clock names and port budgets in ns of the 120 MHz level, and the same
+behaviour at its ports counted in `clk` cycles. Each level is placed flat,
+so its flat timing is the level's own timing. On commit 7713e14, from a
+clean checkout with an empty `build/` and `HOME`, `make signoff` gave
+SIGNOFF PASS for both levels with every own check of both passing, and
+`make release` passed the release bars of both with nothing open
+(`runs/release-1.3.rst`). Their figures are recorded in
+`runs/signoff.csv`. The core is 1,979.52 x 1,319.22 um in a die of
 1,999.68 x 1,341.90 um, the outline of the RTL freeze at commit 19b03b3.
+
+![Routed layout of the 140 MHz grade](doc/layout_140.png)
+
+The routed layout of `pregel_tad_140` (power grid hidden), from the ECO
+stage. Macros, pins, keep-out and the clock root's cluster of unit gates
+stand where release 1.2 has them; the standard cells are placed and routed
+anew against the shorter period.
 
 ## Releases
 
@@ -38,7 +49,8 @@ records. The core is 1,979.52 x 1,319.22 um in a die of
 |---|---|---|---|
 | 1.0 | 487d783 | `git checkout 487d783 && make release` | the frozen RTL of 19b03b3, first layout |
 | 1.1 | cb2c602 | `git checkout cb2c602 && make release-eco1` | release 1.0 with the ECO eco1 (memories' enables held low in scan shift), and shift-mode views |
-| 1.2 | b39e32c | `make release` at the head | made anew from RTL: memory clock gate, unit gates beside the clock root, spare cells |
+| 1.2 | b39e32c | `git checkout b39e32c && make release` | made anew from RTL: memory clock gate, unit gates beside the clock root, spare cells |
+| 1.3 | 7713e14 | `make release` at the head | the 140 MHz grade `pregel_tad_140` beside the 120 MHz level, which is release 1.2's layout |
 
 Release 1.2 changes these, each for a reason from the power report by clock
 branch taken on release 1.0's layout (`runs/release-1.2.rst`):
@@ -63,50 +75,87 @@ branch taken on release 1.0's layout (`runs/release-1.2.rst`):
   multiplexer, a buffer and a flop, every input tied) stand over the core
   for metal-only ECOs.
 
+Release 1.3 adds the 140 MHz grade without changing the RTL, so the
+120 MHz level is rebuilt as release 1.2's layout, byte for byte:
+
+- `pregel_tad_140` has its own locked limits, configuration
+  (`signoff/pregel_tad_140.toml`, `design_140.json`) and constraints
+  (`constraints/func_140.sdc`, `flow_140.sdc`, `crossings_140.sdc`), and the
+  flow takes release 1.2's settings with the changes in
+  `flow/pregel_tad_140.tcl`. `make` takes `LEVEL=pregel_tad_140`, and
+  `make signoff` and `make release` build and sign off both levels.
+- The case generator and the model take the `clk` period. The locked
+  testbench runs unchanged at each grade's period on its own case set
+  (`tests/cases_140`, `tests/power_140`), and `make cases-check` holds both
+  sets to the generator.
+- The grade closed at the tree stage without an RTL change. At the first
+  placement only the memory read paths (no clock lead yet) and the NCO
+  phase of the harmonic demodulator (unbuffered decode) failed
+  (`runs/closure-140.rst`).
+- The grade takes no port-arrival trim, which would leave the fast memory
+  lead under the 0.1 ns margin of its window.
+- The routed stages' memory reports give each macro's clock to `A_DOUT` at
+  the slow corner against the period less the setup uncertainty, for both
+  levels.
+- The power check also reports each mode at the slow corner (125 C).
+
 ## Targets and results
 
+| level | `clk` | setup, slow | hold, fast | cells after synthesis | search / track / unloaded, cells, typical | sign-off | figures from |
+|---|---|---|---|---|---|---|---|
+| `pregel_tad` | 8.333 ns | +0.976 ns | +0.0995 ns | 30,217 | 8.538 / 4.039 (47.3%) / 0.436 (5.1%) mW | PASS | release 1.2, commit b39e32c |
+| `pregel_tad_140` | 7.143 ns | +0.397 ns | +0.0915 ns | 30,530 | 9.981 / 4.712 (47.2%) / 0.459 (4.6%) mW | PASS | release 1.3, commit 7713e14 |
+
+The 120 MHz level of release 1.3 is release 1.2's layout, and its column
+below holds release 1.2's figures; the memories' clock to `A_DOUT` and the
+slow-corner power were taken on that layout at release 1.3. The 140 MHz
+figures come from the release run of commit 7713e14
+(`runs/release-1.3.rst`, `runs/closure-140.rst`, `runs/cases-140.rst`).
 Release 1.2 figures come from the release run of commit b39e32c
 (`runs/release-1.2.rst`); release 1.1 figures from that of commit cb2c602
 (`runs/release-1.1.rst`, `runs/eco1.rst`); release 1.0 figures from that of
 commit 487d783, whose layout is that of commit bae22f2
 (`runs/release-1.0.rst`, `runs/closure-bae22f2.rst`,
-`runs/power-modes-bae22f2.rst`). Power is at the typical corner, with
-sign-off extraction, over whole bench runs, and standard cells and macros
-apart.
+`runs/power-modes-bae22f2.rst`). Power is at the typical corner unless a
+row says otherwise, with sign-off extraction, over whole bench runs, and
+standard cells and macros apart. The 140 MHz grade's power comes from its
+own case set.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 | run |
-|---|---|---|---|---|---|
-| throughput | 8 cycles a sample | 8 | 8 | 8 | sign-off bench, `test=workload` |
-| asperity latency, pin to event port | at most 20 cycles | 18 | 18 | 18 | sign-off bench, all runs |
-| cells after synthesis | about 31,000, at most 62,000 | 30,117 | 30,108 | 30,217 | sign-off size |
-| die area | at most 2,683,400 um2 | 2,683,371 um2 | 2,683,371 um2 | 2,683,371 um2 | sign-off goals |
-| starting utilization | 53% | 53.0% | 53.0% | 53.0% (outline kept) | own layout check |
-| setup, slow corner, func / shift | 0 ns | +0.595 / +2.569 ns | as 1.0 | +0.976 / +2.495 ns | sign-off slack |
-| hold, fast corner, func / shift | 0 ns | +0.101 / +0.101 ns | as 1.0 | +0.0995 / +0.0995 ns | sign-off slack |
-| clock skew, port-register skew (slow) | sign-off's limits | 0.335 ns, 0.118 ns | as 1.0 | 0.535 ns, 0.385 ns (limit 0.5) | sign-off clocks |
-| clock-pin slew at typical | at most 150 ps | 131.8 ps | as 1.0 | 145.8 ps | sign-off clocks |
-| memory clock lead, slow / fast | 0.95 to 4.15 ns / 0.41 to 2.10 ns | 1.47 to 1.57 ns / 0.54 to 0.59 ns | as 1.0 | 1.11 to 1.14 ns / 0.44 to 0.46 ns | ECO stage reports |
-| mean clock arrival at each interface's port registers | within 0.1 ns of release 1.0's | reference | as 1.0 | -0.022 to +0.060 ns at every corner | `make compare-release-1.0` |
-| static IR drop, touchdown search | at most 2.5% per rail | 0.042% | 0.042% | 0.033% | sign-off ir |
-| static IR drop, scan shift | at most 2.5% per rail | 0.021% | 0.020% | 0.022% | own power check |
-| DRC, router violations, antennas, LVS | clean | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0, clean | sign-off drc, routing, antenna, lvs |
-| the kit's extra DRC rules | clean | pass | pass | pass (28 minutes) | separate run |
-| antennas, the kit's deck in its stricter form | clean | 0 markers | 0 markers | 0 markers | `make antenna-analysis` |
-| power, touchdown search (cells) | no higher than 9.072 mW | 9.072 mW | 9.072 mW | 8.538 mW | own power check |
-| power, track following (cells) | at most 4.20 mW, 55% of search | 4.456 mW, 49.1% | as 1.0 | 4.039 mW, 47.3% | own power check |
-| power, heads unloaded (cells) | at most 0.50 mW, 15% of search | 0.861 mW, 9.5% | as 1.0 | 0.436 mW, 5.1% | own power check |
-| macros, search / track / unloaded | no higher than release 1.0's | 0.946 / 0.665 / 0.002 mW | as 1.0 | 0.067 / 0.042 / 0.002 mW | own power check |
-| power, scan shift at 25 MHz, cells / macros | reported | 20.927 / 4.938 mW | 20.926 / 0.807 mW | 20.710 / 0.701 mW | own power check |
-| clock edges or enables at a macro while `scan_en` is high | none (1.2) | enabled in up to 2,430 and clocked in all 3,992 shift cycles | clocked in all 3,992 | none | own scan check, `+memories_off` |
-| an `A_CLK` edge in every cycle with `A_MEN` high, none with all low | every run | | | 12 of 12 runs, RTL and netlist | own memory clock check |
-| abstract pins and pin order against release 1.0 | equal | reference | equal | 214 pins and 212-row order equal; antenna figures of 78 pins reported | `make compare-release-1.0` |
-| timing views against flat timing, both modes | within 20 ps | 9.7 ps at most (func) | 9.6 ps | 5.4 ps, func and shift | `make handoff` |
-| timing views' arcs against release 1.0's | reported | reference | | up to 0.59 ns (afe) and 0.87 ns (scan), slow | `make compare-release-1.0` |
-| coverage, lines / branches | 90% / 90% | 99.6% / 98.5% | 99.6% / 98.5% | 99.6% / 98.3% | sign-off coverage |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
-| spare cells | about 20 clusters | none | none | 22 clusters, 198 cells and 66 ties | own layout check |
-| keep-out, abstract, pin sides, macros, TopMetal2 spacing, chains | as planned | all met | all met | all met | own layout check |
-| scan shift through every chain | intact | 934 x 6, 933, 84 flops | as 1.0 | 934 x 6, 933, 84 flops | own scan check |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3, 140 MHz | run |
+| --- | --- | --- | --- | --- | --- | --- |
+| throughput | 8 cycles a sample | 8 | 8 | 8 | 8 | sign-off bench, `test=workload` |
+| asperity latency, pin to event port | at most 20 cycles | 18 | 18 | 18 | 18 | sign-off bench, all runs |
+| cells after synthesis | about 31,000, at most 62,000 | 30,117 | 30,108 | 30,217 | 30,530 | sign-off size |
+| die area | at most 2,683,400 um2 | 2,683,371 um2 | 2,683,371 um2 | 2,683,371 um2 | 2,683,371 um2 | sign-off goals |
+| starting utilization | 53% | 53.0% | 53.0% | 53.0% (outline kept) | 53.1% (outline kept) | own layout check |
+| setup, slow corner, func / shift | 0 ns | +0.595 / +2.569 ns | as 1.0 | +0.976 / +2.495 ns | +0.397 / +2.532 ns | sign-off slack |
+| hold, fast corner, func / shift | 0 ns | +0.101 / +0.101 ns | as 1.0 | +0.0995 / +0.0995 ns | +0.0915 / +0.0915 ns | sign-off slack |
+| clock skew, port-register skew (slow) | sign-off's limits | 0.335 ns, 0.118 ns | as 1.0 | 0.535 ns, 0.385 ns (limit 0.5) | 0.621 ns, 0.377 ns (limit 0.5) | sign-off clocks |
+| clock-pin slew at typical | at most 150 ps | 131.8 ps | as 1.0 | 145.8 ps | 122.0 ps | sign-off clocks |
+| memory clock lead, slow / fast | 0.95 to 4.15 ns / 0.41 to 2.10 ns at 120 MHz; 0.1 ns inside 0.95 to 2.96 / 0.41 to 2.10 ns at 140 MHz | 1.47 to 1.57 ns / 0.54 to 0.59 ns | as 1.0 | 1.11 to 1.14 ns / 0.44 to 0.46 ns | 1.58 to 1.61 ns / 0.64 to 0.65 ns (window 1.05 to 2.86 / 0.51 to 2.00 ns) | ECO stage reports |
+| memory clock to `A_DOUT`, slow, against the period less uncertainty | within T - u | | | 6.766 to 6.819 ns (limit 8.083) | 6.767 to 6.812 ns (limit 6.893) | routed stage reports |
+| mean clock arrival at each interface's port registers | within 0.1 ns of release 1.0's at 120 MHz | reference | as 1.0 | -0.022 to +0.060 ns at every corner | reported: +0.25 to +0.38 ns on afe, heater and servo, -0.02 ns on evt (slow) | `make compare-release-1.0` |
+| static IR drop, touchdown search | at most 2.5% per rail | 0.042% | 0.042% | 0.033% | 0.039% | sign-off ir |
+| static IR drop, scan shift | at most 2.5% per rail | 0.021% | 0.020% | 0.022% | 0.019% | own power check |
+| DRC, router violations, antennas, LVS | clean | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0, clean | 0, 0, 0, clean | sign-off drc, routing, antenna, lvs |
+| the kit's extra DRC rules | clean | pass | pass | pass (28 minutes) | pass (33 minutes) | separate run |
+| antennas, the kit's deck in its stricter form | clean | 0 markers | 0 markers | 0 markers | 0 markers | `make antenna-analysis` |
+| power, touchdown search (cells) | no higher than 9.072 mW at 120 MHz; reference at 140 MHz | 9.072 mW | 9.072 mW | 8.538 mW | 9.981 mW | own power check |
+| power, track following (cells) | at most 55% of search, and 4.20 mW at 120 MHz | 4.456 mW, 49.1% | as 1.0 | 4.039 mW, 47.3% | 4.712 mW, 47.2% | own power check |
+| power, heads unloaded (cells) | at most 15% of search, and 0.50 mW at 120 MHz | 0.861 mW, 9.5% | as 1.0 | 0.436 mW, 5.1% | 0.459 mW, 4.6% | own power check |
+| power at the slow corner (125 C), search / track / unloaded (cells) | reported | | | 7.260 / 3.390 / 0.386 mW | 8.472 / 3.946 / 0.403 mW | own power check |
+| macros, search / track / unloaded | no higher than release 1.0's at 120 MHz | 0.946 / 0.665 / 0.002 mW | as 1.0 | 0.067 / 0.042 / 0.002 mW | 0.077 / 0.049 / 0.002 mW | own power check |
+| power, scan shift at 25 MHz, cells / macros | reported | 20.927 / 4.938 mW | 20.926 / 0.807 mW | 20.710 / 0.701 mW | 20.613 / 0.701 mW | own power check |
+| clock edges or enables at a macro while `scan_en` is high | none (1.2) | enabled in up to 2,430 and clocked in all 3,992 shift cycles | clocked in all 3,992 | none | none | own scan check, `+memories_off` |
+| an `A_CLK` edge in every cycle with `A_MEN` high, none with all low | every run |  |  | 12 of 12 runs, RTL and netlist | 12 of 12 runs, RTL and netlist | own memory clock check |
+| abstract pins and pin order against release 1.0 | equal | reference | equal | 214 pins and 212-row order equal; antenna figures of 78 pins reported | 214 pins and 212-row order equal; antenna figures of 86 pins reported | `make compare-release-1.0` |
+| timing views against flat timing, both modes | within 20 ps | 9.7 ps at most (func) | 9.6 ps | 5.4 ps, func and shift | 17.1 ps, func and shift | `make handoff` |
+| timing views' arcs against release 1.0's | reported | reference |  | up to 0.59 ns (afe) and 0.87 ns (scan), slow | up to 0.54 ns (evt_ready), 0.69 ns (reg_rdata) and 1.32 ns (scan), slow | `make compare-release-1.0` |
+| coverage, lines / branches | 90% / 90% | 99.6% / 98.5% | 99.6% / 98.5% | 99.6% / 98.3% | 99.6% / 98.3% | sign-off coverage |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | sign-off mutants |
+| spare cells | about 20 clusters | none | none | 22 clusters, 198 cells and 66 ties | 22 clusters, 198 cells and 66 ties | own layout check |
+| keep-out, abstract, pin sides, macros, TopMetal2 spacing, chains | as planned | all met | all met | all met | all met | own layout check |
+| scan shift through every chain | intact | 934 x 6, 933, 84 flops | as 1.0 | 934 x 6, 933, 84 flops | 934 x 6, 933, 84 flops | own scan check |
 
 `signoff/pending` is empty. The sign-off's DRC leaves the kit's extra
 rules out for a block of over 10,000 cells, so they were run apart on each
@@ -114,10 +163,13 @@ release's GDS.
 
 ## Views
 
-`make handoff` (or `make`) builds the views of release 1.2 into
-`build/pregel_tad/`, and the integration notes (`doc/integration.rst`)
-list each view, how it is made, the figures that a parent must read again
-against release 1.0's views, and the spare cells by cluster:
+`make handoff` (or `make`) builds the views of the 120 MHz level into
+`build/pregel_tad/`, and `make handoff LEVEL=pregel_tad_140` those of the
+140 MHz grade into `build/pregel_tad_140/`, under the same file names. The
+integration notes (`doc/integration.rst`) list each view, how it is made,
+the figures that a parent must read again against release 1.0's views,
+what differs for a parent at the 140 MHz grade, and the spare cells by
+cluster:
 
 | view | file under `build/pregel_tad/` |
 |---|---|
@@ -127,9 +179,10 @@ against release 1.0's views, and the spare cells by cluster:
 | timing, shift mode, slow, typical and fast | `handoff/pregel_tad_shift_slow.lib`, `_typ.lib`, `_fast.lib` |
 | netlist | `handoff/pregel_tad.v` |
 | parasitics by corner | `handoff/slow.spef`, `typ.spef`, `fast.spef` |
-| constraints by mode | `handoff/pregel_tad_func.sdc`, `pregel_tad_shift.sdc` |
+| constraints by mode | `handoff/pregel_tad_func.sdc`, `pregel_tad_shift.sdc` (from `func_140.sdc` at 140 MHz) |
 | pin order | `handoff/pregel_tad_pins.csv` |
 | power of each mode, by module, clock branch and memory pin group, and the scan-shift IR drop | `checks/power/func.rpt`, `checks/shift/power.rpt`, `checks/shift/ir.rpt` |
+| power of each mode at the slow corner | `checks/power_slow/func.rpt`, `checks/power_slow/power.rpt` |
 | view check against flat timing | `handoff/timing/views.rpt`, `views_shift.rpt` |
 | comparison with release 1.0 | `release-1.0/arrival.rpt`, `arcs.rpt`, `pins.rpt` |
 
@@ -155,15 +208,31 @@ against release 1.0's views, and the spare cells by cluster:
   paths between pins and port registers, and the abstract's antenna
   figures follow the new wires. A parent must time its paths to the block
   and run its antenna check again with release 1.2's views.
-- The memory clock lead at the fast corner is 0.44 to 0.46 ns, 0.03 ns
-  above the window's floor of 0.41 ns (0.13 ns above it in release 1.0),
-  because the ECO stage took buffers off the register root to keep the
-  port registers' arrival.
+- The memory clock lead of the 120 MHz level at the fast corner is 0.44
+  to 0.46 ns, 0.03 ns above the window's floor of 0.41 ns (0.13 ns above it
+  in release 1.0), because the ECO stage took buffers off the register root
+  to keep the port registers' arrival. The level was not rebuilt at
+  release 1.3, so this margin stands; the 140 MHz grade keeps 0.23 ns.
+- The 140 MHz grade's port registers are clocked 0.25 to 0.38 ns later
+  than release 1.0's on the front-end, heater and servo interfaces (slow
+  corner), since it takes no port-arrival trim, and its views' arcs differ
+  from release 1.0's by up to 1.32 ns. A parent times the grade anew with
+  its own views.
+- The 140 MHz grade's timing views agree with its flat timing within
+  17.1 ps (`reg_ack`, slow), against a limit of 20 ps; the 120 MHz level's
+  agree within 5.4 ps.
+- At 140 MHz the memories' clock to `A_DOUT` leaves 0.081 ns of the period
+  less uncertainty at the slow corner. A faster grade needs memories with
+  a shorter access.
+- The two grades' views share file and library names (`pregel_tad_slow`
+  and so on), so a parent must not read both grades' views into one
+  session.
 - The block draws no metal fill, so the kit's density rules were not run;
   the die's fill must cover the block.
 - The IR drop is fed over every TopMetal2 strap; a feed from the die's
   bumps will show more.
-- Power was taken at the typical corner only, over whole bench runs.
+- Power was taken at the typical and slow corners, not the fast one, over
+  whole bench runs.
 - The timing views hold the block's 5% derates in their checks but not in
   their clock-to-output arcs, so the top must derate the block's instance.
 - The first samples of a wedge (at most two a stream) use the previous
@@ -171,12 +240,16 @@ against release 1.0's views, and the spare cells by cluster:
   at the stage that the specification gives, not at the capture edge.
 - No case can tell at which edge a start reads `td_start`, because the
   testbench spaces register accesses 64 cycles apart.
-- The cases use 399,544 of their 400,000-cycle budget, and the testbench is
-  locked, so a new test of the block goes into a bench of its own under
-  `tests/`.
+- The cases use 399,544 of their 400,000-cycle budget (399,591 at
+  140 MHz), and the testbench is locked, so a new test of the block goes
+  into a bench of its own under `tests/`.
+- The testbench measures `cycles_per_sample` only in the run named
+  `workload`, so the 140 MHz level runs the locked workload case, which
+  the generator writes byte for byte the same at both periods
+  (`make cases-check`).
 
 Not run: the kit's density rules, an IR drop fed from the die's bumps and
-power at the slow and fast corners. The design review lists the
+power at the fast corner. The design review lists the
 testbench's remaining weakness: no run checks directly that each unit
 clock gate's enable covers the first load of its unit, which shows only
 where a missing term changes a record.
@@ -185,15 +258,18 @@ where a missing term changes a record.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; the memory clock check on the RTL with every run of the bench; the flow through detailed placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check |
-| `make signoff` | the whole level from a clean checkout to GDS, then the sign-off, the hand-off views, the comparison with release 1.0 and the project's own checks |
+| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; the 140 MHz level's design and bench; both case sets against the generator; the memory clock check on the RTL with every run of each level's bench; the flow through detailed placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check |
+| `make signoff` | both levels from a clean checkout to GDS, then for each the sign-off, the hand-off views, the comparison with release 1.0 and the project's own checks |
 | `make release` | as `make signoff`, with the sign-off's release bars |
+| `make TARGET LEVEL=pregel_tad_140` | a stage, the views or a check of the 140 MHz grade, in `build/pregel_tad_140/` |
+| `make cases-check` | regenerates both case sets and fails on any difference from the committed files |
+| `make endpoint-classes CLASS_STAGE=STAGE` | failing setup endpoints of a stage by class at the slow corner, with the `evt_ready` path in full |
 | `make handoff` (or `make`) | the hand-off: GDS, LEF, Liberty of both modes for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order, the power report of each mode, the check of the timing views against flat timing, and the comparison with release 1.0 |
 | `make compare-release-1.0` | mean clock arrival at each interface's port registers, the timing views' arcs and the abstract's pins against release 1.0's, from `runs/reference-1.0/` |
 | `make own-checks` | scan flush with the memories watched, four-state reset check, layout targets with the hand-off abstract and the spare cells, power of each mode against its ceiling and the scan-shift IR drop, and the memory clock check on the RTL and the final netlist |
 | `make antenna-analysis` | the kit's antenna deck in its stricter form on the final GDS (about 11 minutes) |
 | `make reference-1.0 REFERENCE_BUILD=DIR` | writes `runs/reference-1.0/` again from a build of release 1.0 |
-| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
+| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set |
 
 `.ci/run` installs what it needs and calls `make ci`. Build output goes to
 `build/`, which is never committed.
@@ -212,11 +288,11 @@ the step each one runs. Python 3 with NumPy runs the model.
 | `rtl/` | SystemVerilog, one module a file, top `pregel_tad` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact NumPy model and the case generator |
-| `tests/` | generated cases (`cases/`) and power cases (`power/`), and the own benches of the scan, reset and memory clock checks |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own |
-| `flow/` | one Tcl script a layout stage, and the settings by stage |
+| `tests/` | generated cases (`cases/`, `cases_140/`) and power cases (`power/`, `power_140/`), and the own benches of the scan, reset and memory clock checks |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`; `func_140.sdc` for the 140 MHz grade) and the flow's own |
+| `flow/` | one Tcl script a layout stage, the settings by stage, and the 140 MHz grade's changes to them (`pregel_tad_140.tcl`) |
 | `tools/` | the tools' make includes, synthesis script, hooks and equivalence job |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration and locked limits of each level, and the open items |
 | `doc/` | specification, interface manual, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, and release 1.0's reference figures (`reference-1.0/`) |
