@@ -42,8 +42,9 @@ The 140 MHz level counts 16 exceptions against 10, because its functional
 mode bounds the crossings at 7.143 ns while its shift mode keeps the
 120 MHz shift constraints with their 8.333 ns bounds.
 
-``.ci/run`` from a clean clone of commit 551c272 with an empty ``HOME``
-passed in 7 min 15 s, beside other runs.
+``.ci/run`` from a clean clone with an empty ``HOME`` passed on commit
+551c272 in 7 min 15 s, beside other runs, and on commit 3989458 in
+5 min 5 s.
 
 The 140 MHz grade
 -----------------
