@@ -1,5 +1,6 @@
 TOP := pregel_tad
-# the level, a speed grade of the RTL top: pregel_tad (120 MHz) or pregel_tad_140
+# the level, a speed grade or derivative of the RTL top: pregel_tad (120 MHz), pregel_tad_140, or the
+# four-template pregel_tad_t4, which is not yet routed or signed off and so is left out of LEVELS
 LEVEL ?= pregel_tad
 LEVELS := pregel_tad pregel_tad_140
 BUILD ?= build/$(LEVEL)
@@ -27,6 +28,10 @@ ifeq ($(LEVEL),pregel_tad_140)
 CASE_SET := cases_140
 POWER_SET := power_140
 FUNC_SDC := constraints/func_140.sdc
+else ifeq ($(LEVEL),pregel_tad_t4)
+CASE_SET := cases_t4
+POWER_SET := power_t4
+FUNC_SDC := constraints/func.sdc
 else
 CASE_SET := cases
 POWER_SET := power
@@ -64,6 +69,7 @@ endef
 
 SDC_FILES_pregel_tad := $(addprefix constraints/,crossings.sdc flow.sdc func.sdc ports.sdc shift.sdc)
 SDC_FILES_pregel_tad_140 := $(addprefix constraints/,crossings_140.sdc flow_140.sdc func_140.sdc ports.sdc shift.sdc)
+SDC_FILES_pregel_tad_t4 := $(SDC_FILES_pregel_tad)
 SDC_FILES := $(SDC_FILES_$(LEVEL))
 STAGE_COMMON := flow/libraries.tcl $(SDC_FILES)
 ROUTE_COMMON := flow/corners.tcl flow/rc.tcl flow/clocks.tcl flow/report.tcl $(PNR_HOOKS) $(SDC_FILES)

@@ -1,6 +1,7 @@
 {
   "top": "pregel_tad",
   "files": [
+    "rtl/pt_config.sv",
     "rtl/pt_afe_capture.sv",
     "rtl/pt_asperity.sv",
     "rtl/pt_baseline.sv",

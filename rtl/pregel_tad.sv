@@ -1,6 +1,4 @@
-module pregel_tad #(
-  parameter int NUM_TEMPLATES = 2
-) (
+module pregel_tad (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [11:0] afe_ecs_data,
@@ -27,6 +25,9 @@ module pregel_tad #(
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  // template count of the level, from its configuration package
+  localparam int NUM_TEMPLATES = pt_config::NUM_TEMPLATES;
 
   // chains are stitched in layout
   assign scan_out = 8'd0;

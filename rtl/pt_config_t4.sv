@@ -1,0 +1,6 @@
+package pt_config;
+
+  // matched-filter templates built
+  localparam int NUM_TEMPLATES = 4;
+
+endpackage
