@@ -387,6 +387,7 @@ source flow/report.tcl
 
 write_db $::env(STAGE_DIR)/$common(top).odb
 write_def $::env(STAGE_DIR)/$common(top).def
+write_verilog $::env(STAGE_DIR)/$common(top).v
 
 foreach net $wide {
   lappend faults "clock net $net drives more than $cts(cluster_size) pins"

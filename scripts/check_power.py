@@ -16,6 +16,7 @@ REFERENCE = "workload"
 TARGETS = {"track": 0.55, "unloaded": 0.15}
 NAMES = {
     "workload": "touchdown search",
+    "search": "touchdown search, all templates",
     "track": "track following",
     "unloaded": "heads unloaded",
     "strobing": "strobing, proc_en low",
@@ -489,7 +490,11 @@ def main():
     parser.add_argument("--macro-limit", action="append", default=[], metavar="RUN=MW",
                         help="ceiling on a run's memories")
     parser.add_argument("--no-targets", action="store_true", help="report the ratios without judging them")
+    parser.add_argument("--reference", default="workload", choices=("workload", "search"),
+                        help="touchdown-search run that the ratios divide by")
     arguments = parser.parse_args()
+    global REFERENCE
+    REFERENCE = arguments.reference
 
     instances, assigns = read_netlist(arguments.netlist)
     owner = owners(instances, assigns)

@@ -99,7 +99,15 @@ layout-check:
 # Power at the typical corner in both modes. The functional runs take the bench's activity over the whole
 # run, and the scan shift takes it over one chain load with both clocks behind full chains. Without a SPEF
 # (FINAL_SPEF empty) the wires are estimated from placement, and the figures are marked as estimates.
+# The locked workload leaves templates 2 and 3 without coefficients, so the four-template level takes its
+# touchdown-search power from a run of its own that programs all four.
+ifeq ($(LEVEL),pregel_tad_t4)
+POWER_RUNS := search track unloaded strobing
+POWER_REFERENCE := search
+else
 POWER_RUNS := workload track unloaded strobing
+POWER_REFERENCE := workload
+endif
 POWER_DIR := $(CHECKS_DIR)/power
 SHIFT_DIR := $(CHECKS_DIR)/shift
 LIMITS := signoff/$(LEVEL).limits.toml
@@ -117,7 +125,7 @@ endif
 
 # The bench reads tests/cases/NAME.stim, so the power-only cases and the other grade's case sets go by
 # a path from there.
-POWER_CASES := strobing
+POWER_CASES := strobing search
 case_folder = $(if $(filter $(1),$(POWER_CASES)),$(POWER_SET),$(CASE_SET))
 case_stim = tests/$(call case_folder,$(1))/$(1).stim
 case_test = $(if $(filter cases,$(call case_folder,$(1))),$(1),../$(call case_folder,$(1))/$(1))
@@ -125,7 +133,7 @@ case_test = $(if $(filter cases,$(call case_folder,$(1))),$(1),../$(call case_fo
 power-check: power-func power-shift power-hot
 
 power-func: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
-	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --nets $(NETS_RUN) \
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --nets $(NETS_RUN) --reference $(POWER_REFERENCE) \
 	  $(foreach limit,$(POWER_LIMITS),--limit $(limit)) $(foreach limit,$(POWER_MACRO_LIMITS),--macro-limit $(limit)) \
 	  $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).rpt) \
 	  > $(POWER_DIR)/func.rpt 2>&1; status=$$?; cat $(POWER_DIR)/func.rpt; exit $$status
@@ -185,7 +193,7 @@ HOT_DIR := $(CHECKS_DIR)/power_slow
 HOT_SPEF ?= $(BUILD)/eco/slow.spef
 
 power-hot: $(foreach run,$(POWER_RUNS),$(HOT_DIR)/$(run).rpt) $(HOT_DIR)/shift.rpt
-	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --no-targets \
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --no-targets --reference $(POWER_REFERENCE) \
 	  $(foreach run,$(POWER_RUNS),--report $(run)=$(HOT_DIR)/$(run).rpt) > $(HOT_DIR)/func.rpt 2>&1; \
 	  status=$$?; cat $(HOT_DIR)/func.rpt; test $$status -eq 0
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --report shift=$(HOT_DIR)/shift.rpt \
