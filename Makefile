@@ -199,7 +199,7 @@ check-floorplan: $(BUILD)/dplace/$(TOP).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/$(TOP).def --netlist $(BUILD)/dplace/$(TOP).v \
 	  --synth-netlist $(BUILD)/synth/$(TOP).v --settings $(CHECK_SETTINGS)
 
-# failing setup endpoints of a stage by class at the slow corner, with the evt_ready path in full
+# failing setup endpoints of a stage by class at the slow corner, with the worst lane and evt_ready paths in full
 CLASS_STAGE ?= dplace
 CLASS_THREADS ?= 4
 CLASS_DIR = $(BUILD)/classes/$(CLASS_STAGE)
@@ -209,7 +209,8 @@ endpoint-classes:
 	$(call pnr_session,scripts/endpoint_classes.tcl,$(CLASS_DIR),$(BUILD)/$(CLASS_STAGE)/$(TOP).odb,classes,CLASS_THREADS=$(CLASS_THREADS) \
 	  CLASS_CLOCKS=$(if $(filter dplace,$(CLASS_STAGE)),ideal,propagated) CLASS_PARASITICS=$(if $(filter droute final eco,$(CLASS_STAGE)),spef,placement))
 	python3 scripts/endpoint_classes.py --endpoints $(CLASS_DIR)/endpoints.csv --stage $(CLASS_STAGE) \
-	  --period-ns $(CLK_PERIOD_NS) > $(CLASS_DIR)/classes.rpt
+	  --period-ns $(CLK_PERIOD_NS) --path "worst lane path=$(CLASS_DIR)/lane.rpt" \
+	  --path "worst evt_ready path=$(CLASS_DIR)/evt_ready.rpt" > $(CLASS_DIR)/classes.rpt
 	cat $(CLASS_DIR)/classes.rpt
 
 picture: $(BUILD)/dplace/$(TOP).def

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--endpoints", required=True, help="endpoints.csv of scripts/endpoint_classes.tcl")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--path", action="append", default=[], metavar="TITLE=FILE",
+                        help="timing report whose first path is summed up under the table")
     arguments = parser.parse_args()
 
     with open(arguments.endpoints, newline="") as handle:
@@ -75,6 +77,19 @@ def main():
     for name, title in CLASSES:
         count, least, example = worst.get(name, (0, 0.0, ""))
         print(f"{title:<52} {count:>9} {least if count else 0.0:>9.3f}  {example}")
+
+    if arguments.path:
+        print()
+    for entry in arguments.path:
+        title, _, path = entry.partition("=")
+        with open(path) as handle:
+            text = handle.read()
+        start = re.search(r"^Startpoint: (\S+)", text, re.M)
+        end = re.search(r"^Endpoint: (\S+)", text, re.M)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", text, re.M)
+        if not (start and end and slack):
+            sys.exit(f"endpoint_classes: no path in {path}")
+        print(f"{title}: {float(slack.group(1)):+.3f} ns, {start.group(1)} to {end.group(1)} ({path})")
 
 
 if __name__ == "__main__":

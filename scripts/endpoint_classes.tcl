@@ -34,5 +34,20 @@ puts "classes: $count failing endpoints"
 # the event port's ready input, whose path sets the event register's load enable and the FIFO pop
 report_checks -path_delay max -from [get_ports evt_ready] -group_path_count 3 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 3 > $::env(STAGE_DIR)/evt_ready.rpt
+# the worst path into the filter lanes' product and accumulator registers
+set lane_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set plain [string map {\\ {}} $name]
+  if {[string match {u_mf_bank.g_template\[*\].product\[*} $plain] || [string match {u_mf_bank.g_template\[*\].accumulator\[*} $plain]} {
+    lappend lane_pins $name/D
+  }
+}
+if {![llength $lane_pins]} {
+  error "classes: no lane registers in the filter bank"
+}
+puts "classes: [llength $lane_pins] lane register inputs"
+report_checks -path_delay max -to [get_pins $lane_pins] -group_path_count 1 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $::env(STAGE_DIR)/lane.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 \
   > $::env(STAGE_DIR)/setup.rpt
