@@ -52,6 +52,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
+  equivalence-release-1.3 \
   check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
 
 # the hand-off views of every level with the GDS and the power report of each mode
@@ -212,6 +213,17 @@ endpoint-classes:
 	  --period-ns $(CLK_PERIOD_NS) --path "worst lane path=$(CLASS_DIR)/lane.rpt" \
 	  --path "worst evt_ready path=$(CLASS_DIR)/evt_ready.rpt" > $(CLASS_DIR)/classes.rpt
 	cat $(CLASS_DIR)/classes.rpt
+
+# The level's synthesized netlist against release 1.3's, which is synthesized again from the release commit
+RELEASE_13_COMMIT := 3989458
+RELEASE_13_WORK := build/release-1.3
+
+equivalence-release-1.3: $(BUILD)/synth/$(TOP).v
+	rm -rf $(RELEASE_13_WORK)/$(LEVEL) && mkdir -p $(RELEASE_13_WORK)/$(LEVEL)
+	git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13_WORK)/$(LEVEL)
+	$(MAKE) -C $(RELEASE_13_WORK)/$(LEVEL) synth LEVEL=$(LEVEL) > $(RELEASE_13_WORK)/$(LEVEL).log 2>&1 \
+	  || { tail -20 $(RELEASE_13_WORK)/$(LEVEL).log; exit 1; }
+	$(call netlist_equivalence,$(RELEASE_13_WORK)/$(LEVEL)/build/$(LEVEL)/synth/$(TOP).v,$(BUILD)/synth/$(TOP).v,$(BUILD)/equivalence-1.3)
 
 picture: $(BUILD)/dplace/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dplace/$(TOP).png QT_QPA_PLATFORM=offscreen \
