@@ -199,6 +199,7 @@ early: $(BUILD)/dplace/$(TOP).def
 check-floorplan: $(BUILD)/dplace/$(TOP).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/$(TOP).def --netlist $(BUILD)/dplace/$(TOP).v \
 	  --synth-netlist $(BUILD)/synth/$(TOP).v --settings $(CHECK_SETTINGS)
+	python3 scripts/compare_pins.py --def $(BUILD)/dplace/$(TOP).def --reference runs/reference-1.0
 
 # failing setup endpoints of a stage by class at the slow corner, with the worst lane and evt_ready paths in full
 CLASS_STAGE ?= dplace

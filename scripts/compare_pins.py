@@ -127,6 +127,55 @@ def compare_order(before, after, names, faults):
     print(f"pin order: {len(before)} rows in {names[0]}, {len(after)} in {names[1]}, {len(changed)} differ")
 
 
+# a placed DEF's signal pins along the south and west edges, in order of position
+def def_order(path):
+    with open(path) as file:
+        text = file.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not section:
+        raise SystemExit(f"compare_pins: {path} has no units or PINS section")
+    scale = float(units.group(1))
+    edges = {"south": [], "west": []}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET .*?;\s*$", section.group(1), re.M | re.S):
+        name = match.group(1).replace("\\", "")
+        if re.search(r"\+ USE (POWER|GROUND)", match.group(0)):
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(0))
+        if not place:
+            raise SystemExit(f"compare_pins: pin {name} of {path} is not placed")
+        x, y = (int(value) / scale for value in place.groups())
+        if y < 1.0:
+            edges["south"].append((x, name))
+        elif x < 1.0:
+            edges["west"].append((y, name))
+        else:
+            raise SystemExit(f"compare_pins: pin {name} of {path} lies on neither the south nor the west edge")
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+# the order of pin names along each edge alone, since positions follow the outline
+def compare_edge_order(reference, path):
+    rows = reference_rows(Path(reference) / "pin_order.csv", ORDER_HEADER)[1:]
+    before = {}
+    for row in rows:
+        edge, order, name = row.split(",")[:3]
+        before.setdefault(edge, []).append((int(order), name))
+    after = def_order(path)
+    faults = []
+    for edge in sorted(set(before) | set(after)):
+        old = [name for _, name in sorted(before.get(edge, []))]
+        new = after.get(edge, [])
+        changed = sum(1 for first, second in zip(old, new) if first != second)
+        print(f"{edge} edge: {len(old)} pins in the reference, {len(new)} in {path}, {changed} out of order")
+        if len(old) != len(new) or changed:
+            faults.append(f"{edge} edge order differs")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("PIN ORDER EQUAL" if not faults else f"PIN ORDER DIFFERS: {len(faults)} faults")
+    return 1 if faults else 0
+
+
 def write_reference(args):
     folder = Path(args.write_reference)
     folder.mkdir(parents=True, exist_ok=True)
@@ -150,14 +199,22 @@ def main():
     parser = argparse.ArgumentParser(
         description="pins of two abstracts and their pin order, which must be equal; the earlier abstract can be "
                     "a committed reference")
-    parser.add_argument("--lef", nargs="+", required=True, metavar="LEF", help="BEFORE AFTER, or AFTER with --reference")
-    parser.add_argument("--order", nargs="+", required=True, metavar="CSV", help="BEFORE AFTER, or AFTER with --reference")
+    parser.add_argument("--lef", nargs="+", metavar="LEF", help="BEFORE AFTER, or AFTER with --reference")
+    parser.add_argument("--order", nargs="+", metavar="CSV", help="BEFORE AFTER, or AFTER with --reference")
+    parser.add_argument("--def", dest="def_file", metavar="DEF",
+                        help="compare only the order of names along each edge of a placed DEF with --reference")
     parser.add_argument("--reference", help="folder with the reference's lef_pins.csv and pin_order.csv")
     parser.add_argument("--write-reference", metavar="FOLDER", help="write the reference of one LEF and pin order")
     parser.add_argument("--note", help="first line of each written file, which says how it was made")
     parser.add_argument("--antenna-report", action="store_true",
                         help="report the pins' antenna figures instead of requiring them equal")
     args = parser.parse_args()
+    if args.def_file:
+        if not args.reference or args.lef or args.order or args.write_reference:
+            parser.error("--def takes --reference alone")
+        return compare_edge_order(args.reference, args.def_file)
+    if not args.lef or not args.order:
+        parser.error("give --lef and --order")
     single = bool(args.reference or args.write_reference)
     if len(args.lef) != (1 if single else 2) or len(args.order) != len(args.lef):
         parser.error("give --lef and --order two files each, or one each with --reference or --write-reference")
