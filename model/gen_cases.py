@@ -7,6 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import pregel_tad_model
 from pregel_tad_model import *
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -51,6 +52,14 @@ def set_period(period_ns):
     PERIOD_NS = period_ns
     CLK_HALF_PS = int(round(2000 * period_ns))
     CLK_RISE_HALF_PS = int(round(1000 * period_ns))
+
+
+def set_templates(count):
+    global NUM_TEMPLATES, TEMPLATE_MASK, COEF_END, MAPPED, UNMAPPED
+    pregel_tad_model.set_templates(count)
+    NUM_TEMPLATES = pregel_tad_model.NUM_TEMPLATES
+    TEMPLATE_MASK = pregel_tad_model.TEMPLATE_MASK
+    COEF_END, MAPPED, UNMAPPED = register_lists()
 
 
 OP_SCAN_MODE = 0x0B
@@ -485,6 +494,29 @@ def count(reference, kind):
     return sum(1 for r in reference["records"] if record_kind(r["value"]) == kind)
 
 
+def flagging(templates):
+    # each template sets its mask bit, with a magnitude beside it, in some asperity record
+    def check(ref, model):
+        values = [r["value"] for r in ref["records"] if record_kind(r["value"]) == ASPERITY]
+        return all(any((v >> (43 + t)) & 1 and (v >> (8 * t)) & 255 for v in values) for t in templates)
+    return check
+
+
+def claim_programmed(case):
+    # for the power runs, which hold their configuration to the end
+    def check(ref, model):
+        rows = [tuple(model.coefficients(t)) for t in range(NUM_TEMPLATES)]
+        return model.regs[TEMPLATE_EN] == TEMPLATE_MASK and all(any(row) for row in rows) \
+            and len(set(rows)) == NUM_TEMPLATES
+    case.claim("every template enabled, with nonzero coefficients of its own", check)
+
+
+def claim_upper_templates(case):
+    if NUM_TEMPLATES > 2:
+        upper = range(2, NUM_TEMPLATES)
+        case.claim("templates %s flag in asperity records" % " and ".join(map(str, upper)), flagging(upper))
+
+
 # signals and traffic
 
 PULSE = np.array([0.35, 1.0, 0.8, 0.6, 0.42, 0.28, 0.17, 0.1, 0.05])
@@ -514,6 +546,14 @@ def coef_writes(taps):
                 word |= (int(row[4 * m + b]) & 0xFF) << (8 * b)
             pairs.append((COEF + 4 * t + m, word))
     return pairs
+
+
+def mf_shift(value):
+    # The edge template (2) answers the test pulse far more weakly than the others, so where it is built
+    # its output shift is one less than template 0's.
+    if NUM_TEMPLATES < 3:
+        return value
+    return (value & ~0xF00) | (max(0, (value & 15) - 1) << 8)
 
 
 def wedge_cfg(size_log=3, base_shift=3, track_shift=4, learn_revs=3, stats_shift=2, peak_shift=1):
@@ -625,8 +665,9 @@ def smoke():
     case.read(cycle, ID)
     case.read(cycle + 64, CONTROL)
     taps = templates()
-    pairs = [(WEDGES, 1), (WEDGE_CFG, wedge_cfg(learn_revs=0)), (MF_SHIFT, 0x3333), (TEMPLATE_EN, 0x3)]
-    pairs += coef_writes(taps[:2])
+    pairs = [(WEDGES, 1), (WEDGE_CFG, wedge_cfg(learn_revs=0)), (MF_SHIFT, mf_shift(0x3333)),
+             (TEMPLATE_EN, TEMPLATE_MASK)]
+    pairs += coef_writes(taps)
     pairs.append((CONTROL, 0x05))
     cycle = case.writes(cycle + 128, pairs)
     case.read(cycle, CONTROL)
@@ -644,13 +685,17 @@ def smoke():
     case.read(cycle, STATUS)
     case.read(cycle + 64, LOST)
     case.claim("asperity records", lambda ref, model: count(ref, ASPERITY) >= 2)
+    claim_upper_templates(case)
     return case.finish(cycle + 256)
 
 
 def standard_config(case, control, wedges, cfg, extra=()):
     case.reset(2, offset=40, length=104, port=True)
-    pairs = [(WEDGES, wedges), (WEDGE_CFG, cfg), (MF_SHIFT, 0x3333), (EXC_CFG, 0xF0)]
+    pairs = [(WEDGES, wedges), (WEDGE_CFG, cfg), (MF_SHIFT, mf_shift(0x3333)), (EXC_CFG, 0xF0)]
     pairs += coef_writes(templates())
+    # the larger sets enable every template by a write rather than by its reset value
+    if NUM_TEMPLATES > 2:
+        pairs.append((TEMPLATE_EN, TEMPLATE_MASK))
     pairs += list(extra)
     pairs.append((CONTROL, control))
     return case.writes(40, pairs)
@@ -661,7 +706,11 @@ def contact_amplitude(code, threshold):
 
 
 def workload():
-    case = Case("workload", 21)
+    return touchdown_search("workload")
+
+
+def touchdown_search(name):
+    case = Case(name, 21)
     wedges = 8
     extra = [
         (NCO_FTW, 1 << 20),
@@ -695,6 +744,8 @@ def workload():
     case.claim("search stepped", lambda ref, m: len(ref["heater"]) >= 6)
     case.claim("asperity records", lambda ref, m: count(ref, ASPERITY) >= 20)
     case.claim("contact records", lambda ref, m: count(ref, CONTACT) >= 8)
+    claim_programmed(case)
+    claim_upper_templates(case)
     return case.finish(end)
 
 
@@ -718,6 +769,8 @@ def track():
     case.claim("asperity records", lambda ref, m: count(ref, ASPERITY) >= 10)
     case.claim("no harmonic records", lambda ref, m: count(ref, CONTACT) + count(ref, TOUCHDOWN) == 0)
     case.claim("both streams at full rate", full_rate(case))
+    claim_programmed(case)
+    claim_upper_templates(case)
     return case.finish(end)
 
 
@@ -730,6 +783,7 @@ def unloaded():
         cycle += 1500
     case.claim("no records", lambda ref, m: not ref["records"])
     case.claim("no samples or strobes", lambda ref, m: not case.traffic)
+    claim_programmed(case)
     return case.finish(10000)
 
 
@@ -834,6 +888,7 @@ def ready():
     case.claim("dense records", lambda ref, m: len(ref["records"]) > 1500)
     case.claim("every lost record counted in LOST",
                lambda ref, m: ref["reads"][final.serial] == sum(lost(m, k) for k in GENERAL_ORDER) | (lost(m, ASPERITY) << 16))
+    claim_upper_templates(case)
     return case.finish(end + 500)
 
 
@@ -979,6 +1034,7 @@ def wedges_case():
     case.claim("anomaly causes 1, 2 and 3", anomalies)
     case.claim("detections at 1, 2, 3 and 512 wedges a revolution", detections_at(segments))
     case.claim("contact records", lambda ref, m: count(ref, CONTACT) >= 10)
+    claim_upper_templates(case)
     return case.finish(cycle + 200)
 
 
@@ -1070,7 +1126,7 @@ def clears():
     writes = [
         ([(TEMPLATE_EN, TEMPLATE_MASK)], None),
         (coef_writes([box] * NUM_TEMPLATES)[-4:], None),
-        ([(MF_SHIFT, 0x2222)], None),
+        ([(MF_SHIFT, mf_shift(0x2222))], None),
         ([(NCO_FTW, 1 << 21)], lambda st: st.harmonics.update({1: 900.0})),
         ([(STATS_CFG, stats_cfg(0x90, 64, 0))], None),
         ([(HARM_NUM0, 0x04030201)], None),
@@ -1096,7 +1152,7 @@ def clears():
     length = 128
     cycle += 64
     cycle = case.writes(cycle, [
-        (WEDGES, 3), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=3)), (ASP_CFG, 0x1018), (MF_SHIFT, 0x3333),
+        (WEDGES, 3), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=3)), (ASP_CFG, 0x1018), (MF_SHIFT, mf_shift(0x3333)),
         (TD_CODES, td_codes(256, 264, 32)), (TD_RULE, td_rule(4, 1, 2, 2, 4)),
     ])
     streams.wedges = 4
@@ -1116,7 +1172,7 @@ def clears():
     case.reset(cycle, offset=40, length=120, port=True)
     cycle += 60
     cycle = case.writes(cycle, [
-        (WEDGES, 3), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=2)), (MF_SHIFT, 0x3333), (EXC_CFG, 0xF0),
+        (WEDGES, 3), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=2)), (MF_SHIFT, mf_shift(0x3333)), (EXC_CFG, 0xF0),
         (TD_CODES, td_codes(300, 340, 32)), (TD_RULE, td_rule(4, 1, 2, 2, 4)), (CONTROL, 0x3D),
     ])
     streams.fresh = True
@@ -1135,7 +1191,7 @@ def clears():
     # one wedge a revolution, every strobe a tick that arms the reader group
     cycle += 100
     cycle = case.writes(cycle, [(TD_CMD, 2)] + coef_writes(templates()) + [
-        (WEDGES, 0), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0)), (MF_SHIFT, 0x2222), (ASP_CFG, 0x0808),
+        (WEDGES, 0), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0)), (MF_SHIFT, mf_shift(0x2222)), (ASP_CFG, 0x0808),
         (CONTROL, 0x3F)])
     cycle += 64
     streams.wedges = 1
@@ -1172,7 +1228,7 @@ def clears():
     near = []
     for k, target in enumerate((6, 9, 12, 15)):
         def reader_clear(s, start, index, target=target, k=k):
-            case.write(start + 20, MF_SHIFT, 0x2222, quiet=False)
+            case.write(start + 20, MF_SHIFT, mf_shift(0x2222), quiet=False)
             case.write(start + 2 * length + target - 12, NCO_FTW, (1 + k) << 20, quiet=False)
         # no reader samples while the clear lands, since the tracker would carry its exact edge
         begin = cycle
@@ -1187,8 +1243,13 @@ def clears():
     streams.track_offsets = {}
     streams.ecs_base = 0.0
     half = [np.round(row / 2).astype(int) for row in templates()]
+    # Between pulses the box template (3) answers the offset that the pulse leaves in the learned baseline,
+    # most of all while the baseline is new. The first samples of a wedge compare with the peak word of two
+    # revolutions before, so where the box is built the groups learn for three revolutions.
+    learn_revs = 3 if NUM_TEMPLATES > 3 else 1
     cycle = case.writes(cycle, coef_writes(half) + [
-        (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=1)), (MF_SHIFT, 0x2222), (ASP_CFG, 0x0414), (EXC_CFG, 0xF0),
+        (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=learn_revs)), (MF_SHIFT, mf_shift(0x2222)), (ASP_CFG, 0x0414),
+        (EXC_CFG, 0xF0),
         (NCO_FTW, 0x0B3000), (HARM_NUM0, 0x04030201), (HARM_NUM1, 0x08070605), (STATS_CFG, stats_cfg(0x90, 256, 1)),
         (CONTROL, 0x3F)])
     cycle += 64
@@ -1204,14 +1265,14 @@ def clears():
         ([(HARM_NUM1, 0x08070606)], HARM_NUM1),
         ([(STATS_CFG, stats_cfg(0x90, 256, 0))], STATS_CFG),
         (coef_writes(templates()), COEF),
-        ([(MF_SHIFT, 0x1111)], MF_SHIFT),
+        ([(MF_SHIFT, mf_shift(0x1111))], MF_SHIFT),
     ]
     steady_spans = []
     for pairs, register in steady_writes:
         begin = cycle
         for k, (addr, data) in enumerate(pairs):
             case.write(cycle + ACCESS_CYCLES * k, addr, data, quiet=False)
-        for k in range(5):
+        for k in range(max(5, -(-ACCESS_CYCLES * len(pairs) // length) + 1)):
             cycle = streams.wedge(cycle, length, 0, hook=steady)
         steady_spans.append((register, begin, cycle))
     quiet_span = (quiet_start, cycle + 41)
@@ -1272,6 +1333,7 @@ def clears():
     for register, begin, stop in steady_spans:
         case.mutant([("no_clear", register)], "stale history after the steady write of 0x%03x would be seen" % register,
                     span=(begin, stop + 41))
+    claim_upper_templates(case)
     return case.finish(cycle + 200)
 
 
@@ -1570,6 +1632,7 @@ def asperity():
     case.claim("saturated magnitude and squared residual", saturated)
     case.claim("three asperity records kept through a 20-cycle stall", three_in_stall)
     case.claim("sample number saturated at 255", saturated_number)
+    claim_upper_templates(case)
     return case.finish(cycle + 200)
 
 
@@ -1582,7 +1645,8 @@ def resets():
     wedges = 4
     extra = [(NCO_FTW, 1 << 20), (TD_CODES, td_codes(256, 1000, 32)), (TD_RULE, td_rule(0, 15, 2, 2, 4))]
     config = [
-        (WEDGES, wedges - 1), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0)), (MF_SHIFT, 0x3333), (EXC_CFG, 0xF0),
+        (WEDGES, wedges - 1), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0)), (MF_SHIFT, mf_shift(0x3333)),
+        (EXC_CFG, 0xF0),
     ] + coef_writes(templates()) + extra + [(CONTROL, 0x3F), (TD_CMD, 1)]
     case.reset(2, offset=40, length=104, port=True)
     cycle = case.writes(40, config)
@@ -1735,12 +1799,18 @@ def resets():
                                                                      for r in ref["records"]))
     case.claim("records after each reset", records_after_each_reset)
     case.claim("heater cleared by the core reset", lambda ref, m: sum(1 for h in ref["heater"] if h["async"]) >= 6)
+    claim_upper_templates(case)
     return case.finish(cycle)
 
 
-COEF_END = COEF + 4 * NUM_TEMPLATES
-MAPPED = list(range(0x000, 0x014)) + list(range(COEF, COEF_END)) + list(range(MEM_ADDR, MEM_RDATA_HI + 1))
-UNMAPPED = [0x014, 0x01F] + list(range(COEF_END, COEF + 16)) + [0x036, 0x0FF, 0x7FF, 0xFFF]
+def register_lists():
+    coef_end = COEF + 4 * NUM_TEMPLATES
+    mapped = list(range(0x000, 0x014)) + list(range(COEF, coef_end)) + list(range(MEM_ADDR, MEM_RDATA_HI + 1))
+    unmapped = [0x014, 0x01F] + list(range(coef_end, COEF + 16)) + [0x036, 0x0FF, 0x7FF, 0xFFF]
+    return coef_end, mapped, unmapped
+
+
+COEF_END, MAPPED, UNMAPPED = register_lists()
 
 
 def regs():
@@ -1793,9 +1863,10 @@ def regs():
         words.update(written)
 
     # host and datapath on one word
-    extra = [(ASP_CFG, 0x0814), (EXC_CFG, 0xF0), (MF_SHIFT, 0x3333), (TEMPLATE_EN, TEMPLATE_MASK), (NCO_FTW, 1 << 21),
-             (HARM_NUM0, 0x04030201), (HARM_NUM1, 0x08070605), (HARM_EN, 0xFF), (STATS_CFG, stats_cfg(0x90, 64, 0)),
-             (TD_CODES, td_codes(256, 1000, 32)), (TD_RULE, td_rule(4, 2, 2, 1, 2))]
+    extra = [(ASP_CFG, 0x0814), (EXC_CFG, 0xF0), (MF_SHIFT, mf_shift(0x3333)), (TEMPLATE_EN, TEMPLATE_MASK),
+             (NCO_FTW, 1 << 21), (HARM_NUM0, 0x04030201), (HARM_NUM1, 0x08070605), (HARM_EN, 0xFF),
+             (STATS_CFG, stats_cfg(0x90, 64, 0)), (TD_CODES, td_codes(256, 1000, 32)),
+             (TD_RULE, td_rule(4, 2, 2, 1, 2))]
     cycle = case.writes(cycle, [(WEDGES, 1), (WEDGE_CFG, wedge_cfg(size_log=3, learn_revs=0))]
                         + coef_writes(templates()) + extra + [(CONTROL, 0x3F), (LOST, 0), (ERRORS, 0)])
     cycle += 64
@@ -1866,7 +1937,7 @@ def regs():
     case.ecs(begin + 100, 100)
     case.strobe(begin + 40, 1)
     cycle = streams.wedge(cycle, length, 0)
-    for k in range(3):
+    for k in range(-(-len(held) // 2)):
         reread_wedge((k + 1) % 2)
     if held:
         raise CaseError("regs: registers left without a second read: %s" % held)
@@ -1910,6 +1981,7 @@ def regs():
     case.claim("spacing errors counted and cleared", errors_counted)
     case.claim("a dropped ECS strobe between the two reads of each RW register", dropped_between)
     case.claim("host write read back, then overwritten by the write-back", host_word_overwritten)
+    claim_upper_templates(case)
     return case.finish(cycle)
 
 
@@ -1918,18 +1990,19 @@ def flagged(magnitudes, threshold, templates=None):
     return any(magnitudes[t] > threshold for t in chosen)
 
 
-def in_flight(case, streams, start, hook, pick, window, write, length=128, after=None):
+def in_flight(case, streams, start, hook, pick, window, write, length=128, after=None, avoid=()):
     # a wedge whose sample chosen by pick has the write land in its pipeline, and a later write in the wedge
     end = streams.wedge(start, length, 0, hook=hook)
     candidates = pick(case, case.preview(end + 24), start + 16, end)
     if isinstance(candidates, int):
         candidates = [candidates]
     for capture in candidates or ():
-        if any(case.write_at(edge) is not None for edge in range(capture + window[0], capture + window[1] + 1)):
+        if any(edge % 8 not in avoid and case.write_at(edge) is not None
+               for edge in range(capture + window[0], capture + window[1] + 1)):
             break
     else:
         return None
-    stim, edge = case.timed_write(capture + window[0], capture + window[1], *write)
+    stim, edge = case.timed_write(capture + window[0], capture + window[1], *write, avoid=avoid)
     if after is not None and case.timed_write(edge + 50, end - 4, *after)[0] is None:
         return None
     return {"start": start, "end": end, "capture": capture, "edge": edge}
@@ -1986,8 +2059,14 @@ def settings():
         stop = next((c for c in model.excursion_log if low - 16 <= c < high), high)
         return [c for c, r, q in model.residual_log if low <= c < stop and q is not None and q < r * r <= 15 * q]
 
+    # A reader clear on an ECS capture edge leaves that sample's baseline to the crossing's spread, so the
+    # clearing writes keep off those edges.
+    capture_edges = (streams.ecs_phase % 8,)
+
     def step(name, hooks, pick, window, addr, data, relearn=0, **options):
         nonlocal cycle
+        if CLEARS.get(COEF if COEF <= addr < COEF + 16 else addr) == (READER,):
+            options["avoid"] = capture_edges
         info = attempt(case, streams, cycle, hooks, pick, window, (addr, data), **options)
         cycle = info["end"]
         learn(relearn)
@@ -2001,12 +2080,20 @@ def settings():
     taps = dict(coef_writes(templates()))
     mixed = (taps[COEF + 1] & 0x00FFFF00) | (50 << 24)
     step("coef", pulses(400.0), strongest(0), (9, 9), COEF + 1, mixed, relearn=1)
-    step("shift", pulses(400.0), first(lambda m: flagged(m, margin)), (5, 7), MF_SHIFT, 0x22, relearn=1)
+    last = NUM_TEMPLATES - 1
+    if last > 1:
+        # tap 7 turns over to full scale, since the box template is flat across taps 4 to 7
+        word = COEF + 4 * last + 1
+        step("last_coef", pulses(400.0), strongest(last), (9, 9), word, (taps[word] & 0x00FFFF00) | (0x80 << 24),
+             relearn=1)
+    step("shift", pulses(400.0), first(lambda m: flagged(m, margin)), (5, 7), MF_SHIFT,
+         mf_shift(0x2222) & WRITE_MASK[MF_SHIFT], relearn=1)
     step("raise", pulses(300.0), first(lambda m: flagged(m, margin)), (4, 10), ASP_CFG, 0xFF00)
     step("lower", pulses(300.0), first(lambda m: flagged(m, margin)), (4, 10), ASP_CFG, margin << 8)
     step("record_off", pulses(300.0), after_flag, (7, 13), CONTROL, 0x39)
     step("record_on", pulses(300.0), first(lambda m: flagged(m, margin)), (7, 13), CONTROL, 0x3D)
-    step("disable", pulses(400.0), first(lambda m: flagged(m, margin, (0,)) and flagged(m, margin, (1,))), (9, 11),
+    others = range(1, NUM_TEMPLATES)
+    step("disable", pulses(400.0), first(lambda m: flagged(m, margin, (0,)) and flagged(m, margin, others)), (9, 11),
          TEMPLATE_EN, 1, relearn=1)
 
     # ECS path, the gain first while the mean square holds noise alone
@@ -2140,11 +2227,11 @@ def settings():
     def contacts(ref, block):
         return records_at(ref, block["strobe"] + 40, CONTACT)
 
-    case.claim("the sample in flight when TEMPLATE_EN rises carries template 1",
-               lambda ref, m: any((v >> 8) & 255 for v in asperity_at("enable")(ref)))
+    case.claim("the sample in flight when TEMPLATE_EN rises carries every other template",
+               lambda ref, m: any(all((v >> (8 * t)) & 255 for t in others) for v in asperity_at("enable")(ref)))
     case.claim("the sample in flight when TEMPLATE_EN falls carries template 0 alone",
                lambda ref, m: [(v >> 43) & 15 for v in asperity_at("disable")(ref)] == [1]
-               and not any((v >> 8) & 255 for v in asperity_at("disable")(ref)))
+               and not any((v >> (8 * t)) & 255 for v in asperity_at("disable")(ref) for t in others))
     case.claim("no record from the sample in flight when the margin rises",
                lambda ref, m: not asperity_at("raise")(ref))
     case.claim("a record from the sample in flight when the margin falls", lambda ref, m: asperity_at("lower")(ref))
@@ -2225,11 +2312,13 @@ def settings():
                and [(r["arise"], r["value"] & 0x3FF) for r in touchdowns(ref, group_span(restarts), 4)]
                == [(info["clear"] + 1, start) for info, start in zip(restarts, (200, 300, 300, 200))])
 
-    for name, register, moved in (("enable", TEMPLATE_EN, 0), ("disable", TEMPLATE_EN, 0), ("coef", COEF, 0),
-                                  ("coef", COEF, 3), ("coef", COEF, 10), ("shift", MF_SHIFT, 0),
-                                  ("raise", ASP_CFG, 0), ("lower", ASP_CFG, 0), ("record_off", CONTROL, 0),
-                                  ("record_on", CONTROL, 0), ("excursion_off", CONTROL, 0),
-                                  ("excursion_on", CONTROL, 0), ("gain", EXC_CFG, 4)):
+    moves = [("enable", TEMPLATE_EN, 0), ("disable", TEMPLATE_EN, 0), ("coef", COEF, 0), ("coef", COEF, 3),
+             ("coef", COEF, 10), ("shift", MF_SHIFT, 0), ("raise", ASP_CFG, 0), ("lower", ASP_CFG, 0),
+             ("record_off", CONTROL, 0), ("record_on", CONTROL, 0), ("excursion_off", CONTROL, 0),
+             ("excursion_on", CONTROL, 0), ("gain", EXC_CFG, 4)]
+    if "last_coef" in steps:
+        moves += [("last_coef", COEF, moved) for moved in (0, 3, 10)]
+    for name, register, moved in moves:
         info = steps[name]
         case.mutant([("setting_edge", register, moved)],
                     "0x%03x taken after C+%d for the %s step would be seen" % (register, moved, name),
@@ -2256,6 +2345,7 @@ def settings():
                 span=group_span(commands))
     case.mutant([("sequencer_setting_edge", TD_CODES, 0)], "td_start taken after the restart's edge would be seen",
                 span=group_span(restarts))
+    claim_upper_templates(case)
     return case.finish(cycle)
 
 
@@ -2267,12 +2357,30 @@ def touchdown_event(record):
 CASE_LIST = [smoke, workload, track, unloaded, ready, wedges_case, clears, contact, asperity, resets, regs,
              settings]
 
+# Cycles of a level's bench runs. The four-template level runs the locked workload by its name, since only
+# that run gives cycles_per_sample, so its set leaves the workload out and counts the locked one instead.
+CYCLE_BUDGET = {2: 400000, 4: 420000}
+
+
+def case_list():
+    if NUM_TEMPLATES == 2:
+        return CASE_LIST
+    return [make for make in CASE_LIST if make is not workload]
+
+
+def locked_workload():
+    paths = [os.path.join(ROOT, "tests", "cases", "workload" + ext) for ext in (".stim", ".exp")]
+    with open(paths[1]) as handle:
+        end = int(handle.read().split()[-1][:8], 16)
+    return end + 1, sum(os.path.getsize(path) for path in paths)
 
 
 def arguments(default_folder):
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--period-ns", type=float, default=8.333, help="clk period of the testbench")
+    parser.add_argument("--templates", type=int, default=2, choices=sorted(CYCLE_BUDGET),
+                        help="NUM_TEMPLATES of the level's configuration package")
     parser.add_argument("--out", default=default_folder, help="folder for the .stim and .exp files")
     return parser.parse_args()
 
@@ -2281,7 +2389,10 @@ def main(names):
     os.makedirs(CASES, exist_ok=True)
     total_cycles = 0
     total_bytes = 0
-    for make in CASE_LIST:
+    if NUM_TEMPLATES != 2:
+        total_cycles, total_bytes = locked_workload()
+        print("workload  cycles %6d  locked case, run by its name  bytes %7d" % (total_cycles, total_bytes))
+    for make in case_list():
         if names and make.__name__ not in names:
             continue
         result = make()
@@ -2292,12 +2403,13 @@ def main(names):
               % (result["name"], result["cycles"], result["records"], dict(sorted(result["kinds"].items())),
                  result["heater"], result["inexact"], result["lost"], result["stims"], result["reads"], size))
     print("total cycles %d, total bytes %d" % (total_cycles, total_bytes))
-    if total_cycles > 400000 or total_bytes > 4 * 1024 * 1024:
+    if total_cycles > CYCLE_BUDGET[NUM_TEMPLATES] or total_bytes > 4 * 1024 * 1024:
         raise CaseError("budget exceeded")
 
 
 if __name__ == "__main__":
     options = arguments(CASES)
     set_period(options.period_ns)
+    set_templates(options.templates)
     CASES = options.out
     main(options.names)

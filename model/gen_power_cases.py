@@ -6,7 +6,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import numpy as np
 
 import gen_cases
-from gen_cases import Case, CaseError, Streams, cycles_of, full_rate, standard_config, wedge_cfg
+from gen_cases import Case, CaseError, Streams, claim_programmed, cycles_of, full_rate, standard_config, \
+    touchdown_search, wedge_cfg
 from pregel_tad_model import CONTROL, ERRORS, ID, LOST, OP_STROBE, STATUS
 
 # the bench reads tests/cases/NAME.stim, so these runs take +test=../power/NAME
@@ -40,16 +41,25 @@ def strobing():
     case.claim("no records", lambda ref, m: not ref["records"])
     case.claim("both streams at full rate", full_rate(case))
     case.claim("a wedge strobe every 128 cycles", lambda ref, m: set(np.diff(cycles_of(case, OP_STROBE))) == {length})
+    claim_programmed(case)
     return case.finish(end)
 
 
-CASE_LIST = [strobing]
+# The locked workload leaves templates 2 and 3 without coefficients, so a level with more templates takes
+# its touchdown-search power from this run, the workload with every template programmed.
+def search():
+    return touchdown_search("search")
+
+
+CASE_LIST = [search, strobing]
 
 
 def main(names):
     gen_cases.TITLE = TITLE
     os.makedirs(gen_cases.CASES, exist_ok=True)
     for make in CASE_LIST:
+        if make is search and gen_cases.NUM_TEMPLATES == 2:
+            continue
         if names and make.__name__ not in names:
             continue
         result = make()
@@ -61,6 +71,7 @@ def main(names):
 if __name__ == "__main__":
     options = gen_cases.arguments(POWER_CASES)
     gen_cases.set_period(options.period_ns)
+    gen_cases.set_templates(options.templates)
     gen_cases.CASES = options.out
     try:
         main(options.names)

@@ -78,17 +78,11 @@ MEM_RDATA_HI = 0x035
 
 ID_VALUE = 0x50544144
 
-# templates built, from two to four
-NUM_TEMPLATES = 2
-TEMPLATE_MASK = (1 << NUM_TEMPLATES) - 1
-
 WRITE_MASK = {
     CONTROL: 0x3F,
-    TEMPLATE_EN: TEMPLATE_MASK,
     WEDGES: 0x1FF,
     WEDGE_CFG: 0xFFFFF7,
     ASP_CFG: 0xFFFF,
-    MF_SHIFT: (1 << 4 * NUM_TEMPLATES) - 1,
     EXC_CFG: 0xFF,
     NCO_FTW: 0xFFFFFF,
     HARM_NUM0: 0x3F3F3F3F,
@@ -101,15 +95,11 @@ WRITE_MASK = {
     MEM_WDATA_LO: 0xFFFFFFFF,
     MEM_WDATA_HI: 0xFFFFFFFF,
 }
-for _m in range(4 * NUM_TEMPLATES):
-    WRITE_MASK[COEF + _m] = 0xFFFFFFFF
 
 RESET_VALUE = {
-    TEMPLATE_EN: TEMPLATE_MASK,
     WEDGES: 0x000001FF,
     WEDGE_CFG: 0x00123433,
     ASP_CFG: 0x00001018,
-    MF_SHIFT: 0x00006666 & WRITE_MASK[MF_SHIFT],
     EXC_CFG: 0x00000040,
     HARM_NUM0: 0x04030201,
     HARM_NUM1: 0x08070605,
@@ -118,6 +108,29 @@ RESET_VALUE = {
     TD_CODES: 0x020FA100,
     TD_RULE: 0x04010884,
 }
+
+
+def set_templates(count):
+    # The fields and COEF words of absent templates are unmapped, so they leave the write masks here. The
+    # tables are changed in place, since the generators hold them by name.
+    global NUM_TEMPLATES, TEMPLATE_MASK
+    if not 2 <= count <= 4:
+        raise ValueError("%d templates, the block builds two to four" % count)
+    NUM_TEMPLATES = count
+    TEMPLATE_MASK = (1 << count) - 1
+    WRITE_MASK[TEMPLATE_EN] = TEMPLATE_MASK
+    WRITE_MASK[MF_SHIFT] = (1 << 4 * count) - 1
+    for m in range(16):
+        if m < 4 * count:
+            WRITE_MASK[COEF + m] = 0xFFFFFFFF
+        else:
+            WRITE_MASK.pop(COEF + m, None)
+    RESET_VALUE[TEMPLATE_EN] = TEMPLATE_MASK
+    RESET_VALUE[MF_SHIFT] = 0x00006666 & WRITE_MASK[MF_SHIFT]
+
+
+# templates built, two unless a generator asks for more
+set_templates(2)
 
 READER, HARMONIC = 0, 1
 CLEARS = {
