@@ -427,7 +427,11 @@ def top_nets(run, owner, network, count):
             switching[net] = run["power"][instance][1] * weight / whole if whole else 0.0
     chosen = sorted(switching, key=lambda net: (-switching[net], net))[:count]
 
-    caps = read_spef(run["parasitics"], set(chosen))
+    # placement estimates have no SPEF to hold the analysis to
+    if run["estimated"]:
+        caps = {net: nets[net][6] for net in chosen}
+    else:
+        caps = read_spef(run["parasitics"], set(chosen))
     rates = read_rates(*run["saif"])
     rows = []
     for net in chosen:
@@ -457,7 +461,7 @@ def print_branches(run, rows, figures):
 
 
 def print_nets(run, rows):
-    print(f"{'net, ' + NAMES[run]:<30} {'mW':>7} {'spef fF':>8} {'pins fF':>8} {'saif M/s':>9} {'used M/s':>9} "
+    print(f"{'net, ' + NAMES[run]:<30} {'mW':>7} {'wire fF':>8} {'pins fF':>8} {'saif M/s':>9} {'used M/s':>9} "
           f"{'from':<5} {'driver':<34} {'cell':<14} module")
     for net, switching, cap, pin_cap, rate, density, origin, driver, cell, module in rows:
         print(f"{net:<30} {switching * 1e3:7.4f} {cap * 1e15:8.2f} {pin_cap * 1e15:8.2f} {rate / 1e6:9.3f} "
