@@ -3,12 +3,14 @@ Pregel-TAD interface
 
 This manual gives what is seen at the ports and registers of
 ``pregel_tad``. It is complete enough to write a testbench from, together
-with the arithmetic of the Pregel-TAD specification. It holds for both
-speed grades, ``pregel_tad`` at 120 MHz and ``pregel_tad_140`` at 140 MHz,
-which differ only in the ``clk`` period. Cycle numbers count edges of
-``clk``. An edge at which a port register samples a pin is called the
-capture edge of that input. Edge ``E+n`` is the n-th rising edge of ``clk``
-after edge ``E``.
+with the arithmetic of the Pregel-TAD specification. It holds for every
+level of the block: ``pregel_tad`` at 120 MHz and ``pregel_tad_140`` at 140
+MHz, both with two matched-filter templates, and ``pregel_tad_t4`` at 120
+MHz with four. The levels differ only in the ``clk`` period and in the
+template count, whose effect on the registers and records is given under
+Templates. Cycle numbers count edges of ``clk``. An edge at which a port
+register samples a pin is called the capture edge of that input. Edge
+``E+n`` is the n-th rising edge of ``clk`` after edge ``E``.
 
 Ports
 -----
@@ -232,14 +234,8 @@ Addresses are word addresses. Unmapped addresses read zero, and writes to
 them and to read-only registers are ignored. Fields not listed read zero.
 Reset values are zero unless given.
 
-The block is built with two matched-filter templates, 0 and 1. The count
-is the parameter ``NUM_TEMPLATES`` of ``pregel_tad``, chosen at trial
-synthesis (run record "Template count at trial synthesis"). The map and the
-records keep room for four templates. The ``TEMPLATE_EN`` and ``MF_SHIFT``
-fields of templates 2 and 3 and their ``COEF`` words, 0x028 to 0x02F, are
-unmapped. They read zero and writes to them are ignored. A write to one of
-these ``COEF`` words clears no history, while a write of ``TEMPLATE_EN`` or
-``MF_SHIFT`` clears the reader group whatever its data.
+The fields and words of each matched-filter template are live only for
+the templates built (see Templates below).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +259,7 @@ these ``COEF`` words clears no history, while a write of ``TEMPLATE_EN`` or
    * - 0x002
      - ``TEMPLATE_EN``
      - RW
-     - [1:0] enable of templates 0 and 1
+     - [t] enable of template t, for each template built
    * - 0x003
      - ``WEDGES``
      - RW
@@ -282,7 +278,8 @@ these ``COEF`` words clears no history, while a write of ``TEMPLATE_EN`` or
    * - 0x006
      - ``MF_SHIFT``
      - RW
-     - [4t+3:4t] output shift of template t, t = 0 or 1 (0 to 15)
+     - [4t+3:4t] output shift of template t, for each template built (0 to
+       15)
    * - 0x007
      - ``EXC_CFG``
      - RW
@@ -343,10 +340,10 @@ these ``COEF`` words clears no history, while a write of ``TEMPLATE_EN`` or
      - RC
      - [7:0] ECS strobes dropped by the spacing check; [15:8] reader strobes
        dropped; [23:16] wedge anomalies; all saturate; a write clears them
-   * - 0x020 to 0x027
+   * - 0x020 to 0x02F
      - ``COEF``
      - RW
-     - template t (0 or 1), taps 4m to 4m+3 at address 0x020 + 4t + m; tap
+     - template t, taps 4m to 4m+3 at address 0x020 + 4t + m; tap
        4m+b in bits [8b+7:8b], s(8,7)
    * - 0x030
      - ``MEM_ADDR``
@@ -386,8 +383,8 @@ Reset values other than zero:
      - reset
      - meaning
    * - ``TEMPLATE_EN``
-     - 0x0000_0003
-     - both templates on
+     - 0x0000_0003, at four templates 0x0000_000F
+     - every template built on
    * - ``WEDGES``
      - 0x0000_01FF
      - 512 wedges per revolution
@@ -399,8 +396,8 @@ Reset values other than zero:
      - 0x0000_1018
      - peak gain 1.5, margin 16
    * - ``MF_SHIFT``
-     - 0x0000_0066
-     - output shift 6 for both templates
+     - 0x0000_0066, at four templates 0x0000_6666
+     - output shift 6 for every template built
    * - ``EXC_CFG``
      - 0x0000_0040
      - excursion gain 4.0
@@ -422,6 +419,45 @@ Reset values other than zero:
    * - ``TD_RULE``
      - 0x0401_0884
      - step 4, dwell 2, 2 consecutive revolutions, M 4, N 8
+
+Templates
+~~~~~~~~~
+
+The templates built are numbered from 0. Their count is ``NUM_TEMPLATES``,
+which the level's configuration package sets: two in ``pregel_tad`` and
+``pregel_tad_140``, as chosen at trial synthesis (run record "Template
+count at trial synthesis"), and four in ``pregel_tad_t4``. The map and the
+records have room for four templates, and the fields and words of a
+template are live only where it is built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - field
+     - two templates
+     - four templates
+   * - ``TEMPLATE_EN`` enables
+     - [1:0]
+     - [3:0]
+   * - ``MF_SHIFT`` output shifts
+     - [7:0]
+     - [15:0]
+   * - ``COEF`` words
+     - 0x020 to 0x027
+     - 0x020 to 0x02F
+   * - asperity record, template mask
+     - [44:43]
+     - [46:43]
+   * - asperity record, magnitudes
+     - [15:0]
+     - [31:0]
+
+The fields and ``COEF`` words of templates that are not built are
+unmapped. They read zero, writes to them are ignored, and they are 0 in
+every record. A write to one of these ``COEF`` words clears no history,
+while a write of ``TEMPLATE_EN`` or ``MF_SHIFT`` clears the reader group
+whatever its data. At four templates all sixteen ``COEF`` words are live.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -548,10 +584,10 @@ Records
    * - kind
      - payload
    * - asperity
-     - [46:43] template mask, template t in bit 43+t, bits 46 and 45
-       always 0; [42:35] sample number in the wedge, saturating at 255;
-       [15:0] the template magnitudes, template t in [8t+7:8t]; [31:16]
-       always 0
+     - [46:43] template mask, template t in bit 43+t; [42:35] sample
+       number in the wedge, saturating at 255; [31:0] the template
+       magnitudes, template t in [8t+7:8t]; the bits of templates not
+       built are 0 (see Templates)
    * - ECS excursion
      - [42:35] sample number in the wedge; [23:0] the squared residual,
        u(24,22)
