@@ -257,13 +257,19 @@ level-release: $(BUILD)/eco/$(TOP).gds
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	signoff run signoff/pregel_tad_140.toml --only design,bench --out build/pregel_tad_140/signoff-ci
+	signoff run signoff/pregel_tad_t4.toml --only design,bench --out build/pregel_tad_t4/signoff-ci
 	$(MAKE) cases-check
 	$(MAKE) memory-clock-rtl
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
+	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) ci-flow LEVEL=pregel_tad_t4
+	$(MAKE) equivalence LEVEL=pregel_tad_t4
+	$(MAKE) early LEVEL=pregel_tad_t4
+	$(MAKE) check-floorplan LEVEL=pregel_tad_t4
 
 clean:
 	rm -rf $(BUILD)

@@ -27,3 +27,10 @@ grade140-trimmed,e6a5588,eco,2,,,0.396,0.000,0.091,0,0,,140 MHz grade with relea
 grade140-aim18,e6a5588,cts,2,,,,,,,,,140 MHz grade with the memory branch aimed at 1.8 ns: the tree stage failed at 1.54 ns with no delay cell
 grade140-untrimmed,4948943,eco,2,,,0.397,0.000,0.091,0,0,,140 MHz grade without the trim: memory lead 1.58 to 1.61 ns slow and 0.64 to 0.65 ns fast; clock to A_DOUT 6.767 to 6.812 ns against 6.893 ns; sign-off PASS; power 9.981 / 4.712 / 0.459 mW
 release-1.3,7713e14,eco,2,,59.1,0.397,0.000,0.0915,0,0,,clean clone of 7713e14: make signoff (57 min 28 s) PASS for pregel_tad and pregel_tad_140 with every own check of both; make release (40 min 5 s) PASS with nothing open for both; pregel_tad's ECO DEF equal to release 1.2's; 140 MHz power 9.981 / 4.712 / 0.459 mW; views within 17.1 ps of flat timing
+t4-synth,d7bbb8c,synth,4,34983,,,,,,,1455493,first synthesis of pregel_tad_t4 (template count from its configuration package): 625262 um2 of cells and 830232 um2 of macros; the 2-template levels' netlists equal release 1.3's byte for byte and by equivalence
+cases-t4,acd320a,bench,4,,,,,,,,,four-template set (83759c7) on the four-template RTL: 12 of 12 bench runs PASS (locked workload and 11 own) in 6.1 s of simulation (12 s with the build); cycles_per_sample 8.000; asperity latency 18 cycles; 409661 of 420000 budget cycles; power runs search (60001 cycles) and strobing (10001) PASS
+locked-t4,acd320a,bench,4,,,,,,,,,locked set on the four-template RTL: 9 of 12 PASS; clears (78 checks) regs (24) and resets (3) fail on two-template expectations (COEF 0x028 write clears; TEMPLATE_EN and MF_SHIFT widths and resets; COEF 0x028-0x02F read back)
+cases-check-t4,acd320a,cases,4,,,,,,,,,make cases-check with the four-template set: PASS in 3 min 5 s (1 min 15 s with -j3); one byte changed in tests/cases_t4/regs.exp fails it
+t4-dplace,3e79fc8,dplace,4,40726,58.4,0.584,0.000,-0.517,,,,pregel_tad_t4 first placement on its 2029.92 x 1353.24 um core (53.0% starting): no failing setup endpoint in any class at the slow corner with ideal clocks; worst lane path +1.022 ns (tap[2] to g_template[3].product[18]); evt_ready +1.195 ns
+t4-tree,3e79fc8,cts,4,43092,59.5,0.867,0.000,0.223,,,,pregel_tad_t4 after the tree and its repair: no failing endpoint; worst lane path +0.888 ns (tap[2] to g_template[2].product[18]); evt_ready +1.064 ns; memory lead 1.539 to 1.546 ns slow and 0.631 to 0.643 ns fast at placement parasitics
+t4-power-tree,3e79fc8,cts,4,43092,,,,,,,,pregel_tad_t4 power at the tree stage (typical; placement estimates): search 9.906 / track 5.327 (53.8%) / unloaded 0.317 (3.2%) mW; filter bank 3.314 / 3.166 mW
