@@ -174,7 +174,9 @@ def logic_group(name, found):
             return row, templates.pop() if len(templates) == 1 else None
     if any(group == "gate" and role == "enable" for group, _, role in found):
         return "gate enables", None
-    if found and all(role in ("scan", "reset") for _, _, role in found):
+    # buffers that reach the bank only at scan and reset pins, whatever else they feed
+    bank = {role for group, _, role in found if group != "other unit"}
+    if bank and bank <= {"scan", "reset"}:
         return "scan and reset buffers", None
     targets = ", ".join(sorted({f"{group} {role}" for group, _, role in found})) or "nothing"
     fail(f"{name} reaches {targets}, which no row of the bank takes")
