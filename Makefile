@@ -52,7 +52,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
-  equivalence-release-1.3 \
+  equivalence-release-1.3 cell-counts \
   check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
 
 # the hand-off views of every level with the GDS and the power report of each mode
@@ -214,6 +214,12 @@ endpoint-classes:
 	  --period-ns $(CLK_PERIOD_NS) --path "worst lane path=$(CLASS_DIR)/lane.rpt" \
 	  --path "worst evt_ready path=$(CLASS_DIR)/evt_ready.rpt" > $(CLASS_DIR)/classes.rpt
 	cat $(CLASS_DIR)/classes.rpt
+
+# cells and cell area of the level's synthesized netlist by module, against the 120 MHz level's
+cell-counts: $(BUILD)/synth/$(TOP).v
+	$(MAKE) synth LEVEL=pregel_tad
+	python3 scripts/cell_counts.py --netlist pregel_tad=build/pregel_tad/synth/$(TOP).v \
+	  --netlist $(LEVEL)=$(BUILD)/synth/$(TOP).v $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
 # The level's synthesized netlist against release 1.3's, which is synthesized again from the release commit
 RELEASE_13_COMMIT := 3989458

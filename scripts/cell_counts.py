@@ -40,7 +40,7 @@ def main():
 
     modules = sorted({module for _, cells in columns for module in cells},
                      key=lambda module: -columns[-1][1].get(module, (0, 0.0))[0])
-    header = f"{'module':<22}" + "".join(f"{label + ' cells':>16}{label + ' um2':>16}" for label, _ in columns)
+    header = f"{'module':<22}" + "".join(f"{label + ' cells':>22}{label + ' um2':>22}" for label, _ in columns)
     if len(columns) == 2:
         header += f"{'added cells':>13}"
     print(header)
@@ -54,7 +54,7 @@ def main():
             else:
                 number, area = cells.get(module, (0, 0.0))
             figures.append(number)
-            line += f"{number:16d}{area:16.1f}"
+            line += f"{number:22d}{area:22.1f}"
         if len(columns) == 2:
             line += f"{figures[1] - figures[0]:+13d}"
         print(line)
