@@ -246,12 +246,14 @@ Matched filters
 ---------------
 
 ``pt_mf_bank`` holds ``NUM_TEMPLATES`` filters of 16 taps on the reader
-residual. ``NUM_TEMPLATES`` is a parameter of ``pregel_tad`` and is 2, the
-count from two to four that came nearest the planned 31,000 cells at trial
-synthesis (run record "Template count at trial synthesis"). It sizes the
-filter bank, the template registers and the threshold compares. The
-register map and the record formats keep room for four templates.
-Templates 2 and 3 are absent, so their registers are unmapped and their
+residual. ``NUM_TEMPLATES`` is set for each level by its configuration
+package (section "Four-template derivative"). It is 2 in ``pregel_tad``
+and ``pregel_tad_140``, the count from two to four that came nearest the
+planned 31,000 cells at trial synthesis (run record "Template count at
+trial synthesis"), and 4 in ``pregel_tad_t4``. It sizes the filter bank,
+the template registers and the threshold compares. The register map and
+the record formats keep room for four templates. At two templates,
+templates 2 and 3 are absent, so their registers are unmapped and their
 fields of the peak word and of the asperity record are 0.
 
 Each accepted reader sample shifts its residual r (s(11,9)) into a
@@ -1153,3 +1155,131 @@ At 140 MHz the standard cells draw 9.981 mW in touchdown search, 4.712 mW
 (47.2%) in track following and 0.459 mW (4.6%) with the heads unloaded, and
 the macros 0.077, 0.049 and 0.002 mW (typical corner, the grade's own case
 set).
+
+Four-template derivative
+------------------------
+
+``pregel_tad_t4`` is the block with four matched-filter templates, for
+products that need all four. It is hardened flat on an outline of its own
+at 120 MHz. Its modes, clock names, constraints, port budgets, macros, pin
+sides and order, keep-out, layers and IR-drop limit are those of
+``pregel_tad``. Each template has its own two lanes, so the throughput of
+eight cycles a sample and the asperity latency of 18 cycles hold at four
+templates. The peak word holds four 8-bit maxima and uses all 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - templates
+     - configuration package
+     - constraints
+     - cases
+   * - ``pregel_tad``
+     - 2
+     - ``rtl/pt_config.sv``
+     - ``func.sdc``, ``shift.sdc``
+     - ``tests/cases``, ``tests/power``
+   * - ``pregel_tad_140``
+     - 2
+     - ``rtl/pt_config.sv``
+     - ``func_140.sdc``, ``shift.sdc``
+     - ``tests/cases_140``, ``tests/power_140``
+   * - ``pregel_tad_t4``
+     - 4
+     - ``rtl/pt_config_t4.sv``
+     - ``func.sdc``, ``shift.sdc``
+     - ``tests/cases_t4``, ``tests/power_t4``
+
+Template count
+~~~~~~~~~~~~~~
+
+The count is a constant of the package ``pt_config``, which the top reads
+as its local parameter ``NUM_TEMPLATES``. Each level's design description
+lists one of the two package files ahead of the rest of the RTL, and every
+tool takes its file list from there, so synthesis, simulation,
+equivalence and sign-off of a level see one count. The top has no
+parameter, and the testbench overrides none. The cell is ``pregel_tad`` in
+every view of every level, since that is the RTL top that the sign-off and
+a parent elaborate. A chip therefore holds one of the two blocks.
+
+Choosing the count this way changed no gate of the two-template levels.
+Their synthesized netlists equal release 1.3's byte for byte, and the
+equivalence checker proves them equal register by register
+(``make equivalence-release-1.3``).
+
+Outline
+~~~~~~~
+
+The outline follows from the derivative's first synthesis by the rule of
+section "Floorplan": 53% starting utilization at 1.5 to 1, on the row and
+site grid, with the 120 MHz level's margins from core to die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - item
+     - ``pregel_tad``
+     - ``pregel_tad_t4``
+     - source
+   * - standard cells
+     - 0.554 mm2 (30,123 cells)
+     - 0.625 mm2 (34,983 cells)
+     - synthesis
+   * - six macros
+     - 0.830 mm2
+     - 0.830 mm2
+     - LEF
+   * - core at 53%
+     - 2.61 mm2
+     - 2.75 mm2
+     - derived
+   * - core at 1.5 to 1
+     - 1,979.52 x 1,319.22 um
+     - 2,029.92 x 1,353.24 um
+     - derived, 4,229 sites and 358 rows
+   * - die
+     - 1,999.68 x 1,341.90 um
+     - 2,050.08 x 1,375.92 um
+     - core and margins of 10.08 and 11.34 um
+   * - die area
+     - 2,683,371 um2
+     - 2,820,746 um2
+     - derived
+
+The four-template netlist is 4,760 cells larger (run record "First
+layout of the four-template derivative"). The filter bank grows by 2,681
+cells to 5,683, the asperity unit by 1,268 and the register file, crossing
+and event unit by 707 between them. The starting utilization is 53.0%.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 120 MHz arrangement is scaled to the new core by the same script,
+which places every macro by query from the core's edges. The four harmonic
+memories face the 170 um statistics channel in the north half, the base
+and peak memories sit on the south edge with the front-end pins between
+them, and the keep-out stays at the northeast corner. The north row now
+takes 1,879 um of the 2,030 um edge. Pins keep release 1.0's order along
+each edge, spread over the longer edges by the same rule, and the
+floorplan check compares the order by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - origin (um)
+     - orientation
+   * - ``u_mem_hmean0``, ``u_mem_hmean1``
+     - (10.08, 1,171.80), (834.24, 1,171.80)
+     - R0
+   * - ``u_mem_hvar0``, ``u_mem_hvar1``
+     - (10.08, 808.92), (834.24, 808.92)
+     - MX
+   * - ``u_mem_peak``
+     - (10.08, 11.34)
+     - MX
+   * - ``u_mem_base``
+     - (1,255.20, 11.34)
+     - MX
