@@ -692,7 +692,12 @@ lanes of a template share one product register and one accumulator, which
 halves the registers clocked in every MAC cycle.
 
 Operand isolation holds the multiplier inputs of idle lanes, so a gated
-lane draws no switching power at its inputs. A placed-design check lists
+lane draws no switching power at its inputs. In track following the lanes
+run in every cycle of a sample, and their power is set by how much of each
+multiplier toggles. Each lane therefore recodes its sample, not its
+coefficient, into six radix-4 digits. The digits above a residual near
+zero are zero whatever its sign, so most rows of the product hold still,
+and a zero coefficient holds every row. A placed-design check lists
 every ``clk`` register that is not below a gate and fails on any outside a
 short named list (the reset and handshake synchronizers, the sample and
 wedge strobe registers and their spacing guards, and the asperity unit's

@@ -123,6 +123,53 @@ module pt_mf_bank #(
     assign coef_low = template_en[t] ? coef[t*128 + {1'b0, tap}*8 +: 8] : 8'd0;
     assign coef_high = template_en[t] ? coef[t*128 + {1'b1, tap}*8 +: 8] : 8'd0;
 
+    // radix-4 digits of the samples
+    // The sample is recoded rather than the coefficient, so the digits above a residual near zero
+    // stay zero whatever its sign and their rows stay still. A zero coefficient clears every digit's
+    // sign too. Each row goes in with its sign bit inverted, and one constant makes up for all of
+    // them, so no row is sign extended.
+    logic signed [10:0] sample [2];
+    logic signed [7:0]  weight [2];
+    logic        [9:0]  row [2][6];
+    logic               negated [2][6];
+
+    assign sample[0] = data_low;
+    assign sample[1] = data_high;
+    assign weight[0] = coef_low;
+    assign weight[1] = coef_high;
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic [12:0] bits;
+      logic        live;
+
+      assign bits = {sample[lane][10], sample[lane], 1'b0};
+      assign live = |weight[lane];
+
+      for (genvar d = 0; d < 6; d++) begin : g_digit
+        logic       one;
+        logic       two;
+        logic [9:0] multiple;
+
+        assign one = bits[2*d+1] ^ bits[2*d];
+        assign two = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+        assign negated[lane][d] = bits[2*d+2] & !(bits[2*d+1] & bits[2*d]) & live;
+        assign multiple = one ? 10'(weight[lane]) : (two ? {weight[lane][7], weight[lane], 1'b0} : 10'd0);
+        assign row[lane][d] = multiple ^ {!negated[lane][d], {9{negated[lane][d]}}};
+      end
+    end
+
+    // rows, the carries of the negated ones and the sign constant, -1024 * 1365 modulo 2^20
+    logic [19:0] rows;
+
+    always_comb begin
+      rows = 20'haac00;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int d = 0; d < 6; d++) begin
+          rows = rows + (20'(row[lane][d]) << (2 * d)) + (20'(negated[lane][d]) << (2 * d));
+        end
+      end
+    end
+
     // mac lanes
     // the two lanes step together and only their sum is used, so one product register and one
     // accumulator hold it, and the lane sum is the accumulator's next value at the sum step
@@ -139,7 +186,7 @@ module pt_mf_bank #(
         product <= '0;
         accumulator <= '0;
       end else begin
-        product <= 20'(data_low) * 20'(coef_low) + 20'(data_high) * 20'(coef_high);
+        product <= rows;
         accumulator <= accumulator_next;
       end
     end
