@@ -697,7 +697,10 @@ run in every cycle of a sample, and their power is set by how much of each
 multiplier toggles. Each lane therefore recodes its sample, not its
 coefficient, into six radix-4 digits. The digits above a residual near
 zero are zero whatever its sign, so most rows of the product hold still,
-and a zero coefficient holds every row. A placed-design check lists
+and a zero coefficient holds every row. The delay line holds each residual
+with its ten low bits inverted where it is negative, so the upper bits of
+a small residual stay low in the delay line and its multiplexers, and the
+digits are recoded from that form directly. A placed-design check lists
 every ``clk`` register that is not below a gate and fails on any outside a
 short named list (the reset and handshake synchronizers, the sample and
 wedge strobe registers and their spacing guards, and the asperity unit's

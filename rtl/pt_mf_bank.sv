@@ -67,13 +67,15 @@ module pt_mf_bank #(
     .gclk    (delay_clk)
   );
 
+  // Each residual is held as its sign and its magnitude less one where negative (the low bits
+  // inverted), so the upper bits of a residual near zero stay low whatever its sign.
   always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 16; k++) begin
         delay[k] <= '0;
       end
     end else begin
-      delay[0] <= res_data;
+      delay[0] <= {res_data[10], res_data[9:0] ^ {10{res_data[10]}}};
       for (int k = 1; k < 16; k++) begin
         delay[k] <= delay[k-1];
       end
@@ -125,9 +127,11 @@ module pt_mf_bank #(
 
     // radix-4 digits of the samples
     // The sample is recoded rather than the coefficient, so the digits above a residual near zero
-    // stay zero whatever its sign and their rows stay still. A zero coefficient clears every digit's
-    // sign too. Each row goes in with its sign bit inverted, and one constant makes up for all of
-    // them, so no row is sign extended.
+    // stay zero whatever its sign and their rows stay still. The digits come straight from the held
+    // form, whose bits are those of the sample inverted where it is negative, the zero below it
+    // included: inverting the three bits of a digit keeps its size and changes the rule of its sign.
+    // A zero coefficient clears every digit's sign too. Each row goes in with its sign bit inverted,
+    // and one constant makes up for all of them, so no row is sign extended.
     logic signed [10:0] sample [2];
     logic signed [7:0]  weight [2];
     logic        [9:0]  row [2][6];
@@ -140,19 +144,23 @@ module pt_mf_bank #(
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       logic [12:0] bits;
+      logic        sign;
       logic        live;
 
-      assign bits = {sample[lane][10], sample[lane], 1'b0};
+      assign sign = sample[lane][10];
+      assign bits = {2'b00, sample[lane][9:0], sign};
       assign live = |weight[lane];
 
       for (genvar d = 0; d < 6; d++) begin : g_digit
         logic       one;
         logic       two;
+        logic       below;
         logic [9:0] multiple;
 
         assign one = bits[2*d+1] ^ bits[2*d];
         assign two = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
-        assign negated[lane][d] = bits[2*d+2] & !(bits[2*d+1] & bits[2*d]) & live;
+        assign below = sign ? (bits[2*d+1] | bits[2*d]) : !(bits[2*d+1] & bits[2*d]);
+        assign negated[lane][d] = (bits[2*d+2] ^ sign) & below & live;
         assign multiple = one ? 10'(weight[lane]) : (two ? {weight[lane][7], weight[lane], 1'b0} : 10'd0);
         assign row[lane][d] = multiple ^ {!negated[lane][d], {9{negated[lane][d]}}};
       end
