@@ -700,7 +700,10 @@ zero are zero whatever its sign, so most rows of the product hold still,
 and a zero coefficient holds every row. The delay line holds each residual
 with its ten low bits inverted where it is negative, so the upper bits of
 a small residual stay low in the delay line and its multiplexers, and the
-digits are recoded from that form directly. A placed-design check lists
+digits are recoded from that form directly. The tap register is one-hot,
+so the select lines come from flops without a decoder, and each template
+takes its own copy of them through its enable, which holds its coefficients
+at zero while it is disabled. A placed-design check lists
 every ``clk`` register that is not below a gate and fails on any outside a
 short named list (the reset and handshake synchronizers, the sample and
 wedge strobe registers and their spacing guards, and the asperity unit's

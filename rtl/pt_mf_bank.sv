@@ -14,7 +14,9 @@ module pt_mf_bank #(
 );
 
   // tap sequence
-  logic [2:0] tap;
+  // One flop per tap drives the delay and coefficient selects, so no decoder lies between the tap
+  // register and the multipliers and exactly two select lines turn at each step.
+  logic [7:0] tap;
   logic       mac;
   logic       last_tap;
   logic       first_tap;
@@ -22,8 +24,8 @@ module pt_mf_bank #(
   logic       mag_step;
   logic       unit_clk;
 
-  assign last_tap = (tap == 3'd7);
-  assign first_tap = (tap == 3'd1);
+  assign last_tap = tap[7];
+  assign first_tap = tap[1];
 
   // unit clock
   pt_clock_gate u_unit_gate (
@@ -36,16 +38,16 @@ module pt_mf_bank #(
   // the tap index rests at 7 between samples to hold the multiplier operands still
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap <= 3'd7;
+      tap <= 8'h80;
       mac <= 1'b0;
       sum_step <= 1'b0;
       mag_step <= 1'b0;
       mag_valid <= 1'b0;
     end else begin
       if (res_valid) begin
-        tap <= 3'd0;
+        tap <= 8'h01;
       end else if (!last_tap) begin
-        tap <= tap + 3'd1;
+        tap <= {tap[6:0], 1'b0};
       end
       mac <= res_valid | (mac & !last_tap);
       sum_step <= mac & last_tap;
@@ -82,8 +84,14 @@ module pt_mf_bank #(
     end
   end
 
-  assign delay_low = delay[{1'b0, tap}];
-  assign delay_high = delay[{1'b1, tap}];
+  always_comb begin
+    delay_low = '0;
+    delay_high = '0;
+    for (int k = 0; k < 8; k++) begin
+      delay_low = delay_low | (delay[k] & {11{tap[k]}});
+      delay_high = delay_high | (delay[k + 8] & {11{tap[k]}});
+    end
+  end
 
   // lane sum and magnitude clocks, shared by all templates
   logic sum_clk;
@@ -115,15 +123,26 @@ module pt_mf_bank #(
     );
 
     // operand isolation
+    // A disabled template's own select lines stay low, which holds its coefficients at zero. Each
+    // template's copy of the selects also splits the load of the tap register.
     logic signed [10:0] data_low;
     logic signed [10:0] data_high;
+    logic        [7:0]  select;
     logic signed [7:0]  coef_low;
     logic signed [7:0]  coef_high;
 
     assign data_low = template_en[t] ? delay_low : 11'd0;
     assign data_high = template_en[t] ? delay_high : 11'd0;
-    assign coef_low = template_en[t] ? coef[t*128 + {1'b0, tap}*8 +: 8] : 8'd0;
-    assign coef_high = template_en[t] ? coef[t*128 + {1'b1, tap}*8 +: 8] : 8'd0;
+    assign select = tap & {8{template_en[t]}};
+
+    always_comb begin
+      coef_low = '0;
+      coef_high = '0;
+      for (int k = 0; k < 8; k++) begin
+        coef_low = coef_low | (coef[t*128 + k*8 +: 8] & {8{select[k]}});
+        coef_high = coef_high | (coef[t*128 + (k + 8)*8 +: 8] & {8{select[k]}});
+      end
+    end
 
     // radix-4 digits of the samples
     // The sample is recoded rather than the coefficient, so the digits above a residual near zero
