@@ -25,7 +25,7 @@ KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot
+.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot bank-power
 
 own-checks: scan-check reset-check layout-check power-check memory-clock-check
 
@@ -137,6 +137,13 @@ power-func: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 	  $(foreach limit,$(POWER_LIMITS),--limit $(limit)) $(foreach limit,$(POWER_MACRO_LIMITS),--macro-limit $(limit)) \
 	  $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).rpt) \
 	  > $(POWER_DIR)/func.rpt 2>&1; status=$$?; cat $(POWER_DIR)/func.rpt; exit $$status
+
+# the filter bank's share of the reports that power-func left, by group and template
+bank-power:
+	$(call need,$(FINAL_NETLIST) $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt))
+	timeout $(CHECK_TIMEOUT) python3 scripts/bank_power.py --netlist $(FINAL_NETLIST) \
+	  $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).rpt) \
+	  > $(POWER_DIR)/bank.rpt 2>&1; status=$$?; cat $(POWER_DIR)/bank.rpt; exit $$status
 
 power-shift: $(SHIFT_DIR)/shift.rpt $(SHIFT_DIR)/ir.log
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_power.py --netlist $(FINAL_NETLIST) --report shift=$< \
