@@ -29,7 +29,7 @@ were cut short it stopped with ``bank_power: ...track.rpt: unparsed
 figures``, and given the synthesized netlist against the tree stage's
 reports it stopped on the first clock buffer that the netlist lacks.
 
-The base is commit f0b90ca, whose RTL is release 1.3's. Its ECO stage
+The base is commit 766face, whose RTL is release 1.3's. Its ECO stage
 gives release 1.2's figures exactly (8.538 / 4.039 mW, bank 1.855 /
 1.814 mW).
 
@@ -50,7 +50,7 @@ following (base, run ``track``)::
    * - group
      - base, shared
      - base, per template
-     - C (17f7f3f), shared
+     - C (755b937), shared
      - C, per template
    * - multiplier array
      -
@@ -127,7 +127,7 @@ multiplexer bit and took another 0.1 mW of the bank.
 Changes
 -------
 
-A (d212a86)
+A (6b78bb3)
     Each lane recodes its sample, not its coefficient, into six radix-4
     digits. The digits above a residual near zero are zero whatever its
     sign, so their rows hold still, and a zero coefficient clears every
@@ -136,7 +136,7 @@ A (d212a86)
     The array's mean toggle rate fell from 33 to 19 M/s, and its
     capacitance rose from 11.9 to 15.8 pF.
 
-B (cdf2edb)
+B (78c6a42)
     The delay line holds each residual with its ten low bits inverted where
     it is negative, and the lanes recode their digits from that form.
     Inverting the three bits of a digit keeps its size and only changes the
@@ -144,7 +144,7 @@ B (cdf2edb)
     toggle at 3.5 instead of 5.3 M/s, and the multiplexers and isolation
     that follow see the same quiet upper bits.
 
-C (17f7f3f)
+C (755b937)
     The tap register is one-hot and each template takes its own copy of
     the eight select lines through its enable, which also holds its
     coefficients at zero while it is disabled. The shared select network
@@ -164,10 +164,10 @@ Results
    :header-rows: 1
 
    * - figure
-     - base (f0b90ca)
-     - A (d212a86)
-     - B (cdf2edb)
-     - C (17f7f3f)
+     - base (766face)
+     - A (6b78bb3)
+     - B (78c6a42)
+     - C (755b937)
    * - cells
      - 8.138 / 3.768 (46.3%)
      - 8.244 / 3.769 (45.7%)
@@ -219,10 +219,10 @@ at the base already and gain about 1.4 points with C:
    :header-rows: 1
 
    * - run
-     - base (f0b90ca)
-     - A (d212a86)
-     - B (cdf2edb)
-     - C (17f7f3f)
+     - base (766face)
+     - A (6b78bb3)
+     - B (78c6a42)
+     - C (755b937)
    * - cells, tree stage (estimates)
      - 9.906 / 5.327 (53.8%)
      - 9.796 / 5.129 (52.4%)
@@ -264,10 +264,10 @@ bank draws 0.159 mW less, because the clock tree of C draws 0.179 mW more
    :header-rows: 1
 
    * - level
-     - base (f0b90ca)
-     - A (d212a86)
-     - B (cdf2edb)
-     - C (17f7f3f)
+     - base (766face)
+     - A (6b78bb3)
+     - B (78c6a42)
+     - C (755b937)
    * - 140 MHz, WNS
      - +0.312 (``evt_ready``)
      - +0.464 (``evt_ready``)

@@ -34,11 +34,11 @@ cases-check-t4,acd320a,cases,4,,,,,,,,,make cases-check with the four-template s
 t4-dplace,3e79fc8,dplace,4,40726,58.4,0.584,0.000,-0.517,,,,pregel_tad_t4 first placement on its 2029.92 x 1353.24 um core (53.0% starting): no failing setup endpoint in any class at the slow corner with ideal clocks; worst lane path +1.022 ns (tap[2] to g_template[3].product[18]); evt_ready +1.195 ns
 t4-tree,3e79fc8,cts,4,43092,59.5,0.867,0.000,0.223,,,,pregel_tad_t4 after the tree and its repair: no failing endpoint; worst lane path +0.888 ns (tap[2] to g_template[2].product[18]); evt_ready +1.064 ns; memory lead 1.539 to 1.546 ns slow and 0.631 to 0.643 ns fast at placement parasitics
 t4-power-tree,3e79fc8,cts,4,43092,,,,,,,,pregel_tad_t4 power at the tree stage (typical; placement estimates): search 9.906 / track 5.327 (53.8%) / unloaded 0.317 (3.2%) mW; filter bank 3.314 / 3.166 mW
-levers-base-tree,f0b90ca,cts,2,37419,59.0,1.100,0.000,0.100,,,,power at the tree stage (typical; placement estimates): search 8.138 / track 3.768 (46.3%) mW; filter bank 1.885 / 1.844 mW; worst lane path +1.182 ns; 140 MHz WNS +0.312 ns and lane path +0.358 ns
-levers-A-tree,d212a86,cts,2,37332,59.1,0.968,0.000,0.101,,,,filter lanes recode the sample: search 8.244 / track 3.769 (45.7%) mW at the tree stage (typical; placement estimates); bank 1.812 / 1.753 mW; lane path +0.965 ns; 140 MHz WNS +0.464 ns and lane path +0.455 ns
-levers-B-tree,cdf2edb,cts,2,37962,59.1,0.680,0.000,0.101,,,,delay line with inverted low bits: search 8.083 / track 3.684 (45.6%) mW at the tree stage (typical; placement estimates); bank 1.741 / 1.674 mW; lane path +0.802 ns; 140 MHz WNS +0.320 ns and lane path +0.349 ns
-levers-C-tree,17f7f3f,cts,2,37846,59.3,1.067,0.000,0.100,,,,one-hot tap register with per-template selects: search 8.127 / track 3.658 (45.0%) mW at the tree stage (typical; placement estimates); bank 1.722 / 1.656 mW; lane path +1.061 ns; 140 MHz WNS +0.229 ns (evt_ready) and lane path +0.315 ns
-levers-C-t4-tree,17f7f3f,cts,4,42792,59.3,1.104,0.000,0.100,,,,pregel_tad_t4 at the tree stage (typical; placement estimates): search 9.574 / track 5.021 (52.4%) mW against 9.906 / 5.327 (53.8%) at f0b90ca; bank 2.939 mW in track following against 3.166; lane path +1.096 ns
-levers-C-final,17f7f3f,final,2,,,0.754,0.000,0.084,,,,routed final stage with extracted typical parasitics: search 8.538 / track 3.939 (46.1%) mW against 8.537 / 4.037 (47.3%) at f0b90ca; bank 1.696 / 1.631 mW; the ECO stage failed the memory lead window (0.864 to 0.875 ns slow against 0.95)
-levers-t4-final,f0b90ca,final,4,,,0.901,0.000,0.088,,,,pregel_tad_t4 routed final stage with extracted typical parasitics: search 10.314 / track 5.601 (54.3%) mW; bank 3.256 / 3.111 mW
-levers-C-t4-final,17f7f3f,final,4,,,0.640,0.000,0.090,,,,pregel_tad_t4 routed final stage with extracted typical parasitics: search 10.003 / track 5.296 (52.9%) mW; bank 3.074 / 2.881 mW
+levers-base-tree,766face,cts,2,37419,59.0,1.100,0.000,0.100,,,,power at the tree stage (typical; placement estimates): search 8.138 / track 3.768 (46.3%) mW; filter bank 1.885 / 1.844 mW; worst lane path +1.182 ns; 140 MHz WNS +0.312 ns and lane path +0.358 ns
+levers-A-tree,6b78bb3,cts,2,37332,59.1,0.968,0.000,0.101,,,,filter lanes recode the sample: search 8.244 / track 3.769 (45.7%) mW at the tree stage (typical; placement estimates); bank 1.812 / 1.753 mW; lane path +0.965 ns; 140 MHz WNS +0.464 ns and lane path +0.455 ns
+levers-B-tree,78c6a42,cts,2,37962,59.1,0.680,0.000,0.101,,,,delay line with inverted low bits: search 8.083 / track 3.684 (45.6%) mW at the tree stage (typical; placement estimates); bank 1.741 / 1.674 mW; lane path +0.802 ns; 140 MHz WNS +0.320 ns and lane path +0.349 ns
+levers-C-tree,755b937,cts,2,37846,59.3,1.067,0.000,0.100,,,,one-hot tap register with per-template selects: search 8.127 / track 3.658 (45.0%) mW at the tree stage (typical; placement estimates); bank 1.722 / 1.656 mW; lane path +1.061 ns; 140 MHz WNS +0.229 ns (evt_ready) and lane path +0.315 ns
+levers-C-t4-tree,755b937,cts,4,42792,59.3,1.104,0.000,0.100,,,,pregel_tad_t4 at the tree stage (typical; placement estimates): search 9.574 / track 5.021 (52.4%) mW against 9.906 / 5.327 (53.8%) at 766face; bank 2.939 mW in track following against 3.166; lane path +1.096 ns
+levers-C-final,755b937,final,2,,,0.754,0.000,0.084,,,,routed final stage with extracted typical parasitics: search 8.538 / track 3.939 (46.1%) mW against 8.537 / 4.037 (47.3%) at 766face; bank 1.696 / 1.631 mW; the ECO stage failed the memory lead window (0.864 to 0.875 ns slow against 0.95)
+levers-t4-final,766face,final,4,,,0.901,0.000,0.088,,,,pregel_tad_t4 routed final stage with extracted typical parasitics: search 10.314 / track 5.601 (54.3%) mW; bank 3.256 / 3.111 mW
+levers-C-t4-final,755b937,final,4,,,0.640,0.000,0.090,,,,pregel_tad_t4 routed final stage with extracted typical parasitics: search 10.003 / track 5.296 (52.9%) mW; bank 3.074 / 2.881 mW
