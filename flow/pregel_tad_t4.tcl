@@ -1,7 +1,7 @@
 # the four-template derivative: the 120 MHz level's constraints and flow on an outline of its own
 
-# core from the derivative's first synthesis at 53% and 1.5:1, in um
-set floorplan(core_size) {2029.92 1353.24}
+# core of the derivative's RTL freeze, from its synthesis at 53% and 1.5:1, in um
+set floorplan(core_size) {2034.24 1357.02}
 
 # The memory lead is aimed as at 140 MHz, because the 120 MHz level's lead of 1.3 ns gave 0.44 ns at
 # the fast corner, under this level's floor of 0.51 ns.
