@@ -623,3 +623,99 @@ the fast-to-slow ratio of the lead.
        (run record "Closure of the 140 MHz grade"); the random-ready run
        (``test=ready``) on the grade's netlists in the sign-off's gate
        simulation
+
+Review of the four-template derivative plan (release 1.4)
+---------------------------------------------------------
+
+The plan for ``pregel_tad_t4`` was reviewed against the whole plan, the
+released design's records and the locked testbench, for faults in ordinary
+operation, at limits and mode changes, and against the budgets. Held under
+review: throughput and the 18-cycle latency at four templates, the peak
+word's use of all 32 bits, memory timing and the clock lead, the north
+macro row's fit in the new edge, and the power inputs taken from release
+1.2. Rows T4-3 and the views' part of T4-1 are tested with the derivative's
+routing and hand-off, which this release step does not include.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T4-1
+     - a shared change to the lanes timed only at the derivative's period;
+       the 140 MHz grade's worst path runs from ``u_mf_bank.tap[2]`` to a
+       product register at +0.397 ns, so a lane change that adds 0.5 ns
+       passes at 8.333 ns and leaves that grade about 0.1 ns short, with
+       no stage to add and no record cycle to move
+     - serious
+     - each lane change is placed with a tree and timed on
+       ``pregel_tad_140`` first, then on ``pregel_tad`` and the
+       derivative, before the derivative's freeze; one that the 140 MHz
+       grade cannot close is not taken; equivalence with release 1.3's
+       netlists is claimed only while the count's selection alone changed
+     - worst lane path and WNS of all three levels at the tree stage for
+       each lane change (run record "Power of the filter lanes in track
+       following"); ``make equivalence-release-1.3`` on both two-template
+       levels at the count's selection (commit d7bbb8c)
+   * - T4-2
+     - the named power levers save nothing in track following, where each
+       lane does a used multiply-accumulate in every cycle, and the bound
+       per template was off
+     - serious
+     - levers that work at full rate (operand sign activity, tap and
+       coefficient order, the multiplier's structure, the rest of track
+       following); the bank's power is split into multipliers, flops and
+       lane clocks first
+     - power by module, clock branch and net on the derivative's own runs
+       at the tree stage, with ``make bank-power``, before and after each
+       change, with both ratios: track following 53.8% of search at the
+       first layout and 52.1% at the freeze (run record "Power of the
+       filter lanes in track following")
+   * - T4-3
+     - renaming the cell at hand-off breaks the 140 MHz grade's parent and
+       leaves no RTL model of the name
+     - serious
+     - the cell stays ``pregel_tad`` in every view, and only the
+       derivative's files and libraries carry ``pregel_tad_t4``; a chip
+       holds one of the two blocks
+     - the derivative's views against flat timing and release 1.3's view
+       file names, at the derivative's hand-off
+   * - T4-4
+     - the locked workload was said to run two templates, but
+       ``TEMPLATE_EN`` resets to all ones, so it runs four, two of them
+       with zero coefficients
+     - minor
+     - the level's twelve runs are the locked ``workload`` and eleven of
+       its own
+     - the locked workload passes on the four-template RTL with
+       ``cycles_per_sample`` 8 (run record "Cases of the four-template
+       level")
+   * - T4-5
+     - the four-template case set does not fit the 400,000-cycle budget
+     - minor
+     - the set has a budget of its own, and the twelve runs stay under
+       40 seconds together
+     - 409,661 of 420,000 cycles; the twelve runs take 6.1 s of
+       simulation; ``make cases-check`` holds the set to the generator
+   * - T4-6
+     - the outline estimate was low
+     - minor
+     - the derivative's own first synthesis sets the outline
+     - core and die derived from the first synthesis (run record "First
+       layout of the four-template derivative"); the floorplan check's
+       starting utilization of 53.0%
+   * - T4-7
+     - the tap counter's selects, not the delay line, set the worst lane
+       path, with 54 multiplexer bits at two templates and 86 at four
+     - minor
+     - the fan-out is planned; a tap counter at the lanes' centre made the
+       tree stage worse and was not taken; the one-hot tap register with a
+       copy of the select lines for each template (change C of the lane
+       levers) takes the decoder off the path
+     - worst lane path of each level at the tree stage: +0.979 ns
+       (derivative at its freeze), +1.061 ns (120 MHz) and +0.315 ns
+       (140 MHz) with the lane changes

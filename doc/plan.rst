@@ -272,6 +272,21 @@ so every template count from 2 to 4 keeps one sample per 8 cycles. A
 disabled template's lanes are clock gated and their multiplier operands
 held.
 
+The lanes are built for low activity at full rate, because in track
+following every lane cycle does a used multiply-accumulate. The delay line
+holds each residual with its ten low bits inverted where it is negative,
+so a residual near zero keeps its upper bits low whatever its sign. Each
+lane recodes that form of the sample, not the coefficient, into six
+radix-4 digits, so the rows of the upper digits hold still for a small
+residual, and a zero coefficient clears every row. The rows enter the sum
+unsigned with their sign bits inverted, and one constant corrects them.
+The tap register is one-hot, and each template takes its own copy of the
+eight select lines through its enable, which also holds a disabled
+template's coefficients at zero. The arithmetic is exact, so the product
+and the accumulator hold the same values as a plain two's-complement
+multiply-accumulate (run record "Power of the filter lanes in track
+following").
+
 Asperity detection
 ------------------
 
@@ -1222,47 +1237,69 @@ equivalence checker proves them equal register by register
 Outline
 ~~~~~~~
 
-The outline follows from the derivative's first synthesis by the rule of
-section "Floorplan": 53% starting utilization at 1.5 to 1, on the row and
-site grid, with the 120 MHz level's margins from core to die.
+The outline follows from the derivative's synthesis by the rule of section
+"Floorplan": 53% starting utilization at 1.5 to 1, on the row and site
+grid, with the 120 MHz level's margins from core to die. The first
+synthesis set the floorplan on which the lanes were measured, and the
+synthesis of the frozen RTL set the outline that is kept.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 22 22 22
 
    * - item
      - ``pregel_tad``
-     - ``pregel_tad_t4``
-     - source
+     - ``pregel_tad_t4``, first synthesis
+     - ``pregel_tad_t4``, RTL freeze
    * - standard cells
      - 0.554 mm2 (30,123 cells)
      - 0.625 mm2 (34,983 cells)
-     - synthesis
+     - 0.632 mm2 (35,363 cells)
    * - six macros
      - 0.830 mm2
      - 0.830 mm2
-     - LEF
+     - 0.830 mm2
    * - core at 53%
      - 2.61 mm2
      - 2.75 mm2
-     - derived
-   * - core at 1.5 to 1
+     - 2.76 mm2
+   * - core at 1.5 to 1, on the grid
      - 1,979.52 x 1,319.22 um
-     - 2,029.92 x 1,353.24 um
-     - derived, 4,229 sites and 358 rows
-   * - die
+     - 2,029.92 x 1,353.24 um (4,229 sites, 358 rows)
+     - 2,034.24 x 1,357.02 um (4,238 sites, 359 rows)
+   * - die, with margins of 10.08 and 11.34 um
      - 1,999.68 x 1,341.90 um
      - 2,050.08 x 1,375.92 um
-     - core and margins of 10.08 and 11.34 um
+     - 2,054.40 x 1,379.70 um
    * - die area
      - 2,683,371 um2
      - 2,820,746 um2
-     - derived
+     - 2,834,456 um2
 
-The four-template netlist is 4,760 cells larger (run record "First
-layout of the four-template derivative"). The filter bank grows by 2,681
-cells to 5,683, the asperity unit by 1,268 and the register file, crossing
-and event unit by 707 between them. The starting utilization is 53.0%.
+At the first synthesis the four-template netlist is 4,760 cells larger than
+the two-template one (run record "First layout of the four-template
+derivative"). The filter bank grows by 2,681 cells to 5,683, the asperity
+unit by 1,268 and the register file, crossing and event unit by 707
+between them.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 4ad110e, and with it the outline:
+a core of 2,034.24 x 1,357.02 um inside a die of 2,054.40 x 1,379.70 um,
+which is 53.0% starting utilization at 1.499 to 1, from 35,363 cells after
+synthesis. The die area of 2,834,456 um2 joins the derivative's limits as
+its goal. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The freeze takes the three lane changes of section "Matched filters",
+which are shared by every level. They were placed with a tree and timed on
+``pregel_tad_140`` first, then on ``pregel_tad`` and the derivative. None
+failed an endpoint, and the 140 MHz grade's worst lane path went from
++0.358 to +0.315 ns at the tree stage. The two-template levels are
+therefore laid out and signed off again with their release 1.2 and 1.3
+targets before they are released from this RTL. Release 1.3 stays buildable
+from its commit.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1272,7 +1309,7 @@ which places every macro by query from the core's edges. The four harmonic
 memories face the 170 um statistics channel in the north half, the base
 and peak memories sit on the south edge with the front-end pins between
 them, and the keep-out stays at the northeast corner. The north row now
-takes 1,879 um of the 2,030 um edge. Pins keep release 1.0's order along
+takes 1,879 um of the 2,034 um edge. Pins keep release 1.0's order along
 each edge, spread over the longer edges by the same rule, and the
 floorplan check compares the order by name.
 
@@ -1283,14 +1320,31 @@ floorplan check compares the order by name.
      - origin (um)
      - orientation
    * - ``u_mem_hmean0``, ``u_mem_hmean1``
-     - (10.08, 1,171.80), (834.24, 1,171.80)
+     - (10.08, 1,175.58), (834.24, 1,175.58)
      - R0
    * - ``u_mem_hvar0``, ``u_mem_hvar1``
-     - (10.08, 808.92), (834.24, 808.92)
+     - (10.08, 812.70), (834.24, 812.70)
      - MX
    * - ``u_mem_peak``
      - (10.08, 11.34)
      - MX
    * - ``u_mem_base``
-     - (1,255.20, 11.34)
+     - (1,259.52, 11.34)
      - MX
+
+The filter bank is placed by the timing-driven placer in the middle band,
+west of the reader path and between the south memories and the
+harmonic-variance row. The lanes of each template form one group, and the
+four groups lie side by side from the delay line outward. The tap register
+reaches 86 multiplexer bits at four templates against 54 at two. Each
+template takes its own copy of the select lines through its enable, so
+every group hangs on eight lines of its own, which the repair buffers out
+from the tap register. A tap register moved to the centre of the lanes
+after global placement made the tree stage 0.03 ns worse and was not kept.
+
+The memory clock branch is aimed at a lead of 1.5 ns, as at 140 MHz,
+because the 120 MHz level's aim of 1.3 ns gives about 0.44 ns at the fast
+corner. The derivative's window keeps 0.1 ns of margin, 1.05 to 4.05 ns at
+the slow corner and 0.51 to 2.00 ns at the fast one. The derivative takes
+no port-arrival trim, which would take its time off the memory lead, and a
+parent times the derivative with its own views.

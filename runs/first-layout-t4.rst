@@ -156,101 +156,152 @@ for templates 0 to 3, so the farther groups lose 0.08 ns to distance. The
 fan-out is built as a buffer tree by the repair from the counter's place.
 Moving the counter to the centre of the 80 product registers after global
 placement gave a worse tree stage (+0.861 ns, with every template 0.03 to
-0.04 ns worse) and was not taken. A copy of the counter for each template
-would move the selects' decode into each group, but the delay-line
-multiplexers that every template shares stay on the path, and at 120 MHz
-the lane path does not need it.
+0.04 ns worse) and was not taken. The RTL freeze takes a one-hot tap
+register with a copy of the eight select lines for each template instead
+(section "RTL freeze" below), which serves the power of the lanes as well.
 
-The worst lane path after the tree::
+RTL freeze
+----------
 
-    Startpoint: u_mf_bank.tap[2]$_DFFE_PP1P_
+The lane changes of the run record "Power of the filter lanes in track
+following" (commits 6b78bb3, 78c6a42 and 755b937) are shared by every
+level, so the derivative was synthesized again on them. Synthesis gave
+35,363 cells and 631,783 um2 of cells, 53.2% of the first core. The
+outline was derived again from this synthesis and frozen with it at commit
+4ad110e: a core of 2,034.24 x 1,357.02 um (4,238 sites, 359 rows) at 53.0%
+and 1.499 to 1, in a die of 2,054.40 x 1,379.70 um (2,834,456 um2). The
+floorplan check passes on it with the same targets, and the pin order is
+release 1.0's on both edges.
+
+.. list-table:: The frozen RTL on its outline, slow corner
+   :header-rows: 1
+
+   * - figure
+     - first placement
+     - tree stage
+   * - failing setup endpoints, every class
+     - none
+     - none
+   * - worst lane path
+     - +0.756 ns, ``tap[0]`` to ``g_template[2].product[18]``
+     - +0.979 ns, ``tap[1]`` to ``g_template[1].product[19]``
+   * - ``evt_ready``
+     - +1.096 ns, to ``u_event.fifo_count[4]``
+     - +0.949 ns, to the gate of ``u_event.g_asp_entry[0]``
+   * - setup / hold WNS, slow
+     - +0.621 / -0.531 ns (ideal clocks, before repair)
+     - +1.003 / +0.229 ns
+   * - setup / hold WNS, fast
+     -
+     - +2.538 / +0.100 ns
+   * - cells, utilization
+     - 41,350, 58.4%
+     - 42,576, 59.1%
+
+The one-hot tap register with a copy of the select lines for each template
+takes the decoder off the lane path, which now starts at a tap flop and its
+buffer and runs into the recoded rows. The worst lane path after the
+tree::
+
+    Startpoint: u_mf_bank.tap[1]$_DFFE_PP0P_
                 (rising edge-triggered flip-flop clocked by clk)
-    Endpoint: u_mf_bank.g_template[2].product[18]$_DFF_PP0_
+    Endpoint: u_mf_bank.g_template[1].product[19]$_DFF_PP0_
               (rising edge-triggered flip-flop clocked by clk)
     Path Group: clk
     Path Type: max
-    
+
     Fanout      Cap     Slew    Delay     Time   Description
     ---------------------------------------------------------------------------------
                                 0.000    0.000   clock clk (rise edge)
-                                2.383    2.383   clock network delay (propagated)
-                       0.176    0.000    2.383 ^ u_mf_bank.tap[2]$_DFFE_PP1P_/CLK (sg13g2_sdfrbpq_2)
-         5    0.030    0.136    0.503    2.886 ^ u_mf_bank.tap[2]$_DFFE_PP1P_/Q (sg13g2_sdfrbpq_2)
-         4    0.016    0.079    0.243    3.130 ^ _37348_/X (sg13g2_and2_2)
-         1    0.006    0.084    0.112    3.241 v _37351_/Y (sg13g2_nand2_1)
-         1    0.012    0.057    0.076    3.317 ^ rebuffer7724/Y (sg13g2_inv_2)
-         6    0.062    0.095    0.098    3.415 v _37833_/Y (sg13g2_inv_4)
-         6    0.023    0.156    0.184    3.599 ^ _37647_/Y (sg13g2_inv_1)
-         4    0.029    0.195    0.281    3.880 ^ rebuffer3656/X (sg13g2_buf_1)
-         1    0.005    0.116    0.148    4.028 v _39399_/Y (sg13g2_a22oi_1)
-         1    0.004    0.078    0.119    4.147 ^ _39400_/Y (sg13g2_nand4_1)
-         4    0.038    0.134    0.214    4.361 ^ rebuffer4634/X (sg13g2_buf_2)
-         7    0.035    0.348    0.358    4.719 v _40428_/Y (sg13g2_nand2_1)
-         6    0.045    0.326    0.425    5.144 ^ _40429_/Y (sg13g2_inv_1)
-         2    0.024    0.265    0.376    5.520 v _40489_/Y (sg13g2_nand2b_1)
-         2    0.007    0.105    0.164    5.683 ^ _40490_/Y (sg13g2_nand2_1)
-         1    0.007    0.123    0.220    5.903 ^ _42071_/Y (sg13g2_nor2b_1)
-         2    0.010    0.174    0.253    6.156 ^ _42072_/X (sg13g2_xor2_1)
-         2    0.006    0.097    0.172    6.328 v _42088_/Y (sg13g2_a21oi_1)
-         2    0.007    0.099    0.185    6.513 v _42090_/Y (sg13g2_nand2b_1)
-         1    0.005    0.058    0.153    6.666 v _42091_/Y (sg13g2_nor2b_1)
-         2    0.009    0.164    0.171    6.838 ^ _42092_/Y (sg13g2_xnor2_1)
-         2    0.009    0.153    0.263    7.100 ^ _42093_/X (sg13g2_xor2_1)
-         2    0.009    0.140    0.198    7.298 v _42104_/Y (sg13g2_a22oi_1)
-         2    0.007    0.099    0.201    7.499 v _42111_/Y (sg13g2_nand2b_1)
-         2    0.007    0.122    0.159    7.658 ^ _42112_/Y (sg13g2_nor2_1)
-         2    0.008    0.069    0.104    7.763 v _42114_/Y (sg13g2_nor2_1)
-         3    0.014    0.202    0.201    7.964 ^ _42117_/Y (sg13g2_nor2_1)
-         2    0.010    0.132    0.182    8.146 v _42122_/Y (sg13g2_nand2_1)
-         3    0.012    0.112    0.145    8.291 ^ _42160_/Y (sg13g2_nor2_2)
-         2    0.010    0.121    0.154    8.445 v _42172_/Y (sg13g2_nand2_1)
-         2    0.011    0.065    0.093    8.537 ^ _42175_/Y (sg13g2_nand2_2)
-         2    0.010    0.083    0.112    8.649 v _42205_/Y (sg13g2_a21oi_2)
-         1    0.007    0.093    0.126    8.775 ^ _42239_/Y (sg13g2_a21oi_2)
-         2    0.012    0.067    0.087    8.862 v _42240_/Y (sg13g2_nor2_2)
-         2    0.009    0.101    0.128    8.990 ^ _42244_/Y (sg13g2_a21oi_2)
-         1    0.003    0.091    0.183    9.172 ^ _42245_/X (sg13g2_xor2_1)
-                       0.091    0.000    9.172 ^ u_mf_bank.g_template[2].product[18]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-                                         9.172   data arrival time
-    
-                                8.333    8.333   clock clk (rise edge)
-                                2.163   10.496   clock network delay (propagated)
+                                2.211    2.211   clock network delay (propagated)
+                       0.068    0.000    2.211 ^ u_mf_bank.tap[1]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_2)
+         4    0.028    0.114    0.446    2.657 v u_mf_bank.tap[1]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_2)
+         6    0.047    0.082    0.201    2.858 v rebuffer8493/X (sg13g2_buf_4)
+         5    0.022    0.074    0.181    3.039 v rebuffer8492/X (sg13g2_buf_2)
+         1    0.004    0.126    0.134    3.173 ^ _38789_/Y (sg13g2_a22oi_1)
+         2    0.038    0.176    0.440    3.612 ^ _38793_/X (sg13g2_and4_2)
+         6    0.044    0.163    0.205    3.817 v rebuffer11629/Y (sg13g2_inv_2)
+         2    0.016    0.239    0.265    4.082 ^ _40648_/Y (sg13g2_nor2_1)
+         2    0.013    0.190    0.269    4.351 v _41874_/Y (sg13g2_a22oi_1)
+         7    0.027    0.126    0.161    4.512 ^ rebuffer4805/Y (sg13g2_inv_2)
+         1    0.009    0.174    0.185    4.697 v _41896_/Y (sg13g2_a22oi_1)
+         2    0.010    0.135    0.247    4.944 v _41897_/X (sg13g2_xor2_1)
+         2    0.009    0.178    0.209    5.153 ^ _41898_/Y (sg13g2_a22oi_1)
+         2    0.013    0.069    0.255    5.408 ^ _41908_/X (sg13g2_a21o_2)
+         2    0.010    0.082    0.114    5.523 v _41921_/Y (sg13g2_a21oi_2)
+         2    0.013    0.069    0.264    5.787 v _42176_/X (sg13g2_a21o_2)
+         2    0.012    0.117    0.143    5.929 ^ _42232_/Y (sg13g2_a21oi_2)
+         2    0.012    0.194    0.222    6.152 ^ _42233_/Y (sg13g2_xnor2_1)
+         2    0.012    0.091    0.160    6.312 v _42247_/Y (sg13g2_nand2_2)
+         2    0.010    0.103    0.141    6.452 ^ _42320_/Y (sg13g2_a21oi_2)
+         2    0.013    0.066    0.219    6.672 ^ _42326_/X (sg13g2_a21o_2)
+         2    0.013    0.085    0.107    6.779 v _42442_/Y (sg13g2_nand2b_2)
+         2    0.010    0.108    0.139    6.918 ^ _42518_/Y (sg13g2_a21oi_2)
+         3    0.010    0.087    0.110    7.028 v _42519_/Y (sg13g2_nand2_2)
+         2    0.006    0.150    0.098    7.126 ^ _42520_/Y (sg13g2_o21ai_1)
+         3    0.010    0.082    0.212    7.338 ^ _42525_/X (sg13g2_and2_1)
+         2    0.013    0.106    0.177    7.514 ^ _42582_/Y (sg13g2_nand2b_1)
+         1    0.008    0.157    0.234    7.748 ^ _42590_/X (sg13g2_xor2_1)
+         2    0.020    0.289    0.371    8.119 ^ _42591_/X (sg13g2_xor2_1)
+         3    0.017    0.132    0.232    8.351 v _42594_/Y (sg13g2_a21oi_2)
+         1    0.003    0.116    0.165    8.516 ^ _42607_/Y (sg13g2_o21ai_1)
+         1    0.008    0.152    0.185    8.701 v _42696_/Y (sg13g2_nand3_1)
+         2    0.013    0.077    0.108    8.809 ^ _42697_/Y (sg13g2_nand2b_2)
+         2    0.009    0.069    0.095    8.904 v _42702_/Y (sg13g2_nand2b_2)
+         1    0.003    0.057    0.065    8.969 ^ _42707_/Y (sg13g2_nand2_1)
+         1    0.003    0.078    0.097    9.066 v _42709_/Y (sg13g2_a21oi_1)
+                       0.078    0.000    9.066 v u_mf_bank.g_template[1].product[19]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+                                         9.066   data arrival time
 
-The ``evt_ready`` path after the tree::
+                                8.333    8.333   clock clk (rise edge)
+                                2.103   10.436   clock network delay (propagated)
+                               -0.250   10.186   clock uncertainty
+                                0.167   10.354   clock reconvergence pessimism
+                                        10.354 ^ u_mf_bank.g_template[1].product[19]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                               -0.309   10.045   library setup time
+                                        10.045   data required time
+    ---------------------------------------------------------------------------------
+                                        10.045   data required time
+                                        -9.066   data arrival time
+    ---------------------------------------------------------------------------------
+                                         0.979   slack (MET)
+
+The ``evt_ready`` path after the tree, which ends at the enable of an
+asperity-entry clock gate::
 
     Startpoint: evt_ready (input port clocked by clk)
-    Endpoint: u_event.fifo_count[4]$_DFF_PP0_
-              (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_event.g_asp_entry[0].u_entry_gate.u_cell
+              (rising clock gating-check end-point clocked by clk)
     Path Group: clk
     Path Type: max
-    
+
     Fanout      Cap     Slew    Delay     Time   Description
     ---------------------------------------------------------------------------------
                                 0.000    0.000   clock clk (rise edge)
-                                2.303    2.303   clock network delay (propagated)
-                                4.500    6.803 ^ input external delay
-         2    0.007    0.038    0.009    6.812 ^ evt_ready (in)
-         1    0.080    0.149    0.223    7.034 ^ port_buffer_evt_ready/X (sg13g2_buf_4)
-         4    0.012    0.079    0.122    7.156 v _29490_/Y (sg13g2_nor2b_2)
-         2    0.006    0.081    0.169    7.325 v _29492_/Y (sg13g2_nand2b_1)
-         7    0.036    0.153    0.377    7.702 v _30373_/X (sg13g2_or3_2)
-         2    0.010    0.076    0.102    7.804 ^ _30410_/Y (sg13g2_nand2_2)
-         2    0.008    0.118    0.128    7.931 v _51581_/Y (sg13g2_o21ai_1)
-         2    0.012    0.320    0.270    8.201 ^ _51584_/Y (sg13g2_a221oi_1)
-         2    0.009    0.108    0.159    8.360 v _51587_/Y (sg13g2_nand2_2)
-         2    0.009    0.274    0.235    8.595 ^ _51590_/Y (sg13g2_a221oi_1)
-         1    0.005    0.111    0.162    8.757 v remap10386/Y (sg13g2_nand2_1)
-         1    0.003    0.073    0.175    8.932 v _51594_/Y (sg13g2_xnor2_1)
-                       0.073    0.000    8.932 v u_event.fifo_count[4]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
-                                         8.932   data arrival time
-    
+                                2.322    2.322   clock network delay (propagated)
+                                4.500    6.822 v input external delay
+         2    0.006    0.031    0.007    6.829 v evt_ready (in)
+         1    0.107    0.151    0.209    7.038 v port_buffer_evt_ready/X (sg13g2_buf_4)
+         1    0.006    0.089    0.157    7.195 ^ _29616_/Y (sg13g2_nor2b_2)
+         3    0.018    0.064    0.090    7.284 v _29653_/Y (sg13g2_inv_2)
+         1    0.006    0.156    0.185    7.470 ^ _30253_/Y (sg13g2_o21ai_1)
+         4    0.022    0.158    0.179    7.649 v _30254_/Y (sg13g2_nand2_2)
+         1    0.060    0.618    0.567    8.216 ^ _30255_/Y (sg13g2_nor3_2)
+                       0.618    0.010    8.226 ^ u_event.g_asp_entry[0].u_entry_gate.u_cell/GATE (sg13g2_slgcp_1)
+                                         8.226   data arrival time
+
                                 8.333    8.333   clock clk (rise edge)
-                                2.215   10.548   clock network delay (propagated)
-                               -0.250   10.298   clock uncertainty
-                                0.000   10.298   clock reconvergence pessimism
-                                        10.298 ^ u_event.fifo_count[4]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-                               -0.302    9.996   library setup time
-                                         9.996   data required time
+                                1.406    9.739   clock network delay (propagated)
+                               -0.250    9.489   clock uncertainty
+                                0.000    9.489   clock reconvergence pessimism
+                                         9.489 ^ u_event.g_asp_entry[0].u_entry_gate.u_cell/CLK (sg13g2_slgcp_1)
+                               -0.314    9.175   library setup time
+                                         9.175   data required time
+    ---------------------------------------------------------------------------------
+                                         9.175   data required time
+                                        -8.226   data arrival time
+    ---------------------------------------------------------------------------------
+                                         0.949   slack (MET)
 
 Memory clock lead
 -----------------
@@ -267,26 +318,40 @@ only to read its parasitics, gave extracted leads 0.02 to 0.08 ns longer
    :header-rows: 1
 
    * - memory
-     - slow
-     - fast
+     - slow, first layout
+     - fast, first layout
+     - slow, freeze
+     - fast, freeze
    * - ``u_mem_base``
      - 1.546
      - 0.643
+     - 1.466
+     - 0.602
    * - ``u_mem_hmean0``
      - 1.539
      - 0.631
+     - 1.477
+     - 0.608
    * - ``u_mem_hmean1``
      - 1.541
      - 0.633
+     - 1.475
+     - 0.605
    * - ``u_mem_hvar0``
      - 1.545
      - 0.633
+     - 1.470
+     - 0.598
    * - ``u_mem_hvar1``
      - 1.540
      - 0.632
+     - 1.474
+     - 0.605
    * - ``u_mem_peak``
      - 1.545
      - 0.633
+     - 1.473
+     - 0.601
 
 Every lead lies inside the window at both corners.
 

@@ -348,3 +348,169 @@ four templates. Block figures across commits therefore differ by up to
 Not checked: the 140 MHz grade's power, the four-template level at the ECO
 stage and in sign-off, the ratio over the sustained part of the runs, and
 glitch power, which the zero-delay simulation leaves out.
+
+The four-template derivative at its RTL freeze
+----------------------------------------------
+
+The freeze (commit 4ad110e) takes A, B and C and re-derives the outline
+from their synthesis, so the derivative was placed and given a tree again
+on its final core. Its own power runs (``search`` and ``strobing`` from
+``tests/power_t4``, ``track`` and ``unloaded`` from ``tests/cases_t4``)
+program and enable all four templates. At the tree stage, typical corner,
+placement estimates::
+
+    make cts LEVEL=pregel_tad_t4
+    make power-func LEVEL=pregel_tad_t4 FINAL_NETLIST=build/pregel_tad_t4/cts/pregel_tad.v \
+      FINAL_DEF=build/pregel_tad_t4/cts/pregel_tad.def FINAL_SPEF= CHECKS_DIR=build/pregel_tad_t4/checks_freeze
+
+    touchdown search, all templates     9.647      0.067                  155369 of 155941 pins
+    track following            5.029      0.040   52.1%     55%  155369 of 155941 pins
+    heads unloaded             0.304      0.002    3.2%     15%  155369 of 155941 pins
+
+By module, cells, mW::
+
+    module                      search     track  unloaded  strobing   mW
+    u_hdemod                     3.787     0.050     0.003     0.003
+    u_mf_bank                    3.108     2.913     0.003     0.003
+    (clock tree)                 1.131     0.720     0.110     0.112
+    u_baseline                   0.772     0.728     0.003     0.016
+    u_hstats                     0.186     0.003     0.003     0.003
+    u_asperity                   0.147     0.139     0.034     0.034
+    u_afe_capture                0.130     0.125     0.046     0.098
+    u_event                      0.112     0.105     0.003     0.003
+    u_wedge_ctrl                 0.107     0.094     0.019     0.021
+    u_reg_cdc                    0.028     0.029     0.031     0.031
+    (ports)                      0.016     0.013     0.000     0.000
+    u_regs                       0.014     0.015     0.008     0.008
+    u_port_base                  0.013     0.012     0.002     0.002
+    u_reset_sync                 0.011     0.011     0.011     0.011
+    u_port_peak                  0.009     0.008     0.002     0.002
+    g_harm_port[0].u_port        0.008     0.006     0.002     0.002
+    u_mem_base                   0.008     0.008     0.002     0.002
+    g_harm_port[1].u_port        0.006     0.005     0.002     0.002
+    g_harm_port[2].u_port        0.006     0.005     0.002     0.002
+    g_harm_port[3].u_port        0.006     0.005     0.002     0.002
+    u_mem_hmean0                 0.005     0.005     0.002     0.002
+    u_mem_hvar1                  0.005     0.005     0.002     0.002
+    u_mem_hvar0                  0.005     0.005     0.002     0.002
+    u_mem_hmean1                 0.005     0.005     0.002     0.002
+    u_mem_peak                   0.005     0.004     0.002     0.002
+    u_memory_gate                0.005     0.004     0.002     0.002
+    u_touchdown                  0.004     0.004     0.002     0.002
+    u_reg_reset_sync             0.004     0.004     0.004     0.004
+    u_heater_gate                0.002     0.002     0.002     0.002
+    total                        9.647     5.029     0.304     0.375
+
+By clock branch, mW (the largest; the power check lists every branch)::
+
+    clock branch                                    search     track  unloaded  strobing   mW
+    clk trunk                                       0.0999    0.0999    0.0999    0.0999
+    unit gate cells                                 0.0630    0.0606    0.0496    0.0517
+    memory branch from u_memory_gate.u_cell         0.0051    0.0044    0.0018    0.0018
+    u_hdemod.u_unit_gate.u_cell                     0.4297    0.0254    0.0002    0.0002
+    u_mf_bank.u_unit_gate.u_cell                    0.3236    0.3057    0.0000    0.0000
+    u_baseline.u_unit_gate.u_cell                   0.2429    0.2297    0.0005    0.0005
+    u_wedge_ctrl.u_unit_gate.u_cell                 0.0805    0.0758    0.0007    0.0018
+    u_asperity.u_unit_gate.u_cell                   0.0581    0.0550    0.0000    0.0000
+    u_hstats.u_unit_gate.u_cell                     0.0433    0.0000    0.0000    0.0000
+    u_event.u_unit_gate.u_cell                      0.0078    0.0081    0.0001    0.0001
+
+The filter bank split from power by net (``make bank-power``), four
+templates, with the clock buffers below the bank's gates:
+
+.. list-table:: Filter bank, four templates, tree stage (estimates), mW
+   :header-rows: 1
+
+   * - group
+     - search, first layout (3e79fc8)
+     - track, first layout
+     - search, freeze (4ad110e)
+     - track, freeze
+   * - multipliers (array and operand selects)
+     - 1.467
+     - 1.408
+     - 1.262
+     - 1.161
+   * - flops
+     - 1.517
+     - 1.445
+     - 1.528
+     - 1.450
+   * - lane clocks
+     - 0.241
+     - 0.227
+     - 0.203
+     - 0.191
+   * - other logic and clocks
+     - 0.433
+     - 0.411
+     - 0.408
+     - 0.387
+   * - bank with its clock buffers
+     - 3.657
+     - 3.491
+     - 3.401
+     - 3.190
+
+.. list-table:: Four-template ratios at the tree stage (estimates)
+   :header-rows: 1
+
+   * - layout
+     - search mW
+     - track mW
+     - unloaded mW
+     - track
+     - unloaded
+   * - first layout (3e79fc8, RTL of d7bbb8c)
+     - 9.906
+     - 5.327
+     - 0.317
+     - 53.8%
+     - 3.2%
+   * - lane changes on the first outline (755b937)
+     - 9.574
+     - 5.021
+     - 0.352
+     - 52.4%
+     - 3.7%
+   * - RTL freeze (4ad110e)
+     - 9.647
+     - 5.029
+     - 0.304
+     - 52.1%
+     - 3.2%
+
+Track following takes 0.298 mW less and touchdown search 0.259 mW less
+than at the first layout. The plan's estimate of about 58% counted the
+bank's shared parts (delay line, tap register, unit, delay, sum and
+magnitude clocks, about 0.47 mW) once per template, and measured four
+templates were under 55% before any change. The changes were kept for the
+margin that the routed layout will need: a trial routing of the first
+layout read 0.5 points more than its tree stage, and one of C 0.5 points
+more as well.
+
+Two-template levels at the same stage
+-------------------------------------
+
+The lane changes are shared, so both two-template levels were placed with
+a tree on them and their power taken at the same stage with their own case
+sets. The base is the RTL of release 1.3 (commit 766face for 120 MHz, and
+``pregel_tad_140`` built from main before the changes).
+
+.. list-table:: Cells, tree stage (estimates), search / track / unloaded mW
+   :header-rows: 1
+
+   * - level
+     - release 1.3 RTL
+     - lane changes (755b937)
+   * - ``pregel_tad``
+     - 8.138 / 3.768 (46.3%) / 0.335 (4.1%)
+     - 8.127 / 3.658 (45.0%) / 0.313 (3.8%)
+   * - ``pregel_tad_140``
+     - 9.561 / 4.416 (46.2%) / 0.359 (3.8%)
+     - 9.522 / 4.349 (45.7%) / 0.385 (4.0%)
+
+Search and track following fall at both levels. Heads unloaded rises by
+0.026 mW at 140 MHz, where the ungated ``clk`` trunk came out with 36
+buffers against 29 (0.151 against 0.129 mW); the units draw the same. That
+figure is held to release 1.3's when the grade is laid out again.

@@ -13,7 +13,7 @@ route-2t,234c906,eco,2,37638,58.9,1.113,0.000,-0.012,0,0,1546840,first whole sig
 route-2t-signoff,234c906,eco,2,37638,58.9,1.113,0.000,0.091,0,0,1546840,whole sign-off PASS after renaming the port buffers and listing evt_data[63]; recorded in runs/signoff.csv
 route-2t-gates,234c906,eco,2,38031,59.0,0.961,0.000,0.085,0,0,1550623,unit clock gates moved to the middle of their registers; whole sign-off PASS and recorded; own power check fails both ratios (60.3% and 21.8%)
 trial-2t-ndr,234c906,eco,2,37727,58.9,0.994,0.000,0.095,0,0,1547370,flow figures only; non-default rules on every trunk level of the clock tree; clock-tree power unloaded 1.646 mW against 1.641; not kept
-route-2t-unit-gates,19b03b3,eco,2,37105,58.8,0.779,0.000,0.089,0,0,1536369,RTL with each unit's gate ahead of its own gates; whole sign-off PASS and recorded; own checks pass (track following 50.1%, heads unloaded 10.5%)
+route-2t-unit-gates,19b03b3,eco,2,37105,58.8,0.779,0.000,0.089,0,0,1536369,"RTL with each unit's gate ahead of its own gates; whole sign-off PASS and recorded; own checks pass (track following 50.1%, heads unloaded 10.5%)"
 route-2t-diodes,bae22f2,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,routed stages timed one corner a session on sign-off extraction; memory lead 1.47 to 1.57 ns slow; diodes on every input port; whole sign-off PASS and recorded (signoff-r6); own checks pass (49.1%; 9.5%)
 release-1.0,487d783,eco,2,36834,58.8,0.595,0.000,0.101,0,0,1536338,make signoff from a clean clone (14 min 56 s) and the sign-off with the release bars (7 min 50 s): PASS with nothing open; views within 9.7 ps of flat timing; own checks pass
 eco1-memories-off,82c0b91,eco1,2,36840,58.8,0.595,0.000,0.101,0,0,1536393,ECO on the release 1.0 database: six enable gates; 0 cells moved; 19 nets rerouted below Metal5; TopMetal1 and TopMetal2 unchanged; whole sign-off of pregel_tad-eco1 PASS and recorded; scan shift SRAMs 4.938 to 0.807 mW
@@ -42,3 +42,8 @@ levers-C-t4-tree,755b937,cts,4,42792,59.3,1.104,0.000,0.100,,,,pregel_tad_t4 at 
 levers-C-final,755b937,final,2,,,0.754,0.000,0.084,,,,routed final stage with extracted typical parasitics: search 8.538 / track 3.939 (46.1%) mW against 8.537 / 4.037 (47.3%) at 766face; bank 1.696 / 1.631 mW; the ECO stage failed the memory lead window (0.864 to 0.875 ns slow against 0.95)
 levers-t4-final,766face,final,4,,,0.901,0.000,0.088,,,,pregel_tad_t4 routed final stage with extracted typical parasitics: search 10.314 / track 5.601 (54.3%) mW; bank 3.256 / 3.111 mW
 levers-C-t4-final,755b937,final,4,,,0.640,0.000,0.090,,,,pregel_tad_t4 routed final stage with extracted typical parasitics: search 10.003 / track 5.296 (52.9%) mW; bank 3.074 / 2.881 mW
+t4-freeze-synth,4ad110e,synth,4,35363,,,,,,,1461828,RTL freeze of pregel_tad_t4 with the three lane changes: 631783 um2 of cells and 830232 um2 of macros; core 2034.24 x 1357.02 um at 53.0% and 1.499:1; die 2054.40 x 1379.70 um (2834456 um2)
+t4-freeze-dplace,4ad110e,dplace,4,41350,58.4,0.621,0.000,-0.531,,,,first placement of the frozen RTL on its outline: no failing setup endpoint; worst lane path +0.756 ns; evt_ready +1.096 ns; floorplan check PASS with release 1.0's pin order
+t4-freeze-tree,4ad110e,cts,4,42576,59.1,1.003,0.000,0.229,,,,frozen RTL after the tree: no failing endpoint; worst lane path +0.979 ns (tap[1] to g_template[1].product[19]); evt_ready +0.949 ns; hold +0.100 ns fast; memory lead 1.466 to 1.477 ns slow and 0.598 to 0.608 ns fast
+t4-freeze-power,4ad110e,cts,4,42576,,,,,,,,frozen RTL at the tree stage (typical; placement estimates): search 9.647 / track 5.029 (52.1%) / unloaded 0.304 (3.2%) mW; filter bank 3.108 / 2.913 mW; bank split in track following: multipliers 1.161 flops 1.450 lane clocks 0.191 other 0.387 mW
+grade140-levers-power,755b937,cts,2,37853,59.1,0.229,0.000,0.101,,,,140 MHz grade with the lane changes at the tree stage (typical; placement estimates): search 9.522 / track 4.349 (45.7%) / unloaded 0.385 (4.0%) mW against 9.561 / 4.416 (46.2%) / 0.359 (3.8%) on release 1.3's RTL; unloaded up by the ungated trunk (36 buffers against 29)
