@@ -798,6 +798,19 @@ The slow corner runs at 1.08 V, so its switching power is below the
 typical corner's at 1.20 V, while its leakage is about five times higher
 (0.051 mW against 0.011 mW with the heads unloaded, macros included).
 
+The four-template derivative
+----------------------------
+
+``pregel_tad_t4`` is the block with four matched-filter templates, on a die
+of 2,054.40 x 1,379.70 um. Its pins, pin order, port budgets, modes, clock
+names, keep-out corner and supply straps follow the 120 MHz level, and its
+pins are spread over the longer edges. The cell is ``pregel_tad`` in every
+view of every level, and only the derivative's files and libraries carry
+``pregel_tad_t4``, so the 140 MHz grade's views stay as released. A chip
+therefore holds either the two-template block or the derivative, never
+both. The derivative is placed and frozen but not yet routed, so its views,
+timing arcs and antenna figures are not available at this release step.
+
 Not run
 -------
 

@@ -1335,7 +1335,8 @@ floorplan check compares the order by name.
 The filter bank is placed by the timing-driven placer in the middle band,
 west of the reader path and between the south memories and the
 harmonic-variance row. The lanes of each template form one group, and the
-four groups lie side by side from the delay line outward. The tap register
+four groups lie around the delay line and the tap register, each within
+about 350 um of them. The tap register
 reaches 86 multiplexer bits at four templates against 54 at two. Each
 template takes its own copy of the select lines through its enable, so
 every group hangs on eight lines of its own, which the repair buffers out

@@ -20,7 +20,7 @@ the front-end pins, the northeast keep-out is empty, and the clock root
 with the cluster of unit clock gates lies in the gap between the south
 memories.
 
-This is release 1.3, which adds a second speed grade of the block. The
+Release 1.3 (commit 7713e14) added a second speed grade of the block. Its
 120 MHz level `pregel_tad` is release 1.2's layout, rebuilt unchanged from
 the same RTL, constraints and settings, with its name, limits and
 sign-off. The 140 MHz level `pregel_tad_140` is the same RTL top laid out
@@ -43,6 +43,23 @@ stage. Macros, pins, keep-out and the clock root's cluster of unit gates
 stand where release 1.2 has them; the standard cells are placed and routed
 anew against the shorter period.
 
+![Placement of the four-template derivative](doc/placement_t4.png)
+
+Release 1.4 adds `pregel_tad_t4`, the block with four matched-filter
+templates, on an outline of its own at 120 MHz. This checkout holds its
+first step: the derivative is synthesized, floorplanned, placed with a
+clock tree, its power taken, and its RTL frozen at commit 4ad110e (core
+2,034.24 x 1,357.02 um, die 2,054.40 x 1,379.70 um). The picture shows its
+placement after the tree at that commit. It is not routed or signed off yet.
+Each level chooses its template count by a configuration package in its
+design description (`rtl/pt_config.sv` or `rtl/pt_config_t4.sv`), so the
+top has no parameter. The freeze also takes three changes to the filter
+lanes that lower their power at full rate, and these are shared, so at
+this checkout the RTL of `pregel_tad` and `pregel_tad_140` is no longer
+release 1.3's. Both pass CI and close at the tree stage on it, and both are
+laid out and signed off again before a release. Until then release 1.3 is
+built from its commit.
+
 ## Releases
 
 | release | commit | rebuilt by | what it is |
@@ -50,7 +67,8 @@ anew against the shorter period.
 | 1.0 | 487d783 | `git checkout 487d783 && make release` | the frozen RTL of 19b03b3, first layout |
 | 1.1 | cb2c602 | `git checkout cb2c602 && make release-eco1` | release 1.0 with the ECO eco1 (memories' enables held low in scan shift), and shift-mode views |
 | 1.2 | b39e32c | `git checkout b39e32c && make release` | made anew from RTL: memory clock gate, unit gates beside the clock root, spare cells |
-| 1.3 | 7713e14 | `make release` at the head | the 140 MHz grade `pregel_tad_140` beside the 120 MHz level, which is release 1.2's layout |
+| 1.3 | 7713e14 | `git checkout 7713e14 && make release` | the 140 MHz grade `pregel_tad_140` beside the 120 MHz level, which is release 1.2's layout |
+| 1.4, first step | 4ad110e | not a release | the four-template derivative `pregel_tad_t4` placed with a tree and its RTL frozen; the shared lane changes |
 
 Release 1.2 changes these, each for a reason from the power report by clock
 branch taken on release 1.0's layout (`runs/release-1.2.rst`):
@@ -105,6 +123,17 @@ Release 1.3 adds the 140 MHz grade without changing the RTL, so the
 |---|---|---|---|---|---|---|---|
 | `pregel_tad` | 8.333 ns | +0.976 ns | +0.0995 ns | 30,217 | 8.538 / 4.039 (47.3%) / 0.436 (5.1%) mW | PASS | release 1.2, commit b39e32c |
 | `pregel_tad_140` | 7.143 ns | +0.397 ns | +0.0915 ns | 30,530 | 9.981 / 4.712 (47.2%) / 0.459 (4.6%) mW | PASS | release 1.3, commit 7713e14 |
+| `pregel_tad_t4` | 8.333 ns | +1.003 ns after the tree (estimate) | +0.100 ns after the tree (estimate) | 35,363 | 9.647 / 5.029 (52.1%) / 0.304 (3.2%) mW after the tree (estimates) | not run: placed with a tree, not routed | RTL freeze, commit 4ad110e |
+
+The two-template rows are the releases' figures. At this checkout both
+levels take the lane changes and have not been routed again. After the
+tree they give 8.127 / 3.658 (45.0%) / 0.313 (3.8%) mW at 120 MHz and
+9.522 / 4.349 (45.7%) / 0.385 (4.0%) mW at 140 MHz, against 8.138 / 3.768 /
+0.335 and 9.561 / 4.416 / 0.359 mW on release 1.3's RTL at the same stage
+(estimates, run record "Power of the filter lanes in track following").
+The derivative's figures come from `runs/first-layout-t4.rst`,
+`runs/power-levers.rst` and `runs/cases-t4.rst`. Its target table follows
+in its own release.
 
 The 120 MHz level of release 1.3 is release 1.2's layout, and its column
 below holds release 1.2's figures; the memories' clock to `A_DOUT` and the
@@ -165,7 +194,10 @@ release's GDS.
 
 `make handoff` (or `make`) builds the views of the 120 MHz level into
 `build/pregel_tad/`, and `make handoff LEVEL=pregel_tad_140` those of the
-140 MHz grade into `build/pregel_tad_140/`, under the same file names. The
+140 MHz grade into `build/pregel_tad_140/`, under the same file names.
+Release views come from the release commits; at this checkout the
+two-template levels' RTL carries the lane changes, and the derivative has
+no views yet. The
 integration notes (`doc/integration.rst`) list each view, how it is made,
 the figures that a parent must read again against release 1.0's views,
 what differs for a parent at the 140 MHz grade, and the spare cells by
@@ -187,6 +219,42 @@ cluster:
 | comparison with release 1.0 | `release-1.0/arrival.rpt`, `arcs.rpt`, `pins.rpt` |
 
 ## Known limitations and open items
+
+Open at this checkout, for the derivative's routing and release:
+
+- `pregel_tad_t4` is placed with a tree but not routed, closed or signed
+  off, and has no hand-off views. Its die area of 2,834,456 um2 joins its
+  locked limits at that step. Its power ratio of 52.1% is an estimate on
+  placement parasitics. A trial routing of its first layout read 0.5
+  points more than that layout's tree stage.
+- `pregel_tad` and `pregel_tad_140` take the lane changes and are not yet
+  laid out and signed off on them, so `make signoff` and `make release`
+  at this checkout are not release runs. A trial of the 120 MHz level on
+  the changed RTL failed its ECO stage: after the port-arrival trim the
+  memories led the registers by 0.864 to 0.875 ns at the slow corner,
+  under the window's 0.95 ns. The 140 MHz grade's heads-unloaded power
+  rose by 0.026 mW at the tree stage (a longer ungated trunk), and its
+  worst tree-stage path fell from +0.312 to +0.229 ns (`evt_ready`).
+- `make equivalence-release-1.3` proved both two-template levels' netlists
+  equal to release 1.3's while only the count's selection had changed
+  (commit d7bbb8c). With the lane changes it fails, as it must.
+- A sequential equivalence check of the changed filter bank against
+  release 1.3's gave no answer in its 540 s budget, because the delay line
+  and the tap register hold other encodings. The bit-exact bench, coverage
+  and mutants cover the change.
+- After a scan load the one-hot tap register can hold a pattern that is
+  not one-hot. The next accepted sample reloads it, and no operation after
+  a reset sees it.
+- The clock tree builder's choice between buffers and inverters in the
+  unit branches changes with the netlist and moves block power by up to
+  0.2 mW that no RTL change causes, so lane changes were judged on the
+  bank's own figures.
+- The derivative's four-template case set uses 409,661 of its own budget
+  of 420,000 cycles, and three of the twelve locked cases fail on the
+  four-template RTL, on their two-template expectations (`clears`,
+  `regs`, `resets`; run record "Cases of the four-template level").
+
+Open from release 1.3:
 
 - In scan shift the macros draw 0.694 mW through their write-data pins,
   which follow scan flops and which the macros' Liberty charges whether or
@@ -258,18 +326,22 @@ where a missing term changes a record.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; the 140 MHz level's design and bench; both case sets against the generator; the memory clock check on the RTL with every run of each level's bench; the flow through detailed placement; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check |
+| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; the 140 MHz level's and the derivative's design and bench; every case set against the generator; the memory clock check on the RTL with every run of each level's bench; for the 120 MHz level and the derivative, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
 | `make signoff` | both levels from a clean checkout to GDS, then for each the sign-off, the hand-off views, the comparison with release 1.0 and the project's own checks |
 | `make release` | as `make signoff`, with the sign-off's release bars |
 | `make TARGET LEVEL=pregel_tad_140` | a stage, the views or a check of the 140 MHz grade, in `build/pregel_tad_140/` |
-| `make cases-check` | regenerates both case sets and fails on any difference from the committed files |
-| `make endpoint-classes CLASS_STAGE=STAGE` | failing setup endpoints of a stage by class at the slow corner, with the `evt_ready` path in full |
+| `make TARGET LEVEL=pregel_tad_t4` | a stage or a check of the four-template derivative, in `build/pregel_tad_t4/` |
+| `make cell-counts LEVEL=pregel_tad_t4` | cells and area after synthesis by module, against the 120 MHz level |
+| `make bank-power` | the filter bank's power by group and template from the reports of `make power-func` |
+| `make equivalence-release-1.3` | the level's synthesized netlist against release 1.3's, register by register |
+| `make cases-check` | regenerates every case set and fails on any difference from the committed files |
+| `make endpoint-classes CLASS_STAGE=STAGE` | failing setup endpoints of a stage by class at the slow corner, with the worst lane path and the `evt_ready` path in full |
 | `make handoff` (or `make`) | the hand-off: GDS, LEF, Liberty of both modes for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order, the power report of each mode, the check of the timing views against flat timing, and the comparison with release 1.0 |
 | `make compare-release-1.0` | mean clock arrival at each interface's port registers, the timing views' arcs and the abstract's pins against release 1.0's, from `runs/reference-1.0/` |
 | `make own-checks` | scan flush with the memories watched, four-state reset check, layout targets with the hand-off abstract and the spare cells, power of each mode against its ceiling and the scan-shift IR drop, and the memory clock check on the RTL and the final netlist |
 | `make antenna-analysis` | the kit's antenna deck in its stricter form on the final GDS (about 11 minutes) |
 | `make reference-1.0 REFERENCE_BUILD=DIR` | writes `runs/reference-1.0/` again from a build of release 1.0 |
-| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set |
+| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set, and `--templates 4 --out tests/cases_t4` the derivative's |
 
 `.ci/run` installs what it needs and calls `make ci`. Build output goes to
 `build/`, which is never committed.
@@ -285,12 +357,12 @@ the step each one runs. Python 3 with NumPy runs the model.
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file, top `pregel_tad` |
+| `rtl/` | SystemVerilog, one module a file, top `pregel_tad`, and the configuration packages of the template count |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact NumPy model and the case generator |
-| `tests/` | generated cases (`cases/`, `cases_140/`) and power cases (`power/`, `power_140/`), and the own benches of the scan, reset and memory clock checks |
+| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), and the own benches of the scan, reset and memory clock checks |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`; `func_140.sdc` for the 140 MHz grade) and the flow's own |
-| `flow/` | one Tcl script a layout stage, the settings by stage, and the 140 MHz grade's changes to them (`pregel_tad_140.tcl`) |
+| `flow/` | one Tcl script a layout stage, the settings by stage, and the changes to them of the 140 MHz grade (`pregel_tad_140.tcl`) and of the derivative (`pregel_tad_t4.tcl`) |
 | `tools/` | the tools' make includes, synthesis script, hooks and equivalence job |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and locked limits of each level, and the open items |
