@@ -47,3 +47,6 @@ t4-freeze-dplace,4ad110e,dplace,4,41350,58.4,0.621,0.000,-0.531,,,,first placeme
 t4-freeze-tree,4ad110e,cts,4,42576,59.1,1.003,0.000,0.229,,,,frozen RTL after the tree: no failing endpoint; worst lane path +0.979 ns (tap[1] to g_template[1].product[19]); evt_ready +0.949 ns; hold +0.100 ns fast; memory lead 1.466 to 1.477 ns slow and 0.598 to 0.608 ns fast
 t4-freeze-power,4ad110e,cts,4,42576,,,,,,,,frozen RTL at the tree stage (typical; placement estimates): search 9.647 / track 5.029 (52.1%) / unloaded 0.304 (3.2%) mW; filter bank 3.108 / 2.913 mW; bank split in track following: multipliers 1.161 flops 1.450 lane clocks 0.191 other 0.387 mW
 grade140-levers-power,755b937,cts,2,37853,59.1,0.229,0.000,0.101,,,,140 MHz grade with the lane changes at the tree stage (typical; placement estimates): search 9.522 / track 4.349 (45.7%) / unloaded 0.385 (4.0%) mW against 9.561 / 4.416 (46.2%) / 0.359 (3.8%) on release 1.3's RTL; unloaded up by the ungated trunk (36 buffers against 29)
+equiv-release-1.3,d7bbb8c,synth,2,30223,,,,,,,,make equivalence-release-1.3 on pregel_tad and pregel_tad_140: both synthesized netlists byte-identical to release 1.3's and proven equal register by register (strict mode; 6815 registers; 1 s each); with the lane changes (755b937) the check fails as expected
+bank-seq-equiv,755b937,rtl,2,,,,,,,,,"sequential equivalence of the changed pt_mf_bank against release 1.3's (reference of the old RTL against a synthesis of the new): inconclusive after its 540 s budget; the delay line and tap register hold other encodings, so no register relation was found"
+ci-t4,d17f398,ci,4,,,,,,,,,"make ci from a clean clone with an empty HOME: PASS in 533 s (lock design bench coverage mutants of pregel_tad; design and bench of pregel_tad_140 and pregel_tad_t4; cases-check of every set; memory clock check on each level's RTL; flow through detailed placement, equivalence, early sign-off and floorplan check of pregel_tad and pregel_tad_t4)"

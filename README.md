@@ -4,7 +4,7 @@ Pregel-TAD is the thermal-asperity and head-disk contact detector of a
 hard-disk drive's head-interface die. It takes the 12-bit embedded contact
 sensor stream and the 10-bit reader-envelope stream at 15 MS/s each, removes
 a per-wedge baseline from both, runs two programmable 16-tap matched filters
-on the reader stream, demodulates contact-sensor energy at eight harmonics
+(four in the derivative `pregel_tad_t4`) on the reader stream, demodulates contact-sensor energy at eight harmonics
 of the air-bearing frequency, keeps per-wedge histories of the followed
 track in six SRAM macros, and runs the heater touchdown search. Detections
 leave as 64-bit event records on a valid/ready port. The block runs on a
