@@ -167,6 +167,9 @@ The lane changes of the run record "Power of the filter lanes in track
 following" (commits 6b78bb3, 78c6a42 and 755b937) are shared by every
 level, so the derivative was synthesized again on them. Synthesis gave
 35,363 cells and 631,783 um2 of cells, 53.2% of the first core. The
+two-template level has 30,511 cells on the same RTL, so four templates add
+4,852: 2,881 in the filter bank (6,140 in all), 1,265 in the asperity unit
+and 709 in the register file, crossing and event unit. The
 outline was derived again from this synthesis and frozen with it at commit
 4ad110e: a core of 2,034.24 x 1,357.02 um (4,238 sites, 359 rows) at 53.0%
 and 1.499 to 1, in a die of 2,054.40 x 1,379.70 um (2,834,456 um2). The
