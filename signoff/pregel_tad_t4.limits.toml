@@ -77,3 +77,8 @@ max = 8.0
 [[goal]]
 figure = "bench_asperity_latency_cycles"
 max = 20.0
+
+# outline frozen with the RTL: a 2,054.40 x 1,379.70 um die around a 2,034.24 x 1,357.02 um core
+[[goal]]
+figure = "die_area_um2"
+max = 2834500
