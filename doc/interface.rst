@@ -204,6 +204,13 @@ contents survive it. From release 1.2 on, the memories also see no clock
 edge while ``scan_en`` is high. In release 1.0 the enables come from scan
 flops during shift, and the memories' contents are lost.
 
+After test, every register holds chain data, and the matched filter's
+one-hot tap register may hold a pattern that is not one-hot. Assert
+``rst_n`` (and ``reg_rst_n``) for the minimum length with ``scan_mode`` low
+before the block is used again: the reset puts the filter's tap sequence at
+rest and clears its delay line and accumulators (specification, section
+"Matched filters").
+
 Register port
 -------------
 

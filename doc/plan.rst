@@ -287,6 +287,17 @@ and the accumulator hold the same values as a plain two's-complement
 multiply-accumulate (run record "Power of the filter lanes in track
 following").
 
+After a scan load the tap register holds whatever its chain left in it,
+which need not be one-hot: with no bit set, or more than one, the selects
+of several taps or of none are high, and the products of the sample in
+progress are wrong. Each accepted sample restarts the register at tap 0,
+so a wrong pattern lasts until the next sample. The delay line, the
+product and accumulator registers and the rest of the bank also hold chain
+data. A functional reset (``rst_n`` low for its minimum length, with
+``scan_mode`` low) is therefore needed after test and before the filter is
+used: it puts the tap register at rest (tap 7) and clears the delay line,
+the sequence and the accumulators.
+
 Asperity detection
 ------------------
 
