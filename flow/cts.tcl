@@ -190,6 +190,66 @@ close $report
 
 build_clock_trees $cts(cluster_size) $cts(max_slew) $cts(max_skew)
 
+# A buffer of the ungated trunk that drives one clock gate alone only delays that gate's branch, so it
+# moves behind the gate, where it keeps its delay but toggles only while the unit is enabled.
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc gate_padding {net} {
+  set found {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} continue
+    set output [output_net $inst]
+    set loads [input_loads $output]
+    if {[llength $loads] == 1 && [is_clock_gate [[lindex $loads 0] getInst]]} {
+      lappend found $inst
+    } else {
+      lappend found {*}[gate_padding $output]
+    }
+  }
+  return $found
+}
+
+set moved 0
+while {[llength [set padding [gate_padding [$clk_port getNet]]]]} {
+  foreach buffer $padding {
+    set input [[$buffer findITerm A] getNet]
+    set output [output_net $buffer]
+    set gate [[lindex [input_loads $output] 0] getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $input
+    foreach iterm [input_loads $gated] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+    incr moved
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $moved trunk buffers moved behind the clock gate that they alone drove"
+
 # memory branch behind its gate, tapped at the clk pin so that the memories lead the registers
 [$memory_gate findITerm CLK] connect [$clk_port getNet]
 $memory_gate setLocation $root_x $root_y
