@@ -2,11 +2,6 @@
 
 set common(sdc) constraints/flow_140.sdc
 
-# The memory window moves with the period (read-path setup 0.37 ns, input setup 3.06 ns at slow), and the
-# fast corner must keep 0.1 ns inside its hold bound. The branch taps the clock pin with no delay cell,
-# which gives about 1.54 ns at this stage.
-set cts(memory_lead) 1.5
-
 # No port-arrival trim. Taking buffers off the register root brings the port registers to release 1.0's
 # arrival but takes the same time off the memory lead, which left 0.48 ns at the fast corner.
 set eco(root_removal_limit) 0

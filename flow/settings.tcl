@@ -94,8 +94,9 @@ set cts(register_delay_limit) 10
 set cts(memory_gate) u_memory_gate.u_cell
 set cts(memory_root) sg13g2_buf_16
 set cts(memory_slew) 0.1
-# aimed at placement parasitics, which read about 0.15 ns short of the extracted lead
-set cts(memory_lead) 1.3
+# Aimed high, because the fast corner's floor binds: an aim of 1.3 ns left 0.44 ns at the fast corner
+# after the port-arrival trim, against a floor of 0.41 ns.
+set cts(memory_lead) 1.5
 set cts(memory_lead_tolerance) 0.2
 set cts(memory_delay_cell) sg13g2_dlygate4sd1_1
 set cts(memory_delay_limit) 4
@@ -144,9 +145,10 @@ set handoff(corners) {slow typ fast}
 set reports(sdc) constraints/func.sdc
 set reports(setup_uncertainty) 0.25
 
-# memory clock lead on extracted wires, bounded by the memories' input hold and setup and the read path
-set lead_window(slow) {0.95 4.15}
-set lead_window(fast) {0.41 2.10}
+# memory clock lead on extracted wires, 0.1 ns inside the window that the memories' input hold and setup
+# and the read path give at 8.333 ns (0.95 to 4.15 ns slow, 0.41 to 2.10 ns fast)
+set lead_window(slow) {1.05 4.05}
+set lead_window(fast) {0.51 2.00}
 
 # a speed grade's level changes some of these in a file of its own
 if {[info exists ::env(FLOW_LEVEL)] && [file exists flow/$::env(FLOW_LEVEL).tcl]} {
