@@ -46,6 +46,7 @@ LAYOUT_LEFS := $(call setting,$$common(tech_lef) $$common(stdcell_lef) {*}$$comm
 LAYOUT_GDS := $(call setting,{*}$$final(cell_gds))
 HANDOFF_MODES := $(call setting,{*}$$handoff(modes))
 HANDOFF_CORNERS := $(call setting,{*}$$handoff(corners))
+VIEW_NAME := $(call setting,$$handoff(name))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 include tools/tools.mk
@@ -168,7 +169,7 @@ $(BUILD)/handoff/views: $(BUILD)/handoff/inputs.sha256
 HANDOFF_VIEW_LIMIT_PS ?= 20
 
 $(BUILD)/handoff/done: $(BUILD)/handoff/views scripts/compare_views.py FORCE
-	python3 scripts/compare_views.py --handoff $(@D) --top $(TOP) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	python3 scripts/compare_views.py --handoff $(@D) --top $(VIEW_NAME) --cell $(TOP) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --limit-ps $(HANDOFF_VIEW_LIMIT_PS)
 	touch $@
 
@@ -189,7 +190,11 @@ droute: $(BUILD)/droute/$(TOP).odb
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 eco: $(BUILD)/eco/$(TOP).odb
 gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
-handoff: $(BUILD)/handoff/done $(BUILD)/eco/$(TOP).gds power-check compare-release-1.0
+# the GDS beside the other views, under their name
+$(BUILD)/handoff/$(VIEW_NAME).gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/handoff/views
+	cp $< $@
+
+handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check compare-release-1.0
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 

@@ -1,14 +1,15 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source $::env(STAGE_HOOKS)
+source flow/view_timing.tcl
 
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set top $common(top)
+set name $handoff(name)
 set views $::env(STAGE_DIR)
 
-write_abstract_lef -bloat_occupied_layers $views/$top.lef
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
 # the die places its clamps in the keep-out and reaches them on the lower layers, so the obstructions
 # that cover the whole outline on those layers are cut back around it
@@ -33,7 +34,7 @@ proc cut_rect {rect box} {
   return $pieces
 }
 
-set file [open $views/$top.lef]
+set file [open $views/$name.lef]
 set lines [split [read $file] \n]
 close $file
 set edited {}
@@ -54,14 +55,14 @@ foreach line $lines {
   }
   lappend edited $line
 }
-set file [open $views/$top.lef w]
+set file [open $views/$name.lef w]
 puts -nonewline $file [join $edited \n]
 close $file
-write_verilog -remove_cells $final(fill_cells) $views/$top.v
+write_verilog -remove_cells $final(fill_cells) $views/$name.v
 
 # parasitics of the final layout by corner
 foreach corner $handoff(corners) {
-  file copy -force [file dirname $::env(STAGE_INPUT)]/$corner.spef $views/$corner.spef
+  file copy -force [file dirname $::env(STAGE_INPUT)]/$corner.spef $views/[view_spef $corner]
 }
 
 # signal pin order, edge by edge
@@ -82,7 +83,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set csv [open $views/${top}_pins.csv w]
+set csv [open $views/${name}_pins.csv w]
 puts $csv "edge,order,pin,direction,layer,x_um,y_um"
 foreach edge {south west north east} {
   set order 0

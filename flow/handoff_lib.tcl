@@ -8,13 +8,13 @@ foreach lib $common(libs_$corner) {
 }
 read_db $::env(STAGE_INPUT)
 set views $::env(STAGE_DIR)
-require_parasitics $views/$corner.spef
+require_parasitics $views/[view_spef $corner]
 
 # constraints without drivers, since the top brings its own, and a driver on the clock port would go into
 # every arc of the view
 set mode [handoff_mode]
 set suffix [mode_suffix $mode]
-set file [open $views/$common(top)_$mode.sdc]
+set file [open $views/$handoff(name)_$mode.sdc]
 set commands [split [string map [list "\\\n" ""] [read $file]] \n]
 close $file
 file mkdir $views/timing
@@ -27,5 +27,5 @@ foreach command $commands {
 close $file
 read_sdc $views/timing/model${suffix}_$corner.sdc
 
-set name $common(top)${suffix}_$corner
+set name $handoff(name)${suffix}_$corner
 write_timing_model -library_name $name $views/$name.lib

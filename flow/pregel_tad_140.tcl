@@ -8,6 +8,7 @@ set eco(root_removal_limit) 0
 set eco(port_delay_limit) 0
 
 set reports(sdc) constraints/func_140.sdc
+set handoff(sdc) {func constraints/func_140.sdc shift constraints/shift.sdc}
 
 # memory clock lead on extracted wires, 0.1 ns inside the window at 7.143 ns
 set lead_window(slow) {1.05 2.86}

@@ -6,3 +6,6 @@ set floorplan(core_size) {2034.24 1357.02}
 # no port-arrival trim, which takes its time off the memory lead; a parent times this level anew
 set eco(root_removal_limit) 0
 set eco(port_delay_limit) 0
+
+# views in files and libraries of the level's own name, beside the two-template block's
+set handoff(name) pregel_tad_t4

@@ -138,7 +138,10 @@ set eco(root_removal_limit) 4
 set eco(port_delay_cell) sg13g2_buf_4
 set eco(port_delay_limit) 3
 
+# the views' files and libraries carry the level's name, and the cell keeps the RTL top's
+set handoff(name) $common(top)
 set handoff(modes) {func shift}
+set handoff(sdc) {func constraints/func.sdc shift constraints/shift.sdc}
 set handoff(corners) {slow typ fast}
 
 # timing reports of the routed stages, one corner a session

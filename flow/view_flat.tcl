@@ -13,7 +13,7 @@ set views $::env(STAGE_DIR)
 set mode [handoff_mode]
 set suffix [mode_suffix $mode]
 file mkdir $views/timing
-set held [port_constraints $views/$common(top)_$mode.sdc $views/timing/flat${suffix}_$corner.sdc]
+set held [port_constraints $views/$handoff(name)_$mode.sdc $views/timing/flat${suffix}_$corner.sdc]
 read_sdc $views/timing/flat${suffix}_$corner.sdc
 set timed [port_timing $views/timing/flat${suffix}_$corner.csv $held]
 

@@ -17,6 +17,12 @@ proc mode_suffix {mode} {
   expr {$mode eq "func" ? "" : "_$mode"}
 }
 
+# parasitics by corner, under the level's name where the views carry one of their own
+proc view_spef {corner} {
+  global common handoff
+  expr {$handoff(name) eq $common(top) ? "$corner.spef" : "$handoff(name)_$corner.spef"}
+}
+
 # parasitics written for another layout leave drivers unannotated, and the timer would go on with
 # estimates on those nets, so stop instead. Outputs that drive nothing, such as those of the spare
 # cells, have no net to annotate.

@@ -209,6 +209,11 @@ def read_library_name(path, failures):
     return None
 
 
+def read_cell_names(path):
+    with path.open() as file:
+        return re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)", file.read(), flags=re.M)
+
+
 def compare_mode(mode, args, run):
     suffix = mode_suffix(mode)
     timing = args.handoff / "timing"
@@ -224,6 +229,9 @@ def compare_mode(mode, args, run):
             library = read_library_name(view, failures)
             if library and library != name:
                 failures.append(f"{view} holds library {library}, not {name}")
+            cells = read_cell_names(view)
+            if cells != [args.cell]:
+                failures.append(f"{view} holds cells {', '.join(cells) or 'none'}, not {args.cell} alone")
         groups, ports = compare_corner(mode, corner, timing, args.limit_ps, failures, notes)
         group_rows += groups
         port_rows += ports
@@ -265,7 +273,8 @@ def compare_mode(mode, args, run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True, help="hand-off folder, with the views and timing/")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="name of the views' files and libraries")
+    parser.add_argument("--cell", required=True, help="cell that every view holds, the RTL top")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", default=["func"], help="modes whose views are compared")
     parser.add_argument("--limit-ps", type=float, required=True, help="largest difference that needs no explanation")
