@@ -66,14 +66,3 @@ SIMULATE = $(POPPY) sim
 define extraction
 EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) timeout $(STAGE_TIMEOUT) openroad -exit -no_init flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
 endef
-
-# equivalence of two netlists of the same top, register by register: golden, candidate, folder
-define netlist_equivalence
-rm -rf $(3) && mkdir -p $(3)/in
-cp $(1) $(3)/in/golden.v
-cp $(2) $(3)/in/candidate.v
-cd $$(realpath $(3)) && timeout $(EQUIV_TIMEOUT) $(EQCHECK) in/golden.v in/candidate.v --top $(TOP) \
-  $(foreach lib,$(LIBERTY_SLOW),--lib $(lib)) --paired $(foreach clock,clk reg_clk,--clock $(clock)) --threads $(THREADS) \
-  --report report.json > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
-grep -A4 '^EQUIVALENT' $(3)/eqcheck.log
-endef
