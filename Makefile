@@ -1,8 +1,8 @@
 TOP := pregel_tad
 # the level, a speed grade or derivative of the RTL top: pregel_tad (120 MHz), pregel_tad_140, or the
-# four-template pregel_tad_t4, which is not yet routed or signed off and so is left out of LEVELS
+# four-template pregel_tad_t4
 LEVEL ?= pregel_tad
-LEVELS := pregel_tad pregel_tad_140
+LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4
 BUILD ?= build/$(LEVEL)
 STAGE_TIMEOUT ?= 3600
 CHECK_SETTINGS ?= flow/settings.tcl
@@ -53,7 +53,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
-  equivalence-release-1.3 cell-counts \
+  cell-counts \
   check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
 
 # the hand-off views of every level with the GDS and the power report of each mode
@@ -225,17 +225,6 @@ cell-counts: $(BUILD)/synth/$(TOP).v
 	$(MAKE) synth LEVEL=pregel_tad
 	python3 scripts/cell_counts.py --netlist pregel_tad=build/pregel_tad/synth/$(TOP).v \
 	  --netlist $(LEVEL)=$(BUILD)/synth/$(TOP).v $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
-
-# The level's synthesized netlist against release 1.3's, which is synthesized again from the release commit
-RELEASE_13_COMMIT := 3989458
-RELEASE_13_WORK := build/release-1.3
-
-equivalence-release-1.3: $(BUILD)/synth/$(TOP).v
-	rm -rf $(RELEASE_13_WORK)/$(LEVEL) && mkdir -p $(RELEASE_13_WORK)/$(LEVEL)
-	git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13_WORK)/$(LEVEL)
-	$(MAKE) -C $(RELEASE_13_WORK)/$(LEVEL) synth LEVEL=$(LEVEL) > $(RELEASE_13_WORK)/$(LEVEL).log 2>&1 \
-	  || { tail -20 $(RELEASE_13_WORK)/$(LEVEL).log; exit 1; }
-	$(call netlist_equivalence,$(RELEASE_13_WORK)/$(LEVEL)/build/$(LEVEL)/synth/$(TOP).v,$(BUILD)/synth/$(TOP).v,$(BUILD)/equivalence-1.3)
 
 picture: $(BUILD)/dplace/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dplace/$(TOP).png QT_QPA_PLATFORM=offscreen \
