@@ -416,6 +416,7 @@ def compare(args):
         unmatched.add((corner, (before.get(key) or after[key])["interface"]))
 
     worst = {}
+    moved = []
     for key in sorted(set(before) & set(after)):
         corner, port, related, arc = key
         if arc == "none":
@@ -433,6 +434,9 @@ def compare(args):
             except ValueError:
                 raise Unreadable(f"{corner} {port} {arc} {edge}: a value is not a number")
             entry[2] += 1
+            if args.list_ps is not None and round(abs(difference) * 1000, 1) > args.list_ps:
+                moved.append((before[key]["interface"], port, arc, related, corner, edge,
+                              before[key][f"{edge}_ns"], after[key][f"{edge}_ns"], difference))
             if abs(difference) > abs(entry[0]):
                 entry[0] = difference
                 entry[1] = f"{port} {arc} {edge}"
@@ -461,6 +465,9 @@ def compare(args):
     print("each table read at the clock and data transitions of the constraints' driver and at their load")
     print()
     print(table(lines, header))
+    if args.list_ps is not None:
+        print()
+        print(listing(moved, before, args))
     for failure in failures[:args.show]:
         print(f"FAIL {failure}")
     if len(failures) > args.show:
@@ -470,6 +477,40 @@ def compare(args):
     else:
         print("ARCS MATCH IN PINS AND KINDS" if args.limit_ns is None else "ARCS WITHIN LIMIT")
     return 1 if failures else 0
+
+
+def port_order(port):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", port)
+    return (match.group(1), int(match.group(2))) if match else (port, -1)
+
+
+# every value that moved by more than the listing's threshold, then the count by interface
+def listing(moved, before, args):
+    interfaces = list(INTERFACES) + ["clocks", "resets"]
+    corners = {corner: index for index, corner in enumerate(args.corners)}
+    moved.sort(key=lambda item: (interfaces.index(item[0]), port_order(item[1]), item[2], item[3],
+                                 corners[item[4]], item[5]))
+    lines = [f"values that moved by more than {args.list_ps:g} ps against release {args.release}"]
+    if moved:
+        rows = [[interface, port, arc, related if related != port else "", corner, edge, reference, new,
+                 f"{difference * 1000:+.1f}"]
+                for interface, port, arc, related, corner, edge, reference, new, difference in moved]
+        lines.append(table(rows, ["interface", "port", "arc", "related_pin", "corner", "edge", "reference_ns",
+                                  "new_ns", "difference_ps"]))
+    else:
+        lines.append("none")
+    lines.append("")
+    ports = {}
+    for corner, port, related, arc in before:
+        if corner in corners:
+            ports.setdefault(before[(corner, port, related, arc)]["interface"], set()).add(port)
+    counts = []
+    for interface in interfaces:
+        entries = [item for item in moved if item[0] == interface]
+        counts.append([interface, len(ports.get(interface, ())), len({item[1] for item in entries}), len(entries)])
+    counts.append(["total", sum(row[1] for row in counts), sum(row[2] for row in counts), sum(row[3] for row in counts)])
+    lines.append(table(counts, ["interface", "ports", "ports_moved", "values_moved"]))
+    return "\n".join(lines)
 
 
 def library_pair(text):
@@ -492,6 +533,7 @@ def main():
     parser.add_argument("--limit-ns", type=float)
     parser.add_argument("--no-limit", action="store_true", help="report the differences without a bound on them")
     parser.add_argument("--show", type=int, default=40, help="failures printed at most")
+    parser.add_argument("--list-ps", type=float, help="list every value that moved by more than this against the reference")
     parser.add_argument("--write", help="write the views' arcs as a reference instead")
     parser.add_argument("--note", help="first line of the written reference, which says how it was made")
     args = parser.parse_args()
