@@ -3,6 +3,8 @@ TOP := pregel_tad
 # four-template pregel_tad_t4
 LEVEL ?= pregel_tad
 LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4
+# levels whose views release 1.3 delivered
+REFERENCE_13_LEVELS := pregel_tad pregel_tad_140
 BUILD ?= build/$(LEVEL)
 STAGE_TIMEOUT ?= 3600
 CHECK_SETTINGS ?= flow/settings.tcl
@@ -84,12 +86,12 @@ $(eval $(call stamp,pdn,common|pdn,flow/pdn.tcl $(STAGE_COMMON) $(BUILD)/scan/$(
 $(eval $(call stamp,place,common|scan|place,flow/place.tcl $(STAGE_COMMON) $(BUILD)/pdn/$(TOP).odb))
 $(eval $(call stamp,spares,common|floorplan|spares,flow/spares.tcl $(STAGE_COMMON) $(BUILD)/place/$(TOP).odb))
 $(eval $(call stamp,dplace,common|dplace,flow/dplace.tcl $(STAGE_COMMON) $(BUILD)/spares/$(TOP).odb))
-$(eval $(call stamp,cts,common|cts|extract,flow/cts.tcl $(ROUTE_COMMON) $(BUILD)/dplace/$(TOP).odb))
+$(eval $(call stamp,cts,common|cts|port_clock|extract,flow/cts.tcl flow/port_registers.tcl $(ROUTE_COMMON) $(BUILD)/dplace/$(TOP).odb))
 $(eval $(call stamp,groute,common|cts|groute|extract,flow/groute.tcl $(ROUTE_COMMON) $(BUILD)/cts/$(TOP).odb))
 ROUTED_REPORT := flow/extract.tcl flow/corner_report.tcl
 $(eval $(call stamp,droute,common|droute|extract|reports|lead_window,flow/droute.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/groute/$(TOP).odb))
 $(eval $(call stamp,final,common|final|extract|reports|lead_window,flow/final.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/droute/$(TOP).odb))
-$(eval $(call stamp,eco,common|cts|droute|final|eco|extract|reports|lead_window,flow/eco.tcl flow/parasitics.tcl flow/port_registers.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
+$(eval $(call stamp,eco,common|cts|port_clock|droute|final|eco|extract|reports|lead_window,flow/eco.tcl flow/parasitics.tcl flow/port_registers.tcl $(ROUTED_REPORT) $(ROUTE_COMMON) $(BUILD)/final/$(TOP).odb))
 $(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/view_timing.tcl flow/view_flat.tcl flow/view_readback.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
@@ -194,7 +196,8 @@ gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
 $(BUILD)/handoff/$(VIEW_NAME).gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/handoff/views
 	cp $< $@
 
-handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check compare-release-1.0
+handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check compare-release-1.0 \
+  $(if $(filter $(LEVEL),$(REFERENCE_13_LEVELS)),compare-release-1.3)
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
@@ -235,6 +238,7 @@ include scripts/memory_clock.mk
 include scripts/reference.mk
 -include scripts/antenna.mk
 include scripts/cases.mk
+include scripts/clock_slew.mk
 
 # every level, ECO included, then its sign-off, views with power reports, and the other own checks
 signoff:
@@ -243,7 +247,7 @@ signoff:
 level-signoff: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD)
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check memory-clock-check
+	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew
 
 # the release: every level with the release bars, the views and every report
 release:
@@ -252,7 +256,7 @@ release:
 level-release: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check memory-clock-check
+	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

@@ -27,7 +27,7 @@ KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_beha
 
 .PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot bank-power
 
-own-checks: scan-check reset-check layout-check power-check memory-clock-check
+own-checks: scan-check reset-check layout-check power-check memory-clock-check clock-slew
 
 # The kit's flops switch in zero time, so behind a clock tree a later leaf can take the value that an
 # earlier one has just loaded. The run-time copy gives every flop and latch output 10 ps, which
