@@ -785,24 +785,53 @@ a slew of 0.2 ns at the slow corner, because the sign-off holds clock-pin
 slew at the typical corner to 150 ps and the slow corner's clock slews are
 about 1.5 times the typical ones (131.8 ps at typical on release 1.0's
 layout). A slower edge would also widen the spread of the unshared
-latency under the 5% derate, and so the hold repair. The trunk's buffers
-draw internal power on every edge whatever their load (about 17 uW for an
-``sg13g2_buf_16`` at 120 MHz), so after the tree is built each trunk
-buffer takes the smallest size that keeps the slew target at its input and
-its loads.
+latency under the 5% derate, and so the hold repair.
 
-The parent die was timed with release 1.0's views, so the mean clock
-arrival at each interface's port registers stays within 0.1 ns of release
-1.0's at every corner. Buffers at the root of the register tree bring the
-mean arrival at the port registers to release 1.0's at the tree stage
-(2.18 ns at the slow corner on placement parasitics). The ECO stage then
-reads each interface on the final stage's extraction and takes buffers off
-that root while the latest interface is late against its release 1.0
-figure. An interface that is then more than 0.04 ns early gets an
-``sg13g2_buf_4`` ahead of each of its leaves whose registers come before
-that figure, so that its latest registers stay where they are and the
-port-register skew holds. The memory branch taps the pin ahead of these
-buffers, so its lead follows the registers' arrival.
+The tree's cells follow three rules, so that its power follows the sinks
+and not the tree builder's choices:
+
+- Every tree is built of buffers. Left free, the tree builder built some
+  unit branches of inverter pairs and others of buffers, and the choice
+  changed with small changes of the netlist (778 ``sg13g2_inv_2`` leaves
+  at one tree stage of the 140 MHz grade, none at the other levels).
+- A buffer of the ungated trunk that drives one clock gate alone only
+  delays that gate's branch to balance it with the others. It moves behind
+  the gate, where it keeps its delay but toggles only while the unit is
+  enabled. Before this rule the trunk held 25 to 45 cells on the same RTL
+  from one tree stage to the next, and with it 24 to 26 at every level.
+- After the tree is built, each trunk buffer takes the smallest size, and
+  every clock buffer whose loads see a slower edge takes the next larger
+  size, until the slew at placement parasitics is at most 0.18 ns at the
+  slow corner. The trunk's buffers draw internal power on every edge
+  whatever their load (about 17 uW for an ``sg13g2_buf_16`` at 120 MHz),
+  and routed wires slow clock edges by about 10% against the placement
+  estimate.
+
+The parent die was timed with release 1.0's views, so at 120 MHz the mean
+clock arrival at each interface's port registers stays within 0.1 ns of
+release 1.0's at every corner. Buffers at the root of the register tree
+bring the mean arrival of all registers to release 1.0's at the tree stage
+(2.18 ns at the slow corner on placement parasitics). The port registers
+of the ``afe``, ``heater`` and ``servo`` interfaces sit at the die's edges,
+and routed wires add 0.12 to 0.35 ns more to their clock than placement
+estimates show. The tree stage therefore aims each interface 0.2 ns
+early. Where an interface is late against that aim, the clock gate above
+its port registers takes its clock from a net higher up the trunk, if it
+clocks at most 64 registers, and otherwise the leaf buffer above them moves
+up within its branch. Either cell moves only to a net whose driver lies no
+more than 150 um further from it than its present driver, since a long new
+wire would slow every load of that net. Only the port registers move, so
+the mean of the register tree stays where it was. The ECO stage then reads
+each interface on the final stage's extraction, and an interface that is
+more than 0.04 ns early gets an ``sg13g2_buf_4`` ahead of each of its
+leaves whose registers come before release 1.0's figure, so that its
+latest registers stay where they are and the port-register skew holds.
+
+Up to release 1.3 the ECO stage took buffers off the root of the register
+tree instead. That moved every register earlier, and the memory branch,
+which taps the pin ahead of those buffers, lost the same time from its
+lead (0.864 to 0.875 ns at the slow corner on the changed RTL, against a
+floor of 0.95 ns).
 
 Floorplan
 ---------
@@ -1001,12 +1030,15 @@ these bounds:
      - 0.41 ns
      - 2.10 ns
 
-The tree stage aims the branch at 1.3 ns at the slow corner on placement
+The tree stage aims the branch at 1.5 ns at the slow corner on placement
 parasitics, with delay cells between the gate and the branch root where it
-falls short. The gate's own delay replaces part of them.
-Extraction lengthens the lead by 0.05 to 0.15 ns. The final and ECO stages
-time each corner on the extracted layout in a session of its own and fail
-when any memory's lead leaves the window. Hold buffers remain budgeted on
+comes early. With no delay cell the branch gives about 1.35 to 1.45 ns, so
+every level's lead is the most the branch allows. The aim was 1.3 ns up
+to release 1.3, which left 0.44 to 0.46 ns at the fast corner in release
+1.2, 0.03 ns above the floor. The final and ECO stages time each corner on
+the extracted layout in a session of its own and fail when any memory's
+lead comes within 0.1 ns of either bound of the window (1.05 to 4.05 ns
+slow, 0.51 to 2.00 ns fast at 8.333 ns). Hold buffers remain budgeted on
 the 424 macro input pins for paths that the window does not cover.
 
 Power
@@ -1354,9 +1386,6 @@ every group hangs on eight lines of its own, which the repair buffers out
 from the tap register. A tap register moved to the centre of the lanes
 after global placement made the tree stage 0.03 ns worse and was not kept.
 
-The memory clock branch is aimed at a lead of 1.5 ns, as at 140 MHz,
-because the 120 MHz level's aim of 1.3 ns gives about 0.44 ns at the fast
-corner. The derivative's window keeps 0.1 ns of margin, 1.05 to 4.05 ns at
-the slow corner and 0.51 to 2.00 ns at the fast one. The derivative takes
-no port-arrival trim, which would take its time off the memory lead, and a
-parent times the derivative with its own views.
+The memory clock branch and its window are those of the 120 MHz level.
+The derivative takes no port-arrival adjustment, since a parent times the
+derivative with its own views.

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source $::env(STAGE_HOOKS)
 source flow/clocks.tcl
+source flow/port_registers.tcl
 
 read_db $::env(STAGE_INPUT)
 read_sdc $common(sdc)
@@ -205,10 +206,6 @@ proc output_net {inst} {
   return "NULL"
 }
 
-proc input_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
 proc gate_padding {net} {
   set found {}
   foreach iterm [input_loads $net] {
@@ -325,7 +322,7 @@ foreach buffer [trunk_buffers [$clk_port getNet]] {
   foreach smaller [lrange $cts(trunk_sizes) 0 [expr {$index - 1}]] {
     $buffer swapMaster [[ord::get_db] findMaster $smaller]
     estimate_parasitics -placement
-    if {[worst_slew $buffer] <= $cts(max_slew)} {
+    if {[worst_slew $buffer] <= $cts(slew_aim)} {
       incr resized
       break
     }
@@ -388,6 +385,22 @@ while {$cts(register_arrival) - $arrival > max($step, $cts(register_arrival_tole
 }
 puts [format "cts: %d delay cells at the register root, port registers at %.3f ns (slow)" $delays $arrival]
 
+# Late interfaces take their clock from higher up their own branch. They are aimed early by the routing
+# allowance, because routed wires to the pins add more to their clock than placement estimates show.
+register_pins
+set aims [dict map {interface target} $port_clock(arrival) {expr {$target - $port_clock(route_allowance)}}]
+set advanced 0
+for {set round 0} {$round < $port_clock(advance_rounds)} {incr round} {
+  set moved [advance_late_interfaces $aims $port_clock(tolerance) $port_clock(gate_limit) $cts(cluster_size) \
+    $port_clock(reach) slow]
+  if {![llength $moved]} break
+  incr advanced [expr {[llength $moved] / 3}]
+  estimate_parasitics -placement
+}
+set port_pins [interface_clock_pins $port_clock(arrival)]
+puts "cts: $advanced clock cells moved up their branch; port registers against release 1.0:\
+  [join [lmap {interface pins} $port_pins {format "%s %+.3f" $interface [expr {[mean_arrival $pins slow] - [dict get $port_clock(arrival) $interface]}]}] {, }]"
+
 # delay cells ahead of the branch root until the lead comes near its aim
 set memories [lmap pin $memory_pins {$pin getInst}]
 set lead [mean_lead $memories slow]
@@ -419,6 +432,36 @@ foreach memory $memories {
     lappend faults [format "%s leads the registers by %.3f ns" [$memory getName] $lead]
   }
 }
+
+# A clock buffer whose loads see a slower edge than the aim takes the next size up, since the tree
+# builder leaves some leaves weak on long wires.
+set upsized 0
+for {set round 0} {$round < [llength $cts(trunk_sizes)]} {incr round} {
+  set slow_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set index [lsearch -exact $cts(trunk_sizes) [[$cell getMaster] getName]]
+    if {$index < 0 || $index == [llength $cts(trunk_sizes)] - 1} continue
+    set slew 0.0
+    foreach load [input_loads $net] {
+      set slew [expr {max($slew, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max])}]
+    }
+    if {$slew > $cts(slew_aim)} {
+      lappend slow_cells $cell [lindex $cts(trunk_sizes) [expr {$index + 1}]]
+    }
+  }
+  if {![llength $slow_cells]} break
+  foreach {cell master} $slow_cells {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    incr upsized
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $upsized clock buffers sized up for the slew aim"
 
 # fanout limit of the kit, on clock nets too
 set wide {}

@@ -29,28 +29,17 @@ remove_fillers
 global_route -start_incremental
 
 # The parent die was timed with release 1.0's mean clock arrival at each interface's port registers.
-# Buffers leave the root of the register tree while the latest interface is late, and the registers of an
-# interface that is then early get buffers ahead of their clock pins.
+# The tree stage leaves every interface early by the routing allowance, and the registers of an interface
+# that is still early get buffers ahead of their clock pins.
 source flow/port_registers.tcl
 register_pins
-set port_pins [dict create]
-dict for {interface target} $eco(port_arrival) {
-  set pins {}
-  foreach {port cell} [lindex [interface_registers $interface] 0] {
-    lappend pins [get_full_name [dict get $clock_pins $cell pin]]
-  }
-  dict set port_pins $interface [lsort -unique $pins]
-}
+set port_pins [interface_clock_pins $port_clock(arrival)]
 
 proc port_errors {} {
-  global eco port_pins
+  global port_clock port_pins
   set errors [dict create]
   dict for {interface pins} $port_pins {
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [clock_arrival $pin slow]}]
-    }
-    dict set errors $interface [expr {$total / [llength $pins] - [dict get $eco(port_arrival) $interface]}]
+    dict set errors $interface [expr {[mean_arrival $pins slow] - [dict get $port_clock(arrival) $interface]}]
   }
   return $errors
 }
@@ -60,43 +49,16 @@ proc report_errors {label errors} {
     [join [lmap {interface error} $errors {format "%s %+.3f" $interface $error}] {, }]"
 }
 
-set clk_net [[$block findBTerm clk] getNet]
-set touched [list $clk_net]
+set touched {}
 set errors [port_errors]
 report_errors before $errors
-set removed 0
-set step 0.0
-set latest [tcl::mathfunc::max {*}[dict values $errors]]
-while {$latest > max($step, $eco(port_arrival_tolerance)) / 2 && $removed < $eco(root_removal_limit)} {
-  set delay ""
-  foreach iterm [$clk_net getITerms] {
-    if {[string match clk_registers_delay* [[$iterm getInst] getName]]} {
-      set delay [$iterm getInst]
-    }
-  }
-  if {$delay eq ""} break
-  set output [[$delay findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $clk_net
-    }
-  }
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $output
-  incr removed
-  set errors [port_errors]
-  set later [tcl::mathfunc::max {*}[dict values $errors]]
-  set step [expr {$latest - $later}]
-  set latest $later
-}
 
 # only the early leaves of an interface get a buffer, so that its latest registers stay where they are
 set added 0
 dict for {interface error} $errors {
-  set target [dict get $eco(port_arrival) $interface]
+  set target [dict get $port_clock(arrival) $interface]
   set levels 0
-  while {$error < -$eco(port_arrival_tolerance) && $levels < $eco(port_delay_limit)} {
+  while {$error < -$port_clock(tolerance) && $levels < $eco(port_delay_limit)} {
     set leaves [dict create]
     foreach pin [dict get $port_pins $interface] {
       dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
@@ -120,7 +82,7 @@ dict for {interface error} $errors {
   }
 }
 report_errors after [port_errors]
-puts "eco: $removed buffers off the register root, $added buffers ahead of port registers"
+puts "eco: $added buffers ahead of port registers"
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

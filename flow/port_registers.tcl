@@ -92,3 +92,188 @@ proc interface_registers {interface} {
   }
   return [list $registers $unregistered]
 }
+
+# clock pins of the port registers of each interface that has an arrival target
+proc interface_clock_pins {targets} {
+  global clock_pins
+  set pins [dict create]
+  dict for {interface target} $targets {
+    set list {}
+    foreach {port cell} [lindex [interface_registers $interface] 0] {
+      lappend list [get_full_name [dict get $clock_pins $cell pin]]
+    }
+    dict set pins $interface [lsort -unique $list]
+  }
+  return $pins
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $scene]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+# nets above a clock cell's input, up through buffers to a gate's output or the clock port
+proc nets_above {inst} {
+  set nets {}
+  set net [[clock_input $inst] getNet]
+  while {1} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![get_property [lindex [get_lib_cells [[$cell getMaster] getName]] 0] is_buffer]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return $nets
+}
+
+# from a net's driver to a cell, in um; the clock port counts as far
+proc distance {driver cell} {
+  if {$driver eq "NULL"} {
+    return inf
+  }
+  set from [[$driver getInst] getBBox]
+  set to [$cell getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])) / double($dbu)}]
+}
+
+proc net_arrival {net scene} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $scene]
+}
+
+proc gated_registers {gate} {
+  set count 0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# the clock gate above a register's clock pin, through buffers, or NULL
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      return $cell
+    }
+    if {![get_property [lindex [get_lib_cells [[$cell getMaster] getName]] 0] is_buffer]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+# one clock cell moved up to the ancestor net that brings its registers closest to the aim: cell, error,
+# fanout limit, reach, scene; returns the cell with its old and new input nets, or nothing
+proc advance_cell {cell error fanout_limit reach scene} {
+  set nets [nets_above $cell]
+  set start [net_arrival [lindex $nets 0] $scene]
+  set limit [expr {[distance [driver_of [lindex $nets 0]] $cell] + $reach}]
+  set best [lindex $nets 0]
+  set best_miss $error
+  foreach net [lrange $nets 1 end] {
+    if {[llength [input_loads $net]] >= $fanout_limit || [distance [driver_of $net] $cell] > $limit} continue
+    set miss [expr {abs($error - ($start - [net_arrival $net $scene]))}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  if {$best eq [lindex $nets 0]} {
+    return {}
+  }
+  set input [clock_input $cell]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $best
+  return [list $cell $old $best]
+}
+
+# The port registers of a late interface take their clock from higher up, so that they alone come
+# earlier and the register tree's mean, which the memory lead is measured from, stays. The small clock
+# gate above them moves up the trunk first, and where no gate can, the leaf buffer above them moves up
+# within its branch. A cell moves only to a net whose driver lies no further from it than its present
+# driver plus the reach, since a long new wire would slow every load of that net. Returns each moved
+# cell with its old and new input nets.
+proc advance_late_interfaces {targets tolerance gate_limit fanout_limit reach scene} {
+  set moved {}
+  set block [ord::get_db_block]
+  dict for {interface pins} [interface_clock_pins $targets] {
+    set target [dict get $targets $interface]
+    set gates [dict create]
+    set leaves [dict create]
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      set gate [gate_above $iterm]
+      if {$gate ne "NULL" && [gated_registers $gate] <= $gate_limit} {
+        dict lappend gates [$gate getName] $pin
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] eq "NULL"} {
+        dict lappend leaves [[$driver getInst] getName] $pin
+      }
+    }
+    set gate_moves {}
+    dict for {name cell_pins} $gates {
+      set error [expr {[mean_arrival $cell_pins $scene] - $target}]
+      if {$error > $tolerance} {
+        lappend gate_moves {*}[advance_cell [$block findInst $name] $error $fanout_limit $reach $scene]
+      }
+    }
+    lappend moved {*}$gate_moves
+    if {[llength $gate_moves]} continue
+    dict for {name cell_pins} $leaves {
+      set error [expr {[mean_arrival $cell_pins $scene] - $target}]
+      if {$error > $tolerance} {
+        lappend moved {*}[advance_cell [$block findInst $name] $error $fanout_limit $reach $scene]
+      }
+    }
+  }
+  return $moved
+}

@@ -2,9 +2,8 @@
 
 set common(sdc) constraints/flow_140.sdc
 
-# No port-arrival trim. Taking buffers off the register root brings the port registers to release 1.0's
-# arrival but takes the same time off the memory lead, which left 0.48 ns at the fast corner.
-set eco(root_removal_limit) 0
+# no port-arrival adjustment, since a parent times the grade anew
+set port_clock(advance_rounds) 0
 set eco(port_delay_limit) 0
 
 set reports(sdc) constraints/func_140.sdc

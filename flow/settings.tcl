@@ -81,6 +81,9 @@ set cts(port_diode) sg13g2_antennanp
 set cts(cluster_size) 8
 set cts(max_slew) 0.2
 set cts(max_skew) 0.2
+# clock buffers are sized after the tree for this slew at placement parasitics, 10% under the tree's aim,
+# since routed wires slow the clock edges by about as much
+set cts(slew_aim) 0.18
 set cts(trunk_sizes) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # mean clk arrival at the port registers of release 1.0 at this stage (slow, placement parasitics)
@@ -128,13 +131,20 @@ set final(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final(layout_tech) $common(platform_dir)/sg13g2.lyt
 set final(cell_gds) [list $common(platform_dir)/gds/sg13g2_stdcell.gds $common(platform_dir)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $common(sram_dir)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds]
 
+# release 1.0's mean clock arrival at the port registers of each clk interface, slow corner, sign-off
+# extraction; the gate above a late interface's port registers takes its clock from higher up the trunk
+# at the tree stage where it clocks no more registers than the limit, within reach (um)
+set port_clock(arrival) {afe 2.333 heater 2.299 servo 2.246 evt 2.353}
+set port_clock(tolerance) 0.04
+# extracted less placement arrival at the port registers, 0.12 to 0.35 ns in trial layouts at the ECO stage
+set port_clock(route_allowance) 0.2
+set port_clock(advance_rounds) 4
+set port_clock(gate_limit) 64
+set port_clock(reach) 150
+
 set eco(limit_margin) 10
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
-# release 1.0's mean clock arrival at the port registers of each clk interface, slow corner, sign-off extraction
-set eco(port_arrival) {afe 2.333 heater 2.299 servo 2.246 evt 2.353}
-set eco(port_arrival_tolerance) 0.04
-set eco(root_removal_limit) 4
 set eco(port_delay_cell) sg13g2_buf_4
 set eco(port_delay_limit) 3
 
