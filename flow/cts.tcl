@@ -189,7 +189,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $report
 
-build_clock_trees $cts(cluster_size) $cts(max_slew) $cts(max_skew)
+build_clock_trees $cts(cluster_size) $cts(cluster_diameter) $cts(max_slew) $cts(max_skew)
 
 # A buffer of the ungated trunk that drives one clock gate alone only delays that gate's branch, so it
 # moves behind the gate, where it keeps its delay but toggles only while the unit is enabled.

@@ -83,6 +83,34 @@ dict for {interface error} $errors {
 }
 report_errors after [port_errors]
 puts "eco: $added buffers ahead of port registers"
+# Clock buffers whose loads see a slower edge than the aim on the extracted layout take the next size up,
+# since placement parasitics understate some routed leaves by half.
+set upsized 0
+for {set round 0} {$round < [llength $cts(trunk_sizes)]} {incr round} {
+  set slow_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set index [lsearch -exact $cts(trunk_sizes) [[$cell getMaster] getName]]
+    if {$index < 0 || $index == [llength $cts(trunk_sizes)] - 1} continue
+    set slew 0.0
+    foreach load [input_loads $net] {
+      set slew [expr {max($slew, [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max])}]
+    }
+    if {$slew > $eco(clock_slew)} {
+      lappend slow_cells $cell [lindex $cts(trunk_sizes) [expr {$index + 1}]]
+    }
+  }
+  if {![llength $slow_cells]} break
+  foreach {cell master} $slow_cells {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    lappend touched [[$cell findITerm A] getNet] [[$cell findITerm X] getNet]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock buffers sized up for the slew aim"
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -79,6 +79,9 @@ set cts(gate_cluster) {0.0 40.0 6 8.0}
 set cts(port_buffer) sg13g2_buf_4
 set cts(port_diode) sg13g2_antennanp
 set cts(cluster_size) 8
+# A gated branch with few registers spread over the die (a register word read by several units) got
+# leaves that spanned 550 um, whose far pins saw 236 ps at typical whatever their driver.
+set cts(cluster_diameter) 100
 set cts(max_slew) 0.2
 set cts(max_skew) 0.2
 # clock buffers are sized after the tree for this slew at placement parasitics, 10% under the tree's aim,
@@ -146,6 +149,9 @@ set eco(limit_margin) 10
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
 set eco(port_delay_cell) sg13g2_buf_4
+# clock slew aim at the slow corner on the final stage's extraction, which the sign-off's 150 ps at
+# typical allows with margin
+set eco(clock_slew) 0.2
 set eco(port_delay_limit) 3
 
 # the views' files and libraries carry the level's name, and the cell keeps the RTL top's
