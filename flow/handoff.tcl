@@ -6,10 +6,9 @@ source flow/view_timing.tcl
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set name $handoff(name)
 set views $::env(STAGE_DIR)
 
-write_abstract_lef -bloat_occupied_layers $views/$name.lef
+write_abstract_lef -bloat_occupied_layers $views/$handoff(name).lef
 
 # the die places its clamps in the keep-out and reaches them on the lower layers, so the obstructions
 # that cover the whole outline on those layers are cut back around it
@@ -34,7 +33,7 @@ proc cut_rect {rect box} {
   return $pieces
 }
 
-set file [open $views/$name.lef]
+set file [open $views/$handoff(name).lef]
 set lines [split [read $file] \n]
 close $file
 set edited {}
@@ -55,10 +54,10 @@ foreach line $lines {
   }
   lappend edited $line
 }
-set file [open $views/$name.lef w]
+set file [open $views/$handoff(name).lef w]
 puts -nonewline $file [join $edited \n]
 close $file
-write_verilog -remove_cells $final(fill_cells) $views/$name.v
+write_verilog -remove_cells $final(fill_cells) $views/$handoff(name).v
 
 # parasitics of the final layout by corner
 foreach corner $handoff(corners) {
@@ -83,7 +82,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set csv [open $views/${name}_pins.csv w]
+set csv [open $views/$handoff(name)_pins.csv w]
 puts $csv "edge,order,pin,direction,layer,x_um,y_um"
 foreach edge {south west north east} {
   set order 0
