@@ -807,31 +807,24 @@ and not the tree builder's choices:
   and routed wires slow clock edges by about 10% against the placement
   estimate.
 
-The parent die was timed with release 1.0's views, so at 120 MHz the mean
-clock arrival at each interface's port registers stays within 0.1 ns of
-release 1.0's at every corner. Buffers at the root of the register tree
-bring the mean arrival of all registers to release 1.0's at the tree stage
-(2.18 ns at the slow corner on placement parasitics). The port registers
-of the ``afe``, ``heater`` and ``servo`` interfaces sit at the die's edges,
-and routed wires add 0.12 to 0.35 ns more to their clock than placement
-estimates show. The tree stage therefore aims each interface 0.2 ns
-early. Where an interface is late against that aim, the clock gate above
-its port registers takes its clock from a net higher up the trunk, if it
-clocks at most 64 registers, and otherwise the leaf buffer above them moves
-up within its branch. Either cell moves only to a net whose driver lies no
-more than 150 um further from it than its present driver, since a long new
-wire would slow every load of that net. Only the port registers move, so
-the mean of the register tree stays where it was. The ECO stage then reads
-each interface on the final stage's extraction, and an interface that is
-more than 0.04 ns early gets an ``sg13g2_buf_4`` ahead of each of its
-leaves whose registers come before release 1.0's figure, so that its
-latest registers stay where they are and the port-register skew holds.
-
-Up to release 1.3 the ECO stage took buffers off the root of the register
-tree instead. That moved every register earlier, and the memory branch,
-which taps the pin ahead of those buffers, lost the same time from its
-lead (0.864 to 0.875 ns at the slow corner on the changed RTL, against a
-floor of 0.95 ns).
+Up to release 1.3 the 120 MHz level kept the mean clock arrival at each
+interface's port registers within 0.1 ns of release 1.0's at every corner,
+because the parent die was timed with release 1.0's views. Buffers at the
+root of the register tree set the mean arrival, and the ECO stage took
+some of them off again while the latest interface was late. That moved
+every register earlier, and the memory branch, which taps the pin ahead of
+those buffers, lost the same time from its lead: on the changed RTL of
+release 1.4 the lead fell to 0.864 to 0.875 ns at the slow corner, under
+the floor of 0.95 ns. The port registers of the ``afe``, ``heater`` and
+``servo`` interfaces sit at the die's edges and come 0.2 to 0.4 ns after
+the tree's mean, and moving only their branches up the tree at the tree
+stage missed by up to 0.6 ns once routed, because placement parasitics
+misjudge the long wires to the edges (run record "Layout of release 1.4").
+From release 1.4 no level adjusts the port registers' clock. The register
+root takes delay cells until the registers' mean arrival reaches 2.18 ns
+at the slow corner on placement parasitics and the memory lead its aim,
+and each stage reports every interface against release 1.0. A parent times
+each level with its own views (integration notes, section "Release 1.4").
 
 Floorplan
 ---------

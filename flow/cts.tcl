@@ -362,8 +362,13 @@ if {[llength $root_loads] > $cts(cluster_size)} {
 
 set delays 0
 set step 0.0
+# The root also takes delay cells while the memory lead is short of its aim, since the memory branch taps
+# the pin ahead of them.
+set memories [lmap pin $memory_pins {$pin getInst}]
 set arrival [mean_clock_arrival clk slow]
-while {$cts(register_arrival) - $arrival > max($step, $cts(register_arrival_tolerance)) / 2 && $delays < $cts(register_delay_limit)} {
+while {($cts(register_arrival) - $arrival > max($step, $cts(register_arrival_tolerance)) / 2
+        || [mean_lead $memories slow] < $cts(memory_lead) - $cts(memory_lead_tolerance) / 2)
+       && $delays < $cts(register_delay_limit)} {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cts(register_delay_cell)] clk_registers_delay$delays]
   set delayed [odb::dbNet_create $block clk_registers_delayed$delays]
   $delayed setSigType CLOCK
@@ -385,24 +390,13 @@ while {$cts(register_arrival) - $arrival > max($step, $cts(register_arrival_tole
 }
 puts [format "cts: %d delay cells at the register root, port registers at %.3f ns (slow)" $delays $arrival]
 
-# Late interfaces take their clock from higher up their own branch. They are aimed early by the routing
-# allowance, because routed wires to the pins add more to their clock than placement estimates show.
+# port registers against release 1.0's arrival, for the record
 register_pins
-set aims [dict map {interface target} $port_clock(arrival) {expr {$target - $port_clock(route_allowance)}}]
-set advanced 0
-for {set round 0} {$round < $port_clock(advance_rounds)} {incr round} {
-  set moved [advance_late_interfaces $aims $port_clock(tolerance) $port_clock(gate_limit) $cts(cluster_size) \
-    $port_clock(reach) slow]
-  if {![llength $moved]} break
-  incr advanced [expr {[llength $moved] / 3}]
-  estimate_parasitics -placement
-}
 set port_pins [interface_clock_pins $port_clock(arrival)]
-puts "cts: $advanced clock cells moved up their branch; port registers against release 1.0:\
+puts "cts: port registers against release 1.0:\
   [join [lmap {interface pins} $port_pins {format "%s %+.3f" $interface [expr {[mean_arrival $pins slow] - [dict get $port_clock(arrival) $interface]}]}] {, }]"
 
 # delay cells ahead of the branch root until the lead comes near its aim
-set memories [lmap pin $memory_pins {$pin getInst}]
 set lead [mean_lead $memories slow]
 set step 0.0
 set delays 0

@@ -28,61 +28,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The parent die was timed with release 1.0's mean clock arrival at each interface's port registers.
-# The tree stage leaves every interface early by the routing allowance, and the registers of an interface
-# that is still early get buffers ahead of their clock pins.
+# port registers against release 1.0's arrival, for the record
 source flow/port_registers.tcl
 register_pins
 set port_pins [interface_clock_pins $port_clock(arrival)]
-
-proc port_errors {} {
-  global port_clock port_pins
-  set errors [dict create]
-  dict for {interface pins} $port_pins {
-    dict set errors $interface [expr {[mean_arrival $pins slow] - [dict get $port_clock(arrival) $interface]}]
-  }
-  return $errors
-}
-
-proc report_errors {label errors} {
-  puts "eco: port arrival $label, ns against release 1.0 at the slow corner:\
-    [join [lmap {interface error} $errors {format "%s %+.3f" $interface $error}] {, }]"
-}
-
+puts "eco: port registers against release 1.0 at the slow corner:\
+  [join [lmap {interface pins} $port_pins {format "%s %+.3f" $interface [expr {[mean_arrival $pins slow] - [dict get $port_clock(arrival) $interface]}]}] {, }]"
 set touched {}
-set errors [port_errors]
-report_errors before $errors
 
-# only the early leaves of an interface get a buffer, so that its latest registers stay where they are
-set added 0
-dict for {interface error} $errors {
-  set target [dict get $port_clock(arrival) $interface]
-  set levels 0
-  while {$error < -$port_clock(tolerance) && $levels < $eco(port_delay_limit)} {
-    set leaves [dict create]
-    foreach pin [dict get $port_pins $interface] {
-      dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
-    }
-    set early 0
-    dict for {net pins} $leaves {
-      set total 0.0
-      foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin slow]}]
-      }
-      if {$total / [llength $pins] >= $target} continue
-      lappend touched [$block findNet $net]
-      insert_buffer -buffer_cell $eco(port_delay_cell) -load_pins [get_pins $pins] \
-        -buffer_name clk_port_delay -net_name clk_port_delayed
-      incr added
-      incr early
-    }
-    if {!$early} break
-    incr levels
-    set error [dict get [port_errors] $interface]
-  }
-}
-report_errors after [port_errors]
-puts "eco: $added buffers ahead of port registers"
 # Clock buffers whose loads see a slower edge than the aim on the extracted layout take the next size up,
 # since placement parasitics understate some routed leaves by half.
 set upsized 0

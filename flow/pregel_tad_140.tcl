@@ -2,10 +2,6 @@
 
 set common(sdc) constraints/flow_140.sdc
 
-# no port-arrival adjustment, since a parent times the grade anew
-set port_clock(advance_rounds) 0
-set eco(port_delay_limit) 0
-
 set reports(sdc) constraints/func_140.sdc
 set handoff(sdc) {func constraints/func_140.sdc shift constraints/shift.sdc}
 

@@ -3,9 +3,5 @@
 # core of the derivative's RTL freeze, from its synthesis at 53% and 1.5:1, in um
 set floorplan(core_size) {2034.24 1357.02}
 
-# no port-arrival adjustment, since a parent times this level anew
-set port_clock(advance_rounds) 0
-set eco(port_delay_limit) 0
-
 # views in files and libraries of the level's own name, beside the two-template block's
 set handoff(name) pregel_tad_t4

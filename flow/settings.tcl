@@ -80,8 +80,9 @@ set cts(port_buffer) sg13g2_buf_4
 set cts(port_diode) sg13g2_antennanp
 set cts(cluster_size) 8
 # A gated branch with few registers spread over the die (a register word read by several units) got
-# leaves that spanned 550 um, whose far pins saw 236 ps at typical whatever their driver.
-set cts(cluster_diameter) 100
+# leaves that spanned 550 um, whose far pins saw 236 ps at typical whatever their driver. A bound of
+# 100 um took the 120 MHz trunk from 23 to 41 cells.
+set cts(cluster_diameter) 200
 set cts(max_slew) 0.2
 set cts(max_skew) 0.2
 # clock buffers are sized after the tree for this slew at placement parasitics, 10% under the tree's aim,
@@ -135,24 +136,15 @@ set final(layout_tech) $common(platform_dir)/sg13g2.lyt
 set final(cell_gds) [list $common(platform_dir)/gds/sg13g2_stdcell.gds $common(platform_dir)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $common(sram_dir)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds]
 
 # release 1.0's mean clock arrival at the port registers of each clk interface, slow corner, sign-off
-# extraction; the gate above a late interface's port registers takes its clock from higher up the trunk
-# at the tree stage where it clocks no more registers than the limit, within reach (um)
+# extraction, against which the tree and ECO stages report each interface
 set port_clock(arrival) {afe 2.333 heater 2.299 servo 2.246 evt 2.353}
-set port_clock(tolerance) 0.04
-# extracted less placement arrival at the port registers, 0.12 to 0.35 ns in trial layouts at the ECO stage
-set port_clock(route_allowance) 0.2
-set port_clock(advance_rounds) 4
-set port_clock(gate_limit) 64
-set port_clock(reach) 150
 
 set eco(limit_margin) 10
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
-set eco(port_delay_cell) sg13g2_buf_4
 # clock slew aim at the slow corner on the final stage's extraction, which the sign-off's 150 ps at
 # typical allows with margin
 set eco(clock_slew) 0.2
-set eco(port_delay_limit) 3
 
 # the views' files and libraries carry the level's name, and the cell keeps the RTL top's
 set handoff(name) $common(top)

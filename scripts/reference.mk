@@ -8,11 +8,11 @@ COMPARE_DIR ?= $(BUILD)/release-1.0
 COMPARE_CORNERS ?= slow typ fast
 COMPARE_INTERFACES ?= afe heater servo evt reg
 
-# The parent die was timed on release 1.0's views, and keeps this margin on the port registers' clock at
-# 120 MHz. The 140 MHz grade's arrival is reported against it, since the parent times that grade anew.
-ifeq ($(LEVEL),pregel_tad)
-ARRIVAL_LIMIT_NS ?= 0.1
-endif
+# Up to release 1.3 the 120 MHz level kept its port registers' clock within 0.1 ns of release 1.0's.
+# From release 1.4 no level adjusts it, because that took its time off the memory lead, so every level's
+# arrival is reported against release 1.0's and a parent times the new views again. A value here holds
+# every interface to that bound.
+ARRIVAL_LIMIT_NS ?=
 # The arcs also carry the data paths between the pins and the port registers, which a new placement
 # moves, so by default they are reported against release 1.0's for the parent to time again. A value
 # here holds every arc to that bound.
