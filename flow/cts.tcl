@@ -346,7 +346,7 @@ if {[llength $root_loads] > $cts(cluster_size)} {
   for {set first 0} {$first < [llength $root_loads]} {incr first $cts(cluster_size)} {
     set index [expr {$first / $cts(cluster_size)}]
     set split [odb::dbInst_create $block [[ord::get_db] findMaster $cts(register_split_cell)] clk_registers_split$index]
-    set net [odb::dbNet_create $block clk_registers_split$index]
+    set net [odb::dbNet_create $block clk_registers_part$index]
     $net setSigType CLOCK
     $split setLocation $root_x $root_y
     $split setPlacementStatus PLACED
