@@ -1,31 +1,46 @@
 name,figure,value
 pregel_tad,bench_asperity_latency_cycles,18
 pregel_tad,bench_cycles_per_sample,8
-pregel_tad,cell_area_um2,713825
+pregel_tad,cell_area_um2,721797
 pregel_tad,core_area_um2,2.61142e+06
 pregel_tad,die_area_um2,2.68337e+06
-pregel_tad,excepted_endpoints,8956
+pregel_tad,excepted_endpoints,8966
 pregel_tad,exceptions,10
-pregel_tad,hold_slack_ns,0.099508
+pregel_tad,hold_slack_ns,0.099203
 pregel_tad,max_delays_ns,8.333
 pregel_tad,period_ns,8.333
-pregel_tad,power_mw,8.5333
-pregel_tad,setup_slack_ns,0.976054
-pregel_tad,synth_cells,30217
-pregel_tad,timed_endpoints,33191
-pregel_tad,wire_length_um,2.82012e+06
+pregel_tad,power_mw,8.5544
+pregel_tad,setup_slack_ns,0.819266
+pregel_tad,synth_cells,30505
+pregel_tad,timed_endpoints,33221
+pregel_tad,wire_length_um,2.83106e+06
 pregel_tad_140,bench_asperity_latency_cycles,18
 pregel_tad_140,bench_cycles_per_sample,8
-pregel_tad_140,cell_area_um2,712782
+pregel_tad_140,cell_area_um2,723481
 pregel_tad_140,core_area_um2,2.61142e+06
 pregel_tad_140,die_area_um2,2.68337e+06
-pregel_tad_140,excepted_endpoints,8956
+pregel_tad_140,excepted_endpoints,8966
 pregel_tad_140,exceptions,16
-pregel_tad_140,hold_slack_ns,0.091455
+pregel_tad_140,hold_slack_ns,0.100284
 pregel_tad_140,max_delays_ns,15.476
 pregel_tad_140,period_ns,7.143
-pregel_tad_140,power_mw,9.97888
-pregel_tad_140,setup_slack_ns,0.396734
-pregel_tad_140,synth_cells,30530
-pregel_tad_140,timed_endpoints,33191
-pregel_tad_140,wire_length_um,2.73052e+06
+pregel_tad_140,power_mw,10.0858
+pregel_tad_140,setup_slack_ns,0.256692
+pregel_tad_140,synth_cells,30847
+pregel_tad_140,timed_endpoints,33221
+pregel_tad_140,wire_length_um,2.78792e+06
+pregel_tad_t4,bench_asperity_latency_cycles,18
+pregel_tad_t4,bench_cycles_per_sample,8
+pregel_tad_t4,cell_area_um2,806934
+pregel_tad_t4,core_area_um2,2.7605e+06
+pregel_tad_t4,die_area_um2,2.83446e+06
+pregel_tad_t4,excepted_endpoints,11018
+pregel_tad_t4,exceptions,10
+pregel_tad_t4,hold_slack_ns,0.096681
+pregel_tad_t4,max_delays_ns,8.333
+pregel_tad_t4,period_ns,8.333
+pregel_tad_t4,power_mw,9.52708
+pregel_tad_t4,setup_slack_ns,0.411463
+pregel_tad_t4,synth_cells,35357
+pregel_tad_t4,timed_endpoints,36773
+pregel_tad_t4,wire_length_um,3.16956e+06
