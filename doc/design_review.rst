@@ -633,8 +633,8 @@ operation, at limits and mode changes, and against the budgets. Held under
 review: throughput and the 18-cycle latency at four templates, the peak
 word's use of all 32 bits, memory timing and the clock lead, the north
 macro row's fit in the new edge, and the power inputs taken from release
-1.2. Rows T4-3 and the views' part of T4-1 are tested with the derivative's
-routing and hand-off, which this release step does not include.
+1.2. The derivative's routing, sign-off and hand-off at release 1.4 cover
+row T4-3 and the routed part of T4-1.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +660,11 @@ routing and hand-off, which this release step does not include.
      - worst lane path and WNS of all three levels at the tree stage for
        each lane change (run record "Power of the filter lanes in track
        following"); ``make equivalence-release-1.3`` on both two-template
-       levels at the count's selection (commit d7bbb8c)
+       levels at the count's selection, run again at release 1.4 from
+       commit ed76979, whose RTL is d7bbb8c's (run record "Release 1.4");
+       setup slack of all three levels in the sign-off of release 1.4, the
+       140 MHz grade's worst path still a lane path (run record "Release
+       1.4")
    * - T4-2
      - the named power levers save nothing in track following, where each
        lane does a used multiply-accumulate in every cycle, and the bound
@@ -674,7 +678,8 @@ routing and hand-off, which this release step does not include.
        at the tree stage, with ``make bank-power``, before and after each
        change, with both ratios: track following 53.8% of search at the
        first layout and 52.1% at the freeze (run record "Power of the
-       filter lanes in track following")
+       filter lanes in track following"), 53.0% at sign-off on the
+       routed layout with extracted parasitics (run record "Release 1.4")
    * - T4-3
      - renaming the cell at hand-off breaks the 140 MHz grade's parent and
        leaves no RTL model of the name
@@ -682,8 +687,12 @@ routing and hand-off, which this release step does not include.
      - the cell stays ``pregel_tad`` in every view, and only the
        derivative's files and libraries carry ``pregel_tad_t4``; a chip
        holds one of the two blocks
-     - the derivative's views against flat timing and release 1.3's view
-       file names, at the derivative's hand-off
+     - ``make handoff LEVEL=pregel_tad_t4``: every view file and library
+       named ``pregel_tad_t4``, each Liberty view holding the cell
+       ``pregel_tad`` alone (checked by the view comparison), and the views
+       against flat timing; the two-template levels' views under release
+       1.3's file names, with their arcs listed against release 1.3's
+       (run record "Release 1.4")
    * - T4-4
      - the locked workload was said to run two templates, but
        ``TEMPLATE_EN`` resets to all ones, so it runs four, two of them
@@ -718,4 +727,6 @@ routing and hand-off, which this release step does not include.
        levers) takes the decoder off the path
      - worst lane path of each level at the tree stage: +0.979 ns
        (derivative at its freeze), +1.061 ns (120 MHz) and +0.315 ns
-       (140 MHz) with the lane changes
+       (140 MHz) with the lane changes; at sign-off the worst setup path of
+       the derivative (+0.411 ns) and of the 140 MHz grade (+0.257 ns) start
+       at the tap register (run record "Release 1.4")

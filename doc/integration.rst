@@ -3,17 +3,18 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. The current delivery is release 1.3, which adds a 140
-MHz grade of the block, ``pregel_tad_140``, beside the 120 MHz level. The
-120 MHz level is release 1.2's layout, the same block made anew from RTL
-with less clock power, and the sections before "The 140 MHz grade" give its
-views. It has the function, pins, pin order, abstract pins, outline,
-clocks, constraints and sign-off of releases 1.0 and 1.1 and replaces both
-in place. Its memories take their clock from a gate that opens only on the
-edges at which a memory is enabled, its unit clock gates sit beside the
-clock root, and it carries spare cells for metal-only ECOs. Unless a row
-says otherwise, every figure comes from the release run of release 1.2 (run
-record "Release 1.2").
+the interface manual. The current delivery is release 1.4. It holds three
+levels of the same RTL top: the 120 MHz level ``pregel_tad``, the 140 MHz
+grade ``pregel_tad_140`` and the four-template derivative
+``pregel_tad_t4``. The RTL changed in the matched filter's lanes, which
+lowers their power at full rate, so both two-template levels were laid out
+again and their views replace those of releases 1.2 and 1.3 under the same
+file names. Their function, pins, pin order, abstract pins, outline,
+clocks, constraints and sign-off are those of releases 1.0 to 1.3. The
+sections from "Views" to "Power" describe the 120 MHz level as release 1.2
+made it, and their tables hold release 1.2's figures. Section "Release
+1.4" gives what changed for a parent of each level, with the figures of
+release 1.4's release run.
 
 Views
 -----
@@ -698,6 +699,213 @@ target. The heads-unloaded figure is lower than at the typical corner,
 because the lower supply takes more switching power off than the higher
 leakage adds.
 
+Release 1.4
+-----------
+
+Release 1.4 holds the three levels on one RTL. ``make handoff LEVEL=...``
+builds each level's views into ``build/LEVEL/handoff/``. The two-template
+levels keep release 1.3's file and library names. The derivative's files
+and libraries carry its own name, so that its views stand beside a
+two-template level's in one library:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view
+     - ``pregel_tad``, ``pregel_tad_140``
+     - ``pregel_tad_t4``
+   * - layout
+     - ``pregel_tad.gds``
+     - ``pregel_tad_t4.gds``
+   * - abstract
+     - ``pregel_tad.lef``
+     - ``pregel_tad_t4.lef``
+   * - timing, functional mode
+     - ``pregel_tad_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``pregel_tad_t4_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - timing, shift mode
+     - ``pregel_tad_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``pregel_tad_t4_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - netlist
+     - ``pregel_tad.v``
+     - ``pregel_tad_t4.v``
+   * - parasitics
+     - ``slow.spef``, ``typ.spef``, ``fast.spef``
+     - ``pregel_tad_t4_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - constraints
+     - ``pregel_tad_func.sdc``, ``pregel_tad_shift.sdc``
+     - ``pregel_tad_t4_func.sdc``, ``pregel_tad_t4_shift.sdc``
+   * - pin order
+     - ``pregel_tad_pins.csv``
+     - ``pregel_tad_t4_pins.csv``
+
+Each Liberty library is named after its file (``pregel_tad_t4_slow`` and
+so on), and every view of every level holds the one cell ``pregel_tad``,
+which the build of the views checks. A netlist that instantiates
+``pregel_tad`` binds to whichever library the tool reads, so a chip holds
+either a two-template level or the derivative, never both. The 140 MHz
+grade's views of release 1.3 were written from the 120 MHz functional
+constraints: its ``pregel_tad_func.sdc`` gave ``clk`` at 8.333 ns with the
+120 MHz crossing bounds. Release 1.4 writes each level's views from its
+own constraints (``func_140.sdc`` at 140 MHz).
+
+What a parent of a two-template level does again:
+
+- Time every path to the block with the new views. The port registers'
+  clock is no longer held to release 1.0's arrival (specification, section
+  "Clock tree"), and the placement moved the data paths between pins and
+  port registers. The tables below give the arrival and the ports whose
+  arcs moved by more than 20 ps against release 1.3's views (release 1.2's
+  at 120 MHz, which are the same).
+- Balance the parent's clock to the new insertion.
+- Run the antenna check again with the new abstract, whose antenna figures
+  follow the new wires. Pins and pin order equal release 1.0's.
+
+.. list-table:: Mean clock arrival at the port registers, ns from the clock pin, slow / typical / fast (``make compare-release-1.0``)
+   :header-rows: 1
+
+   * - interface
+     - release 1.0 (and 1.2)
+     - ``pregel_tad``, 1.4
+     - ``pregel_tad_140``, 1.4
+     - ``pregel_tad_t4``, 1.4
+   * - front-end samples
+     - 2.333 / 1.423 / 0.899
+     - 2.500 / 1.563 / 1.021
+     - 2.590 / 1.618 / 1.053
+     - 2.171 / 1.345 / 0.881
+   * - heater code
+     - 2.299 / 1.414 / 0.907
+     - 2.614 / 1.633 / 1.068
+     - 2.630 / 1.645 / 1.075
+     - 2.443 / 1.517 / 0.993
+   * - servo
+     - 2.246 / 1.379 / 0.880
+     - 2.434 / 1.523 / 0.997
+     - 2.593 / 1.620 / 1.056
+     - 2.313 / 1.439 / 0.944
+   * - event port
+     - 2.353 / 1.443 / 0.923
+     - 2.266 / 1.414 / 0.937
+     - 2.383 / 1.478 / 0.965
+     - 2.275 / 1.417 / 0.944
+   * - register port (``reg_clk``)
+     - 0.537 / 0.337 / 0.222
+     - 0.531 / 0.334 / 0.221
+     - 0.535 / 0.336 / 0.222
+     - 0.539 / 0.339 / 0.225
+
+``make compare-release-1.3`` lists every arc value that moved by more than
+20 ps, with both figures (``build/LEVEL/release-1.3/arcs.rpt``). By port,
+at any corner:
+
+.. list-table:: Ports whose arcs moved by more than 20 ps against release 1.3's views
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - interface
+     - ``pregel_tad`` (largest change, slow)
+     - ``pregel_tad_140`` (largest change, slow)
+   * - front-end
+     - all 24 (-0.523 ns, ``afe_ecs_valid`` setup)
+     - 14 of 24: ``afe_ecs_data[1:6]``, ``afe_ecs_data[8:11]``, ``afe_rdr_data[2:3]``, both valid pins (+0.089 ns, ``afe_rdr_valid`` setup)
+   * - heater
+     - all 10 (+0.275 ns, ``heater_code[0]`` clock to output, min)
+     - ``heater_code[1:7]``, ``heater_code[9]`` (-0.171 ns, ``heater_code[7]`` clock to output, max)
+   * - servo
+     - all 11 (-0.568 ns, ``servo_wedge[8]`` setup)
+     - all 11 (+0.269 ns, ``servo_track_change`` setup)
+   * - event port
+     - all but ``evt_data[63]``, which is tied (+0.670 ns, ``evt_data[13]``
+       clock to output, max)
+     - all but ``evt_data[63]`` (+0.320 ns, ``evt_data[30]`` clock to output, min)
+   * - register port
+     - all but ``reg_rdata[5]``, ``reg_rdata[19]``, ``reg_wdata[19]``,
+       ``reg_wdata[22:23]``, ``reg_wdata[27]``, ``reg_wdata[30:31]`` and
+       ``reg_ack`` (-0.158 ns, ``reg_rdata[28]``)
+     - all 79 (-0.709 ns, ``reg_rdata[28]`` clock to output, max)
+   * - scan
+     - ``scan_in[0:6]``, ``scan_out[0:7]`` (-0.950 ns, ``scan_in[1]``
+       setup)
+     - ``scan_in[0:7]``, ``scan_out[0:7]`` (+1.055 ns, ``scan_in[4]`` setup)
+   * - clocks and resets
+     - ``clk``, ``reg_clk`` (clock tree and minimum period arcs, +0.343 ns),
+       ``rst_n``, ``reg_rst_n`` (-0.708 ns, setup)
+     - ``clk``, ``reg_clk`` (+0.158 ns), ``rst_n``, ``reg_rst_n`` (+0.154 ns, setup)
+
+.. list-table:: Release 1.4 at a glance, release run of commit b13b212
+   :header-rows: 1
+
+   * - figure
+     - ``pregel_tad``
+     - ``pregel_tad_140``
+     - ``pregel_tad_t4``
+   * - views against flat timing, both modes, three corners
+     - 4.9 ps at most (``reg_ack``)
+     - 5.4 ps at most (``reg_ack``)
+     - 5.3 ps
+   * - clock insertion at the port registers, ``clk``, slow (min / mean / max)
+     - 2.106 / 2.353 / 2.801 ns
+     - 2.146 / 2.452 / 2.868 ns
+     - 2.036 / 2.280 / 2.575 ns
+   * - memory clock lead, slow / fast
+     - 1.36 to 1.43 / 0.54 to 0.58 ns
+     - 1.53 to 1.54 / 0.62 to 0.63 ns
+     - 1.49 to 1.53 / 0.61 to 0.63 ns
+   * - memory clock to ``A_DOUT``, slow, against T - u
+     - 6.806 against 8.083 ns
+     - 6.808 against 6.893 ns
+     - 6.753 to 6.800 ns
+   * - static IR drop, touchdown search / scan shift
+     - 0.043% / 0.028%
+     - 0.041% / 0.022%
+     - 0.031% / 0.022%
+
+Power of each level, final netlist with sign-off extraction, each level's
+own case set, standard cells / macros in mW (``checks/power/func.rpt``,
+``checks/shift/power.rpt``, ``checks/power_slow/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``pregel_tad``, typical
+     - ``pregel_tad_140``, typical
+     - ``pregel_tad_t4``, typical
+     - ``pregel_tad_t4``, slow (125 C)
+   * - touchdown search
+     - 8.556 / 0.067
+     - 10.093 / 0.077
+     - 10.119 / 0.067
+     - 8.565 / 0.070
+   * - track following
+     - 3.950 / 0.042 (46.2%)
+     - 4.669 / 0.049 (46.3%)
+     - 5.366 / 0.040 (53.0%)
+     - 4.488 / 0.048 (52.4%)
+   * - heads unloaded
+     - 0.398 / 0.002 (4.6%)
+     - 0.441 / 0.002 (4.4%)
+     - 0.421 / 0.002 (4.2%)
+     - 0.377 / 0.014 (4.4%)
+   * - front end strobing, ``proc_en`` low
+     - 0.476 / 0.002
+     - 0.523 / 0.002
+     - 0.487 / 0.002
+     - 0.434 / 0.014
+   * - scan shift at 25 MHz
+     - 21.186 / 0.701
+     - 21.104 / 0.700
+     - 23.438 / 0.704
+     - 19.809 / 0.524
+
+The derivative's touchdown search programs and enables all four templates
+(``tests/power_t4/search``). With the heads unloaded the derivative draws
+within 0.023 mW of the 120 MHz level, since the filter bank is gated
+off. A tester supply for scan shift must allow for about 25 mW at any
+level.
+
 The 140 MHz grade
 -----------------
 
@@ -708,11 +916,12 @@ its ports counted in ``clk`` cycles, so a parent swaps it in with its own
 views. ``make handoff LEVEL=pregel_tad_140`` builds them into
 ``build/pregel_tad_140/`` under the same file names as the 120 MHz views
 (``handoff/pregel_tad.lef``, ``handoff/pregel_tad_slow.lib`` and so on),
-with the cell named ``pregel_tad`` in each. The constraints by mode are
-written from ``constraints/func_140.sdc`` and ``constraints/shift.sdc``.
-Unless a row says otherwise, the figures below come from the release run
-of commit 7713e14 (run records "Release 1.3" and "Closure of the 140 MHz
-grade").
+with the cell named ``pregel_tad`` in each. From release 1.4 the
+constraints by mode are written from ``constraints/func_140.sdc`` and
+``constraints/shift.sdc``.
+The figures below come from the release run of commit 7713e14 (run
+records "Release 1.3" and "Closure of the 140 MHz grade"), and section
+"Release 1.4" gives the grade's figures of release 1.4.
 
 What a parent must do differently:
 
@@ -806,10 +1015,11 @@ of 2,054.40 x 1,379.70 um. Its pins, pin order, port budgets, modes, clock
 names, keep-out corner and supply straps follow the 120 MHz level, and its
 pins are spread over the longer edges. The cell is ``pregel_tad`` in every
 view of every level, and only the derivative's files and libraries carry
-``pregel_tad_t4``, so the 140 MHz grade's views stay as released. A chip
+``pregel_tad_t4``, so the 140 MHz grade's views keep their names. A chip
 therefore holds either the two-template block or the derivative, never
-both. The derivative is placed and frozen but not yet routed, so its views,
-timing arcs and antenna figures are not available at this release step.
+both. Its views, power by mode and clock figures are in section "Release
+1.4". A parent times it with its own views, since its port registers'
+clock and data paths differ from the two-template block's.
 
 Not run
 -------

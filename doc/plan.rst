@@ -787,8 +787,8 @@ about 1.5 times the typical ones (131.8 ps at typical on release 1.0's
 layout). A slower edge would also widen the spread of the unshared
 latency under the 5% derate, and so the hold repair.
 
-The tree's cells follow three rules, so that its power follows the sinks
-and not the tree builder's choices:
+The tree follows four rules, so that its power follows the sinks and not
+the tree builder's choices:
 
 - Every tree is built of buffers. Left free, the tree builder built some
   unit branches of inverter pairs and others of buffers, and the choice
@@ -797,15 +797,23 @@ and not the tree builder's choices:
 - A buffer of the ungated trunk that drives one clock gate alone only
   delays that gate's branch to balance it with the others. It moves behind
   the gate, where it keeps its delay but toggles only while the unit is
-  enabled. Before this rule the trunk held 25 to 45 cells on the same RTL
-  from one tree stage to the next, and with it 24 to 26 at every level.
+  enabled. The trunk held 25 to 45 cells on the same RTL from one tree
+  stage to the next before this rule. On the signed-off layouts of release
+  1.4 it holds 24 cells at both two-template levels and 34 at the
+  derivative.
+- A sink cluster spans at most 200 um. Clustered by count alone, a gated
+  branch of seven registers of one configuration word, which the units
+  that read them had pulled 550 um apart, got one leaf whose far pins saw
+  236 ps at typical whatever its driver. A 100 um bound took the 120 MHz
+  trunk from 23 to 41 cells.
 - After the tree is built, each trunk buffer takes the smallest size, and
   every clock buffer whose loads see a slower edge takes the next larger
   size, until the slew at placement parasitics is at most 0.18 ns at the
-  slow corner. The trunk's buffers draw internal power on every edge
-  whatever their load (about 17 uW for an ``sg13g2_buf_16`` at 120 MHz),
-  and routed wires slow clock edges by about 10% against the placement
-  estimate.
+  slow corner. The ECO stage sizes up any clock buffer whose loads see more
+  than 0.2 ns at the slow corner on extraction. The trunk's buffers draw
+  internal power on every edge whatever their load (about 17 uW for an
+  ``sg13g2_buf_16`` at 120 MHz), and placement parasitics understate some
+  routed leaves.
 
 Up to release 1.3 the 120 MHz level kept the mean clock arrival at each
 interface's port registers within 0.1 ns of release 1.0's at every corner,
@@ -1191,17 +1199,17 @@ The memory window moves with the period where the period enters it:
 The 140 MHz grade keeps every lead 0.1 ns inside these bounds, 1.05 to
 2.86 ns at the slow corner and 0.51 to 2.00 ns at the fast one, and the
 routed stages fail outside it. The memory branch taps the clock pin with no
-delay cell, which gives the longest lead the tree allows: 1.58 to 1.61 ns
-(slow) and 0.64 to 0.65 ns (fast) on the routed layout.
+delay cell, which gives the longest lead the tree allows: 1.53 to 1.54 ns
+(slow) and 0.62 to 0.63 ns (fast) on the routed layout of release 1.4.
 
 The grade takes release 1.2's floorplan, clock tree and spare cells, with
 synthesis and every repair against 7.143 ns. It takes no port-arrival
 trim. Taking buffers off the register root brings the port registers to
 release 1.0's mean arrival but takes the same time off the memory lead,
-and left 0.48 ns at the fast corner. Its port registers are clocked 0.25 to
-0.38 ns later than release 1.0's at the slow corner on the front-end,
-heater and servo interfaces and 0.02 ns earlier on the event port (run
-record "Closure of the 140 MHz grade").
+and left 0.48 ns at the fast corner. In release 1.4 its port registers are
+clocked 0.26 to 0.35 ns later than release 1.0's at the slow corner on the
+front-end, heater and servo interfaces and 0.03 ns later on the event port
+(run record "Release 1.4").
 
 The testbench runs unchanged at each grade's period, on cases that the
 generator writes for that period from the same model. At 8.333 ns a

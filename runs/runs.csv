@@ -50,3 +50,20 @@ grade140-levers-power,755b937,cts,2,37853,59.1,0.229,0.000,0.101,,,,140 MHz grad
 equiv-release-1.3,d7bbb8c,synth,2,30223,,,,,,,,make equivalence-release-1.3 on pregel_tad and pregel_tad_140: both synthesized netlists byte-identical to release 1.3's and proven equal register by register (strict mode; 6815 registers; 1 s each); with the lane changes (755b937) the check fails as expected
 bank-seq-equiv,755b937,rtl,2,,,,,,,,,"sequential equivalence of the changed pt_mf_bank against release 1.3's (reference of the old RTL against a synthesis of the new): inconclusive after its 540 s budget; the delay line and tap register hold other encodings, so no register relation was found"
 ci-t4,d17f398,ci,4,,,,,,,,,"make ci from a clean clone with an empty HOME: PASS in 533 s (lock design bench coverage mutants of pregel_tad; design and bench of pregel_tad_140 and pregel_tad_t4; cases-check of every set; memory clock check on each level's RTL; flow through detailed placement, equivalence, early sign-off and floorplan check of pregel_tad and pregel_tad_t4)"
+t4-route-first,957489f,eco,4,,,0.678,0.000,0.101,0,0,,"first routing of the frozen derivative (tree of the RTL freeze): leads 1.42 to 1.51 / 0.54 to 0.61 ns; signoff run 29 of 30 checks passed in 12 min 53 s, record failed for want of a row; power 10.056 / 5.281 (52.5%) / 0.397 mW (typical, extracted)"
+tree-noinv,957489f,cts,2-4,,,,,,,,,"trees of buffers only, tree stage (estimates), search / track / unloaded mW and trunk cells: 120 MHz 8.177 / 3.698 / 0.313, 34; 140 MHz 9.609 / 4.380 / 0.363, 34; derivative 9.691 / 5.068 / 0.344, 40"
+tree-leaf-buf2,957489f,cts,2-4,,,,,,,,,"buffers only with sg13g2_buf_2 leaves: 8.296 / 3.815 / 0.395, 74; 9.801 / 4.543 / 0.532, 70; 9.890 / 5.256 / 0.455, 68; not taken"
+tree-inverters,957489f,cts,2-4,,,,,,,,,"inverters only: 8.364 / 3.997 / 0.673, 99; 9.469 / 4.358 / 0.463, 37; 9.648 / 5.159 / 0.650, 90; no register-root delay cell at 120 MHz (latency 2.32 ns); not taken"
+tree-padding,8e8814a,cts,2-4,,,,,,,,,"buffers only and single-gate trunk buffers behind their gates: 8.174 / 3.692 / 0.299, 26; 9.576 / 4.348 / 0.340, 24; 9.661 / 5.045 / 0.316, 24; taken (be0944b)"
+grade120-eco-aim15,f3696d2,eco,2,,,,,,,,,"120 MHz with the branch aimed at 1.5 ns and the root trim: final-stage lead 1.40 to 1.43 / 0.56 to 0.59 ns, ECO lead 1.016 to 1.047 ns slow after four root buffers came off; ECO stage fails its window"
+grade120-port-moves,f3d9ff0,eco,2,,,0.678,0.000,0.096,0,0,,"late interfaces' gates and leaves moved up their branch at the tree stage, 0.2 ns early, ECO buffers ahead of early leaves: every interface within 0.054 ns of release 1.0, leads 1.324 to 1.335 / 0.53 to 0.54 ns; taken, then dropped after the slew fix changed the tree (run record Layout of release 1.4)"
+clock-slew-first,f3d9ff0,eco,2-4,,,,,,,,,"make clock-slew on the first layouts with the new tree rules: typical 243.1 ps (derivative) and 179.3 ps (140 MHz) against 150 ps, on leaves up to 550 um across; 120 MHz 142.3 ps"
+clock-slew-d100,282aff0,eco,2-4,,,0.915,0.000,0.103,0,0,,"sink clusters at most 100 um and ECO slew sizing: every level 121 to 124 ps at typical; 120 MHz sign-off PASS but touchdown search 8.956 mW (0.42 over release 1.2), trunk 41 cells at the tree stage; 140 MHz sign-off PASS, power 10.174 mW by the sign-off's own run"
+tree-diameter,282aff0,cts,2,,,,,,,,,"120 MHz tree stage (estimates) by cluster diameter: 100 um 8.451 / 3.814 / 0.344 mW, trunk 41; 200 um 8.178 / 3.716 / 0.306, 23; none 8.335 / 3.864 / 0.312, 23"
+grade120-d200,282aff0,final,2,,,,,,,,,"200 um clusters: final-stage lead 0.503 to 0.504 ns fast, under 0.51; stage fails"
+grade120-root-lead,5a190c0,eco,2,,,,,,,,,"register root also serving the lead, port moves within 150 um: afe 0.157 ns late after the ECO; within 250 um: afe -0.332 and servo -0.226 ns after the ECO; port moves dropped (28150d0)"
+equiv-release-1.3-again,ed76979,synth,2,,,,,,,,,"make equivalence-release-1.3 at ed76979 (the RTL of d7bbb8c) for pregel_tad and pregel_tad_140: EQUIVALENT in strict mode, 6815 stores, 0.9 s each"
+signoff-120-r14,b5307f0,eco,2,,,0.819,0.000,0.0992,0,0,2683371,"pregel_tad sign-off with --record: SIGNOFF PASS, 29 checks, 607 s; power 8.556 / 3.950 (46.2%) / 0.398 (4.6%) mW own check; leads 1.36 to 1.43 / 0.54 to 0.58 ns"
+signoff-140-r14,b5307f0,eco,2,,,0.257,0.000,0.1003,0,0,2683371,"pregel_tad_140 sign-off with --record: SIGNOFF PASS, 29 checks; power 10.093 / 4.669 (46.3%) / 0.441 (4.4%) mW own check; leads 1.53 to 1.54 / 0.62 to 0.63 ns; clock to A_DOUT at most 6.808 ns against 6.893"
+signoff-t4-split,28150d0,eco,4,,,0.411,0.000,0.0967,0,0,2834456,"pregel_tad_t4 sign-off: FAIL, the netlist named a cell and a net clk_registers_split0; fixed in 5a190c0"
+signoff-t4-r14,b5307f0,eco,4,,,0.411,0.000,0.0967,0,0,2834456,"pregel_tad_t4 sign-off with --record: SIGNOFF PASS, 29 checks, 654 s; 35357 cells; mutants with survivor 19, which changes no output (scripts/lane_live.py)"
