@@ -213,9 +213,9 @@ gave 8.178 mW against 8.451 mW at 100 um and 8.335 mW unbounded
      - 121.7
      - 79.3
    * - ``pregel_tad_t4``
-     - 194.5
-     - 121.1
-     - 77.3
+     - 196.9
+     - 123.0
+     - 77.5
 
 The check holds typical and fast to the sign-off's 150 ps and the slow
 corner to 225 ps, 1.5 times that, as the specification relates the two

@@ -67,3 +67,5 @@ signoff-120-r14,b5307f0,eco,2,,,0.819,0.000,0.0992,0,0,2683371,"pregel_tad sign-
 signoff-140-r14,b5307f0,eco,2,,,0.257,0.000,0.1003,0,0,2683371,"pregel_tad_140 sign-off with --record: SIGNOFF PASS, 29 checks; power 10.093 / 4.669 (46.3%) / 0.441 (4.4%) mW own check; leads 1.53 to 1.54 / 0.62 to 0.63 ns; clock to A_DOUT at most 6.808 ns against 6.893"
 signoff-t4-split,28150d0,eco,4,,,0.411,0.000,0.0967,0,0,2834456,"pregel_tad_t4 sign-off: FAIL, the netlist named a cell and a net clk_registers_split0; fixed in 5a190c0"
 signoff-t4-r14,b5307f0,eco,4,,,0.411,0.000,0.0967,0,0,2834456,"pregel_tad_t4 sign-off with --record: SIGNOFF PASS, 29 checks, 654 s; 35357 cells; mutants with survivor 19, which changes no output (scripts/lane_live.py)"
+release-1.4,b13b212,eco,2-4,,,0.819,0.000,0.0992,0,0,,"two clean clones of b13b212 side by side: make signoff (88 min 10 s) SIGNOFF PASS for pregel_tad, pregel_tad_140 and pregel_tad_t4 with every own check, and make release (88 min 7 s) PASS with nothing open for all three; setup +0.819 / +0.257 / +0.411 ns, hold +0.0992 / +0.1003 / +0.0967 ns"
+ci-r14,b13b212,ci,2-4,,,,,,,,,"make ci from a clean clone with an empty HOME: PASS in 748 s at low priority beside the release runs"
