@@ -239,7 +239,8 @@ Register map
 
 Addresses are word addresses. Unmapped addresses read zero, and writes to
 them and to read-only registers are ignored. Fields not listed read zero.
-Reset values are zero unless given.
+Reset values are zero unless given. The RC registers hold event counters,
+which a write of any value clears and a read leaves unchanged.
 
 The fields and words of each matched-filter template are live only for
 the templates built (see Templates below).
@@ -341,12 +342,15 @@ the templates built (see Templates below).
      - ``LOST``
      - RC
      - [15:0] records of other sources lost; [31:16] asperity records lost;
-       both saturate; a write of any value clears both
+       both saturate; a write of any value clears both at the edge after the
+       write's edge
    * - 0x013
      - ``ERRORS``
      - RC
      - [7:0] ECS strobes dropped by the spacing check; [15:8] reader strobes
-       dropped; [23:16] wedge anomalies; all saturate; a write clears them
+       dropped; [23:16] wedge anomalies of every cause, with or without
+       ``anomaly_rec_en``; all saturate; a write of any value clears all
+       three at the write's edge
    * - 0x020 to 0x02F
      - ``COEF``
      - RW
@@ -664,6 +668,14 @@ Ordering cases
      - asperity first
    * - ``evt_ready`` low with records arriving
      - queues fill, then records are lost and counted
+   * - ``LOST`` write at edge ``W`` and a record lost at ``W`` or ``W+1``
+     - not counted, since the clear is applied at ``W+1`` and takes
+       priority (``LOST`` reads 0); a record lost at ``W+2`` is counted
+       (reads 1)
+   * - ``ERRORS`` write at edge ``W`` and a dropped strobe or wedge anomaly
+       that reaches its counter at ``W``
+     - not counted, since the clear takes priority (``ERRORS`` reads 0);
+       one that reaches its counter at ``W+1`` is counted (reads 1)
    * - ``TD_CMD`` start during a search
      - ignored; abort and start in one write: abort
    * - ``rst_n`` during a register access
