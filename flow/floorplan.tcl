@@ -101,7 +101,7 @@ lassign [place_on_rows $hmean0 $core_left $north_y R0] - north_y
 place_on_rows $hmean1 $column1_x $north_y R0
 set channel_y [expr {$north_y - $floorplan(channel) - $wide_height}]
 lassign [place_on_rows $hvar0 $core_left $channel_y MX] - channel_y
-place_on_rows $hvar1 $column1_x $channel_y MX
+place_on_rows $hvar1 [expr {$core_left + $wide_width + $floorplan(lower_gap)}] $channel_y MX
 
 # reader and baseline memories on the south edge, pins north
 place_on_rows $peak $core_left $core_bottom MX

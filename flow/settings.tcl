@@ -23,11 +23,20 @@ set floorplan(core_margin_x) 10.08
 set floorplan(core_margin_y) 11.34
 set floorplan(halo) 20.0
 set floorplan(channel) 170.0
+# between the two lower harmonic memories, the channel's mouth to the middle band
+set floorplan(lower_gap) 40.0
 set floorplan(keepout) 250.0
 set floorplan(keepout_layers) {Metal1 Metal2 Metal3}
 set floorplan(pin_hor_layer) Metal3
 set floorplan(pin_ver_layer) Metal2
 set floorplan(south_pin_span) 300.0
+
+# floorplan check targets: starting utilization and aspect with their tolerances, the ceiling of cells and
+# macros over the core in percent, and the spare clusters that the grid keeps clear of macros and keep-out
+set outline(start_utilization) {53.0 1.0}
+set outline(aspect) {1.5 0.05}
+set outline(placed_utilization) 62.0
+set outline(spare_clusters) 22
 
 set scan(swap) {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan(enable) scan_en

@@ -3,18 +3,14 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import subprocess
 import sys
 
 import klayout.db as kdb
 
-# targets of the specification and the plan
-START_UTILIZATION_PCT = 53.0
-START_UTILIZATION_TOLERANCE = 1.0
-PLACED_UTILIZATION_MAX_PCT = 62.0
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.05
+# targets of the specification and the plan; each level's outline targets are in its settings
 KEEPOUT_UM = 250.0
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3")
 HALO_UM = 20.0
@@ -56,7 +52,6 @@ SCAN_PATH_CELLS = ("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")
 
 # spare clusters for metal-only changes, with the input pins of each kind
 SPARE_NAME = re.compile(r"spare_(\d+)_")
-SPARE_CLUSTERS = 22
 SPARE_INPUTS = {
     "sg13g2_nand2_1": ("A", "B"),
     "sg13g2_nor2_1": ("A", "B"),
@@ -81,7 +76,10 @@ class Report:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(path, level=None):
+    environment = dict(os.environ)
+    if level:
+        environment["FLOW_LEVEL"] = level
     script = (
         f"source {{{path}}}\n"
         "foreach group [lsort [info globals]] {\n"
@@ -91,7 +89,7 @@ def read_settings(path):
         "  }\n"
         "}\n"
     )
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, env=environment)
     settings = {}
     for line in result.stdout.splitlines():
         group, key, value = line.split("\t", 2)
@@ -396,15 +394,35 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--gds", help="also measure TopMetal2 spacing in this GDS")
     parser.add_argument("--lef", help="also hold the hand-off abstract to the keep-out")
+    parser.add_argument("--targets-from", metavar="LEVEL", help="take the outline targets from this level's settings")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     report = Report()
 
-    def setting(group, key):
-        if (group, key) not in settings:
+    def setting(group, key, source=settings):
+        if (group, key) not in source:
             raise SystemExit(f"check_floorplan: {arguments.settings} sets no {group}({key})")
-        return settings[(group, key)]
+        return source[(group, key)]
+
+    targets = read_settings(arguments.settings, arguments.targets_from) if arguments.targets_from else settings
+
+    def target(key, count):
+        words = tcl_list(setting("outline", key, targets))
+        if len(words) != count:
+            raise SystemExit(f"check_floorplan: outline({key}) wants {count} values, not '{' '.join(words)}'")
+        try:
+            return [float(word) for word in words]
+        except ValueError:
+            raise SystemExit(f"check_floorplan: outline({key}) is not numeric: '{' '.join(words)}'")
+
+    start_target, start_tolerance = target("start_utilization", 2)
+    aspect_target, aspect_tolerance = target("aspect", 2)
+    placed_ceiling = target("placed_utilization", 1)[0]
+    spare_clusters = int(target("spare_clusters", 1)[0])
+    print(f"targets of {arguments.targets_from or os.environ.get('FLOW_LEVEL') or setting('common', 'top')}: "
+          f"start {start_target:g} +- {start_tolerance:g}%, aspect {aspect_target:g} +- {aspect_tolerance:g}, "
+          f"placed at most {placed_ceiling:g}%, {spare_clusters} spare clusters")
 
     lef_files = [setting("common", "stdcell_lef")] + tcl_list(setting("common", "macro_lefs"))
     sizes = read_lef_sizes(lef_files)
@@ -422,9 +440,9 @@ def main():
     chains = int(setting("scan", "clk_chains"))
     reg_chain = int(setting("scan", "reg_clk_chain"))
     faults = []
-    if abs(utilization - START_UTILIZATION_PCT) > 1e-6:
+    if abs(utilization - start_target) > 1e-6:
         faults.append(f"utilization {utilization:g}%")
-    if abs(aspect - ASPECT) > 1e-6:
+    if abs(aspect - aspect_target) > 1e-6:
         faults.append(f"aspect {aspect:g}")
     if halo < HALO_UM:
         faults.append(f"halo {halo:g} um")
@@ -456,9 +474,9 @@ def main():
     start_area = sum(sizes[master][0] * sizes[master][1] for master, _ in synthesized.values())
     start = 100.0 * start_area / core_area
     shape = (core[2] - core[0]) / (core[3] - core[1])
-    report.check("start utilization", abs(start - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE
-                 and abs(shape - ASPECT) <= ASPECT_TOLERANCE,
-                 f"{start:.1f}% (target {START_UTILIZATION_PCT:g} +- {START_UTILIZATION_TOLERANCE:g}), "
+    report.check("start utilization", abs(start - start_target) <= start_tolerance
+                 and abs(shape - aspect_target) <= aspect_tolerance,
+                 f"{start:.1f}% (target {start_target:g} +- {start_tolerance:g}), "
                  f"aspect {shape:.3f}")
 
     components = design["components"]
@@ -471,8 +489,8 @@ def main():
         if not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             placed_area += sizes[master][0] * sizes[master][1]
     placed = 100.0 * placed_area / core_area
-    report.check("placed utilization", placed <= PLACED_UTILIZATION_MAX_PCT and not unplaced,
-                 f"{placed:.1f}% (at most {PLACED_UTILIZATION_MAX_PCT:g}), {len(unplaced)} unplaced")
+    report.check("placed utilization", placed <= placed_ceiling and not unplaced,
+                 f"{placed:.1f}% (at most {placed_ceiling:g}), {len(unplaced)} unplaced")
 
     # keep-out
     box = (die[2] - KEEPOUT_UM, die[3] - KEEPOUT_UM, die[2], die[3])
@@ -788,8 +806,8 @@ def main():
                 if len(tied) > TIE_FANOUT:
                     faults.append(f"{name} drives {len(tied)} pins")
                 faults += [f"{name} drives {load}/{pin}" for load, pin in tied if not SPARE_NAME.match(load)]
-    if len(clusters) != SPARE_CLUSTERS:
-        faults.append(f"{len(clusters)} clusters, not {SPARE_CLUSTERS}")
+    if len(clusters) != spare_clusters:
+        faults.append(f"{len(clusters)} clusters, not {spare_clusters}")
     kinds = sorted(SPARE_CELLS)
     short = {master: master.removeprefix("sg13g2_") for master in kinds}
     totals = {master: 0 for master in kinds}
