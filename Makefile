@@ -1,8 +1,8 @@
 TOP := pregel_tad
-# the level, a speed grade or derivative of the RTL top: pregel_tad (120 MHz), pregel_tad_140, or the
-# four-template pregel_tad_t4
+# the level, a speed grade or derivative of the RTL top: pregel_tad (120 MHz), pregel_tad_140, the
+# four-template pregel_tad_t4, or pregel_tad_compact on a smaller die
 LEVEL ?= pregel_tad
-LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4
+LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4 pregel_tad_compact
 # levels whose views release 1.3 delivered
 REFERENCE_13_LEVELS := pregel_tad pregel_tad_140
 BUILD ?= build/$(LEVEL)
@@ -74,6 +74,7 @@ endef
 SDC_FILES_pregel_tad := $(addprefix constraints/,crossings.sdc flow.sdc func.sdc ports.sdc shift.sdc)
 SDC_FILES_pregel_tad_140 := $(addprefix constraints/,crossings_140.sdc flow_140.sdc func_140.sdc ports.sdc shift.sdc)
 SDC_FILES_pregel_tad_t4 := $(SDC_FILES_pregel_tad)
+SDC_FILES_pregel_tad_compact := $(SDC_FILES_pregel_tad)
 SDC_FILES := $(SDC_FILES_$(LEVEL))
 STAGE_COMMON := flow/libraries.tcl $(SDC_FILES)
 ROUTE_COMMON := flow/corners.tcl flow/rc.tcl flow/clocks.tcl flow/report.tcl $(PNR_HOOKS) $(SDC_FILES)
@@ -239,6 +240,7 @@ include scripts/reference.mk
 -include scripts/antenna.mk
 include scripts/cases.mk
 include scripts/clock_slew.mk
+include scripts/counters.mk
 
 # every level, ECO included, then its sign-off, views with power reports, and the other own checks
 signoff:
@@ -262,7 +264,9 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	signoff run signoff/pregel_tad_140.toml --only design,bench --out build/pregel_tad_140/signoff-ci
 	signoff run signoff/pregel_tad_t4.toml --only design,bench --out build/pregel_tad_t4/signoff-ci
+	signoff run signoff/pregel_tad_compact.toml --only design,bench --out build/pregel_tad_compact/signoff-ci
 	$(MAKE) cases-check
+	$(MAKE) counter-clear-check
 	$(MAKE) memory-clock-rtl
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4
@@ -274,6 +278,10 @@ ci:
 	$(MAKE) equivalence LEVEL=pregel_tad_t4
 	$(MAKE) early LEVEL=pregel_tad_t4
 	$(MAKE) check-floorplan LEVEL=pregel_tad_t4
+	$(MAKE) ci-flow LEVEL=pregel_tad_compact
+	$(MAKE) equivalence LEVEL=pregel_tad_compact
+	$(MAKE) early LEVEL=pregel_tad_compact
+	$(MAKE) check-floorplan LEVEL=pregel_tad_compact
 
 clean:
 	rm -rf $(BUILD)

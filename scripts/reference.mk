@@ -51,9 +51,9 @@ compare-arcs-1.0:
 
 # A new layout routes the wires behind each pin anew, so the abstract's antenna figures are reported and
 # only the diffusion area of each pin is held.
-# The derivative has an outline of its own, so only the order of the pins' names along each edge is held
-# to release 1.0's there.
-PIN_ORDER_LEVELS := pregel_tad_t4
+# The derivatives have outlines of their own, so only the order of the pins' names along each edge is
+# held to release 1.0's there.
+PIN_ORDER_LEVELS := pregel_tad_t4 pregel_tad_compact
 
 compare-pins-1.0:
 	@mkdir -p $(COMPARE_DIR)

@@ -1,0 +1,17 @@
+# the compact derivative: the 120 MHz level's RTL, constraints and flow on a die 15% smaller
+
+# the released macro rows at the narrowest core that clears the keep-out, in um
+set floorplan(core_size) {1868.64 1183.14}
+set floorplan(utilization) 0.628
+set floorplan(aspect) 1.58
+# the east lower harmonic memory flush with the core's east edge
+set floorplan(lower_gap) 299.68
+
+set outline(start_utilization) {62.8 1.0}
+set outline(aspect) {1.58 0.05}
+set outline(placed_utilization) 71.0
+set outline(spare_clusters) 21
+
+set place(density) 0.70
+
+set handoff(name) pregel_tad_compact
