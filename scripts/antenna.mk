@@ -23,3 +23,19 @@ antenna-analysis: $(ANTENNA_DIR)/strict.drc
 	  || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.rpt 2>&1; \
 	  status=$$?; cat $(ANTENNA_DIR)/antenna.rpt; exit $$status
+
+# The sign-off leaves the kit's extra DRC rules out of a block of over 10,000 cells, so they run alone from a
+# copy of the level's configuration that turns them on.
+EXTRA_RULES_DIR := $(BUILD)/extra-rules
+
+.PHONY: extra-rules
+
+extra-rules:
+	$(call need,$(BUILD)/eco/$(TOP).gds)
+	@mkdir -p $(EXTRA_RULES_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(LEVEL).toml > $(EXTRA_RULES_DIR)/$(LEVEL).toml
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES_DIR)/$(LEVEL).toml \
+	  || { echo "extra-rules: signoff/$(LEVEL).toml does not set extra_rules = false"; exit 1; }
+	signoff run $(EXTRA_RULES_DIR)/$(LEVEL).toml -D build=$(BUILD) --only drc --out $(EXTRA_RULES_DIR)/run \
+	  > $(EXTRA_RULES_DIR)/run.log 2>&1; status=$$?; cat $(EXTRA_RULES_DIR)/run.log; test $$status -eq 0
+	grep -q '^PASS  drc ' $(EXTRA_RULES_DIR)/run.log
