@@ -13,8 +13,54 @@ if {$place(timing_driven)} {
   global_placement -density $place(density)
 }
 
-# scan chains, stitched by location
 set block [ord::get_db_block]
+
+# Each memory's read-data capture flop goes beside its pin, outside the halo, where the placer leaves
+# them far along the macro edge. The next stage legalizes them.
+proc capture_flop {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [capture_flop [[$inst findITerm X] getNet]]
+    }
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      return [capture_flop [[$inst findITerm Y] getNet]]
+    }
+  }
+  return ""
+}
+
+if {$place(capture_at_pins)} {
+  set halo_dbu [expr {round($floorplan(halo) * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+      set flop [capture_flop [$iterm getNet]]
+      if {$flop eq ""} {
+        error "place: [$macro getName]/[[$iterm getMTerm] getName] drives no capture flop"
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - $halo_dbu - [[$flop getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $halo_dbu}]
+      }
+      $flop setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: $moved capture flops moved beside their read pins"
+}
+
+# scan chains, stitched by location
 
 proc clock_port {net} {
   while {$net ne "NULL" && $net ne ""} {

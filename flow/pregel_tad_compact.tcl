@@ -13,5 +13,11 @@ set outline(placed_utilization) 71.0
 set outline(spare_clusters) 21
 
 set place(density) 0.70
+# At this density the placer left some read-data capture flops over 100 um along the macro edge.
+set place(capture_at_pins) 1
+
+# The grid's row through the lower harmonic memories falls on both of them, so the mouth between them
+# takes a cluster of its own at its middle.
+set spares(added_sites) {{934.16 723.15}}
 
 set handoff(name) pregel_tad_compact

@@ -60,6 +60,7 @@ set pdn(macro_offset) 5.0
 
 set place(density) 0.62
 set place(timing_driven) 1
+set place(capture_at_pins) 0
 
 # clk registers that see every cycle: synchronizers, strobes and the valid and step state that opens the gates
 set checks(ungated_clk) {
@@ -74,6 +75,8 @@ set spares(rows) 6
 # a site nearer than this to a halo moves to the middle of its free span
 set spares(clearance) 30.0
 set spares(reach) 30.0
+# sites beside the grid's, from the core's lower left corner, in um
+set spares(added_sites) {}
 set spares(cells) {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbp_1}
 set spares(tie_cell) sg13g2_tielo
 set spares(tie_fanout) 8

@@ -58,6 +58,12 @@ if {![llength $sites]} {
   error "spares: every site of the grid lies in a halo or the keep-out"
 }
 
+# sites that a level adds where its grid leaves a wide free area without one, in um
+foreach site $spares(added_sites) {
+  lassign $site x y
+  lappend sites [list [expr {round([$core xMin] + $x * $dbu)}] [expr {round([$core yMin] + $y * $dbu)}]]
+}
+
 # rows near each site
 set reach [expr {round($spares(reach) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
