@@ -55,7 +55,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
-  cell-counts \
+  cell-counts congestion \
   check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
 
 # the hand-off views of every level with the GDS and the power report of each mode
@@ -223,6 +223,14 @@ endpoint-classes:
 	  --period-ns $(CLK_PERIOD_NS) --path "worst lane path=$(CLASS_DIR)/lane.rpt" \
 	  --path "worst evt_ready path=$(CLASS_DIR)/evt_ready.rpt" > $(CLASS_DIR)/classes.rpt
 	cat $(CLASS_DIR)/classes.rpt
+
+# global-route overflow by layer of a stage's placement, routed again with the stage's adjustments
+CONGESTION_STAGE ?= groute
+
+congestion:
+	@mkdir -p $(BUILD)/congestion/$(CONGESTION_STAGE)
+	$(call pnr_session,scripts/congestion.tcl,$(BUILD)/congestion/$(CONGESTION_STAGE),$(BUILD)/$(CONGESTION_STAGE)/$(TOP).odb,route)
+	tail -24 $(BUILD)/congestion/$(CONGESTION_STAGE)/route.log
 
 # cells and cell area of the level's synthesized netlist by module, against the 120 MHz level's
 cell-counts: $(BUILD)/synth/$(TOP).v
