@@ -269,10 +269,33 @@ set clock_diodes {}
 foreach port $cts(clock_ports) {
   lappend clock_diodes [port_diode [$block findBTerm $port]]
 }
+
+# A clock port whose first loads stand far from its pin takes a buffer beside the pin, since a parent's
+# driver on the long port wire moves the views' arcs away from flat timing.
+set clock_port_buffers {}
+foreach port $cts(buffered_clock_ports) {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(clock_port_buffer)] clock_port_buffer_$port]
+  set net [odb::dbNet_create $block ${port}_buffered]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $cts(port_diode)} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$pin_box xMax], [$core xMin])}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend clock_port_buffers [$buffer getName]
+}
+
 global_connect
-set_dont_touch $clock_diodes
+set_dont_touch [concat $clock_diodes $clock_port_buffers]
 detailed_placement
-puts "cts: [llength $clock_diodes] clock port diodes"
+puts "cts: [llength $clock_diodes] clock port diodes, [llength $clock_port_buffers] clock port buffers"
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

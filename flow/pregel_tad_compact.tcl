@@ -20,4 +20,8 @@ set place(capture_at_pins) 1
 # takes a cluster of its own at its middle.
 set spares(added_sites) {{934.16 723.15}}
 
+# The register-port crossing sits about 450 um from the reg_clk pin here, and a port wire of that length
+# put the views' reg_clk arcs over 20 ps from flat timing.
+set cts(buffered_clock_ports) {reg_clk}
+
 set handoff(name) pregel_tad_compact

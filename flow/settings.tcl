@@ -90,6 +90,8 @@ set cts(local_gates) {}
 set cts(gate_cluster) {0.0 40.0 6 8.0}
 set cts(port_buffer) sg13g2_buf_4
 set cts(port_diode) sg13g2_antennanp
+set cts(buffered_clock_ports) {}
+set cts(clock_port_buffer) sg13g2_buf_8
 set cts(cluster_size) 8
 # A gated branch with few registers spread over the die (a register word read by several units) got
 # leaves that spanned 550 um, whose far pins saw 236 ps at typical whatever their driver. A bound of
