@@ -25,9 +25,10 @@ KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 
-.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot bank-power
+.PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot bank-power \
+  current-density
 
-own-checks: scan-check reset-check layout-check power-check memory-clock-check clock-slew
+own-checks: scan-check reset-check layout-check power-check memory-clock-check clock-slew current-density
 
 # The kit's flops switch in zero time, so behind a clock tree a later leaf can take the value that an
 # earlier one has just loaded. The run-time copy gives every flop and latch output 10 ps, which
@@ -231,6 +232,35 @@ $(SHIFT_DIR)/ir.log: $(SHIFT_DIR)/shift.saif
 	  IR_DIR=$(SHIFT_DIR) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init scripts/ir_drop.tcl > $@.new 2>&1 \
 	  || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
+
+# Current density of every segment and via of both supply grids against the kit's DC limits, in scan shift
+# and in touchdown search. Each activity is solved again, with the current of every segment and via written.
+CURRENT_DIR := $(CHECKS_DIR)/current
+CURRENT_RUNS := shift $(POWER_REFERENCE)
+
+current-density: $(foreach run,$(CURRENT_RUNS),$(CURRENT_DIR)/$(run)/ir.log)
+	$(call need,$(FINAL_DEF) $(LAYOUT_LEFS))
+	timeout $(CHECK_TIMEOUT) python3 scripts/check_current_density.py --def $(FINAL_DEF) \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach run,$(CURRENT_RUNS),--activity $(run)=$(CURRENT_DIR)/$(run)) \
+	  > $(CURRENT_DIR)/current.rpt 2>&1; status=$$?; cat $(CURRENT_DIR)/current.rpt; exit $$status
+
+# one solve: activity, constraints, the bench's scope
+define current_solve
+$(call need,$(FINAL_DEF) $(FINAL_SPEF))
+@mkdir -p $(@D)
+rm -f $(@D)/*.csv
+start=$$(date +%s); \
+IR_DEF=$(FINAL_DEF) IR_SPEF=$(FINAL_SPEF) IR_SDC=$(2) IR_ACTIVITY=$(1) IR_SCOPE=$(3) IR_DIR=$(@D) IR_CURRENTS=1 \
+  timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init scripts/ir_drop.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
+echo "current: $(notdir $(@D)) solved in $$(( $$(date +%s) - start )) s"
+mv $@.new $@
+endef
+
+$(CURRENT_DIR)/shift/ir.log: $(SHIFT_DIR)/shift.saif
+	$(call current_solve,$<,constraints/shift.sdc,scan_tb/dut)
+
+$(CURRENT_DIR)/$(POWER_REFERENCE)/ir.log: $(POWER_DIR)/$(POWER_REFERENCE).saif
+	$(call current_solve,$<,$(FUNC_SDC),$(TOP)_tb/dut)
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(POWER_DIR)/%.saif $(SHIFT_DIR)/shift.saif

@@ -47,5 +47,11 @@ foreach rail $rails {
     error "ir: $rail has no pins to feed it"
   }
   puts "rail $rail [$net getSigType] $supply [llength [$net getITerms]]"
-  analyze_power_grid -net $rail -voltage_file $::env(IR_DIR)/$rail.voltage.csv
+
+  # voltage of every cell pin, and when asked for the current of every segment and via
+  set options [list -voltage_file $::env(IR_DIR)/$rail.voltage.csv]
+  if {[info exists ::env(IR_CURRENTS)]} {
+    lappend options -enable_em -em_outfile $::env(IR_DIR)/$rail.current.csv
+  }
+  analyze_power_grid -net $rail {*}$options
 }
