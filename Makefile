@@ -253,20 +253,27 @@ include scripts/counters.mk
 # every level, ECO included, then its sign-off, views with power reports, and the other own checks
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) level-signoff LEVEL=$(level)$(newline))
+	$(MAKE) counter-clear-check
+
+# A released level's routed DEF must equal release 1.4's, and the compact level's read wires may be no
+# longer than the 120 MHz level's at release 1.4.
+LAYOUT_CHECKS = $(if $(filter $(LEVEL),$(REFERENCE_14_LEVELS)),compare-layout-1.4) \
+  $(if $(filter $(LEVEL),pregel_tad_compact),read-wires)
 
 level-signoff: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD)
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew
+	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density $(LAYOUT_CHECKS)
 
 # the release: every level with the release bars, the views and every report
 release:
 	$(foreach level,$(LEVELS),$(MAKE) level-release LEVEL=$(level)$(newline))
+	$(MAKE) counter-clear-check
 
 level-release: $(BUILD)/eco/$(TOP).gds
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew
+	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density $(LAYOUT_CHECKS)
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

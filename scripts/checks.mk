@@ -117,9 +117,9 @@ IR_LIMIT_PCT ?=
 # run whose nets of most switching power are listed
 NETS_RUN := track
 
-# ceilings of release 1.2 at 120 MHz, in mW: the cells, and the memories no higher than in release 1.0;
-# the 140 MHz grade is held to the ratios alone
-ifeq ($(LEVEL),pregel_tad)
+# ceilings of release 1.2 at 120 MHz, in mW, for the 120 MHz level and the compact level: the cells, and the
+# memories no higher than in release 1.0; the 140 MHz grade is held to the ratios alone
+ifneq ($(filter $(LEVEL),pregel_tad pregel_tad_compact),)
 POWER_LIMITS ?= workload=9.072 track=4.20 unloaded=0.50
 POWER_MACRO_LIMITS ?= workload=0.946 track=0.665 unloaded=0.0022
 endif
