@@ -29,6 +29,21 @@ pregel_tad_140,setup_slack_ns,0.256692
 pregel_tad_140,synth_cells,30847
 pregel_tad_140,timed_endpoints,33221
 pregel_tad_140,wire_length_um,2.78792e+06
+pregel_tad_compact,bench_asperity_latency_cycles,18
+pregel_tad_compact,bench_cycles_per_sample,8
+pregel_tad_compact,cell_area_um2,715852
+pregel_tad_compact,core_area_um2,1.80825e+06
+pregel_tad_compact,die_area_um2,2.27755e+06
+pregel_tad_compact,excepted_endpoints,8966
+pregel_tad_compact,exceptions,10
+pregel_tad_compact,hold_slack_ns,0.05971
+pregel_tad_compact,max_delays_ns,8.333
+pregel_tad_compact,period_ns,8.333
+pregel_tad_compact,power_mw,8.54892
+pregel_tad_compact,setup_slack_ns,0.567768
+pregel_tad_compact,synth_cells,30505
+pregel_tad_compact,timed_endpoints,33221
+pregel_tad_compact,wire_length_um,2.56258e+06
 pregel_tad_t4,bench_asperity_latency_cycles,18
 pregel_tad_t4,bench_cycles_per_sample,8
 pregel_tad_t4,cell_area_um2,806934
