@@ -730,3 +730,116 @@ row T4-3 and the routed part of T4-1.
        (140 MHz) with the lane changes; at sign-off the worst setup path of
        the derivative (+0.411 ns) and of the 140 MHz grade (+0.257 ns) start
        at the tap register (run record "Release 1.4")
+
+Review of the compact outline plan (release 1.5)
+------------------------------------------------
+
+The plan for ``pregel_tad_compact`` was reviewed against the released
+floorplan, its routed layouts and the project's own checks, for whether the
+released arrangement fits a die 15% smaller and what each check then holds
+it to. The compact level's layout, sign-off and hand-off at release 1.5
+cover the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CO-1
+     - the compact outline fails the project's own floorplan targets
+       (62.8% starting utilization against 53 +- 1%, aspect 1.58 against
+       1.5 +- 0.05, 68.6% placed against a 62% ceiling), and at the
+       released placement density of 0.62 the rows keep 4.4% in hand
+     - serious
+     - the level's outline targets are its own settings, derived in the
+       specification (62.8 +- 1%, 1.58 +- 0.05, placed at most 71%,
+       placement density 0.70); the floorplan check reads each level's
+       targets from its settings; the released levels keep 53% and 1.5 to 1
+     - the floorplan check in CI on the compact level's placement (68.8%
+       placed) and on the released levels with their targets; the compact
+       placement held to the released targets fails four checks (run
+       record "First layout of the compact level"); placed utilization at
+       sign-off in the layout check (run record "Release 1.5")
+   * - CO-2
+     - the alternative arrangements do not fit: a turned 512x64 has its
+       Metal4 supply bars parallel to the Metal5 macro stripes, a turned
+       pair leaves the west pins about 180 um, and the narrow memory beside
+       the keep-out moves ``u_mem_hmean1`` over 600 um from the channel
+     - minor
+     - the released rows and orientations are kept at 1.58 to 1; the lower
+       harmonic pair is spaced for the narrower core, ``u_mem_hvar1``
+       flush with the east edge, since at the released spacing global
+       routing overflowed by 997 tracks on the vertical layers
+     - macro orientation and fixed placement in the floorplan check and
+       the early sign-off; overflow by layer of each arrangement and the
+       read wires of every memory against release 1.4's (run record "First
+       layout of the compact level"); the sign-off's grid check of the
+       macros' supply connection
+   * - CO-3
+     - the spare-cluster count is fixed at 22
+     - minor
+     - the count is each level's setting; the compact level's grid keeps
+       20 sites once ``u_mem_hvar1`` moves, and one cluster is added in
+       the mouth between the lower memories, 21 in all; the integration
+       notes give the sites per level
+     - the layout check's spare-cell count on every level (21 and 22);
+       compact-r1 with 20 clusters failed it (run record "First layout of
+       the compact level")
+   * - CO-4
+     - the free-row arithmetic was a little pessimistic
+     - minor
+     - numbers restated: the placer finds 1,161,851 um2 of free rows, and
+       the minimum feasible density after timing-driven growth is 0.585
+     - the floorplan check's placed utilization at placement and in the
+       layout check at sign-off (run record "Release 1.5")
+
+Review of release 1.4
+---------------------
+
+Release 1.4 was read at commit e7f5201 for what it left unchecked and
+unstated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14-1
+     - the kit's extra DRC rules and the stricter antenna deck were run on
+       the GDS of releases 1.0 to 1.3 but not on release 1.4's
+     - serious
+     - ``make extra-rules`` and ``make antenna-analysis`` run both on the
+       final GDS of every level
+     - counts and times of both decks on all four levels of release 1.5
+       (run record "Release 1.5")
+   * - R14-2
+     - the current density of the power grid was never checked, and the
+       sign-off leaves it to the project
+     - serious
+     - an own check of every supply wire segment and via against the
+       technology LEF's limits, at scan shift and in touchdown search;
+       ``make signoff`` fails on any segment over its limit
+     - ``make current-density`` on every level, its worst figure per layer
+       in the README, and the check seen to fail on a bad input (run
+       record "Release 1.5")
+   * - R14-3
+     - the interface manual gives no outcome for a loss, a dropped strobe
+       or an anomaly at the edge of the clearing write of ``LOST`` or
+       ``ERRORS``
+     - minor
+     - the manual's ordering cases give it: the ``LOST`` clear applies one
+       edge after the write, so losses at the write's edge and the next
+       are not counted; the ``ERRORS`` clear applies at the write's edge,
+       which drops only an event at that edge
+     - ``make counter-clear-check``, a bench of ``pt_regs`` and
+       ``pt_event`` that checks every field of both registers at the
+       write's edge and the two after it, in CI; it fails on a copy of the
+       RTL in which the count wins, or the clear is one edge late

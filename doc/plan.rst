@@ -922,7 +922,8 @@ from each other, and the static IR drop stays within 2.5% on each rail.
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells for metal-only ECOs stand in 22 clusters over the core. Each
+Spare cells for metal-only ECOs stand in 22 clusters over the core (21 at
+the compact level, section "Compact level"). Each
 holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``,
 an ``sg13g2_mux2_1``, an ``sg13g2_buf_1`` and an ``sg13g2_dfrbp_1``, and
 three ``sg13g2_tielo`` that hold every input low, the flop's clock and
@@ -1390,3 +1391,137 @@ after global placement made the tree stage 0.03 ns worse and was not kept.
 The memory clock branch and its window are those of the 120 MHz level.
 The derivative takes no port-arrival adjustment, since a parent times the
 derivative with its own views.
+
+Compact level
+-------------
+
+``pregel_tad_compact`` is the 120 MHz two-template block on a die 15%
+smaller, for head-interface dies with less room. It is hardened flat from
+the RTL, configuration package, constraints, cases and targets of
+``pregel_tad``, and its views carry the cell ``pregel_tad``. Its outline,
+the spacing of the lower harmonic memories, the placement density and two
+placement settings are its own (``flow/pregel_tad_compact.tcl``). The
+outline of about 1.5 to 1 at 53% remains that of the three released
+levels, and their layouts are unchanged.
+
+Outline
+~~~~~~~
+
+The north row fixes the width. It holds two 784.48 um memories 39.68 um
+apart (two halos, on the site grid), and the keep-out reaches 239.92 um
+into the core at that edge. With a 20 um halo to the keep-out the core
+must be at least 1,868.56 um wide, which is 3,893 sites. The die-area goal
+of 2,280,000 um2 then allows at most 1,184.4 um of core height, which is
+313 rows. The aspect ratio of 1.58 follows from these two figures. A core
+of 1.5 to 1 at that area would be about 1,852 um wide and would not hold
+the north row. Turning a harmonic pair, or moving the narrow memory beside
+the keep-out, does not fit either (design review, row CO-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``pregel_tad``
+     - ``pregel_tad_compact``
+   * - standard cells, six macros (synthesis)
+     - 0.558 mm2 (30,505 cells), 0.830 mm2
+     - the same netlist
+   * - core
+     - 1,979.52 x 1,319.22 um
+     - 1,868.64 x 1,183.14 um (3,893 sites, 313 rows)
+   * - die, with margins of 10.08 and 11.34 um
+     - 1,999.68 x 1,341.90 um (2,683,371 um2)
+     - 1,888.80 x 1,205.82 um (2,277,553 um2, 15.1% less)
+   * - starting utilization, aspect
+     - 53.2%, 1.50
+     - 62.8%, 1.58
+   * - free rows after macros, halos and keep-out
+     - 1,557,911 um2
+     - 1,161,851 um2
+   * - placement density
+     - 0.62
+     - 0.70
+   * - middle band between the south memories and the lower harmonic row
+     - 572 um
+     - 436 um
+   * - west pins in the middle band (Metal3)
+     - 158 at 3.35 um pitch
+     - 158 at 2.49 um pitch
+   * - spare clusters
+     - 22
+     - 21
+
+The floorplan check takes each level's targets from its settings (group
+``outline``): starting utilization 62.8 +- 1% at 1.58 +- 0.05, placed
+utilization at most 71% and 21 spare clusters here, against 53 +- 1% at
+1.5 +- 0.05, 62% and 22 at the released levels. The ceiling of 71% is the
+70% expected at sign-off plus one point. The first placement stands at
+68.8% (``make check-floorplan``). Held to the released targets the compact
+placement fails the check on starting utilization, aspect, placed
+utilization and the spare count (run record "First layout of the compact
+level").
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's timing-driven growth brings the cells to 680,110 um2, a
+minimum feasible density of 0.585 over the free rows. The tree and the
+repair of global routing add about 5% (715,324 um2 at global route), an
+average fill of 0.616. At the released density of 0.62 the placer would
+have about 1% above that average in any bin to spread cells away from the
+channel's mouth and the pin edges. A density of 0.70 leaves about 14%. The
+released levels place at 0.62 with a minimum feasible density of 0.438.
+
+Floorplan of the compact level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released rows and orientations are kept. The south memories sit at the
+core's west and east edges, and the front-end pins, ``clk``, ``rst_n`` and
+the heater code stand between them in release 1.0's order. The scan pins
+stay at the west mouth of the statistics channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - origin (um)
+     - orientation
+   * - ``u_mem_hmean0``, ``u_mem_hmean1``
+     - (10.08, 1,001.70), (834.24, 1,001.70)
+     - R0
+   * - ``u_mem_hvar0``, ``u_mem_hvar1``
+     - (10.08, 638.82), (1,093.92, 638.82)
+     - MX
+   * - ``u_mem_peak``
+     - (10.08, 11.34)
+     - MX
+   * - ``u_mem_base``
+     - (1,093.92, 11.34)
+     - MX
+
+``u_mem_hvar1`` is flush with the core's east edge, so the lower harmonic
+memories stand 299.36 um apart instead of 39.68 um. At the released
+spacing the denser placement fills the statistics channel and the rows
+east of the harmonic memories, and the channel's wiring to the middle band
+crosses the lower row through the 40 um gap or over the memories on
+TopMetal1. Global routing then overflowed by 997 tracks, 504 on Metal2 and
+446 on TopMetal1, and setup at global route was +0.625 ns. With the mouth
+open the overflow is 14 tracks, each on an edge with free tracks, and
+setup at global route is +1.011 ns (run record "First layout of the
+compact level"). The upper pair cannot move, since ``u_mem_hmean1`` already
+touches the keep-out's halo.
+
+After global placement each memory's read-data capture flop is moved
+beside its ``A_DOUT`` pin, just outside the halo, and the detailed
+placement legalizes it. At 0.70 the placer had left some of them up to
+131 um from their pins along the macro edge. The routed read wires are then
+no longer than release 1.4's at any memory (``make read-wires``).
+
+The 6 x 6 spare grid's row through the lower harmonic memories falls on
+both of them, so the mouth takes a cluster of its own at its middle,
+(944.24, 734.49) um. That gives 2 clusters in the gap between the south
+memories, 12 in the middle band, 6 in the channel and 1 in the mouth.
+
+The clock tree, memory clock branch and lead window, layers, spare cell
+kinds, supply grid and ECO stage are those of the 120 MHz level.
