@@ -3,18 +3,16 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. The current delivery is release 1.4. It holds three
+the interface manual. The current delivery is release 1.5. It holds four
 levels of the same RTL top: the 120 MHz level ``pregel_tad``, the 140 MHz
-grade ``pregel_tad_140`` and the four-template derivative
-``pregel_tad_t4``. The RTL changed in the matched filter's lanes, which
-lowers their power at full rate, so both two-template levels were laid out
-again and their views replace those of releases 1.2 and 1.3 under the same
-file names. Their function, pins, pin order, abstract pins, outline,
-clocks, constraints and sign-off are those of releases 1.0 to 1.3. The
-sections from "Views" to "Power" describe the 120 MHz level as release 1.2
-made it, and their tables hold release 1.2's figures. Section "Release
-1.4" gives what changed for a parent of each level, with the figures of
-release 1.4's release run.
+grade ``pregel_tad_140``, the four-template derivative ``pregel_tad_t4``
+and the compact level ``pregel_tad_compact``, the 120 MHz block on a die
+15% smaller. The three levels of release 1.4 keep their layouts and views,
+which release 1.5 rebuilt equal to release 1.4's. The sections from
+"Views" to "Power" describe the 120 MHz level as release 1.2 made it, and
+their tables hold release 1.2's figures. Section "Release 1.4" gives what
+changed for a parent of each level at that release, and section "The
+compact level" what a parent of the compact level needs.
 
 Views
 -----
@@ -1020,6 +1018,138 @@ therefore holds either the two-template block or the derivative, never
 both. Its views, power by mode and clock figures are in section "Release
 1.4". A parent times it with its own views, since its port registers'
 clock and data paths differ from the two-template block's.
+
+The compact level
+-----------------
+
+``pregel_tad_compact`` is the 120 MHz two-template block on a die of
+1,888.80 x 1,205.82 um (2,277,553 um2, against 2,683,371 um2 for
+``pregel_tad``). Its function, port budgets, modes, clock names, pin sides,
+pin order along each edge, keep-out corner, layers and supply straps are
+those of the 120 MHz level. The views carry the level's name in their file
+and library names (``pregel_tad_compact.gds``, ``.lef``, ``.v``,
+``pregel_tad_compact_slow.lib`` with library ``pregel_tad_compact_slow``,
+``pregel_tad_compact_shift_slow.lib``, ``pregel_tad_compact_slow.spef``,
+``pregel_tad_compact_func.sdc``, ``_shift.sdc`` and
+``pregel_tad_compact_pins.csv``), and every view holds the cell
+``pregel_tad``. A chip therefore holds one of the levels, never two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``pregel_tad``
+     - ``pregel_tad_compact``
+   * - die
+     - 1,999.68 x 1,341.90 um
+     - 1,888.80 x 1,205.82 um
+   * - core, inside margins of 10.08 and 11.34 um
+     - 1,979.52 x 1,319.22 um
+     - 1,868.64 x 1,183.14 um
+   * - keep-out at the northeast corner
+     - 250 x 250 um
+     - 250 x 250 um
+   * - south pins (front end, ``clk``, ``rst_n``, heater), x
+     - 673.92 to 957.60 um, 8.1 um pitch
+     - 618.72 to 902.40 um, 8.1 um pitch
+   * - servo, event and register pins on the west edge, y
+     - 225.96 to 751.38 um, 3.35 um pitch
+     - 225.12 to 616.14 um, 2.49 um pitch
+   * - scan pins on the west edge, y
+     - 993.30 to 1,110.90 um
+     - 857.22 to 974.82 um
+   * - spare clusters
+     - 22
+     - 21
+
+Pins keep release 1.0's order along each edge, on Metal2 (south) and
+Metal3 (west), and ``pregel_tad_compact_pins.csv`` gives each pin's place.
+The supply pins are horizontal TopMetal2 straps across the die at an 80 um
+pitch, as at the 120 MHz level. The 21 spare clusters stand at these
+sites, in um from the die's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clusters
+     - sites (x, y)
+     - where
+   * - 0, 1
+     - (477.24, 109.94), (788.68, 109.94)
+     - gap between the south memories
+   * - 2 to 7
+     - x 165.80, 477.24, 788.68, 1,100.12, 1,411.56, 1,723.00 at y 307.12
+     - middle band
+   * - 8 to 13
+     - the same x at y 504.31
+     - middle band
+   * - 14 to 19
+     - the same x at y 898.70
+     - statistics channel
+   * - 20
+     - (944.24, 734.49)
+     - between the lower harmonic memories
+
+Power by mode at sign-off, typical corner with extracted parasitics and
+at the slow corner (125 C), over the same bench runs as the 120 MHz
+level, standard cells and macros apart (``make power-check
+LEVEL=pregel_tad_compact`` in release 1.5's release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - cells, typical (mW)
+     - macros, typical (mW)
+     - cells, 125 C (mW)
+     - ``pregel_tad`` cells, typical (mW)
+   * - touchdown search
+     - 8.547
+     - 0.067
+     - 7.253
+     - 8.556
+   * - track following
+     - 3.958 (46.3%)
+     - 0.042
+     - 3.315
+     - 3.950 (46.2%)
+   * - heads unloaded
+     - 0.421 (4.9%)
+     - 0.002
+     - 0.374
+     - 0.398 (4.6%)
+   * - strobing, ``proc_en`` low
+     - 0.492
+     - 0.002
+     - 0.436
+     - 0.476
+   * - scan shift at 25 MHz
+     - 21.004
+     - 0.699
+     - 17.744
+     - 21.186
+
+The static IR drop at the scan-shift power is 0.025%, fed over every
+TopMetal2 strap.
+
+What a parent of the compact level does again:
+
+- Floorplan the block anew: the outline, the pins' places and the spare
+  sites differ from the 120 MHz level's, though each edge holds the same
+  pins in the same order.
+- Time every path to the block with the compact level's views. At the
+  slow corner the port registers' clock arrives -0.02, +0.09, +0.01 and
+  -0.21 ns against release 1.0 (front end, heater, servo, event), and the
+  register port's +0.20 ns, because ``reg_clk`` passes a buffer beside its
+  pin before the crossing, which stands about 450 um from the pin
+  (``make compare-release-1.0 LEVEL=pregel_tad_compact``).
+- Route the supply to the 15 VDD and 15 VSS TopMetal2 straps of the
+  shorter die (16 and 17 at the 120 MHz level).
+
+The views agree with flat timing of the block within 2.5 ps at every port,
+both modes and three corners.
 
 Not run
 -------

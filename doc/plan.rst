@@ -918,6 +918,11 @@ supply pins. TopMetal1 carries vertical straps, Metal1 the rails, and
 Metal5 stripes over each macro reach its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``). TopMetal2 lines wider than 5 um keep 5 um
 from each other, and the static IR drop stays within 2.5% on each rail.
+Every supply wire segment and via carries no more than the kit's DC
+current limit of its layer (the technology LEF's ``DCCURRENTDENSITY``, per
+um of width for metal and per cut for vias) at scan shift, the mode of
+highest current, and in touchdown search, where the current is most
+concentrated.
 
 Spare cells
 ~~~~~~~~~~~

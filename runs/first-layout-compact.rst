@@ -227,7 +227,7 @@ each ``A_DOUT`` pin through any buffer or inverter to its flop, in um:
    * - ``u_mem_hvar0``
      - 31.8 / 43.6
      - 38.3 / 130.7
-     - 31.0 / 41.8
+     - 31.1 / 41.8
    * - ``u_mem_hvar1``
      - 33.6 / 53.4
      - 33.9 / 85.6

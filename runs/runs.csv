@@ -69,3 +69,10 @@ signoff-t4-split,28150d0,eco,4,,,0.411,0.000,0.0967,0,0,2834456,"pregel_tad_t4 s
 signoff-t4-r14,b5307f0,eco,4,,,0.411,0.000,0.0967,0,0,2834456,"pregel_tad_t4 sign-off with --record: SIGNOFF PASS, 29 checks, 654 s; 35357 cells; mutants with survivor 19, which changes no output (scripts/lane_live.py)"
 release-1.4,b13b212,eco,2-4,,,0.819,0.000,0.0992,0,0,,"two clean clones of b13b212 side by side: make signoff (88 min 10 s) SIGNOFF PASS for pregel_tad, pregel_tad_140 and pregel_tad_t4 with every own check, and make release (88 min 7 s) PASS with nothing open for all three; setup +0.819 / +0.257 / +0.411 ns, hold +0.0992 / +0.1003 / +0.0967 ns"
 ci-r14,b13b212,ci,2-4,,,,,,,,,"make ci from a clean clone with an empty HOME: PASS in 748 s at low priority beside the release runs"
+extra-rules-r14,b13b212,eco,2-4,,,,,,,0,,"make extra-rules on release 1.4's GDS of pregel_tad, pregel_tad_140 and pregel_tad_t4: the kit's extra DRC rules passed at each, 39 min 30 s, 41 min 0 s and 42 min 57 s side by side"
+compact-r0,05d16e0,groute,2,37952,70.1,0.625,0.000,0.008,997,,2277553,"pregel_tad_compact at the released spacing of the lower harmonic memories (gap 40 um): overflow 997 tracks, Metal2 504 and TopMetal1 446, in the gap and over the lower memories; lane path +0.874 ns and evt_ready +1.244 ns after the tree"
+compact-r1,05d16e0,eco,2,,,0.883,0.000,0.095,19,0,2277553,"u_mem_hvar1 flush with the east edge: overflow 19 tracks at global route; routed clean; leads 1.516 to 1.530 / 0.623 to 0.635 ns; read wires longer than release 1.4's at every memory (longest 130.7 um); 20 spare clusters against 21"
+compact-r2,bc04874,eco,2,,,1.032,0.000,0.077,14,0,2277553,"capture flops beside their read pins and a spare cluster in the mouth: read wires no longer than release 1.4's; sign-off 29 of 30 checks (no record row); the views' reg_clk arcs up to 25.1 ps off flat timing; power at the tree stage 8.189 / 3.728 (45.5%) / 0.303 mW, estimates"
+compact-r3,10ec305,eco,2,,,0.567,0.000,0.060,9,0,2277553,"buffer beside the reg_clk pin: views within 2.5 ps of flat timing; lane path +1.149 ns after the tree and +0.508 ns at global route; leads 1.434 to 1.448 / 0.575 to 0.596 ns"
+signoff-compact-r15,29e13ce,eco,2,,,0.568,0.000,0.0597,0,0,2277553,"pregel_tad_compact sign-off with --record: SIGNOFF PASS, 29 checks, 12 min 33 s; power 8.547 / 3.958 (46.3%) / 0.421 (4.9%) mW own check; placed 69.9%; read wires no longer than release 1.4's; current density at most 0.155 of the Metal1 limit"
+verify-layouts-r15,5dd507b,eco,2-4,,,,,,,,,"pregel_tad, pregel_tad_140 and pregel_tad_t4 rebuilt from a clean clone after the shared stage changes: each routed DEF equal to release 1.4's (make compare-layout-1.4); also at c55d4fb"
