@@ -263,6 +263,28 @@ cells in mW. These are estimates.
      - 3.728 (45.5%)
      - 0.303 (3.7%)
 
+Views
+-----
+
+compact-r2 signed off with every check passing but the record, which
+wanted its row, and its views failed the comparison with flat timing
+(``make handoff``): every ``reg_clk`` port of the register interface was
+20.3 to 25.1 ps off at the slow and typical corners (``reg_ack`` clock to
+output, slow, 25.1 ps), against a limit of 20 ps. The other interfaces
+were within 2.5 ps. The ``reg_clk`` port net ran 621 um of wire (compact-r1), about 450 um
+east and 115 um north from the pin to the crossing's two clock gates and
+the tree's root, which the placer had put beside the crossing's
+registers. The views
+are written without a driver on the clock port, and flat timing drives
+that long wire from the constraints' ``sg13g2_buf_4``, so the two differ
+by the wire's response to the driver. At the 120 MHz level the same net
+has 197 um of wire. compact-r3 puts an ``sg13g2_buf_8`` beside the pin
+that drives the former port net's loads, which leaves a port net of
+15 um. The
+register interface then agrees within 1.4 ps, and every port within
+2.5 ps. The buffer adds about 0.2 ns to ``reg_clk``'s arrival at the
+register port's registers (slow), which the port budgets follow.
+
 Floorplan check
 ---------------
 
