@@ -1523,6 +1523,13 @@ placement legalizes it. At 0.70 the placer had left some of them up to
 131 um from their pins along the macro edge. The routed read wires are then
 no longer than release 1.4's at any memory (``make read-wires``).
 
+The register-port crossing is placed about 450 um from the ``reg_clk``
+pin, so an ``sg13g2_buf_8`` beside the pin drives the crossing's clock
+gates and the root of the ``reg_clk`` tree. Without it a parent's driver
+would see the long port wire, and the timing views' register-port arcs
+differed from flat timing by up to 25 ps. The buffer adds about 0.2 ns to
+the register port's clock arrival, which its budgets follow.
+
 The 6 x 6 spare grid's row through the lower harmonic memories falls on
 both of them, so the mouth takes a cluster of its own at its middle,
 (944.24, 734.49) um. That gives 2 clusters in the gap between the south
