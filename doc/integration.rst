@@ -7,8 +7,9 @@ the interface manual. The current delivery is release 1.5. It holds four
 levels of the same RTL top: the 120 MHz level ``pregel_tad``, the 140 MHz
 grade ``pregel_tad_140``, the four-template derivative ``pregel_tad_t4``
 and the compact level ``pregel_tad_compact``, the 120 MHz block on a die
-15% smaller. The three levels of release 1.4 keep their layouts and views,
-which release 1.5 rebuilt equal to release 1.4's. The sections from
+15% smaller. The three levels of release 1.4 keep their layouts: release
+1.5 rebuilt each to release 1.4's routed DEF, byte for byte, and wrote its
+views again from it. The sections from
 "Views" to "Power" describe the 120 MHz level as release 1.2 made it, and
 their tables hold release 1.2's figures. Section "Release 1.4" gives what
 changed for a parent of each level at that release, and section "The

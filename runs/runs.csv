@@ -76,3 +76,11 @@ compact-r2,bc04874,eco,2,,,1.032,0.000,0.077,14,0,2277553,"capture flops beside 
 compact-r3,10ec305,eco,2,,,0.567,0.000,0.060,9,0,2277553,"buffer beside the reg_clk pin: views within 2.5 ps of flat timing; lane path +1.149 ns after the tree and +0.508 ns at global route; leads 1.434 to 1.448 / 0.575 to 0.596 ns"
 signoff-compact-r15,29e13ce,eco,2,,,0.568,0.000,0.0597,0,0,2277553,"pregel_tad_compact sign-off with --record: SIGNOFF PASS, 29 checks, 12 min 33 s; power 8.547 / 3.958 (46.3%) / 0.421 (4.9%) mW own check; placed 69.9%; read wires no longer than release 1.4's; current density at most 0.155 of the Metal1 limit"
 verify-layouts-r15,5dd507b,eco,2-4,,,,,,,,,"pregel_tad, pregel_tad_140 and pregel_tad_t4 rebuilt from a clean clone after the shared stage changes: each routed DEF equal to release 1.4's (make compare-layout-1.4); also at c55d4fb"
+antenna-r15,10ec305,eco,2-4,,,,,,,0,,"make antenna-analysis (the kit's antenna deck in its stricter form) on the final GDS of pregel_tad, pregel_tad_140, pregel_tad_t4 and pregel_tad_compact: 0 markers in 31 rules at each, 18 min 10 s, 17 min 57 s, 17 min 42 s and 14 min 0 s"
+extra-rules-compact,10ec305,eco,2,,,,,,,0,2277553,"make extra-rules LEVEL=pregel_tad_compact: the kit's extra DRC rules passed (3 of 3 items), 27 min 41 s"
+current-density-r15,b4f76b6,eco,2-4,,,,,,,,,"make current-density at scan shift and touchdown search: worst 0.117 (pregel_tad), 0.102 (pregel_tad_140), 0.142 (pregel_tad_t4) and 0.155 (pregel_tad_compact, at 29e13ce) of the Metal1 limit, all on cell pin fingers beside a strap's via stack; failed with exit 1 on a copy of the shift currents with one Metal1 segment at 500 uA"
+counters-r15,6b446d6,rtl,2,,,,,,,,,"make counter-clear-check: 15 of 15 cases, LOST not counted at W and W+1, ERRORS not counted at W; failed on an RTL copy in which the count wins and on one whose ERRORS clear is one edge late"
+ci-r15,69a090b,ci,2-4,,,,,,,,,"make ci from a clean clone with an empty HOME: PASS in 988 s at low priority beside the release runs, with the compact level's flow to detailed placement, equivalence, early sign-off and floorplan check"
+ci-r15-release,335eed8,ci,2-4,,,,,,,,,"make ci from a clean clone of the release commit with an empty HOME: PASS in 618 s at low priority beside the release runs; lock, design, bench, coverage and mutants passed"
+release-1.5-stopped,69a090b,eco,2-4,,,0.819,0.000,0.0992,0,0,,"first pair of release runs, in clones outside the project's parent folder: pregel_tad SIGNOFF PASS with 29 checks and the lock check not applicable, since the sign-off found no locked files there; both stopped after 26 min and started again under /work"
+release-1.5,335eed8,eco,2-4,,,0.568,0.000,0.0597,0,0,2277553,"two clean clones of 335eed8 under /work side by side: make signoff (143 min 52 s) SIGNOFF PASS for pregel_tad, pregel_tad_140, pregel_tad_t4 and pregel_tad_compact with every own check, and make release (143 min 53 s) PASS with nothing open for all four; the three release 1.4 levels' routed DEFs equal to release 1.4's; compact setup +0.568 ns, hold +0.0597 ns"

@@ -11,23 +11,34 @@ heater touchdown search. Detections leave as 64-bit event records on a
 valid/ready port. The block runs on a 120 MHz sample clock with a 40 MHz
 register port and is hardened flat on IHP SG13G2.
 
-Release 1.4 (commit b13b212) holds three levels of one RTL top, `pregel_tad`,
+Release 1.5 (commit 335eed8) holds four levels of one RTL top, `pregel_tad`,
 each laid out flat and signed off at its own targets:
 
 | level | templates | `clk` | die | what it is for |
 |---|---|---|---|---|
-| `pregel_tad` | 2 | 8.333 ns | 1,999.68 x 1,341.90 um | the 120 MHz block of releases 1.0 to 1.3 |
+| `pregel_tad` | 2 | 8.333 ns | 1,999.68 x 1,341.90 um | the 120 MHz block of releases 1.0 to 1.4 |
 | `pregel_tad_140` | 2 | 7.143 ns | 1,999.68 x 1,341.90 um | a front end at 17.5 MS/s, same pins and budgets in ns |
 | `pregel_tad_t4` | 4 | 8.333 ns | 2,054.40 x 1,379.70 um | products that need all four templates |
+| `pregel_tad_compact` | 2 | 8.333 ns | 1,888.80 x 1,205.82 um | the 120 MHz block on a die 15% smaller, for dies with less room |
 
 Each level chooses its template count by a configuration package in its
 design description (`rtl/pt_config.sv` or `rtl/pt_config_t4.sv`), so the
 top has no parameter and the cell is `pregel_tad` in every view. A chip
-holds one count or the other. On commit b13b212, from a clean checkout with
-an empty `build/` and `HOME`, `make signoff` gave SIGNOFF PASS for all
-three levels with every own check passing, and `make release` passed the
-release bars of all three with nothing open (run record "Release 1.4").
-Their figures are recorded in `runs/signoff.csv`.
+holds one level. On commit 335eed8, from a clean checkout with an empty
+`build/` and `HOME`, `make signoff` gave SIGNOFF PASS for all four levels
+with every own check passing, and `make release` passed the release bars
+of all four with nothing open (run record "Release 1.5"). Their figures are
+recorded in `runs/signoff.csv`. The three levels of release 1.4 were built
+again to release 1.4's routed DEFs, byte for byte, so their layouts are
+release 1.4's.
+
+![Routed layout of the compact level](doc/layout_compact.png)
+
+The routed layout of `pregel_tad_compact` from the ECO stage of release
+1.5. The released rows are kept on the smaller core. The lower harmonic
+memory on the east side is flush with the core's edge, which opens a mouth
+between the statistics channel and the middle band, and the middle band is
+136 um lower than at the 120 MHz level.
 
 ![Routed layout of the 120 MHz level](doc/layout.png)
 
@@ -36,12 +47,9 @@ of release 1.4. The four harmonic memories face the statistics channel in
 the north half, the base and peak memories sit on the south edge beside the
 front-end pins, the northeast keep-out is empty, and the clock root with
 the cluster of unit clock gates lies in the gap between the south memories.
-
-![Routed layout of the four-template derivative](doc/layout_t4.png)
-
-The routed layout of `pregel_tad_t4` from the ECO stage of release 1.4, the
-120 MHz arrangement scaled to the derivative's own core. The 140 MHz
-grade's layout (`doc/layout_140.png`) has the 120 MHz level's floorplan.
+The derivative's layout (`doc/layout_t4.png`) is this arrangement scaled to
+its own core, and the 140 MHz grade's (`doc/layout_140.png`) has the 120 MHz
+level's floorplan.
 
 ## Releases
 
@@ -52,103 +60,128 @@ grade's layout (`doc/layout_140.png`) has the 120 MHz level's floorplan.
 | 1.2 | b39e32c | `git checkout b39e32c && make release` | made anew from RTL: memory clock gate, unit gates beside the clock root, spare cells |
 | 1.3 | 7713e14 | `git checkout 7713e14 && make release` | the 140 MHz grade `pregel_tad_140` beside the 120 MHz level, which is release 1.2's layout |
 | 1.4 | b13b212 | `git checkout b13b212 && make release` | the four-template derivative `pregel_tad_t4`, and both two-template levels laid out again on the shared lane changes |
+| 1.5 | 335eed8 | `git checkout 335eed8 && make release` | the compact level `pregel_tad_compact`; the three levels of release 1.4 unchanged |
 
-Release 1.4 changes these:
+Release 1.5 changes these:
 
-- The matched filter's lanes draw less at full rate (sample recoded into
-  radix-4 digits, delay line with inverted low bits, one-hot tap register
-  with a copy of its selects per template). The change is shared, so the
-  two-template levels were laid out and signed off again.
-- `pregel_tad_t4` has its own locked limits, design file, case set
-  (`tests/cases_t4`, `tests/power_t4`), outline and settings
-  (`flow/pregel_tad_t4.tcl`), and its views carry its name in their file
-  and library names.
-- Clock trees are built of buffers alone, with sink clusters at most 200 um
-  across, a trunk buffer that only delays one clock gate moves behind that
-  gate, and clock buffers are sized for a 0.18 ns slew at the tree stage and
-  0.2 ns on the extracted layout (run record "Layout of release 1.4").
-- The memory branch is aimed at 1.5 ns at every level, and the register
-  root also takes delay cells until the lead reaches its aim. The routed
-  stages fail a lead within 0.1 ns of either bound of its window.
-- No level adjusts its port registers' clock any longer: the register-root
-  trim that held the 120 MHz level to release 1.0's arrival took the same
-  time off the memory lead. Each level reports its arrival against release
-  1.0, and the integration notes list every port arc that moved.
-- The views of each level are written from its own functional constraints.
-  The 140 MHz views of release 1.3 were written from the 120 MHz file.
-- A clock-pin slew check of its own (`make clock-slew`) reads every
-  register, clock gate and memory at each corner and mode.
+- `pregel_tad_compact` has its own locked limits (release 1.0's die less
+  15% as a goal on die area), design file, sign-off configuration and
+  settings (`flow/pregel_tad_compact.tcl`): a core of 1,868.64 x 1,183.14
+  um at 62.8% starting utilization, a placement density of 0.70, the east
+  lower harmonic memory flush with the core's edge, each read-data capture
+  flop moved beside its memory pin after global placement, a spare cluster
+  between the lower harmonic memories and a buffer beside the `reg_clk` pin
+  (specification, section "Compact level"; run record "First layout of the
+  compact level").
+- The floorplan check takes each level's outline targets (starting
+  utilization, aspect, placed-utilization ceiling, spare clusters) from its
+  settings.
+- The stages that the compact level changed take each change from a
+  setting that is off at the released levels, and `make compare-layout-1.4`
+  holds each released level's routed DEF to release 1.4's in `make signoff`
+  and `make release`.
+- New own checks: the supply grid's current density against the kit's
+  limits (`make current-density`), the read wires of the compact level's
+  memories against release 1.4's (`make read-wires`), and a bench of the
+  counters' clearing writes (`make counter-clear-check`). The kit's extra
+  DRC rules run alone with `make extra-rules`.
+- The interface manual gives the outcome of a loss, a dropped strobe or an
+  anomaly at the edge of a clearing write of `LOST` or `ERRORS`.
 
 ## Targets and results
 
-Figures of release 1.4's release run on commit b13b212 (run records "Release
-1.4" and "Layout of release 1.4"). Power is at the typical corner with
-sign-off extraction, over whole bench runs, standard cells and macros
-apart, each level on its own case set (the derivative's touchdown search
-programs all four templates). The release records give each level against
-its previous release: release 1.2 for `pregel_tad`, release 1.3 for
-`pregel_tad_140`.
+Figures of release 1.5's release run on commit 335eed8 (run records
+"Release 1.5" and "First layout of the compact level"). The three levels
+of release 1.4 were rebuilt equal to release 1.4's layouts, and their
+figures are those of release 1.4 (run record "Release 1.4"). Power is at
+the typical corner with sign-off extraction, over whole bench runs,
+standard cells and macros apart, each level on its own case set (the
+derivative's touchdown search programs all four templates). The compact
+level's targets are the 120 MHz level's, with its own die-area goal.
 
-| target | specification | `pregel_tad` | `pregel_tad_140` | `pregel_tad_t4` | run |
-| --- | --- | --- | --- | --- | --- |
-| throughput | 8 cycles a sample | 8 | 8 | 8 | sign-off bench, `test=workload` |
-| asperity latency, pin to event port | at most 20 cycles | 18 | 18 | 18 | sign-off bench, all runs |
-| cells after synthesis | at most 62,000 (72,600 for the derivative) | 30,505 | 30,847 | 35,357 | sign-off size |
-| die area | at most 2,683,400 um2 (2,834,500 for the derivative) | 2,683,371 um2 | 2,683,371 um2 | 2,834,456 um2 | sign-off goals |
-| setup, slow corner, func | 0 ns | +0.819 ns | +0.257 ns | +0.411 ns | sign-off slack |
-| hold, fast corner | 0 ns | +0.0992 ns | +0.1003 ns | +0.0967 ns | sign-off slack |
-| port-register skew, slow | at most 0.5 ns | 0.352 ns | 0.355 ns | 0.209 ns | sign-off clocks |
-| clock-pin slew at typical, registers | at most 150 ps | 123.3 ps | 124.2 ps | 123.0 ps | sign-off clocks |
-| clock-pin slew, registers, gates and memories, slow / typ / fast | 225 / 150 / 150 ps (own) | 197.8 / 123.3 / 77.4 ps | 193.0 / 121.7 / 79.3 ps | 196.9 / 123.0 / 77.5 ps | `make clock-slew` |
-| memory clock lead, slow / fast | 0.1 ns inside 0.95 to 4.15 / 0.41 to 2.10 ns (0.95 to 2.96 / 0.41 to 2.10 ns at 140 MHz) | 1.36 to 1.43 / 0.54 to 0.58 ns | 1.53 to 1.54 / 0.62 to 0.63 ns | 1.49 to 1.53 / 0.61 to 0.63 ns | ECO stage reports |
-| memory clock to `A_DOUT`, slow | within T - u (8.083 ns; 6.893 ns at 140 MHz) | 6.752 to 6.806 ns | 6.772 to 6.808 ns | 6.753 to 6.800 ns | ECO stage reports |
-| power, touchdown search (cells) | reference; 9.072 mW at 120 MHz | 8.556 mW | 10.093 mW | 10.119 mW | own power check |
-| power, track following (cells) | at most 55% of search | 3.950 mW, 46.2% | 4.669 mW, 46.3% | 5.366 mW, 53.0% | own power check |
-| power, heads unloaded (cells) | at most 15% of search | 0.398 mW, 4.6% | 0.441 mW, 4.4% | 0.421 mW, 4.2% | own power check |
-| macros, search / track / unloaded | no higher than release 1.0's at 120 MHz | 0.067 / 0.042 / 0.002 mW | 0.077 / 0.049 / 0.002 mW | 0.067 / 0.040 / 0.002 mW | own power check |
-| power at the slow corner (125 C), search / track / unloaded (cells) | reported | 7.264 / 3.310 / 0.355 mW | 8.559 / 3.907 / 0.389 mW | 8.565 / 4.488 / 0.377 mW | own power check |
-| power, scan shift at 25 MHz, cells / macros | reported | 21.186 / 0.701 mW | 21.104 / 0.700 mW | 23.438 / 0.704 mW | own power check |
-| static IR drop, touchdown search / scan shift | at most 2.5% per rail | 0.043% / 0.028% | 0.041% / 0.022% | 0.031% / 0.022% | sign-off ir / own power check |
-| DRC, router violations, antennas, LVS | clean | clean | clean | clean | sign-off drc, routing, antenna, lvs |
-| mean clock arrival at the port registers | reported against release 1.0 | +0.17, +0.31, +0.19, -0.09 ns (afe, heater, servo, evt; slow) | +0.26, +0.33, +0.35, +0.03 ns | -0.16, +0.14, +0.07, -0.08 ns | `make compare-release-1.0` |
-| abstract pins and pin order against release 1.0 | equal | 214 pins and 212-row order equal | 214 pins and 212-row order equal | 212-row order by name equal | `make compare-release-1.0` |
-| timing views against flat timing, both modes | within 20 ps | 4.9 ps | 5.4 ps | 5.3 ps | `make handoff` |
-| port arcs against release 1.3's views | listed over 20 ps | 199 of 212 ports moved | 197 of 212 ports moved | no earlier views | `make compare-release-1.3` |
-| coverage, lines / branches | 90% / 90% | 99.6% / 98.3% | 99.6% / 98.3% | 99.6% / 98.3% | sign-off coverage |
-| mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (the survivor changes no output) | sign-off mutants |
-| scan shift through every chain, no macro clocked or enabled | intact | 935 x 4, 934 x 3, 84 flops; no macro clocked or enabled in 3,996 shift cycles | 935 x 4, 934 x 3, 84 flops; none clocked or enabled | 1,026 x 7, 84 flops; none clocked or enabled | own scan check |
-| an `A_CLK` edge in every cycle with `A_MEN` high, none with all low | every run | 12 of 12 runs, RTL and netlist | 12 of 12 runs, RTL and netlist | 12 of 12 runs, RTL and netlist | own memory clock check |
-| keep-out, abstract, pin sides, macros, TopMetal2 spacing, chains, spare cells | as planned | all met, 22 spare clusters | all met, 22 spare clusters | all met, 22 spare clusters | own layout check |
+| target | specification | `pregel_tad` | `pregel_tad_140` | `pregel_tad_t4` | `pregel_tad_compact` | run |
+| --- | --- | --- | --- | --- | --- | --- |
+| throughput | 8 cycles a sample | 8 | 8 | 8 | 8 | sign-off bench, `test=workload` |
+| asperity latency, pin to event port | at most 20 cycles | 18 | 18 | 18 | 18 | sign-off bench, all runs |
+| cells after synthesis | at most 62,000 (72,600 for the derivative) | 30,505 | 30,847 | 35,357 | 30,505 | sign-off size |
+| die area | at most 2,683,400 um2 (2,834,500 for the derivative, 2,280,000 for the compact level) | 2,683,371 um2 | 2,683,371 um2 | 2,834,456 um2 | 2,277,553 um2 | sign-off goals |
+| placed utilization at sign-off | at most 62% (71% for the compact level) | 59.4% | 59.5% | 59.3% | 69.9% | own layout check |
+| setup, slow corner, func | 0 ns | +0.819 ns | +0.257 ns | +0.411 ns | +0.568 ns | sign-off slack |
+| hold, fast corner | 0 ns | +0.0992 ns | +0.1003 ns | +0.0967 ns | +0.0597 ns | sign-off slack |
+| port-register skew, slow | at most 0.5 ns | 0.352 ns | 0.355 ns | 0.209 ns | 0.246 ns | sign-off clocks |
+| clock-pin slew at typical, registers | at most 150 ps | 123.3 ps | 124.2 ps | 123.0 ps | 124.7 ps | sign-off clocks |
+| clock-pin slew, registers, gates and memories, slow / typ / fast | 225 / 150 / 150 ps (own) | 197.8 / 123.3 / 77.4 ps | 193.0 / 121.7 / 79.3 ps | 196.9 / 123.0 / 77.5 ps | 197.7 / 124.7 / 78.9 ps | `make clock-slew` |
+| memory clock lead, slow / fast | 0.1 ns inside 0.95 to 4.15 / 0.41 to 2.10 ns (0.95 to 2.96 / 0.41 to 2.10 ns at 140 MHz) | 1.36 to 1.43 / 0.54 to 0.58 ns | 1.53 to 1.54 / 0.62 to 0.63 ns | 1.49 to 1.53 / 0.61 to 0.63 ns | 1.43 to 1.45 / 0.58 to 0.60 ns | ECO stage reports |
+| memory clock to `A_DOUT`, slow | within T - u (8.083 ns; 6.893 ns at 140 MHz) | 6.752 to 6.806 ns | 6.772 to 6.808 ns | 6.753 to 6.800 ns | 6.770 to 6.804 ns | ECO stage reports |
+| read wire from a memory pin to its capture flop, longest | no longer than release 1.4's at 120 MHz (compact level) | 38.9 to 53.4 um | | | 36.9 to 42.4 um | `make read-wires` |
+| power, touchdown search (cells) | reference; 9.072 mW at 120 MHz, no higher than release 1.4's 8.556 mW for the compact level | 8.556 mW | 10.093 mW | 10.119 mW | 8.547 mW | own power check |
+| power, track following (cells) | at most 55% of search | 3.950 mW, 46.2% | 4.669 mW, 46.3% | 5.366 mW, 53.0% | 3.958 mW, 46.3% | own power check |
+| power, heads unloaded (cells) | at most 15% of search | 0.398 mW, 4.6% | 0.441 mW, 4.4% | 0.421 mW, 4.2% | 0.421 mW, 4.9% | own power check |
+| macros, search / track / unloaded | no higher than release 1.0's at 120 MHz | 0.067 / 0.042 / 0.002 mW | 0.077 / 0.049 / 0.002 mW | 0.067 / 0.040 / 0.002 mW | 0.067 / 0.042 / 0.002 mW | own power check |
+| power at the slow corner (125 C), search / track / unloaded (cells) | reported | 7.264 / 3.310 / 0.355 mW | 8.559 / 3.907 / 0.389 mW | 8.565 / 4.488 / 0.377 mW | 7.253 / 3.315 / 0.374 mW | own power check |
+| power, scan shift at 25 MHz, cells / macros | reported | 21.186 / 0.701 mW | 21.104 / 0.700 mW | 23.438 / 0.704 mW | 21.004 / 0.699 mW | own power check |
+| static IR drop, touchdown search / scan shift | at most 2.5% per rail | 0.043% / 0.028% | 0.041% / 0.022% | 0.031% / 0.022% | 0.038% / 0.025% | sign-off ir / own power check |
+| supply current density, worst against the kit's limit, search and shift | at most 1 | 0.117 (Metal1) | 0.102 (Metal1) | 0.142 (Metal1) | 0.155 (Metal1) | `make current-density` |
+| DRC, router violations, antennas, LVS | clean | clean | clean | clean | clean | sign-off drc, routing, antenna, lvs |
+| the kit's extra DRC rules; the stricter antenna deck | clean | passed; 0 markers | passed; 0 markers | passed; 0 markers | passed; 0 markers | `make extra-rules`, `make antenna-analysis` |
+| mean clock arrival at the port registers | reported against release 1.0 | +0.17, +0.31, +0.19, -0.09 ns (afe, heater, servo, evt; slow) | +0.26, +0.33, +0.35, +0.03 ns | -0.16, +0.14, +0.07, -0.08 ns | -0.02, +0.09, +0.01, -0.21 ns; `reg_clk` ports +0.20 ns | `make compare-release-1.0` |
+| abstract pins and pin order against release 1.0 | equal | 214 pins and 212-row order equal | 214 pins and 212-row order equal | 212-row order by name equal | 212-row order by name equal | `make compare-release-1.0` |
+| timing views against flat timing, both modes | within 20 ps | 4.9 ps | 5.4 ps | 5.3 ps | 2.5 ps | `make handoff` |
+| port arcs against release 1.3's views | listed over 20 ps | 199 of 212 ports moved | 197 of 212 ports moved | no earlier views | no earlier views | `make compare-release-1.3` |
+| routed layout against release 1.4's | equal | equal | equal | equal | new level | `make compare-layout-1.4` |
+| coverage, lines / branches | 90% / 90% | 99.6% / 98.3% | 99.6% / 98.3% | 99.6% / 98.3% | 99.6% / 98.3% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (the survivor changes no output) | 30 of 30 / 20 of 20 | sign-off mutants |
+| scan shift through every chain, no macro clocked or enabled | intact | 935 x 4, 934 x 3, 84 flops; no macro clocked or enabled in 3,996 shift cycles | 935 x 4, 934 x 3, 84 flops; none clocked or enabled | 1,026 x 7, 84 flops; none clocked or enabled | 935 x 4, 934 x 3, 84 flops; none clocked or enabled | own scan check |
+| an `A_CLK` edge in every cycle with `A_MEN` high, none with all low | every run | 12 of 12 runs, RTL and netlist | 12 of 12 runs, RTL and netlist | 12 of 12 runs, RTL and netlist | 12 of 12 runs, RTL and netlist | own memory clock check |
+| keep-out, abstract, pin sides, macros, TopMetal2 spacing, chains, spare cells | as planned | all met, 22 spare clusters | all met, 22 spare clusters | all met, 22 spare clusters | all met, 21 spare clusters | own layout check |
 
 `signoff/pending` is empty. The sign-off's DRC leaves the kit's extra
-rules out for a block of over 10,000 cells.
+rules out for a block of over 10,000 cells, so they run alone (`make
+extra-rules`).
 
 ## Views
 
 `make handoff LEVEL=...` (or `make` for every level) builds each level's
-views into `build/LEVEL/handoff/`. The two-template levels keep release
-1.3's file names, the derivative's files and libraries carry its own name,
-and every view holds the cell `pregel_tad`:
+views into `build/LEVEL/handoff/`. The two-template levels of release 1.4
+keep release 1.3's file names, the derivative's and the compact level's
+files and libraries carry their own names, and every view holds the cell
+`pregel_tad`:
 
-| view | `pregel_tad`, `pregel_tad_140` | `pregel_tad_t4` |
+| view | `pregel_tad`, `pregel_tad_140` | `pregel_tad_t4`, `pregel_tad_compact` (shown as `NAME`) |
 |---|---|---|
-| layout | `pregel_tad.gds` | `pregel_tad_t4.gds` |
-| abstract, with the antenna areas and the open keep-out | `pregel_tad.lef` | `pregel_tad_t4.lef` |
-| timing, functional mode, slow, typical and fast | `pregel_tad_slow.lib`, `_typ.lib`, `_fast.lib` | `pregel_tad_t4_slow.lib`, `_typ.lib`, `_fast.lib` |
-| timing, shift mode | `pregel_tad_shift_slow.lib`, `_typ.lib`, `_fast.lib` | `pregel_tad_t4_shift_slow.lib`, `_typ.lib`, `_fast.lib` |
-| netlist | `pregel_tad.v` | `pregel_tad_t4.v` |
-| parasitics by corner | `slow.spef`, `typ.spef`, `fast.spef` | `pregel_tad_t4_slow.spef`, `_typ.spef`, `_fast.spef` |
-| constraints by mode | `pregel_tad_func.sdc`, `pregel_tad_shift.sdc` | `pregel_tad_t4_func.sdc`, `pregel_tad_t4_shift.sdc` |
-| pin order | `pregel_tad_pins.csv` | `pregel_tad_t4_pins.csv` |
+| layout | `pregel_tad.gds` | `NAME.gds` |
+| abstract, with the antenna areas and the open keep-out | `pregel_tad.lef` | `NAME.lef` |
+| timing, functional mode, slow, typical and fast | `pregel_tad_slow.lib`, `_typ.lib`, `_fast.lib` | `NAME_slow.lib`, `_typ.lib`, `_fast.lib` |
+| timing, shift mode | `pregel_tad_shift_slow.lib`, `_typ.lib`, `_fast.lib` | `NAME_shift_slow.lib`, `_typ.lib`, `_fast.lib` |
+| netlist | `pregel_tad.v` | `NAME.v` |
+| parasitics by corner | `slow.spef`, `typ.spef`, `fast.spef` | `NAME_slow.spef`, `_typ.spef`, `_fast.spef` |
+| constraints by mode | `pregel_tad_func.sdc`, `pregel_tad_shift.sdc` | `NAME_func.sdc`, `NAME_shift.sdc` |
+| pin order | `pregel_tad_pins.csv` | `NAME_pins.csv` |
 
 The power report of each mode is in `build/LEVEL/checks/` (`power/func.rpt`,
-`shift/power.rpt`, `shift/ir.rpt`, `power_slow/`), the view check against
-flat timing in `handoff/timing/`, and the comparisons with releases 1.0 and
-1.3 in `release-1.0/` and `release-1.3/`. The integration notes say how
-each view is made and what a parent must time again.
+`shift/power.rpt`, `shift/ir.rpt`, `power_slow/`, `current/current.rpt`),
+the view check against flat timing in `handoff/timing/`, and the
+comparisons with releases 1.0, 1.3 and 1.4 in `release-1.0/`,
+`release-1.3/` and `release-1.4/`. The integration notes say how each view
+is made and what a parent must time again.
 
 ## Known limitations and open items
 
+- The compact level's setup slack is +0.568 ns, against +1.032 ns in the
+  arrangement before the `reg_clk` port buffer. The worst path is a filter
+  lane path, and the difference arose in the repair of global routing (run
+  record "First layout of the compact level"). Its hold slack at the fast
+  corner, +0.0597 ns, is the lowest of the four levels.
+- The compact level draws 0.023 mW more than the 120 MHz level with heads
+  unloaded (0.421 against 0.398 mW), in the `reg_clk` tree with its port
+  buffer and in the `clk` trunk; its touchdown search is 0.009 mW lower
+  (run record "Release 1.5").
+- The current-density check feeds the TopMetal2 straps over their whole
+  length, as the IR drop does, so the straps' own current along their
+  length is not judged, and its worst Metal1 figures lie on 0.26 um cell
+  pin fingers beside a strap's via stack, where the solver joins the via's
+  landing to the finger. The check divides each via array's current
+  evenly over its cuts.
 - Touchdown-search power at sign-off is 0.018 mW over release 1.2 at
   120 MHz (8.556 against 8.538 mW) and 0.112 mW over release 1.3 at
   140 MHz (10.093 against 9.981 mW). Track following and heads unloaded
@@ -199,36 +232,43 @@ each view is made and what a parent must time again.
   measures `cycles_per_sample` only in the run named `workload`; a new test
   of the block goes into a bench of its own under `tests/`.
 
-Not run: the kit's density rules (the block draws no fill), the kit's
-extra DRC rules and the stricter antenna deck on release 1.4's GDS, an IR
-drop fed from the die's bumps, power at the fast corner, and any check of
-the views at a parent.
+Not run: the kit's density rules (the block draws no fill), an IR drop or
+current density fed from the die's bumps, power at the fast corner, and any
+check of the views at a parent.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; every level's design and bench; every case set against the generator; the memory clock check on the RTL of each level; for the 120 MHz level and the derivative, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
-| `make signoff` | every level from a clean checkout to GDS, then for each the sign-off, the hand-off views, the comparisons with releases 1.0 and 1.3 and the project's own checks |
+| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; every level's design and bench; every case set against the generator; the counter clear bench; the memory clock check on the RTL of each two- and four-template level; for the 120 MHz level, the derivative and the compact level, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
+| `make signoff` | every level from a clean checkout to GDS, then for each the sign-off, the hand-off views, the comparisons with releases 1.0, 1.3 and 1.4 and the project's own checks, and the counter clear bench |
 | `make release` | as `make signoff`, with the sign-off's release bars |
-| `make TARGET LEVEL=pregel_tad_140` | a stage, the views or a check of the 140 MHz grade, in `build/pregel_tad_140/`; `LEVEL=pregel_tad_t4` for the derivative |
+| `make TARGET LEVEL=pregel_tad_140` | a stage, the views or a check of the 140 MHz grade, in `build/pregel_tad_140/`; `LEVEL=pregel_tad_t4` for the derivative, `LEVEL=pregel_tad_compact` for the compact level |
 | `make handoff` (or `make`) | the hand-off of a level (of every level for `make`): GDS, LEF, Liberty of both modes for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order, the power report of each mode, the check of the timing views against flat timing, and the comparisons with releases 1.0 and 1.3 |
 | `make compare-release-1.0` | mean clock arrival at each interface's port registers, the timing views' arcs and the abstract's pins against release 1.0's, from `runs/reference-1.0/` |
 | `make compare-release-1.3` | every port arc of a two-template level that moved by more than 20 ps against release 1.3's views, from `runs/reference-1.3/` |
-| `make own-checks` | scan flush with the memories watched, four-state reset check, layout targets with the hand-off abstract and the spare cells, power of each mode and the scan-shift IR drop, the memory clock check on the RTL and the final netlist, and the clock-pin slew |
+| `make own-checks` | scan flush with the memories watched, four-state reset check, layout targets with the hand-off abstract and the spare cells, power of each mode and the scan-shift IR drop, the memory clock check on the RTL and the final netlist, the clock-pin slew, and the supply current density |
 | `make clock-slew` | clock-pin slew of every register, clock gate and memory at each corner and mode of the routed layout |
 | `make cell-counts LEVEL=pregel_tad_t4` | cells and area after synthesis by module, against the 120 MHz level |
 | `make bank-power` | the filter bank's power by group and template from the reports of `make power-func` |
 | `make cases-check` | regenerates every case set and fails on any difference from the committed files |
 | `make endpoint-classes CLASS_STAGE=STAGE` | failing setup endpoints of a stage by class at the slow corner, with the worst lane path and the `evt_ready` path in full |
 | `make antenna-analysis` | the kit's antenna deck in its stricter form on the final GDS |
+| `make extra-rules` | the kit's extra DRC rules on the final GDS, from a copy of the level's configuration that turns them on |
+| `make current-density` | every supply wire segment and via of the routed layout against the technology LEF's current limits, at scan shift and in touchdown search |
+| `make counter-clear-check` | the bench of `pt_regs` and `pt_event` that puts a counted event at the edge of a clearing write of `LOST` or `ERRORS` and the two edges after it |
+| `make congestion CONGESTION_STAGE=STAGE` | a stage's placement routed globally again, for its overflow by layer and the congested edges |
+| `make compare-layout-1.4` | the level's routed DEF against release 1.4's, by sha256 |
+| `make read-wires` | the routed wire from each memory read pin to its capture flop against the 120 MHz level's at release 1.4 |
 | `make reference-1.0 REFERENCE_BUILD=DIR` | writes `runs/reference-1.0/` again from a build of release 1.0 |
+| `make reference-1.4 REFERENCE_14_BUILDS="DIR DIR DIR"` | writes `runs/reference-1.4/` again from builds of release 1.4, one a level |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set, and `--templates 4 --out tests/cases_t4` the derivative's |
 | `python3 scripts/lane_live.py` | one filter lane's rows against the product for every sample and weight, and with the lane's `live` term forced to 1 |
 
 `.ci/run` installs what it needs and calls `make ci`. Build output goes to
 `build/`, which is never committed. The layout pictures in `doc/` are the
-ECO stage's pictures (`make gds`) of commit b13b212.
+ECO stage's pictures (`make gds`) of commit b13b212, and for the compact
+level of commit 335eed8.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's IHP platform in
@@ -244,11 +284,11 @@ the step each one runs. Python 3 with NumPy runs the model.
 | `rtl/` | SystemVerilog, one module a file, top `pregel_tad`, and the configuration packages of the template count |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact NumPy model and the case generator |
-| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), and the own benches of the scan, reset and memory clock checks |
+| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), and the own benches of the scan, reset, memory clock and counter clear checks |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`; `func_140.sdc` for the 140 MHz grade) and the flow's own |
-| `flow/` | one Tcl script a layout stage, the settings by stage, and the changes to them of the 140 MHz grade (`pregel_tad_140.tcl`) and of the derivative (`pregel_tad_t4.tcl`) |
+| `flow/` | one Tcl script a layout stage, the settings by stage, and the changes to them of the 140 MHz grade (`pregel_tad_140.tcl`), the derivative (`pregel_tad_t4.tcl`) and the compact level (`pregel_tad_compact.tcl`) |
 | `tools/` | the tools' make includes, synthesis script, hooks and equivalence job |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and locked limits of each level, and the open items |
 | `doc/` | specification, interface manual, design review, integration notes |
-| `runs/` | the run table, a record of each run that decided something, and the reference figures of releases 1.0 and 1.3 (`reference-1.0/`, `reference-1.3/`) |
+| `runs/` | the run table, a record of each run that decided something, and the reference figures of releases 1.0, 1.3 and 1.4 (`reference-1.0/`, `reference-1.3/`, `reference-1.4/`) |
