@@ -139,6 +139,21 @@ level's targets are the 120 MHz level's, with its own die-area goal.
 rules out for a block of over 10,000 cells, so they run alone (`make
 extra-rules`).
 
+Supply current density, the worst segment or via of each layer against the
+kit's DC limit of that layer, over scan shift and touchdown search (`make
+current-density` in the release run; metal per um of width, vias per cut):
+
+| layer (limit) | `pregel_tad` | `pregel_tad_140` | `pregel_tad_t4` | `pregel_tad_compact` |
+| --- | --- | --- | --- | --- |
+| Metal1 (1 mA/um) | 0.117 | 0.102 | 0.142 | 0.155 |
+| Via1 to Via4 (0.4 mA a cut) | 0.012 | 0.010 | 0.008 | 0.010 |
+| Metal4 (2 mA/um) | 0.0007 | 0.0007 | 0.0007 | 0.0008 |
+| Metal5 (2 mA/um) | 0.0009 | 0.0010 | 0.0009 | 0.0010 |
+| TopVia1 (1.4 mA a cut) | 0.0080 | 0.0065 | 0.0053 | 0.0069 |
+| TopMetal1 (15 mA/um) | 0.0021 | 0.0023 | 0.0023 | 0.0026 |
+| TopVia2 (10 mA a cut) | 0.0032 | 0.0038 | 0.0033 | 0.0041 |
+| TopMetal2 (16 mA/um) | 0 (fed over its length) | 0 | 0 | 0 |
+
 ## Views
 
 `make handoff LEVEL=...` (or `make` for every level) builds each level's
