@@ -262,6 +262,10 @@ cells in mW. These are estimates.
      - 8.189
      - 3.728 (45.5%)
      - 0.303 (3.7%)
+   * - compact-r3
+     - 8.196
+     - 3.734 (45.6%)
+     - 0.307 (3.7%)
 
 Views
 -----
