@@ -80,6 +80,14 @@ Sign-off figures from the release run, the own checks' figures from the
 same builds. Power is at the typical corner with sign-off extraction over
 whole bench runs, standard cells alone unless named.
 
+The core is the DEF's core area, inside the supply ring. The sign-off's
+``core_area_um2`` is the bounding box of the placement rows. At the
+released levels the two are the same box. At the compact level the rows
+end at y = 979.02 um, and the 215.46 um band of the core above them holds
+no rows, so the sign-off's figure is 1,808,246 um2 against a core of
+2,210,863 um2. An earlier edition of this record gave the core's size with
+the rows' area.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -90,9 +98,12 @@ whole bench runs, standard cells alone unless named.
    * - die
      - 1,999.68 x 1,341.90 um, 2,683,371 um2
      - 1,888.80 x 1,205.82 um, 2,277,553 um2
-   * - core
+   * - core (DEF core area)
      - 1,979.52 x 1,319.22 um, 2,611,420 um2
-     - 1,868.64 x 1,183.14 um, 1,808,250 um2
+     - 1,868.64 x 1,183.14 um, 2,210,863 um2
+   * - rows' bounding box (the sign-off's core_area_um2)
+     - 1,979.52 x 1,319.22 um, 2,611,422 um2
+     - 1,868.64 x 967.68 um, 1,808,246 um2
    * - starting utilization, aspect
      - 53.2%, 1.50
      - 62.8%, 1.58
