@@ -334,10 +334,15 @@ def view_arcs(corner, view_path, constraints_path, driver_library):
     return rows
 
 
+def view_name(args, corner):
+    # the functional view carries no mode in its name
+    return f"{args.top}_{corner}.lib" if args.mode == "func" else f"{args.top}_{args.mode}_{corner}.lib"
+
+
 def build_arcs(args):
     rows = []
     for corner in args.corners:
-        view = Path(args.views) / f"{args.top}_{corner}.lib"
+        view = Path(args.views) / view_name(args, corner)
         library = args.driver_library.get(corner)
         if library is None:
             raise Unreadable(f"no driver library for the {corner} corner")
@@ -371,8 +376,8 @@ def table(rows, header):
 
 def write(args):
     rows = build_arcs(args)
-    sources = " ".join(f"{Path(args.views).name}/{args.top}_{corner}.lib sha256 "
-                       f"{hashlib.sha256((Path(args.views) / f'{args.top}_{corner}.lib').read_bytes()).hexdigest()[:12]}"
+    sources = " ".join(f"{Path(args.views).name}/{view_name(args, corner)} sha256 "
+                       f"{hashlib.sha256((Path(args.views) / view_name(args, corner)).read_bytes()).hexdigest()[:12]}"
                        for corner in args.corners)
     with open(args.write, "w", newline="") as file:
         file.write(f"# {args.note}; {sources}\n")
