@@ -1,4 +1,5 @@
 CASES_WORK ?= build/cases
+CASES_MODEL_DIR ?= model
 
 # clk period, template count and power-only folder of each committed set, the locked set first
 CASES_PERIOD_cases := 8.333
@@ -30,9 +31,9 @@ $(CASES_CHECKS): cases-check-%:
 	@rm -rf $(CASES_WORK)/$* $(CASES_WORK)/$(CASES_POWER_$*)
 	@mkdir -p $(CASES_WORK)
 	@start=$$(date +%s); \
-	python3 model/gen_cases.py --period-ns $(CASES_PERIOD_$*) --templates $(CASES_TEMPLATES_$*) \
+	python3 $(CASES_MODEL_DIR)/gen_cases.py --period-ns $(CASES_PERIOD_$*) --templates $(CASES_TEMPLATES_$*) \
 	  --out $(CASES_WORK)/$* > $(CASES_WORK)/$*.log 2>&1 || { tail -5 $(CASES_WORK)/$*.log; exit 1; }; \
-	python3 model/gen_power_cases.py --period-ns $(CASES_PERIOD_$*) --templates $(CASES_TEMPLATES_$*) \
+	python3 $(CASES_MODEL_DIR)/gen_power_cases.py --period-ns $(CASES_PERIOD_$*) --templates $(CASES_TEMPLATES_$*) \
 	  --out $(CASES_WORK)/$(CASES_POWER_$*) > $(CASES_WORK)/$(CASES_POWER_$*).log 2>&1 \
 	  || { tail -5 $(CASES_WORK)/$(CASES_POWER_$*).log; exit 1; }; \
 	echo "$*: generated at $(CASES_PERIOD_$*) ns with $(CASES_TEMPLATES_$*) templates in $$(( $$(date +%s) - start )) s"
