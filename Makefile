@@ -56,11 +56,11 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
   cell-counts congestion \
-  check-floorplan endpoint-classes ci picture signoff level-signoff release level-release own-checks clean FORCE
+  check-floorplan endpoint-classes ci picture signoff level-signoff release level-release signoff-1.5 release-1.5 own-checks clean FORCE
 
-# the hand-off views of every level with the GDS and the power report of each mode
+# the hand-off views of every level's release 1.6 layout with the GDS and the power report of each mode
 all:
-	$(foreach level,$(LEVELS),$(MAKE) handoff LEVEL=$(level)$(newline))
+	$(foreach level,$(LEVELS),$(MAKE) eco2-handoff LEVEL=$(level)$(newline))
 
 # A stage runs again only when the hash of its inputs changes. Its stamp is rewritten only then, so
 # a file that was touched but not changed starts nothing.
@@ -249,9 +249,28 @@ include scripts/reference.mk
 include scripts/cases.mk
 include scripts/clock_slew.mk
 include scripts/counters.mk
+include scripts/lost_clear.mk
+include scripts/lost_rule.mk
+include eco/eco2.mk
 
-# every level, ECO included, then its sign-off, views with power reports, and the other own checks
+# Release 1.6: every level's release 1.5 layout, held to release 1.5's, then the LOST clear's metal-only
+# change with its sign-off, views and own checks, and the counter clear bench on the frozen RTL and on the
+# patched copy
 signoff:
+	$(foreach level,$(LEVELS),$(MAKE) eco2-level-signoff LEVEL=$(level)$(newline))
+	$(MAKE) counter-clear-check
+	$(MAKE) eco2-counters
+	$(MAKE) eco2-cases-check
+
+release:
+	$(foreach level,$(LEVELS),$(MAKE) eco2-level-release LEVEL=$(level)$(newline))
+	$(MAKE) counter-clear-check
+	$(MAKE) eco2-counters
+	$(MAKE) eco2-cases-check
+
+# release 1.5 itself: every level, ECO included, then its sign-off, views with power reports, and the
+# other own checks
+signoff-1.5:
 	$(foreach level,$(LEVELS),$(MAKE) level-signoff LEVEL=$(level)$(newline))
 	$(MAKE) counter-clear-check
 
@@ -265,8 +284,7 @@ level-signoff: $(BUILD)/eco/$(TOP).gds
 	$(MAKE) handoff
 	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density $(LAYOUT_CHECKS)
 
-# the release: every level with the release bars, the views and every report
-release:
+release-1.5:
 	$(foreach level,$(LEVELS),$(MAKE) level-release LEVEL=$(level)$(newline))
 	$(MAKE) counter-clear-check
 
@@ -282,6 +300,7 @@ ci:
 	signoff run signoff/pregel_tad_compact.toml --only design,bench --out build/pregel_tad_compact/signoff-ci
 	$(MAKE) cases-check
 	$(MAKE) counter-clear-check
+	$(MAKE) eco2-ci
 	$(MAKE) memory-clock-rtl
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4

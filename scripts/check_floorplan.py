@@ -395,6 +395,8 @@ def main():
     parser.add_argument("--gds", help="also measure TopMetal2 spacing in this GDS")
     parser.add_argument("--lef", help="also hold the hand-off abstract to the keep-out")
     parser.add_argument("--targets-from", metavar="LEVEL", help="take the outline targets from this level's settings")
+    parser.add_argument("--eco-spares", nargs="*", metavar="NAME",
+                        help="spare cells that a metal-only ECO uses; none if given without names")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -766,6 +768,10 @@ def main():
     closed.append((die[2] - KEEPOUT_UM, die[3] - KEEPOUT_UM, die[2], die[3]))
     clusters = {}
     faults = []
+    eco_spares = set(arguments.eco_spares or [])
+    for name in sorted(eco_spares):
+        if name not in components or not SPARE_NAME.match(name) or components[name]["master"].startswith(TIE_CELL):
+            faults.append(f"{name} is listed as used by the ECO but is no spare gate")
     for name, component in components.items():
         match = SPARE_NAME.match(name)
         if not match:
@@ -780,6 +786,13 @@ def main():
         if any(overlaps(cell, area) for area in closed):
             faults.append(f"{name} in a macro halo or the keep-out")
         if master.startswith(TIE_CELL):
+            continue
+        # a spare that the ECO uses must drive a net and take no tie
+        if name in eco_spares:
+            pins = instances.get(name, ("", {}))[1]
+            outputs = [net for pin, net in pins.items() if pin not in SPARE_INPUTS.get(master, ()) and net]
+            if not any(loads.get(resolve(net)) for net in outputs):
+                faults.append(f"{name} is listed as used by the ECO but drives nothing")
             continue
         if master not in SPARE_INPUTS:
             faults.append(f"{name} is an unplanned {master}")
@@ -830,9 +843,13 @@ def main():
             if placed_at else (float("nan"), float("nan"))
         table.append(f"      {cluster:>3} {middle[0]:9.1f} {middle[1]:9.1f}  "
                      + " ".join(f"{counts.get(master, 0):>{len(short[master])}}" for master in kinds))
+    used_text = ""
+    if arguments.eco_spares is not None:
+        used_text = (f"; used by the ECO: {len(eco_spares)}" + (f" ({', '.join(sorted(eco_spares))})" if eco_spares else "")
+                     + f", spares left: {sum(totals.values()) - len(eco_spares)}")
     report.check("spare cells", not faults, "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
                  or f"{len(clusters)} clusters, " + ", ".join(f"{totals[master]} {master}" for master in kinds)
-                 + f"; inputs on ties of at most {TIE_FANOUT} pins, outputs free")
+                 + f"; inputs on ties of at most {TIE_FANOUT} pins, outputs free" + used_text)
     print("  cluster      x_um      y_um  " + " ".join(short[master] for master in kinds))
     print("\n".join(table))
 

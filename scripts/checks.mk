@@ -90,12 +90,14 @@ reset-check: $(CELL_MODELS)
 	done
 
 # layout targets, TopMetal2 spacing and the hand-off abstract's keep-out included
+LAYOUT_OPTIONS ?=
+
 layout-check:
 	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(if $(FINAL_GDS),$(FINAL_GDS)) $(if $(FINAL_LEF),$(FINAL_LEF)))
 	@mkdir -p $(CHECKS_DIR)/layout
 	timeout $(CHECK_TIMEOUT) python3 scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 	  --synth-netlist $(SYNTH_NETLIST) --settings flow/settings.tcl $(if $(FINAL_GDS),--gds $(FINAL_GDS)) $(if $(FINAL_LEF),--lef $(FINAL_LEF)) \
-	  > $(CHECKS_DIR)/layout/layout.rpt 2>&1; status=$$?; cat $(CHECKS_DIR)/layout/layout.rpt; exit $$status
+	  $(LAYOUT_OPTIONS) > $(CHECKS_DIR)/layout/layout.rpt 2>&1; status=$$?; cat $(CHECKS_DIR)/layout/layout.rpt; exit $$status
 
 # Power at the typical corner in both modes. The functional runs take the bench's activity over the whole
 # run, and the scan shift takes it over one chain load with both clocks behind full chains. Without a SPEF
