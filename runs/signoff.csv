@@ -14,6 +14,21 @@ pregel_tad,setup_slack_ns,0.819266
 pregel_tad,synth_cells,30505
 pregel_tad,timed_endpoints,33221
 pregel_tad,wire_length_um,2.83106e+06
+pregel_tad-eco2,bench_asperity_latency_cycles,18
+pregel_tad-eco2,bench_cycles_per_sample,8
+pregel_tad-eco2,cell_area_um2,721797
+pregel_tad-eco2,core_area_um2,2.61142e+06
+pregel_tad-eco2,die_area_um2,2.68337e+06
+pregel_tad-eco2,excepted_endpoints,9102
+pregel_tad-eco2,exceptions,10
+pregel_tad-eco2,hold_slack_ns,0.099203
+pregel_tad-eco2,max_delays_ns,8.333
+pregel_tad-eco2,period_ns,8.333
+pregel_tad-eco2,power_mw,8.5544
+pregel_tad-eco2,setup_slack_ns,0.819266
+pregel_tad-eco2,synth_cells,30497
+pregel_tad-eco2,timed_endpoints,33221
+pregel_tad-eco2,wire_length_um,2.83107e+06
 pregel_tad_140,bench_asperity_latency_cycles,18
 pregel_tad_140,bench_cycles_per_sample,8
 pregel_tad_140,cell_area_um2,723481
@@ -29,6 +44,21 @@ pregel_tad_140,setup_slack_ns,0.256692
 pregel_tad_140,synth_cells,30847
 pregel_tad_140,timed_endpoints,33221
 pregel_tad_140,wire_length_um,2.78792e+06
+pregel_tad_140-eco2,bench_asperity_latency_cycles,18
+pregel_tad_140-eco2,bench_cycles_per_sample,8
+pregel_tad_140-eco2,cell_area_um2,723481
+pregel_tad_140-eco2,core_area_um2,2.61142e+06
+pregel_tad_140-eco2,die_area_um2,2.68337e+06
+pregel_tad_140-eco2,excepted_endpoints,9102
+pregel_tad_140-eco2,exceptions,16
+pregel_tad_140-eco2,hold_slack_ns,0.100284
+pregel_tad_140-eco2,max_delays_ns,15.476
+pregel_tad_140-eco2,period_ns,7.143
+pregel_tad_140-eco2,power_mw,10.0858
+pregel_tad_140-eco2,setup_slack_ns,0.256692
+pregel_tad_140-eco2,synth_cells,30841
+pregel_tad_140-eco2,timed_endpoints,33221
+pregel_tad_140-eco2,wire_length_um,2.78795e+06
 pregel_tad_compact,bench_asperity_latency_cycles,18
 pregel_tad_compact,bench_cycles_per_sample,8
 pregel_tad_compact,cell_area_um2,715852
@@ -44,6 +74,21 @@ pregel_tad_compact,setup_slack_ns,0.567768
 pregel_tad_compact,synth_cells,30505
 pregel_tad_compact,timed_endpoints,33221
 pregel_tad_compact,wire_length_um,2.56258e+06
+pregel_tad_compact-eco2,bench_asperity_latency_cycles,18
+pregel_tad_compact-eco2,bench_cycles_per_sample,8
+pregel_tad_compact-eco2,cell_area_um2,715852
+pregel_tad_compact-eco2,core_area_um2,1.80825e+06
+pregel_tad_compact-eco2,die_area_um2,2.27755e+06
+pregel_tad_compact-eco2,excepted_endpoints,9102
+pregel_tad_compact-eco2,exceptions,10
+pregel_tad_compact-eco2,hold_slack_ns,0.05971
+pregel_tad_compact-eco2,max_delays_ns,8.333
+pregel_tad_compact-eco2,period_ns,8.333
+pregel_tad_compact-eco2,power_mw,8.54892
+pregel_tad_compact-eco2,setup_slack_ns,0.567768
+pregel_tad_compact-eco2,synth_cells,30497
+pregel_tad_compact-eco2,timed_endpoints,33221
+pregel_tad_compact-eco2,wire_length_um,2.56259e+06
 pregel_tad_t4,bench_asperity_latency_cycles,18
 pregel_tad_t4,bench_cycles_per_sample,8
 pregel_tad_t4,cell_area_um2,806934
@@ -59,3 +104,18 @@ pregel_tad_t4,setup_slack_ns,0.411463
 pregel_tad_t4,synth_cells,35357
 pregel_tad_t4,timed_endpoints,36773
 pregel_tad_t4,wire_length_um,3.16956e+06
+pregel_tad_t4-eco2,bench_asperity_latency_cycles,18
+pregel_tad_t4-eco2,bench_cycles_per_sample,8
+pregel_tad_t4-eco2,cell_area_um2,806934
+pregel_tad_t4-eco2,core_area_um2,2.7605e+06
+pregel_tad_t4-eco2,die_area_um2,2.83446e+06
+pregel_tad_t4-eco2,excepted_endpoints,11154
+pregel_tad_t4-eco2,exceptions,10
+pregel_tad_t4-eco2,hold_slack_ns,0.096678
+pregel_tad_t4-eco2,max_delays_ns,8.333
+pregel_tad_t4-eco2,period_ns,8.333
+pregel_tad_t4-eco2,power_mw,9.52708
+pregel_tad_t4-eco2,setup_slack_ns,0.411463
+pregel_tad_t4-eco2,synth_cells,35315
+pregel_tad_t4-eco2,timed_endpoints,36773
+pregel_tad_t4-eco2,wire_length_um,3.16956e+06
