@@ -12,7 +12,7 @@ ECO2_SCRIPTS := eco/eco2_settings.tcl eco/eco2_route.tcl eco/eco2_splice.py eco/
 .PHONY: eco2 eco2-source eco2-path eco2-checks eco2-handoff eco2-level-signoff eco2-level-release eco2-cases-check \
   eco2-counters eco2-extra-rules eco2-antenna eco2-lost-clear-rtl eco2-ci
 
-eco2: $(ECO2)/route/$(TOP).gds $(ECO2)/route/$(TOP).png $(ECO2)/synth/$(TOP).v eco2-path
+eco2: $(ECO2)/route/$(TOP).gds $(ECO2)/route/$(TOP).png $(ECO2)/route/eco2_area.png $(ECO2)/synth/$(TOP).v eco2-path
 eco2-source: $(ECO2_SRC)/applied
 
 $(ECO2_SRC)/applied: $(ECO2_PATCHED) eco/eco2.patch eco/eco2.mk
@@ -151,3 +151,14 @@ eco2-ci: $(ECO2_SRC)/applied
 # every committed case set generated again with the patched model, which must leave each as it is
 eco2-cases-check: $(ECO2_SRC)/applied
 	$(MAKE) cases-check CASES_MODEL_DIR=$(ECO2_SRC)/model CASES_WORK=build/eco2/cases
+
+# the two changed nets before and after, around the clear register, drawn by KLayout from both DEFs
+$(ECO2)/route/eco2_area.png: $(ECO2)/route/$(TOP).odb eco/eco2_picture.py
+	set -- $$(python3 -c 'import re, sys; text = open("$(ECO2)/route/listing.rpt").read(); \
+	  x, y = re.search(r"^register \S+ \S+ at \(([\d.]+), ([\d.]+)\)", text, re.M).groups(); \
+	  cells = re.findall(r"^(?:register|data input driver|functional load) (\S+?)(?:/\S+)? \S+ at", text, re.M); \
+	  print(float(x) + 10, float(y) + 2, ",".join(cells))'); \
+	klayout -zz -r eco/eco2_picture.py -rd before=$(BUILD)/eco/$(TOP).def -rd after=$(ECO2)/route/$(TOP).def \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd nets="$$(paste -sd, $(ECO2)/route/changed_nets.txt)" -rd labels="$$3" \
+	  -rd x=$$1 -rd y=$$2 -rd picture=$@ > $(ECO2)/route/eco2_area.log 2>&1 || { tail -20 $(ECO2)/route/eco2_area.log; exit 1; }
+	test -s $@
