@@ -843,3 +843,117 @@ unstated.
        ``pt_event`` that checks every field of both registers at the
        write's edge and the two after it, in CI; it fails on a copy of the
        RTL in which the count wins, or the clear is one edge late
+
+Review of the metal-only ECO plan (release 1.6)
+-----------------------------------------------
+
+The plan for release 1.6 was reviewed against the whole plan, the register,
+event and clock-crossing RTL, the interface manual, the release 1.1 ECO and
+the sign-off's notes on frozen layouts and ECOs, for faults in ordinary
+operation, at limits, errors and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ME-1
+     - a fix in the frozen RTL is synthesized anew by ``make release`` at
+       every level, so no rebuilt layout equals release 1.5's, the layout
+       comparison fails and the ECO finds no clear register; leaving the
+       RTL as it is makes the counter clear bench fail at W+1
+     - serious
+     - the frozen RTL, tests and stage scripts stay; the RTL change, the
+       model's rule, the bench's expectations and the manuals' rows are
+       ``eco/eco2.patch``, which make applies to a copy; each level has an
+       ECO configuration that names the copy; the compact level's release
+       1.5 DEF has a content reference
+     - ``make compare-layout-1.5`` (and ``compare-layout-1.4`` at the three
+       older levels) in ``make signoff`` and ``make release``; the counter
+       clear bench frozen and patched in CI (run record "Release 1.6")
+   * - ME-2
+     - the held layers were chosen before the changed nets' layers were
+       known, and a stock ECO round routes the whole net again and moves
+       its neighbours
+     - serious
+     - the two nets whose pins change are routed in a scratch layout in
+       which every other wire is held as a fixed shape, and only their
+       routes are spliced into the release 1.5 DEF; the listing on each
+       release 1.5 layout puts both nets on Metal2 and Metal3, so Via3 and
+       everything above it is held at every level
+     - the sign-off's frozen-layout check per level with eight held
+       layers: 0 cells added, removed, moved or resized and 2 nets
+       rerouted; the eco2 DEF differs from release 1.5's in those two nets
+       alone (run record "Release 1.6")
+   * - ME-3
+     - the plan claimed that the fix accounts for every lost record
+     - serious
+     - the claim is dropped; the interface manual states the read-to-clear
+       window for both counters (27 ``clk`` edges at 120 MHz, 31 or 32 at
+       140 MHz for a host at the testbench's pace), and the change claims
+       only the alignment of ``LOST`` with ``ERRORS``
+     - the top-level ``LOST`` clear bench with a loss or a dropped strobe
+       at W, W+1 and W+2 of each write, on the patched RTL in CI and on
+       every level's eco2 netlist in ``make signoff``
+   * - ME-4
+     - moving every load of the clear register's output also moves its
+       scan connection
+     - minor
+     - only the functional loads move; the next flop's scan input, and at
+       ``pregel_tad_140`` the hold buffer ahead of it, stay on the
+       register's output
+     - the scan flush and chain lengths at every eco2 layout
+   * - ME-5
+     - the layout check fails on a spare cell that drives a net
+     - minor
+     - the layout check takes the ECO's spare cells by name and counts them
+       as used, at the eco2 layouts only; the change uses none
+     - the layout check at every eco2 layout, seen to fail on a spare named
+       as used that drives nothing and on a name that is no spare; the
+       release 1.5 layouts keep their check unchanged
+   * - ME-6
+     - the register table also stated the old timing, and the decode gate,
+       sized for one flop pin, drives the whole clear net
+     - minor
+     - both manual rows change with the patch; the new path is timed on
+       each layout before and after the change, at 140 MHz too; the
+       register's functional loads are one inverter beside it (three
+       levels) or three cells within 25 um (``pregel_tad_140``), so the
+       decode drives them without a spare buffer
+     - the new path's slack per level and corner in the run record
+       "Release 1.6" (worst setup at the slow corner +0.507 ns, at the
+       ``pt_regs`` unit gate of ``pregel_tad_140``), with no slew,
+       capacitance or fanout violation
+
+The review also held, without a finding, that the combinational clear
+opens both ``pt_event`` clock gates at W, that the register left behind has
+no observable output while ``scan_en`` is low, that the frozen-layout keep
+list can pass with the spare cells unused, and that the locked cases have
+no loss near a ``LOST`` write.
+
+Review of release 1.5
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15-1
+     - the release 1.5 record gave the compact level's core as 1,868.64 x
+       1,183.14 um with an area of 1,808,250 um2, which is the sign-off's
+       core figure, the bounding box of the placement rows
+     - minor
+     - the record gives both figures, each named by what it measures: the
+       core of 2,210,863 um2 and the rows' box of 1,808,246 um2, since the
+       core's band above y = 979.02 um holds no rows
+     - the rows read from the compact level's release 1.5 DEF (run record
+       "Release 1.5", section on the compact level)

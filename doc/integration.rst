@@ -1152,6 +1152,58 @@ What a parent of the compact level does again:
 The views agree with flat timing of the block within 2.5 ps at every port,
 both modes and three corners.
 
+Release 1.6
+-----------
+
+Release 1.6 changes one register behaviour at every level: a ``LOST`` write
+clears both fields at the write's edge, with priority over a loss at that
+edge, as an ``ERRORS`` write does (interface manual, register table and
+section "Ordering cases"). A record lost one edge after the write is now
+counted. A host still misses what is counted between its read of a counter
+and its clearing write, about 27 ``clk`` edges at 120 MHz and 31 or 32 at
+140 MHz for a host at the testbench's pace (interface manual, section
+"Event counters").
+
+The change is a metal-only ECO of release 1.5's layout at each level. No
+cell is added, removed, moved or resized, and the base layers, the fill,
+the spare cells, the clock tree, the pins and the outline are release
+1.5's. Two nets near ``u_regs.lost_clear`` change at each level, on Metal1
+(landing pads of the new Via1 cuts), Via1, Metal2, Via2 and Metal3. A chip
+whose base masks were made from release 1.5 takes release 1.6 with those
+five masks of the block.
+
+The views of release 1.6 are built by ``make eco2-handoff LEVEL=...`` (or
+``make`` for every level) into ``build/LEVEL/eco2/handoff/``, with the
+same file and library names as release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - against release 1.5
+   * - layout (GDS)
+     - Metal1 to Metal3 of the two nets changed
+   * - netlist
+     - the loads of the clear register's output moved to the write decode;
+       the same cells and ports; nets declared in another order
+   * - parasitics (SPEF, per corner)
+     - the two nets changed
+   * - abstract (LEF)
+     - the same pins and obstructions, with the supply pins listed first
+   * - timing views, both modes, every corner
+     - every port arc within 0.1 ps of release 1.5's (``make eco2-handoff``
+       against ``runs/reference-1.5``)
+   * - constraints of both modes, pin table
+     - byte for byte release 1.5's
+
+A parent that holds release 1.5 replaces the layout, netlist, parasitics
+and abstract, runs its DRC and LVS again on the new layout, and runs any
+simulation that reads ``LOST`` again on the new netlist. Its timing at the
+block's ports needs no new run, since the timing views carry release 1.5's
+arcs, but a flat timing run with the new parasitics sees the two changed
+nets.
+
 Not run
 -------
 
@@ -1160,3 +1212,5 @@ Not run
   fed over every TopMetal2 strap.
 - Any check of the views at the top.
 - Power at the fast corner.
+- The comparisons with releases 1.0 and 1.3 at the release 1.6 layouts,
+  whose clock tree, pins and port arcs are release 1.5's.

@@ -84,3 +84,14 @@ ci-r15,69a090b,ci,2-4,,,,,,,,,"make ci from a clean clone with an empty HOME: PA
 ci-r15-release,335eed8,ci,2-4,,,,,,,,,"make ci from a clean clone of the release commit with an empty HOME: PASS in 618 s at low priority beside the release runs; lock, design, bench, coverage and mutants passed"
 release-1.5-stopped,69a090b,eco,2-4,,,0.819,0.000,0.0992,0,0,,"first pair of release runs, in clones outside the project's parent folder: pregel_tad SIGNOFF PASS with 29 checks and the lock check not applicable, since the sign-off found no locked files there; both stopped after 26 min and started again under /work"
 release-1.5,335eed8,eco,2-4,,,0.568,0.000,0.0597,0,0,2277553,"two clean clones of 335eed8 under /work side by side: make signoff (143 min 52 s) SIGNOFF PASS for pregel_tad, pregel_tad_140, pregel_tad_t4 and pregel_tad_compact with every own check, and make release (143 min 53 s) PASS with nothing open for all four; the three release 1.4 levels' routed DEFs equal to release 1.4's; compact setup +0.568 ns, hold +0.0597 ns"
+reference-1.5,335eed8,eco,2-4,,,,,,,,,"make handoff at every level in a clean clone of 335eed8, then make reference-1.5: the compact level's routed DEF (6adf25fa...) and the three of release 1.4 (equal to runs/reference-1.4), and 1,272 port arcs a level and mode"
+eco2-facts,9e6070a,eco,2-4,,,,,,,,,"listing of the clear register on each release 1.5 DEF: one inverter beside it (pregel_tad, pregel_tad_t4, pregel_tad_compact) or an a21oi and two buffers within 25 um (pregel_tad_140); both changed nets on Metal2 and Metal3; the new path's worst setup at the slow corner +1.481, +0.507, +1.669, +1.710 ns, hold at the fast corner +0.973, +0.816, +0.933, +0.897 ns; no slew, capacitance or fanout violation"
+lost-rule-r16,f04a0c3,model,2-4,,,,,,,,,"make lost-rule-check: no read of any committed case set changes between the model's, the patched and the frozen clear rule (the nearest loss to a LOST write is 9,155 edges away); the self-test reports its three changed cases and exits 1; 6 min 51 s"
+lost-clear-r16,f04a0c3,rtl,2-4,,,,,,,,,"LOST clear cases, 12 a set: 12 of 12 on the patched RTL at every level; the three W+1 LOST cases fail on the frozen RTL and on the four release 1.5 netlists; 12 of 12 on the eco2 netlists of pregel_tad, pregel_tad_140 and pregel_tad_t4"
+counters-r16,f04a0c3,rtl,2,,,,,,,,,"counter clear bench patched: 22 of 22 on the patched copy, 2 of 22 fail on the frozen RTL (LOST W+1, both fields); the frozen bench 15 of 15 on the frozen RTL"
+eco2-r1,9e6070a,eco2,2-4,,,,,,,0,,"eco2 at every level: two nets routed with every other wire held, 0 router violations, DRC and antenna checks clean, the DEF differs from release 1.5's in those two nets alone, no spare cell used"
+signoff-eco2-r16,9e6070a,eco2,2-4,,,0.257,0.000,0.0597,,0,,"signoff run --record of the four eco2 configurations: SIGNOFF PASS, 30 checks at each; cells added, removed, moved and resized 0 and nets rerouted 2 at every level; setup and hold as at release 1.5 (+0.819/+0.0992, +0.257/+0.1003, +0.411/+0.0967, +0.568/+0.0597 ns); 896, 910, 990 and 856 s"
+antenna-eco2,013c85f,eco2,2-4,,,,,,,0,,"make eco2-antenna (the kit's antenna deck in its stricter form) on the eco2 GDS of pregel_tad, pregel_tad_140, pregel_tad_t4 and pregel_tad_compact: 0 markers in 31 rules at each; 32 min, 32 min, 21 min and 18 min at low priority beside the release runs"
+extra-rules-eco2,013c85f,eco2,2-4,,,,,,,0,,"make eco2-extra-rules (the kit's extra DRC rules, run alone from a copy of each eco2 configuration): passed (3 of 3 items) at all four levels; 49 min, 52 min, 49 min and 41 min at low priority beside the release runs"
+ci-r16,013c85f,ci,2-4,,,,,,,,,"make ci from clean clones of the release commit with an empty HOME: PASS in 1,813 s and 1,283 s at low priority beside the release runs; the patched benches, the LOST clear cases on the patched RTL of every level and each eco2 configuration's design and bench added about 2 minutes"
+release-1.6,013c85f,eco2,2-4,,,0.257,0.000,0.0597,,0,,"two clean clones of 013c85f under /work side by side: make signoff (204 min 35 s) SIGNOFF PASS of the eco2 configuration of pregel_tad, pregel_tad_140, pregel_tad_t4 and pregel_tad_compact (31 checks each) with every own check, the counter clear bench frozen and patched and every case set generated again with the patched model; make release (203 min 44 s) the same with the release bars; every release 1.5 DEF rebuilt equal to release 1.5's (and 1.4's), every eco2 DEF the same in both clones"

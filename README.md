@@ -11,8 +11,13 @@ heater touchdown search. Detections leave as 64-bit event records on a
 valid/ready port. The block runs on a 120 MHz sample clock with a 40 MHz
 register port and is hardened flat on IHP SG13G2.
 
-Release 1.5 (commit 335eed8) holds four levels of one RTL top, `pregel_tad`,
-each laid out flat and signed off at its own targets:
+Release 1.6 holds the four levels of release 1.5, each with one metal-only
+change (ECO `eco2`): a write to `LOST` now clears both lost-record counts at
+the write's own edge, as a write to `ERRORS` clears its counts, so a record
+lost one edge after the write is counted. Each level's release 1.5 layout
+is rebuilt and held to release 1.5's by content, and two nets beside the
+clear register `u_regs.lost_clear` are routed again on Metal1 to Metal3
+with every other wire, every cell and the base layers unchanged.
 
 | level | templates | `clk` | die | what it is for |
 |---|---|---|---|---|
@@ -24,13 +29,27 @@ each laid out flat and signed off at its own targets:
 Each level chooses its template count by a configuration package in its
 design description (`rtl/pt_config.sv` or `rtl/pt_config_t4.sv`), so the
 top has no parameter and the cell is `pregel_tad` in every view. A chip
-holds one level. On commit 335eed8, from a clean checkout with an empty
-`build/` and `HOME`, `make signoff` gave SIGNOFF PASS for all four levels
-with every own check passing, and `make release` passed the release bars
-of all four with nothing open (run record "Release 1.5"). Their figures are
-recorded in `runs/signoff.csv`. The three levels of release 1.4 were built
-again to release 1.4's routed DEFs, byte for byte, so their layouts are
-release 1.4's.
+holds one level. The frozen RTL, tests and stage scripts are release
+1.5's, and the change to them is `eco/eco2.patch`, which make applies to a
+copy under `build/eco2/src/` (RTL, model, counter clear bench, interface
+manual and specification). Each level's change is signed off by its own
+configuration, `signoff/LEVEL_eco2.toml`, with the level's locked limits, a
+frozen-layout table against the release 1.5 DEF and the change's own
+targets. On commit 013c85f, from clean checkouts with an empty `build/` and
+`HOME`, `make signoff` gave SIGNOFF PASS for the `eco2` configuration of all
+four levels with every own check passing, and `make release` passed the
+release bars of all four with nothing open, each release 1.5 layout being
+rebuilt equal to release 1.5's first (run record "Release 1.6"). The
+signed-off figures are in `runs/signoff.csv`.
+
+![The change of release 1.6 at the 120 MHz level](doc/layout_eco2.png)
+
+The change of release 1.6 at `pregel_tad`, drawn from the routed DEFs of
+releases 1.5 and 1.6 in a 60 um window around the clear register: the
+register's output net (blue) keeps only the scan input above it, and the
+inverter below it now hangs on the write decode's net (orange). At
+`pregel_tad_140` an and-or-invert gate and two buffers move in the same
+way (`doc/layout_eco2_140.png`).
 
 ![Routed layout of the compact level](doc/layout_compact.png)
 
@@ -61,56 +80,57 @@ level's floorplan.
 | 1.3 | 7713e14 | `git checkout 7713e14 && make release` | the 140 MHz grade `pregel_tad_140` beside the 120 MHz level, which is release 1.2's layout |
 | 1.4 | b13b212 | `git checkout b13b212 && make release` | the four-template derivative `pregel_tad_t4`, and both two-template levels laid out again on the shared lane changes |
 | 1.5 | 335eed8 | `git checkout 335eed8 && make release` | the compact level `pregel_tad_compact`; the three levels of release 1.4 unchanged |
+| 1.6 | 013c85f | `git checkout 013c85f && make release` | release 1.5's four layouts with the metal-only ECO `eco2`: the `LOST` clear at the write's edge |
 
-Release 1.5 changes these:
+Release 1.6 changes these, at every level:
 
-- `pregel_tad_compact` has its own locked limits (release 1.0's die less
-  15% as a goal on die area), design file, sign-off configuration and
-  settings (`flow/pregel_tad_compact.tcl`): a core of 1,868.64 x 1,183.14
-  um at 62.8% starting utilization, a placement density of 0.70, the east
-  lower harmonic memory flush with the core's edge, each read-data capture
-  flop moved beside its memory pin after global placement, a spare cluster
-  between the lower harmonic memories and a buffer beside the `reg_clk` pin
-  (specification, section "Compact level"; run record "First layout of the
-  compact level").
-- The floorplan check takes each level's outline targets (starting
-  utilization, aspect, placed-utilization ceiling, spare clusters) from its
-  settings.
-- The stages that the compact level changed take each change from a
-  setting that is off at the released levels, and `make compare-layout-1.4`
-  holds each released level's routed DEF to release 1.4's in `make signoff`
-  and `make release`.
-- New own checks: the supply grid's current density against the kit's
-  limits (`make current-density`), the read wires of the compact level's
-  memories against release 1.4's (`make read-wires`), and a bench of the
-  counters' clearing writes (`make counter-clear-check`). The kit's extra
-  DRC rules run alone with `make extra-rules`.
-- The interface manual gives the outcome of a loss, a dropped strobe or an
-  anomaly at the edge of a clearing write of `LOST` or `ERRORS`.
+- The `LOST` clear applies at the write's edge W with priority, as the
+  `ERRORS` clear does; a loss at W+1 is counted. The interface manual
+  states the read-to-clear window of both counters: what is counted
+  between a host's read and its clearing write, about 27 `clk` edges later
+  at 120 MHz, is cleared unread.
+- The clear register's functional loads (one inverter beside it, or at
+  `pregel_tad_140` an and-or-invert gate and two buffers) move to the write
+  decode that drives its data input. The register keeps its scan
+  connection. The decode's output net and the register's output net are
+  routed again on Metal2 and Metal3, so Metal1 (via landings), Via1,
+  Metal2, Via2 and Metal3 change; no spare cell is used (specification,
+  section "Release 1.6: metal-only ECO of the LOST clear", in the patched
+  copy).
+- `make signoff` and `make release` rebuild each level's release 1.5
+  layout, hold its routed DEF to release 1.5's (`make compare-layout-1.5`)
+  and, at the three older levels, to release 1.4's, then run `eco2`, its
+  sign-off in both modes, the new path's reports, the views against
+  release 1.5's port arcs and the own checks. `make signoff-1.5` and `make
+  release-1.5` sign release 1.5 itself off.
+- New benches: `make lost-clear-rtl` and `lost-clear-netlist` (a loss or a
+  dropped strobe at W, W+1 and W+2 of a `LOST` or `ERRORS` write, through
+  the top level), the counter clear bench's patched expectations (`make
+  eco2-counters`), every case set generated again with the patched model
+  (`make eco2-cases-check`) and every committed case replayed under both
+  clear rules (`make lost-rule-check`).
 
 ## Targets and results
 
-Figures of release 1.5's release run on commit 335eed8 (run records
-"Release 1.5" and "First layout of the compact level"). The three levels
-of release 1.4 were rebuilt equal to release 1.4's layouts, and their
-figures are those of release 1.4 (run record "Release 1.4"). Power is at
-the typical corner with sign-off extraction, over whole bench runs,
-standard cells and macros apart, each level on its own case set (the
-derivative's touchdown search programs all four templates). The compact
-level's targets are the 120 MHz level's, with its own die-area goal.
+Figures of release 1.6's release run on commit 013c85f, at each level's
+`eco2` layout (run record "Release 1.6"). Power is at the typical corner
+with sign-off extraction, over whole bench runs, standard cells and macros
+apart, each level on its own case set (the derivative's touchdown search
+programs all four templates). The compact level's targets are the 120 MHz
+level's, with its own die-area goal.
 
 | target | specification | `pregel_tad` | `pregel_tad_140` | `pregel_tad_t4` | `pregel_tad_compact` | run |
 | --- | --- | --- | --- | --- | --- | --- |
 | throughput | 8 cycles a sample | 8 | 8 | 8 | 8 | sign-off bench, `test=workload` |
 | asperity latency, pin to event port | at most 20 cycles | 18 | 18 | 18 | 18 | sign-off bench, all runs |
-| cells after synthesis | at most 62,000 (72,600 for the derivative) | 30,505 | 30,847 | 35,357 | 30,505 | sign-off size |
+| cells after synthesis of the patched RTL | at most 62,000 (72,600 for the derivative) | 30,497 | 30,841 | 35,315 | 30,497 | sign-off size |
 | die area | at most 2,683,400 um2 (2,834,500 for the derivative, 2,280,000 for the compact level) | 2,683,371 um2 | 2,683,371 um2 | 2,834,456 um2 | 2,277,553 um2 | sign-off goals |
 | placed utilization at sign-off | at most 62% (71% for the compact level) | 59.4% | 59.5% | 59.3% | 69.9% | own layout check |
 | setup, slow corner, func | 0 ns | +0.819 ns | +0.257 ns | +0.411 ns | +0.568 ns | sign-off slack |
 | hold, fast corner | 0 ns | +0.0992 ns | +0.1003 ns | +0.0967 ns | +0.0597 ns | sign-off slack |
 | port-register skew, slow | at most 0.5 ns | 0.352 ns | 0.355 ns | 0.209 ns | 0.246 ns | sign-off clocks |
 | clock-pin slew at typical, registers | at most 150 ps | 123.3 ps | 124.2 ps | 123.0 ps | 124.7 ps | sign-off clocks |
-| clock-pin slew, registers, gates and memories, slow / typ / fast | 225 / 150 / 150 ps (own) | 197.8 / 123.3 / 77.4 ps | 193.0 / 121.7 / 79.3 ps | 196.9 / 123.0 / 77.5 ps | 197.7 / 124.7 / 78.9 ps | `make clock-slew` |
+| clock-pin slew, registers, gates and memories, slow / typ / fast | 225 / 150 / 150 ps (own) | 197.8 / 123.3 / 77.4 ps | 199.1 / 124.2 / 82.2 ps | 196.9 / 123.0 / 77.5 ps | 197.7 / 124.7 / 78.9 ps | `make clock-slew` at the `eco2` layout |
 | memory clock lead, slow / fast | 0.1 ns inside 0.95 to 4.15 / 0.41 to 2.10 ns (0.95 to 2.96 / 0.41 to 2.10 ns at 140 MHz) | 1.36 to 1.43 / 0.54 to 0.58 ns | 1.53 to 1.54 / 0.62 to 0.63 ns | 1.49 to 1.53 / 0.61 to 0.63 ns | 1.43 to 1.45 / 0.58 to 0.60 ns | ECO stage reports |
 | memory clock to `A_DOUT`, slow | within T - u (8.083 ns; 6.893 ns at 140 MHz) | 6.752 to 6.806 ns | 6.772 to 6.808 ns | 6.753 to 6.800 ns | 6.770 to 6.804 ns | ECO stage reports |
 | read wire from a memory pin to its capture flop, longest | no longer than release 1.4's at 120 MHz (compact level) | 38.9 to 53.4 um | | | 36.9 to 42.4 um | `make read-wires` |
@@ -119,16 +139,20 @@ level's targets are the 120 MHz level's, with its own die-area goal.
 | power, heads unloaded (cells) | at most 15% of search | 0.398 mW, 4.6% | 0.441 mW, 4.4% | 0.421 mW, 4.2% | 0.421 mW, 4.9% | own power check |
 | macros, search / track / unloaded | no higher than release 1.0's at 120 MHz | 0.067 / 0.042 / 0.002 mW | 0.077 / 0.049 / 0.002 mW | 0.067 / 0.040 / 0.002 mW | 0.067 / 0.042 / 0.002 mW | own power check |
 | power at the slow corner (125 C), search / track / unloaded (cells) | reported | 7.264 / 3.310 / 0.355 mW | 8.559 / 3.907 / 0.389 mW | 8.565 / 4.488 / 0.377 mW | 7.253 / 3.315 / 0.374 mW | own power check |
-| power, scan shift at 25 MHz, cells / macros | reported | 21.186 / 0.701 mW | 21.104 / 0.700 mW | 23.438 / 0.704 mW | 21.004 / 0.699 mW | own power check |
+| power, scan shift at 25 MHz, cells / macros | reported | 21.187 / 0.701 mW | 21.106 / 0.700 mW | 23.439 / 0.704 mW | 21.004 / 0.699 mW | own power check |
 | static IR drop, touchdown search / scan shift | at most 2.5% per rail | 0.043% / 0.028% | 0.041% / 0.022% | 0.031% / 0.022% | 0.038% / 0.025% | sign-off ir / own power check |
 | supply current density, worst against the kit's limit, search and shift | at most 1 | 0.117 (Metal1) | 0.102 (Metal1) | 0.142 (Metal1) | 0.155 (Metal1) | `make current-density` |
 | DRC, router violations, antennas, LVS | clean | clean | clean | clean | clean | sign-off drc, routing, antenna, lvs |
 | the kit's extra DRC rules; the stricter antenna deck | clean | passed; 0 markers | passed; 0 markers | passed; 0 markers | passed; 0 markers | `make extra-rules`, `make antenna-analysis` |
-| mean clock arrival at the port registers | reported against release 1.0 | +0.17, +0.31, +0.19, -0.09 ns (afe, heater, servo, evt; slow) | +0.26, +0.33, +0.35, +0.03 ns | -0.16, +0.14, +0.07, -0.08 ns | -0.02, +0.09, +0.01, -0.21 ns; `reg_clk` ports +0.20 ns | `make compare-release-1.0` |
-| abstract pins and pin order against release 1.0 | equal | 214 pins and 212-row order equal | 214 pins and 212-row order equal | 212-row order by name equal | 212-row order by name equal | `make compare-release-1.0` |
-| timing views against flat timing, both modes | within 20 ps | 4.9 ps | 5.4 ps | 5.3 ps | 2.5 ps | `make handoff` |
-| port arcs against release 1.3's views | listed over 20 ps | 199 of 212 ports moved | 197 of 212 ports moved | no earlier views | no earlier views | `make compare-release-1.3` |
-| routed layout against release 1.4's | equal | equal | equal | equal | new level | `make compare-layout-1.4` |
+| mean clock arrival at the port registers | reported against release 1.0 | +0.17, +0.31, +0.19, -0.09 ns (afe, heater, servo, evt; slow) | +0.26, +0.33, +0.35, +0.03 ns | -0.16, +0.14, +0.07, -0.08 ns | -0.02, +0.09, +0.01, -0.21 ns; `reg_clk` ports +0.20 ns | release 1.5's `make compare-release-1.0`; the change keeps the clock tree |
+| abstract pins and pin order against release 1.0 | equal | 214 pins and 212-row order equal | 214 pins and 212-row order equal | 212-row order by name equal | 212-row order by name equal | release 1.5's `make compare-release-1.0`; the change keeps the pins and their order |
+| timing views against flat timing, both modes | within 20 ps | 4.9 ps | 5.4 ps | 5.3 ps | 2.5 ps | `make eco2-handoff` |
+| port arcs against release 1.5's views, both modes | within 20 ps | 0.0 ps | 0.0 ps | 0.0 ps | 0.0 ps | `make eco2-handoff` |
+| release 1.5's routed layout, rebuilt, against release 1.5's and 1.4's | equal | equal, equal | equal, equal | equal, equal | equal, new at 1.5 | `make compare-layout-1.5`, `compare-layout-1.4` |
+| frozen layout: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 2 (own goals) | 0, 0, 0, 0; 2 | 0, 0, 0, 0; 2 | 0, 0, 0, 0; 2 | 0, 0, 0, 0; 2 | sign-off frozen, goals |
+| layers changed; spare cells used | Via3 and above held | Metal1 to Metal3; none | Metal1 to Metal3; none | Metal1 to Metal3; none | Metal1 to Metal3; none | sign-off frozen, own layout check |
+| new clear path, worst setup (slow) / hold (fast) | 0 ns | +1.481 / +0.973 ns | +0.507 / +0.816 ns | +1.669 / +0.933 ns | +1.710 / +0.897 ns | `make eco2-path` |
+| `LOST` clear bench, 12 cases at W, W+1, W+2 | all pass on the netlist | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | `make lost-clear-netlist` |
 | coverage, lines / branches | 90% / 90% | 99.6% / 98.3% | 99.6% / 98.3% | 99.6% / 98.3% | 99.6% / 98.3% | sign-off coverage |
 | mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (the survivor changes no output) | 30 of 30 / 20 of 20 | sign-off mutants |
 | scan shift through every chain, no macro clocked or enabled | intact | 935 x 4, 934 x 3, 84 flops; no macro clocked or enabled in 3,996 shift cycles | 935 x 4, 934 x 3, 84 flops; none clocked or enabled | 1,026 x 7, 84 flops; none clocked or enabled | 935 x 4, 934 x 3, 84 flops; none clocked or enabled | own scan check |
@@ -156,11 +180,12 @@ current-density` in the release run; metal per um of width, vias per cut):
 
 ## Views
 
-`make handoff LEVEL=...` (or `make` for every level) builds each level's
-views into `build/LEVEL/handoff/`. The two-template levels of release 1.4
-keep release 1.3's file names, the derivative's and the compact level's
-files and libraries carry their own names, and every view holds the cell
-`pregel_tad`:
+`make eco2-handoff LEVEL=...` (or `make` for every level) builds the views
+of each level's release 1.6 layout into `build/LEVEL/eco2/handoff/`, and
+`make handoff` those of release 1.5 into `build/LEVEL/handoff/`. The
+two-template levels of release 1.4 keep release 1.3's file names, the
+derivative's and the compact level's files and libraries carry their own
+names, and every view holds the cell `pregel_tad`:
 
 | view | `pregel_tad`, `pregel_tad_140` | `pregel_tad_t4`, `pregel_tad_compact` (shown as `NAME`) |
 |---|---|---|
@@ -173,14 +198,44 @@ files and libraries carry their own names, and every view holds the cell
 | constraints by mode | `pregel_tad_func.sdc`, `pregel_tad_shift.sdc` | `NAME_func.sdc`, `NAME_shift.sdc` |
 | pin order | `pregel_tad_pins.csv` | `NAME_pins.csv` |
 
-The power report of each mode is in `build/LEVEL/checks/` (`power/func.rpt`,
-`shift/power.rpt`, `shift/ir.rpt`, `power_slow/`, `current/current.rpt`),
-the view check against flat timing in `handoff/timing/`, and the
-comparisons with releases 1.0, 1.3 and 1.4 in `release-1.0/`,
-`release-1.3/` and `release-1.4/`. The integration notes say how each view
-is made and what a parent must time again.
+Against release 1.5, the layout, netlist and parasitics of release 1.6
+change in the two nets, the abstract holds the same pins and obstructions
+with the supply pins listed first, the timing views carry release 1.5's
+port arcs to within 0.1 ps, and the constraints and pin table are release
+1.5's (integration notes, section "Release 1.6").
+The power report of each mode is in `build/LEVEL/eco2/checks/`
+(`power/func.rpt`, `shift/power.rpt`, `shift/ir.rpt`, `power_slow/`,
+`current/current.rpt`), the view checks in `eco2/handoff/` (`timing/`,
+`arcs_func.rpt`, `arcs_shift.rpt`), and the new path's reports in
+`eco2/path/`.
 
 ## Known limitations and open items
+
+- A host that reads `LOST` or `ERRORS` and then writes it to clear misses
+  what is counted between the two accesses, 27 `clk` edges at 120 MHz and
+  31 or 32 at 140 MHz for a host at the testbench's pace. Release 1.6 aligns
+  the two counters and claims no more; an exact scheme (a write that
+  subtracts the value written) needs logic that spare cells cannot hold.
+- The model is not exact at every edge near a clearing write: it counts a
+  loss of a record whose source still holds one at the arising edge E (the
+  RTL at E+1), an ECS or reader drop at the sample's edge (the RTL one
+  edge later) and a wedge anomaly at the strobe's edge T (the RTL at T+2).
+  A read on those edges, or an `ERRORS` write one edge after an anomaly's
+  strobe, would differ; no case places one there, and the locked cases
+  have no loss within 9,155 edges of a `LOST` write.
+- At `pregel_tad_140` the new clear path leaves +0.507 ns at the slow
+  corner, at the enable of `pt_regs`'s unit clock gate, against +2.758 ns
+  for the registered clear of release 1.5. The level's worst path is
+  still elsewhere (+0.257 ns).
+- The register's output net is routed again in full rather than trimmed,
+  since the router cannot keep a net's old wire and add to it; the net is
+  28 to 68 um long before and after, beside the register at every level.
+- The new path from the register port's request fields to the `LOST`
+  counters falls under the port's existing maximum-delay exception, so the
+  sign-off counts 136 more excepted endpoints at each level.
+- `make lost-rule-check` takes about 7 minutes and 12 processes, so it is
+  not part of CI, `make signoff` or `make release`; its run is in run record
+  "Release 1.6".
 
 - The compact level's setup slack is +0.568 ns, against +1.032 ns in the
   arrangement before the `reg_clk` port buffer. The worst path is a filter
@@ -248,18 +303,28 @@ is made and what a parent must time again.
   of the block goes into a bench of its own under `tests/`.
 
 Not run: the kit's density rules (the block draws no fill), an IR drop or
-current density fed from the die's bumps, power at the fast corner, and any
-check of the views at a parent.
+current density fed from the die's bumps, power at the fast corner, any
+check of the views at a parent, and the comparisons with releases 1.0 and
+1.3 at the release 1.6 layouts, whose clock tree and pins are release
+1.5's.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; every level's design and bench; every case set against the generator; the counter clear bench; the memory clock check on the RTL of each two- and four-template level; for the 120 MHz level, the derivative and the compact level, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
-| `make signoff` | every level from a clean checkout to GDS, then for each the sign-off, the hand-off views, the comparisons with releases 1.0, 1.3 and 1.4 and the project's own checks, and the counter clear bench |
+| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; every level's design and bench; every case set against the generator; the counter clear bench on the frozen RTL and, patched, on the copy; the `LOST` clear cases against their generator and on the patched RTL of every level; each `eco2` configuration's design and bench; the memory clock check on the RTL of each two- and four-template level; for the 120 MHz level, the derivative and the compact level, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
+| `make signoff` | release 1.6: every level from a clean checkout to release 1.5's GDS, held to release 1.5's (and 1.4's) layout, then `eco2`, its sign-off, the new path's reports, the hand-off views against release 1.5's arcs and the project's own checks on the `eco2` layout; the counter clear bench frozen and patched; every case set generated again with the patched model |
 | `make release` | as `make signoff`, with the sign-off's release bars |
+| `make signoff-1.5`, `make release-1.5` | release 1.5 itself: every level's sign-off, views and own checks at the release 1.5 layout |
+| `make eco2 LEVEL=...` | the level's `eco2` layout from its release 1.5 layout, with the patched RTL synthesized and the new path's reports |
+| `make eco2-handoff`, `make eco2-checks` | the views and power reports, and the own checks, of the level's `eco2` layout |
+| `make eco2-extra-rules`, `make eco2-antenna` | the kit's extra DRC rules and the stricter antenna deck on the `eco2` GDS |
+| `make eco2-counters`, `make eco2-cases-check` | the counter clear bench patched, on the patched copy; every case set generated again with the patched model |
+| `make lost-clear-rtl`, `make lost-clear-netlist` | the `LOST` clear cases of the level on an RTL list (`LOST_CLEAR_RTL_FILES`) or a netlist (`LOST_CLEAR_NETLIST`); `make eco2-lost-clear-rtl` on the patched copy |
+| `make lost-rule-check` | every committed case replayed under the model's, the patched and the frozen clear rule, with a self-test that must report three changes |
+| `make compare-layout-1.5` | the level's release 1.5 routed DEF against `runs/reference-1.5/` |
 | `make TARGET LEVEL=pregel_tad_140` | a stage, the views or a check of the 140 MHz grade, in `build/pregel_tad_140/`; `LEVEL=pregel_tad_t4` for the derivative, `LEVEL=pregel_tad_compact` for the compact level |
-| `make handoff` (or `make`) | the hand-off of a level (of every level for `make`): GDS, LEF, Liberty of both modes for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order, the power report of each mode, the check of the timing views against flat timing, and the comparisons with releases 1.0 and 1.3 |
+| `make handoff` | the release 1.5 hand-off of a level: GDS, LEF, Liberty of both modes for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order, the power report of each mode, the check of the timing views against flat timing, and the comparisons with releases 1.0 and 1.3; `make` builds the release 1.6 hand-off of every level (`eco2-handoff`) |
 | `make compare-release-1.0` | mean clock arrival at each interface's port registers, the timing views' arcs and the abstract's pins against release 1.0's, from `runs/reference-1.0/` |
 | `make compare-release-1.3` | every port arc of a two-template level that moved by more than 20 ps against release 1.3's views, from `runs/reference-1.3/` |
 | `make own-checks` | scan flush with the memories watched, four-state reset check, layout targets with the hand-off abstract and the spare cells, power of each mode and the scan-shift IR drop, the memory clock check on the RTL and the final netlist, the clock-pin slew, and the supply current density |
@@ -277,13 +342,15 @@ check of the views at a parent.
 | `make read-wires` | the routed wire from each memory read pin to its capture flop against the 120 MHz level's at release 1.4 |
 | `make reference-1.0 REFERENCE_BUILD=DIR` | writes `runs/reference-1.0/` again from a build of release 1.0 |
 | `make reference-1.4 REFERENCE_14_BUILDS="DIR DIR DIR"` | writes `runs/reference-1.4/` again from builds of release 1.4, one a level |
+| `make reference-1.5 REFERENCE_15_BUILDS="DIR DIR DIR DIR"` | writes `runs/reference-1.5/` again from builds of release 1.5, one a level |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set, and `--templates 4 --out tests/cases_t4` the derivative's |
 | `python3 scripts/lane_live.py` | one filter lane's rows against the product for every sample and weight, and with the lane's `live` term forced to 1 |
 
 `.ci/run` installs what it needs and calls `make ci`. Build output goes to
 `build/`, which is never committed. The layout pictures in `doc/` are the
-ECO stage's pictures (`make gds`) of commit b13b212, and for the compact
-level of commit 335eed8.
+ECO stage's pictures (`make gds`) of commit b13b212, for the compact level
+of commit 335eed8, and the pictures of the change (`layout_eco2.png`,
+`layout_eco2_140.png`, from `make eco2`) of commit a53ae2c.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's IHP platform in
@@ -299,11 +366,12 @@ the step each one runs. Python 3 with NumPy runs the model.
 | `rtl/` | SystemVerilog, one module a file, top `pregel_tad`, and the configuration packages of the template count |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact NumPy model and the case generator |
-| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), and the own benches of the scan, reset, memory clock and counter clear checks |
+| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), the `LOST` clear cases (`lost_clear/`, `lost_clear_140/`, `lost_clear_t4/`), and the own benches of the scan, reset, memory clock and counter clear checks |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`; `func_140.sdc` for the 140 MHz grade) and the flow's own |
 | `flow/` | one Tcl script a layout stage, the settings by stage, and the changes to them of the 140 MHz grade (`pregel_tad_140.tcl`), the derivative (`pregel_tad_t4.tcl`) and the compact level (`pregel_tad_compact.tcl`) |
+| `eco/` | the metal-only change of release 1.6: the patch to a copy of the frozen files, the stage's scripts and settings, and its make include |
 | `tools/` | the tools' make includes, synthesis script, hooks and equivalence job |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and locked limits of each level, and the open items |
+| `signoff/` | the sign-off configuration and locked limits of each level, the `eco2` configuration of each level, and the open items |
 | `doc/` | specification, interface manual, design review, integration notes |
-| `runs/` | the run table, a record of each run that decided something, and the reference figures of releases 1.0, 1.3 and 1.4 (`reference-1.0/`, `reference-1.3/`, `reference-1.4/`) |
+| `runs/` | the run table, a record of each run that decided something, and the reference figures of releases 1.0, 1.3, 1.4 and 1.5 (`reference-1.0/`, `reference-1.3/`, `reference-1.4/`, `reference-1.5/`) |
