@@ -1,6 +1,7 @@
 TOP := pregel_tad
 # the level, a speed grade or derivative of the RTL top: pregel_tad (120 MHz), pregel_tad_140, the
-# four-template pregel_tad_t4, or pregel_tad_compact on a smaller die
+# four-template pregel_tad_t4, pregel_tad_compact on a smaller die, or the 1,024-wedge derivative
+# pregel_tad_w1024
 LEVEL ?= pregel_tad
 LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4 pregel_tad_compact
 # levels whose views release 1.3 delivered
@@ -33,6 +34,10 @@ FUNC_SDC := constraints/func_140.sdc
 else ifeq ($(LEVEL),pregel_tad_t4)
 CASE_SET := cases_t4
 POWER_SET := power_t4
+FUNC_SDC := constraints/func.sdc
+else ifeq ($(LEVEL),pregel_tad_w1024)
+CASE_SET := cases_w1024
+POWER_SET := power_w1024
 FUNC_SDC := constraints/func.sdc
 else
 CASE_SET := cases
@@ -75,6 +80,7 @@ SDC_FILES_pregel_tad := $(addprefix constraints/,crossings.sdc flow.sdc func.sdc
 SDC_FILES_pregel_tad_140 := $(addprefix constraints/,crossings_140.sdc flow_140.sdc func_140.sdc ports.sdc shift.sdc)
 SDC_FILES_pregel_tad_t4 := $(SDC_FILES_pregel_tad)
 SDC_FILES_pregel_tad_compact := $(SDC_FILES_pregel_tad)
+SDC_FILES_pregel_tad_w1024 := $(SDC_FILES_pregel_tad)
 SDC_FILES := $(SDC_FILES_$(LEVEL))
 STAGE_COMMON := flow/libraries.tcl $(SDC_FILES)
 ROUTE_COMMON := flow/corners.tcl flow/rc.tcl flow/clocks.tcl flow/report.tcl $(PNR_HOOKS) $(SDC_FILES)
@@ -96,8 +102,10 @@ $(eval $(call stamp,eco,common|cts|port_clock|droute|final|eco|extract|reports|l
 $(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/view_timing.tcl flow/view_flat.tcl flow/view_readback.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
+# a 9-bit level's netlist must stay release 1.5's byte for byte, since its released layouts rest on it
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	$(call synth_stage,$(@D))
+	$(if $(filter $(LEVEL),$(LEVELS)),$(call compare_netlist,$@))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call pnr_stage,flow/floorplan.tcl,$(@D),$(BUILD)/synth/$(TOP).v)
@@ -252,6 +260,7 @@ include scripts/counters.mk
 include scripts/lost_clear.mk
 include scripts/lost_rule.mk
 include eco/eco2.mk
+include w1024/w1024.mk
 
 # Release 1.6: every level's release 1.5 layout, held to release 1.5's, then the LOST clear's metal-only
 # change with its sign-off, views and own checks, and the counter clear bench on the frozen RTL and on the
