@@ -8,7 +8,8 @@ level of the block: ``pregel_tad`` at 120 MHz and ``pregel_tad_140`` at 140
 MHz, both with two matched-filter templates, and ``pregel_tad_t4`` at 120
 MHz with four. The levels differ only in the ``clk`` period and in the
 template count, whose effect on the registers and records is given under
-Templates. Cycle numbers count edges of ``clk``. An edge at which a port
+Templates. The 1,024-wedge derivative ``pregel_tad_w1024`` is described in
+a section of its own at the end. Cycle numbers count edges of ``clk``. An edge at which a port
 register samples a pin is called the capture edge of that input. Edge
 ``E+n`` is the n-th rising edge of ``clk`` after edge ``E``.
 
@@ -685,3 +686,323 @@ Ordering cases
        held request is served after the release
    * - wedge strobe and track change in one cycle
      - the clear applies first, so the new wedge is clean
+
+
+The 1,024-wedge derivative
+--------------------------
+
+``pregel_tad_w1024`` serves servo patterns of up to 1,024 wedges a
+revolution. It is the 120 MHz two-template block with a 10-bit wedge
+index, 1,024-word history memories and the ``LOST`` clear of release 1.6.
+Everything in the sections above holds for it, except the port, fields,
+records and counter rule given here.
+
+Port
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 8 54
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``servo_wedge[9:0]``
+     - in
+     - ``clk``
+     - west
+     - index of the wedge that begins, valid with the strobe
+
+Register map
+~~~~~~~~~~~~
+
+Fields that hold a wedge index or count are 10 bits wide. ``WEDGES`` and
+``MEM_ADDR`` have free bits above their fields. The wedge-open flag of
+``STATUS`` moves up one bit to make room for the index. ``TD_RULE`` has no
+free bit, so ``td_m`` and ``td_n`` move to a register of their own,
+``TD_WINDOW``, which keeps both counts in one word so that the host changes
+them in one write. ``TD_WINDOW`` is not a clearing write, and its counts
+are read at the same edges as ``TD_RULE``'s were (section "Touchdown
+search").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 6 70
+
+   * - addr
+     - name
+     - type
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50544144
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - [0] ``proc_en``: sample and wedge processing; [1] ``hdemod_en``:
+       harmonic demodulation, statistics and touchdown search; [2]
+       ``asp_rec_en``; [3] ``exc_rec_en``; [4] ``contact_rec_en``; [5]
+       ``anomaly_rec_en``
+   * - 0x002
+     - ``TEMPLATE_EN``
+     - RW
+     - [t] enable of template t, for each template built
+   * - 0x003
+     - ``WEDGES``
+     - RW
+     - [9:0] wedges per revolution minus one (0 to 1,023)
+   * - 0x004
+     - ``WEDGE_CFG``
+     - RW
+     - [2:0] ``wedge_log2``: L, the number of samples of each stream summed
+       per wedge is 2^L (1 to 128); [7:4] ``base_shift``; [11:8]
+       ``track_shift`` (0 is read as 1); [15:12] ``learn_revs``; [19:16]
+       ``stats_shift``; [23:20] ``peak_shift``
+   * - 0x005
+     - ``ASP_CFG``
+     - RW
+     - [7:0] ``peak_gain``, u(8,4); [15:8] ``peak_margin``, u(8,0)
+   * - 0x006
+     - ``MF_SHIFT``
+     - RW
+     - [4t+3:4t] output shift of template t, for each template built (0 to
+       15)
+   * - 0x007
+     - ``EXC_CFG``
+     - RW
+     - [7:0] ``exc_gain``, u(8,4)
+   * - 0x008
+     - ``NCO_FTW``
+     - RW
+     - [23:0] frequency word of the air-bearing NCO, cycles per ECS sample,
+       u(24,24)
+   * - 0x009
+     - ``HARM_NUM0``
+     - RW
+     - [8j+5:8j] harmonic number of slot j, j = 0 to 3 (0 to 63)
+   * - 0x00A
+     - ``HARM_NUM1``
+     - RW
+     - [8j+5:8j] harmonic number of slot 4+j
+   * - 0x00B
+     - ``HARM_EN``
+     - RW
+     - [7:0] slots that count toward contact
+   * - 0x00C
+     - ``STATS_CFG``
+     - RW
+     - [7:0] ``k2``: k squared, u(8,4); [23:8] ``var_floor``, u(16,0) in
+       variance units; [27:24] ``energy_shift``
+   * - 0x00D
+     - ``TD_CODES``
+     - RW
+     - [9:0] ``td_start``; [19:10] ``td_limit``; [29:20] ``td_backoff``
+   * - 0x00E
+     - ``TD_RULE``
+     - RW
+     - [5:0] ``td_step``; [9:6] ``td_dwell`` revolutions; [13:10]
+       ``td_consec`` revolutions
+   * - 0x00F
+     - ``TD_CMD``
+     - WO
+     - write [0] = 1: start a search; write [1] = 1: abort
+   * - 0x010
+     - ``TD_STATUS``
+     - RO
+     - [2:0] state; [12:3] heater code; [22:13] contact code
+   * - 0x011
+     - ``STATUS``
+     - RO
+     - [0] reader group armed; [1] harmonic group armed; [5:2] revolutions
+       since the reader clear (saturating at 15); [9:6] the same for the
+       harmonic group; [19:10] current wedge index; [20] a wedge is open
+   * - 0x012
+     - ``LOST``
+     - RC
+     - [15:0] records of other sources lost; [31:16] asperity records lost;
+       both saturate; a write of any value clears both at the write's edge
+   * - 0x013
+     - ``ERRORS``
+     - RC
+     - [7:0] ECS strobes dropped by the spacing check; [15:8] reader strobes
+       dropped; [23:16] wedge anomalies of every cause, with or without
+       ``anomaly_rec_en``; all saturate; a write of any value clears all
+       three at the write's edge
+   * - 0x014
+     - ``TD_WINDOW``
+     - RW
+     - [9:0] ``td_m`` wedges; [25:16] ``td_n`` wedges
+   * - 0x020 to 0x02F
+     - ``COEF``
+     - RW
+     - template t, taps 4m to 4m+3 at address 0x020 + 4t + m; tap
+       4m+b in bits [8b+7:8b], s(8,7)
+   * - 0x030
+     - ``MEM_ADDR``
+     - RW
+     - [9:0] word; [14:12] memory: 0 ``u_mem_base``, 1 ``u_mem_hmean0``, 2
+       ``u_mem_hmean1``, 3 ``u_mem_hvar0``, 4 ``u_mem_hvar1``, 5
+       ``u_mem_peak``
+   * - 0x031
+     - ``MEM_WDATA_LO``
+     - RW
+     - bits [31:0] of the word to write
+   * - 0x032
+     - ``MEM_WDATA_HI``
+     - RW
+     - bits [63:32] of the word to write (ignored for ``u_mem_peak``)
+   * - 0x033
+     - ``MEM_CMD``
+     - RW
+     - write [0] = 1: read; write [1] = 1: write (both: write). Read: [0]
+       busy
+   * - 0x034
+     - ``MEM_RDATA_LO``
+     - RO
+     - bits [31:0] of the last word read
+   * - 0x035
+     - ``MEM_RDATA_HI``
+     - RO
+     - bits [63:32] of the last word read (zero for ``u_mem_peak``)
+
+Reset values other than zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - register
+     - reset
+     - meaning
+   * - ``TEMPLATE_EN``
+     - 0x0000_0003
+     - every template built on
+   * - ``WEDGES``
+     - 0x0000_03FF
+     - 1,024 wedges per revolution
+   * - ``WEDGE_CFG``
+     - 0x0012_3433
+     - L 3, base shift 3, track shift 4, 3 learning revolutions, stats
+       shift 2, peak shift 1
+   * - ``ASP_CFG``
+     - 0x0000_1018
+     - peak gain 1.5, margin 16
+   * - ``MF_SHIFT``
+     - 0x0000_0066
+     - output shift 6 for every template built
+   * - ``EXC_CFG``
+     - 0x0000_0040
+     - excursion gain 4.0
+   * - ``HARM_NUM0``
+     - 0x0403_0201
+     - harmonics 1 to 4
+   * - ``HARM_NUM1``
+     - 0x0807_0605
+     - harmonics 5 to 8
+   * - ``HARM_EN``
+     - 0x0000_00FF
+     - all slots count
+   * - ``STATS_CFG``
+     - 0x0000_4090
+     - k2 9.0 (k = 3), variance floor 64, energy shift 0
+   * - ``TD_CODES``
+     - 0x020F_A100
+     - start 256, limit 1000, back-off 32
+   * - ``TD_RULE``
+     - 0x0000_0884
+     - step 4, dwell 2, 2 consecutive revolutions
+   * - ``TD_WINDOW``
+     - 0x0008_0004
+     - M 4, N 8
+
+Records
+~~~~~~~
+
+The record's wedge index has no free bit beside it, so the kind field
+shrinks to three bits, which hold the kinds 1 to 5 unchanged. The
+revolution count keeps its modulo 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [63:61]
+     - kind: 1 asperity, 2 ECS excursion, 3 contact, 4 touchdown, 5 wedge
+       anomaly
+   * - [60:57]
+     - revolution count, modulo 16
+   * - [56:47]
+     - wedge index
+   * - [46:0]
+     - payload of the kind
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - kind
+     - payload
+   * - asperity
+     - [46:43] template mask, template t in bit 43+t; [42:35] sample
+       number in the wedge, saturating at 255; [31:0] the template
+       magnitudes, template t in [8t+7:8t]; the bits of templates 2 and 3
+       are 0
+   * - ECS excursion
+     - [42:35] sample number in the wedge; [23:0] the squared residual,
+       u(24,22)
+   * - contact
+     - [46:39] slot mask of crossings; [15:0] energy of the lowest flagged
+       slot
+   * - touchdown
+     - [46:44] event: 1 contact declared, 2 limit reached, 3 aborted by the
+       host, 4 restarted after a history clear; [19:10] contact code (0
+       unless event 1); [9:0] heater code after the event
+   * - wedge anomaly
+     - [46:45] cause: 1 index not below the wedges per revolution, 2 index
+       other than the predicted one, 3 strobe less than 64 cycles after
+       the previous one (ignored); [9:0] the predicted index, or 0 when the
+       wedge has no prediction
+
+Wedges
+~~~~~~
+
+Indices run from 0 to 1,023. With ``WEDGES`` = N-1 the predicted index is
+the previous index plus one, modulo N, so the index after 1,023 is 0 at
+1,024 wedges. An index of N or more (possible only with fewer than 1,024
+wedges) is anomaly cause 1. Each history group has a valid bit for every
+index, 1,024 in all. The minimum wedge length of 64 cycles and the memory
+schedule are those of the 9-bit levels, since neither depends on the
+index width.
+
+Event counters
+~~~~~~~~~~~~~~
+
+A ``LOST`` write performed at edge W clears both fields at W, ahead of any
+loss at W, as an ``ERRORS`` write clears its fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - ``LOST`` write at edge ``W`` and a record lost at ``W``
+     - not counted, since the clear takes priority (``LOST`` reads 0); one
+       lost at ``W+1`` or ``W+2`` is counted (reads 1)
+   * - ``ERRORS`` write at edge ``W`` and a dropped strobe or wedge anomaly
+       that reaches its counter at ``W``
+     - not counted (``ERRORS`` reads 0); one that reaches its counter at
+       ``W+1`` or ``W+2`` is counted (reads 1)
+
+A read performed at edge R returns the counts as they stood before R. When
+the host reads a counter and then writes it to clear it, every loss or
+drop from R to W-1 is cleared unread. With a host that answers each phase
+at the next ``reg_clk`` edge and writes directly after the read, W-R is 27
+``clk`` edges. A host that needs exact accounting can read without
+clearing and take the difference of successive reads, which holds until a
+field saturates.
