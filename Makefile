@@ -39,6 +39,7 @@ else ifeq ($(LEVEL),pregel_tad_w1024)
 CASE_SET := cases_w1024
 POWER_SET := power_w1024
 FUNC_SDC := constraints/func.sdc
+PIN_INSERTS := --insert 'servo_wedge[9]=servo_wedge[8]'
 else
 CASE_SET := cases
 POWER_SET := power
@@ -216,7 +217,7 @@ early: $(BUILD)/dplace/$(TOP).def
 check-floorplan: $(BUILD)/dplace/$(TOP).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/dplace/$(TOP).def --netlist $(BUILD)/dplace/$(TOP).v \
 	  --synth-netlist $(BUILD)/synth/$(TOP).v --settings $(CHECK_SETTINGS)
-	python3 scripts/compare_pins.py --def $(BUILD)/dplace/$(TOP).def --reference runs/reference-1.0
+	python3 scripts/compare_pins.py --def $(BUILD)/dplace/$(TOP).def --reference runs/reference-1.0 $(PIN_INSERTS)
 
 # failing setup endpoints of a stage by class at the slow corner, with the worst lane and evt_ready paths in full
 CLASS_STAGE ?= dplace

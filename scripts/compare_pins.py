@@ -154,17 +154,27 @@ def def_order(path):
     return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
 
 
-# the order of pin names along each edge alone, since positions follow the outline
-def compare_edge_order(reference, path):
+# the order of pin names along each edge alone, since positions follow the outline; a derivative's extra
+# pin is expected right after the reference pin that it names
+def compare_edge_order(reference, path, inserts=()):
     rows = reference_rows(Path(reference) / "pin_order.csv", ORDER_HEADER)[1:]
     before = {}
     for row in rows:
         edge, order, name = row.split(",")[:3]
         before.setdefault(edge, []).append((int(order), name))
+    ordered = {edge: [name for _, name in sorted(pins)] for edge, pins in before.items()}
+    for insert in inserts:
+        added, _, neighbour = insert.partition("=")
+        edges = [edge for edge, names in ordered.items() if neighbour in names]
+        if not added or len(edges) != 1:
+            raise SystemExit(f"compare_pins: --insert {insert}: {neighbour} is not a pin of the reference")
+        names = ordered[edges[0]]
+        names.insert(names.index(neighbour) + 1, added)
+        print(f"{edges[0]} edge: {added} expected after {neighbour}")
     after = def_order(path)
     faults = []
-    for edge in sorted(set(before) | set(after)):
-        old = [name for _, name in sorted(before.get(edge, []))]
+    for edge in sorted(set(ordered) | set(after)):
+        old = ordered.get(edge, [])
         new = after.get(edge, [])
         changed = sum(1 for first, second in zip(old, new) if first != second)
         print(f"{edge} edge: {len(old)} pins in the reference, {len(new)} in {path}, {changed} out of order")
@@ -204,6 +214,8 @@ def main():
     parser.add_argument("--def", dest="def_file", metavar="DEF",
                         help="compare only the order of names along each edge of a placed DEF with --reference")
     parser.add_argument("--reference", help="folder with the reference's lef_pins.csv and pin_order.csv")
+    parser.add_argument("--insert", action="append", default=[], metavar="PIN=AFTER",
+                        help="with --def, a pin that the reference lacks, expected right after AFTER")
     parser.add_argument("--write-reference", metavar="FOLDER", help="write the reference of one LEF and pin order")
     parser.add_argument("--note", help="first line of each written file, which says how it was made")
     parser.add_argument("--antenna-report", action="store_true",
@@ -212,7 +224,9 @@ def main():
     if args.def_file:
         if not args.reference or args.lef or args.order or args.write_reference:
             parser.error("--def takes --reference alone")
-        return compare_edge_order(args.reference, args.def_file)
+        return compare_edge_order(args.reference, args.def_file, args.insert)
+    if args.insert:
+        parser.error("--insert goes with --def")
     if not args.lef or not args.order:
         parser.error("give --lef and --order")
     single = bool(args.reference or args.write_reference)
