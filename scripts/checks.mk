@@ -14,7 +14,8 @@ SCAN_RECORD ?= $(BUILD)/place/stage.log
 CHECKS_DIR ?= $(BUILD)/checks
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-BENCH_FILES := tb/$(TOP)_tb.sv
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 CHECK_RTL_FILES ?= $(RTL_FILES)
 
 include tools/sim.mk
@@ -23,7 +24,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_PRIMITIVES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 KIT_SRAMS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v)
+  $(addsuffix .v,$(call setting,$$common(macros))))
 
 .PHONY: own-checks scan-check reset-check layout-check power-check power-func power-shift power-hot bank-power \
   current-density
@@ -158,16 +159,16 @@ power-shift: $(SHIFT_DIR)/shift.rpt $(SHIFT_DIR)/ir.log
 $(POWER_DIR)/%.saif: $(CELL_MODELS) FORCE
 	$(call need,$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_SPEF) $(call case_stim,$*))
 	$(call file_list,$(POWER_DIR)/$*.f,$(FINAL_NETLIST) $(BENCH_FILES))
-	$(call simulate,$(POWER_DIR)/$*.f,$(TOP)_tb,$(POWER_DIR)/$*.log,$(SIM_NETLIST_OPTIONS) +test=$(call case_test,$*) \
-	  +period_ns=$(CLK_PERIOD_NS) $(call sim_activity,$(POWER_DIR)/$*.nets.saif,$(TOP)_tb.dut))
+	$(call simulate,$(POWER_DIR)/$*.f,$(BENCH_TOP),$(POWER_DIR)/$*.log,$(SIM_NETLIST_OPTIONS) +test=$(call case_test,$*) \
+	  +period_ns=$(CLK_PERIOD_NS) $(call sim_activity,$(POWER_DIR)/$*.nets.saif,$(BENCH_TOP).dut))
 	tail -1 $(POWER_DIR)/$*.log | grep -q '^BENCH PASS' || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
 	timeout $(CHECK_TIMEOUT) python3 scripts/pin_activity.py --activity $(POWER_DIR)/$*.nets.saif \
-	  --netlist $(FINAL_NETLIST) --scope $(TOP)_tb/dut --output $@
+	  --netlist $(FINAL_NETLIST) --scope $(BENCH_TOP)/dut --output $@
 
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.saif
 	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF))
 	POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(FINAL_SPEF) POWER_ACTIVITY=$< \
-	  POWER_SCOPE=$(TOP)_tb/dut POWER_SDC=$(FUNC_SDC) POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*) +period_ns=$(CLK_PERIOD_NS)" \
+	  POWER_SCOPE=$(BENCH_TOP)/dut POWER_SDC=$(FUNC_SDC) POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*) +period_ns=$(CLK_PERIOD_NS)" \
 	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
 	  scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
 
@@ -213,7 +214,7 @@ $(HOT_DIR)/%.rpt: $(POWER_DIR)/%.saif
 	$(call need,$(FINAL_DEF) $(FINAL_NETLIST) $(HOT_SPEF))
 	@mkdir -p $(@D)
 	POWER_CORNER=slow POWER_DEF=$(FINAL_DEF) POWER_NETLIST=$(FINAL_NETLIST) POWER_SPEF=$(HOT_SPEF) POWER_ACTIVITY=$< \
-	  POWER_SCOPE=$(TOP)_tb/dut POWER_SDC=$(FUNC_SDC) POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*) +period_ns=$(CLK_PERIOD_NS)" \
+	  POWER_SCOPE=$(BENCH_TOP)/dut POWER_SDC=$(FUNC_SDC) POWER_BENCH="$(BENCH_FILES) +test=$(call case_test,$*) +period_ns=$(CLK_PERIOD_NS)" \
 	  POWER_REPORT=$@ timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init \
 	  scripts/power.tcl > $(HOT_DIR)/$*.power.log 2>&1 || { tail -20 $(HOT_DIR)/$*.power.log; exit 1; }
 
@@ -262,7 +263,7 @@ $(CURRENT_DIR)/shift/ir.log: $(SHIFT_DIR)/shift.saif
 	$(call current_solve,$<,constraints/shift.sdc,scan_tb/dut)
 
 $(CURRENT_DIR)/$(POWER_REFERENCE)/ir.log: $(POWER_DIR)/$(POWER_REFERENCE).saif
-	$(call current_solve,$<,$(FUNC_SDC),$(TOP)_tb/dut)
+	$(call current_solve,$<,$(FUNC_SDC),$(BENCH_TOP)/dut)
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(POWER_DIR)/%.saif $(SHIFT_DIR)/shift.saif
