@@ -18,3 +18,27 @@ $(W1024_SRC)/applied: $(W1024_COPIED) eco/eco2.patch $(W1024_PATCH) w1024/w1024.
 	touch $@
 
 $(filter $(W1024_SRC)/%,$(RTL_FILES)): $(W1024_SRC)/applied ;
+
+# The copy built at 9 bits with pregel_tad's package and wrappers must equal release 1.6's patched RTL, whose
+# synthesis at pregel_tad is held to release 1.6's netlist by sha256 first.
+W1024_NINE_BIT_FILES := $(addprefix $(W1024_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+W1024_NINE_BIT_DIR := build/$(W1024_LEVEL)/copy_9bit
+
+.PHONY: w1024-copy-equivalence sram-liberty
+
+w1024-copy-equivalence: $(W1024_SRC)/applied
+	$(MAKE) build/pregel_tad/eco2/synth/$(TOP).v LEVEL=pregel_tad
+	$(MAKE) compare-eco2-netlist-1.6 LEVEL=pregel_tad
+	$(MAKE) w1024-copy-equivalence-run LEVEL=pregel_tad BUILD=build/pregel_tad/eco2 RTL_FILES="$(W1024_NINE_BIT_FILES)"
+
+w1024-copy-equivalence-run:
+	@mkdir -p $(W1024_NINE_BIT_DIR)
+	$(call equivalence,$(BUILD)/synth/$(TOP).v,$(W1024_NINE_BIT_DIR))
+	@echo "EQUIVALENT: $(W1024_SRC) at 9 bits with pregel_tad's configuration and $(BUILD)/synth/$(TOP).v"
+
+# clock to read data and the input tables of the derivative's memories against the 512-word ones, from the kit's Liberty
+sram-liberty:
+	python3 scripts/sram_liberty.py --lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib \
+	  --macro RM_IHPSG13_1P_1024x64_c2_bm_bist=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	  --macro RM_IHPSG13_1P_1024x32_c2_bm_bist=RM_IHPSG13_1P_512x32_c2_bm_bist \
+	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist --macro RM_IHPSG13_1P_512x32_c2_bm_bist
