@@ -1537,3 +1537,176 @@ memories, 12 in the middle band, 6 in the channel and 1 in the mouth.
 
 The clock tree, memory clock branch and lead window, layers, spare cell
 kinds, supply grid and ECO stage are those of the 120 MHz level.
+
+1,024-wedge derivative
+----------------------
+
+``pregel_tad_w1024`` takes servo patterns of up to 1,024 wedges a
+revolution. It is the 120 MHz two-template block with the ``LOST`` clear of
+release 1.6, a 10-bit wedge index and 1,024-word history memories: five
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
+``RM_IHPSG13_1P_1024x32_c2_bm_bist``, each 336.46 um tall instead of
+191.34 um, 1.460 mm2 in all. Its clocks, modes, port budgets, pin sides,
+keep-out, layers and targets are those of ``pregel_tad``, and it runs the
+120 MHz level's constraints. ``pregel_tad``, ``pregel_tad_140``,
+``pregel_tad_t4`` and ``pregel_tad_compact`` keep their release 1.6
+layouts.
+
+Wedge width and the derivative's sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wedge index width is ``WEDGE_BITS`` in the configuration package, 9 in
+``pt_config`` and ``pt_config_t4`` and 10 in ``pt_config_w1024``, and every
+wedge index, wedge count, memory address and history-valid vector is sized
+from it. The memories keep their instance names. Each level's design
+description lists the wrappers of its depth, and a wrapper whose depth does
+not match the package stops elaboration.
+
+The released layouts rest on the frozen RTL, so the constant must leave
+each 9-bit level's synthesized netlist exactly as it was. Every synthesis
+of those levels is compared with release 1.5's netlist by sha256 and fails
+on any difference. ``make signoff`` and ``make release`` still rebuild each
+level's release 1.5 layout, held to release 1.5's DEF, and its ``eco2``
+layout, held to release 1.6's.
+
+The derivative is built from a copy that make writes under its build
+folder: the head's RTL, model and generators with the release 1.6 patch
+applied, which carries the ``LOST`` clear at the write's edge. Its flow,
+testbench, case generation and equivalence reference all read that copy.
+Built at 9 bits with ``pregel_tad``'s package and wrappers, the copy is
+proven equivalent to release 1.6's patched RTL as synthesized at
+``pregel_tad`` (``make w1024-copy-equivalence``), whose netlist is first
+held to release 1.6's by sha256.
+
+Fields at 10 bits
+~~~~~~~~~~~~~~~~~
+
+At the 9-bit levels every register field and record field stays where it
+is, since the locked cases check the map and the records. At 10 bits the
+fields that hold a wedge index or count are placed as follows. The
+interface manual gives the derivative's whole map, records and reset
+values in a section of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 24 26
+
+   * - field
+     - 9 bits
+     - 10 bits
+     - neighbour
+   * - ``servo_wedge`` port
+     - [8:0]
+     - [9:0]
+     - one more west pin, beside ``servo_wedge[8]``
+   * - ``WEDGES`` (reset: largest count)
+     - [8:0], 0x1FF
+     - [9:0], 0x3FF
+     - free bits above
+   * - ``MEM_ADDR`` word
+     - [8:0]
+     - [9:0]
+     - free bits [11:9], memory select stays at [14:12]
+   * - ``STATUS`` current index
+     - [18:10]
+     - [19:10]
+     - the wedge-open flag moves from bit 19 to bit 20
+   * - ``TD_RULE`` ``td_m``, ``td_n``
+     - [22:14], [31:23]
+     - ``TD_WINDOW`` (0x014) [9:0], [25:16]
+     - ``TD_RULE`` is full, so both counts move to a register of their own
+   * - record wedge index
+     - [55:47]
+     - [56:47]
+     - the kind shrinks from [63:60] to [63:61]
+   * - anomaly predicted index
+     - [8:0]
+     - [9:0]
+     - free bits above
+
+``TD_RULE`` holds step, dwell, consecutive revolutions and both counts in
+all 32 bits, so two more bits do not fit. Moving ``td_m`` and ``td_n``
+together keeps them in one word, which the host changes in one write, and
+leaves the other three settings where they were. In a record the index
+has no free bit beside it. The kinds run from 1 to 5 and fit in three
+bits, while the revolution count keeps its 4 bits and its modulo 16, which
+the 4-bit revolution settings (``learn_revs``, ``td_dwell``,
+``td_consec``) count against. The top bit of the kind is therefore no
+longer constant at 10 bits.
+
+The minimum wedge length stays 64 cycles, the length of the wedge-end
+schedule, and each memory still performs one write-back of the ending
+wedge and one read of the next between T and T+40, because neither depends
+on the index width. A revolution of 1,024 wedges of 64 cycles takes 65,536
+cycles, 546 us at 120 MHz. The history-valid vectors hold 1,024 bits each,
+in 32 words of 32 bits with a clock gate each, so the two groups have 64
+word gates.
+
+Read path and lead window at 1,024 words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,024-word macros read about 0.86 ns later than the 512-word ones, and
+their input setup and hold tables are the same (``make sram-liberty``,
+from the kit's Liberty files):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock to ``A_DOUT``, over the tables, no OCV
+     - slow
+     - fast
+   * - 512 words (x64 and x32)
+     - 6.27 to 6.73 ns
+     - 2.30 to 2.48 ns
+   * - 1,024 words (x64 and x32)
+     - 7.14 to 7.58 ns
+     - 2.63 to 2.80 ns
+   * - input setup and hold tables, 1,024 against 512 words
+     - equal
+     - equal
+
+In the terms of section "SRAM timing" (5% OCV, flop setup 0.31 ns, register
+offset d up to 0.13 ns slow and 0.09 ns fast, routed slews), the slow
+access rises by 0.855 ns x 1.05 to t_acc = 7.72 ns, and the fast minimum by
+0.322 ns x 0.95. The bounds on the lead L become:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - constraint
+     - corner
+     - 512 words
+     - 1,024 words
+   * - read path, L >= t_acc + t_setup + u + d - T
+     - slow
+     - -0.82 ns
+     - +0.08 ns
+   * - setup at the memory inputs
+     - slow
+     - 4.25 ns
+     - 4.25 ns
+   * - hold at the memory inputs
+     - slow
+     - 0.95 ns
+     - 0.95 ns
+   * - hold at the memory inputs
+     - fast
+     - 0.41 ns
+     - 0.41 ns
+   * - hold of the read path, L <= t_acc,min + t_wire - t_hold - u + d
+     - fast
+     - 2.16 ns
+     - 2.47 ns
+
+The input hold still sets the lowest lead at both corners, since the read
+path's bound stays below it, and the input setup the highest at the slow
+corner. At the fast corner the read path's hold rises to 2.47 ns. With
+0.1 ns of setup margin and 0.05 ns of hold margin, the window is 0.95 to
+4.15 ns slow and 0.41 to 2.42 ns fast, and the routed stages fail a lead
+within 0.1 ns of it: 1.05 to 4.05 ns slow and 0.51 to 2.32 ns fast
+(settings of the level). The released leads, 1.36 to 1.43 ns slow and 0.54
+to 0.58 ns fast, lie inside it and leave the read path about 1.3 ns at the
+slow corner, so the tree's aim of 1.5 ns stays. A capture flop still sits
+beside each ``A_DOUT`` pin with no logic between.

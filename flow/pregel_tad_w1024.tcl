@@ -12,3 +12,8 @@ set final(cell_gds) [list $common(platform_dir)/gds/sg13g2_stdcell.gds $common(s
 set floorplan(core_size) {2440.32 1626.66}
 
 set handoff(name) pregel_tad_w1024
+
+# memory clock lead, 0.1 ns inside the window of the 1,024-word macros (0.95 to 4.15 ns slow, 0.41 to 2.42 ns
+# fast), whose later read data raises the read path's hold bound at the fast corner
+set lead_window(slow) {1.05 4.05}
+set lead_window(fast) {0.51 2.32}
