@@ -1,29 +1,31 @@
-module pregel_tad (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [11:0] afe_ecs_data,
-  input  logic        afe_ecs_valid,
-  input  logic [9:0]  afe_rdr_data,
-  input  logic        afe_rdr_valid,
-  output logic [9:0]  heater_code,
-  input  logic [8:0]  servo_wedge,
-  input  logic        servo_wedge_strobe,
-  input  logic        servo_track_change,
-  output logic [63:0] evt_data,
-  output logic        evt_valid,
-  input  logic        evt_ready,
-  input  logic        reg_clk,
-  input  logic        reg_rst_n,
-  input  logic        reg_req,
-  input  logic        reg_write,
-  input  logic [11:0] reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic        reg_ack,
-  output logic [31:0] reg_rdata,
-  input  logic        scan_en,
-  input  logic        scan_mode,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+module pregel_tad
+  import pt_config::WEDGE_BITS;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [11:0]           afe_ecs_data,
+  input  logic                  afe_ecs_valid,
+  input  logic [9:0]            afe_rdr_data,
+  input  logic                  afe_rdr_valid,
+  output logic [9:0]            heater_code,
+  input  logic [WEDGE_BITS-1:0] servo_wedge,
+  input  logic                  servo_wedge_strobe,
+  input  logic                  servo_track_change,
+  output logic [63:0]           evt_data,
+  output logic                  evt_valid,
+  input  logic                  evt_ready,
+  input  logic                  reg_clk,
+  input  logic                  reg_rst_n,
+  input  logic                  reg_req,
+  input  logic                  reg_write,
+  input  logic [11:0]           reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic                  reg_ack,
+  output logic [31:0]           reg_rdata,
+  input  logic                  scan_en,
+  input  logic                  scan_mode,
+  input  logic [7:0]            scan_in,
+  output logic [7:0]            scan_out
 );
 
   // template count of the level, from its configuration package
@@ -84,7 +86,7 @@ module pregel_tad (
   logic                         contact_rec_en;
   logic                         anomaly_rec_en;
   logic [NUM_TEMPLATES-1:0]     template_en;
-  logic [8:0]                   wedges;
+  logic [WEDGE_BITS-1:0]        wedges;
   logic [2:0]                   wedge_log2;
   logic [3:0]                   base_shift;
   logic [3:0]                   track_shift;
@@ -107,8 +109,8 @@ module pregel_tad (
   logic [5:0]                   td_step;
   logic [3:0]                   td_dwell;
   logic [3:0]                   td_consec;
-  logic [8:0]                   td_m;
-  logic [8:0]                   td_n;
+  logic [WEDGE_BITS-1:0]        td_m;
+  logic [WEDGE_BITS-1:0]        td_n;
   logic [NUM_TEMPLATES*128-1:0] coef;
   logic                         write_clear_reader;
   logic                         write_clear_harm;
@@ -119,7 +121,7 @@ module pregel_tad (
   logic                         lost_clear;
   logic [5:0]                   host_request;
   logic                         host_write;
-  logic [8:0]                   host_address;
+  logic [WEDGE_BITS-1:0]        host_address;
   logic [63:0]                  host_data;
   logic [5:0]                   host_grant;
 
@@ -132,7 +134,7 @@ module pregel_tad (
   logic                         armed_harm;
   logic [3:0]                   revs_reader;
   logic [3:0]                   revs_harm;
-  logic [8:0]                   wedge_index;
+  logic [WEDGE_BITS-1:0]        wedge_index;
   logic                         wedge_open;
   logic [15:0]                  lost_other;
   logic [15:0]                  lost_asp;
@@ -147,7 +149,8 @@ module pregel_tad (
   logic [31:0]                  peak_data;
 
   pt_regs #(
-    .NUM_TEMPLATES (NUM_TEMPLATES)
+    .NUM_TEMPLATES (NUM_TEMPLATES),
+    .WEDGE_BITS    (WEDGE_BITS)
   ) u_regs (
     .clk                (clk),
     .rst_n              (rst_sync_n),
@@ -225,41 +228,43 @@ module pregel_tad (
   );
 
   // wedges and histories
-  logic         wedge_start;
-  logic         wedge_seen;
-  logic         wedge_foreign;
-  logic [3:0]   revolution;
-  logic [6:0]   phase;
-  logic         clear_reader;
-  logic         clear_harm;
-  logic         close_valid;
-  logic [8:0]   close_index;
-  logic         close_foreign;
-  logic [3:0]   close_revolution;
-  logic         reader_complete;
-  logic         reader_valid;
-  logic         anomaly_valid;
-  logic [1:0]   anomaly_cause;
-  logic [8:0]   anomaly_predicted;
-  logic         wedge_close;
-  logic         energy_valid;
-  logic         energy_complete;
-  logic [127:0] energy;
-  logic [7:0]   contact_mask;
-  logic [15:0]  contact_energy;
-  logic         stats_armed;
-  logic         words_valid;
-  logic [127:0] mean_word;
-  logic [127:0] var_word;
-  logic         harm_write;
-  logic         harm_read;
-  logic [8:0]   harm_address;
-  logic         contact_valid;
-  logic         decision_valid;
-  logic         decision_contact;
-  logic         rev_eval;
+  logic                  wedge_start;
+  logic                  wedge_seen;
+  logic                  wedge_foreign;
+  logic [3:0]            revolution;
+  logic [6:0]            phase;
+  logic                  clear_reader;
+  logic                  clear_harm;
+  logic                  close_valid;
+  logic [WEDGE_BITS-1:0] close_index;
+  logic                  close_foreign;
+  logic [3:0]            close_revolution;
+  logic                  reader_complete;
+  logic                  reader_valid;
+  logic                  anomaly_valid;
+  logic [1:0]            anomaly_cause;
+  logic [WEDGE_BITS-1:0] anomaly_predicted;
+  logic                  wedge_close;
+  logic                  energy_valid;
+  logic                  energy_complete;
+  logic [127:0]          energy;
+  logic [7:0]            contact_mask;
+  logic [15:0]           contact_energy;
+  logic                  stats_armed;
+  logic                  words_valid;
+  logic [127:0]          mean_word;
+  logic [127:0]          var_word;
+  logic                  harm_write;
+  logic                  harm_read;
+  logic [WEDGE_BITS-1:0] harm_address;
+  logic                  contact_valid;
+  logic                  decision_valid;
+  logic                  decision_contact;
+  logic                  rev_eval;
 
-  pt_wedge_ctrl u_wedge_ctrl (
+  pt_wedge_ctrl #(
+    .WEDGE_BITS (WEDGE_BITS)
+  ) u_wedge_ctrl (
     .clk                (clk),
     .rst_n              (rst_sync_n),
     .scan_en            (scan_en),
@@ -343,26 +348,28 @@ module pregel_tad (
   );
 
   // baseline
-  logic        ecs_res_valid;
-  logic [12:0] ecs_res;
-  logic        rdr_res_valid;
-  logic [10:0] rdr_res;
-  logic [7:0]  rdr_number;
-  logic [8:0]  rdr_index;
-  logic [3:0]  rdr_revolution;
-  logic        rdr_enabled;
-  logic        exc_valid;
-  logic [7:0]  exc_number;
-  logic [8:0]  exc_index;
-  logic [3:0]  exc_revolution;
-  logic [23:0] exc_square;
-  logic        word_valid;
-  logic        base_write;
-  logic        base_read;
-  logic [8:0]  base_address;
-  logic [63:0] base_wdata;
+  logic                  ecs_res_valid;
+  logic [12:0]           ecs_res;
+  logic                  rdr_res_valid;
+  logic [10:0]           rdr_res;
+  logic [7:0]            rdr_number;
+  logic [WEDGE_BITS-1:0] rdr_index;
+  logic [3:0]            rdr_revolution;
+  logic                  rdr_enabled;
+  logic                  exc_valid;
+  logic [7:0]            exc_number;
+  logic [WEDGE_BITS-1:0] exc_index;
+  logic [3:0]            exc_revolution;
+  logic [23:0]           exc_square;
+  logic                  word_valid;
+  logic                  base_write;
+  logic                  base_read;
+  logic [WEDGE_BITS-1:0] base_address;
+  logic [63:0]           base_wdata;
 
-  pt_baseline u_baseline (
+  pt_baseline #(
+    .WEDGE_BITS (WEDGE_BITS)
+  ) u_baseline (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
@@ -430,15 +437,16 @@ module pregel_tad (
   logic                     asp_valid;
   logic [NUM_TEMPLATES-1:0] asp_mask;
   logic [7:0]               asp_number;
-  logic [8:0]               asp_index;
+  logic [WEDGE_BITS-1:0]    asp_index;
   logic [3:0]               asp_revolution;
   logic                     peak_write;
   logic                     peak_read;
-  logic [8:0]               peak_address;
+  logic [WEDGE_BITS-1:0]    peak_address;
   logic [31:0]              peak_wdata;
 
   pt_asperity #(
-    .NUM_TEMPLATES (NUM_TEMPLATES)
+    .NUM_TEMPLATES (NUM_TEMPLATES),
+    .WEDGE_BITS    (WEDGE_BITS)
   ) u_asperity (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -522,7 +530,9 @@ module pregel_tad (
     .contact_energy (contact_energy)
   );
 
-  pt_touchdown u_touchdown (
+  pt_touchdown #(
+    .WEDGE_BITS (WEDGE_BITS)
+  ) u_touchdown (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
@@ -570,7 +580,8 @@ module pregel_tad (
 
   // event port
   pt_event #(
-    .NUM_TEMPLATES (NUM_TEMPLATES)
+    .NUM_TEMPLATES (NUM_TEMPLATES),
+    .WEDGE_BITS    (WEDGE_BITS)
   ) u_event (
     .clk                (clk),
     .rst_n              (rst_sync_n),
@@ -620,27 +631,29 @@ module pregel_tad (
     .gclk    (memory_clk)
   );
 
-  logic [8:0] harm_port_address [4];
-  logic       harm_enable [4];
-  logic       harm_write_q [4];
-  logic       harm_read_q [4];
-  logic       harm_host_select [4];
-  logic       harm_capture [4];
+  logic [WEDGE_BITS-1:0] harm_port_address [4];
+  logic                  harm_enable [4];
+  logic                  harm_write_q [4];
+  logic                  harm_read_q [4];
+  logic                  harm_host_select [4];
+  logic                  harm_capture [4];
 
-  logic       base_enable;
-  logic       base_write_q;
-  logic       base_read_q;
-  logic [8:0] base_port_address;
-  logic       base_host_select;
-  logic       base_capture;
-  logic       peak_enable;
-  logic       peak_write_q;
-  logic       peak_read_q;
-  logic [8:0] peak_port_address;
-  logic       peak_host_select;
-  logic       peak_capture;
+  logic                  base_enable;
+  logic                  base_write_q;
+  logic                  base_read_q;
+  logic [WEDGE_BITS-1:0] base_port_address;
+  logic                  base_host_select;
+  logic                  base_capture;
+  logic                  peak_enable;
+  logic                  peak_write_q;
+  logic                  peak_read_q;
+  logic [WEDGE_BITS-1:0] peak_port_address;
+  logic                  peak_host_select;
+  logic                  peak_capture;
 
-  pt_mem_port u_port_base (
+  pt_mem_port #(
+    .WEDGE_BITS (WEDGE_BITS)
+  ) u_port_base (
     .clk              (clk),
     .rst_n            (rst_sync_n),
     .scan_en          (scan_en),
@@ -659,7 +672,9 @@ module pregel_tad (
     .capture          (base_capture)
   );
 
-  pt_sram_512x64 u_mem_base (
+  // The level's file list brings the wrappers pt_sram_x64 and pt_sram_x32 of its memory depth, and a
+  // wrapper stops elaboration when its depth does not match WEDGE_BITS.
+  pt_sram_x64 u_mem_base (
     .clk           (clk),
     .macro_clk     (memory_clk),
     .scan_en       (scan_en),
@@ -676,7 +691,9 @@ module pregel_tad (
   );
 
   for (genvar h = 0; h < 4; h++) begin : g_harm_port
-    pt_mem_port u_port (
+    pt_mem_port #(
+      .WEDGE_BITS (WEDGE_BITS)
+    ) u_port (
       .clk              (clk),
       .rst_n            (rst_sync_n),
       .scan_en          (scan_en),
@@ -696,7 +713,7 @@ module pregel_tad (
     );
   end
 
-  pt_sram_512x64 u_mem_hmean0 (
+  pt_sram_x64 u_mem_hmean0 (
     .clk           (clk),
     .macro_clk     (memory_clk),
     .scan_en       (scan_en),
@@ -712,7 +729,7 @@ module pregel_tad (
     .macro_enable  (macro_enable[1])
   );
 
-  pt_sram_512x64 u_mem_hmean1 (
+  pt_sram_x64 u_mem_hmean1 (
     .clk           (clk),
     .macro_clk     (memory_clk),
     .scan_en       (scan_en),
@@ -728,7 +745,7 @@ module pregel_tad (
     .macro_enable  (macro_enable[2])
   );
 
-  pt_sram_512x64 u_mem_hvar0 (
+  pt_sram_x64 u_mem_hvar0 (
     .clk           (clk),
     .macro_clk     (memory_clk),
     .scan_en       (scan_en),
@@ -744,7 +761,7 @@ module pregel_tad (
     .macro_enable  (macro_enable[3])
   );
 
-  pt_sram_512x64 u_mem_hvar1 (
+  pt_sram_x64 u_mem_hvar1 (
     .clk           (clk),
     .macro_clk     (memory_clk),
     .scan_en       (scan_en),
@@ -760,7 +777,9 @@ module pregel_tad (
     .macro_enable  (macro_enable[4])
   );
 
-  pt_mem_port u_port_peak (
+  pt_mem_port #(
+    .WEDGE_BITS (WEDGE_BITS)
+  ) u_port_peak (
     .clk              (clk),
     .rst_n            (rst_sync_n),
     .scan_en          (scan_en),
@@ -779,7 +798,7 @@ module pregel_tad (
     .capture          (peak_capture)
   );
 
-  pt_sram_512x32 u_mem_peak (
+  pt_sram_x32 u_mem_peak (
     .clk           (clk),
     .macro_clk     (memory_clk),
     .scan_en       (scan_en),

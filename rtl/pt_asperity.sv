@@ -1,5 +1,6 @@
 module pt_asperity #(
-  parameter int NUM_TEMPLATES = 2
+  parameter int NUM_TEMPLATES = 2,
+  parameter int WEDGE_BITS = 9
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -14,7 +15,7 @@ module pt_asperity #(
   input  logic                       asp_cfg_write,
   input  logic                       rdr_res_valid,
   input  logic [7:0]                 rdr_number,
-  input  logic [8:0]                 rdr_index,
+  input  logic [WEDGE_BITS-1:0]      rdr_index,
   input  logic [3:0]                 rdr_revolution,
   input  logic                       rdr_enabled,
   input  logic [6:0]                 phase,
@@ -22,18 +23,18 @@ module pt_asperity #(
   input  logic                       reader_complete,
   input  logic                       close_valid,
   input  logic                       close_foreign,
-  input  logic [8:0]                 close_index,
-  input  logic [8:0]                 wedge_index,
+  input  logic [WEDGE_BITS-1:0]      close_index,
+  input  logic [WEDGE_BITS-1:0]      wedge_index,
   input  logic                       wedge_foreign,
   input  logic [NUM_TEMPLATES*8-1:0] peak_data,
   output logic                       asp_valid,
   output logic [NUM_TEMPLATES-1:0]   asp_mask,
   output logic [7:0]                 asp_number,
-  output logic [8:0]                 asp_index,
+  output logic [WEDGE_BITS-1:0]      asp_index,
   output logic [3:0]                 asp_revolution,
   output logic                       peak_write,
   output logic                       peak_read,
-  output logic [8:0]                 peak_address,
+  output logic [WEDGE_BITS-1:0]      peak_address,
   output logic [31:0]                peak_wdata
 );
 

@@ -1,5 +1,6 @@
 module pt_event #(
-  parameter int NUM_TEMPLATES = 2
+  parameter int NUM_TEMPLATES = 2,
+  parameter int WEDGE_BITS = 9
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -7,16 +8,16 @@ module pt_event #(
   input  logic                       asp_valid,
   input  logic [NUM_TEMPLATES-1:0]   asp_mask,
   input  logic [7:0]                 asp_number,
-  input  logic [8:0]                 asp_index,
+  input  logic [WEDGE_BITS-1:0]      asp_index,
   input  logic [3:0]                 asp_revolution,
   input  logic [NUM_TEMPLATES*8-1:0] mag,
   input  logic                       exc_valid,
   input  logic [7:0]                 exc_number,
-  input  logic [8:0]                 exc_index,
+  input  logic [WEDGE_BITS-1:0]      exc_index,
   input  logic [3:0]                 exc_revolution,
   input  logic [23:0]                exc_square,
   input  logic                       contact_valid,
-  input  logic [8:0]                 contact_index,
+  input  logic [WEDGE_BITS-1:0]      contact_index,
   input  logic [3:0]                 contact_revolution,
   input  logic [7:0]                 contact_mask,
   input  logic [15:0]                contact_energy,
@@ -26,8 +27,8 @@ module pt_event #(
   input  logic [9:0]                 td_code,
   input  logic                       anomaly_valid,
   input  logic [1:0]                 anomaly_cause,
-  input  logic [8:0]                 anomaly_predicted,
-  input  logic [8:0]                 wedge_index,
+  input  logic [WEDGE_BITS-1:0]      anomaly_predicted,
+  input  logic [WEDGE_BITS-1:0]      wedge_index,
   input  logic [3:0]                 revolution,
   input  logic                       evt_ready,
   input  logic                       lost_clear,
@@ -39,30 +40,32 @@ module pt_event #(
 
   // asperity entry: revolution, index, mask, sample number, magnitudes
   localparam int MagWidth = NUM_TEMPLATES * 8;
-  localparam int AspWidth = MagWidth + NUM_TEMPLATES + 21;
+  localparam int AspWidth = MagWidth + NUM_TEMPLATES + WEDGE_BITS + 12;
   // general entry: kind less 2, revolution, index, packed payload
-  localparam int GeneralWidth = 47;
+  localparam int GeneralWidth = WEDGE_BITS + 38;
+  // record: kind, revolution, index, payload
+  localparam int RecordWidth = WEDGE_BITS + 54;
 
   // absent templates fill the mask and magnitude fields with zeros
-  function automatic logic [62:0] asp_record(input logic [AspWidth-1:0] entry);
+  function automatic logic [RecordWidth-1:0] asp_record(input logic [AspWidth-1:0] entry);
     logic [3:0]  mask;
     logic [31:0] magnitudes;
     mask = 4'(entry[MagWidth+8 +: NUM_TEMPLATES]);
     magnitudes = 32'(entry[MagWidth-1:0]);
-    return {3'd1, entry[AspWidth-1 -: 13], mask, entry[MagWidth +: 8], 3'd0, magnitudes};
+    return {3'd1, entry[AspWidth-1 -: WEDGE_BITS + 4], mask, entry[MagWidth +: 8], 3'd0, magnitudes};
   endfunction
 
-  function automatic logic [62:0] general_record(input logic [GeneralWidth-1:0] entry);
+  function automatic logic [RecordWidth-1:0] general_record(input logic [GeneralWidth-1:0] entry);
     logic [31:0] payload;
     logic [46:0] field;
     payload = entry[31:0];
-    case (entry[46:45])
+    case (entry[GeneralWidth-1 -: 2])
       2'd0: field = {4'd0, payload[31:24], 11'd0, payload[23:0]};
       2'd1: field = {payload[31:24], 23'd0, payload[15:0]};
       2'd2: field = {payload[22:20], 24'd0, payload[19:0]};
-      default: field = {payload[10:9], 36'd0, payload[8:0]};
+      default: field = {payload[WEDGE_BITS +: 2], (45 - WEDGE_BITS)'(0), payload[WEDGE_BITS-1:0]};
     endcase
-    return {3'(entry[46:45]) + 3'd2, entry[44:32], field};
+    return {3'(entry[GeneralWidth-1 -: 2]) + 3'd2, entry[GeneralWidth-3 -: WEDGE_BITS + 4], field};
   endfunction
 
   // unit clock
@@ -179,7 +182,7 @@ module pt_event #(
   assign source[1] = {2'd1, contact_revolution, contact_index, contact_mask, 8'd0, contact_energy};
   assign source[2] = {2'd2, revolution, wedge_index, 9'd0, td_event,
                       (td_event == 3'd1) ? td_contact_code : 10'd0, td_code};
-  assign source[3] = {2'd3, revolution, wedge_index, 21'd0, anomaly_cause, anomaly_predicted};
+  assign source[3] = {2'd3, revolution, wedge_index, 32'({anomaly_cause, anomaly_predicted})};
 
   assign waiting = {holding, 1'b0} | arising;
   assign chosen[1] = waiting[1] & !waiting[0];
@@ -292,8 +295,8 @@ module pt_event #(
     .gclk    (output_clk)
   );
 
-  // kinds stop at 5 and the top bit of a record is always zero
-  logic [62:0] record;
+  // kinds stop at 5 and fit in three bits, and a 9-bit index leaves the top bit of evt_data at zero
+  logic [RecordWidth-1:0] record;
 
   // the choice of source leaves evt_ready out, which only opens the clock gate
   always_ff @(posedge output_clk) begin
@@ -306,7 +309,7 @@ module pt_event #(
     end
   end
 
-  assign evt_data = {1'b0, record};
+  assign evt_data = 64'(record);
 
   // unit clock enable, while a record arises, waits, or sits in the output register
   assign unit_busy = asp_valid | arise_valid | (asp_count != 3'd0) | (arising != 4'd0) | (holding != 3'd0)

@@ -1,20 +1,22 @@
-module pt_mem_port (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  logic       datapath_write,
-  input  logic       datapath_read,
-  input  logic [8:0] datapath_address,
-  input  logic       host_request,
-  input  logic       host_write,
-  input  logic [8:0] host_address,
-  output logic       host_grant,
-  output logic       enable,
-  output logic       write,
-  output logic       read,
-  output logic [8:0] address,
-  output logic       host_select,
-  output logic       capture
+module pt_mem_port #(
+  parameter int WEDGE_BITS = 9
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  datapath_write,
+  input  logic                  datapath_read,
+  input  logic [WEDGE_BITS-1:0] datapath_address,
+  input  logic                  host_request,
+  input  logic                  host_write,
+  input  logic [WEDGE_BITS-1:0] host_address,
+  output logic                  host_grant,
+  output logic                  enable,
+  output logic                  write,
+  output logic                  read,
+  output logic [WEDGE_BITS-1:0] address,
+  output logic                  host_select,
+  output logic                  capture
 );
 
   // the datapath goes first

@@ -1,5 +1,6 @@
 module pt_regs #(
-  parameter int NUM_TEMPLATES = 2
+  parameter int NUM_TEMPLATES = 2,
+  parameter int WEDGE_BITS = 9
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -16,7 +17,7 @@ module pt_regs #(
   output logic                         contact_rec_en,
   output logic                         anomaly_rec_en,
   output logic [NUM_TEMPLATES-1:0]     template_en,
-  output logic [8:0]                   wedges,
+  output logic [WEDGE_BITS-1:0]        wedges,
   output logic [2:0]                   wedge_log2,
   output logic [3:0]                   base_shift,
   output logic [3:0]                   track_shift,
@@ -39,8 +40,8 @@ module pt_regs #(
   output logic [5:0]                   td_step,
   output logic [3:0]                   td_dwell,
   output logic [3:0]                   td_consec,
-  output logic [8:0]                   td_m,
-  output logic [8:0]                   td_n,
+  output logic [WEDGE_BITS-1:0]        td_m,
+  output logic [WEDGE_BITS-1:0]        td_n,
   output logic [NUM_TEMPLATES*128-1:0] coef,
   output logic                         write_clear_reader,
   output logic                         write_clear_harm,
@@ -56,7 +57,7 @@ module pt_regs #(
   input  logic                         armed_harm,
   input  logic [3:0]                   revs_reader,
   input  logic [3:0]                   revs_harm,
-  input  logic [8:0]                   wedge_index,
+  input  logic [WEDGE_BITS-1:0]        wedge_index,
   input  logic                         wedge_open,
   input  logic [15:0]                  lost_other,
   input  logic [15:0]                  lost_asp,
@@ -65,7 +66,7 @@ module pt_regs #(
   input  logic                         anomaly_count,
   output logic [5:0]                   host_request,
   output logic                         host_write,
-  output logic [8:0]                   host_address,
+  output logic [WEDGE_BITS-1:0]        host_address,
   output logic [63:0]                  host_data,
   input  logic [5:0]                   host_grant,
   input  logic [63:0]                  base_data,
@@ -92,6 +93,7 @@ module pt_regs #(
   localparam logic [11:0] AddressStatus = 12'h011;
   localparam logic [11:0] AddressLost = 12'h012;
   localparam logic [11:0] AddressErrors = 12'h013;
+  localparam logic [11:0] AddressTdWindow = 12'h014;
   localparam logic [11:0] AddressMemAddr = 12'h030;
   localparam logic [11:0] AddressMemWdataLo = 12'h031;
   localparam logic [11:0] AddressMemWdataHi = 12'h032;
@@ -103,14 +105,20 @@ module pt_regs #(
   localparam logic [31:0] TemplateMask = 32'((64'd1 << NUM_TEMPLATES) - 64'd1);
   localparam logic [31:0] ShiftMask = 32'((64'd1 << (4 * NUM_TEMPLATES)) - 64'd1);
 
+  // Above a 9-bit index, td_m and td_n no longer fit in TD_RULE and move to TD_WINDOW.
+  localparam logic [31:0] WedgesMask = 32'((64'd1 << WEDGE_BITS) - 64'd1);
+  localparam bit          TdWindow = (WEDGE_BITS > 9);
+  localparam logic [31:0] TdRuleMask = TdWindow ? 32'h00003fff : 32'hffffffff;
+  localparam logic [31:0] TdRuleReset = TdWindow ? 32'h00000884 : 32'h04010884;
+
   // configuration words 0x000 to 0x00f: stored bits and reset values
   localparam logic [31:0] ConfigMask [16] = '{
-    32'h00000000, 32'h0000003f, TemplateMask, 32'h000001ff, 32'h00fffff7, 32'h0000ffff, ShiftMask, 32'h000000ff,
-    32'h00ffffff, 32'h3f3f3f3f, 32'h3f3f3f3f, 32'h000000ff, 32'h0fffffff, 32'h3fffffff, 32'hffffffff, 32'h00000000
+    32'h00000000, 32'h0000003f, TemplateMask, WedgesMask, 32'h00fffff7, 32'h0000ffff, ShiftMask, 32'h000000ff,
+    32'h00ffffff, 32'h3f3f3f3f, 32'h3f3f3f3f, 32'h000000ff, 32'h0fffffff, 32'h3fffffff, TdRuleMask, 32'h00000000
   };
   localparam logic [31:0] ConfigReset [16] = '{
-    32'h00000000, 32'h00000000, 32'h0000000f, 32'h000001ff, 32'h00123433, 32'h00001018, 32'h00006666, 32'h00000040,
-    32'h00000000, 32'h04030201, 32'h08070605, 32'h000000ff, 32'h00004090, 32'h020fa100, 32'h04010884, 32'h00000000
+    32'h00000000, 32'h00000000, 32'h0000000f, WedgesMask, 32'h00123433, 32'h00001018, 32'h00006666, 32'h00000040,
+    32'h00000000, 32'h04030201, 32'h08070605, 32'h000000ff, 32'h00004090, 32'h020fa100, TdRuleReset, 32'h00000000
   };
 
   logic store;
@@ -174,7 +182,7 @@ module pt_regs #(
   assign contact_rec_en = config_word[1][4];
   assign anomaly_rec_en = config_word[1][5];
   assign template_en = config_word[2][NUM_TEMPLATES-1:0];
-  assign wedges = config_word[3][8:0];
+  assign wedges = config_word[3][WEDGE_BITS-1:0];
   assign wedge_log2 = config_word[4][2:0];
   assign base_shift = config_word[4][7:4];
   assign track_shift = config_word[4][11:8];
@@ -196,8 +204,6 @@ module pt_regs #(
   assign td_step = config_word[14][5:0];
   assign td_dwell = config_word[14][9:6];
   assign td_consec = config_word[14][13:10];
-  assign td_m = config_word[14][22:14];
-  assign td_n = config_word[14][31:23];
 
   for (genvar j = 0; j < 4; j++) begin : g_harm_num
     assign harm_num[6*j +: 6] = config_word[9][8*j +: 6];
@@ -308,14 +314,14 @@ module pt_regs #(
   end
 
   // memory window
-  logic [8:0]  mem_word;
-  logic [2:0]  mem_select;
-  logic [31:0] mem_wdata_low;
-  logic [31:0] mem_wdata_high;
-  logic [63:0] mem_rdata;
-  logic        mem_address_clk;
-  logic        mem_low_clk;
-  logic        mem_high_clk;
+  logic [WEDGE_BITS-1:0] mem_word;
+  logic [2:0]            mem_select;
+  logic [31:0]           mem_wdata_low;
+  logic [31:0]           mem_wdata_high;
+  logic [63:0]           mem_rdata;
+  logic                  mem_address_clk;
+  logic                  mem_low_clk;
+  logic                  mem_high_clk;
 
   pt_clock_gate u_mem_address_gate (
     .clk     (unit_clk),
@@ -343,7 +349,7 @@ module pt_regs #(
       mem_word <= '0;
       mem_select <= '0;
     end else begin
-      mem_word <= wdata[8:0];
+      mem_word <= wdata[WEDGE_BITS-1:0];
       mem_select <= wdata[14:12];
     end
   end
@@ -442,28 +448,63 @@ module pt_regs #(
                      | write_clear_reader | write_clear_harm | asp_cfg_write | cmd_start | cmd_abort | lost_clear;
 
   // read data
+  logic [31:0] read_word;
+
   always_comb begin
-    rdata = 32'd0;
+    read_word = 32'd0;
     if (config_select) begin
-      rdata = config_word[address[3:0]];
+      read_word = config_word[address[3:0]];
     end
     if (coef_select) begin
-      rdata = coef_word[address[3:0]];
+      read_word = coef_word[address[3:0]];
     end
     case (address)
-      AddressId: rdata = 32'h50544144;
-      AddressTdStatus: rdata = {9'd0, td_contact_code, td_code, td_state};
-      AddressStatus: rdata = {12'd0, wedge_open, wedge_index, revs_harm, revs_reader, armed_harm, armed_reader};
-      AddressLost: rdata = {lost_asp, lost_other};
-      AddressErrors: rdata = {8'd0, anomalies, rdr_drops, ecs_drops};
-      AddressMemAddr: rdata = {17'd0, mem_select, 3'd0, mem_word};
-      AddressMemWdataLo: rdata = mem_wdata_low;
-      AddressMemWdataHi: rdata = mem_wdata_high;
-      AddressMemCmd: rdata = {31'd0, busy};
-      AddressMemRdataLo: rdata = mem_rdata[31:0];
-      AddressMemRdataHi: rdata = mem_rdata[63:32];
+      AddressId: read_word = 32'h50544144;
+      AddressTdStatus: read_word = {9'd0, td_contact_code, td_code, td_state};
+      AddressStatus: read_word = 32'({wedge_open, wedge_index, revs_harm, revs_reader, armed_harm, armed_reader});
+      AddressLost: read_word = {lost_asp, lost_other};
+      AddressErrors: read_word = {8'd0, anomalies, rdr_drops, ecs_drops};
+      AddressMemAddr: read_word = {17'd0, mem_select, (12 - WEDGE_BITS)'(0), mem_word};
+      AddressMemWdataLo: read_word = mem_wdata_low;
+      AddressMemWdataHi: read_word = mem_wdata_high;
+      AddressMemCmd: read_word = {31'd0, busy};
+      AddressMemRdataLo: read_word = mem_rdata[31:0];
+      AddressMemRdataHi: read_word = mem_rdata[63:32];
       default: ;
     endcase
+  end
+
+  // touchdown window, in TD_RULE or in a register of its own
+  if (!TdWindow) begin : g_td_rule
+    assign td_m = config_word[14][22:14];
+    assign td_n = config_word[14][31:23];
+    assign rdata = read_word;
+  end else begin : g_td_window
+    logic                  window_clk;
+    logic [WEDGE_BITS-1:0] m_wedges;
+    logic [WEDGE_BITS-1:0] n_wedges;
+
+    pt_clock_gate u_window_gate (
+      .clk     (unit_clk),
+      .enable  (store & (address == AddressTdWindow)),
+      .scan_en (scan_en),
+      .gclk    (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        m_wedges <= WEDGE_BITS'(4);
+        n_wedges <= WEDGE_BITS'(8);
+      end else begin
+        m_wedges <= wdata[WEDGE_BITS-1:0];
+        n_wedges <= wdata[16 +: WEDGE_BITS];
+      end
+    end
+
+    assign td_m = m_wedges;
+    assign td_n = n_wedges;
+    assign rdata = (address == AddressTdWindow) ? {(16 - WEDGE_BITS)'(0), n_wedges, (16 - WEDGE_BITS)'(0), m_wedges}
+                                                : read_word;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-module pt_sram_512x32 (
+module pt_sram_x32 (
   input  logic        clk,
   input  logic        macro_clk,
   input  logic        scan_en,
@@ -16,6 +16,11 @@ module pt_sram_512x32 (
 
   logic [31:0] write_data;
   logic [31:0] read_data;
+
+  // 512 words, for a 9-bit wedge index
+  if (pt_config::WEDGE_BITS != 9) begin : g_depth
+    $error("512-word memory with pt_config::WEDGE_BITS = %0d", pt_config::WEDGE_BITS);
+  end
 
   assign write_data = host_select ? host_data : datapath_data;
 

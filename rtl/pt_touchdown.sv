@@ -1,29 +1,31 @@
-module pt_touchdown (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  logic       enable,
-  input  logic       harm_clear,
-  input  logic       armed,
-  input  logic       contact_valid,
-  input  logic       contact_wedge,
-  input  logic [8:0] contact_index,
-  input  logic       rev_eval,
-  input  logic       cmd_start,
-  input  logic       cmd_abort,
-  input  logic [9:0] td_start,
-  input  logic [9:0] td_limit,
-  input  logic [9:0] td_backoff,
-  input  logic [5:0] td_step,
-  input  logic [3:0] td_dwell,
-  input  logic [3:0] td_consec,
-  input  logic [8:0] td_m,
-  input  logic [8:0] td_n,
-  output logic [9:0] code,
-  output logic [2:0] state,
-  output logic [9:0] contact_code,
-  output logic       event_valid,
-  output logic [2:0] event_code
+module pt_touchdown #(
+  parameter int WEDGE_BITS = 9
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  enable,
+  input  logic                  harm_clear,
+  input  logic                  armed,
+  input  logic                  contact_valid,
+  input  logic                  contact_wedge,
+  input  logic [WEDGE_BITS-1:0] contact_index,
+  input  logic                  rev_eval,
+  input  logic                  cmd_start,
+  input  logic                  cmd_abort,
+  input  logic [9:0]            td_start,
+  input  logic [9:0]            td_limit,
+  input  logic [9:0]            td_backoff,
+  input  logic [5:0]            td_step,
+  input  logic [3:0]            td_dwell,
+  input  logic [3:0]            td_consec,
+  input  logic [WEDGE_BITS-1:0] td_m,
+  input  logic [WEDGE_BITS-1:0] td_n,
+  output logic [9:0]            code,
+  output logic [2:0]            state,
+  output logic [9:0]            contact_code,
+  output logic                  event_valid,
+  output logic [2:0]            event_code
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -37,11 +39,11 @@ module pt_touchdown (
   localparam logic [2:0] EVENT_ABORT = 3'd3;
   localparam logic [2:0] EVENT_RESTART = 3'd4;
 
-  logic       enable_last;
-  logic [8:0] hot_wedges;
-  logic [3:0] consecutive;
-  logic [3:0] dwell;
-  logic       counting;
+  logic                  enable_last;
+  logic [WEDGE_BITS-1:0] hot_wedges;
+  logic [3:0]            consecutive;
+  logic [3:0]            dwell;
+  logic                  counting;
 
   // decisions
   logic        searching;
@@ -147,7 +149,7 @@ module pt_touchdown (
           dwell <= dwell_next;
         end
       end else if (count_wedge) begin
-        hot_wedges <= hot_wedges + 9'd1;
+        hot_wedges <= hot_wedges + WEDGE_BITS'(1);
       end
     end
   end

@@ -1,60 +1,62 @@
-module pt_wedge_ctrl (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic [8:0]   servo_wedge,
-  input  logic         servo_wedge_strobe,
-  input  logic         servo_track_change,
-  input  logic         proc_en,
-  input  logic [8:0]   wedges,
-  input  logic [3:0]   learn_revs,
-  input  logic         contact_rec_en,
-  input  logic         anomaly_rec_en,
-  input  logic         write_clear_reader,
-  input  logic         write_clear_harm,
-  input  logic         wedges_write,
-  output logic         wedge_start,
-  output logic         wedge_seen,
-  output logic         wedge_open,
-  output logic [8:0]   wedge_index,
-  output logic         wedge_foreign,
-  output logic [3:0]   revolution,
-  output logic [6:0]   phase,
-  output logic         clear_reader,
-  output logic         clear_harm,
-  output logic         armed_reader,
-  output logic         armed_harm,
-  output logic [3:0]   revs_reader,
-  output logic [3:0]   revs_harm,
-  output logic         close_valid,
-  output logic [8:0]   close_index,
-  output logic         close_foreign,
-  output logic [3:0]   close_revolution,
-  input  logic         reader_complete,
-  output logic         reader_valid,
-  output logic         anomaly_valid,
-  output logic [1:0]   anomaly_cause,
-  output logic [8:0]   anomaly_predicted,
-  output logic         anomaly_count,
-  output logic         wedge_close,
-  input  logic         energy_valid,
-  input  logic         energy_complete,
-  input  logic [7:0]   contact_mask,
-  input  logic [63:0]  hmean0_data,
-  input  logic [63:0]  hmean1_data,
-  input  logic [63:0]  hvar0_data,
-  input  logic [63:0]  hvar1_data,
-  output logic         stats_armed,
-  output logic         words_valid,
-  output logic [127:0] mean_word,
-  output logic [127:0] var_word,
-  output logic         harm_write,
-  output logic         harm_read,
-  output logic [8:0]   harm_address,
-  output logic         contact_valid,
-  output logic         decision_valid,
-  output logic         decision_contact,
-  output logic         rev_eval
+module pt_wedge_ctrl #(
+  parameter int WEDGE_BITS = 9
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [WEDGE_BITS-1:0] servo_wedge,
+  input  logic                  servo_wedge_strobe,
+  input  logic                  servo_track_change,
+  input  logic                  proc_en,
+  input  logic [WEDGE_BITS-1:0] wedges,
+  input  logic [3:0]            learn_revs,
+  input  logic                  contact_rec_en,
+  input  logic                  anomaly_rec_en,
+  input  logic                  write_clear_reader,
+  input  logic                  write_clear_harm,
+  input  logic                  wedges_write,
+  output logic                  wedge_start,
+  output logic                  wedge_seen,
+  output logic                  wedge_open,
+  output logic [WEDGE_BITS-1:0] wedge_index,
+  output logic                  wedge_foreign,
+  output logic [3:0]            revolution,
+  output logic [6:0]            phase,
+  output logic                  clear_reader,
+  output logic                  clear_harm,
+  output logic                  armed_reader,
+  output logic                  armed_harm,
+  output logic [3:0]            revs_reader,
+  output logic [3:0]            revs_harm,
+  output logic                  close_valid,
+  output logic [WEDGE_BITS-1:0] close_index,
+  output logic                  close_foreign,
+  output logic [3:0]            close_revolution,
+  input  logic                  reader_complete,
+  output logic                  reader_valid,
+  output logic                  anomaly_valid,
+  output logic [1:0]            anomaly_cause,
+  output logic [WEDGE_BITS-1:0] anomaly_predicted,
+  output logic                  anomaly_count,
+  output logic                  wedge_close,
+  input  logic                  energy_valid,
+  input  logic                  energy_complete,
+  input  logic [7:0]            contact_mask,
+  input  logic [63:0]           hmean0_data,
+  input  logic [63:0]           hmean1_data,
+  input  logic [63:0]           hvar0_data,
+  input  logic [63:0]           hvar1_data,
+  output logic                  stats_armed,
+  output logic                  words_valid,
+  output logic [127:0]          mean_word,
+  output logic [127:0]          var_word,
+  output logic                  harm_write,
+  output logic                  harm_read,
+  output logic [WEDGE_BITS-1:0] harm_address,
+  output logic                  contact_valid,
+  output logic                  decision_valid,
+  output logic                  decision_contact,
+  output logic                  rev_eval
 );
 
   // schedule, as the phase in the cycle before edge T+n
@@ -67,10 +69,10 @@ module pt_wedge_ctrl (
   localparam logic [6:0] PhaseHarmLoad = 7'd41;
 
   // servo pin registers
-  logic       strobe;
-  logic       track_change;
-  logic [8:0] servo_index;
-  logic       index_clk;
+  logic                  strobe;
+  logic                  track_change;
+  logic [WEDGE_BITS-1:0] servo_index;
+  logic                  index_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,14 +139,14 @@ module pt_wedge_ctrl (
   end
 
   // prediction and anomalies
-  logic       predicting;
-  logic [8:0] predicted;
-  logic       foreign;
-  logic       mismatch;
-  logic       tick;
-  logic       anomaly;
+  logic                  predicting;
+  logic [WEDGE_BITS-1:0] predicted;
+  logic                  foreign;
+  logic                  mismatch;
+  logic                  tick;
+  logic                  anomaly;
 
-  assign predicted = (wedge_index >= wedges) ? 9'd0 : wedge_index + 9'd1;
+  assign predicted = (wedge_index >= wedges) ? WEDGE_BITS'(0) : wedge_index + WEDGE_BITS'(1);
   assign foreign = (servo_index > wedges);
   assign mismatch = predicting & !foreign & (servo_index != predicted);
   assign tick = wedge_start & wedge_open & (servo_index <= wedge_index);
@@ -167,7 +169,7 @@ module pt_wedge_ctrl (
     end else begin
       anomaly_cause <= 2'd2;
     end
-    anomaly_predicted <= predicting ? predicted : 9'd0;
+    anomaly_predicted <= predicting ? predicted : WEDGE_BITS'(0);
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -255,19 +257,21 @@ module pt_wedge_ctrl (
   end
 
   // history-valid vectors
-  // A clear marks every word stale instead of writing 512 bits. A stale word reads as zero, and the
+  // A clear marks every word stale instead of writing every bit. A stale word reads as zero, and the
   // next set in it writes the new bit alone.
-  logic         reader_set;
-  logic         harm_set;
-  logic         harm_complete;
-  logic [511:0] reader_history;
-  logic [511:0] harm_history;
-  logic [15:0]  reader_stale;
-  logic [15:0]  harm_stale;
-  logic [15:0]  reader_word_set;
-  logic [15:0]  harm_word_set;
-  logic         stale_clk;
-  logic         history_clk;
+  localparam int HistoryWords = 2 ** (WEDGE_BITS - 5);
+
+  logic                     reader_set;
+  logic                     harm_set;
+  logic                     harm_complete;
+  logic [2**WEDGE_BITS-1:0] reader_history;
+  logic [2**WEDGE_BITS-1:0] harm_history;
+  logic [HistoryWords-1:0]  reader_stale;
+  logic [HistoryWords-1:0]  harm_stale;
+  logic [HistoryWords-1:0]  reader_word_set;
+  logic [HistoryWords-1:0]  harm_word_set;
+  logic                     stale_clk;
+  logic                     history_clk;
 
   assign reader_set = (phase == PhaseReaderSet) & close_valid & !close_foreign & reader_complete
                       & !close_reader_discard & !clear_reader;
@@ -294,20 +298,20 @@ module pt_wedge_ctrl (
       reader_stale <= '1;
       harm_stale <= '1;
     end else begin
-      reader_stale <= clear_reader ? 16'hffff : (reader_stale & ~reader_word_set);
-      harm_stale <= clear_harm ? 16'hffff : (harm_stale & ~harm_word_set);
+      reader_stale <= clear_reader ? '1 : (reader_stale & ~reader_word_set);
+      harm_stale <= clear_harm ? '1 : (harm_stale & ~harm_word_set);
     end
   end
 
-  for (genvar w = 0; w < 16; w++) begin : g_history
+  for (genvar w = 0; w < HistoryWords; w++) begin : g_history
 
     logic        reader_word_clk;
     logic        harm_word_clk;
     logic [31:0] reader_word;
     logic [31:0] harm_word;
 
-    assign reader_word_set[w] = reader_set & (close_index[8:5] == w);
-    assign harm_word_set[w] = harm_set & (close_index[8:5] == w);
+    assign reader_word_set[w] = reader_set & (close_index[WEDGE_BITS-1:5] == w);
+    assign harm_word_set[w] = harm_set & (close_index[WEDGE_BITS-1:5] == w);
 
     pt_clock_gate u_reader_gate (
       .clk     (history_clk),
@@ -338,7 +342,8 @@ module pt_wedge_ctrl (
 
   end
 
-  assign reader_valid = reader_history[wedge_index] & !reader_stale[wedge_index[8:5]] & !wedge_foreign & !clear_reader;
+  assign reader_valid = reader_history[wedge_index] & !reader_stale[wedge_index[WEDGE_BITS-1:5]] & !wedge_foreign
+                        & !clear_reader;
 
   // harmonic schedule
   logic harm_clk;
@@ -382,7 +387,8 @@ module pt_wedge_ctrl (
         harm_complete <= energy_complete;
       end
       if (harm_load) begin
-        words_valid <= harm_history[wedge_index] & !harm_stale[wedge_index[8:5]] & !wedge_foreign & !clear_harm;
+        words_valid <= harm_history[wedge_index] & !harm_stale[wedge_index[WEDGE_BITS-1:5]] & !wedge_foreign
+                       & !clear_harm;
       end else if (clear_harm) begin
         words_valid <= 1'b0;
       end
