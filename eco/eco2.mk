@@ -37,6 +37,7 @@ $(eval $(call stamp,eco2/synth,common|synth,$(ECO2_RTL_FILES) $(SYNTH_TOOL_FILES
 $(ECO2)/synth/$(TOP).v: RTL_FILES = $(ECO2_RTL_FILES)
 $(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha256
 	$(call synth_stage,$(@D))
+	$(call compare_netlist,$@,$(REFERENCE_16_DIR)/netlists.sha256,1.6)
 
 # The two nets whose pins change are routed in a scratch layout in which every other wire is held, and
 # their routes are spliced into the released DEF, which is then read back and written out unchanged.

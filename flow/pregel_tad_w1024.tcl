@@ -9,7 +9,10 @@ set common(libs_fast) [list $common(platform_dir)/lib/sg13g2_stdcell_fast_1p32V_
 set final(cell_gds) [list $common(platform_dir)/gds/sg13g2_stdcell.gds $common(sram_dir)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $common(sram_dir)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds]
 
 # core of the first synthesis at 53% and 1.5:1, in um
-set floorplan(core_size) {2440.32 1626.66}
+set floorplan(core_size) {2438.40 1625.40}
+
+# the spare grid's six rows fall on the taller macros less often, so 24 clusters stay clear of them
+set outline(spare_clusters) 24
 
 set handoff(name) pregel_tad_w1024
 

@@ -165,12 +165,13 @@ reference-1.5-arcs:
 # Release 1.5's synthesized netlists of the 9-bit levels, to which every synthesis of those levels is held
 .PHONY: reference-1.5-netlists compare-netlist-1.5
 
+# netlist, reference table, release
 define compare_netlist
-@expected=$$(awk '$$2 == "$(LEVEL)" { print $$1 }' $(REFERENCE_15_DIR)/netlists.sha256); \
+@expected=$$(awk '$$2 == "$(LEVEL)" { print $$1 }' $(if $(2),$(2),$(REFERENCE_15_DIR)/netlists.sha256)); \
   found=$$(sha256sum < $(1) | cut -c1-64); \
-  test -n "$$expected" || { echo "$(1): $(REFERENCE_15_DIR)/netlists.sha256 has no row for $(LEVEL)"; exit 1; }; \
-  if test "$$found" = "$$expected"; then echo "NETLIST EQUAL $(LEVEL): $(1) is release 1.5's ($$found)"; \
-  else echo "NETLIST CHANGED $(LEVEL): $(1) has sha256 $$found, release 1.5's $$expected"; exit 1; fi
+  test -n "$$expected" || { echo "$(1): $(if $(2),$(2),$(REFERENCE_15_DIR)/netlists.sha256) has no row for $(LEVEL)"; exit 1; }; \
+  if test "$$found" = "$$expected"; then echo "NETLIST EQUAL $(LEVEL): $(1) is release $(if $(3),$(3),1.5)'s ($$found)"; \
+  else echo "NETLIST CHANGED $(LEVEL): $(1) has sha256 $$found, release $(if $(3),$(3),1.5)'s $$expected"; exit 1; fi
 endef
 
 compare-netlist-1.5: $(BUILD)/synth/$(TOP).v
@@ -209,11 +210,7 @@ reference-1.6:
 .PHONY: compare-eco2-netlist-1.6 reference-1.6-netlists
 
 compare-eco2-netlist-1.6: $(BUILD)/eco2/synth/$(TOP).v
-	@expected=$$(awk '$$2 == "$(LEVEL)" { print $$1 }' $(REFERENCE_16_DIR)/netlists.sha256); \
-	  found=$$(sha256sum < $< | cut -c1-64); \
-	  test -n "$$expected" || { echo "$@: $(REFERENCE_16_DIR)/netlists.sha256 has no row for $(LEVEL)"; exit 1; }; \
-	  if test "$$found" = "$$expected"; then echo "NETLIST EQUAL $(LEVEL): $< is release 1.6's ($$found)"; \
-	  else echo "NETLIST CHANGED $(LEVEL): $< has sha256 $$found, release 1.6's $$expected"; exit 1; fi
+	$(call compare_netlist,$<,$(REFERENCE_16_DIR)/netlists.sha256,1.6)
 
 reference-1.6-netlists:
 	test $(words $(REFERENCE_16_BUILDS)) -eq $(words $(LEVELS)) \
