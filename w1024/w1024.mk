@@ -42,3 +42,15 @@ sram-liberty:
 	  --macro RM_IHPSG13_1P_1024x64_c2_bm_bist=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	  --macro RM_IHPSG13_1P_1024x32_c2_bm_bist=RM_IHPSG13_1P_512x32_c2_bm_bist \
 	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist --macro RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# the memories' leads, input and read slack and clock to read data at a placed stage with its tree, on
+# placement parasitics, one corner a session
+TREE_STAGE ?= cts
+TREE_DIR = $(BUILD)/memories/$(TREE_STAGE)
+
+.PHONY: tree-memories
+
+tree-memories: $(BUILD)/$(TREE_STAGE)/$(TOP).odb
+	@mkdir -p $(TREE_DIR)
+	$(foreach corner,slow fast,$(call pnr_session,scripts/tree_memories.tcl,$(TREE_DIR),$<,memories_$(corner),REPORT_CORNER=$(corner))$(newline))
+	@for corner in slow fast; do echo "$$corner corner:"; cat $(TREE_DIR)/memories_$$corner.rpt; done
