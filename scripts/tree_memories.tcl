@@ -44,6 +44,7 @@ set report [open $out_dir/memories_$corner.rpt w]
 puts $report [format "%-22s %8s %12s %12s %12s %12s %10s %10s" memory lead_ns input_setup input_hold read_setup read_hold access_ns access_bound]
 set block [ord::get_db_block]
 set faults {}
+set wires {}
 lassign $lead_window($corner) lowest highest
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -59,6 +60,30 @@ foreach inst [$block getInsts] {
     }
   }
   set lead [memory_lead $inst]
+
+  # read wires as the half perimeter of each read-data net's pins, the shortest route it can take
+  set dbu [$block getDbUnitsPerMicron]
+  set longest 0.0
+  set total 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach pin [[$iterm getNet] getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {!$found} {
+        lassign [[[$pin getInst] getBBox] getCenter] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    set longest [expr {max($longest, $length)}]
+    set total [expr {$total + $length}]
+    incr count
+  }
+  lappend wires [format "%-22s %6d %10.1f %10.1f" $name $count [expr {$total / $count}] $longest]
   set access 0.0
   foreach pin $outputs {
     if {[string match */A_DOUT* $pin]} {
@@ -76,6 +101,8 @@ foreach inst [$block getInsts] {
     lappend faults [format "%s reads out %.3f ns after its clock" $name $access]
   }
 }
+puts $report [format "%-22s %6s %10s %10s" memory pins mean_um longest_um]
+puts $report [join $wires \n]
 puts $report [format "leads checked against %.2f to %.2f ns at the %s corner: %d faults" $lowest $highest $corner [llength $faults]]
 close $report
 foreach fault $faults {
