@@ -245,7 +245,10 @@ congestion:
 cell-counts: $(BUILD)/synth/$(TOP).v
 	$(MAKE) synth LEVEL=pregel_tad
 	python3 scripts/cell_counts.py --netlist pregel_tad=build/pregel_tad/synth/$(TOP).v \
-	  --netlist $(LEVEL)=$(BUILD)/synth/$(TOP).v $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+	  --netlist $(LEVEL)=$(BUILD)/synth/$(TOP).v $(foreach lef,$(sort $(LAYOUT_LEFS) $(REFERENCE_LEFS)),--lef $(lef))
+
+# the 120 MHz level's memories, for a level with others
+REFERENCE_LEFS := $(shell printf 'source flow/settings.tcl\nputs [join $$common(macro_lefs)]\n' | FLOW_LEVEL=pregel_tad tclsh)
 
 picture: $(BUILD)/dplace/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/dplace/$(TOP).png QT_QPA_PLATFORM=offscreen \
