@@ -974,7 +974,8 @@ Wedges
 Indices run from 0 to 1,023. With ``WEDGES`` = N-1 the predicted index is
 the previous index plus one, modulo N, so the index after 1,023 is 0 at
 1,024 wedges. An index of N or more (possible only with fewer than 1,024
-wedges) is anomaly cause 1. Each history group has a valid bit for every
+wedges) is anomaly cause 1, and as at 9 bits it counts as the previous
+index for the next prediction and tick, so the prediction after it is 0. Each history group has a valid bit for every
 index, 1,024 in all. The minimum wedge length of 64 cycles and the memory
 schedule are those of the 9-bit levels, since neither depends on the
 index width.
