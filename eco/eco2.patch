@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -227,11 +227,17 @@
+@@ -228,11 +228,17 @@
  
  A request that the host drops before ``reg_ack`` rises is a protocol error,
  and its outcome is undefined. From ``reg_req`` high to ``reg_ack`` high
@@ -20,7 +20,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  On a read, ``reg_wdata`` is not used, and a read changes no register.
  
  Register map
-@@ -342,8 +348,7 @@
+@@ -343,8 +349,7 @@
       - ``LOST``
       - RC
       - [15:0] records of other sources lost; [31:16] asperity records lost;
@@ -30,7 +30,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x013
       - ``ERRORS``
       - RC
-@@ -561,6 +566,33 @@
+@@ -562,6 +567,33 @@
  no history-valid bit, so a word written by the host is used only if the
  wedge's bit is already set.
  
@@ -64,7 +64,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Event port
  ----------
  
-@@ -668,10 +700,9 @@
+@@ -669,10 +701,9 @@
       - asperity first
     * - ``evt_ready`` low with records arriving
       - queues fill, then records are lost and counted
@@ -106,11 +106,10 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Settings in flight
  ~~~~~~~~~~~~~~~~~~
-@@ -1537,3 +1546,102 @@
- 
+@@ -1538,6 +1547,105 @@
  The clock tree, memory clock branch and lead window, layers, spare cell
  kinds, supply grid and ECO stage are those of the 120 MHz level.
-+
+ 
 +Release 1.6: metal-only ECO of the LOST clear
 +---------------------------------------------
 +
@@ -209,6 +208,10 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +
 +Metal1 changes only by the landing pads of the new Via1 cuts. The decode
 +gate drives the moved loads without help, so no spare cell is used.
++
+ 1,024-wedge derivative
+ ----------------------
+ 
 diff -ruN a/model/pregel_tad_model.py b/model/pregel_tad_model.py
 --- a/model/pregel_tad_model.py
 +++ b/model/pregel_tad_model.py
@@ -261,7 +264,7 @@ diff -ruN a/model/pregel_tad_model.py b/model/pregel_tad_model.py
 diff -ruN a/rtl/pt_regs.sv b/rtl/pt_regs.sv
 --- a/rtl/pt_regs.sv
 +++ b/rtl/pt_regs.sv
-@@ -258,17 +258,18 @@
+@@ -265,17 +265,18 @@
        asp_cfg_write <= 1'b0;
        cmd_start <= 1'b0;
        cmd_abort <= 1'b0;
