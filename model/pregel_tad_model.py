@@ -68,6 +68,7 @@ TD_STATUS = 0x010
 STATUS = 0x011
 LOST = 0x012
 ERRORS = 0x013
+TD_WINDOW = 0x014
 COEF = 0x020
 MEM_ADDR = 0x030
 MEM_WDATA_LO = 0x031
@@ -131,6 +132,35 @@ def set_templates(count):
 
 # templates built, two unless a generator asks for more
 set_templates(2)
+
+
+def set_wedge_bits(bits):
+    # The 10-bit index takes the record bit that the kind no longer needs, and td_m and td_n leave TD_RULE
+    # for TD_WINDOW, since TD_RULE has no free bit for them.
+    global WEDGE_BITS, WEDGE_COUNT, WEDGE_MASK, KIND_SHIFT
+    if bits not in (9, 10):
+        raise ValueError("%d-bit wedge index, the block builds 9 or 10" % bits)
+    WEDGE_BITS = bits
+    WEDGE_COUNT = 1 << bits
+    WEDGE_MASK = WEDGE_COUNT - 1
+    KIND_SHIFT = 51 + bits
+    WRITE_MASK[WEDGES] = WEDGE_MASK
+    RESET_VALUE[WEDGES] = WEDGE_MASK
+    WRITE_MASK[MEM_ADDR] = 0x7000 | WEDGE_MASK
+    if bits == 9:
+        WRITE_MASK[TD_RULE] = 0xFFFFFFFF
+        RESET_VALUE[TD_RULE] = 0x04010884
+        WRITE_MASK.pop(TD_WINDOW, None)
+        RESET_VALUE.pop(TD_WINDOW, None)
+    else:
+        WRITE_MASK[TD_RULE] = 0x00003FFF
+        RESET_VALUE[TD_RULE] = 0x00000884
+        WRITE_MASK[TD_WINDOW] = 0x03FF03FF
+        RESET_VALUE[TD_WINDOW] = 0x00080004
+
+
+# wedge index width, 9 bits unless a generator asks for 10
+set_wedge_bits(9)
 
 READER, HARMONIC = 0, 1
 CLEARS = {
@@ -212,7 +242,11 @@ def end_word(cycle):
 
 
 def record_kind(value):
-    return value >> 60
+    return value >> KIND_SHIFT
+
+
+def record_index(value):
+    return (value >> 47) & WEDGE_MASK
 
 
 class Word:
@@ -274,7 +308,7 @@ class PregelTad:
         self.window_start = {}
         self.live_edge = None
 
-        self.memory = {name: [None] * 512 for name in MEMORIES}
+        self.memory = {name: [None] * WEDGE_COUNT for name in MEMORIES}
 
         self.transfers = []
         self.heater_changes = []
@@ -314,7 +348,7 @@ class PregelTad:
         self.ended = []
 
         self.epoch = [0, 0]
-        self.valid = [np.zeros(512, dtype=bool), np.zeros(512, dtype=bool)]
+        self.valid = [np.zeros(WEDGE_COUNT, dtype=bool), np.zeros(WEDGE_COUNT, dtype=bool)]
         self.revs = [0, 0]
 
         self.tracker_ecs = 0
@@ -449,7 +483,7 @@ class PregelTad:
             events = self.stimulus.pop(edge, [])
             for stim in events:
                 if stim.op == OP_STROBE:
-                    self._strobe(edge, stim.data & 0x1FF)
+                    self._strobe(edge, stim.data & WEDGE_MASK)
             for stim in events:
                 if stim.op == OP_ECS:
                     self._capture(edge, True, stim.data & 0xFFF)
@@ -521,7 +555,7 @@ class PregelTad:
         if addr == STATUS:
             value = int(self.armed(READER)) | (int(self.armed(HARMONIC)) << 1)
             value |= (self.revs[READER] << 2) | (self.revs[HARMONIC] << 6)
-            value |= (self.current_index << 10) | (int(self.wedge is not None) << 19)
+            value |= (self.current_index << 10) | (int(self.wedge is not None) << (10 + WEDGE_BITS))
             return value
         if addr == LOST:
             return self.lost_general | (self.lost_asperity << 16)
@@ -590,7 +624,7 @@ class PregelTad:
 
     def _window(self, write, edge):
         select = self.field(MEM_ADDR, 12, 3)
-        index = self.field(MEM_ADDR, 0, 9)
+        index = self.field(MEM_ADDR, 0, WEDGE_BITS)
         if select >= len(MEMORIES):
             return
         name = MEMORIES[select]
@@ -833,7 +867,7 @@ class PregelTad:
             if (self._wedge_setting(CONTROL, strobe, 39) >> 4) & 1:
                 payload = (mask << 39) | int(energy[lowest])
                 self._arise(edge, self._record(CONTACT, wedge.index, wedge.revolution, payload))
-            counted = wedge.index < self._wedge_setting(TD_RULE, strobe, 39) >> 23
+            counted = wedge.index < self._td_n(strobe)
             if self.td_state == DWELL and self.counting and counted:
                 self.hot += 1
 
@@ -1081,7 +1115,7 @@ class PregelTad:
             return
         rule = self._wedge_setting(TD_RULE, strobe, 40)
         codes = self._wedge_setting(TD_CODES, strobe, 40)
-        hot = self.hot >= (rule >> 14) & 0x1FF
+        hot = self.hot >= self._td_m(strobe)
         self.hot = 0
         self.consecutive = self.consecutive + 1 if hot else 0
         if self.consecutive >= (rule >> 10) & 15:
@@ -1101,6 +1135,16 @@ class PregelTad:
             else:
                 self.heater = code
 
+    def _td_m(self, strobe):
+        if WEDGE_BITS == 9:
+            return (self._wedge_setting(TD_RULE, strobe, 40) >> 14) & 0x1FF
+        return self._wedge_setting(TD_WINDOW, strobe, 40) & 0x3FF
+
+    def _td_n(self, strobe):
+        if WEDGE_BITS == 9:
+            return self._wedge_setting(TD_RULE, strobe, 39) >> 23
+        return (self._wedge_setting(TD_WINDOW, strobe, 39) >> 16) & 0x3FF
+
     def _touchdown_record(self, edge, event, code):
         payload = (event << 44) | (code << 10) | self.heater
         self._arise(edge, self._record(TOUCHDOWN, self.current_index, self.revolution, payload))
@@ -1108,7 +1152,7 @@ class PregelTad:
     # event unit
 
     def _record(self, kind, index, revolution, payload):
-        return (kind << 60) | ((revolution & 15) << 56) | ((index & 0x1FF) << 47) | payload
+        return (kind << KIND_SHIFT) | ((revolution & 15) << (KIND_SHIFT - 4)) | ((index & WEDGE_MASK) << 47) | payload
 
     def _arise(self, edge, value):
         self.arising.setdefault(edge, []).append(value)

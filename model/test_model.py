@@ -146,5 +146,48 @@ class Touchdown(unittest.TestCase):
             self.assertEqual(model.heater, code)
 
 
+class WedgeIndex(unittest.TestCase):
+    def setUp(self):
+        pm.set_wedge_bits(10)
+
+    def tearDown(self):
+        pm.set_wedge_bits(9)
+
+    def test_fields(self):
+        model = pm.PregelTad()
+        self.assertEqual([model._read(addr, 0) for addr in (pm.WEDGES, pm.TD_RULE, pm.TD_WINDOW, pm.MEM_ADDR)],
+                         [0x3FF, 0x884, 0x00080004, 0])
+        for addr in (pm.WEDGES, pm.TD_RULE, pm.TD_WINDOW, pm.MEM_ADDR):
+            model._write(addr, 0xFFFFFFFF, 10)
+        self.assertEqual([model._read(addr, 11) for addr in (pm.WEDGES, pm.TD_RULE, pm.TD_WINDOW, pm.MEM_ADDR)],
+                         [0x3FF, 0x3FFF, 0x03FF03FF, 0x73FF])
+
+    def test_record_and_status(self):
+        model = pm.PregelTad()
+        model.regs[pm.CONTROL] = 0x21
+        model._strobe(100, 900)
+        model._strobe(200, 600)
+        self.assertEqual(model.arising[201], [(5 << 61) | (1 << 57) | (600 << 47) | (2 << 45) | 901])
+        self.assertEqual(pm.record_kind(model.arising[201][0]), 5)
+        self.assertEqual(pm.record_index(model.arising[201][0]), 600)
+        self.assertEqual(model._read(pm.STATUS, 210) >> 10, (1 << 10) | 600)
+
+    def test_window_word(self):
+        model = pm.PregelTad()
+        model.regs[pm.MEM_ADDR] = 0x13FF
+        model.regs[pm.MEM_WDATA_LO] = 5
+        model._window(True, 10)
+        self.assertEqual(model.memory["hmean0"][1023], 5)
+        self.assertIsNone(model.memory["hmean0"][511])
+
+    def test_window_edges(self):
+        # a TD_WINDOW write at edge 40 reaches td_n of a tick at T from T = 1 on and td_m from T = 0 on
+        model = pm.PregelTad()
+        model.regs[pm.TD_WINDOW] = 700 << 16 | 3
+        model.history[pm.TD_WINDOW] = [(40, 701 << 16 | 2)]
+        self.assertEqual([(model._td_n(tick), model._td_m(tick)) for tick in (-1, 0, 1)],
+                         [(701, 2), (701, 3), (700, 3)])
+
+
 if __name__ == "__main__":
     unittest.main()
