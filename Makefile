@@ -317,18 +317,19 @@ ci:
 	$(MAKE) memory-clock-rtl
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) ci-flow LEVEL=pregel_tad_t4
-	$(MAKE) equivalence LEVEL=pregel_tad_t4
-	$(MAKE) early LEVEL=pregel_tad_t4
-	$(MAKE) check-floorplan LEVEL=pregel_tad_t4
-	$(MAKE) ci-flow LEVEL=pregel_tad_compact
-	$(MAKE) equivalence LEVEL=pregel_tad_compact
-	$(MAKE) early LEVEL=pregel_tad_compact
-	$(MAKE) check-floorplan LEVEL=pregel_tad_compact
+	$(MAKE) w1024-ci
+	$(MAKE) compare-netlist-1.5 LEVEL=pregel_tad_140
+	$(MAKE) -j2 $(addprefix ci-level-,$(CI_FLOW_LEVELS))
+
+# each placed level's flow to detailed placement, its equivalence, early sign-off and floorplan check, two
+# levels at a time
+CI_FLOW_LEVELS := pregel_tad pregel_tad_t4 pregel_tad_compact pregel_tad_w1024
+
+ci-level-%:
+	$(MAKE) ci-flow LEVEL=$*
+	$(MAKE) equivalence LEVEL=$*
+	$(MAKE) early LEVEL=$*
+	$(MAKE) check-floorplan LEVEL=$*
 
 clean:
 	rm -rf $(BUILD)

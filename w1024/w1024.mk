@@ -54,3 +54,9 @@ tree-memories: $(BUILD)/$(TREE_STAGE)/$(TOP).odb
 	@mkdir -p $(TREE_DIR)
 	$(foreach corner,slow fast,$(call pnr_session,scripts/tree_memories.tcl,$(TREE_DIR),$<,memories_$(corner),REPORT_CORNER=$(corner))$(newline))
 	@for corner in slow fast; do echo "$$corner corner:"; cat $(TREE_DIR)/memories_$$corner.rpt; done
+
+# what CI runs of the derivative before its flow: its design and bench on its own case sets
+.PHONY: w1024-ci
+
+w1024-ci: $(W1024_SRC)/applied
+	signoff run signoff/$(W1024_LEVEL).toml --only design,bench --out build/$(W1024_LEVEL)/signoff-ci
