@@ -957,3 +957,77 @@ Review of release 1.5
        core's band above y = 979.02 um holds no rows
      - the rows read from the compact level's release 1.5 DEF (run record
        "Release 1.5", section on the compact level)
+
+Review of the 1,024-wedge derivative plan (release 1.7)
+-------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-1
+     - merging release 1.6's patch into the head's RTL and laying the
+       released levels out again would remove the clear register, so no
+       9-bit level would rebuild to its release 1.5 layout, ``eco2`` would
+       leave the head, and four products on release 1.6's masks would get
+       new base layers and views for no change of function
+     - serious
+     - the released levels stay as released at 1.6; the head's RTL takes
+       ``WEDGE_BITS`` with every 9-bit netlist byte for byte release 1.5's;
+       the derivative is built from a copy with the patch applied; its
+       copy at 9 bits is proven equal to release 1.6's patched synthesis
+     - every 9-bit synthesis held to release 1.5's sha256 (flow, CI,
+       ``make signoff``); the patched synthesis held to release 1.6's;
+       ``make w1024-copy-equivalence``; the four levels rebuilt to release
+       1.5's and 1.6's DEFs (run record "Wedge width and the released
+       netlists")
+   * - W-2
+     - nothing locked would check the derivative's function, so the lock
+       check would pass after an edit that weakens its bench or cases
+     - serious
+     - the derivative's bench and case sets join the lock at its RTL
+       freeze, with its outline
+     - not yet covered: the bench ``tb/pregel_tad_w1024_tb.sv`` and the
+       folders ``tests/cases_w1024`` and ``tests/power_w1024`` are named at
+       the freeze (specification, section "RTL freeze of the 1,024-wedge
+       derivative") and are compared by the lock check once copied into it
+   * - W-3
+     - the read-path figures did not use the specification's terms; with
+       its flop setup and register offset the read path's lower bound on
+       the lead rises to about +0.1 ns, and at the fast corner the upper
+       bound is the read path's hold
+     - minor
+     - both bounds at both corners in the specification's terms from the
+       1,024-word macros' Liberty: 0.95 to 4.15 ns slow and 0.41 to 2.42 ns
+       fast, checked 0.1 ns inside
+     - the lead of every macro at both corners against the derivative's
+       window at the tree stage (``make tree-memories``, run record "First
+       layout of the 1,024-wedge derivative"); at sign-off in the next step
+   * - W-4
+     - the generator's cycle budget was keyed by template count, so the
+       derivative's sets would stop on the two-template budget
+     - minor
+     - the budget is keyed by template count and wedge width; the
+       derivative's is 500,000 cycles
+     - ``make cases-check`` generates every released set unchanged and the
+       derivative's sets (488,560 cycles)
+   * - W-5
+     - the draft said the locked cases pass at the four 9-bit levels, but
+       the four-template RTL fails some of them and ``settings`` fails at
+       7.143 ns
+     - minor
+     - each 9-bit level runs the locked bench unchanged on its own released
+       case set
+     - each level's bench in CI (``signoff run --only design,bench``)
+   * - W-6
+     - the power runs were counted as three, and the locked ``strobing``
+       case drives a 9-bit index
+     - minor
+     - the derivative's power set has its own ``strobing`` case at 10 bits
+     - the derivative's power runs at the tree stage on its four runs
+       (search, track following, heads unloaded, strobing)

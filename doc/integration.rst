@@ -1204,6 +1204,43 @@ block's ports needs no new run, since the timing views carry release 1.5's
 arcs, but a flat timing run with the new parasitics sees the two changed
 nets.
 
+The 1,024-wedge derivative
+--------------------------
+
+``pregel_tad_w1024`` takes servo patterns of up to 1,024 wedges a
+revolution. It has been placed with its clock tree but not yet routed or
+signed off, so no views are delivered for it yet, and the figures below
+are those of its floorplan. Its function is release 1.6's (the ``LOST``
+clear at the write's edge) with a 10-bit wedge index, and its register
+map and records differ from the 9-bit levels' as the interface manual's
+section "The 1,024-wedge derivative" gives: ``STATUS``'s wedge-open bit,
+``TD_WINDOW`` (0x014) for ``td_m`` and ``td_n``, and a 3-bit record kind.
+Host software written for the 9-bit map must be changed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - ``pregel_tad_w1024``
+   * - die, core
+     - 2,458.56 x 1,648.08 um (4,051,904 um2), core 2,438.40 x 1,625.40 um
+       at the 120 MHz level's margins
+   * - pins
+     - 214 signal pins, one more than the 9-bit levels: ``servo_wedge[9]``
+       on the west edge beside ``servo_wedge[8]``, in release 1.0's order
+       otherwise; 159 west pins between the south and channel macro rows
+   * - memories
+     - five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
+       ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (336.46 um tall), with the same
+       tie-offs, window and scan behaviour as the 512-word ones
+   * - clocks, modes, port budgets, keep-out, layers, supply straps
+     - those of ``pregel_tad``
+   * - cell in every view; file and library names
+     - ``pregel_tad``; ``pregel_tad_w1024``
+
+A chip holds one level, since every level's cell is ``pregel_tad``.
+
 Not run
 -------
 

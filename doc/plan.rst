@@ -1710,3 +1710,98 @@ within 0.1 ns of it: 1.05 to 4.05 ns slow and 0.51 to 2.32 ns fast
 to 0.58 ns fast, lie inside it and leave the read path about 1.3 ns at the
 slow corner, so the tree's aim of 1.5 ns stays. A capture flop still sits
 beside each ``A_DOUT`` pin with no logic between.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the derivative's first synthesis by the rule of
+section "Floorplan": 53% starting utilization at 1.5 to 1 on the row and
+site grid, with the 120 MHz level's margins from core to die. The
+synthesis adds 3,682 cells to the 120 MHz level's, close to the 3,300 that
+were planned. The wedge controller takes 2,917 of them, the two vectors of
+1,024 flops with their word gates and read multiplexers, and the baseline
+unit 612 more for its wider index and address pipelines (run record "First
+layout of the 1,024-wedge derivative").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - ``pregel_tad``
+     - ``pregel_tad_w1024``
+   * - standard cells after synthesis
+     - 30,505 cells, 0.558 mm2
+     - 34,187 cells, 0.641 mm2
+   * - six macros
+     - 0.830 mm2
+     - 1.460 mm2
+   * - core at 53%
+     - 2.61 mm2
+     - 3.96 mm2
+   * - core at 1.5 to 1, on the grid
+     - 1,979.52 x 1,319.22 um
+     - 2,438.40 x 1,625.40 um (5,080 sites, 430 rows)
+   * - starting utilization, aspect
+     - 53.2%, 1.50
+     - 53.0%, 1.50
+   * - die, with margins of 10.08 and 11.34 um
+     - 1,999.68 x 1,341.90 um
+     - 2,458.56 x 1,648.08 um
+   * - die area
+     - 2,683,371 um2
+     - 4,051,904 um2
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 120 MHz arrangement is placed by the same script on the larger core,
+with every macro found by its instance name. The four harmonic memories
+face the 170 um statistics channel in the north half, and the base and peak
+memories sit on the south edge with the front-end pins and the clock root
+between them. The keep-out stays at the northeast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - place
+   * - ``u_mem_hmean0``, ``u_mem_hmean1``
+     - north row from x = 10.08 and 834.24 um, y = 1,296.54 to 1,633.00 um
+   * - ``u_mem_hvar0``, ``u_mem_hvar1``
+     - channel row, mirrored, y = 790.02 to 1,126.48 um
+   * - ``u_mem_peak``, ``u_mem_base``
+     - south edge, mirrored, west and east corners, y up to 347.80 um
+   * - middle band
+     - 442 um between the south row and the channel row, 2,438 um long
+   * - east area
+     - 830 um wide east of the harmonic rows, below the keep-out
+   * - west pins
+     - 159 signal pins at a 2.51 um pitch between the south and channel
+       rows, in release 1.0's order with ``servo_wedge[9]`` beside
+       ``servo_wedge[8]``
+
+The placer fills the middle band and the south gap with the datapath and
+puts the harmonic demodulator and the history-valid vectors in the east
+area. The vectors' 2,048 flops land about 800 um east of the wedge
+controller's index registers rather than beside the memories' address
+registers, as the plan expected. Their paths keep at least 3.0 ns of setup
+slack at the tree stage, only the index and two valid flags cross that
+distance, and the vectors draw 0.2% of the touchdown-search power, so no
+placement region is set for them. The spare grid keeps 24 clusters clear
+of the taller macros, and the floorplan check holds the derivative to the
+120 MHz level's targets with that count.
+
+RTL freeze of the 1,024-wedge derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 5630ab5: the head's RTL at
+``WEDGE_BITS`` = 10 with release 1.6's patch, which make applies to the
+copy (refreshed to the head's lines at b416d46 with the same change). It
+synthesizes to 34,193 cells with the six macros. The outline is frozen
+with it: a core of 2,438.40 x 1,625.40 um inside a die of 2,458.56 x
+1,648.08 um, which is 53.0% starting utilization at 1.50 to 1. The die
+area of 4,051,904 um2 joins the derivative's limits as its goal, together
+with its testbench and case sets. Later RTL changes need a reason from a
+report, a review or a failing test.
