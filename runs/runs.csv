@@ -95,3 +95,12 @@ antenna-eco2,013c85f,eco2,2-4,,,,,,,0,,"make eco2-antenna (the kit's antenna dec
 extra-rules-eco2,013c85f,eco2,2-4,,,,,,,0,,"make eco2-extra-rules (the kit's extra DRC rules, run alone from a copy of each eco2 configuration): passed (3 of 3 items) at all four levels; 49 min, 52 min, 49 min and 41 min at low priority beside the release runs"
 ci-r16,013c85f,ci,2-4,,,,,,,,,"make ci from clean clones of the release commit with an empty HOME: PASS in 1,813 s and 1,283 s at low priority beside the release runs; the patched benches, the LOST clear cases on the patched RTL of every level and each eco2 configuration's design and bench added about 2 minutes"
 release-1.6,013c85f,eco2,2-4,,,0.257,0.000,0.0597,,0,,"two clean clones of 013c85f under /work side by side: make signoff (204 min 35 s) SIGNOFF PASS of the eco2 configuration of pregel_tad, pregel_tad_140, pregel_tad_t4 and pregel_tad_compact (31 checks each) with every own check, the counter clear bench frozen and patched and every case set generated again with the patched model; make release (203 min 44 s) the same with the release bars; every release 1.5 DEF rebuilt equal to release 1.5's (and 1.4's), every eco2 DEF the same in both clones"
+netlists-9bit-r17,5630ab5,synth,2-4,,,,,,,,,"make synth at each 9-bit level with WEDGE_BITS in the packages: NETLIST EQUAL to release 1.5's at all four (68a11059 pregel_tad and pregel_tad_compact, 285fb2d9 pregel_tad_140, 76499f70 pregel_tad_t4); the checker seen to fail on a changed comparison in pt_touchdown"
+copy-9bit-r17,b416d46,equivalence,2,,,,,,,,,"make w1024-copy-equivalence: pregel_tad's patched synthesis equal to release 1.6's by sha256 (4aca30fb), the derivative's copy at 9 bits EQUIVALENT to it; with pregel_tad_t4's package in its place the checker finds a difference (reg_rdata[2]) and the target fails"
+synth-w1024,5630ab5,synth,2,34193,,,,,,,2101167,"first synthesis of pregel_tad_w1024 from its copy: +3,682 cells on pregel_tad (wedge controller +2,917, baseline +612); core 2,438.40 x 1,625.40 um at 53.0% and 1.50, die 4,051,904 um2"
+w1024-r0-dplace,f2f7413,dplace,2,40315,56.9,-0.028,-0.087,,,,,"ideal clocks: 6 memory read endpoints fail by up to 0.024 ns with no memory lead; floorplan check passed (24 spare clusters), pin order equal to release 1.0's with servo_wedge[9] after servo_wedge[8]"
+w1024-r0-cts,f2f7413,cts,2,42054,57.4,0.606,0.000,0.100,,,,"no failing endpoint; lane +0.563 ns, evt_ready +0.615 ns; memory leads 1.363 to 1.387 ns slow and 0.569 to 0.580 ns fast inside 1.05 to 4.05 and 0.51 to 2.32 ns; read path +1.226 to +1.411 ns; clock to A_DOUT 7.664 to 7.693 ns against 8.083 ns"
+w1024-r0-groute,f2f7413,groute,2,42379,57.6,0.682,0.000,0.094,1,,,"one Metal2 gcell edge over by one track beside u_mem_hvar1's halo; usage 23.1% Metal2, 28.1% Metal3; reproduced byte for byte from a clean clone of eafed11"
+power-tree-w1024,f2f7413,cts,2,,,,,,,,,"make power-func on the tree stage, placement parasitics (estimates): 8.112 / 3.657 (45.1%) / 0.296 mW (3.7%), strobing 0.367 mW; macros 0.081 / 0.051 / 0.004 mW; history-valid vectors 0.0113 mW in search (0.14%)"
+mutcov-w1024,8bcaff1,bench,2,,,,,,,,,"signoff --only bench,coverage,mutants on pregel_tad_w1024: PASS; lines 99.6%, branches 98.3%, mutants 29 of 30 and 20 of 20; survivor 28 (close_index[1] stuck at 0 in history word 0's harmonic decode) left for a better case"
+rebuild-released-r17,eafed11,eco2,2-4,,,,,,,,,"clean clone: make eco2 and compare-layout-1.5/1.6 at every released level; every netlist release 1.5's, every patched netlist release 1.6's, every release 1.5 and eco2 DEF equal by sha256"
