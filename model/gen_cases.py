@@ -158,8 +158,11 @@ class FaultyTad(PregelTad):
         if "truncated_square" in self.faults:
             size_log = self.field(WEDGE_CFG, 0, 3)
             wedge.square_sum = (wedge.square_sum >> size_log) << size_log
+        was = bool(self.valid[READER][wedge.index])
         super()._write_base(wedge, edge)
         self._lose_bits(READER, wedge)
+        if wedge.reader_done:
+            self._decode_bit1(READER, wedge, was)
 
     def _finish_peak(self, old, new, edge):
         previous = self.memory["peak"][new.index]
@@ -177,8 +180,10 @@ class FaultyTad(PregelTad):
             new.harmonic.valid_at_read = new.harmonic.valid_at_read and None not in previous
 
     def _statistics(self, wedge, edge):
+        was = bool(self.valid[HARMONIC][wedge.index])
         super()._statistics(wedge, edge)
         self._lose_bits(HARMONIC, wedge)
+        self._decode_bit1(HARMONIC, wedge, was)
 
     def _lose_bits(self, group, wedge):
         # each write-back keeps only its own bit of the 32-wedge word
@@ -188,6 +193,18 @@ class FaultyTad(PregelTad):
             self.valid[group][wedge.index] = True
         if "neighbour_bit" in self.faults and self.valid[group][wedge.index]:
             self.valid[group][wedge.index & ~2] = True
+
+    def _decode_bit1(self, group, wedge, was):
+        # ("bit1_decode", group, bit) takes index bit 1 as 0 where word 0 sets that bit, or every bit with None
+        index = wedge.index
+        for fault in self.faults:
+            if not (isinstance(fault, tuple) and fault[0] == "bit1_decode" and fault[1] == group and index < 32):
+                continue
+            bits = range(32) if fault[2] is None else (fault[2],)
+            if index & 2 and index in bits:
+                self.valid[group][index] = was
+            if (index & ~2) in bits:
+                self.valid[group][index & ~2] = True
 
     def _td_n(self, strobe):
         if "narrow_td_n" in self.faults:
@@ -1069,11 +1086,14 @@ def wedges_case():
         passes, cycle = across(case, streams, cycle, learning, detecting)
 
     # wedges 31 down to 0 after a clear, so that each read follows the write-backs of higher indices in its word,
-    # and at 10 bits 543 down to 512, whose word is the first above 511
+    # and at 10 bits then 543 down to 512, whose word is the first above 511
     base = 0 if WEDGE_BITS == 9 else 512
+    order = list(range(31, -1, -1))
+    if WEDGE_BITS > 9:
+        order += list(range(base + 31, base - 1, -1))
     falling = cycle
     case.track_change(cycle, 1)
-    for index in range(base + 31, base - 1, -1):
+    for index in order:
         cycle = streams.wedge(cycle, 64, index, hook=detecting)
     falling = (falling + 15, cycle + 41)
     cycle += 200
@@ -1142,6 +1162,11 @@ def wedges_case():
         claim_across(case, passes)
         case.claim("STATUS gives index 512 in an open wedge",
                    lambda ref, m: ref["reads"][status.serial] >> 10 == (1 << 10) | 512)
+        for group, text in ((HARMONIC, "harmonic"), (READER, "reader")):
+            case.mutant([("bit1_decode", group, 4)], "a %s write-back of index 6 that also sets the bit of index 4 "
+                        "would be seen" % text, span=falling)
+            case.mutant([("bit1_decode", group, None)], "%s bits of word 0 decoded with index bit 1 low would be seen"
+                        % text)
     claim_upper_templates(case)
     return case.finish(cycle + 200)
 
