@@ -1803,5 +1803,7 @@ synthesizes to 34,193 cells with the six macros. The outline is frozen
 with it: a core of 2,438.40 x 1,625.40 um inside a die of 2,458.56 x
 1,648.08 um, which is 53.0% starting utilization at 1.50 to 1. The die
 area of 4,051,904 um2 joins the derivative's limits as its goal, together
-with its testbench and case sets. Later RTL changes need a reason from a
-report, a review or a failing test.
+with its testbench ``tb/pregel_tad_w1024_tb.sv`` and its case folders
+``tests/cases_w1024`` and ``tests/power_w1024`` as of commit b3cbe85, which
+then equal the lock. Later RTL changes need a reason from a report, a
+review or a failing test.

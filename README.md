@@ -25,6 +25,7 @@ with every other wire, every cell and the base layers unchanged.
 | `pregel_tad_140` | 2 | 7.143 ns | 1,999.68 x 1,341.90 um | a front end at 17.5 MS/s, same pins and budgets in ns |
 | `pregel_tad_t4` | 4 | 8.333 ns | 2,054.40 x 1,379.70 um | products that need all four templates |
 | `pregel_tad_compact` | 2 | 8.333 ns | 1,888.80 x 1,205.82 um | the 120 MHz block on a die 15% smaller, for dies with less room |
+| `pregel_tad_w1024` | 2 | 8.333 ns | 2,458.56 x 1,648.08 um | servo patterns of up to 1,024 wedges a revolution; placed with its tree, not yet routed or signed off |
 
 Each level chooses its template count by a configuration package in its
 design description (`rtl/pt_config.sv` or `rtl/pt_config_t4.sv`), so the
@@ -41,6 +42,20 @@ four levels with every own check passing, and `make release` passed the
 release bars of all four with nothing open, each release 1.5 layout being
 rebuilt equal to release 1.5's first (run record "Release 1.6"). The
 signed-off figures are in `runs/signoff.csv`.
+
+Release 1.7 is in progress. Its first step adds the 1,024-wedge derivative
+`pregel_tad_w1024`: the 120 MHz two-template block of release 1.6 with a
+10-bit wedge index (`servo_wedge[9:0]`), five
+`RM_IHPSG13_1P_1024x64_c2_bm_bist` and one
+`RM_IHPSG13_1P_1024x32_c2_bm_bist`, and two history-valid vectors of 1,024
+bits. The wedge width is `WEDGE_BITS` in the configuration packages, and the
+four 9-bit levels' netlists stay release 1.5's byte for byte, so their
+release 1.5 and 1.6 layouts are unchanged. The derivative is built from a
+copy that make writes under `build/pregel_tad_w1024/src/`: the head's RTL
+and model with `eco/eco2.patch` applied. Its RTL is frozen at commit
+5630ab5. It is synthesized, floorplanned, placed and given its clock tree,
+with timing met at the tree stage; routing, sign-off and hand-off follow in
+the next step (section "The 1,024-wedge derivative" below).
 
 ![The change of release 1.6 at the 120 MHz level](doc/layout_eco2.png)
 
@@ -109,6 +124,38 @@ Release 1.6 changes these, at every level:
   eco2-counters`), every case set generated again with the patched model
   (`make eco2-cases-check`) and every committed case replayed under both
   clear rules (`make lost-rule-check`).
+
+## The 1,024-wedge derivative
+
+`pregel_tad_w1024` has reached global routing. Its figures come from the
+flow at commit f2f7413 (run record "First layout of the 1,024-wedge
+derivative"; specification, section "1,024-wedge derivative"). It is not
+signed off.
+
+| item | figure | run |
+| --- | --- | --- |
+| cells after synthesis | 34,193 (+3,682 on `pregel_tad`, 2,917 of them in the wedge controller) | `make cell-counts` |
+| core, die | 2,438.40 x 1,625.40 um; 2,458.56 x 1,648.08 um = 4,051,904 um2 | floorplan stage |
+| starting utilization, aspect; placed utilization | 53.0%, 1.50; 57.4% after the tree | floorplan check, tree stage |
+| floorplan and scan targets, pin order | all met, 24 spare clusters; release 1.0's order with `servo_wedge[9]` beside `servo_wedge[8]` | `make check-floorplan` |
+| failing endpoints, placement (ideal clocks) / tree | 6 (memory reads, -0.024 ns, no lead yet) / 0 | `make endpoint-classes` |
+| setup slow / hold fast, tree stage; global route | +0.606 / +0.100 ns; +0.682 / +0.094 ns | stage figures |
+| memory lead, slow / fast, at the tree | 1.363 to 1.387 / 0.569 to 0.580 ns, inside 1.05 to 4.05 / 0.51 to 2.32 ns | `make tree-memories` |
+| memory clock to `A_DOUT`, slow; read path slack | 7.664 to 7.693 ns (bound 8.083); +1.226 to +1.411 ns | `make tree-memories` |
+| read wire, longest per memory (half perimeter) | 37.4 to 40.7 um | `make tree-memories` |
+| global-route overflow | 1 track, Metal2, one gcell edge with free neighbours | `make congestion` |
+| power at the tree, search / track / unloaded (cells, estimates) | 8.112 / 3.657 (45.1%) / 0.296 mW (3.7%) | `make power-func` on the tree stage |
+| history-valid vectors' share of search power | 0.14%, and 0.0062 mW in their clock branch | `scripts/group_power.py` |
+| bench, 12 runs and strobing | all pass, 8 cycles a sample, latency 18 cycles | sign-off design and bench |
+| coverage, lines / branches; mutants, all / control | 99.6% / 98.3%; 30 of 30 / 20 of 20 (the first run's survivor, a one-bit fault of history word 0's decode, is caught by a falling pass over word 0 added to `wedges`) | sign-off coverage and mutants |
+| equivalence: placed netlist to the copy; the copy at 9 bits to release 1.6's patched synthesis | equivalent; equivalent | `make equivalence`, `make w1024-copy-equivalence` |
+
+![Placement of the 1,024-wedge derivative](doc/layout_w1024_placed.png)
+
+The derivative at global route: the released arrangement on the larger
+core, with the 1,024-word macros 145 um taller, a 442 um middle band and
+an 830 um area east of the harmonic rows that takes the harmonic
+demodulator and the history-valid vectors.
 
 ## Targets and results
 
@@ -211,6 +258,38 @@ The power report of each mode is in `build/LEVEL/eco2/checks/`
 
 ## Known limitations and open items
 
+Release 1.7's derivative, `pregel_tad_w1024`, after its first step:
+
+- Closed: the lock with its limits; the wedge width with the four 9-bit
+  netlists equal to release 1.5's; the derivative's copy, its 10-bit
+  fields, model, generator, case sets, bench (12 runs, 25 s), coverage and
+  mutants; synthesis, outline, floorplan, placement with its tree, the
+  memory lead window, global route and power ratios at the tree; the RTL
+  freeze at 5630ab5; CI.
+- Open: detailed routing, closure, sign-off, views and the release; the
+  outline, bench and case sets are not yet in the lock, so the derivative's
+  lock check cannot cover them until they are copied there.
+- The history-valid vectors sit about 800 um east of the wedge controller's
+  index registers, not beside the memories' address registers as planned.
+  Their paths keep at least 3.0 ns of setup slack and they draw 0.2% of the
+  power, so no region holds them; this is judged again at routing.
+- One Metal2 gcell edge overflows by one track at global route, beside
+  `u_mem_hvar1`'s halo at the east end of the channel row.
+- The derivative's bench checks the `STATUS` index only on reads with no
+  strobe within 8 cycles (9 reads in all runs), and a mutant that ties
+  `servo_wedge[9]` low fails only `wedges` and `contact`.
+- Only history words 0 and 16 get a falling pass in the derivative's
+  cases, so a one-bit fault in the valid-bit decode of any other word is
+  not caught (in the model, bit 4 of words 1, 3, 15, 18 and 31 survives).
+  A pass over every word would need about 65,000 cycles, against about
+  9,400 left in the derivative's budget.
+- The interface manual leaves open which prediction an anomaly of cause 3
+  carries and what `STATUS`'s wedge-open bit shows for a foreign wedge, at
+  every level.
+
+Release 1.6 and earlier:
+
+
 - A host that reads `LOST` or `ERRORS` and then writes it to clear misses
   what is counted between the two accesses, 27 `clk` edges at 120 MHz and
   31 or 32 at 140 MHz for a host at the testbench's pace. Release 1.6 aligns
@@ -312,7 +391,7 @@ check of the views at a parent, and the comparisons with releases 1.0 and
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; every level's design and bench; every case set against the generator; the counter clear bench on the frozen RTL and, patched, on the copy; the `LOST` clear cases against their generator and on the patched RTL of every level; each `eco2` configuration's design and bench; the memory clock check on the RTL of each two- and four-template level; for the 120 MHz level, the derivative and the compact level, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
+| `make ci` | the CI test: sign-off checks lock, design, bench, coverage and mutants; every level's design and bench, the derivative's on its own case sets; every case set against the generator; every 9-bit synthesis against release 1.5's netlist; the counter clear bench on the frozen RTL and, patched, on the copy; the `LOST` clear cases against their generator and on the patched RTL of every level; each `eco2` configuration's design and bench; the memory clock check on the RTL of each two- and four-template level; for the 120 MHz level, the four-template level, the compact level and the 1,024-wedge derivative, two at a time, the flow through detailed placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, and the floorplan, pin-order and scan check |
 | `make signoff` | release 1.6: every level from a clean checkout to release 1.5's GDS, held to release 1.5's (and 1.4's) layout, then `eco2`, its sign-off, the new path's reports, the hand-off views against release 1.5's arcs and the project's own checks on the `eco2` layout; the counter clear bench frozen and patched; every case set generated again with the patched model |
 | `make release` | as `make signoff`, with the sign-off's release bars |
 | `make signoff-1.5`, `make release-1.5` | release 1.5 itself: every level's sign-off, views and own checks at the release 1.5 layout |
@@ -323,6 +402,11 @@ check of the views at a parent, and the comparisons with releases 1.0 and
 | `make lost-clear-rtl`, `make lost-clear-netlist` | the `LOST` clear cases of the level on an RTL list (`LOST_CLEAR_RTL_FILES`) or a netlist (`LOST_CLEAR_NETLIST`); `make eco2-lost-clear-rtl` on the patched copy |
 | `make lost-rule-check` | every committed case replayed under the model's, the patched and the frozen clear rule, with a self-test that must report three changes |
 | `make compare-layout-1.5` | the level's release 1.5 routed DEF against `runs/reference-1.5/` |
+| `make compare-layout-1.6`, `make compare-netlist-1.5`, `make compare-eco2-netlist-1.6` | the level's `eco2` DEF against release 1.6's, its synthesized netlist against release 1.5's, and its patched synthesis against release 1.6's, by sha256 |
+| `make TARGET LEVEL=pregel_tad_w1024` | a stage or check of the 1,024-wedge derivative, built from the copy that `make w1024-source` writes into `build/pregel_tad_w1024/src/` |
+| `make w1024-copy-equivalence` | the derivative's copy at 9 bits with `pregel_tad`'s package against release 1.6's patched synthesis, by the equivalence checker |
+| `make tree-memories TREE_STAGE=cts` | each memory's clock lead at both corners against the level's window, its input and read slack, clock to read data and read wires, on placement parasitics |
+| `make sram-liberty` | clock to read data of the 1,024-word macros and their input tables against the 512-word ones, from the kit's Liberty |
 | `make TARGET LEVEL=pregel_tad_140` | a stage, the views or a check of the 140 MHz grade, in `build/pregel_tad_140/`; `LEVEL=pregel_tad_t4` for the derivative, `LEVEL=pregel_tad_compact` for the compact level |
 | `make handoff` | the release 1.5 hand-off of a level: GDS, LEF, Liberty of both modes for the slow, typical and fast corners, netlist, SPEF, SDC by mode, the pin order, the power report of each mode, the check of the timing views against flat timing, and the comparisons with releases 1.0 and 1.3; `make` builds the release 1.6 hand-off of every level (`eco2-handoff`) |
 | `make compare-release-1.0` | mean clock arrival at each interface's port registers, the timing views' arcs and the abstract's pins against release 1.0's, from `runs/reference-1.0/` |
@@ -343,14 +427,17 @@ check of the views at a parent, and the comparisons with releases 1.0 and
 | `make reference-1.0 REFERENCE_BUILD=DIR` | writes `runs/reference-1.0/` again from a build of release 1.0 |
 | `make reference-1.4 REFERENCE_14_BUILDS="DIR DIR DIR"` | writes `runs/reference-1.4/` again from builds of release 1.4, one a level |
 | `make reference-1.5 REFERENCE_15_BUILDS="DIR DIR DIR DIR"` | writes `runs/reference-1.5/` again from builds of release 1.5, one a level |
-| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set, and `--templates 4 --out tests/cases_t4` the derivative's |
+| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model; `--period-ns 7.143 --out tests/cases_140` writes the 140 MHz set, and `--templates 4 --out tests/cases_t4` the four-template set; the 1,024-wedge set comes from the derivative's copy with `--wedge-bits 10` (`make cases-check`) |
 | `python3 scripts/lane_live.py` | one filter lane's rows against the product for every sample and weight, and with the lane's `live` term forced to 1 |
 
 `.ci/run` installs what it needs and calls `make ci`. Build output goes to
 `build/`, which is never committed. The layout pictures in `doc/` are the
 ECO stage's pictures (`make gds`) of commit b13b212, for the compact level
 of commit 335eed8, and the pictures of the change (`layout_eco2.png`,
-`layout_eco2_140.png`, from `make eco2`) of commit a53ae2c.
+`layout_eco2_140.png`, from `make eco2`) of commit a53ae2c. The
+derivative's picture `doc/layout_w1024_placed.png` is the global-route
+stage's (`make build/pregel_tad_w1024/groute/pregel_tad.png
+LEVEL=pregel_tad_w1024`) of commit f2f7413.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow's IHP platform in
@@ -363,15 +450,16 @@ the step each one runs. Python 3 with NumPy runs the model.
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file, top `pregel_tad`, and the configuration packages of the template count |
-| `tb/` | the self-checking top-level testbench |
+| `rtl/` | SystemVerilog, one module a file, top `pregel_tad`, the configuration packages of the template count and wedge width, and the memory wrappers of both depths |
+| `tb/` | the self-checking top-level testbench, and the 1,024-wedge derivative's own |
 | `model/` | the bit-exact NumPy model and the case generator |
-| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), the `LOST` clear cases (`lost_clear/`, `lost_clear_140/`, `lost_clear_t4/`), and the own benches of the scan, reset, memory clock and counter clear checks |
+| `tests/` | generated cases (`cases/`, `cases_140/`, `cases_t4/`) and power cases (`power/`, `power_140/`, `power_t4/`), the 1,024-wedge derivative's (`cases_w1024/`, `power_w1024/`), the `LOST` clear cases (`lost_clear/`, `lost_clear_140/`, `lost_clear_t4/`), and the own benches of the scan, reset, memory clock and counter clear checks |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`; `func_140.sdc` for the 140 MHz grade) and the flow's own |
-| `flow/` | one Tcl script a layout stage, the settings by stage, and the changes to them of the 140 MHz grade (`pregel_tad_140.tcl`), the derivative (`pregel_tad_t4.tcl`) and the compact level (`pregel_tad_compact.tcl`) |
+| `flow/` | one Tcl script a layout stage, the settings by stage, and the changes to them of the 140 MHz grade (`pregel_tad_140.tcl`), the four-template derivative (`pregel_tad_t4.tcl`), the compact level (`pregel_tad_compact.tcl`) and the 1,024-wedge derivative (`pregel_tad_w1024.tcl`) |
 | `eco/` | the metal-only change of release 1.6: the patch to a copy of the frozen files, the stage's scripts and settings, and its make include |
+| `w1024/` | the make include of the 1,024-wedge derivative: its source copy, the 9-bit equivalence of that copy, the memory report at the tree and its CI |
 | `tools/` | the tools' make includes, synthesis script, hooks and equivalence job |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and locked limits of each level, the `eco2` configuration of each level, and the open items |
 | `doc/` | specification, interface manual, design review, integration notes |
-| `runs/` | the run table, a record of each run that decided something, and the reference figures of releases 1.0, 1.3, 1.4 and 1.5 (`reference-1.0/`, `reference-1.3/`, `reference-1.4/`, `reference-1.5/`) |
+| `runs/` | the run table, a record of each run that decided something, and the reference figures of releases 1.0, 1.3, 1.4, 1.5 and 1.6 (`reference-1.0/`, `reference-1.3/`, `reference-1.4/`, `reference-1.5/`, `reference-1.6/`) |
