@@ -106,3 +106,4 @@ mutcov-w1024,8bcaff1,bench,2,,,,,,,,,"signoff --only bench,coverage,mutants on p
 rebuild-released-r17,eafed11,eco2,2-4,,,,,,,,,"clean clone: make eco2 and compare-layout-1.5/1.6 at every released level; every netlist release 1.5's, every patched netlist release 1.6's, every release 1.5 and eco2 DEF equal by sha256"
 mutcov2-w1024,b3cbe85,bench,2,,,,,,,,,"signoff --only bench,coverage,mutants on pregel_tad_w1024 after the wedges case's falling pass over word 0: PASS; lines 99.6%, branches 98.3%, mutants 30 of 30 and 20 of 20; the same draw (RTL unchanged), survivor 28 now caught"
 cases-w1024,b3cbe85,bench,2,,,,,,,,,"the derivative's twelve cases at 10 bits (490,608 of 500,000 cycles) and strobing; all twelve pass on its RTL in 25 to 27 s; with servo_wedge[9] tied low, wedges and contact fail and the other ten pass"
+ci-r17,b630b04,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME: PASS in 982 s, the four placed levels two at a time (the derivative's flow to detailed placement, equivalence, early sign-off and floorplan check among them), beside a mutant run of the derivative"
