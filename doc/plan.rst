@@ -1788,8 +1788,12 @@ area. The vectors' 2,048 flops land about 800 um east of the wedge
 controller's index registers rather than beside the memories' address
 registers, as the plan expected. Their paths keep at least 3.0 ns of setup
 slack at the tree stage, only the index and two valid flags cross that
-distance, and the vectors draw 0.2% of the touchdown-search power, so no
-placement region is set for them. The spare grid keeps 24 clusters clear
+distance, and the vectors draw 0.2% of the touchdown-search power. A
+placement region that held them in the middle band beside those registers
+gained 0.45 ns at the tree stage but overflowed global routing by 21,846
+tracks and left -0.710 ns after its repair, against 1 track and +0.682 ns
+without it (run record "First layout of the 1,024-wedge derivative"), so no
+region is set. The spare grid keeps 24 clusters clear
 of the taller macros, and the floorplan check holds the derivative to the
 120 MHz level's targets with that count.
 

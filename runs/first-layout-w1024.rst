@@ -270,6 +270,52 @@ Placement of the units (mean of each unit's named flops, um): event unit
 memories' address registers; paths from and to them keep at least 3.0 ns
 of setup slack.
 
+A region for the history-valid vectors
+--------------------------------------
+
+The plan puts the vectors with the wedge controller near the memories'
+address registers. Run w1024-r1 tried that on a scratch copy of the flow:
+the place stage held the 2,112 flops of ``u_wedge_ctrl.g_history*`` in a
+region of the middle band beside the index registers and the base and peak
+ports (x = 950 to 1,500 um, y = 368 to 770 um), with every other setting
+as in r0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r0, no region
+     - r1, region
+   * - setup WNS at the tree, slow
+     - +0.606 ns
+     - +1.052 ns
+   * - setup WNS at global route, slow
+     - +0.682 ns
+     - -0.710 ns
+   * - hold WNS at global route, fast
+     - +0.094 ns
+     - +0.081 ns
+   * - global-route overflow (re-routed), Metal2 / Metal3 / all layers
+     - 1 / 0 / 1
+     - 7,262 / 6,549 / 21,846
+   * - die above 100% of what detailed routing can fill
+     - 0.0% (tightest 105%)
+     - 7.7% (tightest 138%, at 1,440, 346 um)
+   * - global-route wire length
+     - 4.20 m
+     - 6.51 m
+   * - cells after the global-route repair
+     - 42,379
+     - 43,735
+
+The tree stage's timing is better with the region, but the vectors' word
+enables and read multiplexers then share the middle band with the
+datapath, and the band's crossing from the base memory's corner to the
+channel runs out of tracks. The region was rejected and r0 kept, with the
+vectors in the east area. The memory leads and read wires of r1 were
+within 0.03 ns and 5 um of r0's.
+
 Power at the tree stage
 -----------------------
 

@@ -274,7 +274,8 @@ Release 1.7's derivative, `pregel_tad_w1024`, after its first step:
 - The history-valid vectors sit about 800 um east of the wedge controller's
   index registers, not beside the memories' address registers as planned.
   Their paths keep at least 3.0 ns of setup slack and they draw 0.2% of the
-  power, so no region holds them; this is judged again at routing.
+  power. A region holding them there overflowed global routing by 21,846
+  tracks (run w1024-r1), so none is set.
 - One Metal2 gcell edge overflows by one track at global route, beside
   `u_mem_hvar1`'s halo at the east end of the channel row.
 - The derivative's bench checks the `STATUS` index only on reads with no
