@@ -108,3 +108,4 @@ mutcov2-w1024,b3cbe85,bench,2,,,,,,,,,"signoff --only bench,coverage,mutants on 
 cases-w1024,b3cbe85,bench,2,,,,,,,,,"the derivative's twelve cases at 10 bits (490,608 of 500,000 cycles) and strobing; all twelve pass on its RTL in 25 to 27 s; with servo_wedge[9] tied low, wedges and contact fail and the other ten pass"
 ci-r17,b630b04,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME: PASS in 982 s, the four placed levels two at a time (the derivative's flow to detailed placement, equivalence, early sign-off and floorplan check among them), beside a mutant run of the derivative"
 w1024-r1-groute,cd740eb,groute,2,43735,58.0,-0.710,,0.081,21846,,,"trial on a scratch copy of the flow: the 2,112 history-valid flops held in a region of the middle band (950-1,500 x 368-770 um); tree stage +1.052 ns, but global route overflowed (Metal2 7,262, Metal3 6,549 tracks; 7.7% of the die above 100%) with 6.51 m of wire; rejected, r0 kept"
+ci-r17b,03ecc3c,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME, with nothing else running: PASS in 956 s"

@@ -150,7 +150,7 @@ signed off.
 | coverage, lines / branches; mutants, all / control | 99.6% / 98.3%; 30 of 30 / 20 of 20 (the first run's survivor, a one-bit fault of history word 0's decode, is caught by a falling pass over word 0 added to `wedges`) | sign-off coverage and mutants |
 | equivalence: placed netlist to the copy; the copy at 9 bits to release 1.6's patched synthesis | equivalent; equivalent | `make equivalence`, `make w1024-copy-equivalence` |
 | released levels rebuilt from a clean clone | every netlist release 1.5's, every release 1.5 and 1.6 DEF equal | `make eco2`, `compare-layout-1.5`, `compare-layout-1.6` at eafed11 |
-| CI from a clean clone, empty `HOME` | PASS in 982 s, with the derivative's flow, equivalence, early sign-off and floorplan check | `.ci/run` at b630b04 |
+| CI from a clean clone, empty `HOME` | PASS in 956 s, with the derivative's flow, equivalence, early sign-off and floorplan check | `.ci/run` at 03ecc3c (982 s at b630b04) |
 
 ![Placement of the 1,024-wedge derivative](doc/layout_w1024_placed.png)
 
