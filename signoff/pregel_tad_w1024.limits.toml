@@ -77,3 +77,8 @@ max = 8.0
 [[goal]]
 figure = "bench_asperity_latency_cycles"
 max = 20.0
+
+# outline frozen with the RTL: a 2,458.56 x 1,648.08 um die around a 2,438.40 x 1,625.40 um core
+[[goal]]
+figure = "die_area_um2"
+max = 4051930
