@@ -63,6 +63,8 @@ SHIFT_PERIOD_NS := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\)
 
 # more plusargs for the scan bench's shift runs; +memories_off also fails on a memory enabled or clocked
 SCAN_OPTIONS ?= +memories_off
+# the bench's wedge index as wide as the level's
+SCAN_DEFINES = +define+SCAN_TB_WEDGE_BITS=$(WEDGE_BITS)
 
 # scan shift through every chain
 scan-check: $(CELL_MODELS)
@@ -70,13 +72,13 @@ scan-check: $(CELL_MODELS)
 	test -n "$(SHIFT_PERIOD_NS)" || { echo "$@: no clk period in constraints/shift.sdc"; exit 1; }
 	$(call file_list,$(CHECKS_DIR)/scan/files.f,$(FINAL_NETLIST) tests/scan/scan_tb.sv)
 	$(call chain_lengths,$(CHECKS_DIR)/scan/lengths)
-	$(call simulate,$(CHECKS_DIR)/scan/files.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,$(SIM_NETLIST_OPTIONS) \
+	$(call simulate,$(CHECKS_DIR)/scan/files.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,$(SIM_NETLIST_OPTIONS) $(SCAN_DEFINES) \
 	  +period_ns=$(SHIFT_PERIOD_NS) $$(cat $(CHECKS_DIR)/scan/lengths) $(SCAN_OPTIONS))
 	grep -E ': chain|SCAN' $(CHECKS_DIR)/scan/scan.log
 	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/scan.log && ! grep -q 'FAIL\|ERROR' $(CHECKS_DIR)/scan/scan.log
 
 # smoke run from unknown state, RTL and final netlist, in the grade's own case set
-RESET_RUN = +test=$(call case_test,smoke) +period_ns=$(CLK_PERIOD_NS)
+RESET_RUN = +test=$(call case_test,smoke) +period_ns=$(CLK_PERIOD_NS) +define+RESET_TB_BENCH=$(BENCH_TOP)
 
 reset-check: $(CELL_MODELS)
 	$(call need,$(FINAL_NETLIST) $(call case_stim,smoke))
@@ -183,7 +185,7 @@ $(SHIFT_DIR)/shift.saif: $(CELL_MODELS) FORCE
 	printf '%s\n' +period_ns=$(SHIFT_PERIOD_NS) +window_shifts=$$longest $$(cat $(SHIFT_DIR)/lengths) $(SCAN_OPTIONS) \
 	  > $(SHIFT_DIR)/plusargs; \
 	start=$$(python3 -c "print(round($$longest * $(SHIFT_PERIOD_NS) * 1000))"); \
-	$(call simulate,$(SHIFT_DIR)/files.f,scan_tb,$(SHIFT_DIR)/shift.log,$(SIM_NETLIST_OPTIONS) $$(cat $(SHIFT_DIR)/plusargs) \
+	$(call simulate,$(SHIFT_DIR)/files.f,scan_tb,$(SHIFT_DIR)/shift.log,$(SIM_NETLIST_OPTIONS) $(SCAN_DEFINES) $$(cat $(SHIFT_DIR)/plusargs) \
 	  $(call sim_activity,$(SHIFT_DIR)/shift.nets.saif,scan_tb.dut,$$start))
 	grep -E ': chain|SHIFT' $(SHIFT_DIR)/shift.log
 	grep -q '^SHIFT PASS' $(SHIFT_DIR)/shift.log && ! grep -q 'FAIL\|ERROR' $(SHIFT_DIR)/shift.log

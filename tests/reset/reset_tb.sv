@@ -1,8 +1,13 @@
 `timescale 1ns / 1ps
 
+// the level's top-level bench
+`ifndef RESET_TB_BENCH
+`define RESET_TB_BENCH pregel_tad_tb
+`endif
+
 module reset_tb;
 
-  pregel_tad_tb bench ();
+  `RESET_TB_BENCH bench ();
 
   bit clk_reset_seen = 1'b0;
   bit reg_reset_seen = 1'b0;

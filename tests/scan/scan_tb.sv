@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// wedge index width of the level under test
+`ifndef SCAN_TB_WEDGE_BITS
+`define SCAN_TB_WEDGE_BITS 9
+`endif
+
 module scan_tb;
 
   localparam int CHAINS = 8;
@@ -13,7 +18,7 @@ module scan_tb;
   logic [9:0] afe_rdr_data = '0;
   logic afe_rdr_valid = 1'b0;
   logic [9:0] heater_code;
-  logic [8:0] servo_wedge = '0;
+  logic [`SCAN_TB_WEDGE_BITS-1:0] servo_wedge = '0;
   logic servo_wedge_strobe = 1'b0;
   logic servo_track_change = 1'b0;
   logic [63:0] evt_data;
