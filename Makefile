@@ -25,7 +25,8 @@ export FLOW_LEVEL := $(LEVEL)
 LEVEL_SETTINGS := $(wildcard flow/$(LEVEL).tcl)
 DESIGN_FILE := $(shell sed -n 's/^design = "\(.*\)"$$/\1/p' signoff/$(LEVEL).toml)
 
-# the grade's clk period, its own case sets and its functional constraints
+# the grade's clk period, its own case sets and its functional constraints, and the wedge index's width
+WEDGE_BITS := 9
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 ifeq ($(LEVEL),pregel_tad_140)
 CASE_SET := cases_140
@@ -40,6 +41,7 @@ CASE_SET := cases_w1024
 POWER_SET := power_w1024
 FUNC_SDC := constraints/func.sdc
 PIN_INSERTS := --insert 'servo_wedge[9]=servo_wedge[8]'
+WEDGE_BITS := 10
 else
 CASE_SET := cases
 POWER_SET := power
@@ -64,9 +66,11 @@ include tools/tools.mk
   cell-counts congestion \
   check-floorplan endpoint-classes ci picture signoff level-signoff release level-release signoff-1.5 release-1.5 own-checks clean FORCE
 
-# the hand-off views of every level's release 1.6 layout with the GDS and the power report of each mode
+# the hand-off views of every 9-bit level's release 1.6 layout and of the derivative, with the GDS and the
+# power report of each mode
 all:
 	$(foreach level,$(LEVELS),$(MAKE) eco2-handoff LEVEL=$(level)$(newline))
+	$(MAKE) handoff LEVEL=$(W1024_LEVEL)
 
 # A stage runs again only when the hash of its inputs changes. Its stamp is rewritten only then, so
 # a file that was touched but not changed starts nothing.
@@ -206,8 +210,15 @@ gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
 $(BUILD)/handoff/$(VIEW_NAME).gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/handoff/views
 	cp $< $@
 
-handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check compare-release-1.0 \
-  $(if $(filter $(LEVEL),$(REFERENCE_13_LEVELS)),compare-release-1.3)
+handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check $(HANDOFF_COMPARISONS)
+
+# The derivative's arcs are held against the 120 MHz level's release 1.6 views, in place of release 1.0's,
+# since a parent moves to it from there.
+ifeq ($(LEVEL),pregel_tad_w1024)
+HANDOFF_COMPARISONS := compare-arrival-1.0 compare-pins-1.0 w1024-arcs
+else
+HANDOFF_COMPARISONS := compare-release-1.0 $(if $(filter $(LEVEL),$(REFERENCE_13_LEVELS)),compare-release-1.3)
+endif
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
@@ -265,21 +276,50 @@ include scripts/lost_clear.mk
 include scripts/lost_rule.mk
 include eco/eco2.mk
 include w1024/w1024.mk
+include scripts/history_words.mk
 
-# Release 1.6: every level's release 1.5 layout, held to release 1.5's, then the LOST clear's metal-only
-# change with its sign-off, views and own checks, and the counter clear bench on the frozen RTL and on the
-# patched copy
-signoff:
-	$(foreach level,$(LEVELS),$(MAKE) eco2-level-signoff LEVEL=$(level)$(newline))
+# Release 1.7: every 9-bit level's release 1.5 layout, held to release 1.5's, then release 1.6's metal-only
+# change, held to release 1.6's layout, with its sign-off, views and own checks; the 1,024-wedge derivative
+# from its RTL to its sign-off, views and own checks. The levels run side by side, each at the flow's
+# pinned thread count; then the benches and checks that span levels.
+RELEASE_LEVELS := $(W1024_LEVEL) $(LEVELS)
+# levels at a time, and the cores of each sign-off run
+RELEASE_JOBS ?= 3
+SIGNOFF_CORES ?= 4
+
+.PHONY: release-sources release-common
+
+signoff: release-sources
+	$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix signoff-level-,$(RELEASE_LEVELS))
+	$(MAKE) release-common
+
+release: release-sources
+	$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix release-level-,$(RELEASE_LEVELS))
+	$(MAKE) release-common
+
+# The patched copies, which every level reads, are written before the levels start. Each level's make runs
+# its own steps one at a time.
+release-sources:
+	$(MAKE) eco2-source w1024-source
+
+signoff-level-%:
+	@mkdir -p build/$*
+	$(MAKE) -j1 $(if $(filter $*,$(W1024_LEVEL)),w1024-level-signoff,eco2-level-signoff) LEVEL=$* > build/$*/$@.log 2>&1 \
+	  || { tail -40 build/$*/$@.log; echo "$@ failed, log in build/$*/$@.log"; exit 1; }
+	@grep -h '^SIGNOFF' build/$*/$@.log
+
+release-level-%:
+	@mkdir -p build/$*
+	$(MAKE) -j1 $(if $(filter $*,$(W1024_LEVEL)),w1024-level-release,eco2-level-release) LEVEL=$* > build/$*/$@.log 2>&1 \
+	  || { tail -40 build/$*/$@.log; echo "$@ failed, log in build/$*/$@.log"; exit 1; }
+	@grep -h '^SIGNOFF' build/$*/$@.log
+
+release-common:
 	$(MAKE) counter-clear-check
 	$(MAKE) eco2-counters
+	$(MAKE) cases-check
 	$(MAKE) eco2-cases-check
-
-release:
-	$(foreach level,$(LEVELS),$(MAKE) eco2-level-release LEVEL=$(level)$(newline))
-	$(MAKE) counter-clear-check
-	$(MAKE) eco2-counters
-	$(MAKE) eco2-cases-check
+	$(MAKE) w1024-copy-equivalence
 
 # release 1.5 itself: every level, ECO included, then its sign-off, views with power reports, and the
 # other own checks

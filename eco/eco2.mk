@@ -123,17 +123,17 @@ eco2-antenna: $(ECO2)/route/$(TOP).gds
 
 # Release 1.6 of a level: its release 1.5 layout rebuilt and held to release 1.5's by content, the change,
 # its sign-off in both modes, the views and the own checks.
-ECO2_LAYOUT_CHECKS = compare-layout-1.5 $(if $(filter $(LEVEL),$(REFERENCE_14_LEVELS)),compare-layout-1.4)
+ECO2_LAYOUT_CHECKS = compare-layout-1.5 $(if $(filter $(LEVEL),$(REFERENCE_14_LEVELS)),compare-layout-1.4) compare-layout-1.6
 
 eco2-level-signoff: $(ECO2)/route/$(TOP).gds $(ECO2)/route/$(TOP).png $(ECO2)/synth/$(TOP).v $(ECO2)/design.json
 	$(MAKE) $(ECO2_LAYOUT_CHECKS)
-	signoff run $(ECO2_CONFIG) -D build=$(BUILD) --out $(ECO2)/signoff
+	signoff run $(ECO2_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO2)/signoff
 	$(MAKE) eco2-path eco2-handoff
 	$(MAKE) eco2-checks
 
 eco2-level-release: $(ECO2)/route/$(TOP).gds $(ECO2)/route/$(TOP).png $(ECO2)/synth/$(TOP).v $(ECO2)/design.json
 	$(MAKE) $(ECO2_LAYOUT_CHECKS)
-	signoff run $(ECO2_CONFIG) -D build=$(BUILD) --release --out $(ECO2)/signoff-release
+	signoff run $(ECO2_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(ECO2)/signoff-release
 	$(MAKE) eco2-path eco2-handoff
 	$(MAKE) eco2-checks
 

@@ -409,16 +409,25 @@ def compare(args):
         if corner not in corners_before:
             failures.append(f"the reference holds no arc at the {corner} corner")
     unmatched = set()
+    added = []
     for key in sorted(set(before) ^ set(after)):
         if key[0] not in args.corners:
             continue
         corner, port, related, arc = key
         name = f"{corner} {port} {arc}" + (f" from {related}" if related and related != port else "")
+        if key not in after and port in args.added and arc == "none":
+            continue
         if key not in after:
             failures.append(f"{name} is missing from the new views")
+        elif port in args.added:
+            added.append(after[key])
+            continue
         else:
             failures.append(f"{name} is new, release {args.release} has no such arc")
         unmatched.add((corner, (before.get(key) or after[key])["interface"]))
+    for port in args.added:
+        if not any(entry["port"] == port for entry in added):
+            failures.append(f"{port} is given as new, but the new views have no arc of it that the reference lacks")
 
     worst = {}
     moved = []
@@ -473,6 +482,13 @@ def compare(args):
     if args.list_ps is not None:
         print()
         print(listing(moved, before, args))
+    if args.added:
+        print()
+        print(f"arcs that release {args.release} does not have, of ports that it lacks or holds constant")
+        rows = [[entry["corner"], entry["interface"], entry["port"], entry["arc"],
+                 entry["related_pin"] if entry["related_pin"] != entry["port"] else "", entry["rise_ns"], entry["fall_ns"]]
+                for entry in added]
+        print(table(rows, ["corner", "interface", "port", "arc", "related_pin", "rise_ns", "fall_ns"]))
     for failure in failures[:args.show]:
         print(f"FAIL {failure}")
     if len(failures) > args.show:
@@ -539,6 +555,8 @@ def main():
     parser.add_argument("--no-limit", action="store_true", help="report the differences without a bound on them")
     parser.add_argument("--show", type=int, default=40, help="failures printed at most")
     parser.add_argument("--list-ps", type=float, help="list every value that moved by more than this against the reference")
+    parser.add_argument("--added", action="append", default=[], metavar="PORT",
+                        help="a port that the reference lacks or holds constant, whose new arcs are listed rather than failed")
     parser.add_argument("--write", help="write the views' arcs as a reference instead")
     parser.add_argument("--note", help="first line of the written reference, which says how it was made")
     args = parser.parse_args()

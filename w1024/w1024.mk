@@ -60,3 +60,63 @@ tree-memories: $(BUILD)/$(TREE_STAGE)/$(TOP).odb
 
 w1024-ci: $(W1024_SRC)/applied
 	signoff run signoff/$(W1024_LEVEL).toml --only design,bench --out build/$(W1024_LEVEL)/signoff-ci
+
+# the history-valid flops of both groups, as timing and the netlist name them
+W1024_VECTOR_CELLS := u_wedge_ctrl.g_history*_word*
+W1024_VECTOR_FLOPS := ^u_wedge_ctrl\.g_history\[[0-9]+\]\.(harm|reader)_word\[[0-9]+\]
+W1024_VECTOR_COUNT := 2048
+VECTOR_DIR := $(BUILD)/vectors
+VECTOR_STAGE ?= eco
+
+.PHONY: w1024-vectors w1024-vector-power w1024-arcs w1024-level-signoff w1024-level-release w1024-checks
+
+# the vectors' routed nets, and the paths through them among the worst 100 of each check, slow and fast
+w1024-vectors: $(BUILD)/$(VECTOR_STAGE)/$(TOP).odb
+	@mkdir -p $(VECTOR_DIR)
+	$(foreach corner,slow fast,$(call pnr_session,scripts/vector_paths.tcl,$(VECTOR_DIR),$<,paths_$(corner),REPORT_CORNER=$(corner) \
+	  VECTOR_FLOPS='$(W1024_VECTOR_CELLS)' VECTOR_PATHS=100)$(newline))
+	python3 scripts/vector_wires.py --def $(BUILD)/$(VECTOR_STAGE)/$(TOP).def --flops '$(W1024_VECTOR_FLOPS)' \
+	  --count $(W1024_VECTOR_COUNT) > $(VECTOR_DIR)/wires.rpt; status=$$?; cat $(VECTOR_DIR)/wires.rpt; test $$status -eq 0
+	@cat $(VECTOR_DIR)/paths_slow.rpt $(VECTOR_DIR)/paths_fast.rpt
+
+# the vectors' share of each functional run's power, from the reports that power-func left
+w1024-vector-power:
+	$(call need,$(FINAL_NETLIST) $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt))
+	python3 scripts/group_power.py --netlist $(FINAL_NETLIST) --flops '$(W1024_VECTOR_FLOPS)' \
+	  $(foreach run,$(POWER_RUNS),--report $(run)=$(POWER_DIR)/$(run).rpt) > $(POWER_DIR)/vectors.rpt; \
+	  status=$$?; cat $(POWER_DIR)/vectors.rpt; exit $$status
+
+# The derivative's port arcs against the 120 MHz level's release 1.6 views, in both modes. Every value
+# that moved by more than 20 ps is listed for a parent moving to the derivative; the added index pin and
+# the record's top bit, which the 9-bit levels hold constant, have arcs of their own.
+W1024_NEW_PORTS := servo_wedge[9] evt_data[63]
+W1024_ARCS_DIR := $(BUILD)/release-1.6
+
+w1024-arcs:
+	$(call need,$(REFERENCE_16_DIR)/arcs_pregel_tad_func.csv $(REFERENCE_16_DIR)/arcs_pregel_tad_shift.csv)
+	@test -e $(BUILD)/handoff/done || { echo "$@: $(BUILD)/handoff holds no views that were checked"; exit 1; }
+	@mkdir -p $(W1024_ARCS_DIR)
+	$(foreach mode,$(HANDOFF_MODES),python3 scripts/compare_arcs.py --views $(BUILD)/handoff --top $(VIEW_NAME) --mode $(mode) \
+	  --corners $(COMPARE_CORNERS) --driver-library $(DRIVER_LIBRARIES) --reference $(REFERENCE_16_DIR)/arcs_pregel_tad_$(mode).csv \
+	  --release 1.6 --no-limit --list-ps $(ARC_LIST_PS) $(foreach port,$(W1024_NEW_PORTS),--added '$(port)') \
+	  > $(W1024_ARCS_DIR)/arcs_$(mode).rpt; status=$$?; sed '/^values that moved/,/^$$/d' $(W1024_ARCS_DIR)/arcs_$(mode).rpt; \
+	  test $$status -eq 0$(newline))
+
+# the own checks of the routed derivative, after its views and power runs
+w1024-checks:
+	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density
+	$(MAKE) w1024-vectors w1024-vector-power
+	$(MAKE) history-words-rtl history-words-netlist
+
+# The derivative's sign-off in both modes, its views with the power of every mode, and its own checks.
+w1024-level-signoff: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
+	@test "$(LEVEL)" = "$(W1024_LEVEL)" || { echo "$@: give LEVEL=$(W1024_LEVEL)"; exit 1; }
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff
+	$(MAKE) handoff
+	$(MAKE) w1024-checks
+
+w1024-level-release: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
+	@test "$(LEVEL)" = "$(W1024_LEVEL)" || { echo "$@: give LEVEL=$(W1024_LEVEL)"; exit 1; }
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff-release
+	$(MAKE) handoff
+	$(MAKE) w1024-checks
