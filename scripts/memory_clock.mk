@@ -6,8 +6,9 @@ MEMORY_CLOCK_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(o
 MEMORY_CLOCK_NETLIST_RUNS ?= $(MEMORY_CLOCK_RUNS)
 
 # The heads-unloaded case drives no sample and no wedge strobe, so no memory is accessed. The monitor
-# requires its memories to stay idle and every other run to enable and clock them.
-MEMORY_CLOCK_IDLE_RUNS := +test=$(call case_test,unloaded)
+# requires its memories to stay idle and every other run to enable and clock them. The derivative's bench
+# reads its own case folder, so its run names the case alone.
+MEMORY_CLOCK_IDLE_RUNS = $(sort +test=$(call case_test,unloaded) $(if $(filter $(LEVEL),$(W1024_LEVEL)),+test=unloaded))
 
 # more plusargs for the monitor, such as +ungated for a release without the memory clock gate
 MEMORY_CLOCK_OPTIONS ?=
@@ -25,7 +26,8 @@ test -n "$(2)" || { echo "$@: no runs"; exit 1; }
   case $$run in +test=*) ;; *) echo "$@: $$run is not a +test= run"; exit 1;; esac; \
   name=$${run##*/}; name=$${name#+test=}; start=$$(date +%s); \
   case " $(MEMORY_CLOCK_IDLE_RUNS) " in *" $$run "*) idle=+idle_run;; *) idle=;; esac; \
-  $(call simulate,$(MEMORY_CLOCK_DIR)/$(1).f,memory_clock_tb,$(MEMORY_CLOCK_DIR)/$(1)/$$name.log,$(3) $$run +period_ns=$(CLK_PERIOD_NS) $$idle $(MEMORY_CLOCK_OPTIONS)); \
+  $(call simulate,$(MEMORY_CLOCK_DIR)/$(1).f,memory_clock_tb,$(MEMORY_CLOCK_DIR)/$(1)/$$name.log,$(3) $$run +period_ns=$(CLK_PERIOD_NS) $$idle \
+    +define+MEMORY_CLOCK_BENCH_TOP=$(BENCH_TOP) $(MEMORY_CLOCK_OPTIONS)); \
   echo "$(1) $$name: $$(( $$(date +%s) - start )) s"; \
 done
 @failed=0; for run in $(2); do \

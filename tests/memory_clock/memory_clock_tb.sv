@@ -1,8 +1,13 @@
 `timescale 1ns / 1ps
 
+// the level's top-level bench
+`ifndef MEMORY_CLOCK_BENCH_TOP
+`define MEMORY_CLOCK_BENCH_TOP pregel_tad_tb
+`endif
+
 module memory_clock_tb;
 
-  pregel_tad_tb bench ();
+  `MEMORY_CLOCK_BENCH_TOP bench ();
 
   localparam int MEMORIES = 6;
   localparam string MEMORY_NAMES [MEMORIES] = '{"u_mem_base", "u_mem_hmean0", "u_mem_hmean1", "u_mem_hvar0",
