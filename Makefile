@@ -320,6 +320,9 @@ release-common:
 	$(MAKE) cases-check
 	$(MAKE) eco2-cases-check
 	$(MAKE) w1024-copy-equivalence
+	$(MAKE) history-words-generate-check
+	$(MAKE) history-words-rtl history-words-netlist history-words-faults history-words-expectations LEVEL=pregel_tad
+	$(MAKE) history-words-faults history-words-expectations LEVEL=$(W1024_LEVEL)
 
 # release 1.5 itself: every level, ECO included, then its sign-off, views with power reports, and the
 # other own checks
@@ -358,6 +361,8 @@ ci:
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4
 	$(MAKE) w1024-ci
+	$(MAKE) history-words-rtl LEVEL=pregel_tad
+	$(MAKE) history-words-rtl LEVEL=$(W1024_LEVEL)
 	$(MAKE) compare-netlist-1.5 LEVEL=pregel_tad_140
 	$(MAKE) -j2 $(addprefix ci-level-,$(CI_FLOW_LEVELS))
 

@@ -620,6 +620,13 @@ The wedge index and revolution count of a record are those of the wedge to
 which the sample belongs, or of the wedge that ended, for contact records.
 Touchdown and anomaly records carry the current wedge.
 
+A cause-3 record carries the index predicted from the last accepted strobe:
+that strobe's index plus one, modulo the wedges per revolution, or 0 where
+the last accepted index was foreign or no prediction stands. The ignored
+strobe's own index is not used, and the prediction stays as it was. While a
+foreign wedge is open, ``STATUS`` shows a wedge open in bit 19 and the
+foreign index in [18:10], as for any other wedge.
+
 Order and loss
 ~~~~~~~~~~~~~~
 
@@ -976,7 +983,9 @@ the previous index plus one, modulo N, so the index after 1,023 is 0 at
 1,024 wedges. An index of N or more (possible only with fewer than 1,024
 wedges) is anomaly cause 1, and as at 9 bits it counts as the previous
 index for the next prediction and tick, so the prediction after it is 0. Each history group has a valid bit for every
-index, 1,024 in all. The minimum wedge length of 64 cycles and the memory
+index, 1,024 in all. As at 9 bits, a cause-3 record carries the index
+predicted from the last accepted strobe, and while a foreign wedge is open
+``STATUS`` shows bit 20 set and the foreign index in [19:10]. The minimum wedge length of 64 cycles and the memory
 schedule are those of the 9-bit levels, since neither depends on the
 index width.
 
