@@ -992,10 +992,12 @@ Review of the 1,024-wedge derivative plan (release 1.7)
      - serious
      - the derivative's bench and case sets join the lock at its RTL
        freeze, with its outline
-     - not yet covered: the bench ``tb/pregel_tad_w1024_tb.sv`` and the
-       folders ``tests/cases_w1024`` and ``tests/power_w1024`` are named at
-       the freeze (specification, section "RTL freeze of the 1,024-wedge
-       derivative") and are compared by the lock check once copied into it
+     - the bench ``tb/pregel_tad_w1024_tb.sv`` and the folders
+       ``tests/cases_w1024`` and ``tests/power_w1024`` are in the lock as of
+       b3cbe85, with the die-area goal (bc181e4); ``signoff lock`` and every
+       run of the derivative's sign-off compare them (lock 3 of 3), and its
+       bench passes 16 of 16 on the RTL and the routed netlists (run record
+       "Routing and sign-off of the 1,024-wedge derivative")
    * - W-3
      - the read-path figures did not use the specification's terms; with
        its flop setup and register offset the read path's lower bound on
@@ -1007,7 +1009,11 @@ Review of the 1,024-wedge derivative plan (release 1.7)
        fast, checked 0.1 ns inside
      - the lead of every macro at both corners against the derivative's
        window at the tree stage (``make tree-memories``, run record "First
-       layout of the 1,024-wedge derivative"); at sign-off in the next step
+       layout of the 1,024-wedge derivative") and after extraction at the
+       routed stages, which fail outside it: 1.446 to 1.460 ns slow and
+       0.587 to 0.601 ns fast, with read setup +1.29 to +1.43 ns and read
+       hold +1.86 to +1.92 ns (run record "Routing and sign-off of the
+       1,024-wedge derivative")
    * - W-4
      - the generator's cycle budget was keyed by template count, so the
        derivative's sets would stop on the two-template budget
@@ -1015,7 +1021,8 @@ Review of the 1,024-wedge derivative plan (release 1.7)
      - the budget is keyed by template count and wedge width; the
        derivative's is 500,000 cycles
      - ``make cases-check`` generates every released set unchanged and the
-       derivative's sets (488,560 cycles)
+       derivative's sets (490,608 cycles after the falling pass over word 0
+       was added at b3cbe85)
    * - W-5
      - the draft said the locked cases pass at the four 9-bit levels, but
        the four-template RTL fails some of them and ``settings`` fails at
@@ -1029,5 +1036,6 @@ Review of the 1,024-wedge derivative plan (release 1.7)
        case drives a 9-bit index
      - minor
      - the derivative's power set has its own ``strobing`` case at 10 bits
-     - the derivative's power runs at the tree stage on its four runs
-       (search, track following, heads unloaded, strobing)
+     - the derivative's power runs at the tree stage and at sign-off on its
+       four runs (search, track following, heads unloaded, strobing; run
+       record "Routing and sign-off of the 1,024-wedge derivative")

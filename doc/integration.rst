@@ -1208,14 +1208,42 @@ The 1,024-wedge derivative
 --------------------------
 
 ``pregel_tad_w1024`` takes servo patterns of up to 1,024 wedges a
-revolution. It has been placed with its clock tree but not yet routed or
-signed off, so no views are delivered for it yet, and the figures below
-are those of its floorplan. Its function is release 1.6's (the ``LOST``
-clear at the write's edge) with a 10-bit wedge index, and its register
-map and records differ from the 9-bit levels' as the interface manual's
-section "The 1,024-wedge derivative" gives: ``STATUS``'s wedge-open bit,
-``TD_WINDOW`` (0x014) for ``td_m`` and ``td_n``, and a 3-bit record kind.
-Host software written for the 9-bit map must be changed for it.
+revolution. Its function is release 1.6's (the ``LOST`` clear at the
+write's edge) with a 10-bit wedge index, and it is delivered routed and
+signed off in both modes with views of its own. A chip holds one level,
+since every level's cell is ``pregel_tad``: a parent that moves to the
+derivative replaces the block's views and the firmware that drives it.
+
+``make handoff LEVEL=pregel_tad_w1024`` builds its views into
+``build/pregel_tad_w1024/handoff/`` from the ECO stage's database, in the
+same way and with the same checks as the 120 MHz level's, under the file
+and library name ``pregel_tad_w1024`` with the cell ``pregel_tad``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - file
+   * - layout
+     - ``pregel_tad_w1024.gds``
+   * - abstract, with the antenna areas and the open keep-out
+     - ``pregel_tad_w1024.lef``
+   * - timing, functional mode; shift mode
+     - ``pregel_tad_w1024_slow.lib``, ``_typ.lib``, ``_fast.lib``;
+       ``pregel_tad_w1024_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``,
+       each written in a session of its own corner
+   * - netlist; parasitics by corner
+     - ``pregel_tad_w1024.v``; ``pregel_tad_w1024_slow.spef``, ``_typ.spef``,
+       ``_fast.spef``
+   * - constraints by mode; pin order
+     - ``pregel_tad_w1024_func.sdc``, ``pregel_tad_w1024_shift.sdc``;
+       ``pregel_tad_w1024_pins.csv``
+
+Each view was read back as a black box and timed against the flat routed
+netlist, each corner and mode in a session of its own: every port figure
+is within 7.6 ps of flat timing (limit 20 ps), the largest at ``reg_ack``
+on ``reg_clk`` at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -1225,21 +1253,139 @@ Host software written for the 9-bit map must be changed for it.
      - ``pregel_tad_w1024``
    * - die, core
      - 2,458.56 x 1,648.08 um (4,051,904 um2), core 2,438.40 x 1,625.40 um
-       at the 120 MHz level's margins
+       at the 120 MHz level's margins; the keep-out at the northeast corner
+       as at every level
    * - pins
      - 214 signal pins, one more than the 9-bit levels: ``servo_wedge[9]``
-       on the west edge beside ``servo_wedge[8]``, in release 1.0's order
-       otherwise; 159 west pins between the south and channel macro rows
+       on the west edge directly after ``servo_wedge[8]``, in release 1.0's
+       order otherwise (``make compare-pins-1.0``); 159 west pins at a
+       2.51 um pitch between the south and channel macro rows
    * - memories
      - five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
        ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (336.46 um tall), with the same
        tie-offs, window and scan behaviour as the 512-word ones
-   * - clocks, modes, port budgets, keep-out, layers, supply straps
-     - those of ``pregel_tad``
-   * - cell in every view; file and library names
-     - ``pregel_tad``; ``pregel_tad_w1024``
+   * - clocks, modes, port budgets, layers, supply straps
+     - those of ``pregel_tad``; ``servo_wedge[9]`` has the budget of the
+       other ``servo_wedge`` bits
+   * - ``evt_data[63]``
+     - driven by a register (the record kind's top bit); the 9-bit levels
+       tie it low
 
-A chip holds one level, since every level's cell is ``pregel_tad``.
+Firmware-visible changes at 10 bits (interface manual, section "The
+1,024-wedge derivative"):
+
+- ``WEDGES`` holds the wedge count less one in [9:0], reset 0x3FF (1,024
+  wedges).
+- ``STATUS`` holds the current index in [19:10] and the wedge-open flag in
+  bit 20 instead of bit 19.
+- ``td_m`` and ``td_n`` leave ``TD_RULE`` for the new register
+  ``TD_WINDOW`` at 0x014 ([9:0] and [25:16], reset 0x0008_0004), written in
+  one access.
+- ``MEM_ADDR`` takes a 10-bit word in [9:0] with the memory in [14:12].
+- Records carry the kind in [63:61] (3 bits), the revolution count in
+  [60:57] and the wedge index in [56:47]; the anomaly's predicted index is
+  10 bits wide.
+
+Host software written for the 9-bit map must be changed for these. The
+``LOST`` and ``ERRORS`` clears, the counters and the read-to-clear window
+are release 1.6's.
+
+Power by mode at sign-off, typical corner with extracted parasitics, the
+derivative's bench on the routed netlist (run record "Routing and sign-off
+of the 1,024-wedge derivative"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - run
+     - cells, typical
+     - macros, typical
+     - cells, slow (125 C)
+     - macros, slow
+   * - touchdown search
+     - 8.593 mW
+     - 0.081 mW
+     - 7.305 mW
+     - 0.096 mW
+   * - track following
+     - 3.946 mW (45.9%)
+     - 0.051 mW
+     - 3.313 mW
+     - 0.070 mW
+   * - heads unloaded
+     - 0.362 mW (4.2%)
+     - 0.004 mW
+     - 0.328 mW
+     - 0.029 mW
+   * - strobing, ``proc_en`` low
+     - 0.436 mW
+     - 0.004 mW
+     - 0.391 mW
+     - 0.029 mW
+   * - scan shift at 25 MHz
+     - 24.034 mW
+     - 0.704 mW
+     - 20.324 mW
+     - 0.571 mW
+
+Static IR drop over the TopMetal2 straps is 0.035% (VDD) and 0.039% (VSS)
+in touchdown search and 0.022% and 0.023% at the shift power, against 2.5%.
+Against ``pregel_tad``, search power rises by 0.04 mW and scan shift by
+2.8 mW, the latter mostly in the 2,048 history-valid flops.
+
+What to time again
+~~~~~~~~~~~~~~~~~~
+
+The derivative's port arcs were compared with ``pregel_tad``'s release 1.6
+views in both modes (``make w1024-arcs``; the report is
+``build/pregel_tad_w1024/release-1.6/arcs_func.rpt`` and
+``arcs_shift.rpt``). The ports and arc kinds match, with ``servo_wedge[9]``
+and ``evt_data[63]`` new. 202 of the 212 shared ports have at least one
+value that moved by more than 20 ps, so a parent moving to the derivative
+times every interface again:
+
+.. list-table:: Ports with a value moved by more than 20 ps, functional mode, largest move at the slow corner
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - interface
+     - ports moved
+     - values moved
+     - largest move
+   * - front end (``afe_*``)
+     - 23 of 24
+     - 146
+     - ``afe_ecs_valid`` setup +0.222 ns
+   * - heater (``heater_code``)
+     - 10 of 10
+     - 110
+     - ``heater_code[2]`` clock to output -0.255 ns
+   * - servo
+     - 11 of 11
+     - 102
+     - ``servo_wedge[8]`` setup +0.352 ns
+   * - event port
+     - 60 of 66
+     - 630
+     - ``evt_data[61]`` clock to output (min) -0.433 ns
+   * - register port
+     - 78 of 79
+     - 821
+     - ``reg_rdata[20]`` clock to output +0.268 ns
+   * - scan
+     - 16 of 18
+     - 187
+     - ``scan_in[3]`` setup -1.158 ns
+   * - clocks, resets
+     - 4 of 4
+     - 47
+     - ``rst_n`` setup -0.588 ns
+
+The moves come from the new placement and tree on a larger die: the mean
+clock arrival at the front-end, heater and servo port registers is 0.24,
+0.21 and 0.47 ns later than release 1.0's at the slow corner, and the
+event port's 0.04 ns earlier (``make compare-arrival-1.0``).
 
 Not run
 -------

@@ -1811,3 +1811,47 @@ with its testbench ``tb/pregel_tad_w1024_tb.sv`` and its case folders
 ``tests/cases_w1024`` and ``tests/power_w1024`` as of commit b3cbe85, which
 then equal the lock. Later RTL changes need a reason from a report, a
 review or a failing test.
+
+Routed derivative
+~~~~~~~~~~~~~~~~~
+
+The frozen placement was routed with the 120 MHz level's layers, tree
+settings, spare cells and ECO stage, and signed off in both modes at its
+first routing (run record "Routing and sign-off of the 1,024-wedge
+derivative"; release run in run record "Release 1.7"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - ``pregel_tad_w1024``
+   * - setup, slow corner; hold, fast corner (5% OCV, extracted)
+     - +0.694 ns; +0.096 ns
+   * - port-register skew, slow, ``clk`` / ``reg_clk``
+     - 0.485 ns (at most 0.5) / 0.131 ns
+   * - clock-pin slew, slow / typical / fast
+     - 197.6 / 126.1 / 84.4 ps
+   * - memory lead, slow / fast
+     - 1.446 to 1.460 ns / 0.587 to 0.601 ns, inside 1.05 to 4.05 / 0.51
+       to 2.32 ns
+   * - memory clock to ``A_DOUT``, slow
+     - 7.683 to 7.718 ns against T - u = 8.083 ns
+   * - read setup slack, slow; read hold slack, fast
+     - +1.291 to +1.432 ns; +1.860 to +1.921 ns
+   * - placed utilization at sign-off
+     - 57.6%
+   * - router violations, antennas, DRC, LVS
+     - none
+   * - power, search / track following / heads unloaded (cells, typical)
+     - 8.593 / 3.946 (45.9%) / 0.362 mW (4.2%)
+   * - history-valid vectors: share of search power; longest output net
+     - 0.13%; 684 um, with no path through them among the worst 100 setup
+       paths at either corner
+
+The lead sits 1.45 ns ahead of the registers at the slow corner, 0.40 ns
+above the window's floor, so the later read of the 1,024-word macros leaves
+the read paths about 1.3 ns, as at 512 words. The history-valid vectors
+stayed where the placer put them; their nets lengthened the wedge
+controller's read multiplexers but left at least 2.38 ns of setup slack
+into the vectors and 3.59 ns out of them.

@@ -119,3 +119,18 @@ pregel_tad_t4-eco2,setup_slack_ns,0.411463
 pregel_tad_t4-eco2,synth_cells,35315
 pregel_tad_t4-eco2,timed_endpoints,36773
 pregel_tad_t4-eco2,wire_length_um,3.16956e+06
+pregel_tad_w1024,bench_asperity_latency_cycles,18
+pregel_tad_w1024,bench_cycles_per_sample,8
+pregel_tad_w1024,cell_area_um2,822491
+pregel_tad_w1024,core_area_um2,3.96338e+06
+pregel_tad_w1024,die_area_um2,4.0519e+06
+pregel_tad_w1024,excepted_endpoints,9206
+pregel_tad_w1024,exceptions,10
+pregel_tad_w1024,hold_slack_ns,0.096432
+pregel_tad_w1024,max_delays_ns,8.333
+pregel_tad_w1024,period_ns,8.333
+pregel_tad_w1024,power_mw,8.60134
+pregel_tad_w1024,setup_slack_ns,0.693716
+pregel_tad_w1024,synth_cells,34187
+pregel_tad_w1024,timed_endpoints,37773
+pregel_tad_w1024,wire_length_um,3.21527e+06
