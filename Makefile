@@ -210,15 +210,15 @@ gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
 $(BUILD)/handoff/$(VIEW_NAME).gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/handoff/views
 	cp $< $@
 
-handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check $(HANDOFF_COMPARISONS)
-
 # The derivative's arcs are held against the 120 MHz level's release 1.6 views, in place of release 1.0's,
-# since a parent moves to it from there.
+# since a parent moves to it from there. The list is set ahead of the rule, which expands it when read.
 ifeq ($(LEVEL),pregel_tad_w1024)
 HANDOFF_COMPARISONS := compare-arrival-1.0 compare-pins-1.0 w1024-arcs
 else
 HANDOFF_COMPARISONS := compare-release-1.0 $(if $(filter $(LEVEL),$(REFERENCE_13_LEVELS)),compare-release-1.3)
 endif
+
+handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check $(HANDOFF_COMPARISONS)
 ci-flow: dplace
 equivalence: $(BUILD)/equivalence/passed
 
