@@ -985,7 +985,8 @@ Review of the 1,024-wedge derivative plan (release 1.7)
        ``make signoff``); the patched synthesis held to release 1.6's;
        ``make w1024-copy-equivalence``; the four levels rebuilt to release
        1.5's and 1.6's DEFs (run record "Wedge width and the released
-       netlists")
+       netlists"), and again in both release runs of 1.7, whose ``eco2``
+       sign-off figures equal release 1.6's (run record "Release 1.7")
    * - W-2
      - nothing locked would check the derivative's function, so the lock
        check would pass after an edit that weakens its bench or cases
@@ -1039,3 +1040,29 @@ Review of the 1,024-wedge derivative plan (release 1.7)
      - the derivative's power runs at the tree stage and at sign-off on its
        four runs (search, track following, heads unloaded, strobing; run
        record "Routing and sign-off of the 1,024-wedge derivative")
+   * - W-7
+     - only history words 0 and 16 got a falling pass in the derivative's
+       cases, so a one-bit decode fault in the valid bits of words 1, 3,
+       15, 18 and 31 survived the model
+     - serious
+     - an own sweep outside the locked cases gives every history word of
+       both groups a falling pass after a clear, at 10 bits on the
+       derivative and at 9 bits on release 1.6's RTL, with the locked
+       cases unchanged
+     - ``make history-words-rtl`` and ``history-words-netlist`` at both
+       widths (pass), ``make history-words-faults`` (ten RTL copies with a
+       bit-4 decode fault in words 1, 3, 15, 18 and 31 of both groups fail
+       at 10 bits, six at 9 bits), in ``make signoff`` and ``make release``
+       and on the RTL in CI (run record "History-word sweep"); the 9-bit
+       sweep found no miss in release 1.6
+   * - W-8
+     - the interface manual did not say which predicted index a cause-3
+       anomaly record carries, nor what ``STATUS``'s wedge-open bit shows
+       for a foreign wedge
+     - minor
+     - both stated for every level from the RTL's behaviour: the prediction
+       from the last accepted strobe, unchanged by the ignored strobe; the
+       open bit set with the foreign index, as for any wedge
+     - a cause-3 record and a ``STATUS`` read in a foreign wedge in the
+       sweep at both widths, each seen to fail once on a wrong expectation
+       (``make history-words-expectations``)

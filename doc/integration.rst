@@ -3,13 +3,15 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. The current delivery is release 1.5. It holds four
+the interface manual. The current delivery is release 1.7. It holds five
 levels of the same RTL top: the 120 MHz level ``pregel_tad``, the 140 MHz
-grade ``pregel_tad_140``, the four-template derivative ``pregel_tad_t4``
-and the compact level ``pregel_tad_compact``, the 120 MHz block on a die
-15% smaller. The three levels of release 1.4 keep their layouts: release
-1.5 rebuilt each to release 1.4's routed DEF, byte for byte, and wrote its
-views again from it. The sections from
+grade ``pregel_tad_140``, the four-template derivative ``pregel_tad_t4``,
+the compact level ``pregel_tad_compact``, the 120 MHz block on a die 15%
+smaller, and the 1,024-wedge derivative ``pregel_tad_w1024``. The four
+9-bit levels keep release 1.6's layouts, which release 1.7 rebuilt to
+release 1.5's and 1.6's routed DEFs, byte for byte, before writing their
+views again; section "The 1,024-wedge derivative" gives what a parent of
+the new level needs. The sections from
 "Views" to "Power" describe the 120 MHz level as release 1.2 made it, and
 their tables hold release 1.2's figures. Section "Release 1.4" gives what
 changed for a parent of each level at that release, and section "The

@@ -198,9 +198,15 @@ Each on the ECO stage's layout, after ``make handoff``:
   GDS, the hand-off abstract's open keep-out.
 - memory clock: all twelve runs on RTL and netlist, an ``A_CLK`` edge in
   every cycle with ``A_MEN`` high and none in the heads-unloaded run.
-- clock-pin slew, both modes: 197.6 ps slow, 126.1 ps typical; the fast
-  corner and current density are in the release record.
+- clock-pin slew of every register, clock gate and memory, both modes:
+  197.6 ps slow, 126.1 ps typical, 84.4 ps fast, against 225, 150 and 150
+  ps.
+- supply current density over scan shift and touchdown search: at most
+  0.130 of the kit's limit (Metal1, beside a strap's via stack in search),
+  0.012 in the vias, 0.003 in TopMetal1 and TopVia2.
 - the stricter antenna deck: 0 markers in 31 rules.
+- the kit's extra DRC rules (``make extra-rules``, the sign-off's DRC with
+  them turned on): passed, in 42 minutes.
 - the pin order against release 1.0 with ``servo_wedge[9]`` after
   ``servo_wedge[8]``: equal on the south (36) and west (177) edges.
 

@@ -109,3 +109,15 @@ cases-w1024,b3cbe85,bench,2,,,,,,,,,"the derivative's twelve cases at 10 bits (4
 ci-r17,b630b04,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME: PASS in 982 s, the four placed levels two at a time (the derivative's flow to detailed placement, equivalence, early sign-off and floorplan check among them), beside a mutant run of the derivative"
 w1024-r1-groute,cd740eb,groute,2,43735,58.0,-0.710,,0.081,21846,,,"trial on a scratch copy of the flow: the 2,112 history-valid flops held in a region of the middle band (950-1,500 x 368-770 um); tree stage +1.052 ns, but global route overflowed (Metal2 7,262, Metal3 6,549 tracks; 7.7% of the die above 100%) with 6.51 m of wire; rejected, r0 kept"
 ci-r17b,03ecc3c,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME, with nothing else running: PASS in 956 s"
+w1024-droute,bc181e4,droute,2,,,0.693,0.000,0.095,,0,4051904,"detailed routing of the frozen placement with the 120 MHz level's settings: 548 router violations at the first pass, 0 after the fifth; 120 antenna nets took 135 jumpers and 1 diode, then 0; the Metal2 edge over by one track at global route routed clean"
+w1024-eco,bc181e4,eco,2,,57.6,0.693,0.000,0.096,,0,4051904,"ECO stage on the final stage's extraction: 3 clock buffers sized up, 14 cells resized, 157 hold buffers under the 0.05 ns margin; 0 router violations, 0 antenna nets; leads 1.446-1.460 ns slow, 0.587-0.601 ns fast"
+w1024-signoff,bc181e4,signoff,2,34187,57.6,0.694,0.000,0.0964,,0,4051904,"signoff run --record on the first routed layout, both modes: SIGNOFF PASS, 29 passed, 16 min; port-register skew clk 0.485 of 0.5 ns; die-area goal met"
+w1024-power,cf6aa4b,power,2,,,,,,,,,"make power-check at the ECO stage, typical, extracted: search 8.593, track 3.946 (45.9%), unloaded 0.362 (4.2%), strobing 0.436, shift 24.034 mW; macros 0.081/0.051/0.004/0.704 mW; 125 C 7.305/3.313/0.328 mW; IR at shift 0.0224%/0.0231%; history-valid vectors 0.13% of search"
+w1024-checks,cf6aa4b,checks,2,,,,,,,,,"own checks at the ECO stage: scan (8 chains, no macro clocked), reset (RTL and netlist), layout targets, memory clock (12 runs RTL and netlist), clock-pin slew 197.6/126.1/84.4 ps, current density 0.130 (Metal1), stricter antenna deck 0 markers, pin order with servo_wedge[9] equal, views within 7.6 ps of flat timing"
+history-words,7954f63,bench,2,,,,,,,,,"history-word sweep: 133,105 cycles at 10 bits and 67,569 at 9 pass on the derivative's RTL and netlist and on release 1.6's RTL and netlist; 10 of 10 fault copies (bit 4 of words 1, 3, 15, 18, 31, both groups) and 6 of 6 at 9 bits fail; both wrong expectations fail at each width"
+w1024-extra-rules,e10c3c3,drc,2,,,,,,,0,,"the kit's extra DRC rules on the derivative's GDS (make extra-rules, the sign-off's DRC with extra_rules on): PASS in 2,542 s; the stricter antenna deck (make antenna-analysis): 0 markers in 31 rules"
+release-1.7-first,e10c3c3,release,2-4,,,,,,,,,"make signoff and make release from clean clones, three levels at a time each, beside CI and the extra-rules DRC: memory full at 13:11 (46.5 GB of 47) and pregel_tad's sign-off in make release killed for memory; stopped; the handoff rule's comparisons were found empty in these runs (fixed at 6c2e5cd)"
+release-1.7-signoff,6c2e5cd,signoff,2-4,,,,,,,,,"make signoff from a clean clone, empty HOME, three levels at a time: SIGNOFF PASS at all five configurations (four eco2 and pregel_tad_w1024), every own check passing, every 9-bit netlist and release 1.5/1.6 DEF equal; 84 min 23 s"
+release-1.7-release,6c2e5cd,release,2-4,,,,,,,,,"make release RELEASE_JOBS=2 from a clean clone, empty HOME, beside make signoff: release bars of all five passed, nothing open, the same figures and DEFs; 118 min 14 s; memory peaked at 28.6 GB"
+ci-r17c,6c2e5cd,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME at nice 19 beside both release runs: PASS in 748 s"
+ci-r17d,6c2e5cd,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME, with nothing else running: PASS in 675 s"
