@@ -3,7 +3,7 @@ TOP := pregel_tad
 # four-template pregel_tad_t4, pregel_tad_compact on a smaller die, or the 1,024-wedge derivative
 # pregel_tad_w1024
 LEVEL ?= pregel_tad
-LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4 pregel_tad_compact
+LEVELS := pregel_tad pregel_tad_140 pregel_tad_t4 pregel_tad_compact pregel_tad_w1024
 # levels whose views release 1.3 delivered
 REFERENCE_13_LEVELS := pregel_tad pregel_tad_140
 BUILD ?= build/$(LEVEL)
@@ -64,13 +64,11 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place spares dplace cts groute droute final eco handoff gds ci-flow equivalence early \
   cell-counts congestion \
-  check-floorplan endpoint-classes ci picture signoff level-signoff release level-release signoff-1.5 release-1.5 own-checks clean FORCE
+  check-floorplan endpoint-classes ci picture signoff level-signoff release level-release level-checks own-checks clean FORCE
 
-# the hand-off views of every 9-bit level's release 1.6 layout and of the derivative, with the GDS and the
-# power report of each mode
+# the hand-off views of every level, with the GDS and the power report of each mode
 all:
-	$(foreach level,$(LEVELS),$(MAKE) eco2-handoff LEVEL=$(level)$(newline))
-	$(MAKE) handoff LEVEL=$(W1024_LEVEL)
+	$(foreach level,$(LEVELS),$(MAKE) handoff LEVEL=$(level)$(newline))
 
 # A stage runs again only when the hash of its inputs changes. Its stamp is rewritten only then, so
 # a file that was touched but not changed starts nothing.
@@ -107,10 +105,8 @@ $(eval $(call stamp,eco,common|cts|port_clock|droute|final|eco|extract|reports|l
 $(eval $(call stamp,handoff,common|final|extract|handoff,flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/view_timing.tcl flow/view_flat.tcl flow/view_readback.tcl flow/parasitics.tcl $(ROUTE_COMMON) $(BUILD)/eco/$(TOP).odb))
 $(eval $(call stamp,equivalence,common,$(RTL_FILES) $(EQUIV_TOOL_FILES) $(BUILD)/dplace/$(TOP).v $(BUILD)/synth/$(TOP).v))
 
-# a 9-bit level's netlist must stay release 1.5's byte for byte, since its released layouts rest on it
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	$(call synth_stage,$(@D))
-	$(if $(filter $(LEVEL),$(LEVELS)),$(call compare_netlist,$@))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call pnr_stage,flow/floorplan.tcl,$(@D),$(BUILD)/synth/$(TOP).v)
@@ -210,12 +206,12 @@ gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
 $(BUILD)/handoff/$(VIEW_NAME).gds: $(BUILD)/eco/$(TOP).gds $(BUILD)/handoff/views
 	cp $< $@
 
-# The derivative's arcs are held against the 120 MHz level's release 1.6 views, in place of release 1.0's,
-# since a parent moves to it from there. The list is set ahead of the rule, which expands it when read.
+# Every level's arcs are reported against its release 1.7 views. The derivative came after release 1.0,
+# so it has no arcs of that release. The list is set ahead of the rule, which expands it when read.
 ifeq ($(LEVEL),pregel_tad_w1024)
-HANDOFF_COMPARISONS := compare-arrival-1.0 compare-pins-1.0 w1024-arcs
+HANDOFF_COMPARISONS := compare-arrival-1.0 compare-pins-1.0 compare-arcs-1.7
 else
-HANDOFF_COMPARISONS := compare-release-1.0 $(if $(filter $(LEVEL),$(REFERENCE_13_LEVELS)),compare-release-1.3)
+HANDOFF_COMPARISONS := compare-release-1.0 $(if $(filter $(LEVEL),$(REFERENCE_13_LEVELS)),compare-release-1.3) compare-arcs-1.7
 endif
 
 handoff: $(BUILD)/handoff/done $(BUILD)/handoff/$(VIEW_NAME).gds power-check $(HANDOFF_COMPARISONS)
@@ -273,97 +269,79 @@ include scripts/cases.mk
 include scripts/clock_slew.mk
 include scripts/counters.mk
 include scripts/lost_clear.mk
-include scripts/lost_rule.mk
-include eco/eco2.mk
 include w1024/w1024.mk
 include scripts/history_words.mk
 
-# Release 1.7: every 9-bit level's release 1.5 layout, held to release 1.5's, then release 1.6's metal-only
-# change, held to release 1.6's layout, with its sign-off, views and own checks; the 1,024-wedge derivative
-# from its RTL to its sign-off, views and own checks. The levels run side by side, each at the flow's
-# pinned thread count; then the benches and checks that span levels.
-RELEASE_LEVELS := $(W1024_LEVEL) $(LEVELS)
+# Release 1.8: every level from its RTL to its sign-off in both modes, views with the power of every mode,
+# and own checks. The levels run side by side, each at the flow's pinned thread count; then the benches
+# and checks that span levels.
 # levels at a time, and the cores of each sign-off run
 RELEASE_JOBS ?= 3
 SIGNOFF_CORES ?= 4
 
-.PHONY: release-sources release-common
+.PHONY: release-common
 
-signoff: release-sources
-	$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix signoff-level-,$(RELEASE_LEVELS))
+signoff:
+	$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix signoff-level-,$(LEVELS))
 	$(MAKE) release-common
 
-release: release-sources
-	$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix release-level-,$(RELEASE_LEVELS))
+release:
+	$(MAKE) -k -j$(RELEASE_JOBS) $(addprefix release-level-,$(LEVELS))
 	$(MAKE) release-common
 
-# The patched copies, which every level reads, are written before the levels start. Each level's make runs
-# its own steps one at a time.
-release-sources:
-	$(MAKE) eco2-source w1024-source
-
+# each level's make runs its own steps one at a time
 signoff-level-%:
 	@mkdir -p build/$*
-	$(MAKE) -j1 $(if $(filter $*,$(W1024_LEVEL)),w1024-level-signoff,eco2-level-signoff) LEVEL=$* > build/$*/$@.log 2>&1 \
+	$(MAKE) -j1 level-signoff LEVEL=$* > build/$*/$@.log 2>&1 \
 	  || { tail -40 build/$*/$@.log; echo "$@ failed, log in build/$*/$@.log"; exit 1; }
 	@grep -h '^SIGNOFF' build/$*/$@.log
 
 release-level-%:
 	@mkdir -p build/$*
-	$(MAKE) -j1 $(if $(filter $*,$(W1024_LEVEL)),w1024-level-release,eco2-level-release) LEVEL=$* > build/$*/$@.log 2>&1 \
+	$(MAKE) -j1 level-release LEVEL=$* > build/$*/$@.log 2>&1 \
 	  || { tail -40 build/$*/$@.log; echo "$@ failed, log in build/$*/$@.log"; exit 1; }
 	@grep -h '^SIGNOFF' build/$*/$@.log
 
 release-common:
 	$(MAKE) counter-clear-check
-	$(MAKE) eco2-counters
 	$(MAKE) cases-check
-	$(MAKE) eco2-cases-check
-	$(MAKE) w1024-copy-equivalence
+	$(MAKE) lost-clear-generate-check
 	$(MAKE) history-words-generate-check
-	$(MAKE) history-words-rtl history-words-netlist history-words-faults history-words-expectations LEVEL=pregel_tad
-	$(MAKE) history-words-faults history-words-expectations LEVEL=$(W1024_LEVEL)
+	$(MAKE) history-words-rtl history-words-faults history-words-expectations LEVEL=pregel_tad
+	$(MAKE) history-words-rtl history-words-faults history-words-expectations LEVEL=$(W1024_LEVEL)
 
-# release 1.5 itself: every level, ECO included, then its sign-off, views with power reports, and the
-# other own checks
-signoff-1.5:
-	$(foreach level,$(LEVELS),$(MAKE) level-signoff LEVEL=$(level)$(newline))
-	$(MAKE) counter-clear-check
+# the own checks of a routed level, after its views and power runs
+LEVEL_CHECKS_pregel_tad := history-words-netlist
+LEVEL_CHECKS_pregel_tad_compact := read-wires
+LEVEL_CHECKS_pregel_tad_w1024 := w1024-vectors w1024-vector-power history-words-netlist
 
-# A released level's routed DEF must equal release 1.4's, and the compact level's read wires may be no
-# longer than the 120 MHz level's at release 1.4.
-LAYOUT_CHECKS = $(if $(filter $(LEVEL),$(REFERENCE_14_LEVELS)),compare-layout-1.4) \
-  $(if $(filter $(LEVEL),pregel_tad_compact),read-wires)
+level-checks:
+	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density
+	$(MAKE) $(if $(LOST_CLEAR_SET),lost-clear-rtl lost-clear-netlist) $(LEVEL_CHECKS_$(LEVEL))
 
-level-signoff: $(BUILD)/eco/$(TOP).gds
-	signoff run signoff/$(LEVEL).toml -D build=$(BUILD)
+# one level's sign-off in both modes, its views with the power of every mode, and its own checks
+level-signoff: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density $(LAYOUT_CHECKS)
+	$(MAKE) level-checks
 
-release-1.5:
-	$(foreach level,$(LEVELS),$(MAKE) level-release LEVEL=$(level)$(newline))
-	$(MAKE) counter-clear-check
-
-level-release: $(BUILD)/eco/$(TOP).gds
-	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) --release --out $(BUILD)/signoff-release
+level-release: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff-release
 	$(MAKE) handoff
-	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density $(LAYOUT_CHECKS)
+	$(MAKE) level-checks
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	signoff run signoff/pregel_tad_140.toml --only design,bench --out build/pregel_tad_140/signoff-ci
-	signoff run signoff/pregel_tad_t4.toml --only design,bench --out build/pregel_tad_t4/signoff-ci
-	signoff run signoff/pregel_tad_compact.toml --only design,bench --out build/pregel_tad_compact/signoff-ci
+	$(foreach level,$(filter-out $(TOP),$(LEVELS)),signoff run signoff/$(level).toml --only design,bench --out build/$(level)/signoff-ci$(newline))
 	$(MAKE) cases-check
 	$(MAKE) counter-clear-check
-	$(MAKE) eco2-ci
+	$(MAKE) lost-clear-generate-check
+	$(foreach level,$(LOST_CLEAR_LEVELS),$(MAKE) lost-clear-rtl LEVEL=$(level)$(newline))
 	$(MAKE) memory-clock-rtl
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_140
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4
-	$(MAKE) w1024-ci
 	$(MAKE) history-words-rtl LEVEL=pregel_tad
 	$(MAKE) history-words-rtl LEVEL=$(W1024_LEVEL)
-	$(MAKE) compare-netlist-1.5 LEVEL=pregel_tad_140
 	$(MAKE) -j2 $(addprefix ci-level-,$(CI_FLOW_LEVELS))
 
 # each placed level's flow to detailed placement, its equivalence, early sign-off and floorplan check, two

@@ -228,10 +228,16 @@ The port is a four-phase handshake in the ``reg_clk`` domain:
 
 A request that the host drops before ``reg_ack`` rises is a protocol error,
 and its outcome is undefined. From ``reg_req`` high to ``reg_ack`` high
-takes at most 8 ``reg_clk`` cycles. A register write takes effect in the
+takes at most 8 ``reg_clk`` cycles. A register access is performed in the
 ``clk`` domain at one edge, between the request's capture and the raising
 of ``reg_ack``. The testbench must not rely on the exact ``clk`` edge,
 since the crossing adds one cycle of uncertainty.
+
+A host that answers each phase at the next ``reg_clk`` edge, as the
+testbench does, sees ``reg_ack`` rise 5 ``reg_clk`` cycles after it raises
+``reg_req``, and ``reg_ack`` falls 2 cycles after ``reg_req`` drops. Two
+such accesses in a row are then performed 9 ``reg_clk`` cycles apart. A
+slower host places them further apart.
 
 On a read, ``reg_wdata`` is not used, and a read changes no register.
 
@@ -343,8 +349,7 @@ the templates built (see Templates below).
      - ``LOST``
      - RC
      - [15:0] records of other sources lost; [31:16] asperity records lost;
-       both saturate; a write of any value clears both at the edge after the
-       write's edge
+       both saturate; a write of any value clears both at the write's edge
    * - 0x013
      - ``ERRORS``
      - RC
@@ -562,6 +567,33 @@ overwritten by a later write-back of that wedge. The host window changes
 no history-valid bit, so a word written by the host is used only if the
 wedge's bit is already set.
 
+Event counters
+~~~~~~~~~~~~~~
+
+``LOST`` and ``ERRORS`` count in the ``clk`` domain. A read performed at
+edge R returns the counts as they stood before R, and a clearing write
+performed at edge W clears the register at W, ahead of any count at W.
+When the host reads a counter and then writes it to clear it, every loss
+or drop from R to W is missed. Those counted from R to W-1 are cleared
+unread, and one at W is not counted. With a host that answers each phase
+at the next ``reg_clk`` edge and writes directly after the read (section
+"Register port"), the window is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``clk``
+     - W-R
+   * - 120 MHz
+     - 27 edges
+   * - 140 MHz (``pregel_tad_140``)
+     - 31 or 32 edges, since a ``reg_clk`` cycle is 3.5 ``clk`` cycles
+
+A slower host widens the window. A host that needs exact accounting must
+allow for it, for example by reading without clearing and taking the
+difference of successive reads, which holds until a field saturates.
+
 Event port
 ----------
 
@@ -676,10 +708,9 @@ Ordering cases
      - asperity first
    * - ``evt_ready`` low with records arriving
      - queues fill, then records are lost and counted
-   * - ``LOST`` write at edge ``W`` and a record lost at ``W`` or ``W+1``
-     - not counted, since the clear is applied at ``W+1`` and takes
-       priority (``LOST`` reads 0); a record lost at ``W+2`` is counted
-       (reads 1)
+   * - ``LOST`` write at edge ``W`` and a record lost at ``W``
+     - not counted, since the clear takes priority (``LOST`` reads 0); one
+       lost at ``W+1`` is counted (reads 1)
    * - ``ERRORS`` write at edge ``W`` and a dropped strobe or wedge anomaly
        that reaches its counter at ``W``
      - not counted, since the clear takes priority (``ERRORS`` reads 0);

@@ -490,6 +490,11 @@ edge. An arising asperity record that neither goes to the output register
 nor finds space in a queue that held fewer than 4 entries before the edge
 is lost. A FIFO entry can leave at the edge after it was written.
 
+Lost records are counted in the two saturating fields of ``LOST``. A
+``LOST`` write clears both fields at its own edge, with priority over a
+loss at that edge, in the same way as an ``ERRORS`` write clears its
+fields.
+
 Register port and registers
 ---------------------------
 
@@ -507,7 +512,10 @@ the reset synchronizer of the ``reg_clk`` domain, so no acknowledge can
 leave while the ``clk`` domain is in reset.
 
 ``pt_regs`` holds the register file in ``clk``, with a clock gate for each
-register group enabled by that group's write, and the memory window.
+register group enabled by that group's write, and the memory window. The
+clears of ``LOST`` and ``ERRORS`` are decoded from the write in the cycle
+of the access, so both sets of counters and their clock gates see the clear
+in that cycle and clear at the write's edge.
 
 Settings in flight
 ~~~~~~~~~~~~~~~~~~
@@ -1542,18 +1550,16 @@ kinds, supply grid and ECO stage are those of the 120 MHz level.
 ----------------------
 
 ``pregel_tad_w1024`` takes servo patterns of up to 1,024 wedges a
-revolution. It is the 120 MHz two-template block with the ``LOST`` clear of
-release 1.6, a 10-bit wedge index and 1,024-word history memories: five
+revolution. It is the 120 MHz two-template block with a 10-bit wedge index
+and 1,024-word history memories: five
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
 ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, each 336.46 um tall instead of
 191.34 um, 1.460 mm2 in all. Its clocks, modes, port budgets, pin sides,
 keep-out, layers and targets are those of ``pregel_tad``, and it runs the
-120 MHz level's constraints. ``pregel_tad``, ``pregel_tad_140``,
-``pregel_tad_t4`` and ``pregel_tad_compact`` keep their release 1.6
-layouts.
+120 MHz level's constraints.
 
-Wedge width and the derivative's sources
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Wedge width
+~~~~~~~~~~~
 
 The wedge index width is ``WEDGE_BITS`` in the configuration package, 9 in
 ``pt_config`` and ``pt_config_t4`` and 10 in ``pt_config_w1024``, and every
@@ -1561,22 +1567,6 @@ wedge index, wedge count, memory address and history-valid vector is sized
 from it. The memories keep their instance names. Each level's design
 description lists the wrappers of its depth, and a wrapper whose depth does
 not match the package stops elaboration.
-
-The released layouts rest on the frozen RTL, so the constant must leave
-each 9-bit level's synthesized netlist exactly as it was. Every synthesis
-of those levels is compared with release 1.5's netlist by sha256 and fails
-on any difference. ``make signoff`` and ``make release`` still rebuild each
-level's release 1.5 layout, held to release 1.5's DEF, and its ``eco2``
-layout, held to release 1.6's.
-
-The derivative is built from a copy that make writes under its build
-folder: the head's RTL, model and generators with the release 1.6 patch
-applied, which carries the ``LOST`` clear at the write's edge. Its flow,
-testbench, case generation and equivalence reference all read that copy.
-Built at 9 bits with ``pregel_tad``'s package and wrappers, the copy is
-proven equivalent to release 1.6's patched RTL as synthesized at
-``pregel_tad`` (``make w1024-copy-equivalence``), whose netlist is first
-held to release 1.6's by sha256.
 
 Fields at 10 bits
 ~~~~~~~~~~~~~~~~~

@@ -333,6 +333,7 @@ class PregelTad:
         self.history = {}
         self.lost_general = 0
         self.lost_asperity = 0
+        self.lost_clear_edge = None
         self.errors_ecs = 0
         self.errors_rdr = 0
         self.errors_wedge = 0
@@ -574,6 +575,7 @@ class PregelTad:
     def _write(self, addr, data, edge):
         if addr == LOST:
             self.lost_general = self.lost_asperity = 0
+            self.lost_clear_edge = edge
             return
         if addr == ERRORS:
             self.errors_ecs = self.errors_rdr = self.errors_wedge = 0
@@ -1168,6 +1170,9 @@ class PregelTad:
             self.out = None
         queue_before = len(self.asperity_queue)
         fifo_before = len(self.fifo)
+        # A LOST write at this edge takes priority over a queue or FIFO loss at it. The loss of a record that
+        # arises while its source still holds one is counted below, one edge ahead of the RTL, so it stays counted.
+        cleared = self.lost_clear_edge == edge
         pending = self.asperity_source
         self.asperity_source = None
         if self.out is None:
@@ -1183,7 +1188,8 @@ class PregelTad:
             if queue_before < 4:
                 self.asperity_queue.append(pending)
             else:
-                self.lost_asperity = min(0xFFFF, self.lost_asperity + 1)
+                if not cleared:
+                    self.lost_asperity = min(0xFFFF, self.lost_asperity + 1)
                 self.lost_records.append({"value": pending[0], "arise": pending[1]})
 
         for kind in GENERAL_ORDER:
@@ -1193,7 +1199,8 @@ class PregelTad:
                 if fifo_before < 16:
                     self.fifo.append((held[0], held[1], edge))
                 else:
-                    self.lost_general = min(0xFFFF, self.lost_general + 1)
+                    if not cleared:
+                        self.lost_general = min(0xFFFF, self.lost_general + 1)
                     self.lost_records.append({"value": held[0], "arise": held[1]})
                 break
 

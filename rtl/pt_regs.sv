@@ -264,16 +264,17 @@ module pt_regs #(
       asp_cfg_write <= 1'b0;
       cmd_start <= 1'b0;
       cmd_abort <= 1'b0;
-      lost_clear <= 1'b0;
     end else begin
       write_clear_reader <= store & clears_reader;
       write_clear_harm <= store & clears_harm;
       asp_cfg_write <= store & (address == AddressAspCfg);
       cmd_start <= store & (address == AddressTdCmd) & wdata[0] & !wdata[1];
       cmd_abort <= store & (address == AddressTdCmd) & wdata[1];
-      lost_clear <= store & (address == AddressLost);
     end
   end
+
+  // the LOST clear applies at the write edge, as the ERRORS clear does
+  assign lost_clear = store & (address == AddressLost);
 
   // error counters
   logic       errors_clear;

@@ -15,10 +15,7 @@ CASES_POWER_cases_140 := power_140
 CASES_POWER_cases_t4 := power_t4
 CASES_POWER_cases_w1024 := power_w1024
 
-# The derivative's set has a 10-bit wedge index and release 1.6's LOST clear, so it is generated from the
-# derivative's own copy of the model, to which the patch is applied. The other sets take CASES_MODEL_DIR.
 CASES_WEDGE_BITS_cases_w1024 := 10
-CASES_MODEL_DIR_cases_w1024 = $(W1024_SRC)/model
 
 CASES_CHECKS := $(addprefix cases-check-,cases cases_140 cases_t4 cases_w1024)
 
@@ -33,8 +30,6 @@ cases-check-workload:
 	cmp tests/cases/workload.stim tests/cases_140/workload.stim
 	cmp tests/cases/workload.exp tests/cases_140/workload.exp
 	@echo "workload: the case is the same at both periods"
-
-cases-check-cases_w1024: w1024-source
 
 # The folders are emptied first, so that a file the generator no longer writes shows as a difference.
 $(CASES_CHECKS): cases-check-%:

@@ -2,18 +2,18 @@ HISTORY_WORDS_DIR := build/history_words
 HISTORY_WORDS_PERIOD := 8.333
 HISTORY_WORDS_SETS := history_words history_words_w1024
 
-# width and model copy of each set, release 1.6's at 9 bits and the derivative's at 10
+# width and model of each set
 HISTORY_WORDS_BITS_history_words := 9
 HISTORY_WORDS_BITS_history_words_w1024 := 10
-HISTORY_WORDS_MODEL_history_words := $(ECO2_SRC)/model
-HISTORY_WORDS_MODEL_history_words_w1024 := $(W1024_SRC)/model
+HISTORY_WORDS_MODEL_history_words := model
+HISTORY_WORDS_MODEL_history_words_w1024 := model
 
 # set, RTL, netlist and faulted words of each level that has a set
 HISTORY_WORDS_SET_pregel_tad := history_words
 HISTORY_WORDS_SET_pregel_tad_w1024 := history_words_w1024
-HISTORY_WORDS_RTL_pregel_tad := $(ECO2_RTL_FILES)
+HISTORY_WORDS_RTL_pregel_tad := $(RTL_FILES)
 HISTORY_WORDS_RTL_pregel_tad_w1024 := $(RTL_FILES)
-HISTORY_WORDS_NETLIST_pregel_tad := $(ECO2)/route/$(TOP).v
+HISTORY_WORDS_NETLIST_pregel_tad := $(BUILD)/eco/$(TOP).v
 HISTORY_WORDS_NETLIST_pregel_tad_w1024 := $(BUILD)/eco/$(TOP).v
 HISTORY_WORDS_FAULT_WORDS_pregel_tad := 1 3 15
 HISTORY_WORDS_FAULT_WORDS_pregel_tad_w1024 := 1 3 15 18 31
@@ -31,9 +31,7 @@ HISTORY_WORDS_SIMULATIONS := history-words-rtl history-words-netlist history-wor
 
 history-words-generate-check: $(HISTORY_WORDS_GENERATE)
 
-# The model copies are only read here. A prerequisite on them would rebuild a copy that a layout may be
-# reading, so a missing copy fails instead. The folder is emptied first, so that a case the generator no
-# longer writes shows as a difference.
+# The folder is emptied first, so that a case the generator no longer writes shows as a difference.
 $(HISTORY_WORDS_GENERATE): history-words-generate-%:
 	$(call need,$(HISTORY_WORDS_MODEL_$*)/pregel_tad_model.py)
 	@rm -rf $(HISTORY_WORDS_DIR)/generated/$*

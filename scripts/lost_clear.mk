@@ -1,4 +1,4 @@
-LOST_CLEAR_MODEL_DIR ?= build/eco2/src/model
+LOST_CLEAR_MODEL_DIR ?= model
 LOST_CLEAR_GEN_DIR ?= build/lost_clear_gen
 LOST_CLEAR_DIR ?= build/lost_clear/$(LEVEL)
 LOST_CLEAR_RTL_FILES ?= $(CHECK_RTL_FILES)
@@ -18,6 +18,7 @@ LOST_CLEAR_SET_pregel_tad := lost_clear
 LOST_CLEAR_SET_pregel_tad_compact := lost_clear
 LOST_CLEAR_SET_pregel_tad_140 := lost_clear_140
 LOST_CLEAR_SET_pregel_tad_t4 := lost_clear_t4
+LOST_CLEAR_LEVELS := pregel_tad pregel_tad_compact pregel_tad_140 pregel_tad_t4
 LOST_CLEAR_SET := $(LOST_CLEAR_SET_$(LEVEL))
 LOST_CLEAR_CASES := $(sort $(basename $(notdir $(wildcard tests/$(LOST_CLEAR_SET)/*.stim))))
 

@@ -11,7 +11,7 @@ module counters_tb;
       "ERRORS[7:0] ECS strobe drop", "ERRORS[15:8] reader strobe drop", "ERRORS[23:16] wedge anomaly"};
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic access = 1'b0;
   logic write = 1'b0;
   logic [11:0] address = '0;
@@ -98,6 +98,7 @@ module counters_tb;
     .lost_asp           (lost_asp)
   );
 
+  int checks = 0;
   int failures = 0;
 
   // inputs change at the falling edge, half a period clear of the gates' latches
@@ -123,9 +124,11 @@ module counters_tb;
     logic [11:0] target;
     logic [31:0] word;
     int shift;
+    string edge_name;
 
     target = (field inside {LostOther, LostAsperity}) ? AddressLost : AddressErrors;
     shift = (field == LostAsperity) ? 16 : (field == ReaderDrops) ? 8 : (field == Anomalies) ? 16 : 0;
+    edge_name = $sformatf("%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
 
     store(AddressLost);
     store(AddressErrors);
@@ -146,26 +149,33 @@ module counters_tb;
     repeat (3) @(negedge clk);
 
     read_word(target, word);
+    checks++;
     if (word === 32'(expected) << shift) begin
-      $display("%s at write edge +%0d: reads %0d, expected %0d, ok", FIELD_NAMES[field], offset,
+      $display("%s at write edge %s: reads %0d, expected %0d, ok", FIELD_NAMES[field], edge_name,
                (word >> shift) & 32'hffff, expected);
     end else begin
       failures++;
-      $display("COUNTERS FAIL %s at write edge +%0d: register reads 0x%08h, expected %0d in the field",
-               FIELD_NAMES[field], offset, word, expected);
+      $display("COUNTERS FAIL %s at write edge %s: register reads 0x%08h, expected %0d in the field",
+               FIELD_NAMES[field], edge_name, word, expected);
     end
   endtask
-
-  // LOST is cleared one edge after the write, ERRORS at the write edge
-  localparam int LOST_EXPECTED [3] = '{0, 0, 1};
-  localparam int ERRORS_EXPECTED [3] = '{0, 1, 1};
 
   initial begin
     logic [31:0] word;
 
+    // The reset falls after time zero so that its edge is seen. The error counters get no clock
+    // edge while the reset is held, and an initial low level would leave them unknown.
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+
+    read_word(AddressErrors, word);
+    checks++;
+    if (word !== 32'd0) begin
+      failures++;
+      $display("COUNTERS FAIL after reset: ERRORS reads 0x%08h, expected 0", word);
+    end
 
     // fill the output register, the general FIFO and the asperity queue, with evt_ready held low
     exc_valid = 1'b1;
@@ -176,23 +186,26 @@ module counters_tb;
     asp_valid = 1'b0;
     repeat (3) @(negedge clk);
     read_word(AddressLost, word);
+    checks++;
     if (word !== {16'd2, 16'd3}) begin
       failures++;
       $display("COUNTERS FAIL queues not full: LOST reads 0x%08h, expected 0x00020003", word);
     end
 
-    for (int offset = 0; offset < 3; offset++) begin
-      clear_case(LostOther, offset, LOST_EXPECTED[offset]);
-      clear_case(LostAsperity, offset, LOST_EXPECTED[offset]);
-      clear_case(EcsDrops, offset, ERRORS_EXPECTED[offset]);
-      clear_case(ReaderDrops, offset, ERRORS_EXPECTED[offset]);
-      clear_case(Anomalies, offset, ERRORS_EXPECTED[offset]);
+    // Both registers clear at the write edge, with priority over a loss at that edge. A loss one edge
+    // before the write must be cleared too, which catches a clear left out of a clock gate enable.
+    for (int offset = -1; offset < 3; offset++) begin
+      clear_case(LostOther, offset, offset > 0);
+      clear_case(LostAsperity, offset, offset > 0);
+      clear_case(EcsDrops, offset, offset > 0);
+      clear_case(ReaderDrops, offset, offset > 0);
+      clear_case(Anomalies, offset, offset > 0);
     end
 
     if (failures == 0)
       $display("COUNTERS PASS");
     else
-      $display("COUNTERS FAIL: %0d checks failed", failures);
+      $display("COUNTERS FAIL: %0d of %0d checks failed", failures, checks);
     $finish;
   end
 
