@@ -296,6 +296,7 @@ class PregelTad:
         self.edge = 0
         self.stimulus = {}
         self.track_edges = set()
+        self.track_last = False
         self.ready_changes = {}
         self.ready = 1
 
@@ -473,11 +474,14 @@ class PregelTad:
         for access in self.host_due.pop(edge, []):
             self._access(access, edge)
 
-        if live:
-            if edge in self.track_edges:
-                self._clear(READER, edge)
-                self._clear(HARMONIC, edge)
+        # a track change clears once, at the first edge that captures it high
+        track = live and edge in self.track_edges
+        if track and not self.track_last:
+            self._clear(READER, edge)
+            self._clear(HARMONIC, edge)
+        self.track_last = track
 
+        if live:
             for action in self.early.pop(edge, []):
                 action(edge)
 
@@ -555,7 +559,7 @@ class PregelTad:
             return self.td_state | (self.heater << 3) | (self.contact_code << 13)
         if addr == STATUS:
             value = int(self.armed(READER)) | (int(self.armed(HARMONIC)) << 1)
-            value |= (self.revs[READER] << 2) | (self.revs[HARMONIC] << 6)
+            value |= (min(15, self.revs[READER]) << 2) | (min(15, self.revs[HARMONIC]) << 6)
             value |= (self.current_index << 10) | (int(self.wedge is not None) << (10 + WEDGE_BITS))
             return value
         if addr == LOST:
@@ -699,7 +703,8 @@ class PregelTad:
 
         if tick:
             self.revolution = (self.revolution + 1) % 16
-            self.revs = [min(15, r + 1) for r in self.revs]
+            # a count of 16 arms at learn_revs = 15, while STATUS stops at 15
+            self.revs = [min(16, r + 1) for r in self.revs]
             self._later(self.late, edge + 2, self._arm)
             self._later(self.late, edge + 41, partial(self._search_tick, edge))
 

@@ -71,6 +71,8 @@ module pt_wedge_ctrl #(
   // servo pin registers
   logic                  strobe;
   logic                  track_change;
+  logic                  track_change_last;
+  logic                  track_clear;
   logic [WEDGE_BITS-1:0] servo_index;
   logic                  index_clk;
 
@@ -78,9 +80,11 @@ module pt_wedge_ctrl #(
     if (!rst_n) begin
       strobe <= 1'b0;
       track_change <= 1'b0;
+      track_change_last <= 1'b0;
     end else begin
       strobe <= servo_wedge_strobe;
       track_change <= servo_track_change;
+      track_change_last <= track_change;
     end
   end
 
@@ -95,8 +99,10 @@ module pt_wedge_ctrl #(
     servo_index <= servo_wedge;
   end
 
-  assign clear_reader = track_change | write_clear_reader;
-  assign clear_harm = track_change | write_clear_harm;
+  // one clear per track change, at the first edge that captures it high
+  assign track_clear = track_change & !track_change_last;
+  assign clear_reader = track_clear | write_clear_reader;
+  assign clear_harm = track_clear | write_clear_harm;
 
   // unit clock
   logic unit_busy;
@@ -191,11 +197,15 @@ module pt_wedge_ctrl #(
   logic close_tick;
   logic [3:0] revs_reader_next;
   logic [3:0] revs_harm_next;
+  logic       revs_reader_full;
+  logic       revs_harm_full;
 
+  // The status counts stop at 15, so a sixteenth tick is kept in a flag of its own, which arms a
+  // group at learn_revs = 15.
   assign revs_reader_next = (clear_reader ? 4'd0 : revs_reader) + {3'd0, tick};
   assign revs_harm_next = (clear_harm ? 4'd0 : revs_harm) + {3'd0, tick};
-  assign armed_reader = (revs_reader > learn_revs);
-  assign armed_harm = (revs_harm > learn_revs);
+  assign armed_reader = revs_reader_full | (revs_reader > learn_revs);
+  assign armed_harm = revs_harm_full | (revs_harm > learn_revs);
 
   pt_clock_gate u_wedge_gate (
     .clk     (unit_clk),
@@ -213,6 +223,8 @@ module pt_wedge_ctrl #(
       revolution <= '0;
       revs_reader <= '0;
       revs_harm <= '0;
+      revs_reader_full <= 1'b0;
+      revs_harm_full <= 1'b0;
       reader_discard <= 1'b0;
       harm_discard <= 1'b0;
       close_valid <= 1'b0;
@@ -233,6 +245,8 @@ module pt_wedge_ctrl #(
       if (revs_harm != 4'd15 || clear_harm) begin
         revs_harm <= revs_harm_next;
       end
+      revs_reader_full <= !clear_reader & (revs_reader_full | (tick & (revs_reader == 4'd15)));
+      revs_harm_full <= !clear_harm & (revs_harm_full | (tick & (revs_harm == 4'd15)));
       // a clear in the strobe cycle belongs to the closing wedge
       if (wedge_start) begin
         wedge_index <= servo_index;
