@@ -893,7 +893,7 @@ operation, at limits, errors and mode changes, and against the budgets.
      - the plan claimed that the fix accounts for every lost record
      - serious
      - the claim is dropped; the interface manual states the read-to-clear
-       window for both counters (27 ``clk`` edges at 120 MHz, 31 or 32 at
+       window for both counters (26 to 29 ``clk`` edges at 120 MHz, 31 or 32 at
        140 MHz for a host at the testbench's pace), and the change claims
        only the alignment of ``LOST`` with ``ERRORS``
      - the top-level ``LOST`` clear bench with a loss or a dropped strobe

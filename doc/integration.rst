@@ -1162,7 +1162,7 @@ clears both fields at the write's edge, with priority over a loss at that
 edge, as an ``ERRORS`` write does (interface manual, register table and
 section "Ordering cases"). A record lost one edge after the write is now
 counted. A host still misses what is counted between its read of a counter
-and its clearing write, about 27 ``clk`` edges at 120 MHz and 31 or 32 at
+and its clearing write, 26 to 29 ``clk`` edges at 120 MHz and 31 or 32 at
 140 MHz for a host at the testbench's pace (interface manual, section
 "Event counters").
 

@@ -77,7 +77,9 @@ comes from a register.
      - in
      - ``clk``
      - west
-     - high for one or more cycles when the followed track changes
+     - a pulse of one or more cycles high when the followed track changes,
+       which clears both history groups once, at the first edge that
+       captures it high
    * - ``evt_data[63:0]``
      - out
      - ``clk``
@@ -183,11 +185,12 @@ handshake is idle when the reset ends.
 While the ``clk`` domain is in reset, or in the two cycles of its release
 synchronizer, samples, wedge strobes and track changes are ignored,
 ``evt_valid`` is low, ``heater_code`` is 0, and the register port does not
-acknowledge. A request that the host holds across the reset is served after
-the release. A write that reached the ``clk`` side before a ``reg_rst_n``
-is either performed once with its complete address and data, or not at all;
-the request fields are never reset, so a mixture of old and new bits is not
-possible. The first access after either reset ends is served normally.
+acknowledge. A request that the host holds across the reset is served as
+one raised at the second ``reg_clk`` edge after the release. A write that
+reached the ``clk`` side before a ``reg_rst_n`` is either performed once
+with its complete address and data, or not at all; the request fields are
+never reset, so a mixture of old and new bits is not possible. The first
+access after either reset ends is served normally.
 
 Scan
 ----
@@ -231,13 +234,14 @@ and its outcome is undefined. From ``reg_req`` high to ``reg_ack`` high
 takes at most 8 ``reg_clk`` cycles. A register access is performed in the
 ``clk`` domain at one edge, between the request's capture and the raising
 of ``reg_ack``. The testbench must not rely on the exact ``clk`` edge,
-since the crossing adds one cycle of uncertainty.
+since the crossing adds up to one ``reg_clk`` cycle of uncertainty.
 
 A host that answers each phase at the next ``reg_clk`` edge, as the
-testbench does, sees ``reg_ack`` rise 5 ``reg_clk`` cycles after it raises
-``reg_req``, and ``reg_ack`` falls 2 cycles after ``reg_req`` drops. Two
-such accesses in a row are then performed 9 ``reg_clk`` cycles apart. A
-slower host places them further apart.
+testbench does, sees ``reg_ack`` rise 5 or 6 ``reg_clk`` cycles after it
+raises ``reg_req``, as the phase of the two clocks falls, and ``reg_ack``
+falls 2 cycles after ``reg_req`` drops. Two such accesses in a row are then
+performed 26 to 29 ``clk`` edges apart at 120 MHz and 31 or 32 at 140 MHz.
+A slower host places them further apart.
 
 On a read, ``reg_wdata`` is not used, and a read changes no register.
 
@@ -284,8 +288,9 @@ the templates built (see Templates below).
      - RW
      - [2:0] ``wedge_log2``: L, the number of samples of each stream summed
        per wedge is 2^L (1 to 128); [7:4] ``base_shift``; [11:8]
-       ``track_shift`` (0 is read as 1); [15:12] ``learn_revs``; [19:16]
-       ``stats_shift``; [23:20] ``peak_shift``
+       ``track_shift`` (0 is read as 1); [15:12] ``learn_revs``: whole
+       revolutions that a group learns after its clear before it arms (0 to
+       15); [19:16] ``stats_shift``; [23:20] ``peak_shift``
    * - 0x005
      - ``ASP_CFG``
      - RW
@@ -343,8 +348,13 @@ the templates built (see Templates below).
      - ``STATUS``
      - RO
      - [0] reader group armed; [1] harmonic group armed; [5:2] revolutions
-       since the reader clear (saturating at 15); [9:6] the same for the
-       harmonic group; [18:10] current wedge index; [19] a wedge is open
+       since the reader clear (saturating at 15, although a sixteenth still
+       arms the group at ``learn_revs`` = 15); [9:6] the same for the
+       harmonic group; [18:10] index of the open wedge, or of the last one
+       while none is open (0 after reset); [19] a wedge is open. ``STATUS``
+       fields change at T+1 for a strobe captured at T and at C+1 for a
+       clear captured at C, and a read performed at edge R shows them as
+       they stood before R.
    * - 0x012
      - ``LOST``
      - RC
@@ -367,7 +377,8 @@ the templates built (see Templates below).
      - RW
      - [8:0] word; [14:12] memory: 0 ``u_mem_base``, 1 ``u_mem_hmean0``, 2
        ``u_mem_hmean1``, 3 ``u_mem_hvar0``, 4 ``u_mem_hvar1``, 5
-       ``u_mem_peak``
+       ``u_mem_peak``. 6 and 7 select no memory, and a ``MEM_CMD`` write is
+       then ignored.
    * - 0x031
      - ``MEM_WDATA_LO``
      - RW
@@ -499,9 +510,10 @@ Touchdown search
 
 The edges below count from the edge X at which a write's register loads,
 from the capture edge T of the wedge strobe that ends a wedge, and from the
-edge C of a harmonic clear (the capture edge of a track change, or the edge
-of a clearing write) or of a ``CONTROL`` write that clears ``hdemod_en``,
-after which a search in wait or dwell restarts at C+1. A setting read after
+edge C of a harmonic clear (the first edge that captures a track change
+high, or the edge of a clearing write) or of a ``CONTROL`` write that
+clears ``hdemod_en``, after which a search in wait or dwell restarts at
+C+1. A setting read after
 edge E takes a write at X when X <= E. Every tick at T is evaluated at T+41
 when the search stands in dwell after T+40, and the first evaluation in
 dwell only starts counting.
@@ -554,11 +566,12 @@ Memory window
 
 The host reaches each memory through ``MEM_ADDR``, ``MEM_WDATA_LO``,
 ``MEM_WDATA_HI`` and ``MEM_CMD``. A write to ``MEM_CMD`` while ``busy`` is
-set is ignored. The access is performed in the first ``clk`` cycle in
-which the datapath does not use that memory, at most 4 cycles after the
-command, after which ``busy`` falls and, for a read, ``MEM_RDATA_LO`` and
-``MEM_RDATA_HI`` hold the word. Since the register port acknowledges a
-write of ``MEM_CMD`` before the access may end, the host polls ``busy``.
+set is ignored. The access is performed at the first edge from X+2 on at
+which the datapath does not use that memory, and by X+4, where X is the
+edge of the ``MEM_CMD`` write. After it ``busy`` falls and, for a read,
+``MEM_RDATA_LO`` and ``MEM_RDATA_HI`` hold the word. Since the register
+port acknowledges a write of ``MEM_CMD`` before the access may end, the
+host polls ``busy``.
 
 When the host and the datapath meet on one word, their accesses are
 ordered by the cycle in which the memory performs them: a host read
@@ -573,11 +586,12 @@ Event counters
 ``LOST`` and ``ERRORS`` count in the ``clk`` domain. A read performed at
 edge R returns the counts as they stood before R, and a clearing write
 performed at edge W clears the register at W, ahead of any count at W.
-When the host reads a counter and then writes it to clear it, every loss
-or drop from R to W is missed. Those counted from R to W-1 are cleared
-unread, and one at W is not counted. With a host that answers each phase
-at the next ``reg_clk`` edge and writes directly after the read (section
-"Register port"), the window is:
+A strobe dropped at capture edge C is counted at C+1, and a wedge anomaly
+of a strobe captured at T at T+2. When the host reads a counter and then
+writes it to clear it, every loss or drop from R to W is missed. Those
+counted from R to W-1 are cleared unread, and one at W is not counted.
+With a host that answers each phase at the next ``reg_clk`` edge and
+writes directly after the read (section "Register port"), the window is:
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +600,7 @@ at the next ``reg_clk`` edge and writes directly after the read (section
    * - ``clk``
      - W-R
    * - 120 MHz
-     - 27 edges
+     - 26 to 29 edges
    * - 140 MHz (``pregel_tad_140``)
      - 31 or 32 edges, since a ``reg_clk`` cycle is 3.5 ``clk`` cycles
 
@@ -636,8 +650,8 @@ Records
      - [42:35] sample number in the wedge; [23:0] the squared residual,
        u(24,22)
    * - contact
-     - [46:39] slot mask of crossings; [15:0] energy of the lowest flagged
-       slot
+     - [46:39] contact mask (crossing slots set in ``HARM_EN``); [15:0]
+       energy of the lowest flagged slot
    * - touchdown
      - [46:44] event: 1 contact declared, 2 limit reached, 3 aborted by the
        host, 4 restarted after a history clear; [19:10] contact code (0
@@ -647,6 +661,8 @@ Records
        other than the predicted one, 3 strobe less than 64 cycles after
        the previous one (ignored); [8:0] the predicted index, or 0 when the
        wedge has no prediction
+
+Payload bits that no field names are 0.
 
 The wedge index and revolution count of a record are those of the wedge to
 which the sample belongs, or of the wedge that ended, for contact records.
@@ -674,7 +690,9 @@ When several general records arise in one cycle, they enter the FIFO in
 the order excursion, contact, touchdown, anomaly, one a cycle; each source
 holds one record while it waits. A record that finds its queue full, or its
 source still holding an earlier record, is lost and counted in ``LOST``. A
-record is never overwritten while it waits.
+record is counted as lost at the edge at which it fails to enter its queue,
+the edge after it arises unless it has waited in its source. A record is
+never overwritten while it waits.
 
 Latency
 ~~~~~~~
@@ -722,8 +740,13 @@ Ordering cases
    * - ``reg_rst_n`` during a register access
      - ``reg_ack`` falls; a write is performed whole or not at all; the
        held request is served after the release
-   * - wedge strobe and track change in one cycle
+   * - wedge strobe and the first high capture of a track change in one
+       cycle
      - the clear applies first, so the new wedge is clean
+   * - ``servo_track_change`` high for several cycles
+     - one clear of both groups, at the first edge that captures it high,
+       so a search in wait or dwell restarts once, with one event-4 record.
+       The pin clears again only after it has been captured low
 
 
 The 1,024-wedge derivative
@@ -797,8 +820,9 @@ search").
      - RW
      - [2:0] ``wedge_log2``: L, the number of samples of each stream summed
        per wedge is 2^L (1 to 128); [7:4] ``base_shift``; [11:8]
-       ``track_shift`` (0 is read as 1); [15:12] ``learn_revs``; [19:16]
-       ``stats_shift``; [23:20] ``peak_shift``
+       ``track_shift`` (0 is read as 1); [15:12] ``learn_revs``: whole
+       revolutions that a group learns after its clear before it arms (0 to
+       15); [19:16] ``stats_shift``; [23:20] ``peak_shift``
    * - 0x005
      - ``ASP_CFG``
      - RW
@@ -855,8 +879,10 @@ search").
      - ``STATUS``
      - RO
      - [0] reader group armed; [1] harmonic group armed; [5:2] revolutions
-       since the reader clear (saturating at 15); [9:6] the same for the
-       harmonic group; [19:10] current wedge index; [20] a wedge is open
+       since the reader clear (saturating at 15, although a sixteenth still
+       arms the group at ``learn_revs`` = 15); [9:6] the same for the
+       harmonic group; [19:10] index of the open wedge, or of the last one
+       while none is open (0 after reset); [20] a wedge is open
    * - 0x012
      - ``LOST``
      - RC
@@ -883,7 +909,8 @@ search").
      - RW
      - [9:0] word; [14:12] memory: 0 ``u_mem_base``, 1 ``u_mem_hmean0``, 2
        ``u_mem_hmean1``, 3 ``u_mem_hvar0``, 4 ``u_mem_hvar1``, 5
-       ``u_mem_peak``
+       ``u_mem_peak``. 6 and 7 select no memory, and a ``MEM_CMD`` write is
+       then ignored.
    * - 0x031
      - ``MEM_WDATA_LO``
      - RW
@@ -994,8 +1021,8 @@ revolution count keeps its modulo 16.
      - [42:35] sample number in the wedge; [23:0] the squared residual,
        u(24,22)
    * - contact
-     - [46:39] slot mask of crossings; [15:0] energy of the lowest flagged
-       slot
+     - [46:39] contact mask (crossing slots set in ``HARM_EN``); [15:0]
+       energy of the lowest flagged slot
    * - touchdown
      - [46:44] event: 1 contact declared, 2 limit reached, 3 aborted by the
        host, 4 restarted after a history clear; [19:10] contact code (0
@@ -1043,7 +1070,7 @@ loss at W, as an ``ERRORS`` write clears its fields:
 A read performed at edge R returns the counts as they stood before R. When
 the host reads a counter and then writes it to clear it, every loss or
 drop from R to W-1 is cleared unread. With a host that answers each phase
-at the next ``reg_clk`` edge and writes directly after the read, W-R is 27
-``clk`` edges. A host that needs exact accounting can read without
+at the next ``reg_clk`` edge and writes directly after the read, W-R is 26
+to 29 ``clk`` edges. A host that needs exact accounting can read without
 clearing and take the difference of successive reads, which holds until a
 field saturates.

@@ -58,9 +58,10 @@ Sample capture
 ``pt_afe_capture`` registers both streams at the pins. A strobe captured at
 C is accepted when ``proc_en`` is set, the block has seen a wedge strobe
 since ``proc_en`` rose or the reset ended, and no accepted strobe of the same
-stream was captured at C-7 to C-1. A strobe that fails the spacing rule is
-dropped and counted in ``ERRORS``. Only accepted samples are processed
-below. ECS samples are s(12,11) and reader samples s(10,9).
+stream was captured at C-7 to C-1. A strobe that meets the first two
+conditions but fails the spacing rule is dropped and counted in
+``ERRORS``. Only accepted samples are processed below. ECS samples are
+s(12,11) and reader samples s(10,9).
 
 Wedges and revolutions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -75,8 +76,8 @@ recommended so that each wedge holds at least eight samples of each stream.
 With ``WEDGES`` = N-1, the predicted index is the previous index plus one,
 modulo N. An index other than the predicted one is reported as anomaly
 cause 2 and is otherwise processed normally. An index of N or more is
-reported as cause 1 and makes the wedge foreign: it reads and writes no
-history and its words are invalid. The first wedge after the reset,
+reported as cause 1 only. It makes the wedge foreign: it reads and writes
+no history and its words are invalid. The first wedge after the reset,
 after ``proc_en`` rises or after a write of ``WEDGES`` has no prediction and
 no anomaly of cause 2. The first wedge after the reset or after ``proc_en``
 rises is not a tick.
@@ -173,18 +174,22 @@ A clear of a group sets its valid vector to zero, resets its revolutions
 since the clear to zero, and makes every word of that group in use or in
 flight invalid from the clear's edge on. It is caused by:
 
-- ``rst_n``, ``servo_track_change`` and a write of ``WEDGES``: both groups;
+- ``rst_n``, a write of ``WEDGES`` and each pulse of
+  ``servo_track_change``, at the first edge that captures it high: both
+  groups;
 - a write of ``TEMPLATE_EN``, ``COEF``, ``MF_SHIFT`` or ``WEDGE_CFG``:
   the reader group;
 - a write of ``NCO_FTW``, ``HARM_NUM0``, ``HARM_NUM1``, ``STATS_CFG`` or
   ``WEDGE_CFG``, and a write of ``CONTROL`` that raises ``hdemod_en``: the
   harmonic group.
 
-A wedge with strobe T that ends at strobe T' is discarded for a group when
-a clear of that group is captured at X with T < X <= T'+40. A clear at the
-same edge as the strobe T applies first, so that wedge is clean. A
-discarded wedge sets no valid bit and gives no contact decision. Its
-memory words may or may not have been written, but they stay invalid.
+Further high cycles of a track-change pulse clear nothing, and the pin must
+be captured low before it can clear again. A wedge with strobe T that ends
+at strobe T' is discarded for a group when a clear of that group is
+captured at X with T < X <= T'+40. A clear at the same edge as the strobe
+T applies first, so that wedge is clean. A discarded wedge sets no valid
+bit and gives no contact decision. Its memory words may or may not have
+been written, but they stay invalid.
 
 At the write-back of a complete wedge that is not foreign and not
 discarded, the group's bit for its index is set. The reader group needs
@@ -192,13 +197,18 @@ discarded, the group's bit for its index is set. The reader group needs
 ``hdemod_en`` set over the span given in "Settings in flight". An
 incomplete wedge writes nothing and changes no bit.
 
-A group is armed when its revolutions since the clear, counted in ticks
-and saturating at 15, reach ``learn_revs`` + 1. The first tick after a
-clear closes a partial revolution, so arming needs ``learn_revs`` whole
-revolutions. Detection on a word needs the word valid and its group armed.
-A sample captured at C keeps, through its pipeline, the validity and
-arming that stand after edge C, so a clear captured at C already applies
-to it and a later clear does not. A wedge's contact decision uses the
+A group is armed once its count of ticks since the clear reaches
+``learn_revs`` + 1, for every ``learn_revs`` from 0 to 15. The first tick
+after a clear closes a partial revolution, so arming needs ``learn_revs``
+whole revolutions at every setting. The count shown in ``STATUS`` stops at
+15, and a sixteenth tick is kept apart, so at ``learn_revs`` = 15 a group
+arms at the sixteenth tick while ``STATUS`` still shows 15. Detection on a
+word needs the word valid and its group armed. A sample captured at C
+keeps, through its pipeline, the validity and arming that stand after edge
+C, so a clear captured at C already applies to it and a later clear does
+not. Likewise a tick at T already counts for a sample captured at T. The
+flag of a sample captured before a clear is free when its threshold comes
+from a word that the clear discards. A wedge's contact decision uses the
 arming that stood before the tick of the strobe that ends it. Register
 settings are not fixed at the capture. Each is read by the stage that
 uses it, at the edges given in "Settings in flight".
@@ -430,10 +440,12 @@ Touchdown search
      - evaluates each whole revolution at the current code
    * - 3
      - done
-     - contact declared, heater backed off; a start command restarts
+     - contact declared, heater backed off; a start command with
+       ``hdemod_en`` set restarts
    * - 4
      - stopped
-     - limit reached or aborted, heater code 0; a start command restarts
+     - limit reached or aborted, heater code 0; a start command with
+       ``hdemod_en`` set restarts
 
 A revolution is the set of wedges begun between two ticks. It is hot when
 at least ``td_m`` of its wedges with an index below ``td_n`` are contact
@@ -455,7 +467,7 @@ later one evaluates the revolution that the tick closed:
 Contact must be seen at one code, so ``td_consec`` must not exceed
 ``td_dwell``. Wait moves to dwell one edge after the harmonic group stands
 armed with ``hdemod_en`` set. The tick at T that arms the group raises its
-revolution count at T+1, so the search enters dwell at T+2 and that tick's
+count of ticks at T+1, so the search enters dwell at T+2 and that tick's
 evaluation is the first one in dwell.
 
 A ``TD_CMD`` write at X is acted on at X+1. A start loads ``td_start`` and
@@ -470,9 +482,13 @@ edges at which the search reads its settings are in "Settings in flight".
 The search never steps without armed thresholds. A clear of the harmonic
 group, or ``hdemod_en`` falling, during wait or dwell sets the heater code
 back to ``td_start`` and returns to wait, with event 4, so the histories
-relearn at the safe starting code. A clear captured at edge X changes the
-state at X+1. ``heater_code`` takes a new code one edge after the state
-change, and records of this unit arise at the edge of the change.
+relearn at the safe starting code. A pulse of ``servo_track_change``
+clears the group once, however long it stays high, so it restarts a search
+once. A clear captured at edge X changes the state at X+1. A restart at the
+edge of an evaluation comes first, and that evaluation is not made. An
+abort comes ahead of a restart at the same edge. ``heater_code`` takes a
+new code one edge after the state change, and records of this unit arise
+at the edge of the change.
 
 Event unit
 ----------
@@ -532,6 +548,9 @@ reaches it when X <= E. The reads for a sample captured at C are:
    * - setting
      - read by
      - after edge
+   * - ``proc_en``
+     - acceptance of a sample or wedge strobe
+     - C
    * - ``track_shift``, ``learn_revs``
      - tracker step and arming compare
      - C+1
@@ -616,10 +635,9 @@ The touchdown sequencer acts at the edge after a command or a clear. For a
 The MAC step of tap k runs only while the template's bit is set. A template
 whose bit changes between C+4 and C+11 skips the steps at which the bit is
 clear, and its product register and accumulator keep their contents over
-them, so its magnitude for that sample also holds what these registers kept
-from the last step that ran. A ``COEF`` write at X from C+4 to C+11 gives
-the sample the new coefficients for taps k >= X-C-3 and the old ones for the
-taps below.
+them, so its magnitude and flag for that sample are free. A ``COEF`` write
+at X from C+4 to C+11 gives the sample the new coefficients for taps
+k >= X-C-3 and the old ones for the taps below.
 
 The threshold register loads at T+29 with the peak word of the new wedge,
 and two edges after each ``ASP_CFG`` write. A load at L takes

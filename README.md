@@ -131,7 +131,7 @@ Release 1.6 changes these, at every level:
 - The `LOST` clear applies at the write's edge W with priority, as the
   `ERRORS` clear does; a loss at W+1 is counted. The interface manual
   states the read-to-clear window of both counters: what is counted
-  between a host's read and its clearing write, about 27 `clk` edges later
+  between a host's read and its clearing write, 26 to 29 `clk` edges later
   at 120 MHz, is cleared unread.
 - The clear register's functional loads (one inverter beside it, or at
   `pregel_tad_140` an and-or-invert gate and two buffers) move to the write
@@ -337,8 +337,8 @@ release 1.7, with these open items from release 1.6 and earlier:
 
 
 - A host that reads `LOST` or `ERRORS` and then writes it to clear misses
-  what is counted between the two accesses, 27 `clk` edges at 120 MHz and
-  31 or 32 at 140 MHz for a host at the testbench's pace. Release 1.6 aligns
+  what is counted between the two accesses, 26 to 29 `clk` edges at 120 MHz
+  and 31 or 32 at 140 MHz for a host at the testbench's pace. Release 1.6 aligns
   the two counters and claims no more; an exact scheme (a write that
   subtracts the value written) needs logic that spare cells cannot hold.
 - The model is not exact at every edge near a clearing write: it counts a
