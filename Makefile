@@ -271,6 +271,7 @@ include scripts/counters.mk
 include scripts/lost_clear.mk
 include w1024/w1024.mk
 include scripts/history_words.mk
+include scripts/wedge_rules.mk
 
 # Release 1.8: every level from its RTL to its sign-off in both modes, views with the power of every mode,
 # and own checks. The levels run side by side, each at the flow's pinned thread count; then the benches
@@ -309,6 +310,8 @@ release-common:
 	$(MAKE) history-words-generate-check
 	$(MAKE) history-words-rtl history-words-faults history-words-expectations LEVEL=pregel_tad
 	$(MAKE) history-words-rtl history-words-faults history-words-expectations LEVEL=$(W1024_LEVEL)
+	$(MAKE) wedge-rules-generate-check
+	$(foreach level,$(LEVELS),$(MAKE) wedge-rules-faults LEVEL=$(level)$(newline))
 
 # the own checks of a routed level, after its views and power runs
 LEVEL_CHECKS_pregel_tad := history-words-netlist
@@ -317,7 +320,7 @@ LEVEL_CHECKS_pregel_tad_w1024 := w1024-vectors w1024-vector-power history-words-
 
 level-checks:
 	$(MAKE) scan-check reset-check layout-check memory-clock-check clock-slew current-density
-	$(MAKE) $(if $(LOST_CLEAR_SET),lost-clear-rtl lost-clear-netlist) $(LEVEL_CHECKS_$(LEVEL))
+	$(MAKE) wedge-rules-rtl wedge-rules-netlist $(if $(LOST_CLEAR_SET),lost-clear-rtl lost-clear-netlist) $(LEVEL_CHECKS_$(LEVEL))
 
 # one level's sign-off in both modes, its views with the power of every mode, and its own checks
 level-signoff: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).png
@@ -342,6 +345,8 @@ ci:
 	$(MAKE) memory-clock-rtl LEVEL=pregel_tad_t4
 	$(MAKE) history-words-rtl LEVEL=pregel_tad
 	$(MAKE) history-words-rtl LEVEL=$(W1024_LEVEL)
+	$(MAKE) wedge-rules-generate-check
+	$(foreach level,$(LEVELS),$(MAKE) wedge-rules-rtl wedge-rules-faults LEVEL=$(level)$(newline))
 	$(MAKE) -j2 $(addprefix ci-level-,$(CI_FLOW_LEVELS))
 
 # each placed level's flow to detailed placement, its equivalence, early sign-off and floorplan check, two

@@ -1066,3 +1066,50 @@ Review of the 1,024-wedge derivative plan (release 1.7)
      - a cause-3 record and a ``STATUS`` read in a foreign wedge in the
        sweep at both widths, each seen to fail once on a wrong expectation
        (``make history-words-expectations``)
+
+Findings on release 1.7
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - with ``learn_revs`` = 15 neither group ever armed: the tick count
+       behind ``STATUS`` stops at 15 and arming compared it above
+       ``learn_revs``, so no asperity, excursion or contact was flagged and
+       a started search waited for ever
+     - serious
+     - a flag of each group keeps a sixteenth tick since the clear, and a
+       group arms at ``learn_revs`` + 1 ticks for every setting; ``STATUS``
+       still shows 15
+     - the ``learn15`` case of the wedge-rule sets on the RTL and the
+       routed netlist of every level, and an RTL copy with the flag left
+       out that must fail it
+   * - F-2
+     - ``servo_track_change`` held high for k cycles cleared both groups k
+       times, so a search in wait or dwell sent k restart records, a long
+       pulse filled the general FIFO, and a strobe in the pulse's first
+       cycle began a wedge that the next cycle discarded
+     - serious
+     - the clear is taken once a pulse, at the first edge that captures the
+       pin high, from a second pin register
+     - the ``track_hold`` case of the wedge-rule sets on the RTL and the
+       routed netlist of every level, and an RTL copy with the clear taken
+       from the pin register alone that must fail it
+   * - F-3
+     - the interface manual gave single figures for the register port
+       (``reg_ack`` after 5 ``reg_clk`` cycles, back-to-back accesses 27
+       ``clk`` edges apart at 120 MHz), which hold only at some phases of
+       the two clocks
+     - minor
+     - the manual gives the ranges (5 or 6 cycles; 26 to 29 edges at
+       120 MHz, 31 or 32 at 140 MHz) and the crossing's uncertainty of up
+       to one ``reg_clk`` cycle, and states seventeen orderings that it
+       left open
+     - documents only; the testbench keeps to the 8-cycle bound
