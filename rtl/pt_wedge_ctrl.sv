@@ -80,11 +80,9 @@ module pt_wedge_ctrl #(
     if (!rst_n) begin
       strobe <= 1'b0;
       track_change <= 1'b0;
-      track_change_last <= 1'b0;
     end else begin
       strobe <= servo_wedge_strobe;
       track_change <= servo_track_change;
-      track_change_last <= track_change;
     end
   end
 
@@ -114,6 +112,16 @@ module pt_wedge_ctrl #(
     .scan_en (scan_en),
     .gclk    (unit_clk)
   );
+
+  // The last capture of the track-change pin sits behind the unit gate, which opens while the two
+  // differ, so the ungated trunk keeps the pin registers alone.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_change_last <= 1'b0;
+    end else begin
+      track_change_last <= track_change;
+    end
+  end
 
   // strobe acceptance, with the phase counter as the 64-cycle spacing check
   logic gap_done;
@@ -409,8 +417,9 @@ module pt_wedge_ctrl #(
     end
   end
 
-  // unit clock enable, for a strobe, the 64-cycle schedule, a clear or a pulse in flight
+  // unit clock enable, for a strobe, the 64-cycle schedule, a clear, a track-change edge or a pulse in flight
   assign unit_busy = strobe | !gap_done | clear_reader | clear_harm | wedges_write | (wedge_open & !proc_en)
+                     | (track_change != track_change_last)
                      | energy_valid | anomaly_valid | anomaly_count | wedge_close | decision | contact | rev_eval;
 
   // the search takes the decision one edge before the record arises. A clear at either edge discards the wedge.
