@@ -64,6 +64,54 @@ for {set round 0} {$round < [llength $cts(trunk_sizes)]} {incr round} {
   }
 }
 puts "eco: $upsized clock buffers sized up for the slew aim"
+
+# A clock net whose driver already has the largest size and still leaves loads slower than the aim is too
+# long for one stage, so a repeater of that size halfway to those loads takes them over.
+set largest [lindex $cts(trunk_sizes) end]
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set source [$driver getInst]
+  if {[[$source getMaster] getName] ne $largest} continue
+  set slow_loads {}
+  foreach load [input_loads $net] {
+    if {[get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max] > $eco(clock_slew)} {
+      lappend slow_loads $load
+    }
+  }
+  if {![llength $slow_loads]} continue
+
+  set x 0
+  set y 0
+  foreach load $slow_loads {
+    set box [[$load getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set box [$source getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x / [llength $slow_loads]) / 2}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y / [llength $slow_loads]) / 2}]
+
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $largest] eco_clock_repeater$repeated]
+  set repeated_net [odb::dbNet_create $block eco_clock_repeated$repeated]
+  $repeated_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $repeated_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach load $slow_loads {
+    $load disconnect
+    $load connect $repeated_net
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $repeated_net
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  lappend touched $net
+  incr repeated
+}
+puts "eco: $repeated clock repeaters on nets too long for the largest buffer"
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
