@@ -34,26 +34,36 @@ proc capture_flop {net} {
   return ""
 }
 
+# A flop is wider than the read pins' pitch, so every other flop along the edge goes one row further out,
+# where the legalizer need not push it away from its pin.
 if {$place(capture_at_pins)} {
   set halo_dbu [expr {round($floorplan(halo) * [$block getDbUnitsPerMicron])}]
   set moved 0
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
+    set pins {}
     foreach iterm [$macro getITerms] {
       if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+      lappend pins [list [[$iterm getBBox] xMin] $iterm]
+    }
+    set index 0
+    foreach entry [lsort -integer -index 0 $pins] {
+      set iterm [lindex $entry 1]
       set flop [capture_flop [$iterm getNet]]
       if {$flop eq ""} {
         error "place: [$macro getName]/[[$iterm getMTerm] getName] drives no capture flop"
       }
       set pin [$iterm getBBox]
+      set height [[$flop getMaster] getHeight]
       set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
       if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
-        set y [expr {[$box yMin] - $halo_dbu - [[$flop getMaster] getHeight]}]
+        set y [expr {[$box yMin] - $halo_dbu - (1 + $index % 2) * $height}]
       } else {
-        set y [expr {[$box yMax] + $halo_dbu}]
+        set y [expr {[$box yMax] + $halo_dbu + ($index % 2) * $height}]
       }
       $flop setLocation $x $y
+      incr index
       incr moved
     }
   }
