@@ -61,19 +61,19 @@ pregel_tad_140-eco2,timed_endpoints,33221
 pregel_tad_140-eco2,wire_length_um,2.78795e+06
 pregel_tad_compact,bench_asperity_latency_cycles,18
 pregel_tad_compact,bench_cycles_per_sample,8
-pregel_tad_compact,cell_area_um2,718811
+pregel_tad_compact,cell_area_um2,719078
 pregel_tad_compact,core_area_um2,1.80825e+06
 pregel_tad_compact,die_area_um2,2.27755e+06
 pregel_tad_compact,excepted_endpoints,9102
 pregel_tad_compact,exceptions,10
-pregel_tad_compact,hold_slack_ns,0.103006
+pregel_tad_compact,hold_slack_ns,0.085707
 pregel_tad_compact,max_delays_ns,8.333
 pregel_tad_compact,period_ns,8.333
-pregel_tad_compact,power_mw,8.56581
-pregel_tad_compact,setup_slack_ns,0.348011
+pregel_tad_compact,power_mw,8.59207
+pregel_tad_compact,setup_slack_ns,0.490152
 pregel_tad_compact,synth_cells,30574
 pregel_tad_compact,timed_endpoints,33233
-pregel_tad_compact,wire_length_um,2.59709e+06
+pregel_tad_compact,wire_length_um,2.58314e+06
 pregel_tad_compact-eco2,bench_asperity_latency_cycles,18
 pregel_tad_compact-eco2,bench_cycles_per_sample,8
 pregel_tad_compact-eco2,cell_area_um2,715852
