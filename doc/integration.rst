@@ -3,19 +3,177 @@ Integration notes
 
 Pregel-TAD is delivered as one hard block, ``pregel_tad``, for the
 head-interface die. These notes give what the chip integrator needs beyond
-the interface manual. The current delivery is release 1.7. It holds five
+the interface manual. The current delivery is release 1.8. It holds five
 levels of the same RTL top: the 120 MHz level ``pregel_tad``, the 140 MHz
 grade ``pregel_tad_140``, the four-template derivative ``pregel_tad_t4``,
 the compact level ``pregel_tad_compact``, the 120 MHz block on a die 15%
-smaller, and the 1,024-wedge derivative ``pregel_tad_w1024``. The four
-9-bit levels keep release 1.6's layouts, which release 1.7 rebuilt to
-release 1.5's and 1.6's routed DEFs, byte for byte, before writing their
-views again; section "The 1,024-wedge derivative" gives what a parent of
-the new level needs. The sections from
-"Views" to "Power" describe the 120 MHz level as release 1.2 made it, and
-their tables hold release 1.2's figures. Section "Release 1.4" gives what
-changed for a parent of each level at that release, and section "The
-compact level" what a parent of the compact level needs.
+smaller, and the 1,024-wedge derivative ``pregel_tad_w1024``. Release 1.8
+lays out every level again, and section "Release 1.8" gives what changed
+for a parent and the figures of every level's new layout. The sections
+from "Views" to "Power" describe the 120 MHz level as release 1.2 made it,
+and the later sections what changed at each release since, each with the
+figures of the layouts of its release.
+
+Release 1.8
+-----------
+
+Release 1.8 changes two rules of the wedge controller at every level
+(interface manual, sections "Register map", "Touchdown search" and
+"Ordering cases"):
+
+- A group arms after ``learn_revs`` whole revolutions for every setting
+  from 0 to 15. At ``learn_revs`` = 15 a group arms at the sixteenth tick
+  after its clear while ``STATUS`` still shows 15. Up to release 1.7 it
+  never armed there, so no detection was made and a search waited.
+- A ``servo_track_change`` pulse clears both groups once, at the first edge
+  that captures it high, so a search in wait or dwell restarts once, with
+  one event-4 record, however long the pulse. Up to release 1.7 every high
+  cycle cleared and restarted.
+
+Firmware that never sets ``learn_revs`` to 15 and drives one-cycle pulses
+sees no change. The register map, records, port budgets and the ``LOST``
+and ``ERRORS`` rules are release 1.7's.
+
+Every level was laid out again from synthesis, because the mend adds three
+flops. The outline, pins and pin order, keep-out, macro placement, supply
+grid, layers and clock structure come from the same scripts as before, but
+the netlist, placement, clock tree and routing are new. A parent replaces
+every view of its level, runs DRC and LVS on the new layout, and times and
+simulates the block again. ``make handoff LEVEL=...`` builds the views into
+``build/LEVEL/handoff/`` with release 1.7's file and library names.
+
+Figures of the new layouts (dea2d34, and 893fe2f for the compact level),
+typical corner unless given, with sign-off extraction and each level's own
+case set (run record "Release 1.8"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 15 15 15 18
+
+   * - item
+     - ``pregel_tad``
+     - ``_140``
+     - ``_t4``
+     - ``_compact``
+     - ``_w1024``
+   * - setup, slow; hold, fast (5% OCV, extracted)
+     - +0.605; +0.043 ns
+     - +0.155; +0.053 ns
+     - +0.554; +0.090 ns
+     - +0.490; +0.086 ns
+     - +0.462; +0.033 ns
+   * - port-register skew, slow
+     - 0.336 ns
+     - 0.388 ns
+     - 0.259 ns
+     - 0.210 ns
+     - 0.287 ns
+   * - memory lead, slow / fast
+     - 1.45 to 1.47 / 0.59 to 0.60 ns
+     - 1.29 to 1.55 / 0.53 to 0.63 ns
+     - 1.32 to 1.35 / 0.51 to 0.54 ns
+     - 1.42 to 1.44 / 0.57 to 0.59 ns
+     - 1.49 to 1.51 / 0.62 to 0.63 ns
+   * - touchdown search, cells / macros, typical
+     - 8.687 / 0.067 mW
+     - 10.146 / 0.077 mW
+     - 10.113 / 0.067 mW
+     - 8.596 / 0.067 mW
+     - 8.738 / 0.081 mW
+   * - track following, cells, typical
+     - 4.033 mW (46.4%)
+     - 4.749 mW (46.8%)
+     - 5.342 mW (52.8%)
+     - 4.017 mW (46.7%)
+     - 4.013 mW (45.9%)
+   * - heads unloaded, cells, typical
+     - 0.395 mW (4.5%)
+     - 0.466 mW (4.6%)
+     - 0.427 mW (4.2%)
+     - 0.462 mW (5.4%)
+     - 0.414 mW (4.7%)
+   * - strobing with ``proc_en`` low, cells, typical
+     - 0.472 mW
+     - 0.549 mW
+     - 0.502 mW
+     - 0.538 mW
+     - 0.484 mW
+   * - search / track / unloaded, cells, slow (125 C)
+     - 7.371 / 3.379 / 0.351 mW
+     - 8.598 / 3.972 / 0.410 mW
+     - 8.557 / 4.471 / 0.383 mW
+     - 7.303 / 3.370 / 0.408 mW
+     - 7.427 / 3.371 / 0.372 mW
+   * - scan shift at 25 MHz, cells / macros
+     - 21.330 / 0.702 mW
+     - 21.198 / 0.700 mW
+     - 23.488 / 0.699 mW
+     - 21.130 / 0.700 mW
+     - 24.370 / 0.701 mW
+   * - static IR drop, search / shift
+     - 0.040% / 0.025%
+     - 0.037% / 0.021%
+     - 0.033% / 0.023%
+     - 0.034% / 0.028%
+     - 0.038% / 0.024%
+   * - views against flat timing, worst port
+     - 9.3 ps (``reg_rdata[7]``)
+     - 10.4 ps (``reg_rdata[24]``)
+     - 4.6 ps (``reg_ack``)
+     - 2.0 ps (``evt_valid``)
+     - 6.9 ps (``scan_out[7]``)
+   * - mean clock arrival against release 1.0, slow (afe, heater, servo, evt)
+     - -0.08, +0.26, +0.14, -0.08 ns
+     - +0.02, +0.20, +0.01, -0.10 ns
+     - +0.18, +0.29, +0.24, -0.05 ns
+     - +0.14, +0.12, +0.15, -0.06 ns
+     - +0.07, +0.12, +0.16, -0.15 ns
+
+The compact level's touchdown search is 0.040 mW over its bound of
+8.556 mW, release 1.4's at 120 MHz, and stays an open item of this
+release.
+
+What to time again
+~~~~~~~~~~~~~~~~~~
+
+Each level's port arcs were compared with its release 1.7 views in both
+modes (``make compare-arcs-1.7``; reports in ``build/LEVEL/release-1.7/``).
+Pins and arc kinds match at every level, and most values moved by more
+than 20 ps, so a parent times every interface again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - level
+     - ports moved, functional
+     - ports moved, shift
+     - largest move at the slow corner
+   * - ``pregel_tad``
+     - 207 of 212
+     - 206 of 212
+     - ``rst_n`` setup rise -0.769 ns
+   * - ``pregel_tad_140``
+     - 206 of 212
+     - 207 of 212
+     - ``reg_rdata[30]`` clock to output rise +0.822 ns
+   * - ``pregel_tad_t4``
+     - 156 of 212
+     - 156 of 212
+     - ``rst_n`` setup rise +0.900 ns
+   * - ``pregel_tad_compact``
+     - 207 of 212
+     - 207 of 212
+     - ``reg_rst_n`` setup rise -0.774 ns
+   * - ``pregel_tad_w1024``
+     - 211 of 213
+     - 211 of 213
+     - ``rst_n`` setup rise +1.254 ns
+
+The 9-bit levels' release 1.7 views were those of release 1.6, whose arcs
+equal release 1.5's in both modes, so ``runs/reference-1.5/`` stands for
+them. The derivative's table comes from its views at 6c2e5cd
+(``runs/reference-1.7/``).
 
 Views
 -----
@@ -1174,9 +1332,10 @@ the spare cells, the clock tree, the pins and the outline are release
 whose base masks were made from release 1.5 takes release 1.6 with those
 five masks of the block.
 
-The views of release 1.6 are built by ``make eco2-handoff LEVEL=...`` (or
-``make`` for every level) into ``build/LEVEL/eco2/handoff/``, with the
-same file and library names as release 1.5's:
+The views of release 1.6 were built by ``make eco2-handoff LEVEL=...``
+into ``build/LEVEL/eco2/handoff/`` (at commit 6c2e5cd, where the ECO is
+part of the build), with the same file and library names as release
+1.5's:
 
 .. list-table::
    :header-rows: 1
@@ -1210,9 +1369,10 @@ The 1,024-wedge derivative
 --------------------------
 
 ``pregel_tad_w1024`` takes servo patterns of up to 1,024 wedges a
-revolution. Its function is release 1.6's (the ``LOST`` clear at the
-write's edge) with a 10-bit wedge index, and it is delivered routed and
-signed off in both modes with views of its own. A chip holds one level,
+revolution. Its function is the other levels' with a 10-bit wedge index,
+and it is delivered routed and signed off in both modes with views of its
+own. This section gives the figures of its release 1.7 layout; those of
+release 1.8 are in section "Release 1.8". A chip holds one level,
 since every level's cell is ``pregel_tad``: a parent that moves to the
 derivative replaces the block's views and the firmware that drives it.
 
@@ -1336,13 +1496,12 @@ in touchdown search and 0.022% and 0.023% at the shift power, against 2.5%.
 Against ``pregel_tad``, search power rises by 0.04 mW and scan shift by
 2.8 mW, the latter mostly in the 2,048 history-valid flops.
 
-What to time again
-~~~~~~~~~~~~~~~~~~
+Moving from ``pregel_tad``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's port arcs were compared with ``pregel_tad``'s release 1.6
-views in both modes (``make w1024-arcs``; the report is
-``build/pregel_tad_w1024/release-1.6/arcs_func.rpt`` and
-``arcs_shift.rpt``). The ports and arc kinds match, with ``servo_wedge[9]``
+At release 1.7 the derivative's port arcs were compared with
+``pregel_tad``'s release 1.6 views in both modes (``make w1024-arcs`` at
+6c2e5cd). The ports and arc kinds match, with ``servo_wedge[9]``
 and ``evt_data[63]`` new. 202 of the 212 shared ports have at least one
 value that moved by more than 20 ps, so a parent moving to the derivative
 times every interface again:
@@ -1397,5 +1556,4 @@ Not run
   fed over every TopMetal2 strap.
 - Any check of the views at the top.
 - Power at the fast corner.
-- The comparisons with releases 1.0 and 1.3 at the release 1.6 layouts,
-  whose clock tree, pins and port arcs are release 1.5's.
+- The derivative's arcs against release 1.0's, since it has none.

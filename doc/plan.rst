@@ -836,7 +836,9 @@ the tree builder's choices:
   every clock buffer whose loads see a slower edge takes the next larger
   size, until the slew at placement parasitics is at most 0.18 ns at the
   slow corner. The ECO stage sizes up any clock buffer whose loads see more
-  than 0.2 ns at the slow corner on extraction. The trunk's buffers draw
+  than 0.2 ns at the slow corner on extraction. Where the largest buffer
+  still leaves loads over 0.2 ns, a repeater of that size halfway to them
+  takes those loads over. The trunk's buffers draw
   internal power on every edge whatever their load (about 17 uW for an
   ``sg13g2_buf_16`` at 120 MHz), and placement parasitics understate some
   routed leaves.
@@ -1546,8 +1548,11 @@ touches the keep-out's halo.
 After global placement each memory's read-data capture flop is moved
 beside its ``A_DOUT`` pin, just outside the halo, and the detailed
 placement legalizes it. At 0.70 the placer had left some of them up to
-131 um from their pins along the macro edge. The routed read wires are then
-no longer than release 1.4's at any memory (``make read-wires``).
+131 um from their pins along the macro edge. A flop is 16.8 um wide and
+the read pins stand 11.2 um apart, so every other flop along the edge
+goes one row further out, where the legalizer leaves it beside its pin.
+The routed read wires are then no longer than release 1.4's at any memory
+(``make read-wires``).
 
 The register-port crossing is placed about 450 um from the ``reg_clk``
 pin, so an ``sg13g2_buf_8`` beside the pin drives the crossing's clock
@@ -1808,25 +1813,24 @@ of the taller macros, and the floorplan check holds the derivative to the
 RTL freeze of the 1,024-wedge derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL is frozen at commit 5630ab5: the head's RTL at
-``WEDGE_BITS`` = 10 with release 1.6's patch, which make applies to the
-copy (refreshed to the head's lines at b416d46 with the same change). It
-synthesizes to 34,193 cells with the six macros. The outline is frozen
+The derivative's RTL was frozen at commit 5630ab5 (the RTL at
+``WEDGE_BITS`` = 10 with release 1.6's ``LOST`` clear), when it
+synthesized to 34,193 cells with the six macros. The outline is frozen
 with it: a core of 2,438.40 x 1,625.40 um inside a die of 2,458.56 x
 1,648.08 um, which is 53.0% starting utilization at 1.50 to 1. The die
 area of 4,051,904 um2 joins the derivative's limits as its goal, together
 with its testbench ``tb/pregel_tad_w1024_tb.sv`` and its case folders
 ``tests/cases_w1024`` and ``tests/power_w1024`` as of commit b3cbe85, which
 then equal the lock. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test, as the wedge controller's two rules of section
+"Clears and validity" had.
 
 Routed derivative
 ~~~~~~~~~~~~~~~~~
 
-The frozen placement was routed with the 120 MHz level's layers, tree
-settings, spare cells and ECO stage, and signed off in both modes at its
-first routing (run record "Routing and sign-off of the 1,024-wedge
-derivative"; release run in run record "Release 1.7"):
+The derivative is laid out with the 120 MHz level's layers, tree settings,
+spare cells and ECO stage, and signs off in both modes. Figures of its
+layout at commit dea2d34 (run record "Release 1.8"):
 
 .. list-table::
    :header-rows: 1
@@ -1835,31 +1839,31 @@ derivative"; release run in run record "Release 1.7"):
    * - item
      - ``pregel_tad_w1024``
    * - setup, slow corner; hold, fast corner (5% OCV, extracted)
-     - +0.694 ns; +0.096 ns
-   * - port-register skew, slow, ``clk`` / ``reg_clk``
-     - 0.485 ns (at most 0.5) / 0.131 ns
+     - +0.462 ns; +0.033 ns
+   * - port-register skew, slow, ``clk``
+     - 0.287 ns (at most 0.5)
    * - clock-pin slew, slow / typical / fast
-     - 197.6 / 126.1 / 84.4 ps
+     - 195.5 / 124.9 / 83.2 ps
    * - memory lead, slow / fast
-     - 1.446 to 1.460 ns / 0.587 to 0.601 ns, inside 1.05 to 4.05 / 0.51
+     - 1.491 to 1.512 ns / 0.620 to 0.630 ns, inside 1.05 to 4.05 / 0.51
        to 2.32 ns
    * - memory clock to ``A_DOUT``, slow
-     - 7.683 to 7.718 ns against T - u = 8.083 ns
-   * - read setup slack, slow; read hold slack, fast
-     - +1.291 to +1.432 ns; +1.860 to +1.921 ns
+     - 7.682 to 7.722 ns against T - u = 8.083 ns
+   * - read setup slack, slow
+     - +1.317 to +1.670 ns
    * - placed utilization at sign-off
-     - 57.6%
+     - 57.8%
    * - router violations, antennas, DRC, LVS
      - none
    * - power, search / track following / heads unloaded (cells, typical)
-     - 8.593 / 3.946 (45.9%) / 0.362 mW (4.2%)
+     - 8.738 / 4.013 (45.9%) / 0.414 mW (4.7%)
    * - history-valid vectors: share of search power; longest output net
-     - 0.13%; 684 um, with no path through them among the worst 100 setup
+     - 0.13%; 1,122 um, with no path through them among the worst 100 setup
        paths at either corner
 
-The lead sits 1.45 ns ahead of the registers at the slow corner, 0.40 ns
-above the window's floor, so the later read of the 1,024-word macros leaves
-the read paths about 1.3 ns, as at 512 words. The history-valid vectors
-stayed where the placer put them; their nets lengthened the wedge
-controller's read multiplexers but left at least 2.38 ns of setup slack
-into the vectors and 3.59 ns out of them.
+The lead sits about 1.5 ns ahead of the registers at the slow corner, so
+the later read of the 1,024-word macros leaves the read paths about 1.3 ns,
+as at 512 words. The history-valid vectors stay where the placer puts
+them; their nets lengthen the wedge controller's read multiplexers but
+leave at least 1.48 ns of setup slack into the vectors and 3.69 ns out of
+them at the slow corner.
