@@ -121,3 +121,19 @@ release-1.7-signoff,6c2e5cd,signoff,2-4,,,,,,,,,"make signoff from a clean clone
 release-1.7-release,6c2e5cd,release,2-4,,,,,,,,,"make release RELEASE_JOBS=2 from a clean clone, empty HOME, beside make signoff: release bars of all five passed, nothing open, the same figures and DEFs; 118 min 14 s; memory peaked at 28.6 GB"
 ci-r17c,6c2e5cd,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME at nice 19 beside both release runs: PASS in 748 s"
 ci-r17d,6c2e5cd,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME, with nothing else running: PASS in 675 s"
+r18a-pt,9860eeb,signoff,2,30555,,0.806,0.000,0.1000,,0,2683371,"first layout of the wedge-rule mend: signoff run in both modes, 29 passed, record failed on figures recorded at release 1.5 and 1.7; own power check: heads unloaded 0.504 mW over its 0.50 mW ceiling (clk trunk 46 buffers, 0.300 mW)"
+r18a-140,9860eeb,signoff,2,30893,,0.281,0.000,0.0183,,0,2683371,"first layout of the wedge-rule mend: signoff run in both modes, 29 passed, record failed on figures recorded at release 1.5 and 1.7"
+r18a-t4,9860eeb,signoff,4,35337,,0.599,0.000,0.0832,,0,2834456,"first layout of the wedge-rule mend: signoff run in both modes, 29 passed, record failed on figures recorded at release 1.5 and 1.7"
+r18a-compact,9860eeb,signoff,2,30555,,0.820,0.000,0.0971,,0,2277553,"first layout of the wedge-rule mend: signoff run in both modes, 29 passed, record failed on figures recorded at release 1.5 and 1.7"
+r18a-w1024,9860eeb,signoff,2,34163,,0.742,0.000,0.0851,,0,4051904,"first layout of the wedge-rule mend: signoff run in both modes, 29 passed, record failed on figures recorded at release 1.5 and 1.7; own clock-slew check: 153.19 ps at typical at u_hstats.u_pipeline_gate.u_cell, 529 um from its buf_16"
+r18b-pt,dea2d34,signoff,2,30574,59.3,0.605,0.000,0.0435,,0,2683371,"second layout, the edge register behind the unit gate and the ECO stage's clock repeaters: signoff run --record: SIGNOFF PASS, 29 passed; every own check passed"
+r18b-140,dea2d34,signoff,2,30992,59.7,0.155,0.000,0.0529,,0,2683371,"second layout, the edge register behind the unit gate and the ECO stage's clock repeaters: signoff run --record: SIGNOFF PASS, 29 passed; every own check passed"
+r18b-t4,dea2d34,signoff,4,35286,59.4,0.554,0.000,0.0895,,0,2834456,"second layout, the edge register behind the unit gate and the ECO stage's clock repeaters: signoff run --record: SIGNOFF PASS, 29 passed; every own check passed"
+r18b-compact,dea2d34,signoff,2,30574,70.1,0.348,0.000,0.1030,,0,2277553,"second layout, the edge register behind the unit gate and the ECO stage's clock repeaters: signoff run --record: SIGNOFF PASS, 29 passed; own checks: make read-wires failed (u_mem_hvar0 48.5 um against 43.6 um), touchdown search 8.570 mW over the level's 8.556 mW bound"
+r18b-w1024,dea2d34,signoff,2,34238,57.8,0.462,0.000,0.0326,,0,4051904,"second layout, the edge register behind the unit gate and the ECO stage's clock repeaters: signoff run --record: SIGNOFF PASS, 29 passed; every own check passed"
+r18c-compact,893fe2f,signoff,2,30574,70.1,0.490,0.000,0.0857,,0,2277553,"third layout of the compact level, every other capture flop a row further out: signoff run --record: SIGNOFF PASS, 29 passed; every own check passed, read wires 34.6 to 49.1 um (no longer than release 1.4's); touchdown search 8.596 mW, 0.040 mW over the level's 8.556 mW bound (open)"
+cases-r18,2280b26,bench,2-4,,,,,,,,,"make cases-check with the mended model: every committed set generated again byte for byte (cases 58 s, cases_140 57 s, cases_t4 81 s, cases_w1024 104 s); the locked bench passes 16 of 16 at all five levels on the mended RTL"
+wedge-rules,9860eeb,bench,2-4,,,,,,,,,"the wedge-rule cases learn15 and track_hold: fail on the RTL of 8e66ebf at 9 and 10 bits, each for its own fault; pass on the mended RTL at all five levels (0.5 to 1.3 s); both fault copies fail at every level"
+decks-r18,dea2d34,drc,2-4,,,,,,,0,,"the kit's extra DRC rules (make extra-rules) and the stricter antenna deck (make antenna-analysis) on every level's final GDS (893fe2f at the compact level): extra rules passed, 0 markers in 31 rules at every level; extra rules 2,101 s at t4 and 2,672 s at w1024, with other runs beside them"
+release-1.8-release,74f95ad,release,2-4,,,,,,,,,"make release RELEASE_JOBS=3 from a clean clone, empty HOME: exit 0 in 6,176 s; SIGNOFF PASS with 30 passed at all five levels, every own check passing, every routed DEF equal to the working build's"
+ci-r18,378974a,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME at nice 19 beside the release run: PASS in 925 s"
