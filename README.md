@@ -214,8 +214,8 @@ Release 1.8:
   half of a clean wedge after a track change is checked in the model
   alone.
 - Hold at the fast corner is +0.033 ns at `pregel_tad_w1024` and +0.043 ns
-  at `pregel_tad`, against +0.06 to +0.10 ns in release 1.7; the
-  compact level's port-register skew is 0.433 ns against at most 0.5 ns.
+  at `pregel_tad`, against +0.06 to +0.10 ns in release 1.7, and setup at
+  `pregel_tad_140` is +0.155 ns against +0.257 ns.
 - At the ECO stage of `pregel_tad_140` and `pregel_tad_t4` the repair
   warns that switching neighbours could flip a long segment of the
   `rst_n` buffer tree (0.64 and 0.68 of the supply). No sign-off check
