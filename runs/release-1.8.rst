@@ -342,7 +342,8 @@ and ``WEDGE RULES FAULTS SEEN: arming track`` at all five levels. An
 earlier release run on ebcbc5e was stopped once the compact level's read
 wire had failed in the working build; its first three levels had signed
 off with the same lines. ``.ci/run`` from a clean clone of 378974a with an
-empty ``HOME`` passed in 925 s at low priority beside the release run.
+empty ``HOME`` passed in 925 s at low priority beside the release run, and
+from a clean clone of 35a35bb in 755 s with nothing else running.
 
 Not run or not judged
 ---------------------

@@ -137,3 +137,4 @@ wedge-rules,9860eeb,bench,2-4,,,,,,,,,"the wedge-rule cases learn15 and track_ho
 decks-r18,dea2d34,drc,2-4,,,,,,,0,,"the kit's extra DRC rules (make extra-rules) and the stricter antenna deck (make antenna-analysis) on every level's final GDS (893fe2f at the compact level): extra rules passed, 0 markers in 31 rules at every level; extra rules 2,101 s at t4 and 2,672 s at w1024, with other runs beside them"
 release-1.8-release,74f95ad,release,2-4,,,,,,,,,"make release RELEASE_JOBS=3 from a clean clone, empty HOME: exit 0 in 6,176 s; SIGNOFF PASS with 30 passed at all five levels, every own check passing, every routed DEF equal to the working build's"
 ci-r18,378974a,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME at nice 19 beside the release run: PASS in 925 s"
+ci-r18b,35a35bb,ci,2-4,,,,,,,,,"make ci through .ci/run from a clean clone with an empty HOME, with nothing else running: PASS in 755 s"

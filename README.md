@@ -33,8 +33,10 @@ On commit 74f95ad, from a clean checkout with an empty `build/` and
 `HOME`, `make release` passed the release bars of all five levels with
 every own check passing, in 103 min at three levels a time, and
 rebuilt every routed DEF of the working build byte for byte (run record
-"Release 1.8"). `.ci/run` from a clean clone with an empty `HOME` passed
-in 925 s at low priority beside the release run. One target that no check holds is open: the compact level's
+"Release 1.8"). `.ci/run` from a clean clone of 35a35bb with an empty
+`HOME` passed in 755 s with nothing else running (925 s at low priority
+beside the release run). One target that no check holds is open: the
+compact level's
 touchdown-search power is 0.040 mW over its bound (section "Open items").
 The signed-off figures are in `runs/signoff.csv`.
 
