@@ -36,9 +36,8 @@ rebuilt every routed DEF of the working build byte for byte (run record
 "Release 1.8"). `.ci/run` from a clean clone of 35a35bb with an empty
 `HOME` passed in 755 s with nothing else running (925 s at low priority
 beside the release run). One target that no check holds is open: the
-compact level's
-touchdown-search power is 0.040 mW over its bound (section "Open items").
-The signed-off figures are in `runs/signoff.csv`.
+compact level's touchdown-search power is 0.040 mW over its bound
+(section "Open items"). The signed-off figures are in `runs/signoff.csv`.
 
 ![Routed layout of the 120 MHz level](doc/layout.png)
 
